@@ -174,7 +174,11 @@ stopped clock     no lnk{i}_clk edge for 64 clk cycles       the link counts as 
                                                              the slot is invalid for the link
 ================  =========================================  ==========================================
 
-Each error also sets a sticky bit in LINK_ERR or LINK_CLOCK. A stopped lnk0_clk also sets IRQ_STATUS.link0_stop,
+A misplaced strobe counts against the slot of the set that it cuts short, and a missing strobe against the
+tag read at the nibble where the set should have started. A link whose slot is ended by a sample of the next
+slot before N x 36 samples is invalid for it; samples beyond N x 36 are dropped without an error. Each error
+also sets a sticky bit in LINK_ERR or LINK_CLOCK, and IRQ_STATUS.link_error. A timeout makes the slot invalid
+but sets no status bit. A stopped lnk0_clk also sets IRQ_STATUS.link0_stop,
 because drv_* can no longer change.
 
 4. Scanning
@@ -221,7 +225,8 @@ and its sum plus HOP_MARGIN is less than the drive frequency's sum, the chip hop
 drv_slot is low, before the frame's first drive slot, and the frame seeds the baselines (section 4.5). The
 latency from the last nibble of the listen slot at any link pad to the new drv_freq at its pads is at most 384
 clk cycles. A listen slot that is invalid causes no hop. A host write to DRV_FREQ forces a hop to that
-frequency at the start of the next frame.
+frequency at the start of the next frame, with seeding and a PERF_HOPS count, even when the frequency is
+unchanged. That frame's listen slot may hop again.
 
 4.4 Noise estimate
 ------------------
@@ -235,7 +240,11 @@ largest lp - avg over the frequencies other than the drive frequency, taken befo
 The log power of a channel at a frequency is computed from its accumulated I and Q (32-bit signed). With
 m = max(|I|, |Q|), the shift s is max(0, bit length of m - 12), and P = (|I| >> s)^2 + (|Q| >> s)^2. For
 P = 0, lp = 0. Otherwise, with e = bit length of P - 1 and f the two bits below the leading one of P,
-lp = min(255, 4 e + f + 8 s).
+lp = min(255, 4 e + f + 8 s), where bits below bit 0 of P count as 0 (so P = 1 or 2 gives f = 0).
+
+The channels of a disabled link take no part in the noise update, the noisy count or the frequency sums.
+Until the first valid listen slot has seeded the averages, drive slots neither update them nor count as
+noisy. An invalid slot is never judged noisy.
 
 4.5 Baselines, deltas and seeding
 ---------------------------------
@@ -253,8 +262,9 @@ baseline is frozen. A rejected slot leaves no trace in the baselines.
 A group is seeded in the first accepted slot of it after rst_n, a core reset, BIST, or a hop. When seeding,
 an untouched node takes baseline = raw and delta 0. A node that was touched in the previous frame keeps its
 previous delta, and takes baseline = raw - previous delta, so a finger that rests on the panel through a hop
-stays reported. After rst_n, a core reset or BIST there is no previous frame, and every node counts as
-untouched.
+stays reported. The previous frame is the last complete scan frame. After rst_n, a core reset or BIST there is
+none, and every node counts as untouched. The channels of a disabled link get delta 0 and keep their
+baselines, also when seeding.
 
 4.6 Image engine
 ----------------
@@ -272,13 +282,15 @@ qx = sign(Dx) x floor(16 |Dx| / W), and cy likewise from the rows below and abov
 Tracks 0 to 9 are matched in order of their number. Each active track takes the unassigned peak nearest to it
 (|dx| + |dy|, the lowest peak index on a tie) if that distance is at most TRACK_DISTANCE, and is otherwise
 released. Each peak left over starts a new track with the lowest free number; with none free, it is dropped.
+A number is free only when its track is inactive and the host also sees it as inactive, so a released number
+is reused only after its up report has been pushed.
 
 4.7 Reports
 -----------
 
 Each frame produces one report for each track number, in order, that is active or that the host still sees
 as active: down (1) for a track the host has not seen, move (2) for one it has, up (3) for one released,
-carrying its last position. A report is six bytes, given in the following table.
+carrying its last position and z. A report is six bytes, given in the following table.
 
 ====  ==================================================
 Byte  Content
@@ -301,7 +313,9 @@ effect. The space counted for a push is the space before any pop in that cycle.
 
 With CTRL.mode = 2 (doze), a frame is one drive slot of group DOZE_GROUP at the drive frequency, without a
 listen slot, noise update, rescan or image engine. Only the drive frequency's lane and its two macros are
-enabled. When a node of the group is touched, IRQ_STATUS.doze_touch is set and DOZE_NODE holds the node. A
+enabled. When a node of the group is touched, IRQ_STATUS.doze_touch is set and DOZE_NODE holds the lowest
+touched node. An invalid doze slot changes nothing. A doze frame counts in PERF_FRAMES and sets frame_done,
+but leaves no previous frame for seeding. A
 mode change takes effect at the next frame. Mode 0 (stop) issues no new slot. Slots already issued finish,
 and an incomplete frame is abandoned without reports.
 
@@ -416,7 +430,14 @@ f has the reference phase p = (k x FREQ_INC[f]) mod 65536. The reference values 
 sin = S(p), with the quarter-wave table T[i] = floor(2047 sin((2 i + 1) pi / 1024) + 0.5) for i = 0 to 255:
 with q = p bits 15:14 and a = p bits 13:6, S(p) is T[a], T[255 - a], -T[a], -T[255 - a] for q = 0, 1, 2, 3.
 Each lane accumulates I = sum of sample x cos and Q = sum of sample x sin for its two frequencies. The reset
-table is FREQ_INC[f] = 1200 + 460 f.
+table is given in the following table. It spreads the per-set phase steps (36 x FREQ_INC mod 65536) evenly,
+at 4096 (2 f + 1) for f = 0 to 7, so that the frequencies separate over a slot of a few sets.
+
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+f       0      1      2      3      4      5      6      7      8      9
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+reset   9216   11264  13312  15360  1024   3072   5120   7168   12800  3584
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 6.4 Performance figures
 -----------------------

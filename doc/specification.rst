@@ -198,6 +198,7 @@ noise_listen          1       in          the slot is a listen slot
 noise_drive           4       in          the drive frequency
 noise_seed            1       in          write avg = lp (first listen slot after reset or BIST)
 noise_update          1       in          update the averages (valid slot)
+noise_links           4       in          enabled links; other links' channels are left out
 noise_shift, noise_threshold, noisy_count, hop_margin   in   registers of the same names
 noise_done            1       out         the readout's last channel is written and the choice made (pulse)
 noise_noisy           1       out         the slot was noisy (drive slots; valid with noise_done)
