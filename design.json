@@ -41,9 +41,9 @@
     "files": ["tb/firefinch_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=doze", "+test=bist", "+test=spi", "+test=resets", "+test=linkerr", "+test=hop", "+test=rescan", "+test=touch10"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tsc_model.py",

@@ -152,7 +152,9 @@ rising edge of lnk{i}_clk that carries lnk{i}_frm, and apply them to the set tha
 follows the same rule: each receiver records, at each strobe, whether a slot is running and the slot's
 sequence number, and this tag travels with every sample of the set. The driver control changes drv_* only in
 the middle of a link 0 set (at nibble 72), so a tag is unambiguous as long as the links' set starts lie within
-60 nibbles of link 0's.
+60 nibbles of link 0's. The FIFO depth sets a tighter bound: with back-to-back slots at N = 2, the readout
+backlog fits in 32 entries while every link's set starts lie within 48 nibbles of link 0's, which the drivers
+must keep.
 
 3.3 Framing and errors
 ----------------------
