@@ -52,15 +52,15 @@ VSS core pads, two IOVDD and two IOVSS pads.
 
 The pin budgets are given in the following table. Every output is timed into 10 pF.
 
-==================  ==================================================================
-Interface           Budget
-==================  ==================================================================
+=====================  ===============================================================
+Interface              Budget
+=====================  ===============================================================
 lnk{i}_d, lnk{i}_frm   valid from 15 ns to 36.72 ns after a rising edge of lnk{i}_clk
-drv_*               valid 12 ns after the rising edge of lnk0_clk that launches them
-spi_mosi, spi_cs_n  valid 45 ns after the falling edge of spi_sck
-spi_miso            valid 40 ns after the falling edge of spi_sck
-pnl_*, rst_n        asynchronous, at least two clk periods wide
-==================  ==================================================================
+drv_*                  valid 12 ns after the rising edge of lnk0_clk that launches them
+spi_mosi, spi_cs_n     valid 45 ns after the falling edge of spi_sck
+spi_miso               valid 40 ns after the falling edge of spi_sck
+pnl_*, rst_n           asynchronous, at least two clk periods wide
+=====================  ===============================================================
 
 2. Clocks and resets
 ====================
@@ -71,13 +71,13 @@ pnl_*, rst_n        asynchronous, at least two clk periods wide
 The clocks are listed in the following table. All are asynchronous to each other. The four link clocks
 come from one source, so their frequencies are equal, but their phases are unknown.
 
-===========  =========  ===========  ==================================================
-Clock        Pin        Period       Drives
-===========  =========  ===========  ==================================================
-clk          clk        8.680 ns     the core
-afe_clk{i}   lnk{i}_clk 34.72 ns     the front end of link i, and for i = 0 the drv_* outputs
-spi_sck      spi_sck    100 ns min.  the SPI shift register
-===========  =========  ===========  ==================================================
+===========  ==========  ===========  ==========================================================
+Clock        Pin         Period       Drives
+===========  ==========  ===========  ==========================================================
+clk          clk         8.680 ns     the core
+afe_clk{i}   lnk{i}_clk  34.72 ns     the front end of link i, and for i = 0 the drv_* outputs
+spi_sck      spi_sck     100 ns min.  the SPI shift register
+===========  ==========  ===========  ==========================================================
 
 In test mode (test_mode high) every afe_clk{i} domain and the spi_sck domain run on clk, every clock
 gate is open while scan_en is high, and every asynchronous reset is held inactive.
@@ -150,11 +150,12 @@ the chip's channel 36 i + j (0 to 143).
 The driver control (afe_clk0) defines the slots. The drivers read drv_slot, drv_grp and drv_freq on the
 rising edge of lnk{i}_clk that carries lnk{i}_frm, and apply them to the set that this nibble starts. The chip
 follows the same rule: each receiver records, at each strobe, whether a slot is running and the slot's
-sequence number, and this tag travels with every sample of the set. The driver control changes drv_* only in
-the middle of a link 0 set (at nibble 72), so a tag is unambiguous as long as the links' set starts lie within
+sequence number, and this tag travels with every sample of the set. The driver control changes drv_slot only in
+the middle of a link 0 set (at nibble 72), and drv_grp and drv_freq only while drv_slot is low, so a tag is
+unambiguous as long as the links' set starts lie within
 60 nibbles of link 0's. The FIFO depth sets a tighter bound: with back-to-back slots at N = 2, the readout
-backlog fits in 32 entries while every link's set starts lie within 48 nibbles of link 0's, which the drivers
-must keep.
+backlog fits in 32 entries while the four links' set starts lie within one window of 48 nibbles, which the
+drivers must keep.
 
 3.3 Framing and errors
 ----------------------
@@ -216,7 +217,9 @@ image engine then runs, and the reports of the frame are pushed.
 
 With CTRL.sync = 0 a frame starts as soon as the previous one is complete. With CTRL.sync = 1 it starts at
 the next rising edge of pnl_vsync, and each slot is issued only after a rising edge of pnl_hsync seen since the
-previous slot was issued, so that slots fall in the display's blanking intervals.
+previous slot was issued, so that slots fall in the display's blanking intervals. The first drive slot of a
+frame is the exception: it follows the listen slot's frequency choice at once, in the same blanking
+interval, so that a hop reaches the drivers within the latency of section 4.3.
 
 4.3 Drive frequency and hop
 ---------------------------
@@ -240,7 +243,7 @@ first valid listen slot after a reset or BIST writes avg = lp. In a drive slot, 
 largest lp - avg over the frequencies other than the drive frequency, taken before the update.
 
 The log power of a channel at a frequency is computed from its accumulated I and Q (32-bit signed). With
-m = max(|I|, |Q|), the shift s is max(0, bit length of m - 12), and P = (|I| >> s)^2 + (|Q| >> s)^2. For
+m = max(abs(I), abs(Q)), the shift s is max(0, bit length of m - 12), and P = (abs(I) >> s)^2 + (abs(Q) >> s)^2. For
 P = 0, lp = 0. Otherwise, with e = bit length of P - 1 and f the two bits below the leading one of P,
 lp = min(255, 4 e + f + 8 s), where bits below bit 0 of P count as 0 (so P = 1 or 2 gives f = 0).
 
@@ -253,7 +256,7 @@ noisy. An invalid slot is never judged noisy.
 
 Node (x, y) of the 48 x 30 matrix (x = 0 to 47, y = 0 to 29) is node n = 48 y + x. Group g drives rows 3 g to
 3 g + 2, and channel c of group g is node 144 g + c. The node's raw value is computed from the drive
-frequency's I and Q: mag = max(|I|, |Q|) + (min(|I|, |Q|) >> 1), raw = min(65535, mag >> RAW_SHIFT).
+frequency's I and Q: mag = max(abs(I), abs(Q)) + (min(abs(I), abs(Q)) >> 1), raw = min(65535, mag >> RAW_SHIFT).
 The delta is raw - baseline, saturated to 16 bits signed. A node is touched when its delta is greater than
 TOUCH_THRESHOLD.
 
@@ -279,10 +282,10 @@ around it inside the matrix. The first ten peaks in raster order are kept.
 
 For each peak the weights w are max(delta, 0) over the 3 x 3 window inside the matrix, W is their sum, and
 Dx is the sum of the right column's weights minus the left column's. The centroid is cx = 16 x + qx with
-qx = sign(Dx) x floor(16 |Dx| / W), and cy likewise from the rows below and above. Units are 1/16 of a node.
+qx = sign(Dx) x floor(16 abs(Dx) / W), and cy likewise from the rows below and above. Units are 1/16 of a node.
 
 Tracks 0 to 9 are matched in order of their number. Each active track takes the unassigned peak nearest to it
-(|dx| + |dy|, the lowest peak index on a tie) if that distance is at most TRACK_DISTANCE, and is otherwise
+(abs(dx) + abs(dy), the lowest peak index on a tie) if that distance is at most TRACK_DISTANCE, and is otherwise
 released. Each peak left over starts a new track with the lowest free number; with none free, it is dropped.
 A number is free only when its track is inactive and the host also sees it as inactive, so a released number
 is reused only after its up report has been pushed.
@@ -376,7 +379,7 @@ Address    Name                Access  Reset    Fields
 0x07       IRQ_STATUS          RO/W1C  0x00     0 report FIFO not empty (RO), 1 report_overflow, 2 link0_stop,
                                                 3 doze_touch, 4 bist_done, 5 link_error, 6 frame_done
 0x08       IRQ_MASK            RW      0x00     host_irq = OR of (IRQ_STATUS and IRQ_MASK)
-0x09       STATUS              RO      0x00     0 scheduler busy, 1 BIST busy, 2 seeding pending,
+0x09       STATUS              RO      0x04     0 scheduler busy, 1 BIST busy, 2 seeding pending,
                                                 3 image busy, 7:4 drive frequency
 0x0A       DRV_FREQ            RW      0x00     3:0 drive frequency; a write forces a hop at the next frame
 0x0B       DOZE_GROUP          RW      0x00     3:0 group scanned in doze (values above 9 act as 9)

@@ -11,7 +11,7 @@ SG13G2 with the kit's standard cells, I/O cells and SRAM macros. Four TDDI sourc
 over four source-synchronous links. The chip correlates every sample at 2 x NUM_LANES frequencies, keeps a
 noise spectrum for each channel, chooses the drive frequency, builds a delta image of the 48 x 30 electrode
 matrix and reports up to ten tracked touches to the host over SPI. What is seen at the pins and registers is
-given in interface.rst. This document describes the implementation.
+given in the interface specification. This document describes the implementation.
 
 1. Parameters
 =============
@@ -34,40 +34,82 @@ sample rate          57.6 MS/s            115.2 MHz / 2, one sample per two cycl
 2.1 Units
 ---------
 
-The module hierarchy is given in the following table. Each module is one file in rtl/.
+The module hierarchy is given in the following table. Each module is one file in rtl/. Instances below u_core
+are named by their path inside tsc_core.
 
-==============  ====================  =============================================================
-Instance        Module                Function
-==============  ====================  =============================================================
-(top)           firefinch             pad ring and tsc_core
-u_core          tsc_core              clock gates, resets, unit wiring
-u_link[i]       tsc_link_rx           nibble capture, framing, set tags, FIFO, back end, clock monitor
-u_link[i].u_fifo  tsc_fifo_async      32-entry asynchronous FIFO with Gray pointers
-u_drive         tsc_drvctl            driver control outputs and slot descriptor crossing (afe_clk0)
-u_merge         tsc_merge             round-robin over the four links, one sample every two cycles
-u_lane[l]       tsc_lane              complex multiply-accumulate, readout, squarer and log2
-u_lane[l].u_nco tsc_nco               reference phases and quarter-wave sine and cosine
-u_lane[l].u_log tsc_logpower          normalized squarer and log2 of the readout
-u_noise         tsc_noise             log-power averages, noisy-slot judgement, frequency choice
-u_sched         tsc_sched             frames, slots, rescans, readout and pass control, clock enables
-u_base          tsc_base              raw values, deltas, baseline passes, seeding, doze touch
-u_image         tsc_image             delta frames, 3x3 peaks, centroids, reports
-u_image.u_track tsc_track             ten-touch tracking and report list
-u_image.u_divide tsc_divider          centroid division
-u_spi           tsc_spi               SPI mode 0 shift register and request port
-u_regs          tsc_regs              register file, report FIFO, interrupt, performance counters
-u_mbist         tsc_mbist             March C- over all macros
-(wrappers)      tsc_sram_2p512x32, tsc_sram_1p512x64, tsc_clkgate, tsc_clkmux, tsc_sync, tsc_rstsync
-==============  ====================  =============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Instance
+     - Module
+     - Function
+   * - (top)
+     - firefinch
+     - pad ring and tsc_core
+   * - u_core
+     - tsc_core
+     - clock gates, resets, unit wiring
+   * - g_link[i].u_link
+     - tsc_link_rx
+     - nibble capture, framing, set tags, FIFO, back end, clock monitor
+   * - g_link[i].u_link.u_fifo
+     - tsc_fifo_async
+     - 32-entry asynchronous FIFO with Gray pointers
+   * - u_drive
+     - tsc_drvctl
+     - driver control outputs and slot descriptor crossing (afe_clk0)
+   * - u_merge
+     - tsc_merge
+     - round robin over the four links, one sample every two cycles
+   * - g_lane[l].u_lane
+     - tsc_lane
+     - complex multiply-accumulate, readout, squarer and log2
+   * - g_lane[l].u_lane.u_nco
+     - tsc_nco
+     - reference phases and quarter-wave sine and cosine
+   * - g_lane[l].u_lane.u_log
+     - tsc_logpower
+     - normalized squarer and log2 of the readout
+   * - u_noise
+     - tsc_noise
+     - log-power averages, noisy-slot judgement, frequency choice
+   * - u_sched
+     - tsc_sched
+     - frames, slots, rescans, readout and pass control, clock enables
+   * - u_base
+     - tsc_base
+     - raw values, deltas, baseline passes, seeding, doze touch
+   * - u_image
+     - tsc_image
+     - delta frames, 3x3 peaks, centroids, reports
+   * - u_image.u_track
+     - tsc_track
+     - ten-touch tracking and report list
+   * - u_image.u_divide
+     - tsc_divider
+     - centroid division
+   * - u_spi
+     - tsc_spi
+     - SPI mode 0 shift register and request port
+   * - u_regs
+     - tsc_regs
+     - register file, report FIFO, interrupt, performance counters
+   * - u_mbist
+     - tsc_mbist
+     - March C- over all macros
+   * - (wrappers)
+     - tsc_sram_2p512x32, tsc_sram_1p512x64, tsc_clkgate, tsc_clkmux, tsc_sync, tsc_rstsync
+     - SRAM macros, clock gates, test clock muxes, synchronizers
 
 2.2 Sample path
 ---------------
 
-Each link receiver captures nibbles on afe_clk{i}, assembles samples, checks the strobe, tags each set (see
-interface.rst section 3.2) and writes the samples of sets inside a slot into its FIFO. Samples outside slots
-are not written, so the FIFOs and everything behind them are quiet between slots. The clk side of each
-receiver (the back end) counts channels and sets, keeps the samples of the slot being collected, holds the
-samples of the next slot until the readout has ended, and drops everything else.
+Each link receiver captures nibbles on afe_clk{i}, assembles samples, checks the strobe, tags each set
+(interface specification, section 3.2) and writes the samples of sets inside a slot into its FIFO. Samples
+outside slots are not written, so the FIFOs and everything behind them are quiet between slots. The clk side
+of each receiver (the back end) counts channels and sets, keeps the samples of the slot being collected, holds
+the samples of the next slot until the readout has ended, and drops everything else.
 
 The merger takes one sample from the back ends every two cycles, round robin, and broadcasts it to the lanes
 with its channel (0 to 143), its sample index k = 36 s + j and a first-set flag. Each lane forms the reference
@@ -81,16 +123,16 @@ index 0 writes the product without reading, so no clearing pass is needed.
 At the end of a slot every enabled lane reads its 288 words, one a cycle from port A of both macros, in the
 order (channel 0, bit 0), (channel 0, bit 1), (channel 1, bit 0) and so on. Every lane starts in the same
 cycle and has the same latency, so that the noise estimator sees the 2 x NUM_LANES log powers of a channel in
-two consecutive cycles. Each lane's readout pipeline computes the log power (interface.rst section 4.4) and the
-raw value (section 4.5) of every word. The noise estimator reads and writes its macro once per channel. The
-baseline tracker takes the raw values of the drive frequency's lane.
+two consecutive cycles. Each lane's readout pipeline computes the log power (interface specification, section
+4.4) and the raw value (section 4.5) of every word. The noise estimator reads and writes its macro once per
+channel. The baseline tracker takes the raw values of the drive frequency's lane.
 
 2.4 Passes after a slot
 -----------------------
 
-When the scheduler has judged a slot it orders one pass over the group's 36 words: an accepted slot updates
-the baselines from the delta frame (seeding slots wrote theirs during readout), a finally rejected slot
-clears the rejected words of the delta frame, and a slot that will be scanned again needs no pass.
+When the scheduler has judged a slot it orders one pass over the group's 36 words. An accepted slot updates
+the baselines from the delta frame (seeding slots wrote theirs during readout), a finally rejected slot clears
+the rejected words of the delta frame, and a slot that will be scanned again needs no pass.
 
 3. Unit interfaces
 ==================
@@ -98,8 +140,8 @@ clears the rejected words of the delta frame, and a slot that will be scanned ag
 3.1 Conventions
 ---------------
 
-Every unit has an active-low asynchronous reset, which its tsc_rstsync releases synchronously. A pulse is
-high for one cycle. Buses that carry one value per lane are packed arrays, lane 0 in the low bits.
+Every unit has an active-low asynchronous reset, which its tsc_rstsync releases synchronously. A pulse is high
+for one cycle. Buses that carry one value per lane are packed arrays, lane 0 in the low bits.
 
 3.2 Merger to lanes
 -------------------
@@ -136,13 +178,13 @@ link_done           4      link>sched   the link has finished the collected slot
 link_bad            4      link>sched   the slot is invalid for the link (valid while done)
 merge_hold          1      sched>merge  issue no sample (readout running or about to start)
 merge_idle          1      merge>sched  no sample waiting inside the merger
-==================  =====  ===================================================================
+==================  =====  ===========  ===================================================================
 
 3.4 Scheduler and driver control
 --------------------------------
 
 The scheduler hands one slot descriptor at a time to the driver control. The descriptor crosses into afe_clk0
-by a request and acknowledge pair inside tsc_drvctl.
+by a request and acknowledge pair inside tsc_drvctl. The descriptor signals are given in the following table.
 
 ====================  =====  =============  ==============================================================
 Signal                Width  Direction      Meaning
@@ -159,9 +201,9 @@ slot_tag              3      drive>links    {running, sequence}, afe_clk0; each 
 ====================  =====  =============  ==============================================================
 
 The driver control applies a descriptor at once if drv_slot is low (drv_grp and drv_freq change, drv_slot
-stays low) and raises drv_slot at the next mid_set. If a slot is running, it keeps the descriptor and applies it
-at the slot's end (the N-th mid_set) without a gap, as interface.rst section 4.1 describes. It accepts at most
-one waiting descriptor.
+stays low) and raises drv_slot at the next mid_set. If a slot is running, it keeps the descriptor and applies
+it at the slot's end (the N-th mid_set) without a gap, as section 4.1 of the interface specification
+describes. It accepts at most one waiting descriptor.
 
 3.5 Lanes
 ---------
@@ -188,75 +230,226 @@ The readout latency, from readout_start to the first readout_valid, is the same 
 3.6 Noise estimator
 -------------------
 
-====================  ======  ==========  ==============================================================
-Signal                Width   Direction   Meaning
-====================  ======  ==========  ==============================================================
-readout_*             as 3.5  in          the lanes' readout (valid, channel, bit from lane 0; power of
-                                          every lane)
-noise_start           1       in          a readout is starting: latch the slot kind below (pulse)
-noise_listen          1       in          the slot is a listen slot
-noise_drive           4       in          the drive frequency
-noise_seed            1       in          write avg = lp (first listen slot after reset or BIST)
-noise_update          1       in          update the averages (valid slot)
-noise_links           4       in          enabled links; other links' channels are left out
-noise_shift, noise_threshold, noisy_count, hop_margin   in   registers of the same names
-noise_done            1       out         the readout's last channel is written and the choice made (pulse)
-noise_noisy           1       out         the slot was noisy (drive slots; valid with noise_done)
-noise_hop             1       out         a hop is chosen (listen slots; valid with noise_done)
-noise_frequency       4       out         the chosen frequency (valid with noise_hop)
-====================  ======  ==========  ==============================================================
+The noise estimator has the inputs and outputs in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 11 58
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - readout_*
+     - as 3.5
+     - in
+     - the lanes' readout (valid, channel, bit from lane 0; power of every lane)
+   * - noise_start
+     - 1
+     - in
+     - a readout is starting: latch the slot kind below (pulse)
+   * - noise_listen
+     - 1
+     - in
+     - the slot is a listen slot
+   * - noise_drive
+     - 4
+     - in
+     - the drive frequency
+   * - noise_seed
+     - 1
+     - in
+     - write avg = lp (first listen slot after reset or BIST)
+   * - noise_update
+     - 1
+     - in
+     - update the averages (valid slot)
+   * - noise_links
+     - 4
+     - in
+     - enabled links; other links' channels are left out
+   * - noise_shift, noise_threshold, noisy_count, hop_margin
+     -
+     - in
+     - registers of the same names
+   * - noise_done
+     - 1
+     - out
+     - the readout's last channel is written and the choice made (pulse)
+   * - noise_noisy
+     - 1
+     - out
+     - the slot was noisy (drive slots; valid with noise_done)
+   * - noise_hop
+     - 1
+     - out
+     - a hop is chosen (listen slots; valid with noise_done)
+   * - noise_frequency
+     - 4
+     - out
+     - the chosen frequency (valid with noise_hop)
 
 3.7 Baseline tracker
 --------------------
 
-====================  ======  ==========  ==============================================================
-Signal                Width   Direction   Meaning
-====================  ======  ==========  ==============================================================
-readout_*             as 3.5  in          the lanes' readout (raw of every lane)
-base_start            1       in          a drive-slot readout is starting: latch the fields below
-base_group            4       in          group
-base_drive            4       in          drive frequency (selects lane and bit)
-base_seed             1       in          the group is seeded in this slot
-base_previous         1       in          the previous frame's deltas are valid
-base_links            4       in          enabled links; other links' channels get delta 0
-base_pass             2       in          0 none, 1 accept (baseline update), 2 reject (clear deltas)
-base_pass_links       4       in          for a reject: the links whose words are cleared (all for noise)
-base_pass_start       1       in          start the 36-word pass (pulse)
-base_busy             1       out         readout or pass running
-base_doze             1       in          the slot is a doze slot (latched with base_start)
-base_touch            1       out         a touched node was seen in a doze readout (pulse)
-base_touch_node       11      out         its node
-frame_current         1       in          delta frame written now (0 or 1); the other is the previous
-frame port            see 3.8 out         access to the delta frames
-touch_threshold, base_shift   in          registers
-====================  ======  ==========  ==============================================================
+The baseline tracker has the inputs and outputs in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 11 58
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - readout_*
+     - as 3.5
+     - in
+     - the lanes' readout (raw of every lane)
+   * - base_start
+     - 1
+     - in
+     - a drive-slot readout is starting: latch the fields below
+   * - base_group
+     - 4
+     - in
+     - group
+   * - base_drive
+     - 4
+     - in
+     - drive frequency (selects lane and bit)
+   * - base_seed
+     - 1
+     - in
+     - the group is seeded in this slot
+   * - base_previous
+     - 1
+     - in
+     - the previous frame's deltas are valid
+   * - base_links
+     - 4
+     - in
+     - enabled links; other links' channels get delta 0
+   * - base_pass
+     - 2
+     - in
+     - 0 none, 1 accept (baseline update), 2 reject (clear deltas)
+   * - base_pass_links
+     - 4
+     - in
+     - for a reject: the links whose words are cleared (all for noise)
+   * - base_pass_start
+     - 1
+     - in
+     - start the 36-word pass (pulse)
+   * - base_busy
+     - 1
+     - out
+     - readout or pass running
+   * - base_doze
+     - 1
+     - in
+     - the slot is a doze slot (latched with base_start)
+   * - base_touch
+     - 1
+     - out
+     - a touched node was seen in a doze readout (pulse)
+   * - base_touch_node
+     - 11
+     - out
+     - its node
+   * - frame_current
+     - 1
+     - in
+     - delta frame written now (0 or 1); the other is the previous
+   * - frame port
+     - see 3.8
+     - out
+     - access to the delta frames
+   * - touch_threshold, base_shift
+     -
+     - in
+     - registers
 
 3.8 Image engine
 ----------------
 
 The image engine owns the two delta-frame macros. The baseline tracker reaches them through the frame port,
-which the scheduler grants only while the image engine is idle.
+which the scheduler grants only while the image engine is idle. The image engine's signals are given in the
+following table.
 
-====================  =====  ==========  ==============================================================
-Signal                Width  Direction   Meaning
-====================  =====  ==========  ==============================================================
-frame_enable          1      base>image  an access this cycle
-frame_write           1      base>image  write (else read)
-frame_select          1      base>image  macro 0 or 1
-frame_address         9      base>image  word n >> 2
-frame_write_data      64     base>image  four deltas, node n & 3 in bits 16 (n & 3) + 15 : 16 (n & 3)
-frame_read_data       64     image>base  valid in the second cycle after the read
-image_start           1      sched>image scan frame frame_current (pulse)
-image_busy            1      image>sched running
-image_cycles          16     image>regs  cycles of the last run, valid at image_done
-image_done            1      image>regs  the run is over and its reports are pushed or dropped (pulse)
-report_space          5      regs>image  free report FIFO entries
-report_push           1      image>regs  push report_data (pulse, consecutive cycles for one frame)
-report_data           48     image>regs  report, byte 0 in bits 7:0
-report_overflow       1      image>regs  a frame's reports were dropped (pulse)
-tracks_clear          1      sched>image forget every track and what the host has seen (pulse)
-touch_threshold, track_distance, z_shift  in  registers
-====================  =====  ==========  ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 12 57
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - frame_enable
+     - 1
+     - base>image
+     - an access this cycle
+   * - frame_write
+     - 1
+     - base>image
+     - write (else read)
+   * - frame_select
+     - 1
+     - base>image
+     - macro 0 or 1
+   * - frame_address
+     - 9
+     - base>image
+     - word n >> 2
+   * - frame_write_data
+     - 64
+     - base>image
+     - four deltas, node n & 3 in bits 16 (n & 3) + 15 : 16 (n & 3)
+   * - frame_read_data
+     - 64
+     - image>base
+     - valid in the second cycle after the read
+   * - image_start
+     - 1
+     - sched>image
+     - scan frame frame_current (pulse)
+   * - image_busy
+     - 1
+     - image>sched
+     - running
+   * - image_cycles
+     - 16
+     - image>regs
+     - cycles of the last run, valid at image_done
+   * - image_done
+     - 1
+     - image>regs
+     - the run is over and its reports are pushed or dropped (pulse)
+   * - report_space
+     - 5
+     - regs>image
+     - free report FIFO entries
+   * - report_push
+     - 1
+     - image>regs
+     - push report_data (pulse, consecutive cycles for one frame)
+   * - report_data
+     - 48
+     - image>regs
+     - report, byte 0 in bits 7:0
+   * - report_overflow
+     - 1
+     - image>regs
+     - a frame's reports were dropped (pulse)
+   * - tracks_clear
+     - 1
+     - sched>image
+     - forget every track and what the host has seen (pulse)
+   * - touch_threshold, track_distance, z_shift
+     -
+     - in
+     - registers
 
 3.9 Memory wrappers and BIST
 ----------------------------
@@ -316,7 +509,38 @@ PERF_WORK_CYCLES counts).
 4. Clocks, gating and resets
 ============================
 
-4.1 Clock gating
+4.1 Clocks and modes
+--------------------
+
+The clocks of each timing mode are given in the following table. Setup uncertainty is 3% of each period and
+hold uncertainty 50 ps, with 5% OCV on cells and nets in all modes.
+
+=============  ============  ==============  ==========  =================================================
+Clock          Source pin    func and doze   shift       Domain
+=============  ============  ==============  ==========  =================================================
+clk            clk           8.680 ns        50 ns       the core
+afe_clk{i}     lnk{i}_clk    34.72 ns        on clk      front end of link i, for i = 0 also drv_*
+spi_sck        spi_sck       100 ns          on clk      SPI shift register
+=============  ============  ==============  ==========  =================================================
+
+The modes are given in the following table. Each mode has its own SDC file, constraints/firefinch_MODE.sdc.
+
+======  =====================  ==================================================================
+Mode    test_mode, scan_en     Constraints
+======  =====================  ==================================================================
+func    0, 0                   every clock at its functional period, pin budgets of the interface
+                               specification (section 1.2)
+doze    0, 0                   the same as func, because doze changes only which gates open
+shift   1, 1                   clk is the only clock, the test clock muxes put the link and SPI
+                               domains on it, scan_in and scan_out have 10 ns budgets, the
+                               functional outputs are not timed
+======  =====================  ==================================================================
+
+Every crossing between clk, afe_clk{i} and spi_sck passes a synchronizer or a Gray-coded pointer and is
+bounded by a maximum delay of one clk period (8.68 ns). Its hold is not checked, because the clocks share no
+edge.
+
+4.2 Clock gating
 ----------------
 
 The clk tree has a root gate and, behind it, one gate per unit (link back ends and merger, noise estimator,
@@ -326,11 +550,586 @@ interrupt, the scheduler, the driver control's clk side, panel sync detection, t
 link clock monitors. The scheduler drives the unit and lane enables, each ORed with the BIST run flag, and the
 root enable is the OR of all of them.
 
-4.2 Reset tree
+The gates are given in the following table with the times at which the scheduler opens them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Gate
+     - Serves
+     - Open while
+   * - u_root_gate
+     - every gate below
+     - any enable below is high
+   * - u_link_gate
+     - link back ends, merger
+     - a slot is collected, waiting, offered or read out
+   * - g_lane_gate[l].u_gate
+     - lane l and its two macros
+     - the link gate is open, in doze only for the lane of the drive frequency (drive frequency >> 1)
+   * - u_noise_gate
+     - noise estimator and its macro
+     - a readout outside doze and its judgement
+   * - u_base_gate
+     - baseline tracker and its macro
+     - a drive-slot readout, its judgement and its pass
+   * - u_image_gate
+     - image engine, tracking, both delta-frame macros
+     - the image engine runs or the baseline gate is open, and for the tracks_clear pulse after BIST
+   * - u_bist_gate
+     - BIST controller
+     - BIST runs
+
+The image gate follows the baseline gate as well as the image run, because the baseline tracker reaches the
+delta-frame macros through the image engine, whose clock also drives them and their read capture. Each enable
+stays high for eight cycles after its last use, so that a pulse leaving a gated unit has ended before its
+clock stops.
+
+Every gated leaf is two gates deep (root, then unit or lane), while the always-on leaves are not gated. The
+clock tree balances both branches, because the scheduler and the register file exchange single-cycle signals
+with every gated unit.
+
+4.3 Reset tree
 --------------
 
 rst_n feeds one tsc_rstsync for each clock domain. The clk data path reset is rst_n combined with the core
-reset pulse; each afe_clk{i} reset is rst_n combined with the core reset pulse and LINK_CTRL.reset[i], and has
+reset pulse. Each afe_clk{i} reset is rst_n combined with the core reset pulse and LINK_CTRL.reset[i], and has
 one synchronizer in afe_clk{i} for the front end and one in clk for the back end. The spi_sck frame state is
 reset asynchronously by spi_cs_n high, and the SPI request port by rst_n, which the host releases while the
 SPI clock is still. In test mode every tsc_rstsync output is held inactive.
+
+5. Pipeline and cycle budgets
+=============================
+
+Figures marked RTL in this section are counted cycle by cycle in the RTL. The others are planned budgets. The
+bench measures the three limited figures at the pads and through the performance counters (FIGURE lines
+demod_msps, hop_cycles and image_cycles).
+
+5.1 Sample timing
+-----------------
+
+A link carries one nibble per lnk{i}_clk cycle, and a link clock cycle lasts four clk cycles. The sample
+stream in clk cycles is given in the following table.
+
+=============================  ==============================  ==================
+Quantity                       Derivation                      clk cycles
+=============================  ==============================  ==================
+one sample on one link         4 nibbles x 4 cycles            16
+one sample set on one link     36 samples x 16                 576
+one slot                       N x 576, N = 2 to 16            1,152 to 9,216
+one sample from four links     16 / 4                          4
+one sample in the lanes        two frequencies in turn         2
+=============================  ==============================  ==================
+
+The lanes therefore retire samples at twice the rate at which the four links deliver them. The spare half of
+the lane capacity drains the backlog that builds up in the link FIFOs during a readout.
+
+5.2 Readout
+-----------
+
+At the end of a slot each lane reads 288 words (144 channels at two frequency bits), one word a cycle. The
+noise macro has one port, and it is read and written once per channel. Those are two accesses for the two
+words of a channel, and the noise estimator keeps pace with the readout at one channel per two cycles. The
+readout events, counted from readout_start (RTL), are given in the following table.
+
+=================================================================  =======
+Event                                                              Cycle
+=================================================================  =======
+last sample of the slot enters the lanes (sample_valid)            -11
+readout_start (registered in the scheduler)                        0
+first read on port A of the accumulator macros                     1
+first readout_valid (read capture and four tsc_logpower stages)    7
+last readout_valid                                                 294
+slot_advance, which releases the next slot's samples               297
+last noise word written                                            297
+first sample of the next slot enters the lanes                     300
+noise_done with the frequency choice                               301
+=================================================================  =======
+
+5.3 Slot balance
+----------------
+
+Back-to-back slots require the lanes to retire a slot's samples and read it out within the slot's own length.
+The settling of the last accumulate write, the readout up to slot_advance and the restart of the back ends
+hold samples off the lanes for 311 cycles between the last sample of one slot and the first of the next
+(section 5.2). That is 309 cycles more than the normal spacing of two. The balance per slot is given in the
+following table.
+
+=====  ===========  ===================================  ==========
+N      Slot         Lane cycles, 2 x 144 N + 309         Spare
+=====  ===========  ===================================  ==========
+1      576          597                                  -21
+2      1,152        885                                  267
+16     9,216        4,917                                4,299
+=====  ===========  ===================================  ==========
+
+Back to back, one-set slots would fall 21 cycles further behind with each slot. SLOT_SETS therefore starts at
+2. At N = 2 the lanes are busy for 77% of the slot.
+
+5.4 Link FIFO depth
+-------------------
+
+The samples of the next slot wait in the link FIFO from the end of a slot until slot_advance. For the latest
+link that wait is 321 to 329 cycles from the capture of its last nibble (steps 1 and 2 of the hop budget in
+section 5.6, and 298 cycles to the first read after slot_advance). At one sample per 16 cycles the backlog
+reaches 19 to 20 entries. The FIFO holds 32, which leaves 12 entries (192 cycles) for a link whose sets start
+ahead of the latest link's. Back-to-back slots therefore need the set starts of all four links within one
+window of 48 nibbles, a tighter bound than the set tags need (interface specification, section 3.2). A full
+FIFO drops the sample and makes the slot invalid for the link.
+
+After slot_advance the merger serves each of the four links every eight cycles, while each link adds a sample
+every 16. Each backlog thus falls by one entry per 16 cycles and is gone about 320 cycles later, within the
+spare time of section 5.3.
+
+5.5 Data widths
+---------------
+
+The widths of the data path follow from the sample and reference ranges, as given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Quantity
+     - Range
+     - Width
+   * - sample
+     - -32768 to 32767
+     - 16 bits signed
+   * - reference value
+     - -2047 to 2047 (quarter-wave table T)
+     - 12 bits signed
+   * - product
+     - at most 32768 x 2047 = 67,076,096 in magnitude, below 2^26
+     - 27 bits signed, formed in 28
+   * - accumulator
+     - one product per set and word and at most 16 sets, at most 1,073,217,536 in magnitude, below 2^30
+     - 32 bits signed, one bit spare
+   * - normalized I and Q
+     - below 2^12
+     - 12 bits
+   * - P
+     - below 2 x 2^24
+     - 25 bits
+   * - log power lp
+     - 4 e + f + 8 s is at most 4 x 24 + 3 + 8 x 18 = 243, below the clamp at 255
+     - 8 bits
+   * - noise average
+     - field width of section 1
+     - 8 bits (6 at five lanes)
+   * - frequency sum
+     - at most 144 x 255 = 36,720
+     - 16 bits
+   * - mag before RAW_SHIFT
+     - at most 1.5 x 2^30
+     - 31 bits
+   * - raw value, baseline
+     - saturated to 0 to 65535
+     - 16 bits
+   * - delta
+     - saturated to 16 bits signed
+     - 16 bits signed
+   * - centroid weight W
+     - at most 9 x 32767 = 294,903
+     - 19 bits
+   * - centroid fraction
+     - abs(Dx) < W because the centre weight is positive, and 16 abs(Dx) / W < 16
+     - 4 bits and sign
+
+A bound taken from the 28-bit product width alone (2^27 x 16 = 2^31) would just overflow a 32-bit signed
+accumulator. The 32-bit width rests on the reference magnitude being at most 2047.
+
+5.6 Hop latency
+---------------
+
+The hop latency runs from the last nibble of the listen slot at the link pads to the new drv_freq at its
+pads. The RTL count starts at the lnk{i}_clk edge that captures that nibble. The nibble is at its pad up to
+19.72 ns (2.3 cycles) before that edge, because it is valid from 15 ns after the previous edge. The budget is
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 58 12 24
+
+   * - Step
+     - Path
+     - Planned
+     - RTL
+   * - 1
+     - nibble capture, sample assembly, FIFO write, Gray pointer synchronizer and empty flag (two link clock
+       cycles, then three clk edges)
+     - 10
+     - 10 to 12
+   * - 2
+     - back end, merger wait behind the other links' last samples (up to six cycles), lane pipeline, three
+       quiet cycles before readout_start
+     - 15
+     - 13 to 19
+   * - 3
+     - readout of 288 words, squarer, log2, noise update and noisy count (section 5.2)
+     - 300
+     - 298
+   * - 4
+     - minimum tree, hop test and the scheduler's decision
+     - 4
+     - 4
+   * - 5
+     - descriptor offer, request toggle, three afe_clk0 edges into the output register, output pad
+     - 16
+     - 11 to 15
+   * -
+     - total (limit 384 clk cycles)
+     - 345
+     - 336 to 348
+
+With the 2.3 cycles ahead of the capture edge the RTL stays below 351 cycles, 33 cycles inside the limit.
+
+The count assumes that the first drive slot is offered as soon as the hop is chosen. With CTRL.sync = 1 that
+slot also waits for pnl_hsync, which may come a display line later. The new drv_freq must then be applied as
+soon as the hop is chosen, while drv_slot is low, and only the slot itself waits for pnl_hsync.
+
+5.7 Image engine
+----------------
+
+The image engine reads three 64-bit words (rows y - 1, y + 1 and y, four nodes each) for each group of four
+nodes. Its cycles per frame (RTL, worst case) are given in the following table.
+
+=================================  ===========  ================================================================
+Step                               Cycles       Derivation
+=================================  ===========  ================================================================
+scan reads                         1,080        360 groups x 3 words
+flush group                        3            one group of three cycles without reads
+pipeline drain                     3            issue, consume and collect stages
+centroid divisions after the scan  100 at most  5 cycles per axis, two axes for each of ten peaks, overlapping
+                                                the scan
+track matching                     120 at most  ten active tracks, each with ten pair distances, a drain cycle and
+                                                a decision
+track creation                     11           one cycle per peak and one more
+report check and pushes            11 at most   one check, one push per reported track
+start and finish                   2
+total                              1,330        limit 1,600
+=================================  ===========  ================================================================
+
+The plan allowed about 1,250 cycles. The RTL needs at most 1,330, which leaves 270 cycles.
+
+6. Memories
+===========
+
+6.1 Macro use
+-------------
+
+The twelve macros and their use are given in the following table. Instances are inside u_core, and each macro
+is u_macro inside its wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 13 23 12 18
+
+   * - Wrapper instance
+     - Macro
+     - Words used
+     - Word layout
+     - Ports used
+     - Enabled
+   * - g_lane[l].u_lane.u_inphase (four)
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 288, at 0 to 143 and 256 to 399
+     - I accumulator of word {frequency bit, channel}, 32 bits signed
+     - A reads, B writes, A for BIST
+     - A for an accumulate read (sets after the first) and each readout word, B for each accumulate write
+   * - g_lane[l].u_lane.u_quadrature (four)
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 288, as above
+     - Q accumulator, as above
+     - as above
+     - as above
+   * - u_noise.u_averages
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 144, at the channel
+     - 2 x NUM_LANES averages, frequency f in bits W f + W - 1 to W f for field width W
+     - A
+     - one read and, in a valid slot, one write per channel during a readout
+   * - u_base.u_baselines
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 360, at 36 g to 36 g + 35 for group g
+     - four baselines, node n in word n >> 2, bits 16 (n & 3) + 15 to 16 (n & 3)
+     - A
+     - reads in a drive-slot readout (writes too when seeding) and in the 36-word pass
+   * - u_image.g_frame[m].u_frame (two)
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 360, as the baselines
+     - four deltas, 16 bits signed, laid out as the baselines
+     - A
+     - frame-port accesses of the baseline tracker and the image engine's scan reads
+
+6.2 Macro timing
+----------------
+
+A macro read takes 6.6 ns from the clock pin at the slow corner. The address, data and enable inputs need up
+to 1.05 ns of hold at the slow corner and 0.18 ns at the fast corner. Each macro's clock pins therefore take
+the unit's gated clock ahead of its register leaves, so that they arrive 0.5 to 1.0 ns before the registers
+that face the macro. Every read port feeds a register directly, and the rest of the input hold is fixed by
+buffering. The resulting slow-corner budgets are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Path
+     - Budget
+     - Left
+   * - read, macro clock to capture register
+     - 8.68 period - 0.26 uncertainty + 0.5 lead - 6.6 x 1.05 derate
+     - 1.99 ns for wire and setup
+   * - macro input hold
+     - 1.05 hold - 0.5 lead
+     - at most 0.55 ns to buffer
+   * - macro input setup
+     - 8.68 period - 0.26 uncertainty - 1.0 lead
+     - 7.42 ns for the launch path
+
+Each bound is taken at the lead that hurts it, and the whole 0.5 to 1.0 ns range is safe. The Liberty tables
+reach 1.38 ns of hold on the address at their largest input slew, and sign-off checks hold at both corners
+with the slews of the routed design.
+
+6.3 Enables
+-----------
+
+The wrappers hold MEN low whenever a port is not accessed (section 3.9), also in cycles in which the unit's
+clock runs. An idle macro then draws only its clock-pin power and leakage, and its unit gate stops the clock
+pins as well. The BIST inputs take over port A only while bist_enable is high. Port B of the accumulator
+macros only writes, and its read data are left open.
+
+7. Floorplan
+============
+
+7.1 Die, pad ring and core
+--------------------------
+
+The pad cells' inner edge lies 320 um inside the die edge (70 um seal ring offset, 70 um bond pad, 180 um pad
+cell). The core ring needs 50 um more, and the core starts 370 um inside the die on each side. The ring takes
+40 um of those 50 um (5 um offset, two 15 um rings and 5 um between them). The outline is given in the
+following table.
+
+==========  ===================  ==============  ======================================================
+Outline     Width                Height          Derivation
+==========  ===================  ==============  ======================================================
+core        about 3,300 um       1,451.52 um     the 1,450 um of rows in section 7.3, rounded up to 384
+                                                 rows of 3.78 um, and 53% utilization (section 7.5)
+die         about 4,040 um       2,192 um        core + 2 x 370 um, rounded up to 1 um
+==========  ===================  ==============  ======================================================
+
+7.2 Pad order
+-------------
+
+The 66 pads are placed as given in the following table. South is the long edge, and the link pads keep the
+previous part's order there, because the flex is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 8 28
+
+   * - Edge
+     - Order
+     - Pads
+     - Placement
+   * - south, west to east
+     - for links 0, 1, 2 and 3 in turn: lnk{i}_d[0], lnk{i}_d[1], lnk{i}_clk, lnk{i}_d[2], lnk{i}_d[3],
+       lnk{i}_frm
+     - 24
+     - 90 um pitch, each link's six pads centred on its lane column
+   * - west, south to north
+     - VDD, VSS, drv_slot, drv_grp[0] to drv_grp[3], VSS, VDD, drv_freq[0] to drv_freq[3], clk, rst_n,
+       IOVSS, IOVDD
+     - 17
+     - 88 um pitch from the south corner
+   * - north, west to east
+     - pnl_vsync, pnl_hsync, test_mode, scan_en, scan_in[0] to scan_in[3], VDD, VSS, scan_out[0] to
+       scan_out[3]
+     - 14
+     - 180 um pitch, the supply pair astride the die's centre line
+   * - east, south to north
+     - VSS, VDD, spi_sck, spi_cs_n, VDD, VSS, spi_mosi, spi_miso, host_irq, IOVDD, IOVSS
+     - 11
+     - 120 um pitch from the south corner
+
+The driver pads sit at the south end of the west edge, next to link 0, so that afe_clk0 reaches them in a
+short route. A pad is 80 um wide, and the west and east edges are 1,552 um long between the corner cells. The
+west edge, the fullest, uses 16 x 88 + 80 = 1,488 um of it. Its supply pads are centred 362, 450, 978 and
+1,066 um above the die's south edge, those of the east edge 362, 482, 842 and 962 um, all below the die's
+mid-height of 1,096 um. Four of the five core supply pairs therefore feed the lower half of the core, where
+the lanes and accumulator macros draw most current.
+
+7.3 Core rows
+-------------
+
+The macros' pins all lie on one long edge (Metal2), and the macros block Metal1 to Metal4. The core is
+arranged in rows from south to north, as given in the following table. Areas and densities are taken at the
+planned cell counts and 19.7 um2 per cell, before scan, clock tree and repair. The first placement run
+corrects them (runs/).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 9 9 35 20 14
+
+   * - Row
+     - Height
+     - Bottom
+     - Content
+     - Area for cells
+     - Density
+   * - link strip
+     - 100 um
+     - 0 um
+     - four link front ends, each under its six pads, merger at the centre
+     - 3,300 x 60 um under the Q row's halos, 198,000 um2
+     - 5,600 cells, 56%
+   * - Q row
+     - 220 um
+     - 100 um
+     - four 2P macros (Q accumulators of lanes 0 to 3), orientation MX, pins facing north
+     -
+     -
+   * - lane channel
+     - 360 um
+     - 320 um
+     - each lane's logic and reference slice in a 685 um column between its two macros
+     - 685.49 x 280 um per lane, 191,900 um2
+     - 5,100 cells a lane, 52%
+   * - I row
+     - 220 um
+     - 680 um
+     - four 2P macros (I accumulators), orientation R0, pins facing south
+     -
+     -
+   * - middle logic
+     - 358 um
+     - 900 um
+     - noise estimator and scheduler (west), baseline tracker and image engine (centre), SPI and
+       registers (east), BIST, clk root at the centre
+     - 3,300 x 278 um, 917,400 um2
+     - 11,200 cells, 24%
+   * - north row
+     - 192 um
+     - 1,258 um
+     - noise, baseline, frame 0 and frame 1 macros from the west, orientation R0, pins facing south
+     -
+     -
+
+The middle logic takes whatever the other rows leave, at least 300 um. The north row is the 1P macro's height
+(section 7.4) rounded up to 1 um.
+
+7.4 Macro rows and crossings
+----------------------------
+
+The 2P macro is 685.49 x 219.77 um and the 1P macro 784.48 x 191.34 um. Macros keep 40 um halos. Each lane's
+two macros are centred in its column, a quarter of the core width (825 um at 3,300 um). Neighbouring 2P
+macros are therefore 825 - 685.49 = 139.51 um apart, 59.51 um outside their halos, and the outer ones
+69.76 um from the core edge.
+
+Metal5 runs horizontally in this kit, so no signal crosses a macro row from north to south over the macros.
+The merger's sample bus (36 signals) crosses the Q row, and each lane's 90 signals to and from the middle
+logic (readout, increments, BIST bus) cross the I row. They use the gaps between the macros on Metal2 and
+Metal4. A 139.51 um gap holds 290 vertical tracks per layer at the 0.48 um pitch, against about 180 signals of
+the two lanes beside it.
+
+The four 1P macros of the north row stand flush with the core's sides and share the rest as three equal gaps,
+54.03 um each at 3,300 um. The row needs a core of at least 4 x 784.48 + 3 x 40 = 3,257.92 um. In a narrower
+core the north row splits, and its two east macros (the delta frames) move to the east end of the middle
+logic.
+
+7.5 Utilization and outline
+---------------------------
+
+Utilization is the standard-cell area at synthesis plus the macro area, over the core area. It leaves out the
+pads and the cells that later stages add. Until RTL freeze the core width follows each synthesis at 53%
+utilization, and at RTL freeze the width found then fixes the outline. The figures are given in the following
+table.
+
+=======================================  ==============================================================
+Quantity                                 Value
+=======================================  ==============================================================
+macro area                               8 x 150,650 + 4 x 150,102 = 1,805,611 um2
+standard-cell area                       from the first synthesis run (runs/)
+planned standard-cell area               37,000 cells x 19.7 um2 = 728,900 um2
+core width at 53%                        (728,900 + 1,805,611) / 0.53 / 1,451.52 = 3,295 um
+smallest width for one north row         3,257.92 um, reached with 700,700 um2 of cells (35,600 cells)
+=======================================  ==============================================================
+
+8. Power
+========
+
+8.1 Operating states and targets
+--------------------------------
+
+The power targets are shares of full-load power, standard cells and SRAMs together, at the slow corner. They
+are measured on the routed netlist with extracted parasitics and the bench's activity, and the full-load, doze
+and idle runs use the same panel timing. The states are given in the following table.
+
+=============  ==========================================================================  ===========
+State          Activity                                                                    Target
+=============  ==========================================================================  ===========
+full load      all four links streaming, eight frequencies, back-to-back slots, image      reference
+               engine every frame (the bench's workload run)
+doze           one drive slot of DOZE_GROUP per frame at the drive frequency, one lane     at most 30%
+               gate open with both its macros, no noise estimator and no image run
+idle           clk running between frames with the root gate closed                        at most 12%
+=============  ==========================================================================  ===========
+
+No result is measured yet (runs/). In idle only the always-on branch, the clk tree up to the root gate and the
+link front ends stay clocked, besides leakage. The front ends run on afe_clk{i} because the drivers keep
+streaming, and only their FIFO writes stop between slots. At 125 C the leakage of the twelve macros and this
+front-end activity count against the idle budget, since neither is gated.
+
+8.2 Power grid
+--------------
+
+The power grid is given in the following table (flow/pdn.tcl). The ring connects to all ten core supply pads.
+
+=================  ============================================================  =======================
+Layer              Use                                                           Size
+=================  ============================================================  =======================
+TopMetal2          core ring, horizontal mesh stripes                            ring 15 um, stripes
+                                                                                 6 um at 60 um pitch
+TopMetal1          core ring, vertical mesh stripes                              as TopMetal2
+Metal5             straps across the macros to their VDD!, VDDARRAY! and VSS!    2 um at 20 um pitch
+                   pins on Metal4
+Metal1             standard-cell rails along the rows                            0.44 um
+Metal2 to Metal5   signals                                                       routing tracks
+=================  ============================================================  =======================
+
+8.3 IR drop
+-----------
+
+The static drop is allowed 2% per rail at 1.25 times full-load power. The drop scales with the current, so
+sign-off applies 2% / 1.25 = 1.6% at full-load power. The chip is signed off flat, and the whole 1.6% belongs
+to this level. The ten core pads feed the ring, and four of their pairs lie next to the lane rows, where the
+full-load current and the routing congestion meet. The full-load power, and with it the pad currents, come
+from the first power run (runs/).
+
+9. Test
+=======
+
+9.1 Scan
+--------
+
+Scan uses four chains, balanced within one flop and stitched in placement order, on the dedicated pads
+scan_in[3:0] and scan_out[3:0]. They shift at 20 MHz (50 ns) on clk. Each chain holds a quarter of the scan
+flops, which the scan run gives (runs/), and one load takes the chain length times 50 ns. The macros are not
+in the chains.
+
+In test mode (test_mode high) the link and SPI domains run on clk through tsc_clkmux, the clock gates are open
+while scan_en is high, and the tsc_rstsync outputs and the SPI resets are held inactive. The first stage of
+each synchronizer stays out of the chains, and no chain ends on one. The functional outputs toggle with the
+chains' contents during shift and are not timed. A shift simulation through all four chains on the final
+netlist checks the chains.
+
+9.2 Memory BIST
+---------------
+
+Memory BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) on all twelve macros at
+once through port A's BIST inputs. Each wrapper compares its own read data against the background and keeps a
+sticky fail bit, which appears in BIST_FAIL. A run takes 10 x 512 accesses and two idle cycles after each of
+the six elements, 5,132 clk cycles (44.5 us). BIST is started from a register, is refused unless the scheduler
+is idle and opens all gates while it runs. The frame after it seeds all groups and the noise averages.

@@ -499,6 +499,7 @@ module tsc_core #(
         .noise_drive     (noise_drive),
         .noise_seed      (noise_seed),
         .noise_update    (noise_update),
+        .noise_links     (base_links),
         .noise_shift     (noise_shift),
         .noise_threshold (noise_threshold),
         .noisy_count     (noisy_count),

@@ -18,6 +18,7 @@ module tsc_noise #(
     input  logic [3:0]             noise_drive,
     input  logic                   noise_seed,
     input  logic                   noise_update,
+    input  logic [3:0]             noise_links,
     input  logic [2:0]             noise_shift,
     input  logic [7:0]             noise_threshold,
     input  logic [7:0]             noisy_count,
@@ -52,6 +53,7 @@ module tsc_noise #(
     logic [3:0] slot_drive;
     logic       slot_seed;
     logic       slot_update;
+    logic [3:0] slot_links;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -59,11 +61,13 @@ module tsc_noise #(
             slot_drive  <= '0;
             slot_seed   <= 1'b0;
             slot_update <= 1'b0;
+            slot_links  <= '0;
         end else if (noise_start) begin
             slot_listen <= noise_listen;
             slot_drive  <= noise_drive;
             slot_seed   <= noise_seed;
             slot_update <= noise_update;
+            slot_links  <= noise_links;
         end
     end
 
@@ -136,6 +140,23 @@ module tsc_noise #(
     // ------------------------------------------------------------------------
     logic [63:0]           new_word;
     logic signed [WIDTH:0] difference [FREQS];
+    logic [1:0]            compute_link;
+    logic                  compute_enabled;
+
+    // Channels of a disabled link keep their averages and are not counted
+    always_comb begin
+        if (compute_channel < 8'd36) begin
+            compute_link = 2'd0;
+        end else if (compute_channel < 8'd72) begin
+            compute_link = 2'd1;
+        end else if (compute_channel < 8'd108) begin
+            compute_link = 2'd2;
+        end else begin
+            compute_link = 2'd3;
+        end
+    end
+
+    assign compute_enabled = slot_links[compute_link];
 
     always_comb begin
         new_word = '0;
@@ -145,7 +166,9 @@ module tsc_noise #(
             average       = word[WIDTH*f +: WIDTH];
             level         = power[8*f + DROP +: WIDTH];
             difference[f] = $signed({1'b0, level}) - $signed({1'b0, average});
-            if (slot_update && slot_seed && slot_listen) begin
+            if (!compute_enabled) begin
+                new_word[WIDTH*f +: WIDTH] = average;
+            end else if (slot_update && slot_seed && slot_listen) begin
                 new_word[WIDTH*f +: WIDTH] = level;
             end else if (!slot_update || slot_seed || (!slot_listen && (f == int'(slot_drive)))) begin
                 new_word[WIDTH*f +: WIDTH] = average;
@@ -168,6 +191,7 @@ module tsc_noise #(
     end
 
     logic        store;
+    logic        store_enabled;
     logic [7:0]  store_channel;
     logic [63:0] store_word;
     logic        judge;
@@ -177,6 +201,7 @@ module tsc_noise #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             store         <= 1'b0;
+            store_enabled <= 1'b0;
             store_channel <= '0;
             store_word    <= '0;
             judge         <= 1'b0;
@@ -187,9 +212,10 @@ module tsc_noise #(
             judge      <= compute & ~slot_listen & ~slot_seed;
             store_last <= compute & (compute_channel == 8'(LAST));
             if (compute) begin
+                store_enabled <= compute_enabled;
                 store_channel <= compute_channel;
                 store_word    <= new_word;
-                channel_noisy <= |over;
+                channel_noisy <= compute_enabled && (|over);
             end
         end
     end
@@ -257,7 +283,7 @@ module tsc_noise #(
             for (int f = 0; f < FREQS; f++) begin
                 sum[f] <= '0;
             end
-        end else if (store && slot_listen) begin
+        end else if (store && store_enabled && slot_listen) begin
             for (int f = 0; f < FREQS; f++) begin
                 sum[f] <= sum[f] + (16'(store_word[WIDTH*f +: WIDTH]) << DROP);
             end

@@ -171,6 +171,8 @@ module tsc_sched #(
     logic [3:0]  next_reset_hit;
     logic [1:0]  issue_sequence;
     logic        hsync_seen;
+    logic        drive_issued;
+    logic        first_drive;
 
     logic       image_running;
     logic [2:0] image_step;
@@ -211,7 +213,8 @@ module tsc_sched #(
 
     assign room          = !collect_valid || (collect_started && !next_valid);
     assign issue_allowed = frame_active && !frame_abandon && !mode_stop && !link_reset[0]
-                        && !descriptor_valid && room && !advance_now && (!sync || hsync_seen);
+                        && !descriptor_valid && room && !advance_now
+                        && (!sync || hsync_seen || first_drive);
     assign issue_listen  = issue_allowed && listen_pending;
     assign issue_drive   = issue_allowed && !listen_pending && !listen_wait && (pending != 10'd0);
 
@@ -252,6 +255,10 @@ module tsc_sched #(
             descriptor_valid <= 1'b0;
         end
     end
+
+    // The first drive slot follows the listen slot's choice without waiting
+    // for pnl_hsync, so that a hop reaches the drivers within 384 cycles.
+    assign first_drive = !frame_doze && !listen_pending && !drive_issued;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -611,6 +618,16 @@ module tsc_sched #(
     assign frame_drop     = frame_active && frame_abandon && work_idle;
     assign frame_complete = frame_active && !frame_abandon && work_idle
                          && !listen_pending && !listen_wait && (pending == 10'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drive_issued <= 1'b0;
+        end else if (frame_begin) begin
+            drive_issued <= 1'b0;
+        end else if (issue_drive) begin
+            drive_issued <= 1'b1;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
