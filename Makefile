@@ -1,0 +1,94 @@
+# ============================================================================
+# Makefile : Firefinch-TSC build, flow and checks
+# ============================================================================
+
+SHELL     := /bin/bash
+FLOW      := build/flow
+OPENROAD  := openroad -no_init -no_splash -threads 4 -exit
+YOSYS     := yosys -q
+RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC       := $(wildcard constraints/*.sdc)
+LIBRARY   := flow/config.tcl flow/lib.tcl
+
+.PHONY: all synth floorplan scan place check check-cases early layout model bench ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes.  Each stamp holds
+# the inputs' sha256 and is rewritten only when that differs, so that make
+# sees a new date on the stamp only then.
+inputs_synth     := flow/synth.tcl flow/config.tcl design.json $(RTL)
+inputs_floorplan := flow/floorplan.tcl $(LIBRARY) $(FLOW)/synth.v
+inputs_pads      := flow/pads.tcl $(LIBRARY) $(FLOW)/floorplan.odb
+inputs_macros    := flow/macros.tcl $(LIBRARY) $(FLOW)/pads.odb
+inputs_pdn       := flow/pdn.tcl $(LIBRARY) $(FLOW)/macros.odb
+inputs_scan      := flow/scan.tcl $(LIBRARY) $(FLOW)/pdn.odb
+inputs_place     := flow/place.tcl $(LIBRARY) $(FLOW)/scan.odb $(SDC)
+
+$(FLOW)/%.stamp: FORCE
+	@mkdir -p $(FLOW)
+	@sum=$$(sha256sum $(inputs_$*) 2>/dev/null | sha256sum); \
+	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$sum" > $@; fi
+
+.PRECIOUS: $(FLOW)/%.stamp
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(FLOW)/synth.v: $(FLOW)/synth.stamp
+	$(YOSYS) -l $(FLOW)/synth.log -c flow/synth.tcl
+
+$(FLOW)/%.odb: $(FLOW)/%.stamp
+	$(OPENROAD) -log $(FLOW)/$*.log flow/$*.tcl
+
+# Each stamp is taken once the stage before it is up to date.
+$(FLOW)/floorplan.stamp: $(FLOW)/synth.v
+$(FLOW)/pads.stamp:      $(FLOW)/floorplan.odb
+$(FLOW)/macros.stamp:    $(FLOW)/pads.odb
+$(FLOW)/pdn.stamp:       $(FLOW)/macros.odb
+$(FLOW)/scan.stamp:      $(FLOW)/pdn.odb
+$(FLOW)/place.stamp:     $(FLOW)/scan.odb
+
+synth:     $(FLOW)/synth.v
+floorplan: $(FLOW)/pdn.odb
+scan:      $(FLOW)/scan.odb
+place:     $(FLOW)/place.odb
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check: $(FLOW)/place.odb
+	python3 flow/check_floorplan.py $(FLOW)/place.odb
+
+# The check must fail on a database broken in four known ways.
+check-cases: $(FLOW)/place.odb
+	$(OPENROAD) -log $(FLOW)/bad_floorplan.log tests/cases/bad_floorplan.tcl
+	! python3 flow/check_floorplan.py $(FLOW)/bad_floorplan.odb > $(FLOW)/bad_floorplan.txt
+	grep -q "^FAIL macros/orientation/.*lane.0.*quadrature" $(FLOW)/bad_floorplan.txt
+	grep -q "^FAIL pins/south" $(FLOW)/bad_floorplan.txt
+	grep -q "^FAIL keepout/u_core.u_noise" $(FLOW)/bad_floorplan.txt
+	grep -q "^FAIL scan/chain2" $(FLOW)/bad_floorplan.txt
+	@echo "check_floorplan.py fails on tests/cases/bad_floorplan.tcl as expected"
+
+early: $(FLOW)/place.odb
+	signoff run signoff/firefinch.toml --early $(FLOW)/place.odb
+
+# Legal placement, macros and a connected grid on the placed database
+layout: $(FLOW)/place.odb
+	signoff run signoff/firefinch.toml --only placement,macros,grid
+
+model:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+bench:
+	signoff run signoff/firefinch.toml --only design,bench
+
+ci: check check-cases early layout
+	signoff run signoff/firefinch.toml --only lock,design,bench
+
+clean:
+	rm -rf $(FLOW)

@@ -1,0 +1,63 @@
+# ============================================================================
+# firefinch_shift.sdc : scan shift mode constraints
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+set clk_period  50.000
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+# The link and SPI domains run on clk through the test clock muxes.
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 1.50 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Shift: test clock muxes on clk, clock gates open, scan flops on scan data
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ============================================================================
+# Ports
+# ============================================================================
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+set outside [at_mean_arrival clk]
+set_input_delay  {*}$outside -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0.0  [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0  [get_ports {scan_out[*]}]
+
+# ============================================================================
+# Functional pins
+# ============================================================================
+
+set inputs [get_ports {lnk*_d[*] lnk*_frm spi_mosi spi_cs_n pnl_vsync pnl_hsync}]
+# The tester holds the functional inputs still while shifting, and panel sync
+# is synchronized on entry; one functional clk period bounds them all.
+set_max_delay 8.68 -ignore_clock_latency -from $inputs
+# These inputs do not move against clk while shifting, so hold is meaningless.
+set_false_path -hold -from $inputs
+
+set outputs [get_ports {drv_slot drv_grp[*] drv_freq[*] spi_miso host_irq}]
+# The tester ignores the functional outputs while shifting; one functional
+# clk period bounds them.
+set_max_delay 8.68 -ignore_clock_latency -to $outputs
+# Nothing samples these outputs while shifting, so hold is meaningless.
+set_false_path -hold -to $outputs

@@ -1,0 +1,207 @@
+# ============================================================================
+# config.tcl : Firefinch-TSC flow settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+set design        firefinch
+set root          [file normalize [file join [file dirname [info script]] ..]]
+set build         [file join $root build flow]
+set threads       4
+
+set platform      $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_views     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_masters  {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+
+set tech_lef      $platform/lef/sg13g2_tech.lef
+set cell_lefs     [list $platform/lef/sg13g2_stdcell.lef \
+                        $platform/lef/sg13g2_io.lef \
+                        $platform/lef/bondpad_70x70.lef]
+foreach master $sram_masters {
+    lappend cell_lefs $kit_views/sg13g2_sram/lef/$master.lef
+}
+
+# Liberty by corner: standard cells, pads, SRAMs
+set corner_names  {slow fast}
+set corner_files(slow) [list \
+    $kit_views/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_views/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set corner_files(fast) [list \
+    $kit_views/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_views/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $sram_masters {
+    lappend corner_files(slow) $kit_views/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    lappend corner_files(fast) $kit_views/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set clock_period_ps  8680
+set tie_high         {sg13g2_tiehi L_HI}
+set tie_low          {sg13g2_tielo L_LO}
+
+# Pads would serve ABC as buffers, clock gates come only from tsc_clkgate,
+# and scan flops are swapped in by the scan stage.
+set dont_use {
+    sg13g2_IOPad*
+    sg13g2_lgcp_1
+    sg13g2_slgcp_1
+    sg13g2_sighold
+    sg13g2_dfrbp_2
+    sg13g2_sdf*
+    sg13g2_dlh*
+    sg13g2_dll*
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The core height is set by the rows below.  Its width follows 53%
+# utilization of the synthesized cells plus macros until the RTL freezes,
+# when the width found then is written here in place of the empty value.
+set target_utilization  0.53
+set core_width          {}
+set core_height         1450.00
+
+# Pad ring: 70 um seal ring, 70 um bond pad, 180 um pad cell, 50 um core ring
+set seal_offset         70.0
+set bondpad_size        70.0
+set pad_length          180.0
+set core_margin         370.0
+
+set site                CoreSite
+set row_height          3.78
+
+# Metal1 to Metal5 on the cells' 0.48 x 0.42 grid
+set track_pitch {
+    Metal1      {0.48 0.42}
+    Metal2      {0.48 0.42}
+    Metal3      {0.48 0.42}
+    Metal4      {0.48 0.42}
+    Metal5      {0.48 0.42}
+    TopMetal1   {2.28 2.28}
+    TopMetal2   {4.00 4.00}
+}
+set signal_layers       Metal2-Metal5
+
+# Core rows from south to north, heights in um; the middle logic takes
+# whatever the others leave.
+set rows {
+    link_strip      100
+    q_row           220
+    lane_channel    360
+    i_row           220
+    middle_logic    {}
+    north_row       192
+}
+
+# ----------------------------------------------------------------------------
+# Pads
+# ----------------------------------------------------------------------------
+# Signal pads are named by their port, supply pads by their net.  South and
+# north run west to east, west and east run south to north.
+set pad_order(south) {}
+foreach link {0 1 2 3} {
+    foreach port {d[0] d[1] clk d[2] d[3] frm} {
+        lappend pad_order(south) lnk${link}_$port
+    }
+}
+set pad_order(west) {
+    VDD VSS drv_slot drv_grp[0] drv_grp[1] drv_grp[2] drv_grp[3] VSS VDD
+    drv_freq[0] drv_freq[1] drv_freq[2] drv_freq[3] clk rst_n IOVSS IOVDD
+}
+set pad_order(north) {
+    pnl_vsync pnl_hsync test_mode scan_en
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] VDD VSS
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+}
+set pad_order(east) {
+    VSS VDD spi_sck spi_cs_n VDD VSS spi_mosi spi_miso host_irq IOVDD IOVSS
+}
+set supply_pad_masters {
+    VDD     sg13g2_IOPadVdd
+    VSS     sg13g2_IOPadVss
+    IOVDD   sg13g2_IOPadIOVdd
+    IOVSS   sg13g2_IOPadIOVss
+}
+
+# Pad pitch along each edge; each link's six pads are centred over its lane
+# column, and the north supply pair straddles the die's centre line.
+set pad_pitch(south)    90.0
+set pad_pitch(west)     88.0
+set pad_pitch(north)    180.0
+set pad_pitch(east)     120.0
+set pad_start           2.0
+set io_fillers {
+    sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+    sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Each entry: row, instance name expression, orientation, slot along the row.
+# The lane macros sit in their lane's column, the north row runs noise,
+# baseline, frame 0, frame 1 from the west.
+set macro_halo      40.0
+set macro_plan {}
+foreach lane {0 1 2 3} {
+    set lane_path [format {g_lane\[%d\]\.u_lane} $lane]
+    lappend macro_plan [list q_row "$lane_path\\.u_quadrature\\.u_macro\$" MX $lane]
+    lappend macro_plan [list i_row "$lane_path\\.u_inphase\\.u_macro\$"    R0 $lane]
+}
+lappend macro_plan {north_row {u_noise\.u_averages\.u_macro$}             R0 0}
+lappend macro_plan {north_row {u_base\.u_baselines\.u_macro$}             R0 1}
+lappend macro_plan {north_row {u_image\.g_frame\[0\]\.u_frame\.u_macro$} R0 2}
+lappend macro_plan {north_row {u_image\.g_frame\[1\]\.u_frame\.u_macro$} R0 3}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set ring_width          15.0
+set ring_spacing        5.0
+set ring_offset         5.0
+set rail_width          0.44
+set mesh_width          6.0
+set mesh_pitch          60.0
+set mesh_offset         20.0
+set macro_strap_width   2.0
+set macro_strap_pitch   20.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains     4
+set scan_swap {
+    sg13g2_dfrbp_1      sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2      sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1     sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2     sg13g2_sdfrbpq_2
+}
+
+# Synchronizer stages stay out of the chains, so that each first stage feeds
+# only its second.
+set scan_exclude {
+    {_sync\.stage}
+    {_reset\.stage}
+}
+
+# ----------------------------------------------------------------------------
+# Placement and routing model
+# ----------------------------------------------------------------------------
+set place_density       0.60
+set layer_adjustment {
+    Metal2  0.65
+    Metal3  0.50
+    Metal4  0.15
+    Metal5  0.15
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 binds clock nets too, leaves and root alike.
+set cts_cluster_size    8
+set cts_buffer_distance 100.0

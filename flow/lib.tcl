@@ -1,0 +1,293 @@
+# ============================================================================
+# lib.tcl : shared procedures of the OpenROAD stages
+# ============================================================================
+
+source [file join [file dirname [info script]] config.tcl]
+
+# ----------------------------------------------------------------------------
+# Libraries and databases
+# ----------------------------------------------------------------------------
+proc read_corners {} {
+    define_corners {*}$::corner_names
+    foreach corner $::corner_names {
+        foreach file $::corner_files($corner) {
+            read_liberty -corner $corner $file
+        }
+    }
+}
+
+proc read_physical {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs {
+        read_lef $lef
+    }
+}
+
+proc open_stage {stage} {
+    set_thread_count $::threads
+    read_physical
+    read_corners
+    read_db [file join $::build $stage.odb]
+}
+
+proc save_stage {stage} {
+    write_db [file join $::build $stage.odb]
+}
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+proc micron {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc to_micron {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap {value grid} {
+    return [expr {floor($value / $grid + 0.5) * $grid}]
+}
+
+# The pad cell whose pad pin carries the port of this name; its bond pad,
+# once placed, has a pin of that name too.
+proc pad_of_port {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "no port $port"
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "pad" && [[[$iterm getInst] getMaster] isPad]} {
+            return [$iterm getInst]
+        }
+    }
+    error "port $port reaches no pad cell"
+}
+
+# Core rows from south to north as {name bottom top} in um from the core's edge
+proc row_spans {} {
+    set fixed 0.0
+    foreach {name height} $::rows {
+        if {$height ne ""} {
+            set fixed [expr {$fixed + $height}]
+        }
+    }
+    set spans {}
+    set bottom 0.0
+    foreach {name height} $::rows {
+        if {$height eq ""} {
+            set height [expr {$::core_height - $fixed}]
+        }
+        lappend spans [list $name $bottom [expr {$bottom + $height}]]
+        set bottom [expr {$bottom + $height}]
+    }
+    return $spans
+}
+
+proc row_span {row} {
+    foreach span [row_spans] {
+        if {[lindex $span 0] eq $row} {
+            return [lrange $span 1 2]
+        }
+    }
+    error "no row $row"
+}
+
+# ----------------------------------------------------------------------------
+# Run time
+# ----------------------------------------------------------------------------
+proc log_time {stage start} {
+    set seconds [expr {[clock seconds] - $start}]
+    puts [format "TIME %s %d s, %d threads" $stage $seconds $::threads]
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# The net on the core side of a port's pad cell
+proc core_net {port pin} {
+    set net [[[pad_of_port $port] findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "the pad of $port has nothing on $pin"
+    }
+    return $net
+}
+
+# The cell that drives a net, or NULL; clock nets are asked once each.
+proc driver_of {net} {
+    if {![info exists ::net_driver($net)]} {
+        set ::net_driver($net) NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set ::net_driver($net) [$iterm getInst]
+            }
+        }
+    }
+    return $::net_driver($net)
+}
+
+# A flop on the falling edge has its clock pin driven by an inverter.
+proc falling_edge {inst} {
+    set source [driver_of [[$inst findITerm CLK] getNet]]
+    return [expr {$source ne "NULL" && [string match sg13g2_inv_* [[$source getMaster] getName]]}]
+}
+
+# The clock source of a flop: a test clock mux, or the clk pad itself. Gates,
+# buffers and inverters on the way are passed through.
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set source [driver_of $net]
+        if {$source eq "NULL"} {
+            return [$net getName]
+        }
+        set master [[$source getMaster] getName]
+        if {[string match sg13g2_slgcp_* $master]} {
+            set net [[$source findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            set net [[$source findITerm A] getNet]
+        } else {
+            return [$source getName]
+        }
+    }
+    return ""
+}
+
+proc scan_flops {} {
+    set twins [dict values $::scan_swap]
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $twins} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+# Flops in chain order, one list for each chain, from their present places.
+# The core is cut into one vertical strip per chain with equal flop counts,
+# west to east like the scan pads, and each strip is walked in 60 um columns
+# from the north edge, down one column and up the next.
+#
+# Flops of the link and SPI clocks are gathered into one run per clock,
+# placed after the clk flop that precedes the run's first member, so that
+# every link between clocks has clk at one end and stays under the clk
+# crossing bounds.  Falling-edge flops lead their run; each follows the flop
+# before it by half a cycle and adds no shift stage.
+proc order_chains {flops} {
+    set core_clock [[pad_of_port clk] getName]
+    set column_width [micron 60.0]
+    set located {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        lappend located [list $inst $x $y]
+    }
+    set located [lsort -integer -index 1 $located]
+    set total   [llength $located]
+
+    set chains {}
+    set first 0
+    for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+        set count [expr {$total / $::scan_chains + ($chain < $total % $::scan_chains)}]
+        set strip [lrange $located $first [expr {$first + $count - 1}]]
+        incr first $count
+
+        set x0 [lindex $strip 0 1]
+        set walk {}
+        foreach entry $strip {
+            lassign $entry inst x y
+            set column [expr {($x - $x0) / $column_width}]
+            set key [expr {$column % 2 ? $y : -$y}]
+            lappend walk [list $inst $column $key]
+        }
+        set walk [lsort -integer -index 2 $walk]
+        set walk [lsort -integer -index 1 $walk]
+
+        set core_flops {}
+        set runs [dict create]
+        set anchor [dict create]
+        foreach entry $walk {
+            set inst [lindex $entry 0]
+            set source [clock_source $inst]
+            if {$source eq $core_clock} {
+                lappend core_flops $inst
+                continue
+            }
+            if {![dict exists $runs $source]} {
+                dict set runs $source {}
+                dict set anchor $source [llength $core_flops]
+            }
+            if {[falling_edge $inst]} {
+                dict set runs $source [linsert [dict get $runs $source] 0 $inst]
+            } else {
+                dict lappend runs $source $inst
+            }
+        }
+
+        # Two runs never meet: a run whose place is taken moves on by one clk flop.
+        set taken {}
+        foreach source [lsort [dict keys $runs]] {
+            set position [dict get $anchor $source]
+            while {$position in $taken && $position < [llength $core_flops]} {
+                incr position
+            }
+            while {$position in $taken && $position > 0} {
+                incr position -1
+            }
+            dict set anchor $source $position
+            lappend taken $position
+        }
+
+        set order {}
+        for {set position 0} {$position <= [llength $core_flops]} {incr position} {
+            foreach source [lsort [dict keys $runs]] {
+                if {[dict get $anchor $source] == $position} {
+                    set order [concat $order [dict get $runs $source]]
+                }
+            }
+            if {$position < [llength $core_flops]} {
+                lappend order [lindex $core_flops $position]
+            }
+        }
+        lappend chains $order
+    }
+    return $chains
+}
+
+# Each flop's scan input takes the output of the one before it, the first
+# the scan_in pad and the scan_out pad the last; the order goes to a list.
+proc stitch_chains {chains} {
+    set block [ord::get_db_block]
+    set file [open [file join $::build scan_chains.txt] w]
+    set chain 0
+    foreach order $chains {
+        set previous [core_net scan_in\[$chain\] p2c]
+        set stages 0
+        foreach inst $order {
+            set scan_input [$inst findITerm SCD]
+            $scan_input disconnect
+            $scan_input connect $previous
+            set output [$inst findITerm Q]
+            set previous [$output getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+                $output connect $previous
+            }
+            if {![falling_edge $inst]} {
+                incr stages
+            }
+        }
+        set scan_output [[pad_of_port scan_out\[$chain\]] findITerm c2p]
+        $scan_output disconnect
+        $scan_output connect $previous
+
+        puts $file "chain $chain: [llength $order] flops, $stages shift stages, scan_in\[$chain\] to scan_out\[$chain\]"
+        foreach inst $order {
+            puts $file "    [string map {\\ {}} [$inst getName]]"
+        }
+        puts "SCAN chain $chain: [llength $order] flops"
+        incr chain
+    }
+    close $file
+}
