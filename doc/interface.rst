@@ -331,6 +331,9 @@ Writing 1 to BIST_CTRL.start starts March C- over all twelve macros, if the sche
 slot, readout or image engine busy). Otherwise the start is refused: BIST_STATUS.refused is set and nothing
 else changes. While BIST runs, no frame starts. At the end BIST_STATUS.done is set, BIST_FAIL holds one bit
 per macro, and IRQ_STATUS.bist_done is set. The next frame seeds every group and the noise averages.
+A start is also refused while BIST runs or a core reset is active. A core reset aborts BIST without done.
+BIST_FAIL is captured at done and kept through a core reset. The two-port macros are tested through port A;
+port B is exercised only by the lanes' function.
 
 5. SPI
 ======
@@ -355,6 +358,12 @@ Each register access crosses into the clk domain as a request and returns as an 
 write and the core update the same register bit in the same cycle, the core's update wins for status bits (a
 new event is never lost) and the SPI write wins for configuration bits. A write to a configuration register
 takes effect in the clk domain within 8 clk cycles of the byte's last rising spi_sck edge.
+
+Read requests run one byte ahead of the shift register, so a read frame also fetches the byte after its last
+one, which is never shifted out. A read of REPORT_DATA0 (0x41) copies the oldest report into 0x41 to 0x46,
+and the report is popped only once the 0x41 byte has been shifted out completely, so a fetch that is never
+shifted out pops nothing. A fetch of 0x48 takes a new PERF copy. spi_miso is 0 while spi_cs_n is high, during
+the command and turnaround bytes, and in write frames.
 
 6. Registers
 ============
@@ -415,6 +424,9 @@ Address    Name                Access  Reset    Fields
 0x5A-0x5B  PERF_DROPPED        RO      0        samples dropped by overflow or framing errors
 =========  ==================  ======  =======  ===============================================================
 
+The performance counters wrap, keep their values through a core reset and are cleared only by
+CTRL.perf_clear, which also clears PERF_IMAGE_MAX. A core reset clears the report FIFO and the REPORT_DATA
+bytes. FREQ_INC reads return the shadow table. DOZE_GROUP reads back the four bits as written.
 FREQ_INC entries beyond 2 x NUM_LANES read 0 and ignore writes. Writes to FREQ_INC go to a shadow table,
 which is copied to the working table when a frame starts, so a write during a slot affects only later
 frames. SLOT_SETS is read when a slot is issued, so a write during a slot affects only later slots. DRV_FREQ written above

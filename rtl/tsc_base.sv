@@ -56,7 +56,7 @@ module tsc_base #(
     } state_t;
 
     localparam logic [8:0] READOUT_LAST = 9'd289;
-    localparam logic [8:0] ACCEPT_LAST  = 9'd73;
+    localparam logic [8:0] ACCEPT_LAST  = 9'd74;
     localparam logic [8:0] REJECT_LAST  = 9'd35;
 
     state_t     state;
@@ -196,24 +196,30 @@ module tsc_base #(
     // Step decode
     // ------------------------------------------------------------------------
     logic       readout_fetch;
+    logic       readout_frame_fetch;
     logic       readout_compute;
     logic       readout_store;
     logic [5:0] fetch_word;
     logic [5:0] compute_word;
     logic       accept_fetch;
+    logic       accept_frame_fetch;
     logic       accept_compute;
     logic       accept_store;
     logic [5:0] accept_fetch_word;
     logic       reject_store;
 
-    assign readout_fetch   = running && (step[2:0] == 3'd6) && (step < 9'd288);
-    assign readout_store   = running && (step[2:0] == 3'd1) && (step >= 9'd9);
-    assign fetch_word      = step[8:3];
-    assign compute_word    = step[8:3] - 6'd1;
+    // A frame word arrives a cycle later than a baseline word, so the frame
+    // is read a step ahead of the baseline macro and both meet at compute.
+    assign readout_fetch       = running && (step[2:0] == 3'd6) && (step < 9'd288);
+    assign readout_frame_fetch = running && (step[2:0] == 3'd5) && (step < 9'd288);
+    assign readout_store       = running && (step[2:0] == 3'd1) && (step >= 9'd9);
+    assign fetch_word          = step[8:3];
+    assign compute_word        = step[8:3] - 6'd1;
 
-    assign accept_fetch      = (state == ACCEPT) && !step[0] && (step < 9'd72);
-    assign accept_store      = (state == ACCEPT) && step[0] && (step >= 9'd3);
-    assign accept_fetch_word = step[6:1];
+    assign accept_frame_fetch = (state == ACCEPT) && !step[0] && (step < 9'd72);
+    assign accept_fetch       = (state == ACCEPT) && step[0] && (step < 9'd72);
+    assign accept_store       = (state == ACCEPT) && !step[0] && (step >= 9'd4);
+    assign accept_fetch_word  = step[6:1];
 
     assign reject_store = (state == REJECT) && clear_links[link_of(step[5:0])];
 
@@ -225,7 +231,7 @@ module tsc_base #(
             accept_compute  <= 1'b0;
         end else begin
             readout_compute <= running && (step[2:0] == 3'd7) && !last_step;
-            accept_compute  <= (state == ACCEPT) && step[0] && (step < 9'd72);
+            accept_compute  <= (state == ACCEPT) && !step[0] && (step >= 9'd2) && (step < 9'd74);
         end
     end
 
@@ -385,12 +391,12 @@ module tsc_base #(
     logic frame_fetch;
     logic frame_store;
 
-    assign frame_fetch = (readout_fetch && seed && previous) || (accept_fetch && fetch_enabled);
+    assign frame_fetch = (readout_frame_fetch && seed && previous) || (accept_frame_fetch && fetch_enabled);
     assign frame_store = (readout_store && result_frame_write) || reject_store;
 
     assign frame_enable     = frame_fetch | frame_store;
     assign frame_write      = frame_store;
-    assign frame_select     = (readout_fetch && seed) ? ~frame_current : frame_current;
+    assign frame_select     = (readout_frame_fetch && seed) ? ~frame_current : frame_current;
     assign frame_address    = reject_store ? group_word + 9'(step[5:0])
                             : frame_store  ? result_address
                             : fetch_address;

@@ -83,6 +83,7 @@ module tsc_image (
     logic [1:0][63:0] capture;
     logic             select_delay;
     logic             read_select;
+    logic [63:0]      selected_word;
     logic [63:0]      scan_word;
 
     assign port_access = frame_enable & (run_state == IDLE);
@@ -131,8 +132,18 @@ module tsc_image (
         end
     end
 
-    assign scan_word       = capture[read_select];
-    assign frame_read_data = scan_word;
+    // The selected word is registered once more, because the baseline and
+    // peak arithmetic behind it fill a cycle of their own.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            selected_word <= '0;
+        end else begin
+            selected_word <= capture[read_select];
+        end
+    end
+
+    assign scan_word       = selected_word;
+    assign frame_read_data = selected_word;
 
     // ========================================================================
     // Scan addressing
@@ -211,21 +222,24 @@ module tsc_image (
     // ========================================================================
     // Capture pipeline tags
     // ========================================================================
-    // A word read with tag issue is in scan_word two cycles later (consume)
+    // A word read with tag issue is in scan_word three cycles later (consume)
     // and its contributions are accumulated one cycle after that (collect).
     scan_tag_t issued;
+    scan_tag_t captured;
     scan_tag_t consume;
     scan_tag_t collect;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            issued  <= '0;
-            consume <= '0;
-            collect <= '0;
+            issued   <= '0;
+            captured <= '0;
+            consume  <= '0;
+            collect  <= '0;
         end else begin
-            issued  <= issue;
-            consume <= issued;
-            collect <= consume;
+            issued   <= issue;
+            captured <= issued;
+            consume  <= captured;
+            collect  <= consume;
         end
     end
 
@@ -775,7 +789,7 @@ module tsc_image (
     // ========================================================================
     logic scan_drained;
 
-    assign scan_drained = ~issue.active & ~issued.active & ~consume.active & ~collect.active;
+    assign scan_drained = ~issue.active & ~issued.active & ~captured.active & ~consume.active & ~collect.active;
     assign track_start  = (run_state == SCAN) & scan_drained & ~hold_b & all_divided & ~divide_busy;
     assign image_busy   = (run_state != IDLE);
 

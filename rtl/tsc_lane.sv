@@ -319,7 +319,7 @@ module tsc_lane #(
 
   logic       readout_reading_q;
   logic [8:0] readout_count_q;
-  logic [5:0] readout_pipe_q;
+  logic [7:0] readout_pipe_q;
   logic [8:0] readout_word_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -337,12 +337,12 @@ module tsc_lane #(
     end
   end
 
-  // Read, capture and the four stages of tsc_logpower
+  // Read, capture and the six stages of tsc_logpower
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      readout_pipe_q <= 6'd0;
+      readout_pipe_q <= 8'd0;
     end else begin
-      readout_pipe_q <= {readout_pipe_q[4:0], readout_reading_q};
+      readout_pipe_q <= {readout_pipe_q[6:0], readout_reading_q};
     end
   end
 
@@ -367,7 +367,7 @@ module tsc_lane #(
     .raw           (readout_raw)
   );
 
-  assign readout_valid   = readout_pipe_q[5];
+  assign readout_valid   = readout_pipe_q[7];
   assign readout_channel = readout_word_q[8:1];
   assign readout_bit     = readout_word_q[0];
   assign readout_busy    = readout_reading_q | (|readout_pipe_q);

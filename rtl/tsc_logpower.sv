@@ -55,7 +55,32 @@ module tsc_logpower (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: normalize to 12 bits, magnitude estimate
+  // Stage 2: normalizing shift
+  // --------------------------------------------------------------------------
+
+  logic [5:0]  length;
+  logic [4:0]  scale;
+  logic [31:0] inphase_delayed_q;
+  logic [31:0] quadrature_delayed_q;
+  logic [4:0]  scale_q;
+
+  assign length = bit_length(inphase_magnitude_q | quadrature_magnitude_q);
+  assign scale  = (length > 6'd12) ? 5'(length - 6'd12) : 5'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inphase_delayed_q    <= 32'd0;
+      quadrature_delayed_q <= 32'd0;
+      scale_q              <= 5'd0;
+    end else begin
+      inphase_delayed_q    <= inphase_magnitude_q;
+      quadrature_delayed_q <= quadrature_magnitude_q;
+      scale_q              <= scale;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 3: normalize to 12 bits, magnitude estimate
   // --------------------------------------------------------------------------
 
   // Both orders of the estimate are added while the magnitudes are compared,
@@ -63,35 +88,31 @@ module tsc_logpower (
   logic        inphase_larger;
   logic [31:0] inphase_estimate;
   logic [31:0] quadrature_estimate;
-  logic [5:0]  length;
-  logic [4:0]  scale;
   logic [11:0] inphase_normal_q;
   logic [11:0] quadrature_normal_q;
-  logic [4:0]  scale_q;
+  logic [4:0]  scale_normal_q;
   logic [31:0] estimate_q;
 
-  assign inphase_larger      = inphase_magnitude_q > quadrature_magnitude_q;
-  assign inphase_estimate    = inphase_magnitude_q + (quadrature_magnitude_q >> 1);
-  assign quadrature_estimate = quadrature_magnitude_q + (inphase_magnitude_q >> 1);
-  assign length              = bit_length(inphase_magnitude_q | quadrature_magnitude_q);
-  assign scale               = (length > 6'd12) ? 5'(length - 6'd12) : 5'd0;
+  assign inphase_larger      = inphase_delayed_q > quadrature_delayed_q;
+  assign inphase_estimate    = inphase_delayed_q + (quadrature_delayed_q >> 1);
+  assign quadrature_estimate = quadrature_delayed_q + (inphase_delayed_q >> 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inphase_normal_q    <= 12'd0;
       quadrature_normal_q <= 12'd0;
-      scale_q             <= 5'd0;
+      scale_normal_q      <= 5'd0;
       estimate_q          <= 32'd0;
     end else begin
-      inphase_normal_q    <= 12'(inphase_magnitude_q >> scale);
-      quadrature_normal_q <= 12'(quadrature_magnitude_q >> scale);
-      scale_q             <= scale;
+      inphase_normal_q    <= 12'(inphase_delayed_q >> scale_q);
+      quadrature_normal_q <= 12'(quadrature_delayed_q >> scale_q);
+      scale_normal_q      <= scale_q;
       estimate_q          <= inphase_larger ? inphase_estimate : quadrature_estimate;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: squares, raw value
+  // Stage 4: squares, raw value
   // --------------------------------------------------------------------------
 
   logic [31:0] shifted;
@@ -111,29 +132,47 @@ module tsc_logpower (
     end else begin
       inphase_square_q    <= inphase_normal_q * inphase_normal_q;
       quadrature_square_q <= quadrature_normal_q * quadrature_normal_q;
-      scale_square_q      <= scale_q;
+      scale_square_q      <= scale_normal_q;
       raw_q               <= (shifted[31:16] != 16'd0) ? 16'hFFFF : shifted[15:0];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4: sum of squares and log2
+  // Stage 5: sum of squares
+  // --------------------------------------------------------------------------
+
+  logic [24:0] sum_q;
+  logic [4:0]  scale_sum_q;
+  logic [15:0] raw_sum_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_q       <= 25'd0;
+      scale_sum_q <= 5'd0;
+      raw_sum_q   <= 16'd0;
+    end else begin
+      sum_q       <= {1'b0, inphase_square_q} + {1'b0, quadrature_square_q};
+      scale_sum_q <= scale_square_q;
+      raw_sum_q   <= raw_q;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 6: log2
   // --------------------------------------------------------------------------
 
   // The exponent and the two bits below the leading one form 4 e + f
   // directly. Bits below bit 0 of the sum count as zero. The level of a
   // 32-bit word is at most 252, so the limit at 255 needs no logic.
-  logic [24:0] sum;
   logic [5:0]  sum_length;
   logic [4:0]  exponent;
   logic [1:0]  fraction;
   logic [7:0]  level;
 
-  assign sum        = {1'b0, inphase_square_q} + {1'b0, quadrature_square_q};
-  assign sum_length = bit_length({7'd0, sum});
+  assign sum_length = bit_length({7'd0, sum_q});
   assign exponent   = 5'(sum_length - 6'd1);
-  assign fraction   = 2'({sum, 2'b00} >> exponent);
-  assign level      = {1'b0, exponent, fraction} + {scale_square_q, 3'b000};
+  assign fraction   = 2'({sum_q, 2'b00} >> exponent);
+  assign level      = {1'b0, exponent, fraction} + {scale_sum_q, 3'b000};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,7 +184,7 @@ module tsc_logpower (
       end else begin
         power <= level;
       end
-      raw <= raw_q;
+      raw <= raw_sum_q;
     end
   end
 

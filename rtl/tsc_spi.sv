@@ -31,7 +31,10 @@ module tsc_spi (
     // ------------------------------------------------------------------------
     // Resets
     // ------------------------------------------------------------------------
-    // The port side is reset by the chip reset alone, which the host releases while spi_sck is still
+    // The port side is reset by the chip reset alone, which the host releases while spi_sck is still.
+    // spi_cs_n resets only the bit count, the frame flag and spi_miso, so that its release reaches
+    // few loads before the first rising edge. The other frame registers take their start values at
+    // that edge.
     logic port_rst_n;
     logic frame_rst_n;
 
@@ -41,13 +44,19 @@ module tsc_spi (
     // ------------------------------------------------------------------------
     // Frame state
     // ------------------------------------------------------------------------
+    // spi_mosi has only a few ns to its first flop, so it feeds mosi_sample with no logic in front.
+    // Everything else takes the bit from there one edge later, so a byte is complete in flops at the
+    // first edge of the next byte.
+    logic       mosi_sample;
     logic [2:0] bit_count;
+    logic       frame_active;
     logic [6:0] shift_in;
     logic [1:0] stage;
     logic       read_frame;
     logic [6:0] address;
     logic [7:0] shift_out;
     logic       byte_complete;
+    logic       byte_ready;
     logic [7:0] byte_value;
     logic       acknowledged;
 
@@ -56,25 +65,47 @@ module tsc_spi (
     logic       acknowledge_synced;
 
     assign byte_complete = (bit_count == 3'd7);
-    assign byte_value    = {shift_in, spi_mosi};
+    assign byte_ready    = frame_active & (bit_count == 3'd0);
+    assign byte_value    = {shift_in, mosi_sample};
     assign acknowledged  = (acknowledge_synced == request_toggle);
 
-    always_ff @(posedge spi_sck or negedge frame_rst_n) begin
-        if (!frame_rst_n) begin
-            bit_count <= 3'd0;
-            shift_in  <= 7'd0;
+    always_ff @(posedge spi_sck or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            mosi_sample <= 1'b0;
         end else begin
-            bit_count <= bit_count + 3'd1;
-            shift_in  <= byte_value[6:0];
+            mosi_sample <= spi_mosi;
         end
     end
 
     always_ff @(posedge spi_sck or negedge frame_rst_n) begin
         if (!frame_rst_n) begin
+            bit_count    <= 3'd0;
+            frame_active <= 1'b0;
+        end else begin
+            bit_count    <= bit_count + 3'd1;
+            frame_active <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge spi_sck or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            shift_in <= 7'd0;
+        end else begin
+            shift_in <= byte_value[6:0];
+        end
+    end
+
+    // The command and the address follow one edge after the byte's last bit
+    always_ff @(posedge spi_sck or negedge port_rst_n) begin
+        if (!port_rst_n) begin
             stage      <= STAGE_COMMAND;
             read_frame <= 1'b0;
             address    <= 7'd0;
-        end else if (byte_complete) begin
+        end else if (!frame_active) begin
+            stage      <= STAGE_COMMAND;
+            read_frame <= 1'b0;
+            address    <= 7'd0;
+        end else if (byte_ready) begin
             if (stage == STAGE_COMMAND) begin
                 read_frame <= byte_value[7];
                 address    <= byte_value[6:0] + {6'd0, byte_value[7]};
@@ -91,8 +122,10 @@ module tsc_spi (
     // ------------------------------------------------------------------------
     // Read data is taken at the byte's last rising edge, before the request issued on that
     // edge can reach the clk side and replace it
-    always_ff @(posedge spi_sck or negedge frame_rst_n) begin
-        if (!frame_rst_n) begin
+    always_ff @(posedge spi_sck or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            shift_out <= 8'd0;
+        end else if (!frame_active) begin
             shift_out <= 8'd0;
         end else if (byte_complete) begin
             if (read_frame && (stage != STAGE_COMMAND) && acknowledged) begin
@@ -116,33 +149,38 @@ module tsc_spi (
     // ------------------------------------------------------------------------
     // Request port, spi_sck side
     // ------------------------------------------------------------------------
+    // A read command is fetched at the first edge of the turnaround byte, once its address is
+    // complete in flops. Data bytes are issued at their last edge, so that a write takes effect
+    // soon after it and the frame may end there. The written byte's last bit is mosi_sample itself,
+    // which holds it for a whole spi_sck period, several times what the clk side takes to use it.
     logic       request_write;
     logic [6:0] request_address;
-    logic [7:0] request_data;
+    logic [7:1] request_data;
     logic       request_pop;
-    logic       request_issue;
+    logic       command_fetch;
+    logic       byte_request;
 
-    assign request_issue = byte_complete & (byte_value[7] | (stage != STAGE_COMMAND));
+    assign command_fetch = byte_ready & (stage == STAGE_COMMAND) & byte_value[7];
+    assign byte_request  = byte_complete & (stage != STAGE_COMMAND);
 
     always_ff @(posedge spi_sck or negedge port_rst_n) begin
         if (!port_rst_n) begin
             request_toggle  <= 1'b0;
             request_write   <= 1'b0;
             request_address <= 7'd0;
-            request_data    <= 8'd0;
+            request_data    <= 7'd0;
             request_pop     <= 1'b0;
-        end else if (request_issue) begin
-            request_toggle <= ~request_toggle;
-            request_data   <= byte_value;
-            if (stage == STAGE_COMMAND) begin
-                request_write   <= 1'b0;
-                request_address <= byte_value[6:0];
-                request_pop     <= 1'b0;
-            end else begin
-                request_write   <= ~read_frame;
-                request_address <= address;
-                request_pop     <= read_frame & (stage == STAGE_DATA) & (address == POP_ADDRESS);
-            end
+        end else if (command_fetch) begin
+            request_toggle  <= ~request_toggle;
+            request_write   <= 1'b0;
+            request_address <= byte_value[6:0];
+            request_pop     <= 1'b0;
+        end else if (byte_request) begin
+            request_toggle  <= ~request_toggle;
+            request_write   <= ~read_frame;
+            request_address <= address;
+            request_data    <= byte_value[6:0];
+            request_pop     <= read_frame & (stage == STAGE_DATA) & (address == POP_ADDRESS);
         end
     end
 
@@ -180,7 +218,7 @@ module tsc_spi (
     assign access_valid      = request_synced ^ request_seen;
     assign access_write      = request_write;
     assign access_address    = request_address;
-    assign access_write_data = request_data;
+    assign access_write_data = {request_data, mosi_sample};
     assign access_pop        = request_pop;
 
 endmodule

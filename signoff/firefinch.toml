@@ -119,6 +119,11 @@ reason = "request fields are held from the request toggle until its acknowledge 
 
 [[crossing]]
 scheme = "qualified"
+from   = ["u_core.u_spi.mosi_sample"]
+reason = "last bit of a written byte, read on the clk side after that byte's request toggle has crossed; it holds until the next rising spi_sck edge, at least 100 ns later"
+
+[[crossing]]
+scheme = "qualified"
 from   = ["u_core.access_read_data"]
 reason = "read data is loaded into the shift register only after the acknowledge toggle has crossed"
 
