@@ -231,7 +231,7 @@ drv_slot is low, before the frame's first drive slot, and the frame seeds the ba
 latency from the last nibble of the listen slot at any link pad to the new drv_freq at its pads is at most 384
 clk cycles. A listen slot that is invalid causes no hop. A host write to DRV_FREQ forces a hop to that
 frequency at the start of the next frame, with seeding and a PERF_HOPS count, even when the frequency is
-unchanged. That frame's listen slot may hop again.
+unchanged. That frame's listen slot updates the noise averages but makes no choice of its own.
 
 4.4 Noise estimate
 ------------------
@@ -332,7 +332,7 @@ slot, readout or image engine busy). Otherwise the start is refused: BIST_STATUS
 else changes. While BIST runs, no frame starts. At the end BIST_STATUS.done is set, BIST_FAIL holds one bit
 per macro, and IRQ_STATUS.bist_done is set. The next frame seeds every group and the noise averages.
 A start is also refused while BIST runs or a core reset is active. A core reset aborts BIST without done.
-BIST_FAIL is captured at done and kept through a core reset. The two-port macros are tested through port A;
+BIST_FAIL is captured at done, and it and BIST_STATUS.done keep their values through a core reset. The two-port macros are tested through port A;
 port B is exercised only by the lanes' function.
 
 5. SPI

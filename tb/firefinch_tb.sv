@@ -75,9 +75,10 @@ module firefinch_tb;
   localparam int BURST = 3;
 
   // link error plans
-  localparam int GLITCH = 1;
-  localparam int STOP   = 2;
-  localparam int FAST   = 3;
+  localparam int GLITCH  = 1;
+  localparam int STOP    = 2;
+  localparam int FAST    = 3;
+  localparam int MISSING = 4;
 
   // reset table of the chip
   localparam int RESET_INC [MAX_FREQ] = '{9216, 11264, 13312, 15360, 1024, 3072, 5120, 7168, 12800, 3584};
@@ -294,6 +295,21 @@ module firefinch_tb;
     fingers_apply();
   endfunction
 
+  // finger closest to a position in 1/16 of a node
+  function automatic int finger_nearest(int cx, int cy);
+    int best = -1;
+    real best_distance = 0.0;
+    for (int k = 0; k < 12; k++) begin
+      real distance = ((16.0 * finger_x[k] > cx) ? 16.0 * finger_x[k] - cx : cx - 16.0 * finger_x[k])
+                    + ((16.0 * finger_y[k] > cy) ? 16.0 * finger_y[k] - cy : cy - 16.0 * finger_y[k]);
+      if (finger_on[k] && (best < 0 || distance < best_distance)) begin
+        best = k;
+        best_distance = distance;
+      end
+    end
+    return best;
+  endfunction
+
   // ==========================================================================
   // Reference table of the chip
   // ==========================================================================
@@ -340,6 +356,8 @@ module firefinch_tb;
   // interference plan
   int     hum_listen = -1;
   int     dc_listen = -1;
+  bit     dc_every = 0;
+  int     listen_slots [$];
   int     burst_group = -1;
   int     burst_frame = -1;
   int     suspect_rises = 0;
@@ -373,9 +391,10 @@ module firefinch_tb;
                slot_count, drv_grp, drv_freq, link_pos[0]);
     if (drv_grp == 15) begin
       listen_count++;
+      listen_slots.push_back(slot_count);
       if (listen_count == hum_listen)
         slot_interference[r] = HUM;
-      if (listen_count == dc_listen)
+      if (listen_count == dc_listen || dc_every)
         slot_interference[r] = DC;
     end else if (drv_grp == burst_group && listen_count == burst_frame) begin
       slot_interference[r] = BURST;
@@ -504,7 +523,7 @@ module firefinch_tb;
       if (error_kind[link] != 0 && slot_group[r] == error_group[link]) begin
         slot_bad[r] |= 1 << link;
         error_count[link] = 0;
-        if (error_kind[link] != GLITCH)
+        if (error_kind[link] != GLITCH && error_kind[link] != MISSING)
           suspect_next[link] = 1;
       end
     end
@@ -546,6 +565,11 @@ module firefinch_tb;
             link_half[link] = LINK_HALF;
             error_count[link] = -1;
           end
+        end
+        MISSING: begin
+          if (error_count[link] == 1)
+            link_frm[link] = 1'b0;
+          error_count[link] = -1;
         end
         default: error_count[link] = -1;
       endcase
@@ -702,6 +726,7 @@ module firefinch_tb;
   report_t expected_q [$];
   report_t popped_q [$];
   int      model_fifo;
+  int      model_credit = 0;
   int      reports_popped = 0;
   int      reports_compared = 0;
 
@@ -717,6 +742,8 @@ module firefinch_tb;
   int      doze_quadrature_ratio;
   int      lp_work [CHANNELS][MAX_FREQ];
   int      raw_work [CHANNELS];
+  int      listen_plan [MAX_FREQ];
+  bit      listen_plan_valid = 0;
 
   function automatic void model_forget_tracks();
     for (int t = 0; t < TRACKS; t++) begin
@@ -809,6 +836,29 @@ module firefinch_tb;
 
   function automatic int saturate(int value, int low, int high);
     return (value < low) ? low : (value > high) ? high : value;
+  endfunction
+
+  // frequency sums after a noiseless DC listen slot, when every average is
+  // that slot's own log power (NOISE_SHIFT 0 or seeding)
+  function automatic void dc_listen_sums(output int sums [MAX_FREQ]);
+    int links = channel_links();
+    for (int f = 0; f < MAX_FREQ; f++)
+      sums[f] = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      longint x = (c % 2 == 1) ? longint'(dc_amplitude) : -longint'(dc_amplitude);
+      if (((links >> (c / 36)) & 1) == 0)
+        continue;
+      for (int f = 0; f < num_freq; f++) begin
+        longint in_phase = 0;
+        longint quadrature = 0;
+        for (int s = 0; s < cfg_slot_sets; s++) begin
+          int p = ((36 * s + c % 36) * cfg_inc[f]) & 'hFFFF;
+          in_phase += x * longint'(sine_value((p + 16384) & 'hFFFF));
+          quadrature += x * longint'(sine_value(p));
+        end
+        sums[f] += log_power(in_phase, quadrature);
+      end
+    end
   endfunction
 
   // ==========================================================================
@@ -910,6 +960,8 @@ module firefinch_tb;
       for (int c = 0; c < CHANNELS; c++)
         if (((links >> (c / 36)) & 1) != 0)
           sums[f] += noise_avg[c][f];
+      if (listen_plan_valid && sums[f] != listen_plan[f])
+        fail($sformatf("frequency %0d sums to %0d after a DC listen slot, planned %0d", f, sums[f], listen_plan[f]));
     end
     chosen = 0;
     for (int f = 1; f < num_freq; f++)
@@ -1250,7 +1302,7 @@ module firefinch_tb;
       frame_reports.push_back(report);
     end
 
-    if (frame_reports.size() > FIFO_DEPTH - model_fifo) begin
+    if (frame_reports.size() > FIFO_DEPTH - model_fifo + model_credit) begin
       model_overflows++;
       note($sformatf("model: frame %0d drops %0d reports (fifo holds %0d)", frames_done + 1,
                      frame_reports.size(), model_fifo));
@@ -1450,8 +1502,12 @@ module firefinch_tb;
 
   task automatic pop_report();
     byte unsigned data [$];
-    report_t report;
     read_bytes(REG_REPORT_DATA, 6, data);
+    take_report(data);
+  endtask
+
+  function automatic void take_report(byte unsigned data [$]);
+    report_t report;
     report.event_code = data[0] >> 6;
     report.track = data[0] & 15;
     report.cx = data[1] | ((data[2] & 3) << 8);
@@ -1468,7 +1524,7 @@ module firefinch_tb;
     popped_q.push_back(report);
     model_fifo--;
     reports_match();
-  endtask
+  endfunction
 
   task automatic drain_reports();
     int count;
@@ -1492,6 +1548,16 @@ module firefinch_tb;
   endtask
 
   int frames_seen = 0;
+
+  // host_irq edge times, to place host accesses against report FIFO events
+  real irq_rise_ns = 0.0;
+  real irq_fall_ns = 0.0;
+
+  always @(posedge host_irq)
+    irq_rise_ns = $realtime;
+
+  always @(negedge host_irq)
+    irq_fall_ns = $realtime;
 
   // frame_done is taken from host_irq, then the image engine is let finish
   task automatic wait_frame(input bit drain, input bit clear = 1);
@@ -1523,6 +1589,14 @@ module firefinch_tb;
 
   task automatic wait_listen(input int index);
     wait (listen_count >= index);
+  endtask
+
+  // listen slot number index has been taken by the model, and the chip has
+  // made its choice well within the hop latency
+  task automatic wait_listen_decided(input int index);
+    wait (listen_count >= index);
+    wait (slot_processed >= listen_slots[index - 1]);
+    wait_cycles(600);
   endtask
 
   task automatic wait_group(input int group);
@@ -1792,6 +1866,8 @@ module firefinch_tb;
   task automatic test_bist();
     int value;
     longint started;
+    real start_ns;
+    real done_ns;
     chip_reset();
     configure();
     start_scan();
@@ -1811,6 +1887,14 @@ module firefinch_tb;
 
     // March C- over every macro
     write8(REG_IRQ_MASK, IRQ_BIST);
+    @(posedge clk);
+    start_ns = $realtime;
+    fork
+      begin
+        @(posedge host_irq);
+        done_ns = $realtime - start_ns;
+      end
+    join_none
     write8(REG_BIST_CTRL, 1);
     started = cycle;
     read8(REG_BIST_STATUS, value);
@@ -1840,6 +1924,27 @@ module firefinch_tb;
     wait_frame(1);
     check(reports_compared == 3, $sformatf("%0d reports compared, expected 3", reports_compared));
     stop_and_idle();
+
+    // rst_n in the last cycles of a run, timed from the first run's host_irq,
+    // leaves nothing behind: the next start runs a whole March C- (2.2, 4.9)
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      write8(REG_IRQ_MASK, IRQ_BIST);
+      @(posedge clk);
+      start_ns = $realtime;
+      write8(REG_BIST_CTRL, 1);
+      started = cycle;
+      read8(REG_BIST_STATUS, value);
+      check(value == 'h02, $sformatf("BIST_STATUS %02h right after a start, expected busy only", value));
+      if (attempt == 2)
+        break;
+      #(start_ns + done_ns - (1.5 + real'(attempt)) * period_ns - $realtime);
+      chip_reset();
+      expect8(REG_BIST_STATUS, 0, "BIST_STATUS after rst_n at the end of a run");
+      expect8(REG_IRQ_STATUS, 0, "IRQ_STATUS after rst_n at the end of a run");
+    end
+    wait_irq(200000, "bist_done");
+    check(cycle - started >= 10 * 512 - 32, $sformatf("BIST done after %0d cycles, March C- needs 5120", cycle - started));
+    expect8(REG_BIST_STATUS, 'h01, "BIST_STATUS after a run");
   endtask
 
   // ==========================================================================
@@ -2116,6 +2221,7 @@ module firefinch_tb;
   task automatic test_linkerr();
     int value;
     longint perf [8];
+    longint rescans;
     chip_reset();
     configure();
     write8(REG_RESCAN_LIMIT, 1);
@@ -2163,10 +2269,23 @@ module firefinch_tb;
     check(value == 'h44, $sformatf("LINK_CLOCK %02h with link 2 stopped, expected 44", value));
     link_stop[2] = 0;
     suspect_next[2] = 2;
+
+    // a missing strobe on links 0 and 3 costs one rescan each (3.3)
+    read_perf(perf);
+    rescans = perf[5];
+    error_kind[0] = MISSING;
+    error_group[0] = 5;
+    error_kind[3] = MISSING;
+    error_group[3] = 2;
     wait_frame(1);
     wait_frame(1);
     read16(REG_FRAME_REJECT, value);
     check(value == 0, $sformatf("FRAME_REJECT %03h after link 2 came back", value));
+    check(error_kind[0] == 0 && error_kind[3] == 0, "missing strobe plans not applied");
+    read8(REG_LINK_ERR, value);
+    check((value & 'h09) == 'h09, $sformatf("LINK_ERR %02h after missing strobes on links 0 and 3", value));
+    read_perf(perf);
+    check(perf[5] >= rescans + 2, $sformatf("PERF_RESCANS went from %0d to %0d over two missing strobes", rescans, perf[5]));
     check(reports_compared >= 4, $sformatf("only %0d reports compared", reports_compared));
     stop_and_idle();
     drain_reports();
@@ -2197,6 +2316,8 @@ module firefinch_tb;
   task automatic test_hop();
     int value;
     longint perf [8];
+    int chosen;
+    int difference;
     chip_reset();
     configure();
     write8(REG_NOISE_SHIFT, 0);
@@ -2209,16 +2330,48 @@ module firefinch_tb;
     read8(REG_STATUS, value);
     check((value >> 4) == drive_freq, $sformatf("STATUS drive frequency %0d, expected %0d", value >> 4, drive_freq));
 
-    // a DRV_FREQ write forces a hop back at the next frame
+    // a DRV_FREQ write forces a hop at the next frame; from then on every
+    // listen slot carries a noiseless DC pattern, and with NOISE_SHIFT 0 each
+    // average is that slot's log power, so the sums are known exactly
     hop_measure = 0;
     wait_group(2);
-    write8(REG_DRV_FREQ, 0);
+    noise_amplitude = 0;
+    dc_every = 1;
+    write16(REG_HOP_MARGIN, 'hFFFF);
+    write8(REG_DRV_FREQ, 2);
+    dc_listen_sums(listen_plan);
+    listen_plan_valid = 1;
+    chosen = 0;
+    for (int f = 1; f < num_freq; f++)
+      if (listen_plan[f] < listen_plan[chosen])
+        chosen = f;
+    difference = listen_plan[2] - listen_plan[chosen];
+    check(chosen != 2 && difference > 1, $sformatf("DC listen sums %p offer no hop from frequency 2", listen_plan));
     wait_frame(1);
+
+    // HOP_MARGIN equal to the difference of the sums keeps the frequency,
+    // one less hops (4.3)
+    write16(REG_HOP_MARGIN, difference);
     wait_frame(1);
     read_perf(perf);
     check(perf[6] == model_hops, $sformatf("PERF_HOPS %0d, expected %0d", perf[6], model_hops));
-    check(drive_freq == 0, "forced hop did not return to frequency 0");
+    check(drive_freq == 2, "forced hop did not go to frequency 2");
+    wait_listen_decided(5);
+    read8(REG_STATUS, value);
+    check((value >> 4) == 2 && drive_freq == 2,
+          $sformatf("drive frequency %0d (model %0d) with HOP_MARGIN equal to the sum difference %0d, expected 2",
+                    value >> 4, drive_freq, difference));
+    hop_measure = 1;
+    write16(REG_HOP_MARGIN, difference - 1);
+    wait_listen_decided(6);
+    read8(REG_STATUS, value);
+    check((value >> 4) == chosen && drive_freq == chosen,
+          $sformatf("drive frequency %0d (model %0d) with HOP_MARGIN one below the sum difference, expected %0d",
+                    value >> 4, drive_freq, chosen));
+    check(hops_measured == 2, $sformatf("%0d hops measured at the pads, expected 2", hops_measured));
     stop_and_idle();
+    read_perf(perf);
+    check(perf[6] == model_hops, $sformatf("PERF_HOPS %0d, expected %0d", perf[6], model_hops));
   endtask
 
   // ==========================================================================
@@ -2269,6 +2422,22 @@ module firefinch_tb;
 
   task automatic test_touch10();
     int value;
+    int count;
+    int reports;
+    int keep;
+    real frame_ns;
+    real push_ns;
+    real read_ns;
+    real pop_ns;
+    real pop_latency;
+    byte unsigned data [$];
+    longint perf [8];
+
+    // Links 1 and 2 start their sets 44 nibbles ahead of links 0 and 3, close
+    // to the 48 within which back-to-back slots fit in the link FIFOs (3.2).
+    // The first link clock edge is still to come.
+    link_pos[1] = SET_NIBBLES - 44;
+    link_pos[2] = SET_NIBBLES - 44;
     chip_reset();
     configure();
     start_scan();
@@ -2318,8 +2487,122 @@ module firefinch_tb;
     check(reports_compared == 40, $sformatf("%0d reports compared, expected 40", reports_compared));
     wait_frame(1);
     check(reports_compared == 48, $sformatf("%0d reports compared, expected 48", reports_compared));
+
+    // The fingers now rest, so every frame runs the image engine alike. One
+    // frame gives the push time after frame_done and the latency of a pop,
+    // both seen on host_irq with the FIFO going from and to empty.
+    wait (host_irq === 1'b0);
+    @(posedge host_irq);
+    frame_ns = $realtime;
+    write_bytes(REG_IRQ_STATUS, '{byte'(IRQ_FRAME), byte'(IRQ_REPORT)});
+    wait (host_irq === 1'b0);
+    @(posedge host_irq);
+    push_ns = $realtime - frame_ns;
+    read8(REG_REPORT_COUNT, reports);
+    check(reports == model_fifo && reports >= 4 && reports <= FIFO_DEPTH / 2,
+          $sformatf("REPORT_COUNT %0d with %0d resting fingers", reports, model_fifo));
+    repeat (reports - 1)
+      pop_report();
+    @(posedge clk);
+    pop_ns = $realtime;
+    pop_report();
+    pop_latency = irq_fall_ns - pop_ns;
+    check(host_irq === 1'b0 && pop_latency > 0.0, "host_irq high with the report FIFO emptied");
+    write8(REG_IRQ_MASK, IRQ_FRAME);
+    note($sformatf("reports pushed %0.1f ns after frame_done, a pop seen %0.1f ns after its read began", push_ns,
+                   pop_latency));
+
+    // A REPORT_DATA read whose first byte is requested before the push and
+    // shifted out after it reads one whole report and pops it, or reads
+    // all zeros and pops nothing (5.1, 6.1). Byte 0x41 is read after the
+    // command byte, 800 ns into the frame, and shifted out from 1600 ns, so
+    // the read starts 1200 ns ahead of the push.
+    @(posedge host_irq);
+    frame_ns = $realtime;
+    write_bytes(REG_IRQ_STATUS, '{byte'(IRQ_FRAME), byte'(IRQ_REPORT)});
+    read_ns = frame_ns + push_ns - 1200.0;
+    check(read_ns > $realtime + 100.0, "no time to place a REPORT_DATA read before the push");
+    if (read_ns > $realtime)
+      #(read_ns - $realtime);
+    @(posedge clk);
+    read_ns = $realtime;
+    read_bytes(REG_REPORT_DATA, 6, data);
+    check(irq_rise_ns - read_ns > 880.0 && irq_rise_ns - read_ns < 1540.0,
+          $sformatf("push %0.1f ns into the REPORT_DATA read, expected between its first and second byte",
+                    irq_rise_ns - read_ns));
+    if (data[0] != 0) begin
+      take_report(data);
+    end else begin
+      foreach (data[k])
+        check(data[k] == 0, $sformatf("REPORT_DATA byte %0d reads %02h after byte 0 read empty", k, data[k]));
+    end
+    expect8(REG_REPORT_COUNT, model_fifo, "REPORT_COUNT after a read during the push");
+    write8(REG_IRQ_MASK, IRQ_FRAME);
+
+    // the next frame fills the FIFO, then the host leaves one report less
+    // space than a frame needs
+    @(posedge host_irq);
+    write8(REG_IRQ_STATUS, IRQ_FRAME);
+    count = 0;
+    for (int k = 0; k < 20 && count != model_fifo; k++) begin
+      wait_cycles(300);
+      read8(REG_REPORT_COUNT, count);
+    end
+    check(count == model_fifo && count >= FIFO_DEPTH - reports + 1,
+          $sformatf("REPORT_COUNT %0d, model %0d", count, model_fifo));
+    repeat (count - (FIFO_DEPTH - reports + 1))
+      pop_report();
+
+    // One pop lands a few cycles ahead of the report check: the space it
+    // frees counts, so the frame's reports are pushed and nothing overflows
+    // (4.7). The model takes that pop into account before it happens. The
+    // check is taken as four cycles ahead of the push seen on host_irq, and a
+    // pop shows there two cycles after it lands; the aim is five cycles ahead
+    // of the check, the middle of the peak-list walk that precedes it.
+    model_credit = 1;
+    @(posedge host_irq);
+    frame_ns = $realtime;
+    write8(REG_IRQ_STATUS, IRQ_FRAME);
+    pop_ns = frame_ns + push_ns - pop_latency - 7.0 * period_ns;
+    check(pop_ns > $realtime + period_ns, $sformatf("no time to place a pop before the report check, %0.1f ns late",
+                                                   $realtime - pop_ns));
+    if (pop_ns > $realtime + period_ns)
+      #(pop_ns - $realtime - period_ns / 2.0);
+    @(posedge clk);
+
+    // every finger but the one on track 9 lifts before the next frame
+    keep = finger_nearest(track_cx[9], track_cy[9]);
+    check(track_active[9] && keep >= 0, "no finger on track 9");
+    pop_report();
+    model_credit = 0;
+    for (int k = 0; k < 12; k++)
+      finger_on[k] = (k == keep);
+    fingers_apply();
+    count = 0;
+    do begin
+      read8(REG_STATUS, value);
+      count++;
+    end while ((value & 'h08) != 0 && count < 20);
+    read8(REG_REPORT_COUNT, count);
+    read8(REG_IRQ_STATUS, value);
+    check((count == FIFO_DEPTH && (value & IRQ_OVERFLOW) == 0) || (count == FIFO_DEPTH - reports && (value & IRQ_OVERFLOW) != 0),
+          $sformatf("REPORT_COUNT %0d and IRQ_STATUS %02h: a frame's reports are pushed whole or dropped whole", count, value));
+    check(count == FIFO_DEPTH, $sformatf("REPORT_COUNT %0d: the pop before the report check did not make room", count));
+    drain_reports();
+
+    // with the others released, track 9 alone is reported
+    wait_frame(1);
+    count = reports_compared;
+    wait_frame(1);
+    check(reports_compared == count + 1 && !track_active[0] && track_active[9],
+          $sformatf("%0d reports for track 9 alone", reports_compared - count));
     stop_and_idle();
     drain_reports();
+
+    // the staggered links never overflowed their FIFOs
+    read_perf(perf);
+    check(perf[7] == 0, $sformatf("PERF_DROPPED %0d with set starts 44 nibbles apart", perf[7]));
+    expect8(REG_LINK_ERR, 0, "LINK_ERR with set starts 44 nibbles apart");
   endtask
 
   // ==========================================================================
@@ -2343,7 +2626,7 @@ module firefinch_tb;
       "linkerr":  limit_us = 2500.0;
       "hop":      limit_us = 1200.0;
       "rescan":   limit_us = 1500.0;
-      "touch10":  limit_us = 1500.0;
+      "touch10":  limit_us = 2200.0;
       default:    limit_us = 10.0;
     endcase
     fork
