@@ -28,3 +28,6 @@ in the following table, in the order in which a new reader takes them.
    * - Firefinch-TSC design review
      - design_review.rst
      - failing cases found in the plan, their fixes and the runs that cover them
+   * - Firefinch-TSC verification
+     - verification.rst
+     - bench runs, their results, mutants left alive and what was not run

@@ -174,8 +174,9 @@ Step  Action
 2     Start clk and keep rst_n low for at least two clk periods with clk running.
 3     Release rst_n while spi_cs_n is high and spi_sck is still. The clk domain leaves reset two clk
       edges later, and each link front end two edges of its own lnk{i}_clk later.
-4     Start SPI frames. The first request reaches the clk domain only at the end of the command
-      byte, 800 ns after spi_cs_n falls at 10 MHz, long after the clk reset has been released.
+4     Start SPI frames. A frame's first request leaves the SPI port no earlier than the ninth
+      rising spi_sck edge, about 0.9 us after spi_cs_n falls at 10 MHz, long after the clk reset
+      has been released.
 ====  ============================================================================================
 
 After rst_n all registers hold their reset values, CTRL.mode is 0 (stop) and the chip issues no slot. The core
@@ -201,7 +202,9 @@ clear IRQ_STATUS bits 1 to 6   07 7E                       undefined
 =============================  ==========================  ====================================================
 
 A read of address 0x41 pops the oldest report, and one frame reads one report. A multi-byte register is read
-or written in one frame from its lowest address, because the address increments after each byte.
+or written in one frame from its lowest address, because the address increments after each byte. A read
+fetches its first register at the first edge of the turnaround byte, so a read frame that ends right after
+its command byte reads nothing and changes nothing (no report is copied, no PERF copy is taken).
 
 5.2 Bring-up
 ------------

@@ -360,7 +360,7 @@ new event is never lost) and the SPI write wins for configuration bits. A write 
 takes effect in the clk domain within 8 clk cycles of the byte's last rising spi_sck edge.
 
 Read requests run one byte ahead of the shift register, so a read frame also fetches the byte after its last
-one, which is never shifted out. A read of REPORT_DATA0 (0x41) copies the oldest report into 0x41 to 0x46,
+one, which is never shifted out. A read frame that ends right after its command byte fetches nothing. A read of REPORT_DATA0 (0x41) copies the oldest report into 0x41 to 0x46,
 and the report is popped only once the 0x41 byte has been shifted out completely, so a fetch that is never
 shifted out pops nothing. A fetch of 0x48 takes a new PERF copy. spi_miso is 0 while spi_cs_n is high, during
 the command and turnaround bytes, and in write frames.

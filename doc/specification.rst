@@ -225,7 +225,8 @@ readout_power       8      out         its log power
 readout_raw         16     out         its raw value
 ==================  =====  ==========  ===============================================================
 
-The readout latency, from readout_start to the first readout_valid, is the same in every lane.
+The readout latency, from readout_start to the first readout_valid, is the same in every lane. It is nine
+cycles (RTL 5207127), taken by the read, the read capture and the six stages of tsc_logpower (section 5.2).
 
 3.6 Noise estimator
 -------------------
@@ -371,6 +372,11 @@ The baseline tracker has the inputs and outputs in the following table.
      - in
      - registers
 
+The accept pass takes two cycles a word. Each delta is fetched a cycle ahead of its baseline, because the
+frame port returns data a cycle later than the baseline macro (section 3.8), and both meet at the update. The
+pass runs steps 0 to 74, 75 cycles in all (RTL 5207127). The reject pass writes one word a cycle and takes 36
+cycles. The drive-slot readout fetches its frame words a cycle ahead of the baselines for the same reason.
+
 3.8 Image engine
 ----------------
 
@@ -409,7 +415,7 @@ following table.
    * - frame_read_data
      - 64
      - image>base
-     - valid in the second cycle after the read
+     - valid in the third cycle after the read (RTL 5207127)
    * - image_start
      - 1
      - sched>image
@@ -450,6 +456,9 @@ following table.
      -
      - in
      - registers
+
+The read data of both macros is captured, and the word of the selected macro is registered once more before
+it reaches the baseline arithmetic or the scan pipeline. That register makes the third cycle.
 
 3.9 Memory wrappers and BIST
 ----------------------------
@@ -505,6 +514,30 @@ The link back ends report to the register file, in the clk domain, framing_error
 one bit per link), clock_stopped (level, one bit per link) and sample_dropped (pulse, one bit per link). The
 merger reports perf_sample (a pulse per sample retired) and perf_work (high in each cycle that
 PERF_WORK_CYCLES counts).
+
+3.11 SPI port
+-------------
+
+tsc_spi samples spi_mosi at every rising spi_sck edge into one flop (mosi_sample) with no logic in front,
+because only about 2 ns remain for that path after the 45 ns input budget and the clock uncertainty (run P1,
+runs/place-1.rst). The shift register, the command, the address and the byte stage take the bit from
+mosi_sample one edge later, so a byte is complete in flops at the first edge of the next byte. The events of a
+frame are given in the following table, with the rising spi_sck edges counted from 1 in each frame (RTL
+5207127). The frame resets are described in section 4.3.
+
+==================  ==========================================================================================
+Rising edge         Event
+==================  ==========================================================================================
+1                   the frame-active flag rises, and the other frame registers take their start values
+9                   the command byte is complete in flops, and a read command fetches its first register
+8 k + 8, k >= 1     last edge of the k-th byte after the command. A write frame writes that byte. A read frame
+                    loads the data fetched before into the shift register and fetches the next register
+==================  ==========================================================================================
+
+The first read data thus has seven spi_sck periods (700 ns at 10 MHz) to return from the clk domain, and every
+later byte has eight. A read frame that ends right after its command byte never reaches edge 9 and fetches
+nothing, so it takes no PERF copy and copies no report. The last bit of a written byte goes to the clk domain
+straight from mosi_sample, which holds it until the next rising edge, at least one spi_sck period later.
 
 4. Clocks, gating and resets
 ============================
@@ -595,16 +628,22 @@ with every gated unit.
 
 rst_n feeds one tsc_rstsync for each clock domain. The clk data path reset is rst_n combined with the core
 reset pulse. Each afe_clk{i} reset is rst_n combined with the core reset pulse and LINK_CTRL.reset[i], and has
-one synchronizer in afe_clk{i} for the front end and one in clk for the back end. The spi_sck frame state is
-reset asynchronously by spi_cs_n high, and the SPI request port by rst_n, which the host releases while the
-SPI clock is still. In test mode every tsc_rstsync output is held inactive.
+one synchronizer in afe_clk{i} for the front end and one in clk for the back end.
+
+spi_cs_n high resets only three parts of tsc_spi asynchronously: the bit counter, the frame-active flag and
+spi_miso. Its release thus reaches few loads before the first rising spi_sck edge. The other frame registers
+(command, address, byte stage, output shift register) take their start values at the first rising edge of a
+frame, while the frame-active flag is still low. mosi_sample, the input shift register and the request port
+are reset by rst_n alone, which the host releases while the SPI clock is still. In test mode every tsc_rstsync
+output and the spi_cs_n reset are held inactive.
 
 5. Pipeline and cycle budgets
 =============================
 
-Figures marked RTL in this section are counted cycle by cycle in the RTL. The others are planned budgets. The
-bench measures the three limited figures at the pads and through the performance counters (FIGURE lines
-demod_msps, hop_cycles and image_cycles).
+Figures marked RTL in this section are counted cycle by cycle in the RTL of commit 5207127. The others are
+planned budgets. The bench measures the three limited figures at the pads and through the performance counters
+(FIGURE lines demod_msps, hop_cycles and image_cycles). Its figures below come from the bench at the same RTL,
+with every bench run passing.
 
 5.1 Sample timing
 -----------------
@@ -639,40 +678,44 @@ Event                                                              Cycle
 last sample of the slot enters the lanes (sample_valid)            -11
 readout_start (registered in the scheduler)                        0
 first read on port A of the accumulator macros                     1
-first readout_valid (read capture and four tsc_logpower stages)    7
-last readout_valid                                                 294
-slot_advance, which releases the next slot's samples               297
-last noise word written                                            297
-first sample of the next slot enters the lanes                     300
-noise_done with the frequency choice                               301
+first readout_valid (read capture and six tsc_logpower stages)     9
+last readout_valid                                                 296
+slot_advance, which releases the next slot's samples               299
+last noise word written                                            299
+first sample of the next slot enters the lanes                     302
+noise_done with the frequency choice                               303
 =================================================================  =======
+
+The six tsc_logpower stages are the magnitudes, the normalizing shift, the normalization with the magnitude
+estimate, the squares with the raw value, the sum of squares and the log2.
 
 5.3 Slot balance
 ----------------
 
 Back-to-back slots require the lanes to retire a slot's samples and read it out within the slot's own length.
 The settling of the last accumulate write, the readout up to slot_advance and the restart of the back ends
-hold samples off the lanes for 311 cycles between the last sample of one slot and the first of the next
-(section 5.2). That is 309 cycles more than the normal spacing of two. The balance per slot is given in the
-following table.
+hold samples off the lanes for 313 cycles between the last sample of one slot and the first of the next
+(section 5.2, RTL). That is 311 cycles more than the normal spacing of two. The balance per slot is given in
+the following table.
 
 =====  ===========  ===================================  ==========
-N      Slot         Lane cycles, 2 x 144 N + 309         Spare
+N      Slot         Lane cycles, 2 x 144 N + 311         Spare
 =====  ===========  ===================================  ==========
-1      576          597                                  -21
-2      1,152        885                                  267
-16     9,216        4,917                                4,299
+1      576          599                                  -23
+2      1,152        887                                  265
+16     9,216        4,919                                4,297
 =====  ===========  ===================================  ==========
 
-Back to back, one-set slots would fall 21 cycles further behind with each slot. SLOT_SETS therefore starts at
+Back to back, one-set slots would fall 23 cycles further behind with each slot. SLOT_SETS therefore starts at
 2. At N = 2 the lanes are busy for 77% of the slot.
 
 5.4 Link FIFO depth
 -------------------
 
 The samples of the next slot wait in the link FIFO from the end of a slot until slot_advance. For the latest
-link that wait is 321 to 329 cycles from the capture of its last nibble (steps 1 and 2 of the hop budget in
-section 5.6, and 298 cycles to the first read after slot_advance). At one sample per 16 cycles the backlog
+link that wait is 323 to 331 cycles from the capture of its last nibble (steps 1 and 2 of the hop budget in
+section 5.6, and 300 cycles to the first read after slot_advance, RTL). A sample is written two link clock
+cycles (8 clk cycles) after the capture of its last nibble, and one arrives every 16 cycles, so the backlog
 reaches 19 to 20 entries. The FIFO holds 32, which leaves 12 entries (192 cycles) for a link whose sets start
 ahead of the latest link's. Back-to-back slots therefore need the set starts of all four links within one
 window of 48 nibbles, a tighter bound than the set tags need (interface specification, section 3.2). A full
@@ -769,7 +812,7 @@ given in the following table.
    * - 3
      - readout of 288 words, squarer, log2, noise update and noisy count (section 5.2)
      - 300
-     - 298
+     - 300
    * - 4
      - minimum tree, hop test and the scheduler's decision
      - 4
@@ -781,9 +824,10 @@ given in the following table.
    * -
      - total (limit 384 clk cycles)
      - 345
-     - 336 to 348
+     - 338 to 350
 
-With the 2.3 cycles ahead of the capture edge the RTL stays below 351 cycles, 33 cycles inside the limit.
+With the 2.3 cycles ahead of the capture edge the RTL stays below 353 cycles, 31 cycles inside the limit. The
+bench measures 341 cycles (hop_cycles of its hop, rescan and workload runs).
 
 The count assumes that the first drive slot is offered as soon as the hop is chosen. With CTRL.sync = 1 that
 slot also waits for pnl_hsync, which may come a display line later. The new drv_freq must then be applied as
@@ -800,7 +844,7 @@ Step                               Cycles       Derivation
 =================================  ===========  ================================================================
 scan reads                         1,080        360 groups x 3 words
 flush group                        3            one group of three cycles without reads
-pipeline drain                     3            issue, consume and collect stages
+pipeline drain                     4            issue, capture, consume and collect stages
 centroid divisions after the scan  100 at most  5 cycles per axis, two axes for each of ten peaks, overlapping
                                                 the scan
 track matching                     120 at most  ten active tracks, each with ten pair distances, a drain cycle and
@@ -808,10 +852,11 @@ track matching                     120 at most  ten active tracks, each with ten
 track creation                     11           one cycle per peak and one more
 report check and pushes            11 at most   one check, one push per reported track
 start and finish                   2
-total                              1,330        limit 1,600
+total                              1,331        limit 1,600
 =================================  ===========  ================================================================
 
-The plan allowed about 1,250 cycles. The RTL needs at most 1,330, which leaves 270 cycles.
+The plan allowed about 1,250 cycles. The RTL needs at most 1,331, which leaves 269 cycles. The bench's
+workload run measures 1,130 cycles (image_cycles).
 
 6. Memories
 ===========
@@ -909,16 +954,19 @@ macros only writes, and its read data are left open.
 
 The pad cells' inner edge lies 320 um inside the die edge (70 um seal ring offset, 70 um bond pad, 180 um pad
 cell). The core ring needs 50 um more, and the core starts 370 um inside the die on each side. The ring takes
-40 um of those 50 um (5 um offset, two 15 um rings and 5 um between them). The outline is given in the
-following table.
+40 um of those 50 um (5 um offset, two 15 um rings and 5 um between them). The outline of run P1 is given in
+the following table.
 
 ==========  ===================  ==============  ======================================================
 Outline     Width                Height          Derivation
 ==========  ===================  ==============  ======================================================
-core        about 3,300 um       1,451.52 um     the 1,450 um of rows in section 7.3, rounded up to 384
+core        3,830.4 um           1,451.52 um     the 1,450 um of rows in section 7.3, rounded up to 384
                                                  rows of 3.78 um, and 53% utilization (section 7.5)
-die         about 4,040 um       2,192 um        core + 2 x 370 um, rounded up to 1 um
+die         4,571 um             2,192 um        core + 2 x 370 um, rounded up to 1 um
 ==========  ===================  ==============  ======================================================
+
+The height is fixed by the rows. The width follows the synthesis and is final only at RTL freeze (section
+7.5).
 
 7.2 Pad order
 -------------
@@ -965,9 +1013,9 @@ the lanes and accumulator macros draw most current.
 -------------
 
 The macros' pins all lie on one long edge (Metal2), and the macros block Metal1 to Metal4. The core is
-arranged in rows from south to north, as given in the following table. Areas and densities are taken at the
-planned cell counts and 19.7 um2 per cell, before scan, clock tree and repair. The first placement run
-corrects them (runs/).
+arranged in rows from south to north, as given in the following table. Areas are taken at the core width of
+run P1 (3,830.4 um). Densities are those of the global placement in run P1 (runs/place-1.rst), before the clock
+tree and timing repair, where the record gives them.
 
 .. list-table::
    :header-rows: 1
@@ -983,8 +1031,8 @@ corrects them (runs/).
      - 100 um
      - 0 um
      - four link front ends, each under its six pads, merger at the centre
-     - 3,300 x 60 um under the Q row's halos, 198,000 um2
-     - 5,600 cells, 56%
+     - 3,830.4 x 60 um under the Q row's halos, 229,800 um2
+     - not recorded
    * - Q row
      - 220 um
      - 100 um
@@ -994,9 +1042,9 @@ corrects them (runs/).
    * - lane channel
      - 360 um
      - 320 um
-     - each lane's logic and reference slice in a 685 um column between its two macros
-     - 685.49 x 280 um per lane, 191,900 um2
-     - 5,100 cells a lane, 52%
+     - each lane's logic and reference slice in its 957.6 um column between its two macros
+     - 957.6 x 280 um per lane, 268,100 um2
+     - about 10,000 cells a lane, 54, 63, 62 and 54% from west to east
    * - I row
      - 220 um
      - 680 um
@@ -1008,8 +1056,8 @@ corrects them (runs/).
      - 900 um
      - noise estimator and scheduler (west), baseline tracker and image engine (centre), SPI and
        registers (east), BIST, clk root at the centre
-     - 3,300 x 278 um, 917,400 um2
-     - 11,200 cells, 24%
+     - 3,830.4 x 278 um, 1,064,900 um2
+     - not recorded
    * - north row
      - 192 um
      - 1,258 um
@@ -1024,18 +1072,18 @@ The middle logic takes whatever the other rows leave, at least 300 um. The north
 ----------------------------
 
 The 2P macro is 685.49 x 219.77 um and the 1P macro 784.48 x 191.34 um. Macros keep 40 um halos. Each lane's
-two macros are centred in its column, a quarter of the core width (825 um at 3,300 um). Neighbouring 2P
-macros are therefore 825 - 685.49 = 139.51 um apart, 59.51 um outside their halos, and the outer ones
-69.76 um from the core edge.
+two macros are centred in its column, a quarter of the core width (957.6 um at 3,830.4 um). Neighbouring 2P
+macros are therefore 957.6 - 685.49 = 272.11 um apart, 192.11 um outside their halos, and the outer ones
+136.06 um from the core edge, before the flow snaps them to the 0.48 um site grid.
 
 Metal5 runs horizontally in this kit, so no signal crosses a macro row from north to south over the macros.
 The merger's sample bus (36 signals) crosses the Q row, and each lane's 90 signals to and from the middle
 logic (readout, increments, BIST bus) cross the I row. They use the gaps between the macros on Metal2 and
-Metal4. A 139.51 um gap holds 290 vertical tracks per layer at the 0.48 um pitch, against about 180 signals of
+Metal4. A 272.11 um gap holds 566 vertical tracks per layer at the 0.48 um pitch, against about 180 signals of
 the two lanes beside it.
 
 The four 1P macros of the north row stand flush with the core's sides and share the rest as three equal gaps,
-54.03 um each at 3,300 um. The row needs a core of at least 4 x 784.48 + 3 x 40 = 3,257.92 um. In a narrower
+230.83 um each at 3,830.4 um. The row needs a core of at least 4 x 784.48 + 3 x 40 = 3,257.92 um. In a narrower
 core the north row splits, and its two east macros (the delta frames) move to the east end of the middle
 logic.
 
@@ -1043,19 +1091,27 @@ logic.
 ---------------------------
 
 Utilization is the standard-cell area at synthesis plus the macro area, over the core area. It leaves out the
-pads and the cells that later stages add. Until RTL freeze the core width follows each synthesis at 53%
-utilization, and at RTL freeze the width found then fixes the outline. The figures are given in the following
+pads and the cells that later stages add. The core width is set for 53% utilization. Until RTL freeze it
+follows each synthesis, and the outline is fixed at RTL freeze from the synthesis of the frozen RTL.
+
+The plan estimated about 32,000 logic cells. The first synthesis (run P1, the flow of commit 3c00d09 on the
+RTL of commit fe67e72, runs/place-1.rst) gave 68,967 logic cells, 2.2 times the estimate, and this measured
+size replaces it. Nothing was cut or padded to meet the estimate. The figures are given in the following
 table.
 
 =======================================  ==============================================================
 Quantity                                 Value
 =======================================  ==============================================================
 macro area                               8 x 150,650 + 4 x 150,102 = 1,805,611 um2
-standard-cell area                       from the first synthesis run (runs/)
-planned standard-cell area               37,000 cells x 19.7 um2 = 728,900 um2
-core width at 53%                        (728,900 + 1,805,611) / 0.53 / 1,451.52 = 3,295 um
-smallest width for one north row         3,257.92 um, reached with 700,700 um2 of cells (35,600 cells)
+standard-cell area, run P1               1,141,137 um2 in 68,967 logic cells, 48.8% of it sequential
+core width at 53%, run P1                (1,141,137 + 1,805,611) / 0.53 / 1,451.52 = 3,830.4 um
+die, run P1                              4,571 x 2,192 um
+RTL of commit 5207127                    about 70,347 logic cells and 2.7% more area, about 1,172,000 um2,
+                                         so a core of about 3,870 um (estimate, not yet from a flow run)
+smallest width for one north row         3,257.92 um, well below every width above
 =======================================  ==============================================================
+
+The global placement of run P1 reported 57.9% utilization, after the scan swap and repair_design.
 
 8. Power
 ========
@@ -1116,8 +1172,8 @@ from the first power run (runs/).
 
 Scan uses four chains, balanced within one flop and stitched in placement order, on the dedicated pads
 scan_in[3:0] and scan_out[3:0]. They shift at 20 MHz (50 ns) on clk. Each chain holds a quarter of the scan
-flops, which the scan run gives (runs/), and one load takes the chain length times 50 ns. The macros are not
-in the chains.
+flops, and one load takes the chain length times 50 ns. In run P1 the chains held 2,818 to 2,819 of 11,270
+flops, so one load took about 141 us. The macros are not in the chains.
 
 In test mode (test_mode high) the link and SPI domains run on clk through tsc_clkmux, the clock gates are open
 while scan_en is high, and the tsc_rstsync outputs and the SPI resets are held inactive. The first stage of

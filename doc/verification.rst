@@ -1,0 +1,114 @@
+.. ============================================================================
+.. verification.rst : Firefinch-TSC test plan and results
+.. ============================================================================
+
+=============================
+Firefinch-TSC verification
+=============================
+
+1. Approach
+===========
+
+The top-level testbench (tb/firefinch_tb.sv) is written from interface.rst and drives only the chip's pins. It
+models the four drivers, which build each sample set from drv_slot, drv_grp and drv_freq at the set's strobe,
+and an SPI host at 10 MHz. The bench computes every expected value itself from what it sent, with the exact
+arithmetic of interface.rst sections 4.4 to 4.7 and 6.3, and compares every report, status register and
+counter that a run reads. The Python reference model (model/tsc_model.py) follows the same rules and was used
+to cross-check the bench's arithmetic. Checks that the signoff command makes (bench, coverage, mutants, gate
+simulation, equivalence, timing, layout and decks) are run by that command alone.
+
+2. Runs
+=======
+
+The bench has ten runs, chosen by +test=NAME. They are given in the following table.
+
+=========  ===================================================================================================
+Run        What it checks
+=========  ===================================================================================================
+workload   Full load: all links, eight frequencies, back-to-back N = 2 slots, image engine every frame, four
+           moving fingers. Prints demod_msps from PERF_SAMPLES and PERF_WORK_CYCLES (checked against the samples
+           sent) and image_cycles from PERF_IMAGE_MAX.
+idle       Stop mode, reports read over SPI with the root gate closed, host_irq, and a frame in sync mode
+           (nothing before pnl_vsync, each slot after its own pnl_hsync).
+doze       One group at the drive frequency, a touch on a node near 90 degrees of phase, doze_touch and
+           DOZE_NODE, DOZE_GROUP clamp and change at the next frame.
+bist       A start during traffic refused, March C- passing on all macros, the seeding frame after BIST
+           reporting nothing false, rst_n during BIST.
+spi        Reset values over the whole map, read and write of every configuration register, clamps (SLOT_SETS
+           written 1 reads 2), read-only and unused addresses, W1C and W1P bits, reads of changing counters.
+resets     Core reset mid-frame, each link reset alone mid-slot, an SPI frame cut by spi_cs_n, each with an
+           access in the first cycle after it ends (for the core reset, the earliest that SPI can make).
+linkerr    Misplaced strobe, missing strobes on links 0 and 3, a link stopped mid-slot and for a whole frame,
+           FIFO overflow; flags, exact rescans, final rejection, reports from the good links, link0_stop.
+hop        Back-to-back N = 2 slots ending with a listen slot; hop latency at the pads (FIGURE hop_cycles);
+           drv_grp and drv_freq changing only while drv_slot is low; HOP_MARGIN at its exact boundary.
+rescan     A noisy group rescanned alone; a hop with a finger resting through the seeding frame.
+touch10    Ten fingers, an eleventh ignored, releases, report FIFO overflow when the host stops reading for two
+           frames, a read overlapping a push, links whose sets start 44 nibbles apart.
+=========  ===================================================================================================
+
+3. Results
+==========
+
+The bench results of commit c5215ff are given in the following table (signoff --only design,bench,mutants).
+
+=====================  ==============  =================================================
+Figure                 Result          Limit
+=====================  ==============  =================================================
+bench_demod_msps       57.6            at least 57.6
+bench_hop_cycles       341             at most 384
+bench_image_cycles     1130            at most 1,600
+mutants, all           27 of 30        at least 26 (85%)
+mutants, control       16 of 20        at least 14 (70%)
+=====================  ==============  =================================================
+
+4. Mutants left alive
+=====================
+
+Each mutant that survives the bench was examined. The survivors of the draw at commit c5215ff are given in the
+following table with the reason that no test reaches them.
+
+=======================================  ===================================================================
+Mutant                                   Reason
+=======================================  ===================================================================
+lane readout_pipe_q never reset          The gates are open during reset, so a core reset flushes the pipe;
+                                         after rst_n the stray valid pulses reach no unit that is listening.
+lane 2 cosine sign inverted              Every in-phase product is negated exactly, so I becomes -I, and the
+                                         readout uses only abs(I).
+baseline clock gate SCE stuck at 0       Matters only while scan_en is high, and the scan chains exist only
+                                         after layout.
+tsc_base link mask loaded late           The scheduler changes the mask one cycle before base_start, and the
+                                         mutant loads it one cycle later, before its first use.
+tsc_sched next_started set at advance    next_started is read only with next_valid, which is 0 after an
+                                         advance.
+tsc_sched next_timer bit 13 stuck at 0   A started next slot waits at most about 3,000 cycles, so the timer
+                                         never reaches 8,192.
+tsc_sched work_idle ignores next_valid   next_valid is set only while collect_valid is set, so the term is
+                                         redundant.
+=======================================  ===================================================================
+
+5. Cases from the second review
+===============================
+
+The cases of the second review of the plan (design_review.rst rows 16 to 21) were built into the first RTL.
+Each is covered by a run, given in the following table.
+
+=====  ==============================================================  =========  ===================
+Case   Rule                                                            Status     Run
+=====  ==============================================================  =========  ===================
+a      Slots judged on their own errors, rescans limited, final        held       linkerr
+       rejection, disabled links excluded
+b      Seeding in the first frame at the new frequency keeps a         held       rescan
+       resting finger's delta
+c      Slots defined by set tags; next-slot samples held until the     held       hop, workload
+       readout ends; the clk count only a timeout
+d      Baselines change only in a pass after acceptance                held       rescan
+e      Each domain's reset clears both sides of its crossings          held       resets
+f      A frame's reports pushed all or nothing, host view kept         held       touch10
+=====  ==============================================================  =========  ===================
+
+6. Not run
+==========
+
+Gate-level simulation of the synthesized and final netlists, the scan shift simulation and the four-state
+Icarus run belong to the full pass to GDS and had not been run at commit c5215ff.
