@@ -10,7 +10,7 @@ RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC       := $(wildcard constraints/*.sdc)
 LIBRARY   := flow/config.tcl flow/lib.tcl
 
-.PHONY: all synth floorplan scan place check check-cases early layout model bench ci clean FORCE
+.PHONY: all synth lanes floorplan scan place cts route detail finish picture check check-cases early layout model bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -28,13 +28,22 @@ inputs_macros    := flow/macros.tcl $(LIBRARY) $(FLOW)/pads.odb
 inputs_pdn       := flow/pdn.tcl $(LIBRARY) $(FLOW)/macros.odb
 inputs_scan      := flow/scan.tcl $(LIBRARY) $(FLOW)/pdn.odb
 inputs_place     := flow/place.tcl $(LIBRARY) $(FLOW)/scan.odb $(SDC)
+inputs_cts       := flow/cts.tcl $(LIBRARY) $(FLOW)/place.odb $(SDC)
+inputs_route     := flow/route.tcl $(LIBRARY) $(FLOW)/cts.odb $(SDC)
+inputs_detail    := flow/detail.tcl $(LIBRARY) $(FLOW)/route.odb $(SDC)
+inputs_finish    := flow/finish.tcl flow/stream.py $(LIBRARY) $(FLOW)/detail.odb
 
 $(FLOW)/%.stamp: FORCE
 	@mkdir -p $(FLOW)
 	@sum=$$(sha256sum $(inputs_$*) 2>/dev/null | sha256sum); \
 	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$sum" > $@; fi
 
-.PRECIOUS: $(FLOW)/%.stamp
+$(FLOW)/lanes/%/synth.stamp: FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum $(inputs_synth) 2>/dev/null | sha256sum); \
+	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$sum" > $@; fi
+
+.PRECIOUS: $(FLOW)/%.stamp $(FLOW)/lanes/%/synth.stamp
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -52,11 +61,44 @@ $(FLOW)/macros.stamp:    $(FLOW)/pads.odb
 $(FLOW)/pdn.stamp:       $(FLOW)/macros.odb
 $(FLOW)/scan.stamp:      $(FLOW)/pdn.odb
 $(FLOW)/place.stamp:     $(FLOW)/scan.odb
+$(FLOW)/cts.stamp:       $(FLOW)/place.odb
+$(FLOW)/route.stamp:     $(FLOW)/cts.odb
+$(FLOW)/detail.stamp:    $(FLOW)/route.odb
+$(FLOW)/finish.stamp:    $(FLOW)/detail.odb
 
 synth:     $(FLOW)/synth.v
 floorplan: $(FLOW)/pdn.odb
 scan:      $(FLOW)/scan.odb
 place:     $(FLOW)/place.odb
+cts:       $(FLOW)/cts.odb
+route:     $(FLOW)/route.odb
+detail:    $(FLOW)/detail.odb
+finish:    $(FLOW)/finish.odb
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+PICTURE_STAGE ?= place
+
+$(FLOW)/layout.png: $(FLOW)/$(PICTURE_STAGE).odb flow/picture.tcl flow/picture.py $(LIBRARY)
+	PICTURE_STAGE=$(PICTURE_STAGE) $(OPENROAD) -log $(FLOW)/picture.log flow/picture.tcl
+
+picture: $(FLOW)/layout.png
+
+# ----------------------------------------------------------------------------
+# Lane sweep
+# ----------------------------------------------------------------------------
+LANES := 3 4 5
+
+$(FLOW)/lanes/%/synth.v: $(FLOW)/lanes/%/synth.stamp
+	NUM_LANES=$* SYNTH_DIR=$(@D) $(YOSYS) -l $(@D)/synth.log -c flow/synth.tcl
+
+$(FLOW)/lanes/cells.txt: $(foreach lanes,$(LANES),$(FLOW)/lanes/$(lanes)/synth.v)
+	{ printf "%-5s %11s %12s\n" lanes logic_cells area_um2; \
+	  cat $(foreach lanes,$(LANES),$(FLOW)/lanes/$(lanes)/synth_cells.txt); } > $@
+	@cat $@
+
+lanes: $(FLOW)/lanes/cells.txt
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -88,7 +130,7 @@ bench:
 	signoff run signoff/firefinch.toml --only design,bench
 
 ci: check check-cases early layout
-	signoff run signoff/firefinch.toml --only lock,design,bench
+	signoff run signoff/firefinch.toml --only lock,design,bench,mutants
 
 clean:
 	rm -rf $(FLOW)

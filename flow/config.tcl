@@ -38,6 +38,7 @@ foreach master $sram_masters {
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+set num_lanes        4
 set clock_period_ps  8680
 set tie_high         {sg13g2_tiehi L_HI}
 set tie_low          {sg13g2_tielo L_LO}
@@ -192,6 +193,7 @@ set scan_exclude {
 # Placement and routing model
 # ----------------------------------------------------------------------------
 set place_density       0.60
+set place_setup_margin  0.20
 set layer_adjustment {
     Metal2  0.65
     Metal3  0.50
@@ -203,5 +205,54 @@ set layer_adjustment {
 # Clock tree
 # ----------------------------------------------------------------------------
 # The kit's fanout limit of 8 binds clock nets too, leaves and root alike.
-set cts_cluster_size    8
-set cts_buffer_distance 100.0
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer      sg13g2_buf_16
+set cts_cluster_size     8
+set cts_cluster_diameter 60.0
+set cts_buffer_distance  100.0
+set macro_clock_buffer   sg13g2_buf_8
+set macro_clock_delay    sg13g2_dlygate4sd1_1
+set macro_lead_max       0.95
+set lead_rounds          3
+
+# Delay cells for the always-on branch, with their delay at the slow corner
+set balance_delays {
+    sg13g2_dlygate4sd3_1    0.70
+    sg13g2_dlygate4sd1_1    0.30
+    sg13g2_buf_8            0.12
+}
+set balance_tolerance    0.08
+set balance_rounds       8
+set cts_setup_margin     0.10
+set cts_hold_margin      0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_congestion_iterations 50
+set antenna_diode               sg13g2_antennanp
+set antenna_iterations          5
+set antenna_margin              10
+
+# Fill cells only; the decap cells break Metal1 spacing after routing.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_end_iteration         64
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+set kit_klayout $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+set gds_files [list $platform/gds/sg13g2_stdcell.gds \
+                    $platform/gds/sg13g2_io.gds \
+                    $platform/gds/bondpad_70x70.gds]
+foreach master $sram_masters {
+    lappend gds_files $kit_views/sg13g2_sram/gds/$master.gds
+}
+
+# The SRAM layouts hold empty bit-cell placeholders.
+set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_}
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+set picture_width        1000

@@ -291,3 +291,185 @@ proc stitch_chains {chains} {
     }
     close $file
 }
+
+# ----------------------------------------------------------------------------
+# Timing reports
+# ----------------------------------------------------------------------------
+# Slack of one check at one corner, in ns
+proc slack_ns {corner side} {
+    set scene [sta::find_scene $corner]
+    set worst [expr {1e9 * [sta::worst_slack_scene $scene $side]}]
+    set total [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+    return [list $worst $total]
+}
+
+# Setup at the slow corner, and hold at both once the clocks are propagated
+proc report_stage_timing {stage {hold 1}} {
+    set lines [list [format "slow setup: WNS %.3f ns, TNS %.3f ns" {*}[slack_ns slow max]]]
+    if {$hold} {
+        foreach corner $::corner_names {
+            lappend lines [format "$corner hold: WNS %.3f ns, TNS %.3f ns" {*}[slack_ns $corner min]]
+        }
+    }
+
+    set report [file join $::build ${stage}_timing.rpt]
+    set file [open $report w]
+    puts $file [join $lines \n]
+    close $file
+    report_design_area >> $report
+    report_checks -scenes slow -path_delay max -group_path_count 10 -format end >> $report
+    report_checks -scenes slow -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $report
+    if {$hold} {
+        foreach corner $::corner_names {
+            report_checks -scenes $corner -path_delay min -group_path_count 5 -format end >> $report
+        }
+        report_checks -scenes fast -path_delay min -group_path_count 2 -fields {slew cap fanout} -digits 3 >> $report
+    }
+    report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators >> $report
+    check_setup -verbose >> $report
+
+    report_design_area
+    foreach line $lines {
+        puts "SLACK $line"
+    }
+}
+
+# The instance that drives a net, read afresh each time
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
+# The timing pin of an instance, by the name of its library pin
+proc cell_pin {instance pin_name} {
+    foreach pin [get_pins -of_objects [get_cells $instance]] {
+        if {[get_property $pin lib_pin_name] eq $pin_name} {
+            return $pin
+        }
+    }
+    error "$instance has no pin $pin_name"
+}
+
+# Latest arrival of a rising clock edge at a pin, in ns.  Data that passes a
+# clock gate's enable reaches the same pin, so paths through a GATE pin are
+# left out.
+proc arrival_ns {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        set through [lmap step [$path pins] { get_property $step lib_pin_name }]
+        if {"GATE" in $through} {
+            continue
+        }
+        set time [expr {1e9 * [$path arrival]}]
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
+        }
+    }
+    $paths finish
+    return $latest
+}
+
+# Lead of a macro's clock pins over the registers that launch into the macro
+# or capture from it: {clock_ns flops mean_ns lead_ns spread_ns}, or empty
+proc macro_lead {name} {
+    set cell    [get_cells $name]
+    set clocks  {}
+    set inputs  {}
+    set outputs {}
+    foreach pin [get_pins -of_objects $cell] {
+        if {[regexp {CLK$} [get_property $pin lib_pin_name]]} {
+            lappend clocks $pin
+        } elseif {[get_property $pin direction] eq "input"} {
+            lappend inputs $pin
+        } elseif {[get_property $pin direction] eq "output"} {
+            lappend outputs $pin
+        }
+    }
+    set facing [concat [get_fanin -to $inputs -startpoints_only -flat] \
+                       [get_fanout -from $outputs -endpoints_only -flat]]
+    set registers {}
+    foreach pin $facing {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set register [get_cells -of_objects $pin]
+        if {[regexp {^sg13g2_s?df} [get_property $register ref_name]]} {
+            dict set registers [get_full_name $register] $register
+        }
+    }
+    set times {}
+    dict for {register_name register} $registers {
+        foreach pin [get_pins -of_objects $register] {
+            if {[get_property $pin lib_pin_name] eq "CLK"} {
+                set time [arrival_ns $pin]
+                if {$time ne ""} {
+                    lappend times $time
+                }
+            }
+        }
+    }
+    set macro_time [arrival_ns [lindex $clocks 0]]
+    if {![llength $times] || $macro_time eq ""} {
+        return {}
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    return [list $macro_time [llength $times] $mean [expr {$mean - $macro_time}] $spread]
+}
+
+proc report_macro_lead {macros file_name} {
+    # Arrivals are found by a timing update, which a slack query starts.
+    sta::worst_slack_cmd max
+    set file [open $file_name w]
+    puts $file [format "%-52s %8s %6s %8s %8s %8s" macro clock_ns flops mean_ns lead_ns spread_ns]
+    foreach name $macros {
+        set lead [macro_lead $name]
+        if {![llength $lead]} {
+            puts $file [format "%-52s no clock arrival" [string map {\\ {}} $name]]
+        } else {
+            puts $file [format "%-52s %8.3f %6d %8.3f %8.3f %8.3f" [string map {\\ {}} $name] {*}$lead]
+        }
+    }
+    close $file
+}
+
+# Mean arrival of a clock's rising edge at the slow corner over its register
+# leaves, split by whether the path passes a clock gate: {gated free}
+proc branch_means {clock_name} {
+    sta::worst_slack_cmd max
+    set times(gated) {}
+    set times(free)  {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp "^\\S+ slow \\S+ $clock_name \\^ \\(clock" [$path tag]]} {
+                continue
+            }
+            set through [lmap step [$path pins] { get_property $step lib_pin_name }]
+            if {"GATE" in $through} {
+                continue
+            }
+            set branch [expr {"GCLK" in $through ? "gated" : "free"}]
+            lappend times($branch) [expr {1e9 * [$path arrival]}]
+            break
+        }
+        $paths finish
+    }
+    set means {}
+    foreach branch {gated free} {
+        if {![llength $times($branch)]} {
+            error "no $branch leaves of $clock_name"
+        }
+        lappend means [expr {[tcl::mathop::+ {*}$times($branch)] / [llength $times($branch)]}]
+    }
+    return $means
+}

@@ -34,9 +34,52 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
+# SPI port cells
+# ----------------------------------------------------------------------------
+# spi_mosi and spi_cs_n leave 2 ns from their 45 ns budget to the next rising
+# spi_sck edge, of which the pad takes 0.9 ns. The cells they reach within
+# two stages are held beside their pads while global placement pulls the
+# rest of the SPI port after them; run P2 missed by 0.9 ns without this.
+set block    [ord::get_db_block]
+set core     [$block getCoreArea]
+set anchored {}
+foreach port {spi_mosi spi_cs_n} {
+    set pad  [$block findInst u_pad_$port]
+    set box  [$pad getBBox]
+    set x    [expr {[$core xMax] - [micron 15]}]
+    set y    [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nets [list [[$pad findITerm p2c] getNet]]
+    for {set stage 0} {$stage < 2} {incr stage} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal] || $inst eq $pad || $inst in $anchored} {
+                    continue
+                }
+                $inst setLocation $x $y
+                $inst setPlacementStatus FIRM
+                lappend anchored $inst
+                if {![[$inst getMaster] isSequential]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
+foreach inst $anchored {
+    $inst setPlacementStatus PLACED
+}
 log_time global_placement $start
 
 # ----------------------------------------------------------------------------
@@ -59,6 +102,18 @@ repair_design
 # Legal sites keep every cell in its rows, and so out of the macro halos.
 detailed_placement
 estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+# Setup binds at the slow corner, so repair over both corners works there;
+# the margin covers the clock tree and the routing still to come.
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
+estimate_parasitics -placement
+log_time repair_timing $start
 
 # Buffers and ties from repair join the supplies.
 global_connect

@@ -6,6 +6,15 @@ source [file join [file dirname [info script]] config.tcl]
 yosys -import
 
 set start [clock seconds]
+
+# Lane count and output folder may come from make, for the lane sweep.
+if {[info exists ::env(NUM_LANES)]} {
+    set num_lanes $::env(NUM_LANES)
+}
+if {[info exists ::env(SYNTH_DIR)]} {
+    set build [file normalize $::env(SYNTH_DIR)]
+}
+file mkdir $build
 set slow_cells [lindex $corner_files(slow) 0]
 set files [exec python3 -c {
 import json, sys
@@ -18,7 +27,7 @@ print(" ".join(json.load(open(sys.argv[1]))["files"]))
 foreach lib $corner_files(slow) {
     read_liberty -lib $lib
 }
-read_slang --top $design {*}[lmap file $files { file join $root $file }]
+read_slang --top $design -G NUM_LANES=$num_lanes {*}[lmap file $files { file join $root $file }]
 hierarchy -check -top $design
 
 # Supply pads and unread scan pads have no load, so keep every pad.
@@ -62,5 +71,19 @@ check -assert
 # Reports and netlist
 # ----------------------------------------------------------------------------
 tee -o [file join $build synth_stat.txt] stat -liberty $slow_cells
+
+# Logic cells leave out pads, macros, ties and buffers.
+package require json
+set logic_json [file join $build synth_logic.json]
+tee -q -o $logic_json stat -json -liberty $slow_cells \
+    t:sg13g2_* t:sg13g2_IOPad* %d t:sg13g2_tie* %d t:sg13g2_buf_* %d
+set file [open $logic_json]
+set logic [dict get [::json::json2dict [read $file]] modules \\$design]
+close $file
+set file [open [file join $build synth_cells.txt] w]
+puts $file [format "%-5d %11d %12.0f" $num_lanes [dict get $logic num_cells] [dict get $logic area]]
+close $file
+puts [format "CELLS %d lanes: %d logic cells, %.0f um2" \
+    $num_lanes [dict get $logic num_cells] [dict get $logic area]]
 write_verilog -noattr -noexpr -nohex -nodec [file join $build synth.v]
 puts [format "TIME synth %d s, 1 thread" [expr {[clock seconds] - $start}]]
