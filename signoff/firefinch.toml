@@ -115,12 +115,7 @@ reason = "register request and acknowledge toggles"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core.access_address", "u_core.access_write", "u_core.access_write_data", "u_core.access_pop"]
-reason = "request fields are held from the request toggle until its acknowledge returns"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_core.u_spi.mosi_sample"]
-reason = "last bit of a written byte, read on the clk side after that byte's request toggle has crossed; it holds until the next rising spi_sck edge, at least 100 ns later"
+reason = "request fields are held from the request toggle until its acknowledge returns; the written byte's last bit is the MOSI flop itself, which holds until the next rising spi_sck edge"
 
 [[crossing]]
 scheme = "qualified"
