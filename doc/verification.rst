@@ -107,8 +107,16 @@ e      Each domain's reset clears both sides of its crossings          held     
 f      A frame's reports pushed all or nothing, host view kept         held       touch10
 =====  ==============================================================  =========  ===================
 
-6. Not run
+6. Gate-level simulation
+========================
+
+signoff's gatesim check ran every bench run on the synthesized netlist and on the netlist of the placed
+database of run P3 (commit 4fbd863, a clean build), each from random starts and from all ones: 20 of 20 items
+passed in 456 s on four cores. The placed netlist holds the scan flops and repair buffers but no clock tree
+yet.
+
+7. Not run
 ==========
 
-Gate-level simulation of the synthesized and final netlists, the scan shift simulation and the four-state
-Icarus run belong to the full pass to GDS and had not been run at commit c5215ff.
+The scan shift simulation, the four-state Icarus run and gate-level simulation of the routed netlist belong
+to the full pass to GDS and had not been run at commit 4fbd863.

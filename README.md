@@ -30,6 +30,7 @@ name the run and commit that made them; runs/ holds the records.
 | Size | about 32,000 cells (estimate) | 70,267 logic cells, 1,172,048 um2 | S1, 5207127 |
 | Starting core utilization | 53% | 53.0% outline, 58% placed | P3, 5024c69 |
 | Line and branch coverage | at least 90% | 99.4% of lines, 99.1% of branches | signoff coverage, cfa70a5 |
+| Gate simulation, synthesized and placed netlists | every run passes | 20 of 20 items | signoff gatesim, 4fbd863 |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants, c5215ff |
 
 ## Status
