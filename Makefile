@@ -10,7 +10,7 @@ RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC       := $(wildcard constraints/*.sdc)
 LIBRARY   := flow/config.tcl flow/lib.tcl
 
-.PHONY: all synth lanes floorplan scan place cts route detail finish picture check check-cases early layout model bench ci clean FORCE
+.PHONY: all synth lanes floorplan scan place cts route detail finish picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -129,7 +129,29 @@ model:
 bench:
 	signoff run signoff/firefinch.toml --only design,bench
 
-ci: check check-cases early layout
+# ----------------------------------------------------------------------------
+# Own checks and their failing cases
+# ----------------------------------------------------------------------------
+SCAN_STAGE ?= place
+
+scan-shift: $(FLOW)/$(SCAN_STAGE).odb
+	python3 tests/scan_shift.py $(FLOW)/$(SCAN_STAGE).odb --work build/scan_shift
+
+scan-shift-case: $(FLOW)/$(SCAN_STAGE).odb
+	! python3 tests/scan_shift.py $(FLOW)/$(SCAN_STAGE).odb --break 2 --work build/scan_shift_case > build/scan_shift_case.txt
+	grep -q "^FAIL chain 2" build/scan_shift_case.txt
+	@echo "scan_shift.py fails on a broken chain 2 as expected"
+
+reset-x:
+	python3 tests/reset_x.py --work build/reset_x
+
+reset-x-case:
+	@mkdir -p build
+	! python3 tests/reset_x.py --drop-reset tsc_drvctl.drv_freq --work build/reset_x_case > build/reset_x_case.txt
+	grep -q "^UNKNOWN.*drv_freq" build/reset_x_case.txt
+	@echo "reset_x.py fails on drv_freq without its reset as expected"
+
+ci: check check-cases early layout reset-x reset-x-case
 	signoff run signoff/firefinch.toml --only lock,design,bench,mutants
 
 clean:
