@@ -1173,7 +1173,9 @@ from the first power run (runs/).
 Scan uses four chains, balanced within one flop and stitched in placement order, on the dedicated pads
 scan_in[3:0] and scan_out[3:0]. They shift at 20 MHz (50 ns) on clk. Each chain holds a quarter of the scan
 flops, and one load takes the chain length times 50 ns. In run P1 the chains held 2,818 to 2,819 of 11,270
-flops, so one load took about 141 us. The macros are not in the chains.
+flops, so one load took about 141 us. After the RTL stages of 5207127, run P3 has 11,818 scan flops in chains
+of 2,953 to 2,955 shift stages (about 148 us a load), and tests/scan_shift.py shifts a pattern through all
+four on that database. The macros are not in the chains.
 
 In test mode (test_mode high) the link and SPI domains run on clk through tsc_clkmux, the clock gates are open
 while scan_en is high, and the tsc_rstsync outputs and the SPI resets are held inactive. The first stage of

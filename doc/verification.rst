@@ -118,5 +118,24 @@ yet.
 7. Not run
 ==========
 
-The scan shift simulation, the four-state Icarus run and gate-level simulation of the routed netlist belong
-to the full pass to GDS and had not been run at commit 4fbd863.
+Gate-level simulation of the routed netlist belongs to the full pass to GDS and had not been run at commit
+92ae92d.
+
+8. Own checks
+=============
+
+Two checks of the project's own cover what signoff does not trace. Their results are given in the following
+table.
+
+===========================  ====================================================  ===============================
+Check                        Result                                                Failing case
+===========================  ====================================================  ===============================
+tests/scan_shift.py          all four chains shift a random pattern at 20 MHz on   --break 2 fails chain 2
+                             the P3 database (2,953 to 2,955 stages, 80 s)
+tests/reset_x.py             no X or Z on drv_*, spi_miso, host_irq or scan_out    --drop-reset tsc_drvctl.drv_freq
+                             after rst_n in a four-state Icarus run of the RTL     fails on drv_freq
+===========================  ====================================================  ===============================
+
+The scan simulation runs in Verilator with cells modelled from the kit's Liberty, so it has no unknown values
+and no delays, and it checks each chain's length and flops but not their order. The four-state run covers
+rst_n on the RTL only, and Icarus treats an unknown condition as false, which can hide an unknown.
