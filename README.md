@@ -31,6 +31,8 @@ name the run and commit that made them; runs/ holds the records.
 | Starting core utilization | 53% | 53.0% outline, 58% placed | P3, 5024c69 |
 | Line and branch coverage | at least 90% | 99.4% of lines, 99.1% of branches | signoff coverage, cfa70a5 |
 | Gate simulation, synthesized and placed netlists | every run passes | 20 of 20 items | signoff gatesim, 4fbd863 |
+| Scan shift through four chains at 20 MHz | every chain | 4 of 4 pass on the placed database (2,953 to 2,955 stages) | tests/scan_shift.py, P3 |
+| No unknown control output after reset (four-state) | none | none | tests/reset_x.py, 92ae92d |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants, c5215ff |
 
 ## Status
@@ -41,7 +43,7 @@ with ideal clocks. Continuous integration runs the flow through placement, the f
 signoff's early, placement, macro and grid checks, and `signoff run --only lock,design,bench,mutants`.
 
 Open: the clock tree, routing, GDS with seal ring and fill, the full sign-off in every mode and corner, the
-power ratios, IR drop, gate-level and scan shift simulation, and RTL freeze with its final outline. The design
+power ratios, IR drop, simulation of the routed netlist, and RTL freeze with its final outline. The design
 is 2.2 times the planned 32,000 cells (runs/synth-lanes.rst), so the outline at 53% utilization is larger
 than the plan's first core (specification.rst, section 7).
 
@@ -60,9 +62,11 @@ KLayout, Python 3, GNU make, the IHP SG13G2 kit in `$PDK_ROOT` and the flow scri
 | `make check` | the floorplan and scan target check on the placed database |
 | `make early` | signoff's early check of constraints on the placed database |
 | `make lanes` | synthesis at 3, 4 and 5 lanes with the cell count of each |
+| `make scan-shift`, `make reset-x` | the project's own scan shift and four-state reset checks; `-case` targets show each failing |
 
 `make ci` runs, in order, the flow through placement, the floorplan check and its failing case
-(tests/cases/bad_floorplan.tcl), signoff's early check, the placement, macro and grid checks, and
+(tests/cases/bad_floorplan.tcl), signoff's early check, the placement, macro and grid checks, the four-state
+reset check and its failing case, and
 `signoff run signoff/firefinch.toml --only lock,design,bench,mutants`. Build output goes to build/, which may
 be a link to a cache folder.
 
