@@ -217,9 +217,9 @@ set lead_rounds          3
 
 # Delay cells for the always-on branch, with their delay at the slow corner
 set balance_delays {
-    sg13g2_dlygate4sd3_1    0.70
-    sg13g2_dlygate4sd1_1    0.30
-    sg13g2_buf_8            0.12
+    sg13g2_dlygate4sd3_1    0.62
+    sg13g2_dlygate4sd1_1    0.22
+    sg13g2_buf_1            0.06
 }
 set balance_tolerance    0.08
 set balance_rounds       8
@@ -230,6 +230,8 @@ set cts_hold_margin      0.10
 # Routing
 # ----------------------------------------------------------------------------
 set route_congestion_iterations 50
+set route_setup_margin          0.05
+set route_hold_margin           0.05
 set antenna_diode               sg13g2_antennanp
 set antenna_iterations          5
 set antenna_margin              10

@@ -46,6 +46,8 @@ layers = {kind: layout.layer(pya.LayerInfo(100 + index, 0, kind)) for index, kin
 
 
 def kind_of(name):
+    if re.match(r"sg13g2_(fill|decap)_", name):
+        return "rows"
     if name.startswith("RM_IHPSG13"):
         return "macros"
     if re.match(r"sg13g2_(IOPad|Corner|Filler\d)|bondpad", name):

@@ -1,0 +1,67 @@
+# ============================================================================
+# route.tcl : global routing, antenna repair and routed timing
+# ============================================================================
+
+source [file join [file dirname [info script]] lib.tcl]
+
+set start [clock seconds]
+open_stage cts
+source $platform/setRC.tcl
+set clock_tree_built 1
+read_sdc [file join $root constraints firefinch_func.sdc]
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+# ----------------------------------------------------------------------------
+# Routing resources
+# ----------------------------------------------------------------------------
+# Metal2 is kept the emptiest, because pin access and the detailed router's
+# run time suffer most when it is crowded.
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+global_route -congestion_iterations $route_congestion_iterations \
+    -congestion_report_file [file join $build route_congestion.rpt] \
+    -verbose
+log_time global_route $start
+
+# ----------------------------------------------------------------------------
+# Timing repair on routed wires
+# ----------------------------------------------------------------------------
+# Long nets read far slower on their global routes than on placement
+# estimates, so repair runs again here and the changed nets are rerouted.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental
+log_time repair_timing $start
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Diodes go in beside the gates whose wires break the ratio, and their nets
+# are routed again.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_antennas -report_file [file join $build route_antennas.rpt]
+check_placement
+global_connect
+log_time repair_antennas $start
+
+save_stage route
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_stage_timing route
+report_clock_skew -scenes slow >> [file join $build route_timing.rpt]
+log_time route $start
