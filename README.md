@@ -22,6 +22,7 @@ name the run and commit that made them; runs/ holds the records.
 | Hop latency, listen slot to drv_freq | at most 384 clk cycles | 341 (bench_max_hop_cycles) | bench hop, c5215ff |
 | Image engine, one frame | at most 1,600 clk cycles | 1,130 (bench_max_image_cycles) | bench workload, c5215ff |
 | Setup, func, slow corner, after placement | WNS within 5% of 8.68 ns (-0.43 ns) | WNS +0.182 ns, TNS 0 (ideal clocks) | P3, 5024c69 |
+| Setup and hold after the clock tree and global route (func, estimated parasitics) | met | setup -1.029 ns (SPI pins), clk -0.21 ns; hold +0.011 slow, +0.026 fast | R1, 4216509 |
 | Setup and hold, every mode, slow and fast, extracted | met | not run yet | |
 | Idle power | at most 12% of full load | not measured yet | |
 | Doze power | at most 30% of full load | not measured yet | |
@@ -42,8 +43,11 @@ doze and shift, and the flow through placement are in place, and placement meets
 with ideal clocks. Continuous integration runs the flow through placement, the floorplan and scan check,
 signoff's early, placement, macro and grid checks, and `signoff run --only lock,design,bench,mutants`.
 
-Open: the clock tree, routing, GDS with seal ring and fill, the full sign-off in every mode and corner, the
-power ratios, IR drop, simulation of the routed netlist, and RTL freeze with its final outline. The design
+The clock trees and global route have run (run R1: no overflow, macro clock lead 0.71 to 0.94 ns), but the
+spi_sck tree leaves the SPI pin registers 1.45 ns ahead of its mean arrival, and detailed routing of an earlier
+database stopped with about 7,250 Metal2 violations. Open: a clean detailed route, the GDS with seal ring and
+fill, the full sign-off in every mode and corner, the power ratios, IR drop, simulation of the routed
+netlist, and RTL freeze with its final outline. The design
 is 2.2 times the planned 32,000 cells (runs/synth-lanes.rst), so the outline at 53% utilization is larger
 than the plan's first core (specification.rst, section 7).
 
