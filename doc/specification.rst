@@ -460,6 +460,11 @@ following table.
 The read data of both macros is captured, and the word of the selected macro is registered once more before
 it reaches the baseline arithmetic or the scan pipeline. That register makes the third cycle.
 
+During a run the image engine writes each peak's window sums for the divider into words 0 to 9 of the frame
+that is not frame_current. That frame is dead by then: the next frame writes it without reading it, and
+takes the scanned frame as its previous one. The scheduler must therefore flip frame_current after every
+complete scan frame, and no unit may read the older frame after a run.
+
 3.9 Memory wrappers and BIST
 ----------------------------
 
