@@ -10,7 +10,7 @@ RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC       := $(wildcard constraints/*.sdc)
 LIBRARY   := flow/config.tcl flow/lib.tcl
 
-.PHONY: all synth lanes floorplan scan place cts route detail finish picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case ci clean FORCE
+.PHONY: all synth lanes floorplan scan place cts hold route detail eco finish views signoff picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case power-ratio power-ratio-case ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -29,9 +29,11 @@ inputs_pdn       := flow/pdn.tcl $(LIBRARY) $(FLOW)/macros.odb
 inputs_scan      := flow/scan.tcl $(LIBRARY) $(FLOW)/pdn.odb
 inputs_place     := flow/place.tcl $(LIBRARY) $(FLOW)/scan.odb $(SDC)
 inputs_cts       := flow/cts.tcl $(LIBRARY) $(FLOW)/place.odb $(SDC)
-inputs_route     := flow/route.tcl $(LIBRARY) $(FLOW)/cts.odb $(SDC)
+inputs_hold      := flow/hold.tcl $(LIBRARY) $(FLOW)/cts.odb $(SDC)
+inputs_route     := flow/route.tcl $(LIBRARY) $(FLOW)/hold.odb $(SDC)
 inputs_detail    := flow/detail.tcl $(LIBRARY) $(FLOW)/route.odb $(SDC)
-inputs_finish    := flow/finish.tcl flow/stream.py $(LIBRARY) $(FLOW)/detail.odb
+inputs_eco       := flow/eco.tcl $(LIBRARY) $(FLOW)/detail.odb $(SDC)
+inputs_finish    := flow/finish.tcl flow/stream.py flow/fill.py $(LIBRARY) $(FLOW)/eco.odb
 
 $(FLOW)/%.stamp: FORCE
 	@mkdir -p $(FLOW)
@@ -62,18 +64,30 @@ $(FLOW)/pdn.stamp:       $(FLOW)/macros.odb
 $(FLOW)/scan.stamp:      $(FLOW)/pdn.odb
 $(FLOW)/place.stamp:     $(FLOW)/scan.odb
 $(FLOW)/cts.stamp:       $(FLOW)/place.odb
-$(FLOW)/route.stamp:     $(FLOW)/cts.odb
+$(FLOW)/hold.stamp:      $(FLOW)/cts.odb
+$(FLOW)/route.stamp:     $(FLOW)/hold.odb
 $(FLOW)/detail.stamp:    $(FLOW)/route.odb
-$(FLOW)/finish.stamp:    $(FLOW)/detail.odb
+$(FLOW)/eco.stamp:       $(FLOW)/detail.odb
+$(FLOW)/finish.stamp:    $(FLOW)/eco.odb
 
 synth:     $(FLOW)/synth.v
 floorplan: $(FLOW)/pdn.odb
 scan:      $(FLOW)/scan.odb
 place:     $(FLOW)/place.odb
 cts:       $(FLOW)/cts.odb
+hold:      $(FLOW)/hold.odb
 route:     $(FLOW)/route.odb
 detail:    $(FLOW)/detail.odb
+eco:       $(FLOW)/eco.odb
 finish:    $(FLOW)/finish.odb
+
+# ----------------------------------------------------------------------------
+# Timing views, one corner a session
+# ----------------------------------------------------------------------------
+$(FLOW)/firefinch_%.lib: $(FLOW)/finish.odb flow/views.tcl $(LIBRARY) constraints/firefinch_func.sdc
+	VIEW_CORNER=$* $(OPENROAD) -log $(FLOW)/views_$*.log flow/views.tcl
+
+views: $(FLOW)/firefinch_slow.lib $(FLOW)/firefinch_fast.lib
 
 # ----------------------------------------------------------------------------
 # Layout picture
@@ -151,8 +165,33 @@ reset-x-case:
 	grep -q "^UNKNOWN.*drv_freq" build/reset_x_case.txt
 	@echo "reset_x.py fails on drv_freq without its reset as expected"
 
+# Idle and doze power of the routed netlist against full load.  The case
+# reads the activity that power-ratio wrote, with idle and full load swapped.
+power-ratio: $(FLOW)/finish.odb
+	python3 tests/power_ratio.py --work build/power_ratio
+
+power-ratio-case: $(FLOW)/finish.odb
+	! python3 tests/power_ratio.py --activity build/power_ratio --swap idle,workload --work build/power_ratio_case > build/power_ratio_case.txt
+	grep -q "^FAIL idle" build/power_ratio_case.txt
+	@echo "power_ratio.py fails with the idle and full-load activity swapped as expected"
+
 ci: check check-cases early layout reset-x reset-x-case
 	signoff run signoff/firefinch.toml --only lock,design,bench,mutants
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_CORES ?= 12
+
+signoff: $(FLOW)/finish.odb views
+	@status=0; \
+	signoff run signoff/firefinch.toml -D stage=finish -j $(SIGNOFF_CORES) || status=1; \
+	python3 flow/check_floorplan.py $(FLOW)/finish.odb || status=1; \
+	$(MAKE) SCAN_STAGE=finish scan-shift scan-shift-case || status=1; \
+	$(MAKE) reset-x reset-x-case || status=1; \
+	$(MAKE) power-ratio power-ratio-case || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW)

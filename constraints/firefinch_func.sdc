@@ -2,7 +2,9 @@
 # firefinch_func.sdc : functional mode constraints
 # ============================================================================
 
-source /opt/signoff/sdc.tcl
+# Every port budget of the specification is pin timing: it counts from the
+# clock's edge at its pad, so the clock tree's latency inside the chip is part
+# of the path and no reference pin is set.
 
 set clk_period  8.680
 set afe_period  34.720
@@ -62,7 +64,7 @@ set_load 10.0 [all_outputs]
 # Sample links
 # ----------------------------------------------------------------------------
 foreach link {0 1 2 3} {
-    set outside [at_mean_arrival afe_clk$link]
+    set outside [list -clock afe_clk$link]
     set data [get_ports [list lnk${link}_d[*] lnk${link}_frm]]
     set_input_delay {*}$outside -max 15.0 $data
     set_input_delay {*}$outside -min 2.0  $data
@@ -71,7 +73,7 @@ foreach link {0 1 2 3} {
 # ----------------------------------------------------------------------------
 # Driver control
 # ----------------------------------------------------------------------------
-set outside [at_mean_arrival afe_clk0]
+set outside [list -clock afe_clk0]
 set driver [get_ports {drv_slot drv_grp[*] drv_freq[*]}]
 set_output_delay {*}$outside -max 22.72 $driver
 set_output_delay {*}$outside -min 0.0   $driver
@@ -79,7 +81,7 @@ set_output_delay {*}$outside -min 0.0   $driver
 # ----------------------------------------------------------------------------
 # Host SPI
 # ----------------------------------------------------------------------------
-set outside [at_mean_arrival spi_sck]
+set outside [list -clock spi_sck]
 set_input_delay  {*}$outside -clock_fall -max 45.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay  {*}$outside -clock_fall -min 0.0  [get_ports {spi_mosi spi_cs_n}]
 set_output_delay {*}$outside -max 10.0 [get_ports spi_miso]
@@ -88,7 +90,7 @@ set_output_delay {*}$outside -min 0.0  [get_ports spi_miso]
 # ----------------------------------------------------------------------------
 # Scan pins
 # ----------------------------------------------------------------------------
-set outside [at_mean_arrival clk]
+set outside [list -clock clk]
 set_input_delay  {*}$outside -max 10.0 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0.0  [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]

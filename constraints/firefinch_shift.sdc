@@ -2,7 +2,9 @@
 # firefinch_shift.sdc : scan shift mode constraints
 # ============================================================================
 
-source /opt/signoff/sdc.tcl
+# Every port budget of the specification is pin timing: it counts from the
+# clock's edge at its pad, so the clock tree's latency inside the chip is part
+# of the path and no reference pin is set.
 
 set clk_period  50.000
 
@@ -38,7 +40,7 @@ set_load 10.0 [all_outputs]
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-set outside [at_mean_arrival clk]
+set outside [list -clock clk]
 set_input_delay  {*}$outside -max 10.0 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0.0  [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]

@@ -959,19 +959,19 @@ macros only writes, and its read data are left open.
 
 The pad cells' inner edge lies 320 um inside the die edge (70 um seal ring offset, 70 um bond pad, 180 um pad
 cell). The core ring needs 50 um more, and the core starts 370 um inside the die on each side. The ring takes
-40 um of those 50 um (5 um offset, two 15 um rings and 5 um between them). The outline of run P1 is given in
-the following table.
+40 um of those 50 um (5 um offset, two 15 um rings and 5 um between them). The outline proposed for RTL freeze
+is given in the following table.
 
 ==========  ===================  ==============  ======================================================
 Outline     Width                Height          Derivation
 ==========  ===================  ==============  ======================================================
-core        3,830.4 um           1,451.52 um     the 1,450 um of rows in section 7.3, rounded up to 384
+core        3,870.72 um          1,451.52 um     the 1,450 um of rows in section 7.3, rounded up to 384
                                                  rows of 3.78 um, and 53% utilization (section 7.5)
-die         4,571 um             2,192 um        core + 2 x 370 um, rounded up to 1 um
+die         4,611 um             2,192 um        core + 2 x 370 um, rounded up to 1 um
 ==========  ===================  ==============  ======================================================
 
 The height is fixed by the rows. The width follows the synthesis and is final only at RTL freeze (section
-7.5).
+7.5). The die area is 10,107,312 um2.
 
 7.2 Pad order
 -------------
@@ -1101,22 +1101,27 @@ follows each synthesis, and the outline is fixed at RTL freeze from the synthesi
 
 The plan estimated about 32,000 logic cells. The first synthesis (run P1, the flow of commit 3c00d09 on the
 RTL of commit fe67e72, runs/place-1.rst) gave 68,967 logic cells, 2.2 times the estimate, and this measured
-size replaces it. Nothing was cut or padded to meet the estimate. The figures are given in the following
-table.
+size replaces it. Nothing was cut or padded to meet the estimate. The RTL of commit 5207127, which is the RTL
+proposed for freeze, gives the outline of section 7.1. The figures of its synthesis (run R2, runs/route-2.rst)
+are given in the following table.
 
 =======================================  ==============================================================
 Quantity                                 Value
 =======================================  ==============================================================
 macro area                               8 x 150,650 + 4 x 150,102 = 1,805,611 um2
-standard-cell area, run P1               1,141,137 um2 in 68,967 logic cells, 48.8% of it sequential
-core width at 53%, run P1                (1,141,137 + 1,805,611) / 0.53 / 1,451.52 = 3,830.4 um
-die, run P1                              4,571 x 2,192 um
-RTL of commit 5207127                    about 70,347 logic cells and 2.7% more area, about 1,172,000 um2,
-                                         so a core of about 3,870 um (estimate, not yet from a flow run)
-smallest width for one north row         3,257.92 um, well below every width above
+standard-cell area at synthesis          1,172,141 um2 in 70,267 logic cells and their tie cells
+rows                                     ceil(1,450 / 3.78) = 384 rows, 1,451.52 um
+core width at 53%                        (1,172,141 + 1,805,611) / 0.53 / 1,451.52 = 3,870.5 um,
+                                         rounded up to the 0.48 um site grid: 3,870.72 um
+core area                                3,870.72 x 1,451.52 = 5,618,427 um2
+die                                      (370.08 + 3,870.72 + 370) x (370.44 + 1,451.52 + 370),
+                                         rounded up to 1 um: 4,611 x 2,192 um, 10,107,312 um2
+smallest width for one north row         3,257.92 um, below the core width
 =======================================  ==============================================================
 
-The global placement of run P1 reported 57.9% utilization, after the scan swap and repair_design.
+The core's lower left corner lies on the site grid at (370.08, 370.44) um. Run P1 had a core of 3,830.4 um
+from its smaller synthesis. After the scan swap, repair_design and timing repair, placement reports 58%
+utilization (run R2).
 
 8. Power
 ========

@@ -73,8 +73,8 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
-# Port budgets count from the registers' mean clock arrival, which the SDC
-# measures once the tree is built.
+# The SDC is read again on the built tree, so that every clock is propagated
+# from its pad through the new buffers.
 set clock_tree_built 1
 read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]

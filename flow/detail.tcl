@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] lib.tcl]
 
 set start [clock seconds]
 open_stage route
+# Detailed routing is the longest stage and the only one given more threads.
+set_thread_count 10
 
 # ----------------------------------------------------------------------------
 # Fill cells
@@ -40,5 +42,6 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef [file join $build detail.spef]
 report_stage_timing detail
 log_time detail $start

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] lib.tcl]
 
 set start [clock seconds]
-open_stage detail
+open_stage eco
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 set def_file [file join $build $design.def]
 write_def $def_file
 write_verilog [file join $build $design.v]
+write_abstract_lef -bloat_occupied_layers [file join $build $design.lef]
 save_stage finish
 
 # ----------------------------------------------------------------------------
@@ -50,10 +51,37 @@ exec klayout -n sg13g2 -zz -r $kit_klayout/tech/scripts/sealring.py \
     -rd output=$sealed_gds >@ stdout 2>@ stderr
 log_time sealring $start
 
-# Activ and poly fill of a die this size runs for hours, so that step is
-# left out here.
+# The kit's Activ and poly fill runs for hours on a die this size, so it is
+# left out here and fill.py does that step in tiles.
+set metal_gds [file join $build ${design}_metal.gds]
 exec klayout -n sg13g2 -zz -r $kit_klayout/tech/scripts/filler.py \
-    -rd output_file=[file join $build $design.gds] \
+    -rd output_file=$metal_gds \
     -rd no_activ \
     $sealed_gds >@ stdout 2>@ stderr
-log_time fill $start
+log_time metal_fill $start
+
+# Activ and GatPoly fill in um: tile edge, clearance to every cell outline
+# (AFil.i, the widest fill spacing rule) and margin inside the seal ring
+# (Seal.b, 4.9 um, rounded up).
+set fill_tile           200.0
+set fill_clearance      1.5
+set fill_seal_margin    5.0
+exec klayout -zz -r [file join $root flow fill.py] \
+    -rd input=$metal_gds \
+    -rd output=[file join $build $design.gds] \
+    -rd tile=$fill_tile \
+    -rd clearance=$fill_clearance \
+    -rd seal_margin=$fill_seal_margin \
+    -rd threads=$threads >@ stdout 2>@ stderr
+log_time activ_fill $start
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Extraction drops the router's patches from the database, so it runs after
+# the database, DEF and GDS are written.
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef [file join $build $design.spef]
+log_time finish $start

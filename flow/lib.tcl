@@ -225,14 +225,17 @@ proc order_chains {flops} {
             }
         }
 
-        # Two runs never meet: a run whose place is taken moves on by one clk flop.
+        # Every run sits between two clk flops, so that no chain starts or ends
+        # on a flop of another clock, and two runs never meet: a run whose
+        # place is taken moves on by one clk flop.
+        set last [expr {[llength $core_flops] - 1}]
         set taken {}
         foreach source [lsort [dict keys $runs]] {
-            set position [dict get $anchor $source]
-            while {$position in $taken && $position < [llength $core_flops]} {
+            set position [expr {min(max([dict get $anchor $source], 1), $last)}]
+            while {$position in $taken && $position < $last} {
                 incr position
             }
-            while {$position in $taken && $position > 0} {
+            while {$position in $taken && $position > 1} {
                 incr position -1
             }
             dict set anchor $source $position

@@ -94,7 +94,12 @@ stitch_chains [order_chains [scan_flops]]
 # Ties were mapped as one cell for each constant; each load gets its own now.
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
+# The functional mode holds test_mode at 0, so its net would be left
+# unrepaired; it is released for the electrical repair alone.
+estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
 # Legal placement

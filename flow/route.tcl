@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] lib.tcl]
 
 set start [clock seconds]
-open_stage cts
+open_stage hold
 source $platform/setRC.tcl
 set clock_tree_built 1
 read_sdc [file join $root constraints firefinch_func.sdc]
@@ -38,7 +38,11 @@ log_time global_route $start
 # estimates, so repair runs again here and the changed nets are rerouted.
 estimate_parasitics -global_routing
 global_route -start_incremental
+# The functional mode holds test_mode at 0, so its net would be left
+# unrepaired; it is released for the electrical repair alone.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

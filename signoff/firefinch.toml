@@ -4,10 +4,16 @@
 
 include = "signoff/firefinch.limits.toml"
 design  = "design.json"
+patience = 4
+
+# CI judges the placed database; make signoff passes -D stage=finish.
+[vars]
+stage = "place"
 
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/place.odb"
+odb   = "build/flow/$stage.odb"
+gds   = "build/flow/firefinch.gds"
 
 # ----------------------------------------------------------------------------
 # Corners: the kit's, with the pad cells' Liberty at the same conditions
