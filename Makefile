@@ -171,8 +171,9 @@ power-ratio: $(FLOW)/finish.odb
 	python3 tests/power_ratio.py --work build/power_ratio
 
 power-ratio-case: $(FLOW)/finish.odb
+	@mkdir -p build
 	! python3 tests/power_ratio.py --activity build/power_ratio --swap idle,workload --work build/power_ratio_case > build/power_ratio_case.txt
-	grep -q "^FAIL idle" build/power_ratio_case.txt
+	grep -q "^FAIL idle .*above full load" build/power_ratio_case.txt
 	@echo "power_ratio.py fails with the idle and full-load activity swapped as expected"
 
 ci: check check-cases early layout reset-x reset-x-case
