@@ -7,10 +7,11 @@ FLOW      := build/flow
 OPENROAD  := openroad -no_init -no_splash -threads 4 -exit
 YOSYS     := yosys -q
 RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC       := $(wildcard constraints/*.sdc)
+SDC       := constraints/firefinch_func.sdc
+SDC_SHIFT := constraints/firefinch_shift.sdc
 LIBRARY   := flow/config.tcl flow/lib.tcl
 
-.PHONY: all synth lanes floorplan scan place cts hold route detail eco finish views signoff picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case power-ratio power-ratio-case ci clean FORCE
+.PHONY: all synth lanes floorplan scan place cts hold route detail eco finish views signoff picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case shift-capture shift-capture-case power-ratio power-ratio-case ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -29,7 +30,7 @@ inputs_pdn       := flow/pdn.tcl $(LIBRARY) $(FLOW)/macros.odb
 inputs_scan      := flow/scan.tcl $(LIBRARY) $(FLOW)/pdn.odb
 inputs_place     := flow/place.tcl $(LIBRARY) $(FLOW)/scan.odb $(SDC)
 inputs_cts       := flow/cts.tcl $(LIBRARY) $(FLOW)/place.odb $(SDC)
-inputs_hold      := flow/hold.tcl $(LIBRARY) $(FLOW)/cts.odb $(SDC)
+inputs_hold      := flow/hold.tcl $(LIBRARY) $(FLOW)/cts.odb $(SDC_SHIFT)
 inputs_route     := flow/route.tcl $(LIBRARY) $(FLOW)/hold.odb $(SDC)
 inputs_detail    := flow/detail.tcl $(LIBRARY) $(FLOW)/route.odb $(SDC)
 inputs_eco       := flow/eco.tcl $(LIBRARY) $(FLOW)/detail.odb $(SDC)
@@ -156,6 +157,16 @@ scan-shift-case: $(FLOW)/$(SCAN_STAGE).odb
 	grep -q "^FAIL chain 2" build/scan_shift_case.txt
 	@echo "scan_shift.py fails on a broken chain 2 as expected"
 
+# The shift mode's false path to the scan flops' D pins rests on this proof.
+shift-capture: $(FLOW)/$(SCAN_STAGE).odb
+	python3 tests/shift_capture.py $(FLOW)/$(SCAN_STAGE).odb --work build/shift_capture
+
+shift-capture-case: $(FLOW)/$(SCAN_STAGE).odb
+	@mkdir -p build
+	! python3 tests/shift_capture.py $(FLOW)/$(SCAN_STAGE).odb --liberty tests/cases/bad_scan_cell.lib --work build/shift_capture_case > build/shift_capture_case.txt
+	grep -q "^FAIL sg13g2_sdf.*is not SCD" build/shift_capture_case.txt
+	@echo "shift_capture.py fails on a scan flop whose select is inverted as expected"
+
 reset-x:
 	python3 tests/reset_x.py --work build/reset_x
 
@@ -176,7 +187,7 @@ power-ratio-case: $(FLOW)/finish.odb
 	grep -q "^FAIL idle .*above full load" build/power_ratio_case.txt
 	@echo "power_ratio.py fails with the idle and full-load activity swapped as expected"
 
-ci: check check-cases early layout reset-x reset-x-case
+ci: check check-cases early layout shift-capture shift-capture-case reset-x reset-x-case
 	signoff run signoff/firefinch.toml --only lock,design,bench,mutants
 
 # ----------------------------------------------------------------------------
@@ -189,7 +200,7 @@ signoff: $(FLOW)/finish.odb views
 	@status=0; \
 	signoff run signoff/firefinch.toml -D stage=finish -j $(SIGNOFF_CORES) || status=1; \
 	python3 flow/check_floorplan.py $(FLOW)/finish.odb || status=1; \
-	$(MAKE) SCAN_STAGE=finish scan-shift scan-shift-case || status=1; \
+	$(MAKE) SCAN_STAGE=finish scan-shift scan-shift-case shift-capture shift-capture-case || status=1; \
 	$(MAKE) reset-x reset-x-case || status=1; \
 	$(MAKE) power-ratio power-ratio-case || status=1; \
 	exit $$status

@@ -46,6 +46,16 @@ set_input_delay  {*}$outside -min 0.0  [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0  [get_ports {scan_out[*]}]
 
+# ----------------------------------------------------------------------------
+# Functional inputs of the scan flops
+# ----------------------------------------------------------------------------
+# With scan_en held high every scan flop loads its scan input, so its D pin
+# is never sampled while shifting; tests/shift_capture.py proves this from
+# the cells' Liberty functions and the scan enable wiring.  Hold on those
+# pins is meaningless here.
+set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdf*" *]
+set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+
 # ============================================================================
 # Functional pins
 # ============================================================================

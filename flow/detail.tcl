@@ -7,7 +7,8 @@ source [file join [file dirname [info script]] lib.tcl]
 set start [clock seconds]
 open_stage route
 # Detailed routing is the longest stage and the only one given more threads.
-set_thread_count 10
+set threads 10
+set_thread_count $threads
 
 # ----------------------------------------------------------------------------
 # Fill cells
@@ -43,5 +44,10 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef [file join $build detail.spef]
+
+# Extraction annotates one corner; both are read back from the SPEF.
+foreach corner $corner_names {
+    read_spef -corner $corner [file join $build detail.spef]
+}
 report_stage_timing detail
 log_time detail $start

@@ -161,7 +161,8 @@ global_route -end_incremental
 filler_placement $fill_cells
 global_connect
 check_placement
-set_thread_count 10
+set threads 10
+set_thread_count $threads
 detailed_route \
     -output_drc [file join $build eco_drc.rpt] \
     -droute_end_iter $route_end_iteration \
@@ -175,5 +176,9 @@ save_stage eco
 check_antennas -report_file [file join $build eco_antennas.rpt]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef [file join $build eco.spef]
+foreach corner $corner_names {
+    read_spef -corner $corner [file join $build eco.spef]
+}
 report_stage_timing eco
 log_time eco $start

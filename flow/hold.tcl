@@ -15,8 +15,7 @@ set_dont_use $dont_use
 # With test_mode high the link and SPI registers run on clk through the test
 # clock muxes, well ahead of the clk tree's leaves, and the scan inputs count
 # from the clk pad.  The functional mode times neither, so hold is repaired
-# here with the shift constraints alone, in a session of its own.  A capture
-# cycle in test mode needs the same paths to hold.
+# here with the shift constraints alone, in a session of its own.
 set clock_tree_built 1
 read_sdc [file join $root constraints firefinch_shift.sdc]
 set_propagated_clock [all_clocks]
