@@ -195,10 +195,11 @@ ci: check check-cases early layout shift-capture shift-capture-case reset-x rese
 # ----------------------------------------------------------------------------
 # Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_CORES ?= 12
+SIGNOFF_FLAGS ?=
 
-signoff: $(FLOW)/finish.odb views
+signoff: $(FLOW)/finish.odb
 	@status=0; \
-	signoff run signoff/firefinch.toml -D stage=finish -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/firefinch.toml -D stage=finish -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	python3 flow/check_floorplan.py $(FLOW)/finish.odb || status=1; \
 	$(MAKE) SCAN_STAGE=finish scan-shift scan-shift-case shift-capture shift-capture-case || status=1; \
 	$(MAKE) reset-x reset-x-case || status=1; \

@@ -39,46 +39,6 @@ remove_fillers
 set before [instance_states $block]
 
 # ----------------------------------------------------------------------------
-# Buffer chains
-# ----------------------------------------------------------------------------
-# Earlier setup repair can leave long strings of single-fanout rebuffer cells
-# on a side path, which then bind.  Strings of four or more are taken out
-# before the repair, which buffers those nets afresh.
-proc rebuffer_chains {block length} {
-    set names {}
-    foreach inst [$block getInsts] {
-        if {![string match rebuffer* [$inst getName]]} {
-            continue
-        }
-        set chain [list $inst]
-        set next $inst
-        while 1 {
-            set net [[$next findITerm X] getNet]
-            if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
-                break
-            }
-            set load ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} {
-                    set load [$iterm getInst]
-                }
-            }
-            if {$load eq "" || ![string match rebuffer* [$load getName]]} {
-                break
-            }
-            lappend chain $load
-            set next $load
-        }
-        if {[llength $chain] >= $length} {
-            foreach member $chain {
-                dict set names [$member getName] 1
-            }
-        }
-    }
-    return [dict keys $names]
-}
-
-# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Slew, fanout and capacitance go first, with test_mode released as in the
@@ -87,20 +47,6 @@ proc rebuffer_chains {block length} {
 set eco_setup_margin 0.05
 set eco_hold_margin  0.05
 global_route -start_incremental
-set chained [rebuffer_chains $block 4]
-puts "ECO [llength $chained] rebuffer cells in strings of four or more"
-set touched {}
-foreach name $chained {
-    foreach iterm [[$block findInst $name] getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-            dict set touched [[$iterm getNet] getName] 1
-        }
-    }
-}
-if {[llength $chained]} {
-    remove_buffers {*}$chained
-}
-
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
@@ -140,12 +86,6 @@ dict for {name state} $after {
         }
     }
 }
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        dict set changed $name $net
-    }
-}
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -163,11 +103,29 @@ global_connect
 check_placement
 set threads 10
 set_thread_count $threads
-detailed_route \
-    -output_drc [file join $build eco_drc.rpt] \
-    -droute_end_iter $route_end_iteration \
-    -verbose 1
+set route_args [list -output_drc [file join $build eco_drc.rpt] -droute_end_iter $route_end_iteration -verbose 1]
+detailed_route {*}$route_args
 log_time detailed_route $start
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The detailed routes differ from the global ones that the route stage
+# protected, and a few nets break the ratio again.  Diodes go in beside
+# their gates and the router mends those nets, for at most three rounds.
+for {set round 0} {$round < 3} {incr round} {
+    set violations [check_antennas]
+    puts "ANTENNA round $round: $violations nets"
+    if {!$violations} {
+        break
+    }
+    remove_fillers
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+    filler_placement $fill_cells
+    global_connect
+    detailed_route {*}$route_args
+}
+log_time repair_antennas $start
 save_stage eco
 
 # ----------------------------------------------------------------------------
