@@ -214,6 +214,7 @@ Each lane has the inputs and outputs in the following table besides the sample b
 Signal              Width  Direction   Meaning
 ==================  =====  ==========  ===============================================================
 increment0, 1       16     in          FREQ_INC of the lane's frequencies 2 l and 2 l + 1 (working table)
+frequency_enable    2      in          accumulate frequency 2 l (bit 0) and 2 l + 1 (bit 1)
 raw_shift           4      in          RAW_SHIFT
 readout_start       1      in          start the 288-word readout (pulse, all lanes together)
 lane_busy           1      out         a sample is inside the accumulate pipeline
@@ -224,6 +225,11 @@ readout_bit         1      out         its frequency bit
 readout_power       8      out         its log power
 readout_raw         16     out         its raw value
 ==================  =====  ==========  ===============================================================
+
+A frequency whose enable is low skips its accumulate operation, so its words keep whatever they held. The
+scheduler holds both enables high outside doze and, in a doze frame, only that of the drive frequency. Nothing
+reads the skipped words in doze, and the first set of the next slot at that frequency writes them without
+reading.
 
 The readout latency, from readout_start to the first readout_valid, is the same in every lane. It is nine
 cycles (RTL 5207127), taken by the read, the read capture and the six stages of tsc_logpower (section 5.2).
@@ -513,6 +519,8 @@ clock_enable_lane        L      sched>core    gate of each lane
 clock_enable_noise       1      sched>core    gate of the noise estimator
 clock_enable_base        1      sched>core    gate of the baseline tracker
 clock_enable_image       1      sched>core    gate of the image engine
+frequency_enable         2L     sched>lanes   frequencies to accumulate (all outside doze, the drive
+                                              frequency in doze)
 =======================  =====  ============  =========================================================
 
 The link back ends report to the register file, in the clk domain, framing_error and overflow_error (pulses,
@@ -624,9 +632,67 @@ delta-frame macros through the image engine, whose clock also drives them and th
 stays high for eight cycles after its last use, so that a pulse leaving a gated unit has ended before its
 clock stops.
 
-Every gated leaf is two gates deep (root, then unit or lane), while the always-on leaves are not gated. The
-clock tree balances both branches, because the scheduler and the register file exchange single-cycle signals
-with every gated unit.
+Behind these, registers that load only on a write or an event have gates of their own, given in the following
+table. Each enable covers every load of the registers behind the gate, which keep their own load conditions,
+so a gate only removes clock edges on which nothing would change. Each enable is a register or logic of
+registers clocked from the gate's own clock, and the gate's latch holds it through the high phase, so a change
+after the edge cannot glitch the gated clock. Every such gate is also open while its reset is asserted, so
+that its registers take their reset on a clock edge as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Gate
+     - Serves
+     - Open while
+   * - u_regs.u_access_gate
+     - configuration registers, FREQ_INC shadow, report hold, PERF snapshot, read data
+     - a register access (access_valid)
+   * - u_regs.u_table_gate
+     - FREQ_INC working table
+     - table_load
+   * - u_regs.u_report_gate
+     - report FIFO entries
+     - a push into the report FIFO
+   * - u_regs.u_perf_gate
+     - performance counters
+     - a counted event or a PERF clear
+   * - u_regs.u_status_gate
+     - DOZE_NODE and BIST_FAIL
+     - base_touch or bist_done
+   * - u_sched.u_event_gate
+     - descriptor and readout fields, pending, rejected and attempted groups, frame_reject
+     - a slot is issued, a readout launched, a slot decided, or a frame begins or completes
+   * - u_sched.u_slot_gate
+     - the collected and next slot
+     - a slot is collected or waiting, issued, advanced or timed out, or link 0 is in reset
+   * - g_link[i].u_link.u_fifo.g_entry[e].u_gate
+     - FIFO entry e (afe_clk{i})
+     - a write into entry e
+   * - g_link[i].u_link.u_forward_gate
+     - channel, set and index counts, sample fields towards the merger
+     - a sample is forwarded or the slot advances
+   * - u_capture_gate, u_stage1_gate to u_stage4_gate, u_write_gate, u_retire_gate in g_lane[l].u_lane
+     - the sample capture and each accumulate stage
+     - a sample or an operation enters the stage
+   * - u_read_gate, u_log_gate in g_lane[l].u_lane
+     - the read capture, tsc_logpower
+     - the cycle after a read, readout busy
+   * - u_image.u_peak_gate
+     - peak list
+     - a peak entry or a centroid fraction is written
+   * - u_image.u_track.u_position_gate
+     - track positions
+     - a track position is loaded
+   * - u_capture_gate in each memory wrapper
+     - BIST read capture
+     - the cycle after a BIST read
+
+Every unit leaf is two gates deep (root, then unit or lane), and a register-level gate adds one level to the
+leaves behind it. The register file and scheduler gates sit on the always-on branch and are one level deep.
+The clock tree balances the branches, because the scheduler and the register file exchange single-cycle
+signals with every gated unit.
 
 4.3 Reset tree
 --------------
@@ -887,7 +953,8 @@ is u_macro inside its wrapper.
      - 288, at 0 to 143 and 256 to 399
      - I accumulator of word {frequency bit, channel}, 32 bits signed
      - A reads, B writes, A for BIST
-     - A for an accumulate read (sets after the first) and each readout word, B for each accumulate write
+     - A for an accumulate read (sets after the first) and each readout word, B for each accumulate write,
+       in doze only at the drive frequency
    * - g_lane[l].u_lane.u_quadrature (four)
      - RM_IHPSG13_2P_512x32_c2_bm_bist
      - 288, as above
@@ -1139,14 +1206,16 @@ State          Activity                                                         
 full load      all four links streaming, eight frequencies, back-to-back slots, image      reference
                engine every frame (the bench's workload run)
 doze           one drive slot of DOZE_GROUP per frame at the drive frequency, one lane     at most 30%
-               gate open with both its macros, no noise estimator and no image run
+               gate open with both its macros and accumulating the drive frequency
+               alone, no noise estimator and no image run
 idle           clk running between frames with the root gate closed                        at most 12%
 =============  ==========================================================================  ===========
 
-No result is measured yet (runs/). In idle only the always-on branch, the clk tree up to the root gate and the
-link front ends stay clocked, besides leakage. The front ends run on afe_clk{i} because the drivers keep
-streaming, and only their FIFO writes stop between slots. At 125 C the leakage of the twelve macros and this
-front-end activity count against the idle budget, since neither is gated.
+No result is measured yet (runs/). In idle only the always-on registers outside the register-level gates, the
+clk tree up to the gates and the link front ends stay clocked, besides leakage. The front ends run on
+afe_clk{i} because the drivers keep streaming, and their FIFO entries are clocked only by writes, which stop
+between slots. At 125 C the leakage of the twelve macros and this front-end activity count against the idle
+budget, since neither is gated.
 
 8.2 Power grid
 --------------

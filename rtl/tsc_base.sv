@@ -7,6 +7,7 @@ module tsc_base #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    scan_en,
 
     input  logic [NUM_LANES-1:0]    readout_valid,
     input  logic [16*NUM_LANES-1:0] readout_raw,
@@ -270,6 +271,7 @@ module tsc_base #(
         .bist_compare (bist_compare),
         .bist_clear   (bist_clear),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .bist_fail    (bist_fail)
     );
 

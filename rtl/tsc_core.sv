@@ -78,6 +78,7 @@ module tsc_core #(
     logic                    clock_enable_image;
     logic                    image_enable;
     logic                    root_enable;
+    logic [NUM_FREQ-1:0]     frequency_enable;
 
     // registers
     logic [1:0]              mode;
@@ -395,7 +396,8 @@ module tsc_core #(
             .framing_error    (framing_error[i]),
             .overflow_error   (overflow_error[i]),
             .sample_dropped   (sample_dropped[i]),
-            .clock_stopped    (clock_stopped[i])
+            .clock_stopped    (clock_stopped[i]),
+            .scan_en          (scan_en)
         );
     end
 
@@ -452,33 +454,35 @@ module tsc_core #(
             .NUM_LANES (NUM_LANES),
             .INDEX     (l)
         ) u_lane (
-            .clk             (clk_lane[l]),
-            .rst_n           (datapath_rst_n),
-            .sample_valid    (sample_valid),
-            .sample_data     (sample_data),
-            .sample_channel  (sample_channel),
-            .sample_index    (sample_index),
-            .sample_first    (sample_first),
-            .increment0      (increment[32*l+:16]),
-            .increment1      (increment[32*l+16+:16]),
-            .raw_shift       (raw_shift),
-            .readout_start   (readout_start),
-            .lane_busy       (lane_busy[l]),
-            .readout_busy    (readout_busy[l]),
-            .readout_valid   (readout_valid[l]),
-            .readout_channel (readout_channel[8*l+:8]),
-            .readout_bit     (readout_bit[l]),
-            .readout_power   (readout_power[8*l+:8]),
-            .readout_raw     (readout_raw[16*l+:16]),
-            .bist_enable     (bist_enable),
-            .bist_write      (bist_write),
-            .bist_read       (bist_read),
-            .bist_address    (bist_address),
-            .bist_data       (bist_data),
-            .bist_compare    (bist_compare),
-            .bist_clear      (bist_clear),
-            .bist_fail_i     (bist_fail_i[l]),
-            .bist_fail_q     (bist_fail_q[l])
+            .clk              (clk_lane[l]),
+            .rst_n            (datapath_rst_n),
+            .scan_en          (scan_en),
+            .sample_valid     (sample_valid),
+            .sample_data      (sample_data),
+            .sample_channel   (sample_channel),
+            .sample_index     (sample_index),
+            .sample_first     (sample_first),
+            .increment0       (increment[32*l+:16]),
+            .increment1       (increment[32*l+16+:16]),
+            .frequency_enable (frequency_enable[2*l+:2]),
+            .raw_shift        (raw_shift),
+            .readout_start    (readout_start),
+            .lane_busy        (lane_busy[l]),
+            .readout_busy     (readout_busy[l]),
+            .readout_valid    (readout_valid[l]),
+            .readout_channel  (readout_channel[8*l+:8]),
+            .readout_bit      (readout_bit[l]),
+            .readout_power    (readout_power[8*l+:8]),
+            .readout_raw      (readout_raw[16*l+:16]),
+            .bist_enable      (bist_enable),
+            .bist_write       (bist_write),
+            .bist_read        (bist_read),
+            .bist_address     (bist_address),
+            .bist_data        (bist_data),
+            .bist_compare     (bist_compare),
+            .bist_clear       (bist_clear),
+            .bist_fail_i      (bist_fail_i[l]),
+            .bist_fail_q      (bist_fail_q[l])
         );
     end
 
@@ -490,6 +494,7 @@ module tsc_core #(
     ) u_noise (
         .clk             (clk_noise),
         .rst_n           (datapath_rst_n),
+        .scan_en         (scan_en),
         .readout_valid   (readout_valid[0]),
         .readout_channel (readout_channel[7:0]),
         .readout_bit     (readout_bit[0]),
@@ -526,6 +531,7 @@ module tsc_core #(
     ) u_base (
         .clk              (clk_base),
         .rst_n            (datapath_rst_n),
+        .scan_en          (scan_en),
         .readout_valid    (readout_valid),
         .readout_raw      (readout_raw),
         .base_start       (base_start),
@@ -566,6 +572,7 @@ module tsc_core #(
     tsc_image u_image (
         .clk              (clk_image),
         .rst_n            (datapath_rst_n),
+        .scan_en          (scan_en),
         .frame_enable     (frame_enable),
         .frame_write      (frame_write),
         .frame_select     (frame_select),
@@ -603,6 +610,7 @@ module tsc_core #(
     ) u_sched (
         .clk                  (clk),
         .rst_n                (datapath_rst_n),
+        .scan_en              (scan_en),
         .pnl_vsync            (pnl_vsync),
         .pnl_hsync            (pnl_hsync),
         .mode                 (mode),
@@ -671,7 +679,8 @@ module tsc_core #(
         .clock_enable_lane    (clock_enable_lane),
         .clock_enable_noise   (clock_enable_noise),
         .clock_enable_base    (clock_enable_base),
-        .clock_enable_image   (clock_enable_image)
+        .clock_enable_image   (clock_enable_image),
+        .frequency_enable     (frequency_enable)
     );
 
     // ========================================================================
@@ -700,6 +709,7 @@ module tsc_core #(
         .clk               (clk),
         .rst_n             (always_rst_n),
         .core_rst_n        (datapath_rst_n),
+        .scan_en           (scan_en),
         .access_valid      (access_valid),
         .access_write      (access_write),
         .access_address    (access_address),

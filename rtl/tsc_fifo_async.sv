@@ -15,7 +15,9 @@ module tsc_fifo_async #(
     input  logic             read_rst_n,
     input  logic             read_enable,
     output logic [WIDTH-1:0] read_data,
-    output logic             read_empty
+    output logic             read_empty,
+
+    input  logic             scan_en
 );
 
     localparam int DEPTH = 32;
@@ -61,14 +63,23 @@ module tsc_fifo_async #(
         end
     end
 
-    // entry storage
-    always_ff @(posedge write_clk or negedge write_rst_n) begin
-        if (!write_rst_n) begin
-            for (int entry = 0; entry < DEPTH; entry++) begin
+    // entry storage, each entry clocked only by its own writes and in reset
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+        logic entry_clk;
+
+        tsc_clkgate u_gate (
+            .clk         (write_clk),
+            .enable      ((write_accept & (write_binary[4:0] == 5'(entry))) | ~write_rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk or negedge write_rst_n) begin
+            if (!write_rst_n) begin
                 memory[entry] <= '0;
+            end else begin
+                memory[entry] <= write_data;
             end
-        end else if (write_accept) begin
-            memory[write_binary[4:0]] <= write_data;
         end
     end
 

@@ -5,6 +5,7 @@
 module tsc_image (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        frame_enable,
     input  logic        frame_write,
@@ -104,6 +105,7 @@ module tsc_image (
             .bist_compare (bist_compare),
             .bist_clear   (bist_clear),
             .rst_n        (rst_n),
+            .scan_en      (scan_en),
             .bist_fail    (bist_fail[m])
         );
     end
@@ -722,7 +724,18 @@ module tsc_image (
 
     assign fraction = active_negative ? -5'(divide_quotient) : 5'(divide_quotient);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The peak list is clocked only when an entry or a fraction is written,
+    // and in reset
+    logic clk_peak;
+
+    tsc_clkgate u_peak_gate (
+        .clk         (clk),
+        .enable      (entry_write | divide_done | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_peak)
+    );
+
+    always_ff @(posedge clk_peak or negedge rst_n) begin
         if (!rst_n) begin
             for (int e = 0; e < PEAKS; e++) begin
                 peak_x[e]  <= '0;
@@ -768,6 +781,7 @@ module tsc_image (
     tsc_track u_track (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .track_start     (track_start),
         .peak_count      (peak_count),
         .peak_x          (list_x),

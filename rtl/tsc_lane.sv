@@ -8,6 +8,7 @@ module tsc_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        sample_valid,
   input  logic [15:0] sample_data,
@@ -17,6 +18,7 @@ module tsc_lane #(
 
   input  logic [15:0] increment0,
   input  logic [15:0] increment1,
+  input  logic [1:0]  frequency_enable,
   input  logic [3:0]  raw_shift,
 
   input  logic        readout_start,
@@ -44,33 +46,125 @@ module tsc_lane #(
   end
 
   // ==========================================================================
+  // Stage clock gates
+  // ==========================================================================
+
+  // Each pipeline stage is clocked only when a sample or an operation enters
+  // it, and in reset. Its registers keep their own load conditions, and the
+  // valid flags stay on the lane clock so that they fall again.
+  logic        sample_valid_q;
+  logic        second_q;
+  logic        operation_valid;
+  logic        stage1_valid_q;
+  logic        stage2_valid_q;
+  logic        stage3_valid_q;
+  logic        stage4_valid_q;
+  logic        write_valid_q;
+  logic        read_enable;
+  logic        read_valid_q;
+  logic        clk_capture;
+  logic        clk_stage1;
+  logic        clk_stage2;
+  logic        clk_stage3;
+  logic        clk_stage4;
+  logic        clk_write;
+  logic        clk_retire;
+  logic        clk_read;
+  logic        clk_log;
+
+  tsc_clkgate u_capture_gate (
+    .clk         (clk),
+    .enable      (sample_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_capture)
+  );
+
+  tsc_clkgate u_stage1_gate (
+    .clk         (clk),
+    .enable      (operation_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage1)
+  );
+
+  tsc_clkgate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage2)
+  );
+
+  tsc_clkgate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage2_valid_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage3)
+  );
+
+  tsc_clkgate u_stage4_gate (
+    .clk         (clk),
+    .enable      (stage3_valid_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage4)
+  );
+
+  tsc_clkgate u_write_gate (
+    .clk         (clk),
+    .enable      (stage4_valid_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_write)
+  );
+
+  tsc_clkgate u_retire_gate (
+    .clk         (clk),
+    .enable      (write_valid_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_retire)
+  );
+
+  tsc_clkgate u_read_gate (
+    .clk         (clk),
+    .enable      (read_valid_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_read)
+  );
+
+  tsc_clkgate u_log_gate (
+    .clk         (clk),
+    .enable      (readout_busy | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_log)
+  );
+
+  // ==========================================================================
   // Sample capture
   // ==========================================================================
 
-  logic        sample_valid_q;
   logic [15:0] sample_data_q;
   logic [7:0]  sample_channel_q;
   logic [9:0]  sample_index_q;
   logic        sample_first_q;
-  logic        second_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_valid_q   <= 1'b0;
-      second_q         <= 1'b0;
+      sample_valid_q <= 1'b0;
+      second_q       <= 1'b0;
+    end else begin
+      sample_valid_q <= sample_valid;
+      second_q       <= sample_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk_capture or negedge rst_n) begin
+    if (!rst_n) begin
       sample_data_q    <= 16'd0;
       sample_channel_q <= 8'd0;
       sample_index_q   <= 10'd0;
       sample_first_q   <= 1'b0;
-    end else begin
-      sample_valid_q <= sample_valid;
-      second_q       <= sample_valid_q;
-      if (sample_valid) begin
-        sample_data_q    <= sample_data;
-        sample_channel_q <= sample_channel;
-        sample_index_q   <= sample_index;
-        sample_first_q   <= sample_first;
-      end
+    end else if (sample_valid) begin
+      sample_data_q    <= sample_data;
+      sample_channel_q <= sample_channel;
+      sample_index_q   <= sample_index;
+      sample_first_q   <= sample_first;
     end
   end
 
@@ -79,11 +173,11 @@ module tsc_lane #(
   // ==========================================================================
 
   // Every sample makes two operations in consecutive cycles, frequency bit 0
-  // and then bit 1, at word {bit, channel}.
-  logic       operation_valid;
+  // and then bit 1, at word {bit, channel}. A frequency that is not enabled
+  // skips its operation, and its words are left as they are.
   logic [8:0] operation_word;
 
-  assign operation_valid = sample_valid_q | second_q;
+  assign operation_valid = (sample_valid_q & frequency_enable[0]) | (second_q & frequency_enable[1]);
   assign operation_word  = {second_q, sample_channel_q};
 
   // Reference values
@@ -108,52 +202,72 @@ module tsc_lane #(
   );
 
   // Operation stages
-  logic        stage1_valid_q;
   logic [8:0]  stage1_word_q;
   logic        stage1_first_q;
   logic [15:0] stage1_sample_q;
-  logic        stage2_valid_q;
   logic [8:0]  stage2_word_q;
   logic        stage2_first_q;
   logic [15:0] stage2_magnitude_q;
   logic        stage2_negative_q;
-  logic        stage3_valid_q;
   logic [8:0]  stage3_word_q;
   logic        stage3_first_q;
-  logic        stage4_valid_q;
   logic [8:0]  stage4_word_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_valid_q     <= 1'b0;
-      stage1_word_q      <= 9'd0;
-      stage1_first_q     <= 1'b0;
-      stage1_sample_q    <= 16'd0;
-      stage2_valid_q     <= 1'b0;
+      stage1_valid_q <= 1'b0;
+      stage2_valid_q <= 1'b0;
+      stage3_valid_q <= 1'b0;
+      stage4_valid_q <= 1'b0;
+    end else begin
+      stage1_valid_q <= operation_valid;
+      stage2_valid_q <= stage1_valid_q;
+      stage3_valid_q <= stage2_valid_q;
+      stage4_valid_q <= stage3_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk_stage1 or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_word_q   <= 9'd0;
+      stage1_first_q  <= 1'b0;
+      stage1_sample_q <= 16'd0;
+    end else if (operation_valid) begin
+      stage1_word_q   <= operation_word;
+      stage1_first_q  <= sample_first_q;
+      stage1_sample_q <= sample_data_q;
+    end
+  end
+
+  always_ff @(posedge clk_stage2 or negedge rst_n) begin
+    if (!rst_n) begin
       stage2_word_q      <= 9'd0;
       stage2_first_q     <= 1'b0;
       stage2_magnitude_q <= 16'd0;
       stage2_negative_q  <= 1'b0;
-      stage3_valid_q     <= 1'b0;
-      stage3_word_q      <= 9'd0;
-      stage3_first_q     <= 1'b0;
-      stage4_valid_q     <= 1'b0;
-      stage4_word_q      <= 9'd0;
-    end else begin
-      stage1_valid_q     <= operation_valid;
-      stage1_word_q      <= operation_word;
-      stage1_first_q     <= sample_first_q;
-      stage1_sample_q    <= sample_data_q;
-      stage2_valid_q     <= stage1_valid_q;
+    end else if (stage1_valid_q) begin
       stage2_word_q      <= stage1_word_q;
       stage2_first_q     <= stage1_first_q;
       stage2_magnitude_q <= stage1_sample_q[15] ? -stage1_sample_q : stage1_sample_q;
       stage2_negative_q  <= stage1_sample_q[15];
-      stage3_valid_q     <= stage2_valid_q;
-      stage3_word_q      <= stage2_word_q;
-      stage3_first_q     <= stage2_first_q;
-      stage4_valid_q     <= stage3_valid_q;
-      stage4_word_q      <= stage3_word_q;
+    end
+  end
+
+  always_ff @(posedge clk_stage3 or negedge rst_n) begin
+    if (!rst_n) begin
+      stage3_word_q  <= 9'd0;
+      stage3_first_q <= 1'b0;
+    end else if (stage2_valid_q) begin
+      stage3_word_q  <= stage2_word_q;
+      stage3_first_q <= stage2_first_q;
+    end
+  end
+
+  always_ff @(posedge clk_stage4 or negedge rst_n) begin
+    if (!rst_n) begin
+      stage4_word_q <= 9'd0;
+    end else if (stage3_valid_q) begin
+      stage4_word_q <= stage3_word_q;
     end
   end
 
@@ -167,7 +281,7 @@ module tsc_lane #(
   logic [21:0] quadrature_low_q;
   logic        quadrature_negative_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_stage3 or negedge rst_n) begin
     if (!rst_n) begin
       inphase_high_q        <= 21'd0;
       inphase_low_q         <= 22'd0;
@@ -175,7 +289,7 @@ module tsc_lane #(
       quadrature_high_q     <= 21'd0;
       quadrature_low_q      <= 22'd0;
       quadrature_negative_q <= 1'b0;
-    end else begin
+    end else if (stage2_valid_q) begin
       inphase_high_q        <= stage2_magnitude_q * cosine_magnitude[10:6];
       inphase_low_q         <= stage2_magnitude_q * cosine_magnitude[5:0];
       inphase_negative_q    <= stage2_negative_q ^ cosine_negative;
@@ -198,13 +312,13 @@ module tsc_lane #(
   assign inphase_product    = {inphase_high_q, 6'd0} + {5'd0, inphase_low_q};
   assign quadrature_product = {quadrature_high_q, 6'd0} + {5'd0, quadrature_low_q};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_stage4 or negedge rst_n) begin
     if (!rst_n) begin
       inphase_term_q     <= 32'd0;
       inphase_carry_q    <= 1'b0;
       quadrature_term_q  <= 32'd0;
       quadrature_carry_q <= 1'b0;
-    end else begin
+    end else if (stage3_valid_q) begin
       inphase_term_q     <= {5'd0, inphase_product} ^ {32{inphase_negative_q}};
       inphase_carry_q    <= inphase_negative_q;
       quadrature_term_q  <= {5'd0, quadrature_product} ^ {32{quadrature_negative_q}};
@@ -216,14 +330,12 @@ module tsc_lane #(
   // Accumulators
   // ==========================================================================
 
-  logic        read_enable;
   logic [8:0]  read_address;
   logic [31:0] inphase_read_data;
   logic [31:0] quadrature_read_data;
   logic [31:0] inphase_read_q;
   logic [31:0] quadrature_read_q;
 
-  logic        write_valid_q;
   logic [8:0]  write_word_q;
   logic [31:0] write_inphase_q;
   logic [31:0] write_quadrature_q;
@@ -232,12 +344,20 @@ module tsc_lane #(
   logic [31:0] retired_inphase_q;
   logic [31:0] retired_quadrature_q;
 
-  // Read capture
+  // Read capture, in the cycle after each read
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid_q <= 1'b0;
+    end else begin
+      read_valid_q <= read_enable;
+    end
+  end
+
+  always_ff @(posedge clk_read or negedge rst_n) begin
     if (!rst_n) begin
       inphase_read_q    <= 32'd0;
       quadrature_read_q <= 32'd0;
-    end else begin
+    end else if (read_valid_q) begin
       inphase_read_q    <= inphase_read_data;
       quadrature_read_q <= quadrature_read_data;
     end
@@ -258,12 +378,12 @@ module tsc_lane #(
   assign match_write   = write_valid_q && (stage3_word_q == write_word_q);
   assign match_retired = retired_valid_q && (stage3_word_q == retired_word_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_stage4 or negedge rst_n) begin
     if (!rst_n) begin
       forward_inphase_q    <= 32'd0;
       forward_quadrature_q <= 32'd0;
       use_read_q           <= 1'b0;
-    end else begin
+    end else if (stage3_valid_q) begin
       if (stage3_first_q) begin
         forward_inphase_q    <= 32'd0;
         forward_quadrature_q <= 32'd0;
@@ -293,20 +413,32 @@ module tsc_lane #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_valid_q        <= 1'b0;
-      write_word_q         <= 9'd0;
-      write_inphase_q      <= 32'd0;
-      write_quadrature_q   <= 32'd0;
-      retired_valid_q      <= 1'b0;
+      write_valid_q   <= 1'b0;
+      retired_valid_q <= 1'b0;
+    end else begin
+      write_valid_q   <= stage4_valid_q;
+      retired_valid_q <= write_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk_write or negedge rst_n) begin
+    if (!rst_n) begin
+      write_word_q       <= 9'd0;
+      write_inphase_q    <= 32'd0;
+      write_quadrature_q <= 32'd0;
+    end else if (stage4_valid_q) begin
+      write_word_q       <= stage4_word_q;
+      write_inphase_q    <= use_read_q ? inphase_read_sum : inphase_forward_sum;
+      write_quadrature_q <= use_read_q ? quadrature_read_sum : quadrature_forward_sum;
+    end
+  end
+
+  always_ff @(posedge clk_retire or negedge rst_n) begin
+    if (!rst_n) begin
       retired_word_q       <= 9'd0;
       retired_inphase_q    <= 32'd0;
       retired_quadrature_q <= 32'd0;
-    end else begin
-      write_valid_q        <= stage4_valid_q;
-      write_word_q         <= stage4_word_q;
-      write_inphase_q      <= use_read_q ? inphase_read_sum : inphase_forward_sum;
-      write_quadrature_q   <= use_read_q ? quadrature_read_sum : quadrature_forward_sum;
-      retired_valid_q      <= write_valid_q;
+    end else if (write_valid_q) begin
       retired_word_q       <= write_word_q;
       retired_inphase_q    <= write_inphase_q;
       retired_quadrature_q <= write_quadrature_q;
@@ -357,7 +489,7 @@ module tsc_lane #(
   end
 
   tsc_logpower u_log (
-    .clk           (clk),
+    .clk           (clk_log),
     .rst_n         (rst_n),
     .word_valid    (readout_pipe_q[1]),
     .accumulator_i (inphase_read_q),
@@ -407,6 +539,7 @@ module tsc_lane #(
     .bist_compare (bist_compare),
     .bist_clear   (bist_clear),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .bist_fail    (bist_fail_i)
   );
 
@@ -430,6 +563,7 @@ module tsc_lane #(
     .bist_compare (bist_compare),
     .bist_clear   (bist_clear),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .bist_fail    (bist_fail_q)
   );
 

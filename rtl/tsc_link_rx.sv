@@ -34,7 +34,9 @@ module tsc_link_rx #(
     output logic        framing_error,
     output logic        overflow_error,
     output logic        sample_dropped,
-    output logic        clock_stopped
+    output logic        clock_stopped,
+
+    input  logic        scan_en
 );
 
     localparam logic [7:0] CHANNEL_BASE = 8'(36 * INDEX);
@@ -232,7 +234,8 @@ module tsc_link_rx #(
         .read_rst_n   (rst_n),
         .read_enable  (fifo_read),
         .read_data    (fifo_read_data),
-        .read_empty   (fifo_empty)
+        .read_empty   (fifo_empty),
+        .scan_en      (scan_en)
     );
 
     // ========================================================================
@@ -292,59 +295,72 @@ module tsc_link_rx #(
                    | (collect_open & ~done & clock_stopped)
                    | (slot_timeout & ~finished);
 
+    // The counts and the sample fields towards the merger are clocked only
+    // when a sample is forwarded or the slot advances, and in reset.
+    logic clk_forward;
+
+    tsc_clkgate u_forward_gate (
+        .clk         (clk),
+        .enable      (forward | slot_advance | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_forward)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            done          <= 1'b0;
-            bad           <= 1'b0;
+            done <= 1'b0;
+            bad  <= 1'b0;
+        end else if (slot_advance) begin
+            done <= 1'b0;
+            bad  <= 1'b0;
+        end else if (link_enable && failure) begin
+            done <= 1'b1;
+            bad  <= 1'b1;
+        end else if (forward && last_sample) begin
+            done <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk_forward or negedge rst_n) begin
+        if (!rst_n) begin
             channel_count <= '0;
             set_count     <= '0;
             index_count   <= '0;
-        end else begin
-            if (slot_advance) begin
-                done <= 1'b0;
-                bad  <= 1'b0;
-            end else if (link_enable && failure) begin
-                done <= 1'b1;
-                bad  <= 1'b1;
-            end else if (forward && last_sample) begin
-                done <= 1'b1;
-            end
-
-            if (slot_advance) begin
-                channel_count <= '0;
-                set_count     <= '0;
-                index_count   <= '0;
-            end else if (forward) begin
-                channel_count <= (channel_count == LAST_CHANNEL) ? 6'd0 : channel_count + 6'd1;
-                set_count     <= set_count + {4'd0, channel_count == LAST_CHANNEL};
-                index_count   <= index_count + 10'd1;
-            end
+        end else if (slot_advance) begin
+            channel_count <= '0;
+            set_count     <= '0;
+            index_count   <= '0;
+        end else if (forward) begin
+            channel_count <= (channel_count == LAST_CHANNEL) ? 6'd0 : channel_count + 6'd1;
+            set_count     <= set_count + {4'd0, channel_count == LAST_CHANNEL};
+            index_count   <= index_count + 10'd1;
         end
     end
 
     // output register towards the merger
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            merge_valid   <= 1'b0;
+            merge_valid <= 1'b0;
+        end else if (slot_advance || slot_timeout) begin
+            merge_valid <= 1'b0;
+        end else if (forward) begin
+            merge_valid <= 1'b1;
+        end else if (merge_ready) begin
+            merge_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk_forward or negedge rst_n) begin
+        if (!rst_n) begin
             merge_data    <= '0;
             merge_channel <= '0;
             merge_index   <= '0;
             merge_first   <= 1'b0;
-        end else begin
-            if (slot_advance || slot_timeout) begin
-                merge_valid <= 1'b0;
-            end else if (forward) begin
-                merge_valid <= 1'b1;
-            end else if (merge_ready) begin
-                merge_valid <= 1'b0;
-            end
-
-            if (forward) begin
-                merge_data    <= head_data;
-                merge_channel <= CHANNEL_BASE + {2'd0, channel_count};
-                merge_index   <= index_count;
-                merge_first   <= set_count == 5'd0;
-            end
+        end else if (forward) begin
+            merge_data    <= head_data;
+            merge_channel <= CHANNEL_BASE + {2'd0, channel_count};
+            merge_index   <= index_count;
+            merge_first   <= set_count == 5'd0;
         end
     end
 

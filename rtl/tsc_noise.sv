@@ -7,6 +7,7 @@ module tsc_noise #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   scan_en,
 
     input  logic                   readout_valid,
     input  logic [7:0]             readout_channel,
@@ -246,6 +247,7 @@ module tsc_noise #(
         .bist_compare (bist_compare),
         .bist_clear   (bist_clear),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .bist_fail    (bist_fail)
     );
 

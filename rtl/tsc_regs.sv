@@ -8,6 +8,7 @@ module tsc_regs #(
     input  logic                        clk,
     input  logic                        rst_n,
     input  logic                        core_rst_n,
+    input  logic                        scan_en,
 
     // SPI request port
     input  logic                        access_valid,
@@ -146,6 +147,61 @@ module tsc_regs #(
     endfunction
 
     // ------------------------------------------------------------------------
+    // Clock gates
+    // ------------------------------------------------------------------------
+    // Each gate opens for a superset of the loads of the registers behind it,
+    // which keep their own load conditions. Every gate is also open in reset,
+    // so that its registers take their reset on a clock edge as well.
+    logic       clk_access;
+    logic       clk_table;
+    logic       clk_report;
+    logic       clk_perf;
+    logic       clk_status;
+    logic       perf_event;
+    logic       fifo_push;
+    logic       perf_clear;
+    logic       reset_active;
+
+    assign reset_active = ~rst_n | ~core_rst_n;
+    assign perf_event = perf_clear | perf_sample | perf_work | frame_done | rescan_event | hop_event
+                      | (|sample_dropped) | image_done;
+
+    tsc_clkgate u_access_gate (
+        .clk         (clk),
+        .enable      (access_valid | reset_active),
+        .test_enable (scan_en),
+        .gated_clk   (clk_access)
+    );
+
+    tsc_clkgate u_table_gate (
+        .clk         (clk),
+        .enable      (table_load | reset_active),
+        .test_enable (scan_en),
+        .gated_clk   (clk_table)
+    );
+
+    tsc_clkgate u_report_gate (
+        .clk         (clk),
+        .enable      (fifo_push | reset_active),
+        .test_enable (scan_en),
+        .gated_clk   (clk_report)
+    );
+
+    tsc_clkgate u_perf_gate (
+        .clk         (clk),
+        .enable      (perf_event | reset_active),
+        .test_enable (scan_en),
+        .gated_clk   (clk_perf)
+    );
+
+    tsc_clkgate u_status_gate (
+        .clk         (clk),
+        .enable      (base_touch | bist_done | reset_active),
+        .test_enable (scan_en),
+        .gated_clk   (clk_status)
+    );
+
+    // ------------------------------------------------------------------------
     // Configuration registers
     // ------------------------------------------------------------------------
     logic [2:0] control;
@@ -154,7 +210,7 @@ module tsc_regs #(
     logic [3:0] drive_stored;
     logic [3:0] doze_stored;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_access or negedge rst_n) begin
         if (!rst_n) begin
             control         <= 3'd0;
             slot_sets       <= 5'd2;
@@ -271,7 +327,7 @@ module tsc_regs #(
         localparam logic [6:0]  ADDR_LOW        = ADDR_FREQ_INC + 7'(2 * f);
         localparam logic [6:0]  ADDR_HIGH       = ADDR_FREQ_INC + 7'(2 * f + 1);
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge clk_access or negedge rst_n) begin
             if (!rst_n) begin
                 shadow_table[f] <= RESET_INCREMENT;
             end else begin
@@ -284,7 +340,7 @@ module tsc_regs #(
             end
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge clk_table or negedge rst_n) begin
             if (!rst_n) begin
                 working_table[f] <= RESET_INCREMENT;
             end else if (table_load) begin
@@ -357,7 +413,6 @@ module tsc_regs #(
     logic [3:0]  read_pointer;
     logic [4:0]  report_count;
     logic        fifo_empty;
-    logic        fifo_push;
     logic        fifo_pop;
     logic [47:0] fifo_head;
     logic [47:0] report_view;
@@ -378,7 +433,7 @@ module tsc_regs #(
     assign fifo_pop  = access_valid & access_pop & hold_valid & ~fifo_empty;
 
     for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo
-        always_ff @(posedge clk or negedge core_rst_n) begin
+        always_ff @(posedge clk_report or negedge core_rst_n) begin
             if (!core_rst_n) begin
                 fifo_entry[e] <= 48'd0;
             end else if (fifo_push && (write_pointer == 4'(e))) begin
@@ -407,7 +462,7 @@ module tsc_regs #(
         end
     end
 
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    always_ff @(posedge clk_access or negedge core_rst_n) begin
         if (!core_rst_n) begin
             report_hold <= 48'd0;
             hold_valid  <= 1'b0;
@@ -453,19 +508,26 @@ module tsc_regs #(
         if (!rst_n) begin
             bist_done_flag <= 1'b0;
             bist_refused   <= 1'b0;
-            bist_fail_held <= '0;
         end else begin
             if (bist_accept) begin
                 bist_done_flag <= 1'b0;
             end else if (bist_done && bist_run) begin
                 bist_done_flag <= 1'b1;
-                bist_fail_held <= bist_fail;
             end
             if (bist_request && !bist_accept) begin
                 bist_refused <= 1'b1;
             end else if (written(ADDR_BIST_STATUS) && data[2]) begin
                 bist_refused <= 1'b0;
             end
+        end
+    end
+
+    // A start is refused while BIST runs, so no accept meets the end of a run
+    always_ff @(posedge clk_status or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_fail_held <= '0;
+        end else if (bist_done && bist_run) begin
+            bist_fail_held <= bist_fail;
         end
     end
 
@@ -508,7 +570,7 @@ module tsc_regs #(
     // ------------------------------------------------------------------------
     logic [10:0] doze_node;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_status or negedge rst_n) begin
         if (!rst_n) begin
             doze_node <= 11'd0;
         end else if (base_touch) begin
@@ -519,7 +581,6 @@ module tsc_regs #(
     // ------------------------------------------------------------------------
     // Performance counters
     // ------------------------------------------------------------------------
-    logic        perf_clear;
     logic [31:0] perf_samples;
     logic [31:0] perf_work_cycles;
     logic [15:0] perf_image_last;
@@ -536,7 +597,7 @@ module tsc_regs #(
     assign dropped_now = 3'(sample_dropped[0]) + 3'(sample_dropped[1])
                        + 3'(sample_dropped[2]) + 3'(sample_dropped[3]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_perf or negedge rst_n) begin
         if (!rst_n) begin
             perf_samples     <= 32'd0;
             perf_work_cycles <= 32'd0;
@@ -574,7 +635,7 @@ module tsc_regs #(
     assign perf_live = {perf_dropped, perf_hops, perf_rescans, perf_frames,
                         perf_image_max, perf_image_last, perf_work_cycles, perf_samples};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_access or negedge rst_n) begin
         if (!rst_n) begin
             perf_snapshot <= 160'd0;
         end else if (read_strobe && (access_address == ADDR_PERF)) begin
@@ -659,7 +720,7 @@ module tsc_regs #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_access or negedge rst_n) begin
         if (!rst_n) begin
             access_read_data <= 8'd0;
         end else if (read_strobe) begin

@@ -5,86 +5,88 @@
 module tsc_sched #(
     parameter int NUM_LANES = 4
 ) (
-    input  logic                 clk,
-    input  logic                 rst_n,
+    input  logic                   clk,
+    input  logic                   rst_n,
+    input  logic                   scan_en,
 
-    input  logic [1:0]           mode,
-    input  logic                 sync,
-    input  logic [4:0]           slot_sets,
-    input  logic [3:0]           doze_group,
-    input  logic [1:0]           rescan_limit,
-    input  logic [3:0]           link_enable,
-    input  logic [3:0]           link_reset,
-    input  logic                 frequency_write,
-    input  logic [3:0]           drive_request,
-    output logic [3:0]           drive_frequency,
-    output logic                 table_load,
-    output logic                 scheduler_idle,
-    input  logic                 bist_run,
-    input  logic                 bist_finished,
-    output logic                 frame_done,
-    output logic [9:0]           frame_reject,
-    output logic                 seeding,
-    output logic                 rescan_event,
-    output logic                 hop_event,
+    input  logic [1:0]             mode,
+    input  logic                   sync,
+    input  logic [4:0]             slot_sets,
+    input  logic [3:0]             doze_group,
+    input  logic [1:0]             rescan_limit,
+    input  logic [3:0]             link_enable,
+    input  logic [3:0]             link_reset,
+    input  logic                   frequency_write,
+    input  logic [3:0]             drive_request,
+    output logic [3:0]             drive_frequency,
+    output logic                   table_load,
+    output logic                   scheduler_idle,
+    input  logic                   bist_run,
+    input  logic                   bist_finished,
+    output logic                   frame_done,
+    output logic [9:0]             frame_reject,
+    output logic                   seeding,
+    output logic                   rescan_event,
+    output logic                   hop_event,
 
-    input  logic                 pnl_vsync,
-    input  logic                 pnl_hsync,
+    input  logic                   pnl_vsync,
+    input  logic                   pnl_hsync,
 
-    output logic [1:0]           collect_sequence,
-    output logic [4:0]           collect_sets,
-    output logic                 collect_open,
-    output logic                 slot_advance,
-    output logic                 slot_timeout,
-    input  logic [3:0]           link_done,
-    input  logic [3:0]           link_bad,
-    output logic                 merge_hold,
-    input  logic                 merge_idle,
+    output logic [1:0]             collect_sequence,
+    output logic [4:0]             collect_sets,
+    output logic                   collect_open,
+    output logic                   slot_advance,
+    output logic                   slot_timeout,
+    input  logic [3:0]             link_done,
+    input  logic [3:0]             link_bad,
+    output logic                   merge_hold,
+    input  logic                   merge_idle,
 
-    output logic                 descriptor_valid,
-    output logic [3:0]           descriptor_group,
-    output logic [3:0]           descriptor_frequency,
-    output logic [4:0]           descriptor_sets,
-    output logic [1:0]           descriptor_sequence,
-    input  logic                 descriptor_accept,
-    input  logic                 slot_started,
+    output logic                   descriptor_valid,
+    output logic [3:0]             descriptor_group,
+    output logic [3:0]             descriptor_frequency,
+    output logic [4:0]             descriptor_sets,
+    output logic [1:0]             descriptor_sequence,
+    input  logic                   descriptor_accept,
+    input  logic                   slot_started,
 
-    output logic                 readout_start,
-    input  logic [NUM_LANES-1:0] lane_busy,
-    input  logic [NUM_LANES-1:0] readout_busy,
+    output logic                   readout_start,
+    input  logic [NUM_LANES-1:0]   lane_busy,
+    input  logic [NUM_LANES-1:0]   readout_busy,
 
-    output logic                 noise_start,
-    output logic                 noise_listen,
-    output logic [3:0]           noise_drive,
-    output logic                 noise_seed,
-    output logic                 noise_update,
-    input  logic                 noise_done,
-    input  logic                 noise_noisy,
-    input  logic                 noise_hop,
-    input  logic [3:0]           noise_frequency,
+    output logic                   noise_start,
+    output logic                   noise_listen,
+    output logic [3:0]             noise_drive,
+    output logic                   noise_seed,
+    output logic                   noise_update,
+    input  logic                   noise_done,
+    input  logic                   noise_noisy,
+    input  logic                   noise_hop,
+    input  logic [3:0]             noise_frequency,
 
-    output logic                 base_start,
-    output logic [3:0]           base_group,
-    output logic [3:0]           base_drive,
-    output logic                 base_seed,
-    output logic                 base_previous,
-    output logic [3:0]           base_links,
-    output logic                 base_doze,
-    output logic [1:0]           base_pass,
-    output logic [3:0]           base_pass_links,
-    output logic                 base_pass_start,
-    input  logic                 base_busy,
+    output logic                   base_start,
+    output logic [3:0]             base_group,
+    output logic [3:0]             base_drive,
+    output logic                   base_seed,
+    output logic                   base_previous,
+    output logic [3:0]             base_links,
+    output logic                   base_doze,
+    output logic [1:0]             base_pass,
+    output logic [3:0]             base_pass_links,
+    output logic                   base_pass_start,
+    input  logic                   base_busy,
 
-    output logic                 image_start,
-    output logic                 frame_current,
-    output logic                 tracks_clear,
-    input  logic                 image_busy,
+    output logic                   image_start,
+    output logic                   frame_current,
+    output logic                   tracks_clear,
+    input  logic                   image_busy,
 
-    output logic                 clock_enable_link,
-    output logic [NUM_LANES-1:0] clock_enable_lane,
-    output logic                 clock_enable_noise,
-    output logic                 clock_enable_base,
-    output logic                 clock_enable_image
+    output logic                   clock_enable_link,
+    output logic [NUM_LANES-1:0]   clock_enable_lane,
+    output logic                   clock_enable_noise,
+    output logic                   clock_enable_base,
+    output logic                   clock_enable_image,
+    output logic [2*NUM_LANES-1:0] frequency_enable
 );
 
     localparam logic [3:0] LISTEN_GROUP = 4'd15;
@@ -182,6 +184,11 @@ module tsc_sched #(
     logic       links_done;
     logic       work_idle;
 
+    logic       clk_event;
+    logic       clk_slot;
+    logic       event_activity;
+    logic       slot_activity;
+
     assign mode_stop   = (mode == 2'd0) || (mode == 2'd3);
     assign link_active = link_enable & ~link_reset;
     assign links_done  = &(link_done | ~link_active);
@@ -196,6 +203,13 @@ module tsc_sched #(
     always_comb begin
         for (int l = 0; l < NUM_LANES; l++) begin
             lane_mask[l] = !frame_doze || (int'(drive_frequency[3:1]) == l);
+        end
+    end
+
+    // A doze frame accumulates the drive frequency alone
+    always_comb begin
+        for (int f = 0; f < 2 * NUM_LANES; f++) begin
+            frequency_enable[f] = !frame_doze || (int'(drive_frequency) == f);
         end
     end
 
@@ -236,23 +250,29 @@ module tsc_sched #(
     // ------------------------------------------------------------------------
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            descriptor_valid     <= 1'b0;
+            descriptor_valid <= 1'b0;
+        end else if (link_reset[0]) begin
+            descriptor_valid <= 1'b0;
+        end else if (issue_listen || issue_drive) begin
+            descriptor_valid <= 1'b1;
+        end else if (descriptor_accept) begin
+            descriptor_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk_event or negedge rst_n) begin
+        if (!rst_n) begin
             descriptor_group     <= '0;
             descriptor_frequency <= '0;
             descriptor_sets      <= '0;
             descriptor_sequence  <= '0;
             issue_sequence       <= '0;
-        end else if (link_reset[0]) begin
-            descriptor_valid <= 1'b0;
-        end else if (issue_listen || issue_drive) begin
-            descriptor_valid     <= 1'b1;
+        end else if ((issue_listen || issue_drive) && !link_reset[0]) begin
             descriptor_group     <= issue_listen ? LISTEN_GROUP : chosen_group;
             descriptor_frequency <= drive_frequency;
             descriptor_sets      <= slot_sets;
             descriptor_sequence  <= issue_sequence;
             issue_sequence       <= issue_sequence + 2'd1;
-        end else if (descriptor_accept) begin
-            descriptor_valid <= 1'b0;
         end
     end
 
@@ -283,11 +303,16 @@ module tsc_sched #(
     assign started_next    = slot_started && !started_collect && next_valid && !next_started;
     assign drop_collect    = link_reset[0] && collect_valid && (readout_state != READOUT_RUN);
 
+    // Every register below holds still while no slot is in flight and none
+    // is issued, advanced, timed out or dropped.
+    assign slot_activity = collect_valid || next_valid || issue_listen || issue_drive || advance_now
+                        || slot_timeout || link_reset[0] || !rst_n;
+
     // timeout after (N + 1) x 576 + 64 cycles
     assign sets_plus_one = collect_sets + 5'd1;
     assign timeout_limit = {sets_plus_one, 9'd0} + {3'b0, sets_plus_one, 6'd0} + 14'd64;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_slot or negedge rst_n) begin
         if (!rst_n) begin
             collect_valid        <= 1'b0;
             collect_started      <= 1'b0;
@@ -486,7 +511,7 @@ module tsc_sched #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_event or negedge rst_n) begin
         if (!rst_n) begin
             noise_listen  <= 1'b0;
             noise_drive   <= '0;
@@ -637,12 +662,6 @@ module tsc_sched #(
             listen_pending <= 1'b0;
             listen_wait    <= 1'b0;
             forced_frame   <= 1'b0;
-            pending        <= '0;
-            rejected       <= '0;
-            last_group     <= LISTEN_GROUP;
-            for (int g = 0; g < GROUPS; g++) begin
-                attempts[g] <= '0;
-            end
         end else begin
             if (frame_begin) begin
                 frame_active   <= 1'b1;
@@ -651,12 +670,6 @@ module tsc_sched #(
                 listen_pending <= mode != 2'd2;
                 listen_wait    <= 1'b0;
                 forced_frame   <= force_pending && force_event;
-                pending        <= (mode == 2'd2) ? 10'(1 << doze_target) : 10'h3FF;
-                rejected       <= '0;
-                last_group     <= LISTEN_GROUP;
-                for (int g = 0; g < GROUPS; g++) begin
-                    attempts[g] <= '0;
-                end
             end
 
             if (frame_active && (mode_stop || link_reset[0])) begin
@@ -670,14 +683,36 @@ module tsc_sched #(
                 listen_pending <= 1'b0;
                 listen_wait    <= 1'b1;
             end
+
+            if (decide && judge_listen) begin
+                listen_wait <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_event or negedge rst_n) begin
+        if (!rst_n) begin
+            pending    <= '0;
+            rejected   <= '0;
+            last_group <= LISTEN_GROUP;
+            for (int g = 0; g < GROUPS; g++) begin
+                attempts[g] <= '0;
+            end
+        end else begin
+            if (frame_begin) begin
+                pending    <= (mode == 2'd2) ? 10'(1 << doze_target) : 10'h3FF;
+                rejected   <= '0;
+                last_group <= LISTEN_GROUP;
+                for (int g = 0; g < GROUPS; g++) begin
+                    attempts[g] <= '0;
+                end
+            end
+
             if (issue_drive) begin
                 pending[chosen_group] <= 1'b0;
                 last_group            <= chosen_group;
             end
 
-            if (decide && judge_listen) begin
-                listen_wait <= 1'b0;
-            end
             if (decide && !judge_listen && !frame_abandon && !slot_accept) begin
                 if (slot_retry) begin
                     attempts[judge_group] <= attempts[judge_group] + 2'd1;
@@ -777,7 +812,6 @@ module tsc_sched #(
         if (!rst_n) begin
             table_load   <= 1'b0;
             frame_done   <= 1'b0;
-            frame_reject <= '0;
             rescan_event <= 1'b0;
             hop_event    <= 1'b0;
             tracks_clear <= 1'b0;
@@ -787,9 +821,14 @@ module tsc_sched #(
             rescan_event <= issue_drive && (attempts[chosen_group] != 2'd0);
             hop_event    <= hop_now || (frame_begin && force_pending && force_event);
             tracks_clear <= bist_finished;
-            if (frame_complete) begin
-                frame_reject <= rejected;
-            end
+        end
+    end
+
+    always_ff @(posedge clk_event or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_reject <= '0;
+        end else if (frame_complete) begin
+            frame_reject <= rejected;
         end
     end
 
@@ -839,6 +878,25 @@ module tsc_sched #(
             image_on   <= image_running || (image_hold != 3'd0);
         end
     end
+
+    // Registers that load only on scheduler events. Both gates are open in
+    // reset as well.
+    assign event_activity = issue_listen || issue_drive || readout_launch || frame_begin || frame_complete || decide
+                         || !rst_n;
+
+    tsc_clkgate u_event_gate (
+        .clk         (clk),
+        .enable      (event_activity),
+        .test_enable (scan_en),
+        .gated_clk   (clk_event)
+    );
+
+    tsc_clkgate u_slot_gate (
+        .clk         (clk),
+        .enable      (slot_activity),
+        .test_enable (scan_en),
+        .gated_clk   (clk_slot)
+    );
 
     assign clock_enable_link  = link_on | bist_run;
     assign clock_enable_lane  = ({NUM_LANES{link_on}} & lane_mask) | {NUM_LANES{bist_run}};

@@ -19,6 +19,7 @@ module tsc_sram_1p512x64 (
     input  logic        bist_compare,
     input  logic        bist_clear,
     input  logic        rst_n,
+    input  logic        scan_en,
     output logic        bist_fail
 );
 
@@ -27,6 +28,7 @@ module tsc_sram_1p512x64 (
     logic             bist_access;
     logic             read_pending;
     logic [WIDTH-1:0] bist_capture;
+    logic             clk_capture;
 
     assign bist_access = bist_enable & (bist_read | bist_write);
 
@@ -64,7 +66,14 @@ module tsc_sram_1p512x64 (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    tsc_clkgate u_capture_gate (
+        .clk         (clk),
+        .enable      (read_pending | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_capture)
+    );
+
+    always_ff @(posedge clk_capture or negedge rst_n) begin
         if (!rst_n) begin
             bist_capture <= '0;
         end else if (read_pending) begin

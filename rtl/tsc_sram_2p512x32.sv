@@ -25,6 +25,7 @@ module tsc_sram_2p512x32 (
     input  logic        bist_compare,
     input  logic        bist_clear,
     input  logic        rst_n,
+    input  logic        scan_en,
     output logic        bist_fail
 );
 
@@ -33,6 +34,7 @@ module tsc_sram_2p512x32 (
     logic             bist_access;
     logic             read_pending;
     logic [WIDTH-1:0] bist_capture;
+    logic             clk_capture;
 
     assign bist_access = bist_enable & (bist_read | bist_write);
 
@@ -87,7 +89,14 @@ module tsc_sram_2p512x32 (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    tsc_clkgate u_capture_gate (
+        .clk         (clk),
+        .enable      (read_pending | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_capture)
+    );
+
+    always_ff @(posedge clk_capture or negedge rst_n) begin
         if (!rst_n) begin
             bist_capture <= '0;
         end else if (read_pending) begin

@@ -5,6 +5,7 @@
 module tsc_track (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        track_start,
     input  logic [3:0]  peak_count,
@@ -212,7 +213,17 @@ module tsc_track (
     assign track_load = ((state == DECIDE) & matched) | ((state == CREATE) & allocate);
     assign load_index = (state == DECIDE) ? track_index : free_index;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The positions are clocked only when one is loaded, and in reset
+    logic clk_position;
+
+    tsc_clkgate u_position_gate (
+        .clk         (clk),
+        .enable      (track_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_position)
+    );
+
+    always_ff @(posedge clk_position or negedge rst_n) begin
         if (!rst_n) begin
             for (int t = 0; t < TRACKS; t++) begin
                 track_cx[t] <= '0;
