@@ -60,8 +60,9 @@ pdngen
 # pads themselves and the whole north edge, where its strap would cross the
 # other supply's pad rail on that rail's own layer.  Each core supply pad gets
 # a strap of its own here: on TopMetal2 where no shape of the other supply is
-# in the way, else on TopMetal1, with TopVia2 arrays wherever it meets its own
-# rail or ring on the other layer.
+# within the layer's spacing, else on TopMetal1, with TopVia2 arrays wherever
+# it meets its own rail or ring on the other layer.  A strap that only touched
+# pdngen's strap of the other supply shorted the two (run R3).
 set block   [ord::get_db_block]
 set tech    [ord::get_db_tech]
 set cut     [$tech findVia TopVia2EWNS]
@@ -183,6 +184,7 @@ foreach inst [$block getInsts] {
     set strap ""
     foreach layer_name {TopMetal2 TopMetal1} {
         set layer    [$tech findLayer $layer_name]
+        set spacing  [$layer getSpacing]
         set blocking [net_boxes $other $layer]
         if {$layer eq $rail} {
             lappend blocking $other_rail
@@ -191,9 +193,12 @@ foreach inst [$block getInsts] {
             foreach offset [list $step [expr {-$step}]] {
                 set low [expr {$middle + $offset - $strap_width / 2}]
                 set candidate [pad_box $edge $inner $low [expr {$low + $strap_width}] [lindex $depth($pin) 0] $reach]
+                lassign $candidate cx1 cy1 cx2 cy2
+                set keepout [list [expr {$cx1 - $spacing}] [expr {$cy1 - $spacing}] \
+                                  [expr {$cx2 + $spacing}] [expr {$cy2 + $spacing}]]
                 set clear 1
                 foreach other_box $blocking {
-                    if {[overlap $candidate $other_box]} {
+                    if {[overlap $keepout $other_box]} {
                         set clear 0
                         break
                     }
