@@ -11,7 +11,7 @@ SDC       := constraints/firefinch_func.sdc
 SDC_SHIFT := constraints/firefinch_shift.sdc
 LIBRARY   := flow/config.tcl flow/lib.tcl
 
-.PHONY: all synth lanes floorplan scan place cts hold route detail eco finish views signoff picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case shift-capture shift-capture-case power-ratio power-ratio-case ci clean FORCE
+.PHONY: all synth lanes floorplan scan place cts hold route detail eco finish views signoff picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case shift-capture shift-capture-case signal-layers signal-layers-case power-ratio power-ratio-case ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -167,6 +167,17 @@ shift-capture-case: $(FLOW)/$(SCAN_STAGE).odb
 	grep -q "^FAIL sg13g2_sdf.*is not SCD" build/shift_capture_case.txt
 	@echo "shift_capture.py fails on a scan flop whose select is inverted as expected"
 
+# Stands in for signoff's top_layer item, which counts the ports on the bond
+# pads' TopMetal2.
+signal-layers: $(FLOW)/finish.odb
+	python3 tests/signal_layers.py $(FLOW)/firefinch.def
+
+signal-layers-case:
+	@mkdir -p build
+	! python3 tests/signal_layers.py tests/cases/bad_signal_layer.def > build/signal_layers_case.txt
+	grep -q "^FAIL 1 signal nets above Metal5" build/signal_layers_case.txt
+	@echo "signal_layers.py fails on a net routed on TopMetal1 as expected"
+
 reset-x:
 	python3 tests/reset_x.py --work build/reset_x
 
@@ -202,7 +213,7 @@ signoff: $(FLOW)/finish.odb
 	signoff run signoff/firefinch.toml -D stage=finish -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	python3 flow/check_floorplan.py $(FLOW)/finish.odb || status=1; \
 	$(MAKE) SCAN_STAGE=finish scan-shift scan-shift-case shift-capture shift-capture-case || status=1; \
-	$(MAKE) reset-x reset-x-case || status=1; \
+	$(MAKE) signal-layers signal-layers-case reset-x reset-x-case || status=1; \
 	$(MAKE) power-ratio power-ratio-case || status=1; \
 	exit $$status
 

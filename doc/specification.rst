@@ -1026,19 +1026,19 @@ macros only writes, and its read data are left open.
 
 The pad cells' inner edge lies 320 um inside the die edge (70 um seal ring offset, 70 um bond pad, 180 um pad
 cell). The core ring needs 50 um more, and the core starts 370 um inside the die on each side. The ring takes
-40 um of those 50 um (5 um offset, two 15 um rings and 5 um between them). The outline proposed for RTL freeze
-is given in the following table.
+40 um of those 50 um (5 um offset, two 15 um rings and 5 um between them). The outline that the RTL with the
+clock gates of section 4.2 gives is given in the following table. It is the candidate for RTL freeze.
 
 ==========  ===================  ==============  ======================================================
 Outline     Width                Height          Derivation
 ==========  ===================  ==============  ======================================================
-core        3,870.72 um          1,451.52 um     the 1,450 um of rows in section 7.3, rounded up to 384
+core        3,866.40 um          1,451.52 um     the 1,450 um of rows in section 7.3, rounded up to 384
                                                  rows of 3.78 um, and 53% utilization (section 7.5)
-die         4,611 um             2,192 um        core + 2 x 370 um, rounded up to 1 um
+die         4,607 um             2,192 um        core + 2 x 370 um, rounded up to 1 um
 ==========  ===================  ==============  ======================================================
 
 The height is fixed by the rows. The width follows the synthesis and is final only at RTL freeze (section
-7.5). The die area is 10,107,312 um2.
+7.5). The die area is 10,098,544 um2.
 
 7.2 Pad order
 -------------
@@ -1168,27 +1168,28 @@ follows each synthesis, and the outline is fixed at RTL freeze from the synthesi
 
 The plan estimated about 32,000 logic cells. The first synthesis (run P1, the flow of commit 3c00d09 on the
 RTL of commit fe67e72, runs/place-1.rst) gave 68,967 logic cells, 2.2 times the estimate, and this measured
-size replaces it. Nothing was cut or padded to meet the estimate. The RTL of commit 5207127, which is the RTL
-proposed for freeze, gives the outline of section 7.1. The figures of its synthesis (run R2, runs/route-2.rst)
-are given in the following table.
+size replaces it. Nothing was cut or padded to meet the estimate. The outline of section 7.1 comes from the
+synthesis of the RTL with the clock gates (run R4, runs/route-4.rst), whose figures are given in the
+following table.
 
 =======================================  ==============================================================
 Quantity                                 Value
 =======================================  ==============================================================
 macro area                               8 x 150,650 + 4 x 150,102 = 1,805,611 um2
-standard-cell area at synthesis          1,172,141 um2 in 70,267 logic cells and their tie cells
+standard-cell area at synthesis          1,168,715 um2 in 67,926 logic cells and their tie cells
 rows                                     ceil(1,450 / 3.78) = 384 rows, 1,451.52 um
-core width at 53%                        (1,172,141 + 1,805,611) / 0.53 / 1,451.52 = 3,870.5 um,
-                                         rounded up to the 0.48 um site grid: 3,870.72 um
-core area                                3,870.72 x 1,451.52 = 5,618,427 um2
-die                                      (370.08 + 3,870.72 + 370) x (370.44 + 1,451.52 + 370),
-                                         rounded up to 1 um: 4,611 x 2,192 um, 10,107,312 um2
+core width at 53%                        (1,168,715 + 1,805,611) / 0.53 / 1,451.52 = 3,866.3 um,
+                                         rounded up to the 0.48 um site grid: 3,866.40 um
+core area                                3,866.40 x 1,451.52 = 5,612,157 um2
+die                                      (370.08 + 3,866.40 + 370) x (370.44 + 1,451.52 + 370),
+                                         rounded up to 1 um: 4,607 x 2,192 um, 10,098,544 um2
 smallest width for one north row         3,257.92 um, below the core width
 =======================================  ==============================================================
 
-The core's lower left corner lies on the site grid at (370.08, 370.44) um. Run P1 had a core of 3,830.4 um
-from its smaller synthesis. After the scan swap, repair_design and timing repair, placement reports 58%
-utilization (run R2).
+The core's lower left corner lies on the site grid at (370.08, 370.44) um. The RTL of commit 5207127, before
+the clock gates, gave 1,172,141 um2 and a core of 3,870.72 um (runs R2 and R3). Run P1 had a core of
+3,830.4 um from its smaller synthesis. After the scan swap, repair_design and timing repair, placement
+reports 58% utilization, and the hold buffers and routing repair take it to 60% (run R3).
 
 8. Power
 ========
