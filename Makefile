@@ -211,7 +211,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(FLOW)/finish.odb
 	@status=0; \
 	signoff run signoff/firefinch.toml -D stage=finish -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	python3 flow/check_floorplan.py $(FLOW)/finish.odb || status=1; \
+	python3 flow/check_floorplan.py $(FLOW)/place.odb || status=1; \
 	$(MAKE) SCAN_STAGE=finish scan-shift scan-shift-case shift-capture shift-capture-case || status=1; \
 	$(MAKE) signal-layers signal-layers-case reset-x reset-x-case || status=1; \
 	$(MAKE) power-ratio power-ratio-case || status=1; \

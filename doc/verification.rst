@@ -110,32 +110,67 @@ f      A frame's reports pushed all or nothing, host view kept         held     
 6. Gate-level simulation
 ========================
 
-signoff's gatesim check ran every bench run on the synthesized netlist and on the netlist of the placed
-database of run P3 (commit 4fbd863, a clean build), each from random starts and from all ones: 20 of 20 items
-passed in 456 s on four cores. The placed netlist holds the scan flops and repair buffers but no clock tree
-yet.
+signoff's gatesim check ran every bench run on the synthesized netlist and on the final netlist of run R3
+(the routed database after its ECO, with clock trees, hold buffers, antenna diodes and fill), each from random
+starts and from all ones: 20 of 20 items passed within the sign-off run of `make signoff`. The earlier run on
+the placed database of run P3 (commit 4fbd863) passed 20 of 20 as well.
 
 7. Not run
 ==========
 
-Gate-level simulation of the routed netlist belongs to the full pass to GDS and had not been run at commit
-92ae92d.
+The clock-gated RTL of commit 3b7cb9e has passed the bench, coverage (99.32% of lines, 97.91% of branches),
+mutants (27 of 30, 15 of 20), crossings, equivalence and structure, and tests/reset_x.py. Gate-level
+simulation, the scan shift simulation and the routed flow have not run on it.
 
 8. Own checks
 =============
 
-Two checks of the project's own cover what signoff does not trace. Their results are given in the following
-table.
+Four checks of the project's own cover what signoff does not trace or measure. Their results are given in
+the following table.
 
 ===========================  ====================================================  ===============================
 Check                        Result                                                Failing case
 ===========================  ====================================================  ===============================
 tests/scan_shift.py          all four chains shift a random pattern at 20 MHz on   --break 2 fails chain 2
-                             the P3 database (2,953 to 2,955 stages, 80 s)
+                             the finished database of run R3 (2,953 to 2,955
+                             stages)
 tests/reset_x.py             no X or Z on drv_*, spi_miso, host_irq or scan_out    --drop-reset tsc_drvctl.drv_freq
                              after rst_n in a four-state Icarus run of the RTL     fails on drv_freq
+                             (5207127 and 3b7cb9e)
+tests/signal_layers.py       no signal or clock wire above Metal5 in the routed    tests/cases/bad_signal_layer.def
+                             DEF (89,203 routed nets, run R3)                      fails
+tests/shift_capture.py       every scan flop's next state is SCD whenever SCE is   tests/cases/bad_scan_cell.lib
+                             1, and every SCE pin is fed from the scan_en pad      (select inverted) fails
+                             through buffers alone (11,818 flops, run R3)
+tests/power_ratio.py         idle and doze power against full load, cells plus     idle and full-load activity
+                             SRAMs at the typical corner (section 9)               swapped fails
 ===========================  ====================================================  ===============================
 
 The scan simulation runs in Verilator with cells modelled from the kit's Liberty, so it has no unknown values
 and no delays, and it checks each chain's length and flops but not their order. The four-state run covers
-rst_n on the RTL only, and Icarus treats an unknown condition as false, which can hide an unknown.
+rst_n on the RTL only, and Icarus treats an unknown condition as false, which can hide an unknown. The shift
+proof is what the shift mode's false path for hold to the scan flops' D pins rests on. It reads the cells'
+functions from the typical Liberty and traces SCE through buffers only, so an inverter on the scan enable
+would fail it.
+
+9. Power ratios
+===============
+
+tests/power_ratio.py simulates the netlist with the bench's workload, idle and doze runs in Verilator, with
+cells from Liberty and the kit's SRAM models, and writes SAIF for one window of each state: three frames
+after the seeding one for full load, the time between frames after the host stops scanning for idle, and
+four doze frames for doze. OpenSTA then reports cells plus SRAMs at the typical corner with the netlist's
+SPEF and the func or doze SDC. Pads are printed but left out of the ratio. Glitches are not counted, since
+the simulation has no delays.
+
+The results are given in the following table. Full load is cells plus SRAMs at the typical corner.
+
+==================================  ============  ==========  ==========  ===============================
+Netlist                             Full load     Idle        Doze        Parasitics
+==================================  ============  ==========  ==========  ===============================
+run R3, final (RTL 5207127)         92.3 mW       23.95%      43.62%      SPEF of the finished database
+run R4, placed (RTL 3b7cb9e)        42.5 mW       4.84%       22.80%      placement estimate (estimate)
+==================================  ============  ==========  ==========  ===============================
+
+The RTL before the clock gates misses the limits of 12% and 30%. The placed netlist of run R4 has no clock
+tree and only estimated wires, so its ratios are estimates until a routed run of the clock-gated RTL.

@@ -53,11 +53,13 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# Macros, pads and other fixed cells keep their status; run R3 had turned
+# them to PLACED here.
 set unchanged {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] ne "LOCKED"} {
+        && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend unchanged $inst
     }

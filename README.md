@@ -8,48 +8,53 @@ The chip runs at 115.2 MHz and holds twelve SRAM macros inside a 66-pad ring.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed database of run P3 (commit 5024c69): the pad ring with the 24 link pads on the south edge, the Q and I rows of
-accumulator macros with the lane logic between them, and the north row of single-port macros.
+The picture shows the finished database of run R3 (flow of commit c74623f): the pad ring with the 24 link pads
+on the south edge, the Q and I rows of accumulator macros with the lane logic between them, and the north row
+of single-port macros.
 
 ## Targets and results
 
 The targets of the specification against the measured results are given in the following table. Figures
-name the run and commit that made them; runs/ holds the records.
+name the run and commit that made them; runs/ holds the records. Run R3 is the first full pass to a GDS with
+seal ring and fill, on the RTL of commit 5207127; its sign-off ran with `make signoff` on that build.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Demodulation throughput | at least 57.6 MS/s | 57.6 MS/s (bench_demod_msps) | bench workload, c5215ff |
-| Hop latency, listen slot to drv_freq | at most 384 clk cycles | 341 (bench_max_hop_cycles) | bench hop, c5215ff |
-| Image engine, one frame | at most 1,600 clk cycles | 1,130 (bench_max_image_cycles) | bench workload, c5215ff |
-| Setup, func, slow corner, after placement | WNS within 5% of 8.68 ns (-0.43 ns) | WNS +0.182 ns, TNS 0 (ideal clocks) | P3, 5024c69 |
-| Setup and hold after the clock tree and global route (func, estimated parasitics) | met | setup -1.029 ns (SPI pins), clk -0.21 ns; hold +0.011 slow, +0.026 fast | R1, 4216509 |
-| Setup and hold, every mode, slow and fast, extracted | met | not run yet | |
-| Idle power | at most 12% of full load | not measured yet | |
-| Doze power | at most 30% of full load | not measured yet | |
-| Static IR drop at full load | at most 1.6% (2% at 1.25 x) | not measured yet | |
-| DRC and LVS on the GDS with seal ring and fill | clean | not run yet | |
-| Size | about 32,000 cells (estimate) | 70,267 logic cells, 1,172,048 um2 | S1, 5207127 |
-| Starting core utilization | 53% | 53.0% outline, 58% placed | P3, 5024c69 |
-| Line and branch coverage | at least 90% | 99.4% of lines, 99.1% of branches | signoff coverage, cfa70a5 |
-| Gate simulation, synthesized and placed netlists | every run passes | 20 of 20 items | signoff gatesim, 4fbd863 |
-| Scan shift through four chains at 20 MHz | every chain | 4 of 4 pass on the placed database (2,953 to 2,955 stages) | tests/scan_shift.py, P3 |
-| No unknown control output after reset (four-state) | none | none | tests/reset_x.py, 92ae92d |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants, c5215ff |
+| Demodulation throughput | at least 57.6 MS/s | 57.6 MS/s (bench_demod_msps) | signoff bench, R3 |
+| Hop latency, listen slot to drv_freq | at most 384 clk cycles | 341 (bench_max_hop_cycles) | signoff bench, R3 |
+| Image engine, one frame | at most 1,600 clk cycles | 1,130 (bench_max_image_cycles) | signoff bench, R3 |
+| Setup, func and doze, every corner, extracted | met | slow: -1.588 ns on 17 BIST memory enables (missed); typical and fast met | signoff slack, R3, c74623f |
+| Hold, func and doze, every corner | met | met | signoff slack, R3 |
+| Setup and hold, shift | met | setup met; hold -0.084 ns on 2 to 4 link synchronizer stages (missed) | signoff slack, R3 |
+| Slew, capacitance, fanout | within limits | 84 slew and 42 capacitance misses at slow, worst on SRAM BIST enables (2.70 ns) (missed) | signoff electrical, R3 |
+| Clock-pin slew at typical | at most 150 ps | 304 ps on 6 NCO flops of lane 0 (missed) | signoff clocks, R3 |
+| Routing, antennas | clean | 0 router violations, 0 antenna nets; 1 VDD-VSS short at a west supply pad strap (missed) | signoff routing and antenna, R3 |
+| DRC and LVS on the GDS with seal ring and fill | clean | DRC: 851 markers (TV2.a 321, TV2.b 481, Slt.c.TM2 3, TM1.b 1, metal density 45), the kit's pad markers (Pad.fR) not counted, one part of the extra rules still running when this was written; LVS: one VDD-VSS short, the routing item's (missed) | signoff drc and lvs, R3 |
+| Static IR drop at full load | at most 1.6% | 0.36% on VDD, 0.29% on VSS, fed at the ten core pads | signoff ir, R3 |
+| Full-load power, typical | (no limit) | 80.9 mW, pads included | signoff power, R3 |
+| Idle power | at most 12% of full load | 23.95% of 92.3 mW (missed) | tests/power_ratio.py, R3 |
+| Doze power | at most 30% of full load | 43.62% (missed) | tests/power_ratio.py, R3 |
+| Idle and doze with the clock gates | as above | 4.84% and 22.80% (estimates, placed netlist) | tests/power_ratio.py, R4 |
+| Size | about 32,000 cells (estimate) | 70,267 logic cells, 1,172,048 um2 | R3, RTL 5207127 |
+| Starting core utilization | 53% | 53.0% outline, 58% placed, 60% routed | R3 |
+| Line and branch coverage | at least 90% | 99.4% of lines, 99.1% of branches | signoff coverage, R3 |
+| Gate simulation, synthesized and final netlists | every run passes | 20 of 20 items | signoff gatesim, R3 |
+| Scan shift through four chains at 20 MHz | every chain | 4 of 4 chains pass on the finished database (2,953 to 2,955 stages) | tests/scan_shift.py, R3 |
+| No unknown control output after reset (four-state) | none | none | tests/reset_x.py, R3 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants, R3 |
 
 ## Status
 
-The design is not signed off. The full-size RTL, the bench, the reference model, the constraints for func,
-doze and shift, and the flow through placement are in place, and placement meets setup at the slow corner
-with ideal clocks. Continuous integration runs the flow through placement, the floorplan and scan check,
-signoff's early, placement, macro and grid checks, and `signoff run --only lock,design,bench,mutants`.
+The design is not signed off. Run R3 took the full-size chip through clock trees, shift-mode hold repair,
+routing, an ECO, the GDS with seal ring and tiled fill, and `make signoff`. Every miss stands in
+signoff/pending with its figure and cause, and runs/route-3.rst has the diagnosis. The power ratios of the
+RTL of run R3 miss their targets by far; the clock gates that answer them are committed, but with them the
+scheduler's slot-gate enable and the performance counters miss setup after the clock trees (run R4), so the
+RTL is not yet proposed for freeze. The candidate outline is derived in specification.rst, section 7.5.
 
-The clock trees and global route have run (run R1: no overflow, macro clock lead 0.71 to 0.94 ns), but the
-spi_sck tree leaves the SPI pin registers 1.45 ns ahead of its mean arrival, and detailed routing of an earlier
-database stopped with about 7,250 Metal2 violations. Open: a clean detailed route, the GDS with seal ring and
-fill, the full sign-off in every mode and corner, the power ratios, IR drop, simulation of the routed
-netlist, and RTL freeze with its final outline. The design
-is 2.2 times the planned 32,000 cells (runs/synth-lanes.rst), so the outline at 53% utilization is larger
-than the plan's first core (specification.rst, section 7).
+signoff's routing check counts the 52 signal ports on the bond pads' TopMetal2 as nets above Metal5. That
+item stays open as a fault of the check's reading of a pad ring, and tests/signal_layers.py stands in for
+it: no signal or clock wire of the routed DEF lies above Metal5.
 
 ## Use
 
@@ -63,16 +68,24 @@ KLayout, Python 3, GNU make, the IHP SG13G2 kit in `$PDK_ROOT` and the flow scri
 | `make model` | the reference model's unit tests |
 | `make bench` | `signoff run signoff/firefinch.toml --only design,bench` |
 | `make place` | synthesis, floorplan, pad ring, macros, power grid, scan and placement |
+| `make finish` | the stages after placement: clock trees, shift-mode hold repair, global route, detailed route, ECO, then the GDS with seal ring and fill, the abstract LEF, the netlist and the SPEF |
+| `make views` | one Liberty timing view of the finished chip for each corner, and the SDC as read |
+| `make signoff` | the full sign-off on the finished database and GDS, then the project's own checks on it |
+| `make power-ratio` | idle and doze power against full load on the final netlist with its SPEF |
+| `make shift-capture` | the proof behind the shift mode's false path to the scan flops' D pins |
 | `make check` | the floorplan and scan target check on the placed database |
 | `make early` | signoff's early check of constraints on the placed database |
 | `make lanes` | synthesis at 3, 4 and 5 lanes with the cell count of each |
-| `make scan-shift`, `make reset-x` | the project's own scan shift and four-state reset checks; `-case` targets show each failing |
+| `make scan-shift`, `make reset-x` | the project's own scan shift and four-state reset checks |
+
+Each of the project's own checks has a `-case` target that shows it failing on a bad input.
 
 `make ci` runs, in order, the flow through placement, the floorplan check and its failing case
-(tests/cases/bad_floorplan.tcl), signoff's early check, the placement, macro and grid checks, the four-state
-reset check and its failing case, and
-`signoff run signoff/firefinch.toml --only lock,design,bench,mutants`. Build output goes to build/, which may
-be a link to a cache folder.
+(tests/cases/bad_floorplan.tcl), signoff's early check, the placement, macro and grid checks, the shift-mode
+proof and its failing case (tests/cases/bad_scan_cell.lib), the four-state reset check and its failing case,
+and `signoff run signoff/firefinch.toml --only lock,design,bench,mutants`. Build output goes to build/, which
+may be a link to a cache folder. CI judges the placed database; `make signoff` passes `-D stage=finish` so that
+signoff reads the finished one.
 
 ## Layout of the repository
 
