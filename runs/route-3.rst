@@ -59,3 +59,42 @@ the report::
 The same start point also carries three delay cells from the shift-mode hold repair, which the shift mode
 needs for the macro's BIST pins. The next pass needs a second ECO round on the ECO's own SPEF, with the wire
 buffer sized to its load, before the GDS is written.
+
+4. Sign-off
+===========
+
+make signoff ran `signoff run signoff/firefinch.toml -D stage=finish -j 10 --record` on the finished
+database and GDS, and the project's own checks beside it (the make target was stopped once signoff's own run
+had passed its last RTL check, and the own checks were run from their scripts, so that the next commit's RTL
+could not restart the flow). The results are given in the following table.
+
+=====================================  ========  ============================================================
+Check                                  Result    Figure or first miss
+=====================================  ========  ============================================================
+lock, design, size, structure, equiv   pass
+rtl, crossings (18 of 18)              pass
+placement, macros, grid, antenna       pass
+bench, coverage, gatesim, mutants      pass      gatesim 20 of 20 on the synthesized and final netlists
+corners, parasitics, sdc, constrained  pass
+exceptions                             pass
+power                                  pass      80.9 mW at typical, pads included
+ir                                     pass      0.36% on VDD and 0.29% on VSS, fed at the ten core pads
+slack                                  fail      setup -1.588 ns (func and doze, slow, 17 endpoints); shift
+                                                 hold -0.084 ns (2 to 4 endpoints)
+electrical                             fail      84 slew and 42 capacitance misses at slow
+clocks                                 fail      clock-pin slew 304 ps at typical on 6 pins
+routing                                fail      1 VDD-VSS short; top_layer counts the bond pads' ports
+lvs                                    fail      the same VDD-VSS short
+drc                                    fail      TV2.a 321, TV2.b 481, Slt.c.TM2 3, TM1.b 1, metal density 45
+tests/scan_shift.py                    pass      4 of 4 chains
+tests/shift_capture.py                 pass      11,818 scan flops
+tests/signal_layers.py                 pass      89,203 routed nets on Metal1 to Metal5
+tests/reset_x.py                       pass
+tests/power_ratio.py                   fail      idle 23.95%, doze 43.62% of 92.3 mW
+flow/check_floorplan.py                pass      90 of 90 on the placed database
+=====================================  ========  ============================================================
+
+The VDD-VSS short and the Slt.c.TM2 and TM1.b markers sit where the supply pad straps of pdn.tcl touched or
+came within spacing of pdngen's straps of the other supply. The TopVia2 markers are where the straps' via
+arrays overlap pdngen's own. The density markers come from the routed metal together with the kit's metal
+fill, which the placed databases had passed. Each item stands in signoff/pending.

@@ -7,7 +7,9 @@ Firefinch runs
 ==============
 
 Each run of the flow that decided something is listed in the following table, with its record. Slack is at
-the slow corner (1.08 V, 125 C) in the func mode; hold is not timed before the clock tree. Area is the
+the slow corner (1.08 V, 125 C) in the func mode; hold is not timed before the clock tree, and is the worst
+of every mode and corner that the stage timed. Run R3's figures are signoff's, with its own extraction; its
+DRC count leaves out the kit's pad markers; before run R3 the DRC column gives the detailed router's count. Run R4 stopped when the setup repair after global route failed. Area is the
 standard-cell area after synthesis. Run P2 ran the RTL of 5207127 with the flow of 5024c69 less its SPI
 port placement, which was not committed on its own.
 
@@ -19,4 +21,7 @@ P1     3c00d09    placement       -1.816    -75.544    n/a        n/a         n/
 P2     5207127    placement       -0.943    -4.080     n/a        n/a         n/a    1,172,062    place-2.rst
 P3     5024c69    placement       +0.182    0.000      n/a        n/a         n/a    1,172,062    place-2.rst
 R1     4216509    global route    -1.029    -6.646     +0.011     0           n/a    1,172,062    route-1.rst
+R2     69985e0    detailed route  -1.244    -44.596    +0.019     0           0      1,172,048    route-2.rst
+R3     c74623f    sign-off        -1.588    -5.803     -0.084     0           851    1,172,048    route-3.rst
+R4     3b7cb9e    global route    -2.153    n/a        +0.043     n/a         n/a    1,168,616    route-4.rst
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================
