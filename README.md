@@ -73,6 +73,7 @@ KLayout, Python 3, GNU make, the IHP SG13G2 kit in `$PDK_ROOT` and the flow scri
 | `make signoff` | the full sign-off on the finished database and GDS, then the project's own checks on it |
 | `make power-ratio` | idle and doze power against full load on the final netlist with its SPEF |
 | `make shift-capture` | the proof behind the shift mode's false path to the scan flops' D pins |
+| `make signal-layers` | no signal or clock wire of the routed DEF above Metal5, in place of signoff's top_layer item |
 | `make check` | the floorplan and scan target check on the placed database |
 | `make early` | signoff's early check of constraints on the placed database |
 | `make lanes` | synthesis at 3, 4 and 5 lanes with the cell count of each |
