@@ -87,6 +87,18 @@ tsc_sched work_idle ignores next_valid   next_valid is set only while collect_va
                                          redundant.
 =======================================  ===================================================================
 
+The draw on the clock-gated RTL of commit 3b7cb9e (27 of 30 and 15 of 20 caught) keeps the survivors above
+but the baseline gate's, and adds the two in the following table.
+
+=======================================  ===================================================================
+Mutant                                   Reason
+=======================================  ===================================================================
+link FIFO entry gate's test_enable       It reaches the SCE pin of lane 2's gate and holds that gate open in
+inverted at lane 2's gate                function mode, which changes power and no output.
+tsc_link_rx collect_open stuck at 1 in   Not yet examined; it stays listed as a weakness of the bench.
+link 2's head_usable
+=======================================  ===================================================================
+
 5. Cases from the second review
 ===============================
 
