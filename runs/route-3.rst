@@ -98,3 +98,7 @@ The VDD-VSS short and the Slt.c.TM2 and TM1.b markers sit where the supply pad s
 came within spacing of pdngen's straps of the other supply. The TopVia2 markers are where the straps' via
 arrays overlap pdngen's own. The density markers come from the routed metal together with the kit's metal
 fill, which the placed databases had passed. Each item stands in signoff/pending.
+
+The DRC figures are counted from the report files of the deck's parts that had finished. One part of the
+extra rules was still running after 1 h 38 min when this record was written, so the run had not yet printed
+its verdict or written runs/signoff.csv, and the record check had not run.
