@@ -34,7 +34,7 @@ inputs_hold      := flow/hold.tcl $(LIBRARY) $(FLOW)/cts.odb $(SDC_SHIFT)
 inputs_route     := flow/route.tcl $(LIBRARY) $(FLOW)/hold.odb $(SDC)
 inputs_detail    := flow/detail.tcl $(LIBRARY) $(FLOW)/route.odb $(SDC)
 inputs_eco       := flow/eco.tcl $(LIBRARY) $(FLOW)/detail.odb $(SDC)
-inputs_finish    := flow/finish.tcl flow/stream.py flow/fill.py $(LIBRARY) $(FLOW)/eco.odb
+inputs_finish    := flow/finish.tcl flow/stream.py flow/fill.py flow/metal_fill.py $(LIBRARY) $(FLOW)/eco.odb
 
 $(FLOW)/%.stamp: FORCE
 	@mkdir -p $(FLOW)

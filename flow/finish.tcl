@@ -66,14 +66,27 @@ log_time metal_fill $start
 set fill_tile           200.0
 set fill_clearance      1.5
 set fill_seal_margin    5.0
+set activ_gds [file join $build ${design}_activ.gds]
 exec klayout -zz -r [file join $root flow fill.py] \
     -rd input=$metal_gds \
-    -rd output=[file join $build $design.gds] \
+    -rd output=$activ_gds \
     -rd tile=$fill_tile \
     -rd clearance=$fill_clearance \
     -rd seal_margin=$fill_seal_margin \
     -rd threads=$threads >@ stdout 2>@ stderr
 log_time activ_fill $start
+
+# Metal2 to Metal5 fill of the free room that the kit's filler leaves,
+# each 200 um tile up to 40% of the layer (metal_fill.py).  Layer numbers
+# are the drawing layers of Metal2, Metal3, Metal4 and Metal5.
+exec klayout -zz -r [file join $root flow metal_fill.py] \
+    -rd input=$activ_gds \
+    -rd output=[file join $build $design.gds] \
+    -rd tile=$fill_tile \
+    -rd seal_margin=$fill_seal_margin \
+    -rd layers=10,30,50,67 \
+    -rd threads=$threads >@ stdout 2>@ stderr
+log_time routing_fill $start
 
 # ----------------------------------------------------------------------------
 # Parasitics
