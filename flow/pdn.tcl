@@ -76,12 +76,41 @@ proc overlap {a b} {
     return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
 }
 
-# Boxes of a supply net's wires on one layer, or of one shape type
+# Boxes of one via shape on one layer (by name), placed: the via's boxes are
+# relative to its origin, which lies at the same offset from the shape's
+# corner as from the corner of the via's own outline.
+proc via_boxes {shape layer_name} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+        set via [$shape getBlockVia]
+    }
+    set boxes [$via getBoxes]
+    set dx [expr {[$shape xMin] - [tcl::mathfunc::min {*}[lmap b $boxes { $b xMin }]]}]
+    set dy [expr {[$shape yMin] - [tcl::mathfunc::min {*}[lmap b $boxes { $b yMin }]]}]
+    set placed {}
+    foreach box $boxes {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne $layer_name} {
+            continue
+        }
+        lappend placed [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                             [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+    }
+    return $placed
+}
+
+# Boxes of a supply net's wires on one layer, vias' landings included, or
+# of one shape type (wires only)
 proc net_boxes {net {layer ""} {type ""}} {
     set boxes {}
     foreach swire [$net getSWires] {
         foreach shape [$swire getWires] {
             if {[$shape isVia]} {
+                if {$layer ne "" && $type eq ""} {
+                    foreach box [via_boxes $shape [$layer getName]] {
+                        lappend boxes [concat $box $layer]
+                    }
+                }
                 continue
             }
             if {$layer ne "" && [$shape getTechLayer] ne $layer} {
@@ -107,15 +136,62 @@ proc pad_box {edge inner along0 along1 depth0 depth1} {
     }
 }
 
+# Boxes of the TopVia2 cuts already in the grid, of either supply, with the
+# cut spacing (TV2.b, 1.06 um) around each.  pdngen's own arrays stand where
+# its straps meet the ring, and a second array across one of them breaks the
+# cut width and spacing rules (run R3: TV2.a 321, TV2.b 481).
+proc existing_cuts {} {
+    set guard [micron 1.06]
+    set boxes {}
+    foreach net [$::block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia]} {
+                    continue
+                }
+                foreach box [via_boxes $shape TopVia2] {
+                    lassign $box x1 y1 x2 y2
+                    lappend boxes [list [expr {$x1 - $guard}] [expr {$y1 - $guard}] \
+                                        [expr {$x2 + $guard}] [expr {$y2 + $guard}]]
+                }
+            }
+        }
+    }
+    return $boxes
+}
+
+# A TopVia2 array over a box, at the cut's centre pitch, leaving out every
+# place that would come within the cut spacing of a cut already there
 proc add_cuts {swire box} {
     set pitch  [micron 2.0]
     set margin [micron 1.0]
+    set half   [micron 0.45]
+    set taken  [existing_cuts]
+    set skipped 0
+    set made 0
     lassign $box x1 y1 x2 y2
     for {set x [expr {$x1 + $margin}]} {$x <= $x2 - $margin} {incr x $pitch} {
         for {set y [expr {$y1 + $margin}]} {$y <= $y2 - $margin} {incr y $pitch} {
-            odb::dbSBox_create $swire $::cut $x $y STRIPE
+            set cut_box [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+            set clear 1
+            foreach other $taken {
+                if {[overlap $cut_box $other]} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                odb::dbSBox_create $swire $::cut $x $y STRIPE
+                incr made
+            } else {
+                incr skipped
+            }
         }
     }
+    return [list $made $skipped]
 }
 
 set strap_width [micron 12.0]
@@ -224,7 +300,8 @@ foreach inst [$block getInsts] {
         if {[lindex $target 4] ne $strap_layer} {
             lassign $strap sx1 sy1 sx2 sy2
             lassign $target tx1 ty1 tx2 ty2
-            add_cuts $swire [list [expr {max($sx1, $tx1)}] [expr {max($sy1, $ty1)}] [expr {min($sx2, $tx2)}] [expr {min($sy2, $ty2)}]]
+            lassign [add_cuts $swire [list [expr {max($sx1, $tx1)}] [expr {max($sy1, $ty1)}] [expr {min($sx2, $tx2)}] [expr {min($sy2, $ty2)}]]] made skipped
+            puts "STRAP [$inst getName]: $made cuts, $skipped left out beside cuts already there"
         }
     }
     puts "STRAP [$inst getName] $name $edge [$strap_layer getName]"
