@@ -46,6 +46,15 @@ name = "shift"
 sdc  = ["constraints/firefinch_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules are left out, as a release of over 10,000 cells
+# leaves them out: on this die they ran for over 1 h 38 min in run R3 and
+# did not finish.  Their parts that did finish there found Slt.c.TM2 alone.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
