@@ -694,6 +694,16 @@ leaves behind it. The register file and scheduler gates sit on the always-on bra
 The clock tree balances the branches, because the scheduler and the register file exchange single-cycle
 signals with every gated unit.
 
+The tree builder balances each gate's branch on its own, so a leaf arrives later the more gates stand above
+it. After the tree is built, flow/cts.tcl groups the leaves by the gate nearest above them and takes the
+latest group's mean arrival at the slow corner as the target. Every branch whose groups are all early by
+more than 0.08 ns takes a chain of delay cells ahead of its gate's clock pin (or at the root of the always-on
+register tree) that stays short of the target. A delayed gate's enable gains the same time, which the
+scheduler's slot gate and the register file's gates need, because their enables come from always-on
+registers. Leaves that the tree builder left more than 250 um from their buffer are first grouped within
+150 um and given a buffer of their own, because such leaves of lane 0 saw 0.54 ns of clock slew at the slow
+corner.
+
 4.3 Reset tree
 --------------
 

@@ -215,14 +215,18 @@ set macro_clock_delay    sg13g2_dlygate4sd1_1
 set macro_lead_max       0.95
 set lead_rounds          3
 
-# Delay cells for the always-on branch, with their delay at the slow corner
+# Clock gates of the netlist (tsc_clkgate), whose branches are balanced
+set clock_gate_masters {sg13g2_slgcp_1}
+
+# Delay cells for balancing the clk branches, with their delay at the slow
+# corner
 set balance_delays {
     sg13g2_dlygate4sd3_1    0.62
     sg13g2_dlygate4sd1_1    0.22
     sg13g2_buf_1            0.06
 }
 set balance_tolerance    0.08
-set balance_rounds       8
+set balance_rounds       10
 set cts_setup_margin     0.10
 set cts_hold_margin      0.10
 

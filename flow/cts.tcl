@@ -66,6 +66,77 @@ dict for {name pins} $macro_clock {
     insert_buffer -buffer_cell $macro_clock_buffer -net $net -load_pins $loads \
         -buffer_name ${name}_clock_buffer -net_name ${name}_clock
 }
+# ----------------------------------------------------------------------------
+# Far leaves
+# ----------------------------------------------------------------------------
+# The tree builder leaves some clock nets with a few far sinks on one
+# buffer: leaves of lane 0 spread over 1.2 mm had 0.54 ns of slew at the
+# slow corner, and run R3 failed clock-pin slew at typical there.  Loads further than the reach from their driver are grouped
+# by distance, and each group gets a buffer of its own at its middle.
+proc split_far_leaves {reach span cell} {
+    set block [ord::get_db_block]
+    set made 0
+    foreach net [$block getNets] {
+        if {![string match clknet_* [$net getName]]} {
+            continue
+        }
+        set driver ""
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$driver getLocation] dx dy
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            if {abs($x - $dx) + abs($y - $dy) > $reach} {
+                lappend far [list $x $y $iterm]
+            }
+        }
+        while {[llength $far]} {
+            lassign [lindex $far 0] x0 y0
+            set group {}
+            set rest {}
+            foreach load $far {
+                lassign $load x y
+                if {abs($x - $x0) + abs($y - $y0) <= $span} {
+                    lappend group $load
+                } else {
+                    lappend rest $load
+                }
+            }
+            set far $rest
+            set sx 0
+            set sy 0
+            set pins {}
+            foreach load $group {
+                lassign $load x y iterm
+                incr sx $x
+                incr sy $y
+                lappend pins [cell_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            }
+            set cx [to_micron [expr {$sx / [llength $group]}]]
+            set cy [to_micron [expr {$sy / [llength $group]}]]
+            insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pins -location [list $cx $cy] \
+                -buffer_name clk_far_$made -net_name clk_far_$made
+            incr made
+        }
+    }
+    return $made
+}
+
+set far_reach 250.0
+set far_span  150.0
+set far_cell  sg13g2_buf_4
+puts "FAR [split_far_leaves [micron $far_reach] [micron $far_span] $far_cell] buffers"
+
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -82,36 +153,186 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Always-on branch
+# Branch balance
 # ----------------------------------------------------------------------------
-# The tree builder leaves the gated leaves, two gates deep, later than the
-# always-on leaves.  Delay cells at the root of the always-on register tree
-# close the gap, one per round, the largest that does not overshoot.
+# The tree builder balances each gate's branch on its own, so leaves come
+# later the more gates stand above them: the always-on registers first, then
+# the registers behind one local gate (register file, scheduler), and last
+# those behind the root, unit and stage gates.  The latest group sets the
+# target.  A branch whose every group is early by more than the tolerance
+# takes a chain of delay cells that stays short of it, at its highest such
+# point: ahead of the gate's clock pin, or at the root of the always-on
+# register tree.  Delaying a gate's clock pin also gives its enable path
+# that time.
+
+# The clock gate nearest above a clock pin on its latest rising clk path at
+# the slow corner (its database name), "-" if none, and the arrival there in
+# ns; empty if the clock does not reach the pin.  Paths through a gate's enable are left out.
+proc nearest_gate {pin clock_name} {
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    set found {}
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp "^\\S+ slow \\S+ $clock_name \\^ \\(clock" [$path tag]]} {
+            continue
+        }
+        set steps [$path pins]
+        if {"GATE" in [lmap step $steps { get_property $step lib_pin_name }]} {
+            continue
+        }
+        # The path's pins run from the leaf back to the clock's source or the
+        # other way; the gate wanted is the one nearest the leaf.
+        if {[get_full_name [lindex $steps 0]] eq [get_full_name $pin]} {
+            set steps [lreverse $steps]
+        }
+        set gate "-"
+        foreach step $steps {
+            if {[get_property $step lib_pin_name] eq "GCLK"} {
+                set gate [[sta::sta_to_db_inst [get_cells -of_objects $step]] getName]
+            }
+        }
+        set found [list $gate [expr {1e9 * [$path arrival]}]]
+        break
+    }
+    $paths finish
+    return $found
+}
+
+# Rising-edge arrivals of a clock at the slow corner, grouped by the clock
+# gate nearest above each leaf.  Returns {leaves parents}: leaves maps a
+# gate's instance name to the arrivals (ns) of the register clock pins that
+# it drives with no other gate between, "-" standing for the registers with
+# no gate above them; parents maps each gate of the clock to the gate above
+# it ("-" for none).  Macros are left out: their lead is set on its own.
+proc gate_groups {clock_name} {
+    sta::worst_slack_cmd max
+    set leaves  [dict create]
+    set parents [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {$master in $::sram_masters || $master in $::clock_gate_masters} {
+            continue
+        }
+        set found [nearest_gate $pin $clock_name]
+        if {[llength $found]} {
+            dict lappend leaves {*}$found
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::clock_gate_masters} {
+            continue
+        }
+        set found [nearest_gate [cell_pin [$inst getName] CLK] $clock_name]
+        if {[llength $found]} {
+            dict set parents [$inst getName] [lindex $found 0]
+        }
+    }
+    if {![dict exists $leaves "-"]} {
+        error "no always-on leaves of $clock_name"
+    }
+    return [list $leaves $parents]
+}
+
 set always_on [$block findNet "[[core_net clk p2c] getName]_regs"]
 if {$always_on eq "NULL"} {
     error "no always-on register tree below the clk pad"
 }
-for {set round 0} {$round < $balance_rounds} {incr round} {
-    lassign [branch_means clk] gated free
-    set gap [expr {$gated - $free}]
-    puts [format "BALANCE round %d: gated %.3f ns, always-on %.3f ns, gap %.3f ns" $round $gated $free $gap]
-    set delay ""
-    foreach {cell step} $balance_delays {
-        if {$step < $gap + $balance_tolerance} {
-            set delay $cell
-            break
+# Delay cells for a gap, largest first.  None may overshoot: a branch that
+# ends past the target becomes the next target, which every other branch
+# then chases round after round.
+proc branch_delays {gap} {
+    set cells {}
+    foreach {cell step} $::balance_delays {
+        while {$step <= $gap && $gap >= $::balance_tolerance} {
+            lappend cells $cell
+            set gap [expr {$gap - $step}]
         }
     }
-    if {$delay eq "" || $gap < $balance_tolerance} {
+    return $cells
+}
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    lassign [gate_groups clk] leaves parents
+    set latest [dict create]
+    set latest_mean 0.0
+    dict for {gate times} $leaves {
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set latest_mean [expr {max($latest_mean, $mean)}]
+        # The latest group below each branch point, the group itself included
+        set node $gate
+        while {1} {
+            if {![dict exists $latest $node] || [dict get $latest $node] < $mean} {
+                dict set latest $node $mean
+            }
+            if {$node eq "-" || ![dict exists $parents $node]} {
+                break
+            }
+            set node [dict get $parents $node]
+            if {$node eq "-"} {
+                break
+            }
+        }
+    }
+    # The target is the first round's: a delay cell can come out slower in
+    # place than its nominal step, and a target that followed the latest
+    # group then rose by 0.1 ns a round.
+    if {$round == 0} {
+        set target $latest_mean
+    }
+
+    # The always-on registers are a branch of their own; gates below no gate
+    # hang from the pad's tree, which is never delayed as a whole.
+    set picks [dict create]
+    dict for {node time} $latest {
+        if {$target - $time < $balance_tolerance} {
+            continue
+        }
+        set top $node
+        set up  $node
+        while {$up ne "-" && [dict exists $parents $up]} {
+            set up [dict get $parents $up]
+            if {$up ne "-" && [dict exists $latest $up]
+                && $target - [dict get $latest $up] >= $balance_tolerance} {
+                set top $up
+            }
+        }
+        dict set picks $top [expr {$target - [dict get $latest $top]}]
+    }
+    puts [format "BALANCE round %d: target %.3f ns, latest group %.3f ns, %d groups, %d branches early" \
+        $round $target $latest_mean [dict size $leaves] [dict size $picks]]
+    # Each branch takes its whole chain of cells in one round, the first
+    # cell nearest the pin; the next round measures again and corrects.
+    set inserted 0
+    dict for {node gap} $picks {
+        set delays [branch_delays $gap]
+        if {![llength $delays]} {
+            continue
+        }
+        if {$node eq "-"} {
+            set load [net_driver $always_on]
+            set pin_name A
+        } else {
+            set load [$block findInst $node]
+            set pin_name CLK
+        }
+        puts [format "BALANCE   %-60s early %.3f ns: %s" $node $gap $delays]
+        foreach delay $delays {
+            set net [[[$load findITerm $pin_name] getNet] getName]
+            insert_buffer -buffer_cell $delay -net $net -load_pins [cell_pin [$load getName] $pin_name] \
+                -buffer_name clk_balance_${round}_$inserted -net_name clk_balance_${round}_$inserted
+            incr inserted
+        }
+    }
+    if {!$inserted} {
         break
     }
-    set root [net_driver $always_on]
-    set input [$root findITerm A]
-    insert_buffer -buffer_cell $delay -net [[$input getNet] getName] \
-        -load_pins [cell_pin [$root getName] A] \
-        -buffer_name clk_always_on_delay$round -net_name clk_always_on_delay$round
     detailed_placement
     estimate_parasitics -placement
+}
+dict for {gate times} [lindex [gate_groups clk] 0] {
+    puts [format "BALANCE group %-60s %5d leaves, mean %.3f ns, min %.3f, max %.3f" $gate \
+        [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
 # ----------------------------------------------------------------------------
@@ -119,7 +340,10 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 # ----------------------------------------------------------------------------
 # A macro that leads its registers by more than the bound takes one more
 # delay cell just ahead of its clock buffer in each round.
-for {set round 0} {$round < $lead_rounds} {incr round} {
+# The far-leaf buffers put the registers later, so three rounds left seven
+# macros over the bound; the loop now runs until none is.
+set macro_lead_rounds 8
+for {set round 0} {$round < $macro_lead_rounds} {incr round} {
     sta::worst_slack_cmd max
     set delayed 0
     dict for {name pins} $macro_clock {

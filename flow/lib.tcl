@@ -442,37 +442,3 @@ proc report_macro_lead {macros file_name} {
     }
     close $file
 }
-
-# Mean arrival of a clock's rising edge at the slow corner over its register
-# leaves, split by whether the path passes a clock gate: {gated free}
-proc branch_means {clock_name} {
-    sta::worst_slack_cmd max
-    set times(gated) {}
-    set times(free)  {}
-    foreach pin [sta::all_registers -clock_pins] {
-        set vertex [lindex [$pin vertices] 0]
-        set paths [$vertex path_iterator rise max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp "^\\S+ slow \\S+ $clock_name \\^ \\(clock" [$path tag]]} {
-                continue
-            }
-            set through [lmap step [$path pins] { get_property $step lib_pin_name }]
-            if {"GATE" in $through} {
-                continue
-            }
-            set branch [expr {"GCLK" in $through ? "gated" : "free"}]
-            lappend times($branch) [expr {1e9 * [$path arrival]}]
-            break
-        }
-        $paths finish
-    }
-    set means {}
-    foreach branch {gated free} {
-        if {![llength $times($branch)]} {
-            error "no $branch leaves of $clock_name"
-        }
-        lappend means [expr {[tcl::mathop::+ {*}$times($branch)] / [llength $times($branch)]}]
-    }
-    return $means
-}
