@@ -38,6 +38,8 @@ spi        Reset values over the whole map, read and write of every configuratio
            written 1 reads 2), read-only and unused addresses, W1C and W1P bits, reads of changing counters.
 resets     Core reset mid-frame, each link reset alone mid-slot, an SPI frame cut by spi_cs_n, each with an
            access in the first cycle after it ends (for the core reset, the earliest that SPI can make).
+           A second link 0 reset lands in a readout while the next slot's samples wait in the link FIFOs,
+           and PERF_SAMPLES must then grow by exactly the samples sent.
 linkerr    Misplaced strobe, missing strobes on links 0 and 3, a link stopped mid-slot and for a whole frame,
            FIFO overflow; flags, exact rescans, final rejection, reports from the good links, link0_stop.
 hop        Back-to-back N = 2 slots ending with a listen slot; hop latency at the pads (FIGURE hop_cycles);
@@ -87,17 +89,27 @@ tsc_sched work_idle ignores next_valid   next_valid is set only while collect_va
                                          redundant.
 =======================================  ===================================================================
 
-The draw on the clock-gated RTL of commit 3b7cb9e (27 of 30 and 15 of 20 caught) keeps the survivors above
-but the baseline gate's, and adds the two in the following table.
+The draw on the clock-gated RTL of commit 3b7cb9e keeps the survivors above but the baseline gate's, and
+adds the one in the following table. With the bench of that commit it caught 27 of 30 and 15 of 20; the
+bench's second link 0 reset, added for the mutant below it, catches 27 of 30 and 16 of 20 (signoff mutants,
+bench of the commit that added it).
 
 =======================================  ===================================================================
 Mutant                                   Reason
 =======================================  ===================================================================
 link FIFO entry gate's test_enable       It reaches the SCE pin of lane 2's gate and holds that gate open in
 inverted at lane 2's gate                function mode, which changes power and no output.
-tsc_link_rx collect_open stuck at 1 in   Not yet examined; it stays listed as a weakness of the bench.
-link 2's head_usable
 =======================================  ===================================================================
+
+The mutant that holds collect_open at 1 in link 2's head_usable (draw number 110) is caught by the resets
+run. It forwards samples of the next slot that wait in link 2's FIFO after a link 0 reset lands in a
+readout, so link 2's channel count is off at the next listen slot, which then ends as bad, and PERF_SAMPLES
+falls 71 short of the samples sent.
+
+Two weaknesses of the bench remain. After the first link reset of the resets run, the model compares
+reports with a tolerance of 3 and skips FRAME_REJECT for the rest of that run, so its end rests mainly on
+the sample count and LINK_ERR. Only the workload, idle and resets runs check PERF_SAMPLES exactly; linkerr
+checks only that PERF_DROPPED is above zero and a lower bound on rescans.
 
 5. Cases from the second review
 ===============================
@@ -131,8 +143,8 @@ the placed database of run P3 (commit 4fbd863) passed 20 of 20 as well.
 ==========
 
 The clock-gated RTL of commit 3b7cb9e has passed the bench, coverage (99.32% of lines, 97.91% of branches),
-mutants (27 of 30, 15 of 20), crossings, equivalence and structure, and tests/reset_x.py. Gate-level
-simulation, the scan shift simulation and the routed flow have not run on it.
+mutants (27 of 30, 16 of 20 with the bench's second link 0 reset), crossings, equivalence and structure,
+and tests/reset_x.py. Run R5 takes it through the routed flow (runs/route-5.rst).
 
 8. Own checks
 =============

@@ -2102,9 +2102,13 @@ module firefinch_tb;
       slot_bad[id % RING] |= 'h10;
   endfunction
 
-  task automatic link_reset_pulse(input int link, input int lead);
+  longint samples_mark = 0;
+  longint sent_mark = 0;
+
+  task automatic link_reset_pulse(input int link, input int lead, input int delay = 500);
+    longint perf [8];
     wait_group(2 + 2 * link);
-    wait_cycles(500);
+    wait_cycles(delay);
     link_reset_window = 1;
     if (link == 0) begin
       drive_exempt = 1;
@@ -2122,6 +2126,9 @@ module firefinch_tb;
             $sformatf("drv_* %0d/%0d/%0d while link 0 is in reset", drv_slot, drv_grp, drv_freq));
       wait_cycles(1500);
       check(drv_slot == 1'b0, "drv_slot rose with link 0 in reset");
+      read_perf(perf);
+      samples_mark = perf[0];
+      sent_mark = samples_sent;
     end
 
     // release early in the slot's last set; the next strobe opens the next
@@ -2145,6 +2152,7 @@ module firefinch_tb;
     int value;
     int first_slot;
     bit fell;
+    longint perf [8];
     byte unsigned data [$];
     byte unsigned receive [$];
     chip_reset();
@@ -2207,11 +2215,23 @@ module firefinch_tb;
       link_reset_pulse(link, 4 * link);
     link_reset_pulse(0, 10);
     wait_frame(1);
+
+    // Link 0 reset again, now in group 1's readout: its last samples are in
+    // about 320 cycles after group 2's drv_slot rises, and the write lands
+    // near 470, with group 2's first samples waiting in the link FIFOs. The
+    // back ends must drop those, so the listen slot after the reset is whole
+    // on every link and every sample sent from then on is retired.
+    link_reset_pulse(0, 10, 280);
+    wait_frame(1);
     wait_frame(1);
     expect8(REG_LINK_ERR, 0, "LINK_ERR after link resets");
     expect8(REG_LINK_CTRL, 'h0F, "LINK_CTRL after link resets");
     stop_and_idle();
     drain_reports();
+    read_perf(perf);
+    check(perf[0] - samples_mark == samples_sent - sent_mark,
+          $sformatf("PERF_SAMPLES grew by %0d after the link 0 reset in a readout, bench sent %0d samples in slots",
+                    perf[0] - samples_mark, samples_sent - sent_mark));
   endtask
 
   // ==========================================================================
