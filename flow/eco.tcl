@@ -18,7 +18,11 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Extracted wires of the routed database
+# Extracted wires of the routed database.  Placement estimates go first, so
+# that nets which the repair creates or changes get an estimate of their
+# wire: run R3 read only the SPEF, and its repair drove a 0.29 pF net with
+# a buf_1 sized against no wire at all.
+estimate_parasitics -placement
 foreach corner $corner_names {
     read_spef -corner $corner [file join $build detail.spef]
 }
@@ -48,7 +52,10 @@ set eco_setup_margin 0.05
 set eco_hold_margin  0.05
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
-repair_design
+# The smallest buffer is left out of the repair as well (run R3).
+set_dont_use sg13g2_buf_1
+set eco_electrical_margin 20
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -22,8 +22,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_timing hold_before
 
-# The margin covers the routed wires still to come.
+# The margin covers the routed wires still to come.  Run R3's sign-off still
+# found link synchronizer stages 0.08 ns short after routing, so the plain
+# flops (first synchronizer stages, kept out of the chains) get more through
+# their clock uncertainty.  A margin of 0.30 ns everywhere put 10,850 scan
+# endpoints under it and ran out of buffers before the chain heads.
 set shift_hold_margin 0.15
+set sync_hold_extra   0.25
+set plain_flops [get_cells -filter "ref_name =~ sg13g2_dfrbp*" *]
+set_clock_uncertainty -hold [expr {0.05 + $sync_hold_extra}] \
+    [get_pins -of_objects $plain_flops -filter "lib_pin_name == CLK"]
 repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
 estimate_parasitics -placement

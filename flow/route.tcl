@@ -41,7 +41,11 @@ global_route -start_incremental
 # The functional mode holds test_mode at 0, so its net would be left
 # unrepaired; it is released for the electrical repair alone.
 unset_case_analysis [get_ports test_mode]
-repair_design
+# Run R3's sign-off extraction found 84 slew and 42 capacitance misses that
+# the global routes had hidden, on the long BIST and SRAM output nets, so
+# the repair keeps a margin below each limit.
+set route_electrical_margin 20
+repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
