@@ -18,11 +18,9 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Extracted wires of the routed database.  Placement estimates go first, so
-# that nets which the repair creates or changes get an estimate of their
-# wire: run R3 read only the SPEF, and its repair drove a 0.29 pF net with
-# a buf_1 sized against no wire at all.
-estimate_parasitics -placement
+# Extracted wires of the routed database.  Nets that the repair creates have
+# no wire here (estimating placement parasitics first stops the repair with
+# EST-0104), so run R3's repair drove a 0.29 pF net with a buf_1.
 foreach corner $corner_names {
     read_spef -corner $corner [file join $build detail.spef]
 }
