@@ -198,8 +198,9 @@ power-ratio-case: $(FLOW)/finish.odb
 	grep -q "^FAIL idle .*above full load" build/power_ratio_case.txt
 	@echo "power_ratio.py fails with the idle and full-load activity swapped as expected"
 
+# The RTL is frozen at 3b7cb9e, so coverage is held from here on as well.
 ci: check check-cases early layout shift-capture shift-capture-case reset-x reset-x-case
-	signoff run signoff/firefinch.toml --only lock,design,bench,mutants
+	signoff run signoff/firefinch.toml --only lock,design,bench,coverage,mutants
 
 # ----------------------------------------------------------------------------
 # Full sign-off

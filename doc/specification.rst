@@ -1222,7 +1222,8 @@ doze           one drive slot of DOZE_GROUP per frame at the drive frequency, on
 idle           clk running between frames with the root gate closed                        at most 12%
 =============  ==========================================================================  ===========
 
-No result is measured yet (runs/). In idle only the always-on registers outside the register-level gates, the
+On the final netlist of run R5 idle is 8.53% and doze 29.39% of 61.5 mW (doc/verification.rst, section 9).
+In idle only the always-on registers outside the register-level gates, the
 clk tree up to the gates and the link front ends stay clocked, besides leakage. The front ends run on
 afe_clk{i} because the drivers keep streaming, and their FIFO entries are clocked only by writes, which stop
 between slots. At 125 C the leakage of the twelve macros and this front-end activity count against the idle

@@ -156,16 +156,16 @@ the following table.
 Check                        Result                                                Failing case
 ===========================  ====================================================  ===============================
 tests/scan_shift.py          all four chains shift a random pattern at 20 MHz on   --break 2 fails chain 2
-                             the finished database of run R3 (2,953 to 2,955
+                             the finished database of run R5 (2,954 to 2,956
                              stages)
 tests/reset_x.py             no X or Z on drv_*, spi_miso, host_irq or scan_out    --drop-reset tsc_drvctl.drv_freq
                              after rst_n in a four-state Icarus run of the RTL     fails on drv_freq
                              (5207127 and 3b7cb9e)
 tests/signal_layers.py       no signal or clock wire above Metal5 in the routed    tests/cases/bad_signal_layer.def
-                             DEF (89,203 routed nets, run R3)                      fails
+                             DEF (91,911 routed nets, run R5)                      fails
 tests/shift_capture.py       every scan flop's next state is SCD whenever SCE is   tests/cases/bad_scan_cell.lib
                              1, and every SCE pin is fed from the scan_en pad      (select inverted) fails
-                             through buffers alone (11,818 flops, run R3)
+                             through buffers alone (11,822 flops, run R5)
 tests/power_ratio.py         idle and doze power against full load, cells plus     idle and full-load activity
                              SRAMs at the typical corner (section 9)               swapped fails
 ===========================  ====================================================  ===============================
@@ -194,7 +194,9 @@ Netlist                             Full load     Idle        Doze        Parasi
 ==================================  ============  ==========  ==========  ===============================
 run R3, final (RTL 5207127)         92.3 mW       23.95%      43.62%      SPEF of the finished database
 run R4, placed (RTL 3b7cb9e)        42.5 mW       4.84%       22.80%      placement estimate (estimate)
+run R5, final (RTL 3b7cb9e)         61.5 mW       8.53%       29.39%      SPEF of the finished database
 ==================================  ============  ==========  ==========  ===============================
 
-The RTL before the clock gates misses the limits of 12% and 30%. The placed netlist of run R4 has no clock
-tree and only estimated wires, so its ratios are estimates until a routed run of the clock-gated RTL.
+The RTL before the clock gates misses the limits of 12% and 30%. The clock-gated RTL meets both on the
+final netlist of run R5, doze with 0.61 points to spare. The placed netlist of run R4 had no clock tree and
+only estimated wires.

@@ -8,10 +8,12 @@ Firefinch runs
 
 Each run of the flow that decided something is listed in the following table, with its record. Slack is at
 the slow corner (1.08 V, 125 C) in the func mode; hold is not timed before the clock tree, and is the worst
-of every mode and corner that the stage timed. Run R3's figures are signoff's, with its own extraction; its
-DRC count leaves out the kit's pad markers; before run R3 the DRC column gives the detailed router's count. Run R4 stopped when the setup repair after global route failed. Area is the
-standard-cell area after synthesis. Run P2 ran the RTL of 5207127 with the flow of 5024c69 less its SPI
-port placement, which was not committed on its own.
+of every mode and corner that the stage timed. The figures of runs R3 and R5 are signoff's, with its own
+extraction, and their DRC counts leave out the kit's pad markers; before run R3 the DRC column gives the
+detailed router's count. Run R4 stopped when the setup repair after global route failed. Run R5's hold figure
+is the shift mode's, at four or five clock-gate enables, and it ran the RTL of 3b7cb9e. Area is the
+standard-cell area after synthesis. Run P2 ran the RTL of 5207127 with the flow of 5024c69 less its SPI port
+placement, which was not committed on its own.
 
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================
 Run    Commit     Stage           WNS ns    TNS ns     Hold ns    Overflow    DRC    Area um2     Record
@@ -24,4 +26,5 @@ R1     4216509    global route    -1.029    -6.646     +0.011     0           n/
 R2     69985e0    detailed route  -1.244    -44.596    +0.019     0           0      1,172,048    route-2.rst
 R3     c74623f    sign-off        -1.588    -5.803     -0.084     0           851    1,172,048    route-3.rst
 R4     3b7cb9e    global route    -2.153    n/a        +0.043     n/a         n/a    1,168,616    route-4.rst
+R5     459057a    sign-off        -0.553    -3.879     -0.749     0           3      1,168,631    route-5.rst
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================

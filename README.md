@@ -8,49 +8,53 @@ The chip runs at 115.2 MHz and holds twelve SRAM macros inside a 66-pad ring.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the finished database of run R3 (flow of commit c74623f): the pad ring with the 24 link pads
-on the south edge, the Q and I rows of accumulator macros with the lane logic between them, and the north row
-of single-port macros.
+The picture shows the finished database of run R5 (RTL of commit 3b7cb9e, flow of commit 459057a): the pad
+ring with the 24 link pads on the south edge, the Q and I rows of accumulator macros with the lane logic
+between them, and the north row of single-port macros.
 
 ## Targets and results
 
 The targets of the specification against the measured results are given in the following table. Figures
-name the run and commit that made them; runs/ holds the records. Run R3 is the first full pass to a GDS with
-seal ring and fill, on the RTL of commit 5207127; its sign-off ran with `make signoff` on that build.
+name the run and commit that made them; runs/ holds the records. Run R5 took the clock-gated RTL of commit
+3b7cb9e with the flow of commit 459057a to a GDS with seal ring and fill, and its sign-off ran with
+`make signoff` on that build.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Demodulation throughput | at least 57.6 MS/s | 57.6 MS/s (bench_demod_msps) | signoff bench, R3 |
-| Hop latency, listen slot to drv_freq | at most 384 clk cycles | 341 (bench_max_hop_cycles) | signoff bench, R3 |
-| Image engine, one frame | at most 1,600 clk cycles | 1,130 (bench_max_image_cycles) | signoff bench, R3 |
-| Setup, func and doze, every corner, extracted | met | slow: -1.588 ns on 17 BIST memory enables (missed); typical and fast met | signoff slack, R3, c74623f |
-| Hold, func and doze, every corner | met | met | signoff slack, R3 |
-| Setup and hold, shift | met | setup met; hold -0.084 ns on 2 to 4 link synchronizer stages (missed) | signoff slack, R3 |
-| Slew, capacitance, fanout | within limits | 84 slew and 42 capacitance misses at slow, worst on SRAM BIST enables (2.70 ns) (missed) | signoff electrical, R3 |
-| Clock-pin slew at typical | at most 150 ps | 304 ps on 6 NCO flops of lane 0 (missed) | signoff clocks, R3 |
-| Routing, antennas | clean | 0 router violations, 0 antenna nets; 1 VDD-VSS short at a west supply pad strap (missed) | signoff routing and antenna, R3 |
-| DRC and LVS on the GDS with seal ring and fill | clean | DRC: 851 markers (TV2.a 321, TV2.b 481, Slt.c.TM2 3, TM1.b 1, metal density 45), the kit's pad markers (Pad.fR) not counted, one part of the extra rules still running when this was written; LVS: one VDD-VSS short, the routing item's (missed) | signoff drc and lvs, R3 |
-| Static IR drop at full load | at most 1.6% | 0.36% on VDD, 0.29% on VSS, fed at the ten core pads | signoff ir, R3 |
-| Full-load power, typical | (no limit) | 80.9 mW, pads included | signoff power, R3 |
-| Idle power | at most 12% of full load | 23.95% of 92.3 mW (missed) | tests/power_ratio.py, R3 |
-| Doze power | at most 30% of full load | 43.62% (missed) | tests/power_ratio.py, R3 |
-| Idle and doze with the clock gates | as above | 4.84% and 22.80% (estimates, placed netlist) | tests/power_ratio.py, R4 |
-| Size | about 32,000 cells (estimate) | 70,267 logic cells, 1,172,048 um2 | R3, RTL 5207127 |
-| Starting core utilization | 53% | 53.0% outline, 58% placed, 60% routed | R3 |
-| Line and branch coverage | at least 90% | 99.4% of lines, 99.1% of branches | signoff coverage, R3 |
-| Gate simulation, synthesized and final netlists | every run passes | 20 of 20 items | signoff gatesim, R3 |
-| Scan shift through four chains at 20 MHz | every chain | 4 of 4 chains pass on the finished database (2,953 to 2,955 stages) | tests/scan_shift.py, R3 |
-| No unknown control output after reset (four-state) | none | none | tests/reset_x.py, R3 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants, R3 |
+| Demodulation throughput | at least 57.6 MS/s | 57.6 MS/s (bench_demod_msps) | signoff bench, R5 |
+| Hop latency, listen slot to drv_freq | at most 384 clk cycles | 341 (bench_max_hop_cycles) | signoff bench, R5 |
+| Image engine, one frame | at most 1,600 clk cycles | 1,130 (bench_max_image_cycles) | signoff bench, R5 |
+| Setup, func and doze, every corner, extracted | met | slow: -0.553 ns, TNS -3.879 ns on 31 endpoints (missed); typical and fast met | signoff slack, R5, 459057a |
+| Hold, func and doze, every corner | met | met | signoff slack, R5 |
+| Setup and hold, shift | met | setup met; hold -0.749 ns at slow on 4 clock-gate enables of the link FIFOs (missed) | signoff slack, R5 |
+| Slew, capacitance, fanout | within limits | at slow 15 slew and 5 capacitance pins over, at typical and fast 1 slew pin (missed) | signoff electrical, R5 |
+| Clock-pin slew at typical | at most 150 ps | 183 ps on 3 link FIFO entries (missed) | signoff clocks, R5 |
+| Routing, antennas | clean | 0 router violations, 0 antenna nets, no short | signoff routing and antenna, R5 |
+| DRC on the GDS with seal ring and fill | clean | 3 TM2.b markers at supply pad straps (missed); density met (Metal2 43.3%, lowest window above 25%); the kit's pad markers (Pad.fR) not counted, extra rules not run | signoff drc, R5 |
+| LVS | clean | clean | signoff lvs, R5 |
+| Static IR drop at full load | at most 1.6% | 0.24% on VDD, 0.21% on VSS, fed at the ten core pads | signoff ir, R5 |
+| Full-load power, typical | (no limit) | 52.97 mW, pads included | signoff power, R5 |
+| Idle power | at most 12% of full load | 8.53% of 61.52 mW (cells and SRAMs, final netlist and SPEF) | tests/power_ratio.py, R5 |
+| Doze power | at most 30% of full load | 29.39% | tests/power_ratio.py, R5 |
+| Size | about 32,000 cells (estimate) | 67,980 logic cells, 1,168,631 um2 | R5, RTL 3b7cb9e |
+| Starting core utilization | 53% | 53.0% outline, 57.9% placed | R5 |
+| Line and branch coverage | at least 90% | 99.32% of lines, 97.99% of branches | signoff coverage, R5 |
+| Gate simulation, synthesized and final netlists | every run passes | 20 of 20 items | signoff gatesim, R5 |
+| Scan shift through four chains at 20 MHz | every chain | 4 of 4 chains pass on the finished database (2,954 to 2,956 stages) | tests/scan_shift.py, R5 |
+| No unknown control output after reset (four-state) | none | none | tests/reset_x.py, R5 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants, R5 |
 
 ## Status
 
-The design is not signed off. Run R3 took the full-size chip through clock trees, shift-mode hold repair,
-routing, an ECO, the GDS with seal ring and tiled fill, and `make signoff`. Every miss stands in
-signoff/pending with its figure and cause, and runs/route-3.rst has the diagnosis. The power ratios of the
-RTL of run R3 miss their targets by far; the clock gates that answer them are committed, but with them the
-scheduler's slot-gate enable and the performance counters miss setup after the clock trees (run R4), so the
-RTL is not yet proposed for freeze. The candidate outline is derived in specification.rst, section 7.5.
+The design is not signed off. Run R5 took the full-size chip with its clock gates through clock trees
+balanced per gate, shift-mode hold repair, routing, an ECO, the GDS with seal ring and fill, and
+`make signoff`. Every miss stands in signoff/pending with its figure, and runs/route-5.rst has the
+diagnosis. The remaining setup misses are the performance counter's carry, the lanes' stage-1 sample
+registers fed by drive_frequency, the frame SRAMs' inputs and three clock-gate enables. The shift-mode misses
+are clock-gate enables, which no stage after placement repairs in that mode.
+
+The kit's extra DRC rules are not run: on this die they took over 1 h 38 min in run R3 without finishing,
+and the configuration leaves them out as a release of this size does (decks.extra_rules).
 
 signoff's routing check counts the 52 signal ports on the bond pads' TopMetal2 as nets above Metal5. That
 item stays open as a fault of the check's reading of a pad ring, and tests/signal_layers.py stands in for
@@ -84,7 +88,7 @@ Each of the project's own checks has a `-case` target that shows it failing on a
 `make ci` runs, in order, the flow through placement, the floorplan check and its failing case
 (tests/cases/bad_floorplan.tcl), signoff's early check, the placement, macro and grid checks, the shift-mode
 proof and its failing case (tests/cases/bad_scan_cell.lib), the four-state reset check and its failing case,
-and `signoff run signoff/firefinch.toml --only lock,design,bench,mutants`. Build output goes to build/, which
+and `signoff run signoff/firefinch.toml --only lock,design,bench,coverage,mutants`. Build output goes to build/, which
 may be a link to a cache folder. CI judges the placed database; `make signoff` passes `-D stage=finish` so that
 signoff reads the finished one.
 
