@@ -126,7 +126,8 @@ flow/check_floorplan.py                pass      53.0% outline, 57.9% placed
 
 The verdict was SIGNOFF FAIL only because the pending list still held run R3's VDD-VSS short, which the pad
 straps' spacing (commit 28543d1) had removed: routing and LVS find no short. The list was corrected after the
-run. The setup misses at slow, by endpoint, are given in the following table.
+run, and `signoff run signoff/firefinch.toml -D stage=finish --only routing` on the same build then read
+OPEN, with top_layer its only open item. The setup misses at slow, by endpoint, are given in the following table.
 
 =============================================  =========  ==========================================
 Endpoints                                      Count      Start
@@ -148,6 +149,9 @@ placement, and neither the route stage nor the ECO repairs the shift mode.
 
 6. Not run
 ==========
+
+flow/config.tcl still sets lead_rounds, which cts.tcl no longer reads since its macro lead loop runs up to
+eight rounds; it stays until the next full run, so that this build's stage stamps hold.
 
 The kit's extra DRC rules were not run (decks.extra_rules). The shift-mode misses were not examined path by
 path. The density figures of the fill step on run R3's GDS were measured with a KLayout script that is not
