@@ -35,6 +35,7 @@ set property [odb::dbDoubleProperty_find $block synth_cell_area]
 if {$property ne "NULL"} { record synth_cell_area [$property getValue] }
 
 record setting target_utilization $target_utilization
+record setting core_width $core_width
 record setting macro_halo $macro_halo
 record setting signal_layers $signal_layers
 record setting scan_chains $scan_chains
@@ -154,6 +155,24 @@ def overlap(a, b):
 
 def grow(box, margin):
     return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+# Outline frozen with the RTL at 3b7cb9e
+FROZEN_DIE = (4607.0, 2192.0)
+FROZEN_CORE_WIDTH = 3866.40
+
+
+def check_outline(records, checks, die, core):
+    settings = {row[0]: row[1] for row in records["setting"]}
+    width, height = die[2] - die[0], die[3] - die[1]
+    checks.item("outline/die", abs(width - FROZEN_DIE[0]) < 0.01 and abs(height - FROZEN_DIE[1]) < 0.01,
+                f"die {width:.2f} x {height:.2f} um ({width * height:,.0f} um2), "
+                f"frozen {FROZEN_DIE[0]:.0f} x {FROZEN_DIE[1]:.0f} um")
+    configured = settings.get("core_width", "")
+    checks.item("outline/core_width", configured != "" and abs(float(configured) - FROZEN_CORE_WIDTH) < 0.01
+                and abs((core[2] - core[0]) - FROZEN_CORE_WIDTH) < 0.48,
+                f"core width {core[2] - core[0]:.2f} um (configured {configured or 'from synthesis'}), "
+                f"frozen {FROZEN_CORE_WIDTH:.2f} um")
 
 
 def check_utilization(records, checks, instances, core):
@@ -374,6 +393,7 @@ def main():
     settings = {row[0]: row[1] for row in records["setting"]}
 
     checks = Checks()
+    check_outline(records, checks, die, core)
     check_utilization(records, checks, instances, core)
     check_macros(records, checks, instances, core, settings)
     check_pads(records, checks, instances, die)

@@ -115,3 +115,11 @@ max    = 384
 [[goal]]
 figure = "bench_max_image_cycles"  # image engine, one frame
 max    = 1600
+
+# Outline at RTL freeze: 53% starting utilization of the frozen RTL's
+# synthesized cells plus the twelve macros gives a core of 3,866.40 x
+# 1,451.52 um and a die of 4,607 x 2,192 um.
+
+[[goal]]
+figure = "die_area_um2"
+max    = 10098544

@@ -60,4 +60,10 @@ foreach iterm [$scan_in_net getITerms] {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Die grown by 10 um to the east
+# ----------------------------------------------------------------------------
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + [micron 10]}] [$die yMax]]
+
 write_db [file join $build bad_floorplan.odb]
