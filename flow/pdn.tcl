@@ -63,6 +63,14 @@ pdngen
 # within the layer's spacing, else on TopMetal1, with TopVia2 arrays wherever
 # it meets its own rail or ring on the other layer.  A strap that only touched
 # pdngen's strap of the other supply shorted the two (run R3).
+#
+# The VDD pad's TopMetal2 is a slotted plate that ends in a solid bar over
+# its rail, joined to the rail by the pad's own TopVia2 cuts, which the
+# database does not hold.  A strap that ended part way across the plate left
+# a 0.17 um notch at a slot (run R5, TM2.b), so where the pad has a pin over
+# its rail on the strap's layer, the strap starts at that pin's outer edge,
+# stays within it and gets no cuts there.  On other layers the strap keeps the
+# layer's spacing from the pad's obstructions.
 set block   [ord::get_db_block]
 set tech    [ord::get_db_tech]
 set cut     [$tech findVia TopVia2EWNS]
@@ -134,6 +142,39 @@ proc pad_box {edge inner along0 along1 depth0 depth1} {
         south { return [list $along0 [expr {$inner + $depth0}] $along1 [expr {$inner + $depth1}]] }
         north { return [list $along0 [expr {$inner - $depth1}] $along1 [expr {$inner - $depth0}]] }
     }
+}
+
+# Span of a die box along the pad's edge and in depth, the inverse of pad_box
+proc pad_span {edge inner box} {
+    lassign $box x1 y1 x2 y2
+    switch $edge {
+        west  { return [list $y1 $y2 [expr {$x1 - $inner}] [expr {$x2 - $inner}]] }
+        east  { return [list $y1 $y2 [expr {$inner - $x2}] [expr {$inner - $x1}]] }
+        south { return [list $x1 $x2 [expr {$y1 - $inner}] [expr {$y2 - $inner}]] }
+        north { return [list $x1 $x2 [expr {$inner - $y2}] [expr {$inner - $y1}]] }
+    }
+}
+
+# Obstruction boxes of an instance's master on one layer, placed
+proc placed_obstructions {inst layer} {
+    set transform [$inst getTransform]
+    set boxes {}
+    foreach box [[$inst getMaster] getObstructions] {
+        if {[$box getTechLayer] ne $layer} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach x [list [$box xMin] [$box xMax]] y [list [$box yMin] [$box yMax]] {
+            set point [odb::new_Point $x $y]
+            $transform apply $point
+            lappend xs [$point x]
+            lappend ys [$point y]
+        }
+        lappend boxes [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                            [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
+    return $boxes
 }
 
 # Boxes of the TopVia2 cuts already in the grid, of either supply, with the
@@ -237,6 +278,16 @@ foreach inst [$block getInsts] {
     set other_pin  [expr {$pin eq "vdd" ? "vss" : "vdd"}]
     set other_rail [pad_box $edge $inner {*}$along {*}$depth($other_pin)]
 
+    # The pad's own pin shapes over its rail, by layer
+    set landings [dict create]
+    foreach geometry [[$inst findITerm $pin] getGeometries] {
+        lassign $geometry layer rect
+        set shape [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        if {[overlap $shape $own_rail]} {
+            dict set landings [$layer getName] $shape
+        }
+    }
+
     # The ring's side of this net that faces the pad
     set ring ""
     set middle [expr {([lindex $along 0] + [lindex $along 1]) / 2}]
@@ -265,10 +316,21 @@ foreach inst [$block getInsts] {
         if {$layer eq $rail} {
             lappend blocking $other_rail
         }
+        if {[dict exists $landings $layer_name]} {
+            lassign [pad_span $edge $inner [dict get $landings $layer_name]] span0 span1 pad_end
+        } else {
+            lassign $along span0 span1
+            set pad_end [lindex $depth($pin) 0]
+            set blocking [concat $blocking [placed_obstructions $inst $layer]]
+        }
         for {set step 0} {$step < [micron 30] && $strap eq ""} {incr step [micron 1]} {
             foreach offset [list $step [expr {-$step}]] {
-                set low [expr {$middle + $offset - $strap_width / 2}]
-                set candidate [pad_box $edge $inner $low [expr {$low + $strap_width}] [lindex $depth($pin) 0] $reach]
+                set low  [expr {$middle + $offset - $strap_width / 2}]
+                set high [expr {$low + $strap_width}]
+                if {$low < $span0 || $high > $span1} {
+                    continue
+                }
+                set candidate [pad_box $edge $inner $low $high $pad_end $reach]
                 lassign $candidate cx1 cy1 cx2 cy2
                 set keepout [list [expr {$cx1 - $spacing}] [expr {$cy1 - $spacing}] \
                                   [expr {$cx2 + $spacing}] [expr {$cy2 + $spacing}]]
@@ -294,9 +356,14 @@ foreach inst [$block getInsts] {
         error "no room for a strap from [$inst getName] to its ring"
     }
 
+    set targets {}
+    if {![dict exists $landings [$strap_layer getName]]} {
+        lappend targets [concat $own_rail $rail]
+    }
+    lappend targets $ring
     set swire [odb::dbSWire_create $net ROUTED]
     odb::dbSBox_create $swire $strap_layer {*}$strap STRIPE
-    foreach target [list [concat $own_rail $rail] $ring] {
+    foreach target $targets {
         if {[lindex $target 4] ne $strap_layer} {
             lassign $strap sx1 sy1 sx2 sy2
             lassign $target tx1 ty1 tx2 ty2
