@@ -56,6 +56,18 @@ set_output_delay {*}$outside -min 0.0  [get_ports {scan_out[*]}]
 set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdf*" *]
 set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 
+# ----------------------------------------------------------------------------
+# Clock gate enables
+# ----------------------------------------------------------------------------
+# With scan_en held high every clock gate's latch is set in each low phase
+# through SCE, so its GATE pin does not act on the gated clock while
+# shifting; tests/shift_capture.py proves this from the gate's Liberty
+# statetable and the scan enable wiring.  Hold on those pins is meaningless
+# here.  Run R5 missed it by 0.749 ns at the link FIFOs' forward gates, and
+# its repair put delay cells on the link data paths of the functional mode.
+set clock_gates [get_cells -filter "ref_name =~ sg13g2_slgcp*" *]
+set_false_path -hold -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == GATE"]
+
 # ============================================================================
 # Functional pins
 # ============================================================================

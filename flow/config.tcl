@@ -59,11 +59,11 @@ set dont_use {
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The core height is set by the rows below.  Its width follows 53%
-# utilization of the synthesized cells plus macros until the RTL freezes,
-# when the width found then is written here in place of the empty value.
+# The core height is set by the rows below.  The width is the one that 53%
+# utilization of the synthesized cells plus macros gave at RTL freeze
+# (3b7cb9e), so that later RTL changes for timing keep the outline.
 set target_utilization  0.53
-set core_width          {}
+set core_width          3866.40
 set core_height         1450.00
 
 # Pad ring: 70 um seal ring, 70 um bond pad, 180 um pad cell, 50 um core ring
@@ -194,6 +194,13 @@ set scan_exclude {
 # ----------------------------------------------------------------------------
 set place_density       0.60
 set place_setup_margin  0.20
+
+# The platform's wire parasitics read run R5's 278 worst clk endpoints 0.27 ns
+# better than its extraction (median; up to 1.9 ns on long enable wires).
+# Every layer's resistance is raised by 30% and its capacitance by 10% for the
+# estimates before extraction, which brought that median to 0.01 ns.
+set wire_resistance_scale   1.3
+set wire_capacitance_scale  1.1
 set layer_adjustment {
     Metal2  0.65
     Metal3  0.50
@@ -205,15 +212,20 @@ set layer_adjustment {
 # Clock tree
 # ----------------------------------------------------------------------------
 # The kit's fanout limit of 8 binds clock nets too, leaves and root alike.
-set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
+set cts_buffers          {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer      sg13g2_buf_16
 set cts_cluster_size     8
 set cts_cluster_diameter 60.0
-set cts_buffer_distance  100.0
+set cts_buffer_distance  200.0
 set macro_clock_buffer   sg13g2_buf_8
 set macro_clock_delay    sg13g2_dlygate4sd1_1
 set macro_lead_max       0.95
-set lead_rounds          3
+
+# Trunks from a gate to the gates below it
+set trunk_cell           sg13g2_buf_8
+set trunk_reach_um       0.0
+set gate_output_buffer   sg13g2_buf_16
+set trunk_step_um        400.0
 
 # Clock gates of the netlist (tsc_clkgate), whose branches are balanced
 set clock_gate_masters {sg13g2_slgcp_1}
@@ -227,15 +239,19 @@ set balance_delays {
 }
 set balance_tolerance    0.08
 set balance_rounds       10
-set cts_setup_margin     0.10
+# The setup margins of the tree and route repairs cover the long enable
+# wires, which the corrected estimate still reads up to 0.5 ns better than
+# the extraction (the worst tenth of run R5's endpoints).
+set cts_setup_margin     0.20
 set cts_hold_margin      0.10
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 set route_congestion_iterations 50
-set route_setup_margin          0.05
+set route_setup_margin          0.20
 set route_hold_margin           0.05
+set hold_mend_cell              sg13g2_dlygate4sd1_1
 set antenna_diode               sg13g2_antennanp
 set antenna_iterations          5
 set antenna_margin              10

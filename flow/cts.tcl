@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] lib.tcl]
 
 set start [clock seconds]
 open_stage place
-source $platform/setRC.tcl
+read_wire_rc
 set sdc_file [file join $root constraints firefinch_func.sdc]
 read_sdc $sdc_file
 set_dont_use $dont_use
@@ -33,6 +33,57 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+# Clock gates at their leaves
+# ----------------------------------------------------------------------------
+# The placer leaves a gate where its enable logic pulls it, up to 1 mm from
+# the registers it clocks, and the tree below then spans both.  Each gate
+# moves to the centre of its loads, the deepest gates first, so that a
+# parent gate sees where its children went.  The enable wire grows by the
+# same distance, which the gate's early clock pays for.
+proc gate_depth {inst} {
+    set depth 0
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        if {[catch {net_driver $net} driver] || [[$driver getMaster] getName] ni $::clock_gate_masters} {
+            break
+        }
+        incr depth
+        set net [[$driver findITerm CLK] getNet]
+    }
+    return $depth
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $clock_gate_masters} {
+        lappend gates [list [gate_depth $inst] $inst]
+    }
+}
+set moved 0
+foreach entry [lsort -integer -decreasing -index 0 $gates] {
+    set inst [lindex $entry 1]
+    set sx 0
+    set sy 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+    }
+    if {!$count} {
+        continue
+    }
+    $inst setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+    incr moved
+}
+detailed_placement
+puts "GATES $moved clock gates moved to the centre of their loads"
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -66,6 +117,205 @@ dict for {name pins} $macro_clock {
     insert_buffer -buffer_cell $macro_clock_buffer -net $net -load_pins $loads \
         -buffer_name ${name}_clock_buffer -net_name ${name}_clock
 }
+# ----------------------------------------------------------------------------
+# Gate trunks
+# ----------------------------------------------------------------------------
+# The tree builder reaches a gate's clock pin through a clustered tree over
+# every sink of the parent's net, so in run R5 the unit and lane gates took
+# their clock 1.6 to 2.7 ns after the root gate's output, and the lanes'
+# stage gates 1.5 ns after their lane gate.  Each gate that lies further
+# than the reach from the cell that drives its clock is taken off that tree
+# and fed by a trunk of its own from the parent's output buffer: a buffer
+# every step along the shorter side first, ending at the gate.  Buffers that the
+# tree then leaves without a load go.
+proc trunk_points {from to step} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set points {}
+    set corner [list $x1 $y0]
+    if {abs($y1 - $y0) < abs($x1 - $x0)} {
+        set corner [list $x0 $y1]
+    }
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {int(ceil(double($length) / $step)) - 1}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set along [expr {$index * double($length) / ($count + 1)}]
+        lassign $corner cx cy
+        set first [expr {abs($cx - $x0) + abs($cy - $y0)}]
+        if {$along <= $first} {
+            set t [expr {$first > 0 ? $along / $first : 0.0}]
+            lappend points [list [expr {round($x0 + $t * ($cx - $x0))}] [expr {round($y0 + $t * ($cy - $y0))}]]
+        } else {
+            set rest [expr {$length - $first}]
+            set t [expr {($along - $first) / $rest}]
+            lappend points [list [expr {round($cx + $t * ($x1 - $cx))}] [expr {round($cy + $t * ($y1 - $cy))}]]
+        }
+    }
+    return $points
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc build_trunk {gate source master step serial} {
+    set block [ord::get_db_block]
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    set points [trunk_points [centre_of $source] [centre_of $gate] $step]
+    set net [[$source findITerm GCLK] getNet]
+    set index 0
+    foreach point $points {
+        set buffer [odb::dbInst_create $block $master clk_trunk_${serial}_$index]
+        $buffer setLocation {*}$point
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block clk_trunk_${serial}_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        incr index
+    }
+    $clock_pin connect $net
+    return $index
+}
+
+proc remove_unloaded_buffers {} {
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match clkbuf* [$inst getName]]} {
+                continue
+            }
+            set output [$inst findITerm X]
+            if {$output eq "NULL"} {
+                continue
+            }
+            set net [$output getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+                continue
+            }
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set again 1
+        }
+    }
+    return $removed
+}
+
+set trunk_reach  [micron $trunk_reach_um]
+set trunk_step   [micron $trunk_step_um]
+set trunk_master [[ord::get_db] findMaster $trunk_cell]
+set trunks 0
+set trunk_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gate_masters} {
+        continue
+    }
+    # The parent gate is found through the tree builder's buffers.
+    set net [[$inst findITerm CLK] getNet]
+    set source ""
+    while {$net ne "NULL"} {
+        if {[catch {net_driver $net} driver]} {
+            break
+        }
+        if {[[$driver getMaster] getName] in $clock_gate_masters} {
+            set source $driver
+            break
+        }
+        if {![string match clkbuf* [$driver getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$source eq ""} {
+        continue
+    }
+    lassign [centre_of $inst] x1 y1
+    lassign [centre_of $source] x0 y0
+    if {abs($x1 - $x0) + abs($y1 - $y0) <= $trunk_reach} {
+        continue
+    }
+    incr trunk_buffers [build_trunk $inst $source $trunk_master $trunk_step $trunks]
+    incr trunks
+}
+puts "TRUNK $trunks gates on trunks of $trunk_buffers buffers, [remove_unloaded_buffers] tree buffers left without a load removed"
+
+# A gate's own output is weak (sg13g2_slgcp_1): in run R5 the lane gates
+# took 0.7 to 1.4 ns from clock pin to output with their trees and trunks on
+# it.  Each gate drives one strong buffer beside it, which drives the rest.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gate_masters} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [cell_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+    }
+    if {[llength $loads] < 2} {
+        continue
+    }
+    lassign [centre_of $inst] x y
+    insert_buffer -buffer_cell $gate_output_buffer -net [$net getName] -load_pins $loads \
+        -location [list [to_micron $x] [to_micron $y]] \
+        -buffer_name clk_gate_out_$gate_buffers -net_name clk_gate_out_$gate_buffers
+    incr gate_buffers
+}
+puts "GATE_BUFFERS $gate_buffers gate outputs buffered with $gate_output_buffer"
+
+# A gate that drives gates below it as well as registers of its own gives
+# those registers a strong buffer at their centre, ahead of their tree, so
+# that the balance below can delay them alone.
+set leaves_buffers [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gate_masters} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [string match clk_gate_out_* [[$iterm getInst] getName]]} {
+            set net [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+    set pins {}
+    set below 0
+    set sx 0
+    set sy 0
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[string match clk_trunk_* [$load getName]] || [[$load getMaster] getName] in $clock_gate_masters} {
+            incr below
+            continue
+        }
+        lappend pins [cell_pin [$load getName] [[$iterm getMTerm] getName]]
+        lassign [centre_of $load] x y
+        incr sx $x
+        incr sy $y
+    }
+    if {!$below || ![llength $pins]} {
+        continue
+    }
+    set name clk_leaves_[dict size $leaves_buffers]
+    insert_buffer -buffer_cell $gate_output_buffer -net [$net getName] -load_pins $pins \
+        -location [list [to_micron [expr {$sx / [llength $pins]}]] [to_micron [expr {$sy / [llength $pins]}]]] \
+        -buffer_name $name -net_name $name
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+    dict set leaves_buffers [$inst getName] [get_full_name [get_cells -of_objects $driver]]
+}
+puts "LEAVES_BUFFERS [dict size $leaves_buffers] gates' own registers buffered apart from the gates below"
+
 # ----------------------------------------------------------------------------
 # Far leaves
 # ----------------------------------------------------------------------------
@@ -234,6 +484,16 @@ proc gate_groups {clock_name} {
     return [list $leaves $parents]
 }
 
+# The input of the buffer ahead of a gate's own registers, empty if the gate
+# has none.  Each chain for them goes in just ahead of that pin, so a second
+# round lengthens the chain of the first.
+proc own_leaf_pins {gate} {
+    if {![dict exists $::leaves_buffers [$gate getName]]} {
+        return {}
+    }
+    return [list [cell_pin [dict get $::leaves_buffers [$gate getName]] A]]
+}
+
 set always_on [$block findNet "[[core_net clk p2c] getName]_regs"]
 if {$always_on eq "NULL"} {
     error "no always-on register tree below the clk pad"
@@ -298,6 +558,28 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         }
         dict set picks $top [expr {$target - [dict get $latest $top]}]
     }
+    # A gate whose own registers are early while a gate below it is not
+    # delays its registers alone, ahead of the tree that serves them.
+    dict for {gate times} $leaves {
+        if {$gate eq "-" || [dict exists $picks $gate]} {
+            continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        if {$target - $mean < $balance_tolerance} {
+            continue
+        }
+        set covered 0
+        set up $gate
+        while {$up ne "-" && [dict exists $parents $up]} {
+            set up [dict get $parents $up]
+            if {[dict exists $picks $up]} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            dict set picks "leaves:$gate" [expr {$target - $mean}]
+        }
+    }
     puts [format "BALANCE round %d: target %.3f ns, latest group %.3f ns, %d groups, %d branches early" \
         $round $target $latest_mean [dict size $leaves] [dict size $picks]]
     # Each branch takes its whole chain of cells in one round, the first
@@ -310,16 +592,28 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         }
         if {$node eq "-"} {
             set load [net_driver $always_on]
-            set pin_name A
+            set pins [list [cell_pin [$load getName] A]]
+            set net [[[$load findITerm A] getNet] getName]
+        } elseif {[string match leaves:* $node]} {
+            set pins [own_leaf_pins [$block findInst [string range $node 7 end]]]
+            if {![llength $pins]} {
+                continue
+            }
+            set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
         } else {
             set load [$block findInst $node]
-            set pin_name CLK
+            set pins [list [cell_pin [$load getName] CLK]]
+            set net [[[$load findITerm CLK] getNet] getName]
         }
         puts [format "BALANCE   %-60s early %.3f ns: %s" $node $gap $delays]
         foreach delay $delays {
-            set net [[[$load findITerm $pin_name] getNet] getName]
-            insert_buffer -buffer_cell $delay -net $net -load_pins [cell_pin [$load getName] $pin_name] \
-                -buffer_name clk_balance_${round}_$inserted -net_name clk_balance_${round}_$inserted
+            set name clk_balance_${round}_$inserted
+            insert_buffer -buffer_cell $delay -net $net -load_pins $pins -buffer_name $name -net_name $name
+            # The tool may number the new cell's name, so it is found as the
+            # driver of the loads' new net.
+            set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+            set pins [list [cell_pin [get_full_name [get_cells -of_objects $driver]] A]]
+            set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
             incr inserted
         }
     }

@@ -36,7 +36,7 @@ save_stage detail
 # Reports
 # ----------------------------------------------------------------------------
 check_antennas -report_file [file join $build detail_antennas.rpt]
-source $platform/setRC.tcl
+read_wire_rc
 set clock_tree_built 1
 read_sdc [file join $root constraints firefinch_func.sdc]
 unset_case_analysis [get_ports scan_en]

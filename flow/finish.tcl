@@ -93,7 +93,7 @@ log_time routing_fill $start
 # ----------------------------------------------------------------------------
 # Extraction drops the router's patches from the database, so it runs after
 # the database, DEF and GDS are written.
-source $platform/setRC.tcl
+read_wire_rc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef [file join $build $design.spef]

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] lib.tcl]
 
 set start [clock seconds]
 open_stage cts
-source $platform/setRC.tcl
+read_wire_rc
 set_dont_use $dont_use
 
 # ----------------------------------------------------------------------------

@@ -337,6 +337,50 @@ proc report_stage_timing {stage {hold 1}} {
     }
 }
 
+# Wire parasitics of the estimates before extraction: the platform's values,
+# read from its file, scaled by the factors of config.tcl
+proc read_wire_rc {} {
+    set file [open $::platform/setRC.tcl]
+    set text [read $file]
+    close $file
+    set scale [list -resistance $::wire_resistance_scale -capacitance $::wire_capacitance_scale]
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command words]} {
+            continue
+        }
+        set args {}
+        set factor ""
+        foreach word $words {
+            if {$factor ne ""} {
+                set word [expr {$word * $factor}]
+                set factor ""
+            } elseif {[dict exists $scale $word]} {
+                set factor [dict get $scale $word]
+            }
+            lappend args $word
+        }
+        $command {*}$args
+    }
+}
+
+# repair_timing can leave a few hold endpoints short (RSZ-0064).  Each one
+# still below zero takes a delay cell just ahead of its pin.
+proc mend_hold_endpoints {cell prefix} {
+    set mended 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+        set pin [$path_end pin]
+        set net [get_nets -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $pin \
+            -buffer_name ${prefix}_$mended -net_name ${prefix}_$mended
+        incr mended
+    }
+    puts "HOLD $mended endpoints mended with $cell"
+    return $mended
+}
+
 # The instance that drives a net, read afresh each time
 proc net_driver {net} {
     foreach iterm [$net getITerms] {

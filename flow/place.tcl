@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] lib.tcl]
 
 set start [clock seconds]
 open_stage scan
-source $platform/setRC.tcl
+read_wire_rc
 read_sdc [file join $root constraints firefinch_func.sdc]
 set_dont_use $dont_use
 

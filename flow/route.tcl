@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] lib.tcl]
 
 set start [clock seconds]
 open_stage hold
-source $platform/setRC.tcl
+read_wire_rc
 set clock_tree_built 1
 read_sdc [file join $root constraints firefinch_func.sdc]
 unset_case_analysis [get_ports scan_en]
