@@ -11,7 +11,7 @@ SDC       := constraints/firefinch_func.sdc
 SDC_SHIFT := constraints/firefinch_shift.sdc
 LIBRARY   := flow/config.tcl flow/lib.tcl
 
-.PHONY: all synth lanes floorplan scan place cts hold route detail eco finish views signoff picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case shift-capture shift-capture-case signal-layers signal-layers-case power-ratio power-ratio-case ci clean FORCE
+.PHONY: all synth lanes floorplan scan place cts hold route detail eco_shift eco finish views signoff picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case shift-capture shift-capture-case signal-layers signal-layers-case power-ratio power-ratio-case pinout pinout-case clock-tree clock-tree-case ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -33,7 +33,8 @@ inputs_cts       := flow/cts.tcl $(LIBRARY) $(FLOW)/place.odb $(SDC)
 inputs_hold      := flow/hold.tcl $(LIBRARY) $(FLOW)/cts.odb $(SDC_SHIFT)
 inputs_route     := flow/route.tcl $(LIBRARY) $(FLOW)/hold.odb $(SDC)
 inputs_detail    := flow/detail.tcl $(LIBRARY) $(FLOW)/route.odb $(SDC)
-inputs_eco       := flow/eco.tcl $(LIBRARY) $(FLOW)/detail.odb $(SDC)
+inputs_eco_shift := flow/eco_shift.tcl $(LIBRARY) $(FLOW)/detail.odb $(SDC_SHIFT)
+inputs_eco       := flow/eco.tcl $(LIBRARY) $(FLOW)/eco_shift.odb $(SDC)
 inputs_finish    := flow/finish.tcl flow/stream.py flow/fill.py flow/metal_fill.py $(LIBRARY) $(FLOW)/eco.odb
 
 $(FLOW)/%.stamp: FORCE
@@ -68,7 +69,8 @@ $(FLOW)/cts.stamp:       $(FLOW)/place.odb
 $(FLOW)/hold.stamp:      $(FLOW)/cts.odb
 $(FLOW)/route.stamp:     $(FLOW)/hold.odb
 $(FLOW)/detail.stamp:    $(FLOW)/route.odb
-$(FLOW)/eco.stamp:       $(FLOW)/detail.odb
+$(FLOW)/eco_shift.stamp: $(FLOW)/detail.odb
+$(FLOW)/eco.stamp:       $(FLOW)/eco_shift.odb
 $(FLOW)/finish.stamp:    $(FLOW)/eco.odb
 
 synth:     $(FLOW)/synth.v
@@ -79,16 +81,48 @@ cts:       $(FLOW)/cts.odb
 hold:      $(FLOW)/hold.odb
 route:     $(FLOW)/route.odb
 detail:    $(FLOW)/detail.odb
+eco_shift: $(FLOW)/eco_shift.odb
 eco:       $(FLOW)/eco.odb
 finish:    $(FLOW)/finish.odb
 
 # ----------------------------------------------------------------------------
 # Timing views, one corner a session
 # ----------------------------------------------------------------------------
-$(FLOW)/firefinch_%.lib: $(FLOW)/finish.odb flow/views.tcl $(LIBRARY) constraints/firefinch_func.sdc
-	VIEW_CORNER=$* $(OPENROAD) -log $(FLOW)/views_$*.log flow/views.tcl
+# The finish stage writes the GDS, LEF, netlist and SPEF; each Liberty
+# corner, each mode's SDC and the simulation netlist take a session of their
+# own on the finished database.
+VIEW_CORNERS  := slow typ fast
+VIEW_MODES    := func doze shift
+FINISH_VIEWS  := $(FLOW)/firefinch.gds $(FLOW)/firefinch.lef $(FLOW)/firefinch.v $(FLOW)/firefinch.spef
+SESSION_VIEWS := $(VIEW_CORNERS:%=$(FLOW)/firefinch_%.lib) \
+                 $(VIEW_CORNERS:%=$(FLOW)/firefinch_%.spef) \
+                 $(VIEW_MODES:%=$(FLOW)/firefinch_%.sdc) \
+                 $(FLOW)/firefinch_logic.v
 
-views: $(FLOW)/firefinch_slow.lib $(FLOW)/firefinch_fast.lib
+$(FLOW)/firefinch_%.lib: $(FLOW)/finish.odb flow/views.tcl $(LIBRARY) constraints/firefinch_func.sdc
+	test -s $(FLOW)/firefinch.spef
+	VIEW=$* $(OPENROAD) -log $(FLOW)/views_$*.log flow/views.tcl
+	test -s $@
+
+$(FLOW)/firefinch_%.sdc: $(FLOW)/finish.odb flow/views.tcl $(LIBRARY) constraints/firefinch_%.sdc constraints/firefinch_func.sdc
+	VIEW=$* $(OPENROAD) -log $(FLOW)/views_$*.log flow/views.tcl
+	test -s $@
+
+$(FLOW)/firefinch_logic.v: $(FLOW)/finish.odb flow/views.tcl $(LIBRARY)
+	VIEW=logic $(OPENROAD) -log $(FLOW)/views_logic.log flow/views.tcl
+	test -s $@
+
+# The kit has one set of extraction rules, so every corner gets the same
+# parasitics under its own name.
+$(FLOW)/firefinch_%.spef: $(FLOW)/finish.odb
+	test -s $(FLOW)/firefinch.spef
+	cp $(FLOW)/firefinch.spef $@
+
+views: $(SESSION_VIEWS)
+	@for view in $(FINISH_VIEWS) $(SESSION_VIEWS); do \
+	    test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
+	done
+	@echo "views: $(words $(FINISH_VIEWS) $(SESSION_VIEWS)) views in $(FLOW)"
 
 # ----------------------------------------------------------------------------
 # Layout picture
@@ -121,7 +155,7 @@ lanes: $(FLOW)/lanes/cells.txt
 check: $(FLOW)/place.odb
 	python3 flow/check_floorplan.py $(FLOW)/place.odb
 
-# The check must fail on a database broken in four known ways.
+# The check must fail on a database broken in five known ways.
 check-cases: $(FLOW)/place.odb
 	$(OPENROAD) -log $(FLOW)/bad_floorplan.log tests/cases/bad_floorplan.tcl
 	! python3 flow/check_floorplan.py $(FLOW)/bad_floorplan.odb > $(FLOW)/bad_floorplan.txt
@@ -129,6 +163,7 @@ check-cases: $(FLOW)/place.odb
 	grep -q "^FAIL pins/south" $(FLOW)/bad_floorplan.txt
 	grep -q "^FAIL keepout/u_core.u_noise" $(FLOW)/bad_floorplan.txt
 	grep -q "^FAIL scan/chain2" $(FLOW)/bad_floorplan.txt
+	grep -q "^FAIL outline/die" $(FLOW)/bad_floorplan.txt
 	@echo "check_floorplan.py fails on tests/cases/bad_floorplan.tcl as expected"
 
 early: $(FLOW)/place.odb
@@ -157,7 +192,8 @@ scan-shift-case: $(FLOW)/$(SCAN_STAGE).odb
 	grep -q "^FAIL chain 2" build/scan_shift_case.txt
 	@echo "scan_shift.py fails on a broken chain 2 as expected"
 
-# The shift mode's false path to the scan flops' D pins rests on this proof.
+# The shift mode's false paths to the scan flops' D pins and the clock
+# gates' GATE pins rest on this proof.
 shift-capture: $(FLOW)/$(SCAN_STAGE).odb
 	python3 tests/shift_capture.py $(FLOW)/$(SCAN_STAGE).odb --work build/shift_capture
 
@@ -166,6 +202,9 @@ shift-capture-case: $(FLOW)/$(SCAN_STAGE).odb
 	! python3 tests/shift_capture.py $(FLOW)/$(SCAN_STAGE).odb --liberty tests/cases/bad_scan_cell.lib --work build/shift_capture_case > build/shift_capture_case.txt
 	grep -q "^FAIL sg13g2_sdf.*is not SCD" build/shift_capture_case.txt
 	@echo "shift_capture.py fails on a scan flop whose select is inverted as expected"
+	! python3 tests/shift_capture.py $(FLOW)/$(SCAN_STAGE).odb --gate-liberty tests/cases/bad_clock_gate.lib --work build/shift_capture_gate_case > build/shift_capture_gate_case.txt
+	grep -q "^FAIL sg13g2_slgcp_1: with CLK low, SCE high" build/shift_capture_gate_case.txt
+	@echo "shift_capture.py fails on a clock gate that its test enable does not open as expected"
 
 # Stands in for signoff's top_layer item, which counts the ports on the bond
 # pads' TopMetal2.
@@ -198,6 +237,49 @@ power-ratio-case: $(FLOW)/finish.odb
 	grep -q "^FAIL idle .*above full load" build/power_ratio_case.txt
 	@echo "power_ratio.py fails with the idle and full-load activity swapped as expected"
 
+# Insertion delay, skew and macro lead of the finished trees against the
+# specification's clock tree targets.  The case turns two buffers of one
+# branch below the performance counters' gate into delay cells.
+clock-tree: $(FLOW)/finish.odb
+	python3 tests/clock_tree.py $(FLOW)/finish.odb --work build/clock_tree
+
+clock-tree-case: $(FLOW)/finish.odb
+	@mkdir -p build/clock_tree_case
+	CASE_DATABASE=$(FLOW)/finish.odb CASE_OUTPUT=build/clock_tree_case/late_branch.odb \
+	    $(OPENROAD) -log build/clock_tree_case/late_branch.log tests/cases/late_gate_branch.tcl
+	! python3 tests/clock_tree.py build/clock_tree_case/late_branch.odb --spef $(FLOW)/firefinch.spef \
+	    --work build/clock_tree_case > build/clock_tree_case.txt
+	grep -q "^FAIL clk skew in group u_core.u_regs.u_perf_gate.u_gate at slow" build/clock_tree_case.txt
+	@echo "clock_tree.py fails on a delayed branch of the performance counters' gate as expected"
+
+# Power and IR results page from the power-ratio folder and the sign-off
+# output, for the run named by RUN.  The case reads a power-ratio summary
+# without the slow corner's doze section.
+.PHONY: power-results power-results-case
+power-results:
+	python3 flow/power_results.py --run "$(RUN)" --ratio build/power_ratio --signoff build/signoff/firefinch
+
+power-results-case:
+	@mkdir -p build/power_results_case
+	! python3 flow/power_results.py --run case --ratio tests/cases/power_ratio_no_doze.json --output build/power_results_case/results_power.rst > build/power_results_case.txt
+	grep -q "^FAIL .* has no section corners.slow.modes.doze" build/power_results_case.txt
+	@echo "power_results.py fails on a power-ratio summary without the doze section as expected"
+
+# The pinout of the finished database, which must keep the specification's
+# pad order.  The case swaps the first two link pads.
+PINOUT_RUN ?=
+
+pinout: $(FLOW)/finish.odb
+	python3 flow/pinout.py $(FLOW)/finish.odb --output doc/pinout.rst $(if $(PINOUT_RUN),--run $(PINOUT_RUN))
+
+pinout-case: $(FLOW)/finish.odb
+	rm -f build/pinout_case.rst
+	$(OPENROAD) -log $(FLOW)/swap_pads.log tests/cases/swap_pads.tcl
+	! python3 flow/pinout.py $(FLOW)/swap_pads.odb --output build/pinout_case.rst > build/pinout_case.txt
+	grep -q "^FAIL order/south: slot 1 holds lnk0_d\[1\], specified lnk0_d\[0\]" build/pinout_case.txt
+	test ! -e build/pinout_case.rst
+	@echo "pinout.py fails on a database with two link pads swapped as expected"
+
 # The RTL is frozen at 3b7cb9e, so coverage is held from here on as well.
 ci: check check-cases early layout shift-capture shift-capture-case reset-x reset-x-case
 	signoff run signoff/firefinch.toml --only lock,design,bench,coverage,mutants
@@ -211,11 +293,14 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(FLOW)/finish.odb
 	@status=0; \
+	$(MAKE) views || status=1; \
 	signoff run signoff/firefinch.toml -D stage=finish -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	python3 flow/check_floorplan.py $(FLOW)/place.odb || status=1; \
 	$(MAKE) SCAN_STAGE=finish scan-shift scan-shift-case shift-capture shift-capture-case || status=1; \
 	$(MAKE) signal-layers signal-layers-case reset-x reset-x-case || status=1; \
 	$(MAKE) power-ratio power-ratio-case || status=1; \
+	$(MAKE) pinout pinout-case || status=1; \
+	$(MAKE) clock-tree clock-tree-case || status=1; \
 	exit $$status
 
 clean:

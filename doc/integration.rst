@@ -6,11 +6,12 @@
 Firefinch-TSC integration notes
 ================================
 
-Firefinch-TSC is delivered as a complete die in IHP SG13G2, with its 66-pad ring, seal ring and fill. It sits
-beside four TDDI source drivers, takes their sample links, controls their drive slots and reports touches to
-the host over SPI. The core runs from one 1.2 V supply and the pad ring from a 3.3 V supply. This document
-gives what the package, the board and the host software need. The ports, registers and behaviour are specified
-in the interface specification, and the implementation in the specification.
+Firefinch-TSC is delivered as a complete die in IHP SG13G2, 4,607 x 2,192 um, with its 66-pad ring, bond
+pads, seal ring and fill. It sits beside four TDDI source drivers, takes their sample links, controls their
+drive slots and reports touches to the host over SPI. The core runs from one 1.2 V supply and the pad ring from
+a 3.3 V supply. The ports, registers and behaviour are specified in the interface specification, and the
+implementation in the specification. Figures marked R5 come from run R5 (runs/route-5.rst), the latest
+finished database, whose sign-off is not clean (section 9).
 
 1. Pinout
 =========
@@ -18,82 +19,36 @@ in the interface specification, and the implementation in the specification.
 1.1 Pads
 --------
 
-Pads are numbered counter-clockwise from the west end of the south edge, as seen from above. The slot counts
-along the edge in the direction of the specification's pad order (section 7.2), south and north from west to
-east, west and east from south to north. Instances are those of the top module firefinch, and the supply pads
-take theirs in name order along the south, west, north and east edges. The pads are given in the following
-table.
+The pinout, with every pad's number, edge, slot, bond pad centre, cell, direction, drive and load, is given in
+doc/pinout.rst. That file is generated from the finished database by flow/pinout.py (`make pinout`), which
+fails when the placed pads differ from the order of the specification (section 7.2). Pads are numbered
+counter-clockwise from the west end of the south edge, as seen from above. The pad groups are given in the
+following table.
 
-=====  ===========  ======  =====  =====  ===================  ===============
-No.    Pad          Dir     Edge   Slot   Cell                 Instance
-=====  ===========  ======  =====  =====  ===================  ===============
-1      lnk0_d[0]    in      south  1      sg13g2_IOPadIn       u_pad_lnk0_d0
-2      lnk0_d[1]    in      south  2      sg13g2_IOPadIn       u_pad_lnk0_d1
-3      lnk0_clk     in      south  3      sg13g2_IOPadIn       u_pad_lnk0_clk
-4      lnk0_d[2]    in      south  4      sg13g2_IOPadIn       u_pad_lnk0_d2
-5      lnk0_d[3]    in      south  5      sg13g2_IOPadIn       u_pad_lnk0_d3
-6      lnk0_frm     in      south  6      sg13g2_IOPadIn       u_pad_lnk0_frm
-7      lnk1_d[0]    in      south  7      sg13g2_IOPadIn       u_pad_lnk1_d0
-8      lnk1_d[1]    in      south  8      sg13g2_IOPadIn       u_pad_lnk1_d1
-9      lnk1_clk     in      south  9      sg13g2_IOPadIn       u_pad_lnk1_clk
-10     lnk1_d[2]    in      south  10     sg13g2_IOPadIn       u_pad_lnk1_d2
-11     lnk1_d[3]    in      south  11     sg13g2_IOPadIn       u_pad_lnk1_d3
-12     lnk1_frm     in      south  12     sg13g2_IOPadIn       u_pad_lnk1_frm
-13     lnk2_d[0]    in      south  13     sg13g2_IOPadIn       u_pad_lnk2_d0
-14     lnk2_d[1]    in      south  14     sg13g2_IOPadIn       u_pad_lnk2_d1
-15     lnk2_clk     in      south  15     sg13g2_IOPadIn       u_pad_lnk2_clk
-16     lnk2_d[2]    in      south  16     sg13g2_IOPadIn       u_pad_lnk2_d2
-17     lnk2_d[3]    in      south  17     sg13g2_IOPadIn       u_pad_lnk2_d3
-18     lnk2_frm     in      south  18     sg13g2_IOPadIn       u_pad_lnk2_frm
-19     lnk3_d[0]    in      south  19     sg13g2_IOPadIn       u_pad_lnk3_d0
-20     lnk3_d[1]    in      south  20     sg13g2_IOPadIn       u_pad_lnk3_d1
-21     lnk3_clk     in      south  21     sg13g2_IOPadIn       u_pad_lnk3_clk
-22     lnk3_d[2]    in      south  22     sg13g2_IOPadIn       u_pad_lnk3_d2
-23     lnk3_d[3]    in      south  23     sg13g2_IOPadIn       u_pad_lnk3_d3
-24     lnk3_frm     in      south  24     sg13g2_IOPadIn       u_pad_lnk3_frm
-25     VSS          supply  east   1      sg13g2_IOPadVss      u_pad_vss3
-26     VDD          supply  east   2      sg13g2_IOPadVdd      u_pad_vdd3
-27     spi_sck      in      east   3      sg13g2_IOPadIn       u_pad_spi_sck
-28     spi_cs_n     in      east   4      sg13g2_IOPadIn       u_pad_spi_cs_n
-29     VDD          supply  east   5      sg13g2_IOPadVdd      u_pad_vdd4
-30     VSS          supply  east   6      sg13g2_IOPadVss      u_pad_vss4
-31     spi_mosi     in      east   7      sg13g2_IOPadIn       u_pad_spi_mosi
-32     spi_miso     out     east   8      sg13g2_IOPadOut16mA  u_pad_spi_miso
-33     host_irq     out     east   9      sg13g2_IOPadOut16mA  u_pad_host_irq
-34     IOVDD        supply  east   10     sg13g2_IOPadIOVdd    u_pad_iovdd1
-35     IOVSS        supply  east   11     sg13g2_IOPadIOVss    u_pad_iovss1
-36     scan_out[3]  out     north  14     sg13g2_IOPadOut16mA  u_pad_scan_out3
-37     scan_out[2]  out     north  13     sg13g2_IOPadOut16mA  u_pad_scan_out2
-38     scan_out[1]  out     north  12     sg13g2_IOPadOut16mA  u_pad_scan_out1
-39     scan_out[0]  out     north  11     sg13g2_IOPadOut16mA  u_pad_scan_out0
-40     VSS          supply  north  10     sg13g2_IOPadVss      u_pad_vss2
-41     VDD          supply  north  9      sg13g2_IOPadVdd      u_pad_vdd2
-42     scan_in[3]   in      north  8      sg13g2_IOPadIn       u_pad_scan_in3
-43     scan_in[2]   in      north  7      sg13g2_IOPadIn       u_pad_scan_in2
-44     scan_in[1]   in      north  6      sg13g2_IOPadIn       u_pad_scan_in1
-45     scan_in[0]   in      north  5      sg13g2_IOPadIn       u_pad_scan_in0
-46     scan_en      in      north  4      sg13g2_IOPadIn       u_pad_scan_en
-47     test_mode    in      north  3      sg13g2_IOPadIn       u_pad_test_mode
-48     pnl_hsync    in      north  2      sg13g2_IOPadIn       u_pad_pnl_hsync
-49     pnl_vsync    in      north  1      sg13g2_IOPadIn       u_pad_pnl_vsync
-50     IOVDD        supply  west   17     sg13g2_IOPadIOVdd    u_pad_iovdd0
-51     IOVSS        supply  west   16     sg13g2_IOPadIOVss    u_pad_iovss0
-52     rst_n        in      west   15     sg13g2_IOPadIn       u_pad_rst_n
-53     clk          in      west   14     sg13g2_IOPadIn       u_pad_clk
-54     drv_freq[3]  out     west   13     sg13g2_IOPadOut30mA  u_pad_drv_freq3
-55     drv_freq[2]  out     west   12     sg13g2_IOPadOut30mA  u_pad_drv_freq2
-56     drv_freq[1]  out     west   11     sg13g2_IOPadOut30mA  u_pad_drv_freq1
-57     drv_freq[0]  out     west   10     sg13g2_IOPadOut30mA  u_pad_drv_freq0
-58     VDD          supply  west   9      sg13g2_IOPadVdd      u_pad_vdd1
-59     VSS          supply  west   8      sg13g2_IOPadVss      u_pad_vss1
-60     drv_grp[3]   out     west   7      sg13g2_IOPadOut30mA  u_pad_drv_grp3
-61     drv_grp[2]   out     west   6      sg13g2_IOPadOut30mA  u_pad_drv_grp2
-62     drv_grp[1]   out     west   5      sg13g2_IOPadOut30mA  u_pad_drv_grp1
-63     drv_grp[0]   out     west   4      sg13g2_IOPadOut30mA  u_pad_drv_grp0
-64     drv_slot     out     west   3      sg13g2_IOPadOut30mA  u_pad_drv_slot
-65     VSS          supply  west   2      sg13g2_IOPadVss      u_pad_vss0
-66     VDD          supply  west   1      sg13g2_IOPadVdd      u_pad_vdd0
-=====  ===========  ======  =====  =====  ===================  ===============
+==============  =====  ======  =========  =================================================================
+Group           Pads   Edge    Numbers    Pins
+==============  =====  ======  =========  =================================================================
+sample links    24     south   1-24       lnk{i}_d[0], lnk{i}_d[1], lnk{i}_clk, lnk{i}_d[2], lnk{i}_d[3],
+                                          lnk{i}_frm for links 0 to 3, the previous part's order
+SPI, interrupt  5      east    27-28,     spi_sck, spi_cs_n, spi_mosi, spi_miso, host_irq
+                               31-33
+test            10     north   36-39,     scan_out[3:0], scan_in[3:0], scan_en, test_mode
+                               42-47
+panel sync      2      north   48-49      pnl_hsync, pnl_vsync
+clock, reset    2      west    52-53      rst_n, clk
+driver control  9      west    54-57,     drv_freq[3:0], drv_grp[3:0], drv_slot
+                               60-64
+core supply     10     east,   25-26,     VDD and VSS in pairs, two pairs low on each of the west and east
+                       north,  29-30,     edges, one pair at the middle of the north edge
+                       west    40-41,
+                               58-59,
+                               65-66
+pad supply      4      east,   34-35,     IOVDD and IOVSS, one pair at the north end of each edge
+                       west    50-51
+==============  =====  ======  =========  =================================================================
+
+The link pads keep the previous part's order along the south edge, so the flex to the drivers is unchanged.
+The driver control pads sit at the south end of the west edge, next to link 0, because lnk0_clk clocks them.
 
 1.2 Pad cells
 -------------
@@ -105,8 +60,7 @@ open. In functional use test_mode and scan_en must be tied low on the board.
 Cell                   Count  Use
 =====================  =====  ======================================================================
 sg13g2_IOPadIn         37     all inputs
-sg13g2_IOPadOut30mA    9      drv_slot, drv_grp[3:0], drv_freq[3:0], whose edge stays within 2.5 ns
-                              into 10 pF
+sg13g2_IOPadOut30mA    9      drv_slot, drv_grp[3:0], drv_freq[3:0]
 sg13g2_IOPadOut16mA    6      spi_miso, host_irq, scan_out[3:0]
 sg13g2_IOPadVdd        5      core supply VDD
 sg13g2_IOPadVss        5      core ground VSS
@@ -114,8 +68,8 @@ sg13g2_IOPadIOVdd      2      pad ring supply IOVDD
 sg13g2_IOPadIOVss      2      pad ring ground IOVSS
 =====================  =====  ======================================================================
 
-Every output is timed into the 10 pF board load, above the output cells' Liberty range. The pin budgets are
-given in the interface specification (section 1.2).
+Every output is timed into a 10 pF board load. That load lies above the output cells' Liberty capacitance
+limit (about 4.2 pF at the typical corner), though their delay tables cover it.
 
 2. Supplies
 ===========
@@ -135,34 +89,21 @@ IOVSS   2      sg13g2_IOPadIOVss    0 V                           as IOVDD
 
 Four VDD and VSS pairs lie in the lower halves of the west and east edges, next to the demodulator lanes, and
 the fifth pair is at the middle of the north edge. Every core supply pad must be bonded, because the IR-drop
-budget (specification, section 8.3) assumes all ten. The power of each mode, the supply currents and the IR
-drop are not measured yet. They will be recorded in runs/.
+budget (specification, section 8.3) assumes all ten. The supply figures of run R5 are given in the following
+table.
 
-3. Clocks
-=========
+==================================================  ============================================================
+Quantity                                            Run R5
+==================================================  ============================================================
+full-load power, typical corner, pads included      52.97 mW, of which 0.91 mW in the pads (signoff power)
+static IR drop at full load, fed at the ten pads    0.24% on VDD, 0.21% on VSS, limit 1.6% (signoff ir)
+idle power, cells and SRAMs, slow corner            8.53% of the full load of 61.52 mW (tests/power_ratio.py)
+doze power, cells and SRAMs, slow corner            29.39% of full load (tests/power_ratio.py)
+==================================================  ============================================================
 
-The clocks are given in the following table. They have no phase relation to each other, and the chip
-synchronizes all crossings.
+The full-load power of 52.97 mW corresponds to about 44 mA at 1.2 V.
 
-==========  ============  ====================  ==============================================================
-Clock       Pin           Source                Rule
-==========  ============  ====================  ==============================================================
-clk         clk           board, 115.2 MHz      must run whenever the host accesses the chip, because every
-                                                register access is served in the clk domain, and while
-                                                rst_n is released
-afe_clk{i}  lnk{i}_clk    TDDI driver i,        forwarded with the link data, the four at one frequency but
-                          28.8 MHz              with unknown phases
-spi_sck     spi_sck       host, up to 10 MHz    mode 0, still while rst_n is released
-==========  ============  ====================  ==============================================================
-
-afe_clk0 also clocks the driver control outputs, so drv_slot, drv_grp and drv_freq change only while lnk0_clk
-runs. A stopped lnk0_clk sets IRQ_STATUS.link0_stop. The link clocks need not run during reset. A link whose
-clock stops is flagged in LINK_CLOCK, and its channels are left out once the host clears its bit in
-LINK_CTRL.enable.
-
-In shift mode the tester drives clk at 20 MHz, and the link and SPI domains run on it.
-
-4. Reset and start-up
+3. Power-up and reset
 =====================
 
 The start-up sequence is given in the following table.
@@ -179,34 +120,114 @@ Step  Action
       has been released.
 ====  ============================================================================================
 
-After rst_n all registers hold their reset values, CTRL.mode is 0 (stop) and the chip issues no slot. The core
-reset (CTRL.core_reset) and the link resets (LINK_CTRL.reset) act as given in the interface specification
-(sections 2.3 and 2.4). They need no action on the board.
+rst_n must be released while spi_cs_n is high, because the spi_sck domain has no clock edges with which to
+synchronize its release. After rst_n all registers hold their reset values, CTRL.mode is 0 (stop) and the chip
+issues no slot. The core reset (CTRL.core_reset) and the link resets (LINK_CTRL.reset) act as given in the
+interface specification (sections 2.3 and 2.4). They need no action on the board.
 
-5. Host access
+4. Clocks
+=========
+
+The clocks are given in the following table. They have no phase relation to each other, and the chip
+synchronizes every crossing. The highest frequency is the one at which sign-off times the chip.
+
+==========  ============  ================  ==============================================================
+Clock       Pin           Highest           Source and rule
+==========  ============  ================  ==============================================================
+clk         clk           115.2 MHz         board; must run whenever the host accesses the chip, because
+                                            every register access is served in the clk domain, and while
+                                            rst_n is released
+afe_clk{i}  lnk{i}_clk    28.8 MHz          TDDI driver i, forwarded with the link data; the four at one
+                                            frequency with unknown phases
+spi_sck     spi_sck       10 MHz            host, SPI mode 0; still while rst_n is released
+clk, shift  clk           20 MHz            tester, with test_mode and scan_en high
+==========  ============  ================  ==============================================================
+
+The throughput and hop latency of the specification assume clk at four times the link clock. The merger then
+takes one sample every two clk cycles, and the four links together deliver one every four. afe_clk0 also clocks the
+driver control outputs, so drv_slot, drv_grp and drv_freq change only while lnk0_clk runs. A stopped lnk0_clk
+sets IRQ_STATUS.link0_stop. The link clocks need not run during reset. A link whose clock stops is flagged in
+LINK_CLOCK, and its channels are left out once the host clears its bit in LINK_CTRL.enable.
+
+5. Timing at the pads
+=====================
+
+Every budget counts from the clock's edge at its pad, with 5% OCV and the clock uncertainty of the
+specification (3% of the period for setup, 50 ps for hold). The inputs are driven by an sg13g2_buf_4 and every
+output drives 10 pF in the sign-off constraints (constraints/firefinch_MODE.sdc). The budgets and the smallest
+slack that sign-off reports at each group of pads in run R5 are given in the following table.
+
+=======================  ============  ===========================================  ===============================
+Pins                     Clock edge    Budget at the pad                            Run R5, sign-off slack
+=======================  ============  ===========================================  ===============================
+lnk{i}_d, lnk{i}_frm     lnk{i}_clk    valid from 15 ns after a rising edge until   setup 18.383 ns, hold 0.230 ns
+                         rising        2 ns after the next                          (slow)
+drv_slot, drv_grp,       lnk0_clk      valid from 12 ns after the launching edge    setup 1.930 ns (slow), hold
+drv_freq                 rising        until the next edge                          2.521 ns (fast)
+spi_mosi, spi_cs_n       spi_sck       valid 45 ns after a falling edge             spi_mosi setup 2.228 ns
+                         falling                                                    (fast), spi_cs_n recovery
+                                                                                    0.174 ns (slow)
+spi_miso                 spi_sck       valid 40 ns after a falling edge             setup 28.563 ns (slow)
+                         falling
+scan_out                 clk rising    valid 10 ns before the next edge at the      setup 24.461 ns (slow), hold
+                                       20 MHz shift clock                           4.536 ns (fast)
+scan_in                  clk rising    valid 10 ns after the edge                   met
+rst_n, pnl_vsync,        none          asynchronous, at least two clk periods       bounded to 8.68 ns, met
+pnl_hsync, host_irq                    wide
+=======================  ============  ===========================================  ===============================
+
+The link inputs' hold and the recovery of spi_cs_n at the SPI frame counters are the smallest margins at the
+pads. The Liberty views of `make views` give the window that the chip itself needs at its pads, for the
+board's own timing budget. Those of run R5 are given in the following table, worst over the pins of each
+group.
+
+=====================================================  ==============  ==============  ==============
+Quantity (Liberty views, run R5)                       Slow            Typical         Fast
+=====================================================  ==============  ==============  ==============
+lnk{i}_d, lnk{i}_frm: setup before lnk{i}_clk rises    0.11 ns         0.03 ns         -0.02 ns
+lnk{i}_d, lnk{i}_frm: hold after lnk{i}_clk rises      1.54 ns         1.00 ns         0.69 ns
+drv_*: lnk0_clk rising to output, 10 pF                7.02 to 8.43    4.18 to 5.30    2.80 to 3.67
+                                                       ns              ns              ns
+spi_mosi: setup before spi_sck rises                   -0.58 ns        -0.40 ns        -0.31 ns
+spi_mosi: hold after spi_sck rises                     1.44 ns         0.94 ns         0.65 ns
+spi_miso: spi_sck falling to output, 10 pF             7.39 to 7.94    4.42 to 4.97    2.96 to 3.40
+                                                       ns              ns              ns
+=====================================================  ==============  ==============  ==============
+
+The slack of sign-off, not these views, is the judged figure.
+
+6. Host access
 ==============
 
-5.1 SPI frames
+6.1 SPI frames
 --------------
 
-The frame format is given in the interface specification (section 5.1). Example frames are given in the
-following table in hexadecimal. Each row is one frame, with spi_cs_n low throughout.
+The host reaches the registers over an SPI slave in mode 0 at up to 10 MHz. A frame's first byte is the
+command (bit 7 set for a read, bits 6:0 the address), a read has one turnaround byte, and the address
+increments after each byte. The interface specification (sections 5 and 6) gives the frame, the request port
+and the register map. Example frames are given in the following table in hexadecimal. Each row is one frame,
+with spi_cs_n low throughout.
 
 =============================  ==========================  ====================================================
 Access                         MOSI                        MISO
 =============================  ==========================  ====================================================
-read ID and VERSION            80 00 00 00                 undefined, 00 (turnaround), ID, VERSION
-write CTRL = 01 (scan)         02 01                       undefined
-read one report                C1 00 00 00 00 00 00 00     undefined, 00, report bytes 0 to 5
-clear IRQ_STATUS bits 1 to 6   07 7E                       undefined
+read ID and VERSION            80 00 00 00                 00, 00 (turnaround), ID, VERSION
+write CTRL = 01 (scan)         02 01                       00 00
+read one report                C1 00 00 00 00 00 00 00     00, 00, report bytes 0 to 5
+clear IRQ_STATUS bits 1 to 6   07 7E                       00 00
 =============================  ==========================  ====================================================
 
-A read of address 0x41 pops the oldest report, and one frame reads one report. A multi-byte register is read
-or written in one frame from its lowest address, because the address increments after each byte. A read
-fetches its first register at the first edge of the turnaround byte, so a read frame that ends right after
-its command byte reads nothing and changes nothing (no report is copied, no PERF copy is taken).
+6.2 Register port
+-----------------
 
-5.2 Bring-up
+Each register access crosses into the clk domain as a request and returns as an acknowledge, so clk must run
+during every frame. A written configuration register takes effect within 8 clk cycles of the byte's last
+rising spi_sck edge. A read is fetched one byte ahead of the shift register, which gives the first read byte
+seven spi_sck periods to return. A read of address 0x41 pops the oldest report, and one frame reads one
+report. A multi-byte register is read or written in one frame from its lowest address. A read frame that ends
+right after its command byte reads nothing and changes nothing.
+
+6.3 Bring-up
 ------------
 
 The bring-up sequence over SPI is given in the following table.
@@ -232,10 +253,8 @@ The bring-up sequence over SPI is given in the following table.
      - Write DRV_FREQ with the first drive frequency.
      - The next frame starts with a hop to it.
    * - 5
-     - With CTRL.mode still 0, write BIST_CTRL.start. Wait for IRQ_STATUS.bist_done, or poll
-       BIST_STATUS.
-     - BIST_STATUS.done set within the run time of the specification (section 9.2), BIST_STATUS bit 3
-       and BIST_FAIL zero, BIST_STATUS.refused clear.
+     - With CTRL.mode still 0, write BIST_CTRL.start (section 7.3).
+     - BIST_STATUS.done set, BIST_STATUS bit 3 and BIST_FAIL zero, BIST_STATUS.refused clear.
    * - 6
      - Write CTRL with mode 1 (scan), and sync 1 if the slots must fall into the panel's blanking.
      - The first frame seeds the baselines and reports nothing. STATUS bit 2 clears once seeding is done.
@@ -243,7 +262,7 @@ The bring-up sequence over SPI is given in the following table.
      - After a few frames read LINK_ERR, FRAME_REJECT and the PERF registers.
      - No link errors, no rejected groups, PERF_FRAMES counting.
 
-5.3 Interrupt and reports
+6.4 Interrupt and reports
 -------------------------
 
 host_irq is a registered, active-high level, the OR of the IRQ_STATUS bits that IRQ_MASK enables. It stays
@@ -270,11 +289,14 @@ about 110 us. Ten reports take ten 8-byte frames, 64 us of SPI at 10 MHz, which 
 frame for the interrupt latency and the status frames. With CTRL.sync = 1 a frame follows the panel's vertical
 sync, and the host has the whole panel frame.
 
-6. Test access
-==============
+7. Test
+=======
 
-The test pins are given in the following table. The specification (section 9) describes the chains and the
-BIST.
+7.1 Test pins
+-------------
+
+The test pins are given in the following table. Only shift is timed, and the functional outputs toggle with
+the chains' contents while shifting.
 
 ====================  ==============================================================================
 Pin                   Use
@@ -282,45 +304,88 @@ Pin                   Use
 test_mode             High for scan. The link and SPI domains run on clk, and the asynchronous
                       resets are held inactive.
 scan_en               High to shift. Every clock gate is open while it is high.
-scan_in[3:0]          Chain inputs, with 10 ns budgets at the 20 MHz shift clock.
-scan_out[3:0]         Chain outputs, with 10 ns budgets.
+scan_in[3:0]          Chain inputs on the north edge, scan_in[0] to scan_in[3] at pads 45 to 42.
+scan_out[3:0]         Chain outputs on the north edge, scan_out[0] to scan_out[3] at pads 39 to 36.
 ====================  ==============================================================================
 
-Only shift is timed. The functional outputs toggle during shift and carry nothing. The chain lengths and the
-patterns come from the scan run (runs/). Memory BIST needs no test pin, and a tester starts it over SPI as in
-step 5 of section 5.2.
+7.2 Scan chains
+---------------
 
-7. Hand-off views
+Chain i runs from scan_in[i] to scan_out[i] and shifts on the rising edge of clk at 20 MHz. The chains of
+run R5 are given in the following table (build/flow/scan_chains.txt).
+
+=====  ========================  ======  ============  ==========
+Chain  Pads                      Flops   Shift stages  One load
+=====  ========================  ======  ============  ==========
+0      scan_in[0], scan_out[0]   2,956   2,956         147.8 us
+1      scan_in[1], scan_out[1]   2,956   2,956         147.8 us
+2      scan_in[2], scan_out[2]   2,955   2,955         147.75 us
+3      scan_in[3], scan_out[3]   2,955   2,954         147.7 us
+=====  ========================  ======  ============  ==========
+
+Chain 3 holds one falling-edge flop, which follows its predecessor by half a cycle and adds no shift stage.
+The macros and the first stage of each synchronizer are not in the chains. tests/scan_shift.py shifts a
+pattern through all four chains in a simulation of the finished netlist, and in run R5 all four passed.
+
+7.3 Memory BIST
+---------------
+
+Memory BIST needs no test pin. Writing 1 to BIST_CTRL.start (0x18) runs March C- over all twelve macros at
+once, if the scheduler is idle (CTRL.mode 0 and no slot, readout or image run). Otherwise BIST_STATUS.refused
+is set and nothing else changes. A run takes 5,132 clk cycles (44.5 us at 115.2 MHz). At its end
+BIST_STATUS.done is set, BIST_FAIL (0x1A to 0x1B) holds one bit per macro (interface specification, section
+6.2) and IRQ_STATUS.bist_done is set. A tester starts it over SPI as in step 5 of section 6.3.
+
+8. Hand-off views
 =================
 
-The hand-off views are given in the following table. A Makefile target builds them from the routed database.
-Only the SDC files exist yet, and each other path is entered here when the flow first writes its view.
+`make views` writes the hand-off views from the finished database into build/flow and fails when one is
+missing or empty. Each Liberty corner and each mode's SDC is written in an OpenROAD session of its own. The
+views are given in the following table.
+
+=============================  ============================================================================
+View                           Path under build/flow
+=============================  ============================================================================
+GDS, seal ring and fill        firefinch.gds
+abstract LEF                   firefinch.lef
+netlist for LVS                firefinch.v, pad ring and physical cells included
+netlist for simulation         firefinch_logic.v, logic cells, signal pads and macros only
+Liberty, functional mode       firefinch_slow.lib, firefinch_typ.lib, firefinch_fast.lib
+SPEF                           firefinch.spef, and a copy of it under each corner's name
+SDC, as read                   firefinch_func.sdc, firefinch_doze.sdc, firefinch_shift.sdc
+=============================  ============================================================================
+
+The platform has one set of extraction rules, so the three SPEF files hold the same parasitics.
+
+9. Known limits
+===============
+
+The chip is not signed off. The limits that an integrator sees are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 46 40
+   :widths: 30 70
 
-   * - View
-     - Contents
-     - Path
-   * - GDS
-     - the die with pad ring, bond pads, seal ring and fill
-     - not yet built
-   * - LEF
-     - abstract of the die with its pads and blockages
-     - not yet built
-   * - Liberty
-     - timing model of the chip at the slow, typical and fast corners
-     - not yet built
-   * - netlist
-     - gate-level Verilog of the routed design, pads included
-     - not yet built
-   * - SPEF
-     - extracted parasitics of the routed design at each RC corner
-     - not yet built
-   * - SDC
-     - constraints of the modes func, doze and shift
-     - constraints/firefinch_func.sdc, constraints/firefinch_doze.sdc, constraints/firefinch_shift.sdc
+   * - Limit
+     - Detail
+   * - link skew
+     - Back-to-back slots need the set starts of all four links within one window of 48 nibbles, because the
+       backlog behind the readout must fit into each link's 32-entry FIFO. The set tags alone would allow 60
+       nibbles (interface specification, section 3.2).
+   * - setup at the slow corner, R5
+     - -0.553 ns, 31 endpoints, -3.879 ns in all, in the functional and doze modes. Typical and fast are met.
+   * - shift hold, R5
+     - -0.749 ns at the slow corner on 4 clock-gate enables of the link FIFOs, and -0.443 ns at the fast
+       corner. The shift simulation of the finished netlist passes.
+   * - clock pins and electrical limits, R5
+     - Clock-pin slew 183 ps at the typical corner on 3 link FIFO entries (limit 150 ps). At the slow corner 15
+       pins are over their slew limit and 5 over their capacitance limit, at typical and fast one SRAM BIST
+       input over its slew limit.
+   * - DRC, R5
+     - 3 TM2.b markers at the supply pad straps. The kit's extra rules are not run.
+   * - output load
+     - The 10 pF board load is above the output pad cells' Liberty limit, inside their delay tables.
+   * - parasitics
+     - One extraction for all corners (section 8).
 
-The timing summary, the power and IR results of each mode and the sign-off verdict are recorded in runs/ as
-they are measured. None has been measured yet.
+signoff/pending holds each miss with its figure, and runs/route-5.rst the diagnosis.
