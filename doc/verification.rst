@@ -27,7 +27,9 @@ Run        What it checks
 =========  ===================================================================================================
 workload   Full load: all links, eight frequencies, back-to-back N = 2 slots, image engine every frame, four
            moving fingers. Prints demod_msps from PERF_SAMPLES and PERF_WORK_CYCLES (checked against the samples
-           sent) and image_cycles from PERF_IMAGE_MAX.
+           sent) and image_cycles from PERF_IMAGE_MAX. Also prints load_start_ns and load_end_ns, the times of
+           the second and fifth listen slot's drv_slot, which bound the full-load window of signoff's power
+           and of tests/power_ratio.py.
 idle       Stop mode, reports read over SPI with the root gate closed, host_irq, and a frame in sync mode
            (nothing before pnl_vsync, each slot after its own pnl_hsync).
 doze       One group at the drive frequency, a touch on a node near 90 degrees of phase, doze_touch and
@@ -182,10 +184,10 @@ would fail it.
 
 tests/power_ratio.py simulates the netlist with the bench's workload, idle and doze runs in Verilator, with
 cells from Liberty and the kit's SRAM models, and writes SAIF for one window of each state: three frames
-after the seeding one for full load, the time between frames after the host stops scanning for idle, and
-four doze frames for doze. OpenSTA then reports cells plus SRAMs at the typical corner with the netlist's
-SPEF and the func or doze SDC. Pads are printed but left out of the ratio. Glitches are not counted, since
-the simulation has no delays.
+after the seeding one for full load (the bench's load_start_ns to load_end_ns), the time between frames after
+the host stops scanning for idle, and four doze frames for doze. OpenSTA then reports cells plus SRAMs at the
+typical corner with the netlist's SPEF and the func or doze SDC. Pads are printed but left out of the ratio.
+Glitches are not counted, since the simulation has no delays.
 
 The results are given in the following table. Full load is cells plus SRAMs at the typical corner.
 

@@ -64,6 +64,17 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Power is averaged over the workload's full-load window, the three frames
+# after the seeding frame, which tests/power_ratio.py also takes as full
+# load.  The whole run would dilute it with reset, configuration and the
+# idle tail.
+[power]
+from_ns = "load_start_ns"
+to_ns   = "load_end_ns"
+
+# ----------------------------------------------------------------------------
 # Output pads into the board load
 # ----------------------------------------------------------------------------
 [[timing.macro_pin]]

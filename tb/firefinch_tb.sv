@@ -1697,6 +1697,12 @@ module firefinch_tb;
   // Run: workload
   // ==========================================================================
 
+  // Full load runs from the second to the fifth listen slot's drv_slot, the
+  // three frames after the seeding frame.  Power analysis of this run is
+  // averaged over that window, so both times are printed as figures.
+  realtime load_start_ns = 0.0;
+  realtime load_end_ns = 0.0;
+
   task automatic test_workload();
     int value;
     longint perf [8];
@@ -1705,6 +1711,19 @@ module firefinch_tb;
     real msps;
     chip_reset();
     configure();
+
+    // full-load window
+    fork
+      begin
+        wait_listen(2);
+        load_start_ns = $realtime;
+        $display("FIGURE load_start_ns %0.1f", load_start_ns);
+        wait_listen(5);
+        load_end_ns = $realtime;
+        $display("FIGURE load_end_ns %0.1f", load_end_ns);
+      end
+    join_none
+
     finger_set(0, 8.3, 4.6, 1400.0);
     finger_set(1, 30.5, 12.2, 1200.0);
     finger_set(2, 20.2, 22.7, 1400.0);
@@ -1746,6 +1765,8 @@ module firefinch_tb;
     check(perf[6] == model_hops, $sformatf("PERF_HOPS %0d, expected %0d", perf[6], model_hops));
     check(perf[7] == 0, $sformatf("PERF_DROPPED %0d", perf[7]));
     check(reports_compared >= 12, $sformatf("only %0d reports compared", reports_compared));
+    check(load_start_ns > 0.0 && load_end_ns > load_start_ns,
+          $sformatf("full-load window %0.1f to %0.1f ns incomplete", load_start_ns, load_end_ns));
   endtask
 
   // ==========================================================================

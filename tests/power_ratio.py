@@ -19,7 +19,7 @@ ROOT = Path(__file__).resolve().parent.parent
 SRAM_KIT = KIT / "sg13g2_sram"
 SRAM_CORES = ["RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
-THREADS = 4
+THREADS = 3
 BUILD_TIMEOUT = 1500
 RUN_TIMEOUT = 1200
 POWER_TIMEOUT = 1200
@@ -32,6 +32,7 @@ MODES = {
     "doze":     "constraints/firefinch_doze.sdc",
 }
 LIMITS = {"idle": 0.12, "doze": 0.30}
+MARGIN = 0.02
 
 CORNERS = {
     "typ":  {"cells": "sg13g2_stdcell_typ_1p20V_25C.lib", "pads": "sg13g2_io_typ_1p2V_3p3V_25C.lib",
@@ -42,6 +43,9 @@ CORNERS = {
 
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
 
+# Breakdown columns: dynamic power of each group, then the leakage of all
+BREAKDOWN = ["clock", "sequential", "combinational", "macros", "leakage"]
+
 
 def fail(message):
     print(f"FAIL {message}")
@@ -49,26 +53,27 @@ def fail(message):
 
 
 def run_all(jobs, timeout):
-    """Start every (command, log, cwd) at once and wait for all of them."""
-    started = []
-    for command, log, cwd in jobs:
-        output = open(log, "w")
-        started.append((subprocess.Popen(command, cwd=cwd, stdout=output, stderr=subprocess.STDOUT),
-                        output, command, log))
-    deadline = time.monotonic() + timeout
+    """Run every (command, log, cwd), THREADS at a time, each within timeout."""
     failed = []
-    for process, output, command, log in started:
-        try:
-            process.wait(timeout=max(1, deadline - time.monotonic()))
-        except subprocess.TimeoutExpired:
-            process.kill()
-            process.wait()
-            failed.append(f"{command[0]} timed out after {timeout} s (log {log})")
-        output.close()
-        if process.returncode not in (0, None) and not failed:
-            failed.append(f"{command[0]} exited with {process.returncode} (log {log})")
-    if failed:
-        fail("; ".join(failed))
+    for first in range(0, len(jobs), THREADS):
+        started = []
+        for command, log, cwd in jobs[first:first + THREADS]:
+            output = open(log, "w")
+            started.append((subprocess.Popen(command, cwd=cwd, stdout=output, stderr=subprocess.STDOUT),
+                            output, command, log))
+        deadline = time.monotonic() + timeout
+        for process, output, command, log in started:
+            try:
+                process.wait(timeout=max(1, deadline - time.monotonic()))
+            except subprocess.TimeoutExpired:
+                process.kill()
+                process.wait()
+                failed.append(f"{command[0]} timed out after {timeout} s (log {log})")
+            output.close()
+            if process.returncode not in (0, None):
+                failed.append(f"{command[0]} exited with {process.returncode} (log {log})")
+        if failed:
+            fail("; ".join(failed))
 
 
 # ----------------------------------------------------------------------------
@@ -77,7 +82,9 @@ def run_all(jobs, timeout):
 # The bench is used unchanged.  This top instantiates it and opens one
 # activity window per run on events at the pins and in the bench's register
 # mirror, each window a whole number of frames of its state:
-#   workload  second to fifth listen slot, three frames after the seeding one
+#   workload  the bench's own full-load window (FIGURE load_start_ns and
+#             load_end_ns), second to fifth listen slot, three frames after
+#             the seeding one
 #   idle      after stop, from the write of sync mode until pnl_vsync, with
 #             clk running and no slot issued
 #   doze      second to sixth doze slot, four doze frames
@@ -89,7 +96,6 @@ module power_bench;
 
   string test_name = "workload";
   int    slots = 0;
-  int    listens = 0;
   bit    stopped = 0;
   int    state = 0;
 
@@ -108,14 +114,15 @@ module power_bench;
     end
   endtask
 
+  initial begin
+    wait (bench.load_start_ns > 0.0);
+    window(1);
+    wait (bench.load_end_ns > 0.0);
+    window(0);
+  end
+
   always @(posedge bench.drv_slot) begin
     slots++;
-    if (bench.drv_grp == 4'd15)
-      listens++;
-    if (test_name == "workload" && bench.drv_grp == 4'd15 && listens == 2)
-      window(1);
-    if (test_name == "workload" && bench.drv_grp == 4'd15 && listens == 5)
-      window(0);
     if (test_name == "doze" && slots == 2)
       window(1);
     if (test_name == "doze" && slots == 6)
@@ -307,12 +314,10 @@ def simulate(netlist_path, work, design):
         lines = [line for line in log.splitlines() if line.startswith("BENCH ")]
         if not lines or lines[-1] != "BENCH PASS" or "BENCH FAIL" in lines:
             fail(f"bench run {mode} did not pass on the netlist (log {work / mode}.log)")
-        opened = re.search(r"^WINDOW open ([\d.]+) ns", log, re.M)
-        closed = re.search(r"^WINDOW close ([\d.]+) ns", log, re.M)
-        if not opened or not closed:
+        window = window_times(work, mode)
+        if window is None:
             fail(f"bench run {mode} never opened and closed its activity window")
-        print(f"{mode:<9} window {float(opened.group(1)) / 1000:8.2f} to {float(closed.group(1)) / 1000:8.2f} us, "
-              f"bench passed")
+        print(f"{mode:<9} window {window[0] / 1000:8.2f} to {window[1] / 1000:8.2f} us, bench passed")
 
     # Pin activity from net activity
     for mode in MODES:
@@ -454,6 +459,9 @@ def activity_duration(path):
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
+# Each leaf instance is written with its clock-network flag and its power, so
+# that the groups can be split by unit; the flag is the one report_power
+# sorts its Clock group by.
 POWER_SCRIPT = """\
 {libraries}
 read_verilog {netlist}
@@ -467,6 +475,19 @@ puts "ANNOTATION"
 report_activity_annotation
 puts "POWER"
 report_power -digits 6
+set table [open {instances} w]
+foreach inst [sta::network_leaf_instances] {{
+    set clock 0
+    foreach pin [get_pins -quiet -of_objects $inst] {{
+        if {{[get_property $pin direction] eq "output" && [sta::is_clock $pin]}} {{
+            set clock 1
+        }}
+    }}
+    puts $table [join [list [get_full_name $inst] [get_property $inst ref_name] $clock \\
+        {{*}}[sta::instance_power $inst [sta::cmd_scene]]] \\t]
+}}
+close $table
+puts "INSTANCES DONE"
 """
 
 
@@ -476,21 +497,23 @@ def liberty_files(corner):
     return files
 
 
-def parse_power(mode, log_path, unannotated_limit, instance_count):
+def parse_power(run, log_path, unannotated_limit, instance_count):
     text = log_path.read_text()
     if "\nPOWER\n" not in text or "\nANNOTATION\n" not in text or "\nPARASITICS\n" not in text:
-        fail(f"power run {mode} stopped early (log {log_path})")
+        fail(f"power run {run} stopped early (log {log_path})")
+    if "\nINSTANCES DONE" not in text:
+        fail(f"power run {run} did not write its instance table (log {log_path})")
     for line in text.splitlines():
         if line.startswith("Error"):
-            fail(f"power run {mode}: {line}")
+            fail(f"power run {run}: {line}")
 
     # Parasitics: only unconnected outputs may lack them
     parasitics = text.split("\nPARASITICS\n", 1)[1].split("\nANNOTATION\n", 1)[0]
     drivers = re.search(r"Found (\d+) unannotated drivers", parasitics)
     if drivers is None:
-        fail(f"power run {mode}: cannot read the parasitic annotation (log {log_path})")
+        fail(f"power run {run}: cannot read the parasitic annotation (log {log_path})")
     if int(drivers.group(1)) > 0.01 * instance_count:
-        fail(f"power run {mode}: {drivers.group(1)} drivers without parasitics, is the SPEF of this netlist?")
+        fail(f"power run {run}: {drivers.group(1)} drivers without parasitics, is the SPEF of this netlist?")
 
     # Activity
     annotation = text.split("\nANNOTATION\n", 1)[1].split("\nPOWER\n", 1)[0]
@@ -500,14 +523,14 @@ def parse_power(mode, log_path, unannotated_limit, instance_count):
         if match:
             counts[match.group(1)] = int(match.group(2))
     if "unannotated" not in counts or not counts:
-        fail(f"power run {mode}: cannot read the activity annotation (log {log_path})")
+        fail(f"power run {run}: cannot read the activity annotation (log {log_path})")
     pins = sum(counts.values())
     unannotated = counts["unannotated"] / pins if pins else 1.0
     if unannotated > unannotated_limit:
-        fail(f"power run {mode}: {counts['unannotated']} of {pins} pins without activity "
+        fail(f"power run {run}: {counts['unannotated']} of {pins} pins without activity "
              f"({100 * unannotated:.2f}%, limit {100 * unannotated_limit:.2f}%)")
 
-    # Power by group
+    # Power by group, in W: internal, switching, leakage, total
     groups = {}
     report = text.split("\nPOWER\n", 1)[1]
     for line in report.splitlines():
@@ -516,53 +539,317 @@ def parse_power(mode, log_path, unannotated_limit, instance_count):
             try:
                 groups[fields[0]] = [float(value) for value in fields[1:5]]
             except ValueError:
-                fail(f"power run {mode}: cannot read '{line.strip()}'")
+                fail(f"power run {run}: cannot read '{line.strip()}'")
             if len(groups[fields[0]]) != 4:
-                fail(f"power run {mode}: cannot read '{line.strip()}'")
+                fail(f"power run {run}: cannot read '{line.strip()}'")
     missing = [group for group in GROUPS if group not in groups]
     if missing:
-        fail(f"power run {mode}: no {', '.join(missing)} line in the power report (log {log_path})")
+        fail(f"power run {run}: no {', '.join(missing)} line in the power report (log {log_path})")
     total = groups["Total"][3]
     parts = sum(groups[group][3] for group in GROUPS[:-1])
     if abs(parts - total) > 1e-3 * total + 1e-9:
-        fail(f"power run {mode}: groups add to {parts:.6g} W, total {total:.6g} W")
-    return {"cells": 1e3 * sum(groups[group][3] for group in ("Sequential", "Combinational", "Clock")),
-            "srams": 1e3 * groups["Macro"][3], "pads": 1e3 * groups["Pad"][3],
-            "annotated": 1.0 - unannotated, "unparasitic": int(drivers.group(1))}
+        fail(f"power run {run}: groups add to {parts:.6g} W, total {total:.6g} W")
+    return {"groups": groups, "annotated": 1.0 - unannotated, "unparasitic": int(drivers.group(1))}
 
 
-def measure(options, work, activities):
-    libraries = liberty_files(options.corner)
+# ----------------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------------
+# Units are the instances under u_core.  Registers, macros and gates carry
+# their path; the clock tree's buffers carry the name of the net they drive.
+# Synthesis and repair cells carry no path and take the unit that most of the
+# cells they drive belong to, else that of their drivers.
+CLOCK_BUFFER = re.compile(r"^clkbuf_(?:leaf_\d+|regs_\d+|\d+(?:_\d+)*(?:__f)?)_(?:clonenet_\d+_)?(.+)$")
+ROOT_TREE = "clock root and always-on tree"
+LINK_TREE = "link gate branch"
+BALANCE = "clock balance chains"
+PHYSICAL = "fill, decap and antenna cells"
+UNASSIGNED = "not assigned"
+ROOT_NETS = {"clk", "core_clk", "core_clk_regs", "u_core.clk_root", "u_core.u_root_gate"}
+GATED = {"noise": "u_noise", "base": "u_base", "image": "u_image", "bist": "u_mbist", "link": LINK_TREE}
+UNIT_NAMES = ["u_drive", "u_merge", "u_noise", "u_sched", "u_base", "u_image", "u_spi", "u_regs", "u_mbist"]
+
+
+def unit_from_name(name):
+    if name.startswith("clk_balance_"):
+        return BALANCE
+    if re.match(r"(FILLER|ANTENNA|DECAP|TAP)_", name):
+        return PHYSICAL
+    match = CLOCK_BUFFER.match(name)
+    if match:
+        name = match.group(1)
+    for net in ROOT_NETS:
+        if name == net or name.startswith(net + "."):
+            return ROOT_TREE
+    if name in ("core_spi_sck", "u_core.spi_clock"):
+        return "u_spi"
+    if not name.startswith("u_core."):
+        return None
+    parts = name.split(".")[1:]
+    first = parts[0]
+    indexed = re.fullmatch(r"g_(link|afe_clock|link_reset|lane|lane_gate)\[(\d+)\]", first)
+    if indexed:
+        kind = "lane" if indexed.group(1).startswith("lane") else "link"
+        return f"g_{kind}[{indexed.group(2)}].u_{kind}"
+    gate = re.fullmatch(r"(?:u_(\w+)_gate|clk_(\w+?)(?:_regs)?)", first)
+    if gate and (gate.group(1) or gate.group(2)) in GATED:
+        return GATED[gate.group(1) or gate.group(2)]
+    if first == "u_spi_clock_mux":
+        return "u_spi"
+    if first == "u_image" and len(parts) > 2 and parts[1] == "u_track":
+        return "u_track"
+    if len(parts) > 1 and first in UNIT_NAMES:
+        return first
+    return "u_core (own registers and resets)"
+
+
+def pin_directions(paths):
+    directions = {}
+    for path in paths:
+        for cell, body in liberty_cells(path).items():
+            pins = {}
+            for name, args, value in body:
+                if name in ("pin", "bus") and isinstance(value, list):
+                    for key, _, setting in value:
+                        if key == "direction":
+                            pins[args[0]] = setting
+            directions[cell] = pins
+    return directions
+
+
+def assign_units(netlist_path, libraries):
+    netlist = netlist_path.read_text()
+    masters = {match.group(1) for match in instances(netlist)}
+    used = [path for path in libraries if "sg13g2_sram" not in str(path)
+            or any(path.name.startswith(f"{name}_") for name in masters)]
+    directions = pin_directions(used)
+    widths = bus_widths(netlist)
+    units = {}
+    outputs = {}
+    inputs = {}
+    drivers = {}
+    sinks = {}
+    for match in instances(netlist):
+        cell = match.group(1)
+        name = match.group(2).strip().lstrip("\\")
+        units[name] = unit_from_name(name)
+        pins = directions.get(cell, {})
+        outputs[name], inputs[name] = [], []
+        for pin, expression in CONNECTION.findall(match.group(3)):
+            for bit in connection_bits(expression, widths):
+                if bit is None:
+                    continue
+                if pins.get(pin) == "output":
+                    outputs[name].append(bit)
+                    drivers[bit] = name
+                else:
+                    inputs[name].append(bit)
+                    sinks.setdefault(bit, []).append(name)
+
+    def vote(candidates):
+        counts = {}
+        for other in candidates:
+            if units.get(other):
+                counts[units[other]] = counts.get(units[other], 0) + 1
+        if not counts:
+            return None
+        return sorted(counts.items(), key=lambda item: (-item[1], item[0]))[0][0]
+
+    # Downstream first, then upstream for cells that drive no assigned cell
+    for neighbours in (lambda name: [other for bit in outputs[name] for other in sinks.get(bit, [])],
+                       lambda name: [drivers[bit] for bit in inputs[name] if bit in drivers]):
+        changed = True
+        while changed:
+            changed = False
+            found = {}
+            for name, unit in units.items():
+                if unit is None:
+                    chosen = vote(neighbours(name))
+                    if chosen:
+                        found[name] = chosen
+            units.update(found)
+            changed = bool(found)
+    return {name: unit or UNASSIGNED for name, unit in units.items()}
+
+
+def sequential_cells():
+    cells = set()
+    for name, body in liberty_cells(CELL_LIBERTY).items():
+        if any(group in ("ff", "latch", "ff_bank", "latch_bank") and isinstance(value, list)
+               for group, _, value in body):
+            cells.add(name)
+    return cells
+
+
+def breakdown(run, table_path, units, sequential, pads, groups):
+    """Dynamic power of each group and all leakage, in mW, for the chip and for each unit."""
+    if not table_path.exists():
+        fail(f"power run {run} wrote no instance table {table_path}")
+    by_unit = {}
+    by_group = {"Clock": 0.0, "Sequential": 0.0, "Combinational": 0.0, "Macro": 0.0, "Pad": 0.0}
+    for line in table_path.read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 7:
+            fail(f"power run {run}: cannot read '{line}' in {table_path}")
+        name, cell, clock = fields[0], fields[1], fields[2]
+        try:
+            internal, switching, leakage, total = (1e3 * float(value) for value in fields[3:])
+        except ValueError:
+            fail(f"power run {run}: cannot read '{line}' in {table_path}")
+        if cell.startswith("RM_IHPSG13_"):
+            group = "Macro"
+        elif cell in pads:
+            group = "Pad"
+        elif clock == "1":
+            group = "Clock"
+        elif cell in sequential:
+            group = "Sequential"
+        else:
+            group = "Combinational"
+        by_group[group] += total
+        if group == "Pad":
+            continue
+        unit = units.get(name)
+        if unit is None:
+            fail(f"power run {run}: instance {name} of the power report is not in the netlist")
+        row = by_unit.setdefault(unit, dict.fromkeys(BREAKDOWN + ["total"], 0.0))
+        column = {"Clock": "clock", "Sequential": "sequential", "Combinational": "combinational",
+                  "Macro": "macros"}[group]
+        row[column] += internal + switching
+        row["leakage"] += leakage
+        row["total"] += total
+
+    # The instance table must give the report's groups back
+    for group, value in by_group.items():
+        reported = 1e3 * groups[group][3]
+        if abs(value - reported) > 2e-3 * reported + 1e-3:
+            fail(f"power run {run}: instances add to {value:.4f} mW in {group}, the report gives {reported:.4f} mW")
+
+    chip = {"clock": 1e3 * (groups["Clock"][0] + groups["Clock"][1]),
+            "sequential": 1e3 * (groups["Sequential"][0] + groups["Sequential"][1]),
+            "combinational": 1e3 * (groups["Combinational"][0] + groups["Combinational"][1]),
+            "macros": 1e3 * (groups["Macro"][0] + groups["Macro"][1]),
+            "leakage": 1e3 * sum(groups[group][2] for group in ("Clock", "Sequential", "Combinational", "Macro"))}
+    chip["total"] = sum(chip[column] for column in BREAKDOWN)
+    return chip, by_unit
+
+
+def measure(options, work, activities, corner):
+    libraries = liberty_files(corner)
     for path in libraries:
         if not path.exists():
             fail(f"missing Liberty file {path}")
     if len(libraries) < 4:
-        fail(f"no SRAM Liberty at the {options.corner} corner in {SRAM_KIT / 'lib'}")
+        fail(f"no SRAM Liberty at the {corner} corner in {SRAM_KIT / 'lib'}")
     jobs = []
     for mode, sdc in MODES.items():
-        script = work / f"power_{mode}.tcl"
+        stem = f"power_{corner}_{mode}"
+        script = work / f"{stem}.tcl"
         script.write_text(POWER_SCRIPT.format(
             libraries="\n".join(f"read_liberty {path}" for path in libraries),
             netlist=options.netlist, top="firefinch", sdc=ROOT / sdc, spef=options.spef,
-            saif=activities[mode]))
+            saif=activities[mode], instances=work / f"{stem}_instances.tsv"))
         jobs.append((["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)],
-                     work / f"power_{mode}.log", work))
-    start = time.monotonic()
-    run_all(jobs, POWER_TIMEOUT)
-    print(f"power analysis finished in {time.monotonic() - start:.0f} s")
-    count = sum(1 for _ in instances(options.netlist.read_text()))
-    return {mode: parse_power(mode, work / f"power_{mode}.log", options.unannotated, count) for mode in MODES}
+                     work / f"{stem}.log", work))
+    return jobs
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+def print_table(title, rows):
+    print(title)
+    print(f"  {'':<34} " + " ".join(f"{column:>13}" for column in BREAKDOWN + ["total"]))
+    for label, row in rows:
+        print(f"  {label:<34} " + " ".join(f"{row[column] if abs(row[column]) >= 5e-5 else 0.0:13.4f}"
+                                           for column in BREAKDOWN + ["total"]))
+
+
+def unit_order(unit):
+    fixed = [ROOT_TREE, LINK_TREE, BALANCE]
+    tail = ["u_core (own registers and resets)", PHYSICAL, UNASSIGNED]
+    if unit in fixed:
+        return (0, fixed.index(unit), unit)
+    if unit in tail:
+        return (2, tail.index(unit), unit)
+    return (1, 0, unit)
+
+
+def judge(results, corner, options, judged):
+    """Ratios of standard cells and SRAMs at one corner; pads are left out."""
+    full = results[corner]["workload"]["chip"]["total"]
+    if full <= 0:
+        fail(f"full-load power at the {corner} corner is zero")
+    failed = False
+    ratios = {}
+    for mode, limit in (("idle", options.idle_limit), ("doze", options.doze_limit)):
+        ratio = results[corner][mode]["chip"]["total"] / full
+        ratios[mode] = ratio
+        if ratio > 1.0:
+            failed = True
+            print(f"FAIL {mode} {100 * ratio:.2f}% of full load at {corner}, above full load, which is the peak draw")
+            continue
+        if corner == judged:
+            failed |= ratio > limit
+            print(f"{'PASS' if ratio <= limit else 'FAIL'} {mode} {100 * ratio:.2f}% of full load at {corner}, "
+                  f"limit {100 * limit:.0f}%")
+        else:
+            print(f"INFO {mode} {100 * ratio:.2f}% of full load at {corner}, limit {100 * limit:.0f}% "
+                  f"(judged at {judged})")
+        if ratio > limit - MARGIN:
+            print(f"WARN {mode} {100 * ratio:.2f}% at {corner} keeps {100 * (limit - ratio):.2f} points below "
+                  f"its limit, less than {100 * MARGIN:.0f}")
+    return failed, ratios, full
 
 
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
+def window_times(folder, mode):
+    log = folder / f"{mode}.log"
+    if mode == "workload":
+        return load_window(log)
+    if not log.exists():
+        return None
+    text = log.read_text()
+    opened = re.search(r"^WINDOW open ([\d.]+) ns", text, re.M)
+    closed = re.search(r"^WINDOW close ([\d.]+) ns", text, re.M)
+    if not opened or not closed:
+        return None
+    return [float(opened.group(1)), float(closed.group(1))]
+
+
+# Full load is the bench's own window, the one that signoff's power averages
+# over.  The activity must have been taken over exactly those times.
+def load_window(log):
+    if not log.exists():
+        fail(f"missing workload log {log}, so the full-load window is unknown")
+    text = log.read_text()
+    figures = {}
+    for name in ("load_start_ns", "load_end_ns"):
+        found = re.findall(rf"^FIGURE {name} ([\d.]+)$", text, re.M)
+        if len(found) != 1:
+            fail(f"{log} has {len(found)} lines 'FIGURE {name}', expected one")
+        figures[name] = float(found[0])
+    start, end = figures["load_start_ns"], figures["load_end_ns"]
+    if not 0 < start < end:
+        fail(f"{log}: full-load window {start} to {end} ns is empty")
+    opened = re.search(r"^WINDOW open ([\d.]+) ns", text, re.M)
+    closed = re.search(r"^WINDOW close ([\d.]+) ns", text, re.M)
+    if not opened or not closed:
+        fail(f"{log} never opened and closed its activity window")
+    if abs(float(opened.group(1)) - start) > 0.1 or abs(float(closed.group(1)) - end) > 0.1:
+        fail(f"{log}: activity window {opened.group(1)} to {closed.group(1)} ns, the bench's full load "
+             f"{start} to {end} ns")
+    return [start, end]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Idle and doze power of the routed netlist against full load")
     parser.add_argument("--netlist", default=str(ROOT / "build/flow/firefinch.v"))
     parser.add_argument("--spef", default=str(ROOT / "build/flow/firefinch.spef"))
     parser.add_argument("--work", default=str(ROOT / "build/power_ratio"), help="build folder")
-    parser.add_argument("--corner", choices=sorted(CORNERS), default="typ")
+    parser.add_argument("--judge", choices=sorted(CORNERS), default="slow", help="corner that the limits hold at")
     parser.add_argument("--activity", metavar="FOLDER", help="read MODE.saif from FOLDER instead of simulating")
     parser.add_argument("--swap", metavar="MODE,MODE", help="give each of two modes the other's activity")
     parser.add_argument("--idle-limit", type=float, default=LIMITS["idle"])
@@ -590,42 +877,71 @@ def main():
         activities = {mode: source / f"{mode}.saif" for mode in MODES}
     else:
         simulate(options.netlist, work, design)
+        source = work
         activities = {mode: work / f"{mode}.saif" for mode in MODES}
     durations = {mode: activity_duration(path) for mode, path in activities.items()}
+    windows = {mode: window_times(source, mode) for mode in MODES}
     if options.swap:
         pair = options.swap.split(",")
         if len(pair) != 2 or not all(mode in MODES for mode in pair):
             fail(f"--swap takes two of {', '.join(MODES)}")
-        activities[pair[0]], activities[pair[1]] = activities[pair[1]], activities[pair[0]]
-        durations[pair[0]], durations[pair[1]] = durations[pair[1]], durations[pair[0]]
+        for table in (activities, durations, windows):
+            table[pair[0]], table[pair[1]] = table[pair[1]], table[pair[0]]
         print(f"SWAP activity of {pair[0]} and {pair[1]}")
 
-    # Power of each mode
-    power = measure(options, work, activities)
+    # Power of each mode at each corner
+    corners = [options.judge] + [corner for corner in CORNERS if corner != options.judge]
+    jobs = [job for corner in corners for job in measure(options, work, activities, corner)]
+    start = time.monotonic()
+    run_all(jobs, POWER_TIMEOUT)
+    print(f"power analysis finished in {time.monotonic() - start:.0f} s")
 
-    print(f"corner {options.corner}, netlist {options.netlist}, parasitics {options.spef}")
-    print(f"{'mode':<9} {'window_us':>9} {'annotated':>9} {'cells_mw':>9} {'srams_mw':>9} {'total_mw':>9} "
-          f"{'pads_mw':>9}")
+    # Split by group and unit
+    units = assign_units(options.netlist, liberty_files("typ"))
+    count = len(units)
+    sequential = sequential_cells()
+    pads = set(liberty_cells(PAD_LIBERTY))
+    results = {}
+    for corner in corners:
+        results[corner] = {}
+        for mode in MODES:
+            stem = f"power_{corner}_{mode}"
+            figures = parse_power(f"{mode} at {corner}", work / f"{stem}.log", options.unannotated, count)
+            chip, by_unit = breakdown(f"{mode} at {corner}", work / f"{stem}_instances.tsv", units, sequential, pads,
+                                      figures["groups"])
+            results[corner][mode] = {"chip": chip, "units": by_unit, "pads": 1e3 * figures["groups"]["Pad"][3],
+                                     "annotated": figures["annotated"], "unparasitic": figures["unparasitic"]}
+
+    # Figures
+    print(f"netlist {options.netlist}, parasitics {options.spef}")
+    print(f"activity {source}" + (f" (swapped {options.swap})" if options.swap else ""))
     for mode in MODES:
-        figures = power[mode]
-        total = figures["cells"] + figures["srams"]
-        print(f"{mode:<9} {durations[mode] / 1000:9.2f} {100 * figures['annotated']:8.2f}% {figures['cells']:9.4f} "
-              f"{figures['srams']:9.4f} {total:9.4f} {figures['pads']:9.4f}")
-    print(f"{power['workload']['unparasitic']} drivers without parasitics (unconnected outputs)")
+        window = windows[mode]
+        span = f", {window[0] / 1000:.2f} to {window[1] / 1000:.2f} us of the bench run" if window else ""
+        print(f"{mode:<9} window {durations[mode] / 1000:8.2f} us{span}, "
+              f"{100 * results[options.judge][mode]['annotated']:.2f}% of pins annotated")
+    print(f"{results[options.judge]['workload']['unparasitic']} drivers without parasitics (unconnected outputs)")
+    print("power in mW, standard cells and SRAMs; pads beside, left out of every total")
+    for corner in corners:
+        for mode in MODES:
+            entry = results[corner][mode]
+            print_table(f"{mode} at {corner}: {entry['chip']['total']:.4f} mW, pads {entry['pads']:.4f} mW",
+                        [("chip", entry["chip"])] + [(unit, entry["units"][unit])
+                                                     for unit in sorted(entry["units"], key=unit_order)])
 
-    # Ratios of standard cells and SRAMs; the pads are left out
-    full = power["workload"]["cells"] + power["workload"]["srams"]
-    if full <= 0:
-        fail("full-load power is zero")
+    # Limits
     failed = False
-    for mode, limit in (("idle", options.idle_limit), ("doze", options.doze_limit)):
-        ratio = (power[mode]["cells"] + power[mode]["srams"]) / full
-        failed |= ratio > limit
-        if ratio > 1.0:
-            print(f"FAIL {mode} {100 * ratio:.2f}% of full load, above full load, which is the peak draw")
-        else:
-            print(f"{'PASS' if ratio <= limit else 'FAIL'} {mode} {100 * ratio:.2f}% of full load, "
-                  f"limit {100 * limit:.0f}%")
+    summary = {"netlist": str(options.netlist), "spef": str(options.spef), "activity": str(source),
+               "swap": options.swap, "judged": options.judge, "limits": {"idle": options.idle_limit,
+                                                                        "doze": options.doze_limit},
+               "margin": MARGIN, "windows": windows, "durations_ns": durations,
+               "liberty": {corner: [str(path) for path in liberty_files(corner)] for corner in corners},
+               "corners": {}}
+    for corner in corners:
+        corner_failed, ratios, full = judge(results, corner, options, options.judge)
+        failed |= corner_failed
+        summary["corners"][corner] = {"full_load_mw": full, "ratios": ratios, "modes": results[corner]}
+    (work / "power_ratio.json").write_text(json.dumps(summary, indent=1) + "\n")
     print(f"total time {time.monotonic() - started:.0f} s")
     sys.exit(1 if failed else 0)
 
