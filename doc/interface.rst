@@ -415,7 +415,8 @@ Address    Name                Access  Reset    Fields
 0x48-0x4B  PERF_SAMPLES        RO      0        samples retired by the lanes; a read of 0x48 copies every
                                                 PERF register into the values read at 0x48 to 0x5B
 0x4C-0x4F  PERF_WORK_CYCLES    RO      0        clk cycles with a sample waiting for or inside the lanes,
-                                                outside readout
+                                                outside readout; each cycle is counted one cycle late, so a
+                                                copy leaves out the cycle before the fetch of 0x48
 0x50-0x51  PERF_IMAGE_LAST     RO      0        clk cycles of the last image engine run
 0x52-0x53  PERF_IMAGE_MAX      RO      0        largest PERF_IMAGE_LAST since perf_clear
 0x54-0x55  PERF_FRAMES         RO      0        complete frames

@@ -378,17 +378,20 @@ The baseline tracker has the inputs and outputs in the following table.
      - in
      - registers
 
-The accept pass takes two cycles a word. Each delta is fetched a cycle ahead of its baseline, because the
-frame port returns data a cycle later than the baseline macro (section 3.8), and both meet at the update. The
-pass runs steps 0 to 74, 75 cycles in all (RTL 5207127). The reject pass writes one word a cycle and takes 36
-cycles. The drive-slot readout fetches its frame words a cycle ahead of the baselines for the same reason.
+The accept pass takes two cycles a word. Each delta is requested two cycles ahead of its baseline, because
+the frame port returns data two cycles later than the baseline macro (section 3.8), and both meet at the
+update. Delta word w is requested at step 2 w - 1, and word 0 in the cycle of base_pass_start. The pass runs
+steps 0 to 74, 75 cycles in all (RTL 5207127). The reject pass writes one word a cycle and takes 36 cycles. The
+drive-slot readout requests its frame words two cycles ahead of the baselines for the same reason.
 
 3.8 Image engine
 ----------------
 
 The image engine owns the two delta-frame macros. The baseline tracker reaches them through the frame port,
-which the scheduler grants only while the image engine is idle. The image engine's signals are given in the
-following table.
+which the scheduler grants only while the image engine is idle. The image engine registers the port's request
+beside the two macros and applies it to the selected macro in the next cycle, while it is idle, so that the
+wires from the baseline tracker end at a register. A write therefore reaches the macro one cycle after its
+request. The image engine's signals are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +404,7 @@ following table.
    * - frame_enable
      - 1
      - base>image
-     - an access this cycle
+     - an access request this cycle
    * - frame_write
      - 1
      - base>image
@@ -421,7 +424,7 @@ following table.
    * - frame_read_data
      - 64
      - image>base
-     - valid in the third cycle after the read (RTL 5207127)
+     - valid in the fourth cycle after the request
    * - image_start
      - 1
      - sched>image
@@ -464,7 +467,9 @@ following table.
      - registers
 
 The read data of both macros is captured, and the word of the selected macro is registered once more before
-it reaches the baseline arithmetic or the scan pipeline. That register makes the third cycle.
+it reaches the baseline arithmetic or the scan pipeline. With the port register, that register makes the
+fourth cycle after a frame-port request. The image engine's own scan and scratch accesses do not pass the
+port register.
 
 During a run the image engine writes each peak's window sums for the divider into words 0 to 9 of the frame
 that is not frame_current. That frame is dead by then: the next frame writes it without reading it, and
@@ -523,10 +528,15 @@ frequency_enable         2L     sched>lanes   frequencies to accumulate (all out
                                               frequency in doze)
 =======================  =====  ============  =========================================================
 
+The scheduler holds a copy of drive_frequency and of its doze flag for each lane, loaded exactly as its own,
+and decodes that lane's clock_enable_lane bit and frequency_enable pair from the copy. No register then
+drives every lane across the die.
+
 The link back ends report to the register file, in the clk domain, framing_error and overflow_error (pulses,
 one bit per link), clock_stopped (level, one bit per link) and sample_dropped (pulse, one bit per link). The
 merger reports perf_sample (a pulse per sample retired) and perf_work (high in each cycle that
-PERF_WORK_CYCLES counts).
+PERF_WORK_CYCLES counts). The register file registers perf_work before it counts it, because perf_work is
+decoded from merge_hold and the link valid flags in the same cycle.
 
 3.11 SPI port
 -------------
@@ -590,8 +600,8 @@ edge.
 ----------------
 
 The clk tree has a root gate and, behind it, one gate per unit (link back ends and merger, noise estimator,
-baseline tracker, image engine, BIST) and one per lane. All are tsc_clkgate (sg13g2_slgcp_1) with the test
-enable on scan_en. The always-on branch holds the register file, the SPI request port, the report FIFO and
+baseline tracker, image engine, delta-frame port and macros, BIST) and one per lane. All are tsc_clkgate
+(sg13g2_slgcp_1) with the test enable on scan_en. The always-on branch holds the register file, the SPI request port, the report FIFO and
 interrupt, the scheduler, the driver control's clk side, panel sync detection, the reset synchronizers and the
 link clock monitors. The scheduler drives the unit and lane enables, each ORed with the BIST run flag, and the
 root enable is the OR of all of them.
@@ -621,16 +631,20 @@ The gates are given in the following table with the times at which the scheduler
      - baseline tracker and its macro
      - a drive-slot readout, its judgement and its pass
    * - u_image_gate
-     - image engine, tracking, both delta-frame macros
-     - the image engine runs or the baseline gate is open, and for the tracks_clear pulse after BIST
+     - image engine scan, peak and centroid logic, tracking
+     - the image engine runs, and for the tracks_clear pulse after BIST
+   * - u_frame_gate
+     - frame port, both delta-frame macros and their read capture
+     - the image engine runs or the baseline gate is open
    * - u_bist_gate
      - BIST controller
      - BIST runs
 
-The image gate follows the baseline gate as well as the image run, because the baseline tracker reaches the
-delta-frame macros through the image engine, whose clock also drives them and their read capture. Each enable
-stays high for eight cycles after its last use, so that a pulse leaving a gated unit has ended before its
-clock stops.
+The frame gate follows the baseline gate as well as the image run, because the baseline tracker reaches the
+delta-frame macros through the frame port. The rest of the image engine stays stopped during baseline passes.
+Its delay lines and window sums then keep what the last run left in them, and a run masks those values at its
+start as it masks words that it does not read. Each enable stays high for eight cycles after its last use, so
+that a pulse leaving a gated unit has ended before its clock stops.
 
 Behind these, registers that load only on a write or an event have gates of their own, given in the following
 table. Each enable covers every load of the registers behind the gate, which keep their own load conditions,
@@ -665,8 +679,11 @@ that its registers take their reset on a clock edge as well.
      - descriptor and readout fields, pending, rejected and attempted groups, frame_reject
      - a slot is issued, a readout launched, a slot decided, or a frame begins or completes
    * - u_sched.u_slot_gate
-     - the collected and next slot
-     - a slot is collected or waiting, issued, advanced or timed out, or link 0 is in reset
+     - the collected and next slot, apart from their timers
+     - a slot is issued, started, advanced or timed out, or a link is in reset
+   * - u_sched.u_timer_gate
+     - collect_timer and next_timer
+     - the collected or next slot has started, or a slot is issued or advanced
    * - g_link[i].u_link.u_fifo.g_entry[e].u_gate
      - FIFO entry e (afe_clk{i})
      - a write into entry e
@@ -695,14 +712,61 @@ The clock tree balances the branches, because the scheduler and the register fil
 signals with every gated unit.
 
 The tree builder balances each gate's branch on its own, so a leaf arrives later the more gates stand above
-it. After the tree is built, flow/cts.tcl groups the leaves by the gate nearest above them and takes the
-latest group's mean arrival at the slow corner as the target. Every branch whose groups are all early by
-more than 0.08 ns takes a chain of delay cells ahead of its gate's clock pin (or at the root of the always-on
-register tree) that stays short of the target. A delayed gate's enable gains the same time, which the
-scheduler's slot gate and the register file's gates need, because their enables come from always-on
+it. flow/cts.tcl therefore shapes the clk tree in three steps after the tree builder has run. Each gate that
+is fed from another gate is taken off the parent's tree and fed by a trunk of its own (sg13g2_buf_8 every
+400 um along the shorter side first), because the clustered tree reached the unit and lane gates 1.6 to
+2.7 ns after the root gate's output in run R5. Each gate output that drives more than one load is buffered
+with an sg13g2_buf_16 beside the gate, because sg13g2_slgcp_1 took up to 1.4 ns to drive its trunks and
+tree. A gate that drives both gates and registers of its own gives those registers a further sg13g2_buf_16 at
+their centre, so that they can be delayed apart from the gates below.
+
+The leaves are then grouped by the gate nearest above them, and the latest group's mean arrival at the slow
+corner is the target. Every branch whose groups are all early by more than 0.08 ns takes a chain of delay
+cells ahead of its gate's clock pin (or at the root of the always-on register tree, or ahead of a gate's
+own-register buffer) that stays short of the target. A delayed gate's enable gains the same time, which the
+scheduler's slot and timer gates and the register file's gates need, because their enables come from always-on
 registers. Leaves that the tree builder left more than 250 um from their buffer are first grouped within
 150 um and given a buffer of their own, because such leaves of lane 0 saw 0.54 ns of clock slew at the slow
 corner.
+
+The finished trees are held to the targets in the following table at the slow corner, with extracted
+parasitics and 5% OCV. Insertion delay is the latest arrival of a rising edge at a register or macro clock
+pin after the edge at the clock's pad. Skew is the spread of the register clock pins' arrivals, within the
+group of one gate (or of the always-on branch) or over all leaves of clk. The macros are left out of the
+skew, because they lead by design. The macro clock lead is the mean arrival at the registers that launch
+into a macro or capture from it less the arrival at the macro's clock pin. tests/clock_tree.py measures
+these figures (make clock-tree).
+
+.. list-table:: Clock tree targets
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Figure
+     - Limit
+     - Reason
+   * - clk insertion delay
+     - at most 7.0 ns
+     - The clk pad stands on the west edge, about 2 mm from the root gate, which the edge reaches 2.3 ns after
+       the pad at the slow corner, and three gate levels with their trunks follow. Under 5% OCV the tree below
+       the root gate (at most 4.7 ns) then costs at most 0.47 ns of setup on paths between units.
+   * - clk skew within a gate group
+     - at most 0.35 ns
+     - A group's registers exchange short single-cycle paths, on which 0.35 ns at slow is 0.15 ns at fast
+       (cells are 2.31 times faster there), the hold margin of the tree and route stages together with the
+       50 ps hold uncertainty.
+   * - clk skew over all leaves
+     - at most 0.8 ns
+     - The scheduler and the register file exchange single-cycle signals with every gated unit, and 0.8 ns on
+       those paths keeps the clock's whole loss (skew, 0.26 ns uncertainty and 0.47 ns of OCV) near 1.5 ns,
+       under a fifth of the period.
+   * - skew of each link clock
+     - at most 0.5 ns
+     - A link clock's 34.72 ns period leaves its setup wide open, and 0.5 ns at slow (about 0.22 ns at fast)
+       keeps the hold repair of the front end's flop-to-flop paths to a few delay cells a path.
+   * - macro clock lead
+     - 0.5 to 1.0 ns
+     - The macro read path needs at least 0.5 ns and the macro input hold and setup allow at most 1.0 ns
+       (section 6.2).
 
 4.3 Reset tree
 --------------
@@ -1228,6 +1292,15 @@ clk tree up to the gates and the link front ends stay clocked, besides leakage. 
 afe_clk{i} because the drivers keep streaming, and their FIFO entries are clocked only by writes, which stop
 between slots. At 125 C the leakage of the twelve macros and this front-end activity count against the idle
 budget, since neither is gated.
+
+Full-load power is averaged over one window of the workload run, from the second to the fifth listen slot's
+drv_slot, which covers the three frames after the seeding frame. The bench prints the window's ends as the
+figures load_start_ns and load_end_ns, and both signoff's power check and tests/power_ratio.py average over
+it. signoff counts standard cells, SRAMs and pads at the typical corner (1.20 V, 25 C) on its own extraction.
+tests/power_ratio.py leaves the pads out, reads the final netlist with the SPEF of the finished database, and
+judges the ratios at the slow corner (1.08 V, 125 C) with the typical corner given beside. In run R5, before
+the window was set, signoff averaged the whole 788 us run and gave 52.97 mW, against 61.52 mW of full load at
+the typical corner from tests/power_ratio.py.
 
 8.2 Power grid
 --------------

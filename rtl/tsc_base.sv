@@ -203,24 +203,32 @@ module tsc_base #(
     logic [5:0] fetch_word;
     logic [5:0] compute_word;
     logic       accept_fetch;
+    logic       accept_begin;
     logic       accept_frame_fetch;
     logic       accept_compute;
     logic       accept_store;
     logic [5:0] accept_fetch_word;
+    logic [5:0] accept_frame_word;
     logic       reject_store;
 
-    // A frame word arrives a cycle later than a baseline word, so the frame
-    // is read a step ahead of the baseline macro and both meet at compute.
+    // A frame word arrives two cycles later than a baseline word, because the
+    // frame port is registered beside its macros, so the frame is read two
+    // steps ahead of the baseline macro and both meet at compute.
     assign readout_fetch       = running && (step[2:0] == 3'd6) && (step < 9'd288);
-    assign readout_frame_fetch = running && (step[2:0] == 3'd5) && (step < 9'd288);
+    assign readout_frame_fetch = running && (step[2:0] == 3'd4) && (step < 9'd288);
     assign readout_store       = running && (step[2:0] == 3'd1) && (step >= 9'd9);
     assign fetch_word          = step[8:3];
     assign compute_word        = step[8:3] - 6'd1;
 
-    assign accept_frame_fetch = (state == ACCEPT) && !step[0] && (step < 9'd72);
+    assign accept_frame_fetch = (state == ACCEPT) && step[0] && (step < 9'd70);
     assign accept_fetch       = (state == ACCEPT) && step[0] && (step < 9'd72);
     assign accept_store       = (state == ACCEPT) && !step[0] && (step >= 9'd4);
     assign accept_fetch_word  = step[6:1];
+
+    // An accept pass requests frame word w at step 2 w - 1, two steps ahead
+    // of its baseline read, and word 0 in the cycle of base_pass_start.
+    assign accept_begin      = base_pass_start && (base_pass == 2'd1) && !accept_skip;
+    assign accept_frame_word = accept_begin ? 6'd0 : step[6:1] + 6'd1;
 
     assign reject_store = (state == REJECT) && clear_links[link_of(step[5:0])];
 
@@ -390,18 +398,22 @@ module tsc_base #(
     // ------------------------------------------------------------------------
     // Frame port
     // ------------------------------------------------------------------------
-    logic frame_fetch;
-    logic frame_store;
+    logic       frame_fetch;
+    logic       frame_store;
+    logic       accept_frame;
+    logic [5:0] frame_word;
 
-    assign frame_fetch = (readout_frame_fetch && seed && previous) || (accept_frame_fetch && fetch_enabled);
-    assign frame_store = (readout_store && result_frame_write) || reject_store;
+    assign accept_frame = accept_begin || accept_frame_fetch;
+    assign frame_word   = accept_frame ? accept_frame_word : fetch_word;
+    assign frame_fetch  = (readout_frame_fetch && seed && previous) || (accept_frame && links[link_of(frame_word)]);
+    assign frame_store  = (readout_store && result_frame_write) || reject_store;
 
     assign frame_enable     = frame_fetch | frame_store;
     assign frame_write      = frame_store;
     assign frame_select     = (readout_frame_fetch && seed) ? ~frame_current : frame_current;
     assign frame_address    = reject_store ? group_word + 9'(step[5:0])
                             : frame_store  ? result_address
-                            : fetch_address;
+                            : group_word + 9'(frame_word);
     assign frame_write_data = reject_store ? 64'd0 : result_delta;
 
     // ------------------------------------------------------------------------

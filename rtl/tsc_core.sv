@@ -54,6 +54,7 @@ module tsc_core #(
     logic                    clk_noise;
     logic                    clk_base;
     logic                    clk_image;
+    logic                    clk_frame;
     logic                    clk_bist;
     logic [NUM_LANES-1:0]    clk_lane;
     logic [3:0]              afe_clk;
@@ -76,6 +77,7 @@ module tsc_core #(
     logic                    clock_enable_noise;
     logic                    clock_enable_base;
     logic                    clock_enable_image;
+    logic                    clock_enable_frame;
     logic                    image_enable;
     logic                    root_enable;
     logic [NUM_FREQ-1:0]     frequency_enable;
@@ -305,12 +307,13 @@ module tsc_core #(
     // ========================================================================
     // Clock gates
     // ========================================================================
-    // The baseline tracker reaches the delta frames through the image engine's macros, so the
-    // image clock also runs with the baseline clock. It also opens for the tracks_clear pulse,
-    // which follows a BIST run after every gate has closed.
-    assign image_enable = clock_enable_image | clock_enable_base | tracks_clear | bist_run;
-    assign root_enable  = clock_enable_link | (|clock_enable_lane) | clock_enable_noise
-                          | clock_enable_base | image_enable | bist_run;
+    // The baseline tracker reaches the delta frames through the image engine's frame port, so
+    // the frame clock also runs with the baseline clock. The image engine's own clock opens for
+    // its runs and for the tracks_clear pulse, which follows a BIST run after every gate has closed.
+    assign clock_enable_frame = clock_enable_image | clock_enable_base | bist_run;
+    assign image_enable       = clock_enable_image | tracks_clear | bist_run;
+    assign root_enable        = clock_enable_link | (|clock_enable_lane) | clock_enable_noise
+                                | clock_enable_base | image_enable | bist_run;
 
     tsc_clkgate u_root_gate (
         .clk         (clk),
@@ -345,6 +348,13 @@ module tsc_core #(
         .enable      (image_enable),
         .test_enable (scan_en),
         .gated_clk   (clk_image)
+    );
+
+    tsc_clkgate u_frame_gate (
+        .clk         (clk_root),
+        .enable      (clock_enable_frame),
+        .test_enable (scan_en),
+        .gated_clk   (clk_frame)
     );
 
     tsc_clkgate u_bist_gate (
@@ -571,6 +581,7 @@ module tsc_core #(
     // ========================================================================
     tsc_image u_image (
         .clk              (clk_image),
+        .clk_frame        (clk_frame),
         .rst_n            (datapath_rst_n),
         .scan_en          (scan_en),
         .frame_enable     (frame_enable),

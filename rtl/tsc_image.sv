@@ -4,6 +4,7 @@
 
 module tsc_image (
     input  logic        clk,
+    input  logic        clk_frame,
     input  logic        rst_n,
     input  logic        scan_en,
 
@@ -75,6 +76,11 @@ module tsc_image (
     logic             scan_frame;
     logic             scan_read;
     logic [8:0]       scan_address;
+    logic             port_enable;
+    logic             port_write;
+    logic             port_select;
+    logic [8:0]       port_address;
+    logic [63:0]      port_data;
     logic             port_access;
     logic [1:0]       macro_enable;
     logic [1:0]       macro_write;
@@ -87,11 +93,41 @@ module tsc_image (
     logic [63:0]      selected_word;
     logic [63:0]      scan_word;
 
-    assign port_access = frame_enable & (run_state == IDLE);
+    // The port, both macros and the read path up to selected_word run on
+    // clk_frame, which the baseline tracker's passes open as well as a run.
+    // The rest of the engine runs on clk, which stays stopped in those passes.
+
+    // The baseline tracker's port is registered here, beside both macros, so
+    // that its long wires end at a register and not at a macro pin. The
+    // tracker issues its reads a cycle early to match, and its writes reach
+    // the macro a cycle after it issues them.
+    always_ff @(posedge clk_frame or negedge rst_n) begin
+        if (!rst_n) begin
+            port_enable <= 1'b0;
+            port_write  <= 1'b0;
+            port_select <= 1'b0;
+        end else begin
+            port_enable <= frame_enable;
+            port_write  <= frame_write;
+            port_select <= frame_select;
+        end
+    end
+
+    always_ff @(posedge clk_frame or negedge rst_n) begin
+        if (!rst_n) begin
+            port_address <= '0;
+            port_data    <= '0;
+        end else if (frame_enable) begin
+            port_address <= frame_address;
+            port_data    <= frame_write_data;
+        end
+    end
+
+    assign port_access = port_enable & (run_state == IDLE);
 
     for (genvar m = 0; m < 2; m++) begin : g_frame
         tsc_sram_1p512x64 u_frame (
-            .clk          (clk),
+            .clk          (clk_frame),
             .enable       (macro_enable[m]),
             .write        (macro_write[m]),
             .address      (macro_address[m]),
@@ -112,19 +148,19 @@ module tsc_image (
 
     // Both macros are captured every cycle without an enable, so that nothing
     // sits between a macro output and its first register.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_frame or negedge rst_n) begin
         if (!rst_n) begin
             capture      <= '0;
             select_delay <= '0;
         end else begin
             capture      <= read_data;
-            select_delay <= frame_select;
+            select_delay <= port_select;
         end
     end
 
     // The port and the scan share one read mux, because the port is served
     // only while no scan runs. Its select is prepared a cycle ahead.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_frame or negedge rst_n) begin
         if (!rst_n) begin
             read_select <= 1'b0;
         end else if (run_state == IDLE && image_start) begin
@@ -136,7 +172,7 @@ module tsc_image (
 
     // The selected word is registered once more, because the baseline and
     // peak arithmetic behind it fill a cycle of their own.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_frame or negedge rst_n) begin
         if (!rst_n) begin
             selected_word <= '0;
         end else begin
@@ -614,9 +650,9 @@ module tsc_image (
     always_comb begin
         for (int m = 0; m < 2; m++) begin
             if (run_state == IDLE) begin
-                macro_enable[m]  = port_access & (frame_select == 1'(m));
-                macro_write[m]   = frame_write;
-                macro_address[m] = frame_address;
+                macro_enable[m]  = port_access & (port_select == 1'(m));
+                macro_write[m]   = port_write;
+                macro_address[m] = port_address;
             end else if (scan_frame == 1'(m)) begin
                 macro_enable[m]  = scan_read;
                 macro_write[m]   = 1'b0;
@@ -627,7 +663,7 @@ module tsc_image (
                 macro_address[m] = scratch_address;
             end
         end
-        macro_data = (run_state == IDLE) ? frame_write_data : scratch_data;
+        macro_data = (run_state == IDLE) ? port_data : scratch_data;
     end
 
     // ========================================================================

@@ -158,12 +158,13 @@ module tsc_regs #(
     logic       clk_perf;
     logic       clk_status;
     logic       perf_event;
+    logic       perf_work_held;
     logic       fifo_push;
     logic       perf_clear;
     logic       reset_active;
 
     assign reset_active = ~rst_n | ~core_rst_n;
-    assign perf_event = perf_clear | perf_sample | perf_work | frame_done | rescan_event | hop_event
+    assign perf_event = perf_clear | perf_sample | perf_work_held | frame_done | rescan_event | hop_event
                       | (|sample_dropped) | image_done;
 
     tsc_clkgate u_access_gate (
@@ -597,6 +598,16 @@ module tsc_regs #(
     assign dropped_now = 3'(sample_dropped[0]) + 3'(sample_dropped[1])
                        + 3'(sample_dropped[2]) + 3'(sample_dropped[3]);
 
+    // perf_work comes combinationally from the merger, and the counter's carry
+    // does not fit behind it in one cycle, so it is counted a cycle late.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            perf_work_held <= 1'b0;
+        end else begin
+            perf_work_held <= perf_work;
+        end
+    end
+
     always_ff @(posedge clk_perf or negedge rst_n) begin
         if (!rst_n) begin
             perf_samples     <= 32'd0;
@@ -618,7 +629,7 @@ module tsc_regs #(
             perf_dropped     <= 16'd0;
         end else begin
             perf_samples     <= perf_samples + 32'(perf_sample);
-            perf_work_cycles <= perf_work_cycles + 32'(perf_work);
+            perf_work_cycles <= perf_work_cycles + 32'(perf_work_held);
             perf_frames      <= perf_frames + 16'(frame_done);
             perf_rescans     <= perf_rescans + 16'(rescan_event);
             perf_hops        <= perf_hops + 16'(hop_event);

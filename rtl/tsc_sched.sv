@@ -155,6 +155,8 @@ module tsc_sched #(
     logic       force_pending;
     logic       force_event;
 
+    logic [NUM_LANES-1:0] lane_mask;
+
     logic        collect_valid;
     logic        collect_started;
     logic        collect_listen;
@@ -186,32 +188,16 @@ module tsc_sched #(
 
     logic       clk_event;
     logic       clk_slot;
+    logic       clk_timer;
     logic       event_activity;
     logic       slot_activity;
+    logic       timer_activity;
 
     assign mode_stop   = (mode == 2'd0) || (mode == 2'd3);
     assign link_active = link_enable & ~link_reset;
     assign links_done  = &(link_done | ~link_active);
     assign work_idle   = !collect_valid && !next_valid && !descriptor_valid
                       && (readout_state == READOUT_IDLE) && (judge_state == JUDGE_IDLE);
-
-    // ------------------------------------------------------------------------
-    // Drive lane mask
-    // ------------------------------------------------------------------------
-    logic [NUM_LANES-1:0] lane_mask;
-
-    always_comb begin
-        for (int l = 0; l < NUM_LANES; l++) begin
-            lane_mask[l] = !frame_doze || (int'(drive_frequency[3:1]) == l);
-        end
-    end
-
-    // A doze frame accumulates the drive frequency alone
-    always_comb begin
-        for (int f = 0; f < 2 * NUM_LANES; f++) begin
-            frequency_enable[f] = !frame_doze || (int'(drive_frequency) == f);
-        end
-    end
 
     // ------------------------------------------------------------------------
     // Slot choice
@@ -303,10 +289,13 @@ module tsc_sched #(
     assign started_next    = slot_started && !started_collect && next_valid && !next_started;
     assign drop_collect    = link_reset[0] && collect_valid && (readout_state != READOUT_RUN);
 
-    // Every register below holds still while no slot is in flight and none
-    // is issued, advanced, timed out or dropped.
-    assign slot_activity = collect_valid || next_valid || issue_listen || issue_drive || advance_now
-                        || slot_timeout || link_reset[0] || !rst_n;
+    // The slot registers change only when a slot is issued, started,
+    // advanced or timed out, or while a link is in reset. The timers count
+    // through a started slot, so they have a gate of their own.
+    assign slot_activity  = issue_listen || issue_drive || advance_now || slot_started || slot_timeout
+                         || (|link_reset) || !rst_n;
+    assign timer_activity = collect_started || next_started || issue_listen || issue_drive || advance_now
+                         || !rst_n;
 
     // timeout after (N + 1) x 576 + 64 cycles
     assign sets_plus_one = collect_sets + 5'd1;
@@ -321,7 +310,6 @@ module tsc_sched #(
             collect_frequency    <= '0;
             collect_sets         <= '0;
             collect_sequence     <= '0;
-            collect_timer        <= '0;
             collect_timeout_sent <= 1'b0;
             collect_reset_hit    <= '0;
             next_valid           <= 1'b0;
@@ -330,16 +318,9 @@ module tsc_sched #(
             next_frequency       <= '0;
             next_sets            <= '0;
             next_sequence        <= '0;
-            next_timer           <= '0;
             next_reset_hit       <= '0;
         end else begin
-            // timers and link resets seen during a slot
-            if (collect_started && (collect_timer != 14'h3FFF)) begin
-                collect_timer <= collect_timer + 14'd1;
-            end
-            if (next_started && (next_timer != 14'h3FFF)) begin
-                next_timer <= next_timer + 14'd1;
-            end
+            // link resets seen during a slot
             if (collect_started) begin
                 collect_reset_hit <= collect_reset_hit | (link_reset & link_enable);
             end
@@ -366,12 +347,10 @@ module tsc_sched #(
                 collect_frequency    <= next_frequency;
                 collect_sets         <= next_sets;
                 collect_sequence     <= next_sequence;
-                collect_timer        <= next_timer;
                 collect_timeout_sent <= 1'b0;
                 collect_reset_hit    <= next_reset_hit | (link_reset & link_enable & {4{next_started}});
                 next_valid           <= 1'b0;
                 next_started         <= 1'b0;
-                next_timer           <= '0;
                 next_reset_hit       <= '0;
             end
 
@@ -385,7 +364,6 @@ module tsc_sched #(
                     collect_frequency    <= drive_frequency;
                     collect_sets         <= slot_sets;
                     collect_sequence     <= issue_sequence;
-                    collect_timer        <= '0;
                     collect_timeout_sent <= 1'b0;
                     collect_reset_hit    <= '0;
                 end else begin
@@ -395,7 +373,6 @@ module tsc_sched #(
                     next_frequency <= drive_frequency;
                     next_sets      <= slot_sets;
                     next_sequence  <= issue_sequence;
-                    next_timer     <= '0;
                     next_reset_hit <= '0;
                 end
             end
@@ -407,6 +384,32 @@ module tsc_sched #(
                 if (readout_state != READOUT_RUN) begin
                     collect_valid   <= 1'b0;
                     collect_started <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // slot timers
+    always_ff @(posedge clk_timer or negedge rst_n) begin
+        if (!rst_n) begin
+            collect_timer <= '0;
+            next_timer    <= '0;
+        end else begin
+            if (collect_started && (collect_timer != 14'h3FFF)) begin
+                collect_timer <= collect_timer + 14'd1;
+            end
+            if (next_started && (next_timer != 14'h3FFF)) begin
+                next_timer <= next_timer + 14'd1;
+            end
+            if (advance_now) begin
+                collect_timer <= next_timer;
+                next_timer    <= '0;
+            end
+            if (issue_listen || issue_drive) begin
+                if (!collect_valid) begin
+                    collect_timer <= '0;
+                end else begin
+                    next_timer <= '0;
                 end
             end
         end
@@ -654,6 +657,7 @@ module tsc_sched #(
         end
     end
 
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_active   <= 1'b0;
@@ -732,6 +736,7 @@ module tsc_sched #(
     assign hop_now = decide && judge_listen && !frame_abandon && (judge_bad == 4'd0)
                   && slot_hop && !forced_frame;
 
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             drive_frequency    <= '0;
@@ -778,6 +783,41 @@ module tsc_sched #(
     end
 
     assign seeding = (seed_groups != 10'd0) || noise_seed_pending;
+
+    // ------------------------------------------------------------------------
+    // Lane copies of the drive frequency
+    // ------------------------------------------------------------------------
+    // Every lane decodes its mask and frequency enables from its own copies of
+    // drive_frequency and frame_doze, loaded exactly as the scheduler's, so that
+    // no register drives all lanes across the die. The keep attributes here
+    // and on the scheduler's registers stop synthesis from merging them again.
+    for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_drive
+        logic [3:0] lane_frequency;
+        logic       lane_doze;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                lane_frequency <= '0;
+                lane_doze      <= 1'b0;
+            end else begin
+                if (frame_begin && force_pending) begin
+                    lane_frequency <= drive_request;
+                end
+                if (hop_now) begin
+                    lane_frequency <= slot_hop_frequency;
+                end
+                if (frame_begin) begin
+                    lane_doze <= mode == 2'd2;
+                end
+            end
+        end
+
+        // A doze frame accumulates the drive frequency alone
+        assign lane_mask[l]              = !lane_doze || (int'(lane_frequency[3:1]) == l);
+        assign frequency_enable[2*l]     = !lane_doze || (int'(lane_frequency) == 2 * l);
+        assign frequency_enable[2*l + 1] = !lane_doze || (int'(lane_frequency) == 2 * l + 1);
+    end
 
     assign scheduler_idle = mode_stop && !frame_active && work_idle && !image_running && !base_busy;
 
@@ -879,8 +919,8 @@ module tsc_sched #(
         end
     end
 
-    // Registers that load only on scheduler events. Both gates are open in
-    // reset as well.
+    // Registers that load only on scheduler events. The event, slot and timer
+    // gates are open in reset as well.
     assign event_activity = issue_listen || issue_drive || readout_launch || frame_begin || frame_complete || decide
                          || !rst_n;
 
@@ -896,6 +936,13 @@ module tsc_sched #(
         .enable      (slot_activity),
         .test_enable (scan_en),
         .gated_clk   (clk_slot)
+    );
+
+    tsc_clkgate u_timer_gate (
+        .clk         (clk),
+        .enable      (timer_activity),
+        .test_enable (scan_en),
+        .gated_clk   (clk_timer)
     );
 
     assign clock_enable_link  = link_on | bist_run;
