@@ -11,6 +11,9 @@ SDC       := constraints/firefinch_func.sdc
 SDC_SHIFT := constraints/firefinch_shift.sdc
 LIBRARY   := flow/config.tcl flow/lib.tcl
 
+# Name of the run that the generated documents quote, as in runs/
+RUN       ?= the last build
+
 .PHONY: all synth lanes floorplan scan place cts hold route detail eco_shift eco finish views signoff picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case shift-capture shift-capture-case signal-layers signal-layers-case power-ratio power-ratio-case pinout pinout-case clock-tree clock-tree-case ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -255,9 +258,15 @@ clock-tree-case: $(FLOW)/finish.odb
 # Power and IR results page from the power-ratio folder and the sign-off
 # output, for the run named by RUN.  The case reads a power-ratio summary
 # without the slow corner's doze section.
-.PHONY: power-results power-results-case
+.PHONY: power-results power-results-case results
 power-results:
 	python3 flow/power_results.py --run "$(RUN)" --ratio build/power_ratio --signoff build/signoff/firefinch
+
+# The results document: power and IR drop, then timing, both from the
+# outputs of the run named by RUN.
+results: power-results
+	python3 flow/timing_summary.py --run "$(RUN)" --section 4 --signoff build/signoff/firefinch \
+	    --clock-tree build/clock_tree/clock_tree.json --output doc/results_timing.rst
 
 power-results-case:
 	@mkdir -p build/power_results_case
@@ -267,10 +276,10 @@ power-results-case:
 
 # The pinout of the finished database, which must keep the specification's
 # pad order.  The case swaps the first two link pads.
-PINOUT_RUN ?=
+PINOUT_RUN ?= $(RUN)
 
 pinout: $(FLOW)/finish.odb
-	python3 flow/pinout.py $(FLOW)/finish.odb --output doc/pinout.rst $(if $(PINOUT_RUN),--run $(PINOUT_RUN))
+	python3 flow/pinout.py $(FLOW)/finish.odb --output doc/pinout.rst $(if $(PINOUT_RUN),--run "$(PINOUT_RUN)")
 
 pinout-case: $(FLOW)/finish.odb
 	rm -f build/pinout_case.rst
@@ -301,6 +310,7 @@ signoff: $(FLOW)/finish.odb
 	$(MAKE) power-ratio power-ratio-case || status=1; \
 	$(MAKE) pinout pinout-case || status=1; \
 	$(MAKE) clock-tree clock-tree-case || status=1; \
+	$(MAKE) results || status=1; \
 	exit $$status
 
 clean:

@@ -563,16 +563,19 @@ CLOCK_BUFFER = re.compile(r"^clkbuf_(?:leaf_\d+|regs_\d+|\d+(?:_\d+)*(?:__f)?)_(
 ROOT_TREE = "clock root and always-on tree"
 LINK_TREE = "link gate branch"
 BALANCE = "clock balance chains"
+TRUNKS = "clock trunks and gate buffers"
 PHYSICAL = "fill, decap and antenna cells"
 UNASSIGNED = "not assigned"
 ROOT_NETS = {"clk", "core_clk", "core_clk_regs", "u_core.clk_root", "u_core.u_root_gate"}
-GATED = {"noise": "u_noise", "base": "u_base", "image": "u_image", "bist": "u_mbist", "link": LINK_TREE}
+GATED = {"noise": "u_noise", "base": "u_base", "image": "u_image", "frame": "u_image", "bist": "u_mbist", "link": LINK_TREE}
 UNIT_NAMES = ["u_drive", "u_merge", "u_noise", "u_sched", "u_base", "u_image", "u_spi", "u_regs", "u_mbist"]
 
 
 def unit_from_name(name):
     if name.startswith("clk_balance_"):
         return BALANCE
+    if name.startswith(("clk_trunk_", "clk_gate_out_", "clk_leaves_")):
+        return TRUNKS
     if re.match(r"(FILLER|ANTENNA|DECAP|TAP)_", name):
         return PHYSICAL
     match = CLOCK_BUFFER.match(name)
@@ -766,7 +769,7 @@ def print_table(title, rows):
 
 
 def unit_order(unit):
-    fixed = [ROOT_TREE, LINK_TREE, BALANCE]
+    fixed = [ROOT_TREE, TRUNKS, LINK_TREE, BALANCE]
     tail = ["u_core (own registers and resets)", PHYSICAL, UNASSIGNED]
     if unit in fixed:
         return (0, fixed.index(unit), unit)
