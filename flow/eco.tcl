@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] chains.tcl]
 
 set start [clock seconds]
 open_stage eco_shift
@@ -138,6 +139,7 @@ global_route -start_incremental
 # The smallest buffer is left out of the repair as well (run R3).
 set_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin $eco_setup_margin
+remove_buffer_chains $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 unset_case_analysis [get_ports test_mode]
 set eco_electrical_margin 20
