@@ -137,6 +137,15 @@ $(FLOW)/layout.png: $(FLOW)/$(PICTURE_STAGE).odb flow/picture.tcl flow/picture.p
 
 picture: $(FLOW)/layout.png
 
+# The README's picture, drawn from the finished GDS
+PICTURE_WIDTH := $(shell sed -n 's/^set picture_width *//p' flow/config.tcl)
+
+$(FLOW)/layout_gds.png: $(FLOW)/firefinch.gds flow/gds_picture.py $(LIBRARY)
+	klayout -zz -rd gds=$< -rd image=$@ -rd width=$(PICTURE_WIDTH) -r flow/gds_picture.py
+
+.PHONY: gds-picture
+gds-picture: $(FLOW)/layout_gds.png
+
 # ----------------------------------------------------------------------------
 # Lane sweep
 # ----------------------------------------------------------------------------
