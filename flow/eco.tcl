@@ -133,7 +133,10 @@ close $file
 # limits (run R5's sign-off found a lane 3 log register's D at 3.3 ns of slew
 # at the slow corner).  test_mode is released for the electrical repair, as
 # in the earlier stages.
-set eco_setup_margin 0.05
+# signoff extracts the slow corner with the rule set's maximum RC and the
+# kit's via resistances, and read run R5's ECO result 0.15 ns worse (-0.553
+# against -0.405 ns), so setup is repaired to that margin here.
+set eco_setup_margin 0.20
 set eco_hold_margin  0.05
 global_route -start_incremental
 # The smallest buffer is left out of the repair as well (run R3).
