@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] chains.tcl]
+source [file join [file dirname [info script]] clock_fanout.tcl]
 
 set start [clock seconds]
 open_stage eco_shift
@@ -14,6 +15,10 @@ read_sdc [file join $root constraints firefinch_func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
+# A scan flop may take its larger drive here: run R6's worst path started at
+# an sg13g2_sdfrbpq_1 driving 171 fF, which the repair could neither buffer
+# nor resize.
+unset_dont_use sg13g2_sdfrbpq_2
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -139,6 +144,7 @@ close $file
 set eco_setup_margin 0.20
 set eco_hold_margin  0.05
 global_route -start_incremental
+split_clock_fanout 8
 # The smallest buffer is left out of the repair as well (run R3).
 set_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -146,7 +152,11 @@ remove_buffer_chains $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 unset_case_analysis [get_ports test_mode]
 set eco_electrical_margin 20
-repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+# Nets longer than this are buffered along their length: run R6 left an
+# sg13g2_o21ai_1 driving 350 um across the I macro row at 3.4 ns of slew.
+set eco_max_wire 300
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin \
+    -max_wire_length $eco_max_wire
 set_case_analysis 0 [get_ports test_mode]
 legalize_changes $block $before
 log_time repair_timing $start
@@ -160,20 +170,25 @@ log_time detailed_route $start
 extract_routed
 
 # ----------------------------------------------------------------------------
-# Electrical repair on the extracted wires
+# Second round on the extracted wires
 # ----------------------------------------------------------------------------
 # Nets that the first round created had no wire while it repaired, and the
 # router detours some nets, so slew and capacitance are checked again on the
-# extraction, and a second round repairs and reroutes what misses.
+# extraction, and a second round repairs and reroutes what misses.  Setup is
+# repaired again there by sizing alone, because run R6's first round reached
+# +0.097 ns on its estimate and -0.333 ns once routed.
 remove_fillers
 set before [instance_states $block]
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin \
+    -max_wire_length $eco_max_wire
 set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
+repair_timing -hold -hold_margin $eco_hold_margin
 legalize_changes $block $before
 set cleared [clear_changed_wires $block $before {}]
-puts "ECO electrical round: $cleared nets rerouted"
+puts "ECO second round: $cleared nets rerouted"
 global_route -end_incremental
 if {$cleared} {
     route_changes [file join $build eco_drc.rpt]
@@ -182,7 +197,7 @@ if {$cleared} {
     filler_placement $fill_cells
     global_connect
 }
-log_time repair_electrical $start
+log_time second_round $start
 save_stage eco
 
 # ----------------------------------------------------------------------------
