@@ -9,6 +9,23 @@ open_stage eco
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+# cts.tcl gives each trunk buffer's output net the buffer's own name.  A SPEF
+# reader then takes the buffer's pin for a node of the net, and run R6's
+# sign-off found all 60 trunk nets with partial parasitics.  Each such net
+# takes a name of its own before any view is written.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "NETS $renamed nets named as an instance renamed"
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 set def_file [file join $build $design.def]
