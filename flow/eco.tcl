@@ -167,42 +167,19 @@ set threads 10
 set_thread_count $threads
 route_changes [file join $build eco_drc.rpt]
 log_time detailed_route $start
-extract_routed
 
-# ----------------------------------------------------------------------------
-# Second round on the extracted wires
-# ----------------------------------------------------------------------------
-# Nets that the first round created had no wire while it repaired, and the
-# router detours some nets, so slew and capacitance are checked again on the
-# extraction, and a second round repairs and reroutes what misses.  Setup is
-# repaired again there by sizing alone, because run R6's first round reached
-# +0.097 ns on its estimate and -0.333 ns once routed.
-remove_fillers
-set before [instance_states $block]
-global_route -start_incremental
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin \
-    -max_wire_length $eco_max_wire
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
-repair_timing -hold -hold_margin $eco_hold_margin
-legalize_changes $block $before
-set cleared [clear_changed_wires $block $before {}]
-puts "ECO second round: $cleared nets rerouted"
-global_route -end_incremental
-if {$cleared} {
-    route_changes [file join $build eco_drc.rpt]
-    extract_routed
-} else {
-    filler_placement $fill_cells
-    global_connect
-}
-log_time second_round $start
+# The database is written before the extraction, which drops the router's
+# patches from the wires: run R6's ECO extracted before its second round and
+# saved afterwards, and sign-off's routing check found 19,497 Min_Area
+# markers.  That second round, which needed the extraction in the same
+# session, is left out: in run R6 it inserted 2 buffers, and sign-off still
+# found the same slew and capacitance misses.
 save_stage eco
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 check_antennas -report_file [file join $build eco_antennas.rpt]
+extract_routed
 report_stage_timing eco
 log_time eco $start
