@@ -4,7 +4,6 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] chains.tcl]
-source [file join [file dirname [info script]] clock_fanout.tcl]
 
 set start [clock seconds]
 open_stage eco_shift
@@ -15,10 +14,6 @@ read_sdc [file join $root constraints firefinch_func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
-# A scan flop may take its larger drive here: run R6's worst path started at
-# an sg13g2_sdfrbpq_1 driving 171 fF, which the repair could neither buffer
-# nor resize.
-unset_dont_use sg13g2_sdfrbpq_2
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -144,7 +139,6 @@ close $file
 set eco_setup_margin 0.20
 set eco_hold_margin  0.05
 global_route -start_incremental
-split_clock_fanout 8
 # The smallest buffer is left out of the repair as well (run R3).
 set_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -152,11 +146,7 @@ remove_buffer_chains $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 unset_case_analysis [get_ports test_mode]
 set eco_electrical_margin 20
-# Nets longer than this are buffered along their length: run R6 left an
-# sg13g2_o21ai_1 driving 350 um across the I macro row at 3.4 ns of slew.
-set eco_max_wire 300
-repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin \
-    -max_wire_length $eco_max_wire
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 set_case_analysis 0 [get_ports test_mode]
 legalize_changes $block $before
 log_time repair_timing $start
@@ -167,19 +157,37 @@ set threads 10
 set_thread_count $threads
 route_changes [file join $build eco_drc.rpt]
 log_time detailed_route $start
+extract_routed
 
-# The database is written before the extraction, which drops the router's
-# patches from the wires: run R6's ECO extracted before its second round and
-# saved afterwards, and sign-off's routing check found 19,497 Min_Area
-# markers.  That second round, which needed the extraction in the same
-# session, is left out: in run R6 it inserted 2 buffers, and sign-off still
-# found the same slew and capacitance misses.
+# ----------------------------------------------------------------------------
+# Electrical repair on the extracted wires
+# ----------------------------------------------------------------------------
+# Nets that the first round created had no wire while it repaired, and the
+# router detours some nets, so slew and capacitance are checked again on the
+# extraction, and a second round repairs and reroutes what misses.
+remove_fillers
+set before [instance_states $block]
+global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+set_case_analysis 0 [get_ports test_mode]
+legalize_changes $block $before
+set cleared [clear_changed_wires $block $before {}]
+puts "ECO electrical round: $cleared nets rerouted"
+global_route -end_incremental
+if {$cleared} {
+    route_changes [file join $build eco_drc.rpt]
+    extract_routed
+} else {
+    filler_placement $fill_cells
+    global_connect
+}
+log_time repair_electrical $start
 save_stage eco
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 check_antennas -report_file [file join $build eco_antennas.rpt]
-extract_routed
 report_stage_timing eco
 log_time eco $start
