@@ -745,10 +745,11 @@ these figures (make clock-tree).
      - Limit
      - Reason
    * - clk insertion delay
-     - at most 7.0 ns
-     - The clk pad stands on the west edge, about 2 mm from the root gate, which the edge reaches 2.3 ns after
-       the pad at the slow corner, and three gate levels with their trunks follow. Under 5% OCV the tree below
-       the root gate (at most 4.7 ns) then costs at most 0.47 ns of setup on paths between units.
+     - at most 7.5 ns
+     - The clk pad stands on the west edge, about 2 mm from the root gate, which the edge reaches about
+       2.6 ns after the pad at the slow corner, and three gate levels with their trunks follow. Under 5% OCV
+       the tree below the root gate (at most 4.9 ns) then costs at most 0.49 ns of setup on paths between
+       units, which the tree and route stages' setup margins take.
    * - clk skew within a gate group
      - at most 0.35 ns
      - A group's registers exchange short single-cycle paths, on which 0.35 ns at slow is 0.15 ns at fast
@@ -757,7 +758,7 @@ these figures (make clock-tree).
    * - clk skew over all leaves
      - at most 0.8 ns
      - The scheduler and the register file exchange single-cycle signals with every gated unit, and 0.8 ns on
-       those paths keeps the clock's whole loss (skew, 0.26 ns uncertainty and 0.47 ns of OCV) near 1.5 ns,
+       those paths keeps the clock's whole loss (skew, 0.26 ns uncertainty and 0.49 ns of OCV) near 1.5 ns,
        under a fifth of the period.
    * - skew of each link clock
      - at most 0.5 ns
