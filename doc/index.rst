@@ -31,3 +31,9 @@ in the following table, in the order in which a new reader takes them.
    * - Firefinch-TSC verification
      - verification.rst
      - bench runs, their results, mutants left alive and what was not run
+   * - Firefinch-TSC pinout
+     - pinout.rst
+     - all 66 pads with their place, cell, direction, drive and load, generated from the finished database
+   * - Firefinch-TSC results
+     - results.rst
+     - power by state, group and unit, static IR drop and timing by mode and corner, from one run

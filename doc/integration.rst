@@ -10,8 +10,9 @@ Firefinch-TSC is delivered as a complete die in IHP SG13G2, 4,607 x 2,192 um, wi
 pads, seal ring and fill. It sits beside four TDDI source drivers, takes their sample links, controls their
 drive slots and reports touches to the host over SPI. The core runs from one 1.2 V supply and the pad ring from
 a 3.3 V supply. The ports, registers and behaviour are specified in the interface specification, and the
-implementation in the specification. Figures marked R5 come from run R5 (runs/route-5.rst), the latest
-finished database, whose sign-off is not clean (section 9).
+implementation in the specification. Figures marked R5 come from run R5 (runs/route-5.rst) and those marked
+R6 from run R6 (runs/route-6.rst), the release's finished database, whose sign-off is not clean (section 9).
+The pad timing and the Liberty views have not been read again since run R5.
 
 1. Pinout
 =========
@@ -312,20 +313,20 @@ scan_out[3:0]         Chain outputs on the north edge, scan_out[0] to scan_out[3
 ---------------
 
 Chain i runs from scan_in[i] to scan_out[i] and shifts on the rising edge of clk at 20 MHz. The chains of
-run R5 are given in the following table (build/flow/scan_chains.txt).
+run R6 are given in the following table (build/flow/scan_chains.txt).
 
 =====  ========================  ======  ============  ==========
 Chain  Pads                      Flops   Shift stages  One load
 =====  ========================  ======  ============  ==========
-0      scan_in[0], scan_out[0]   2,956   2,956         147.8 us
-1      scan_in[1], scan_out[1]   2,956   2,956         147.8 us
-2      scan_in[2], scan_out[2]   2,955   2,955         147.75 us
-3      scan_in[3], scan_out[3]   2,955   2,954         147.7 us
+0      scan_in[0], scan_out[0]   2,980   2,980         149.0 us
+1      scan_in[1], scan_out[1]   2,980   2,980         149.0 us
+2      scan_in[2], scan_out[2]   2,980   2,980         149.0 us
+3      scan_in[3], scan_out[3]   2,979   2,978         148.9 us
 =====  ========================  ======  ============  ==========
 
 Chain 3 holds one falling-edge flop, which follows its predecessor by half a cycle and adds no shift stage.
 The macros and the first stage of each synchronizer are not in the chains. tests/scan_shift.py shifts a
-pattern through all four chains in a simulation of the finished netlist, and in run R5 all four passed.
+pattern through all four chains in a simulation of the finished netlist, and in run R6 all four passed.
 
 7.3 Memory BIST
 ---------------
@@ -372,20 +373,18 @@ The chip is not signed off. The limits that an integrator sees are given in the 
      - Back-to-back slots need the set starts of all four links within one window of 48 nibbles, because the
        backlog behind the readout must fit into each link's 32-entry FIFO. The set tags alone would allow 60
        nibbles (interface specification, section 3.2).
-   * - setup at the slow corner, R5
-     - -0.553 ns, 31 endpoints, -3.879 ns in all, in the functional and doze modes. Typical and fast are met.
-   * - shift hold, R5
-     - -0.749 ns at the slow corner on 4 clock-gate enables of the link FIFOs, and -0.443 ns at the fast
-       corner. The shift simulation of the finished netlist passes.
-   * - clock pins and electrical limits, R5
-     - Clock-pin slew 183 ps at the typical corner on 3 link FIFO entries (limit 150 ps). At the slow corner 15
-       pins are over their slew limit and 5 over their capacitance limit, at typical and fast one SRAM BIST
-       input over its slew limit.
-   * - DRC, R5
-     - 3 TM2.b markers at the supply pad straps. The kit's extra rules are not run.
+   * - setup at the slow corner, R6
+     - -0.441 ns, 16 endpoints, -3.205 ns in all, in the functional and doze modes, on clock-gate enables and a
+       lane's log registers. Typical (+1.233 ns) and fast (+1.516 ns) are met, and so is hold in every mode.
+   * - electrical limits, R6
+     - At the slow corner 10 pins over their slew limit and 4 over their capacitance limit; at every corner 10
+       clock drivers over the fanout limit of 8.
+   * - routing and DRC, R6
+     - The routing check's Min_Area markers on Metal2 to Metal4 and 7 Metal2 DRC markers (M2.a, M2.b), from the
+       ECO's reroute. The kit's extra rules are not run.
    * - output load
      - The 10 pF board load is above the output pad cells' Liberty limit, inside their delay tables.
    * - parasitics
      - One extraction for all corners (section 8).
 
-signoff/pending holds each miss with its figure, and runs/route-5.rst the diagnosis.
+signoff/pending holds each miss with its figure, and runs/route-6.rst the diagnosis.

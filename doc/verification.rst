@@ -144,40 +144,50 @@ the placed database of run P3 (commit 4fbd863) passed 20 of 20 as well.
 7. Not run
 ==========
 
-The clock-gated RTL of commit 3b7cb9e has passed the bench, coverage (99.32% of lines, 97.91% of branches),
-mutants (27 of 30, 16 of 20 with the bench's second link 0 reset), crossings, equivalence and structure,
-and tests/reset_x.py. Run R5 takes it through the routed flow (runs/route-5.rst).
+The RTL of commit e03cc20 has passed the bench, coverage (99.33% of lines, 98.04% of branches), mutants (27
+of 30, 16 of 20, with the same survivors as 3b7cb9e), crossings, equivalence and structure in run R6's
+sign-off, and tests/reset_x.py. Gate simulation of the final netlist passed 20 of 20 items there.
 
 8. Own checks
 =============
 
-Four checks of the project's own cover what signoff does not trace or measure. Their results are given in
-the following table.
+Checks of the project's own cover what signoff does not trace or measure. Their results on run R6's
+finished database are given in the following table.
 
 ===========================  ====================================================  ===============================
 Check                        Result                                                Failing case
 ===========================  ====================================================  ===============================
 tests/scan_shift.py          all four chains shift a random pattern at 20 MHz on   --break 2 fails chain 2
-                             the finished database of run R5 (2,954 to 2,956
+                             the finished database of run R6 (2,978 to 2,980
                              stages)
 tests/reset_x.py             no X or Z on drv_*, spi_miso, host_irq or scan_out    --drop-reset tsc_drvctl.drv_freq
                              after rst_n in a four-state Icarus run of the RTL     fails on drv_freq
-                             (5207127 and 3b7cb9e)
+                             (e03cc20, 4,345 samples)
 tests/signal_layers.py       no signal or clock wire above Metal5 in the routed    tests/cases/bad_signal_layer.def
-                             DEF (91,911 routed nets, run R5)                      fails
-tests/shift_capture.py       every scan flop's next state is SCD whenever SCE is   tests/cases/bad_scan_cell.lib
-                             1, and every SCE pin is fed from the scan_en pad      (select inverted) fails
-                             through buffers alone (11,822 flops, run R5)
+                             DEF (run R6)                                          fails
+tests/shift_capture.py       every scan flop's next state is SCD, and every clock  tests/cases/bad_scan_cell.lib
+                             gate's latch is set in each low phase, whenever SCE   (select inverted) and
+                             is 1, and every SCE pin is fed from the scan_en pad   tests/cases/bad_clock_gate.lib
+                             through buffers alone (11,919 flops, 201 gates, run   (test enable ignored) fail
+                             R6)
 tests/power_ratio.py         idle and doze power against full load, cells plus     idle and full-load activity
-                             SRAMs at the typical corner (section 9)               swapped fails
+                             SRAMs, judged at the slow corner (section 9)          swapped fails
+tests/clock_tree.py          insertion delay, skew and macro lead against the      a copy with one gate branch
+                             specification's clock tree targets; run R6 misses     delayed (make clock-tree-case)
+                             the skew targets (section 4.2 of the specification)   fails
+flow/pinout.py               the pad order of the finished database against the    two link pads swapped (make
+                             specification's (66 pads, run R6)                     pinout-case) fails
+flow/check_floorplan.py      outline, macros, pads, keep-outs, scan chains and     tests/cases/bad_floorplan.tcl
+                             layers of the placed database (92 items, run R6)      fails five ways
 ===========================  ====================================================  ===============================
 
 The scan simulation runs in Verilator with cells modelled from the kit's Liberty, so it has no unknown values
 and no delays, and it checks each chain's length and flops but not their order. The four-state run covers
 rst_n on the RTL only, and Icarus treats an unknown condition as false, which can hide an unknown. The shift
-proof is what the shift mode's false path for hold to the scan flops' D pins rests on. It reads the cells'
-functions from the typical Liberty and traces SCE through buffers only, so an inverter on the scan enable
-would fail it.
+proof is what the shift mode's false paths for hold to the scan flops' D pins and the clock gates' GATE pins
+rest on. It reads the cells' functions from the typical Liberty and traces SCE through buffers only, so an
+inverter on the scan enable would fail it. The memory BIST run of the bench covers all twelve macros, and
+signoff's gatesim runs it on the final netlist with the rest of the bench.
 
 9. Power ratios
 ===============
@@ -186,10 +196,12 @@ tests/power_ratio.py simulates the netlist with the bench's workload, idle and d
 cells from Liberty and the kit's SRAM models, and writes SAIF for one window of each state: three frames
 after the seeding one for full load (the bench's load_start_ns to load_end_ns), the time between frames after
 the host stops scanning for idle, and four doze frames for doze. OpenSTA then reports cells plus SRAMs at the
-typical corner with the netlist's SPEF and the func or doze SDC. Pads are printed but left out of the ratio.
-Glitches are not counted, since the simulation has no delays.
+slow corner, which judges the limits, and at the typical corner, with the netlist's SPEF and the func or doze
+SDC. Pads are printed but left out of the ratio. Glitches are not counted, since the simulation has no
+delays. Runs before R6 were reported at the typical corner only.
 
-The results are given in the following table. Full load is cells plus SRAMs at the typical corner.
+The results are given in the following table. Full load is cells plus SRAMs, at the typical corner unless
+the row says otherwise.
 
 ==================================  ============  ==========  ==========  ===============================
 Netlist                             Full load     Idle        Doze        Parasitics
@@ -197,8 +209,11 @@ Netlist                             Full load     Idle        Doze        Parasi
 run R3, final (RTL 5207127)         92.3 mW       23.95%      43.62%      SPEF of the finished database
 run R4, placed (RTL 3b7cb9e)        42.5 mW       4.84%       22.80%      placement estimate (estimate)
 run R5, final (RTL 3b7cb9e)         61.5 mW       8.53%       29.39%      SPEF of the finished database
+run R6, final, slow (RTL e03cc20)   51.6 mW       9.95%       28.84%      SPEF of the finished database
+run R6, final, typical              63.6 mW       9.88%       28.84%      SPEF of the finished database
 ==================================  ============  ==========  ==========  ===============================
 
 The RTL before the clock gates misses the limits of 12% and 30%. The clock-gated RTL meets both on the
-final netlist of run R5, doze with 0.61 points to spare. The placed netlist of run R4 had no clock tree and
-only estimated wires.
+final netlist of run R5, doze with 0.61 points to spare. With the frame and timer gates of e03cc20, run R6
+meets both at the slow corner, doze with 1.16 points to spare, which is short of the 2 points kept for later
+changes. The placed netlist of run R4 had no clock tree and only estimated wires.

@@ -230,6 +230,8 @@ def proof_of(reason):
 # Electrical
 # ----------------------------------------------------------------------------
 ELECTRICAL = re.compile(r"^(\d+) pins over; worst (\S+) ([-\d.e+]+) (ns|fF|pF)? ?\(at most ([-\d.e+]+)\)")
+# A passing item with no pin over its limit names no worst pin.
+NONE_OVER = re.compile(r"^0 pins over; worst\s*$")
 CLOCK_SLEW = re.compile(r"^([-\d.e+]+) ps \(at most ([-\d.e+]+)\), (\S+); (\d+) of (\d+) pins over")
 
 
@@ -243,10 +245,14 @@ def electrical_rows(report, modes, corners):
                 name = f"{kind}/{mode}/{corner}"
                 if name not in items:
                     fail(f"report.json: electrical has no item {name}")
-                match = ELECTRICAL.match(items[name]["text"])
-                if match is None:
-                    fail(f"report.json: cannot read electrical item {name}: '{items[name]['text']}'")
-                key = match.groups()
+                text = items[name]["text"]
+                match = ELECTRICAL.match(text)
+                if match is not None:
+                    key = match.groups()
+                elif NONE_OVER.match(text) and items[name]["status"] == "pass":
+                    key = ("0", "-", "-", None, "-")
+                else:
+                    fail(f"report.json: cannot read electrical item {name}: '{text}'")
                 seen.setdefault(key, []).append(mode)
             for (count, pin, value, unit, limit), listed in seen.items():
                 unit = unit or ""

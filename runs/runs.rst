@@ -11,7 +11,10 @@ the slow corner (1.08 V, 125 C) in the func mode; hold is not timed before the c
 of every mode and corner that the stage timed. The figures of runs R3 and R5 are signoff's, with its own
 extraction, and their DRC counts leave out the kit's pad markers; before run R3 the DRC column gives the
 detailed router's count. Run R4 stopped when the setup repair after global route failed. Run R5's hold figure
-is the shift mode's, at four or five clock-gate enables, and it ran the RTL of 3b7cb9e. Area is the
+is the shift mode's, at four or five clock-gate enables, and it ran the RTL of 3b7cb9e. Runs R6 and R7 ran
+the RTL of e03cc20. Run R6's stages ran the scripts of 041fe3a, its finish stage a second time; run R7 carried
+its build on from the shift-mode ECO with the ECO of 71b9ae6, whose own extraction gives its figures, and was
+stopped there. Run R6's hold figure is its sign-off's worst over every mode and corner. Area is the
 standard-cell area after synthesis. Run P2 ran the RTL of 5207127 with the flow of 5024c69 less its SPI port
 placement, which was not committed on its own.
 
@@ -27,4 +30,6 @@ R2     69985e0    detailed route  -1.244    -44.596    +0.019     0           0 
 R3     c74623f    sign-off        -1.588    -5.803     -0.084     0           851    1,172,048    route-3.rst
 R4     3b7cb9e    global route    -2.153    n/a        +0.043     n/a         n/a    1,168,616    route-4.rst
 R5     459057a    sign-off        -0.553    -3.879     -0.749     0           3      1,168,631    route-5.rst
+R6     041fe3a    sign-off        -0.441    -3.205     +0.068     0           7      1,175,564    route-6.rst
+R7     71b9ae6    ECO, stopped    -3.193    -187.597   -1.512     n/a         n/a    1,175,564    route-6.rst
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================

@@ -2,16 +2,18 @@ name,figure,value
 firefinch,bench_demod_msps,57.6
 firefinch,bench_hop_cycles,341
 firefinch,bench_image_cycles,1130
-firefinch,cell_area_um2,1.65629e+06
+firefinch,bench_load_end_ns,552537
+firefinch,bench_load_start_ns,162562
+firefinch,cell_area_um2,1.70084e+06
 firefinch,core_area_um2,5.61216e+06
 firefinch,die_area_um2,1.00985e+07
-firefinch,excepted_endpoints,16600
-firefinch,exceptions,25
-firefinch,hold_slack_ns,-0.748833
+firefinch,excepted_endpoints,16894
+firefinch,exceptions,26
+firefinch,hold_slack_ns,0.06798
 firefinch,max_delays_ns,8.68
 firefinch,period_ns,8.68
-firefinch,power_mw,52.9687
-firefinch,setup_slack_ns,-0.552687
-firefinch,synth_cells,67980
-firefinch,timed_endpoints,99822
-firefinch,wire_length_um,6.27627e+06
+firefinch,power_mw,64.9901
+firefinch,setup_slack_ns,-0.441473
+firefinch,synth_cells,68389
+firefinch,timed_endpoints,100606
+firefinch,wire_length_um,6.31262e+06

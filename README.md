@@ -6,59 +6,81 @@ eight frequencies in four demodulator lanes, keeps a noise spectrum per channel 
 frequency, tracks up to ten touches on the 48 x 30 electrode matrix and reports them to the host over SPI.
 The chip runs at 115.2 MHz and holds twelve SRAM macros inside a 66-pad ring.
 
-![Placed layout](doc/layout.png)
+![Finished layout](doc/layout.png)
 
-The picture shows the finished database of run R5 (RTL of commit 3b7cb9e, flow of commit 459057a): the pad
-ring with the 24 link pads on the south edge, the Q and I rows of accumulator macros with the lane logic
-between them, and the north row of single-port macros.
+The picture is drawn from the GDS of run R6 (flow/gds_picture.py): the seal ring, the pad ring with its 66
+bond pads (the 24 link pads on the south edge), the north row of single-port macros and the two rows of
+two-port accumulator macros, and the TopMetal1 and TopMetal2 core ring and mesh over the standard-cell area.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its build inputs are those of commit 041fe3a, and its
+figures come from run R6, which rebuilt the chip in a fresh clone from an empty build folder with the RTL of
+e03cc20 and ran `make signoff` on it (runs/route-6.rst says where the run was restarted and which stage ran
+again). Release 1.0 is not signed off: signoff reads SIGNOFF OPEN with routing, drc, slack and electrical
+open, and the project's clock-tree check misses its skew targets.
 
 ## Targets and results
 
-The targets of the specification against the measured results are given in the following table. Figures
-name the run and commit that made them; runs/ holds the records. Run R5 took the clock-gated RTL of commit
-3b7cb9e with the flow of commit 459057a to a GDS with seal ring and fill, and its sign-off ran with
-`make signoff` on that build.
+The targets of the specification against the measured results of run R6 are given in the following table.
+Figures name the check or script that made them; runs/ holds the records, and doc/results.rst gives the
+power, IR drop and timing in full.
 
-| Target | Limit | Result | Run, commit |
+| Target | Limit | Result (run R6) | Check |
 |---|---|---|---|
-| Demodulation throughput | at least 57.6 MS/s | 57.6 MS/s (bench_demod_msps) | signoff bench, R5 |
-| Hop latency, listen slot to drv_freq | at most 384 clk cycles | 341 (bench_max_hop_cycles) | signoff bench, R5 |
-| Image engine, one frame | at most 1,600 clk cycles | 1,130 (bench_max_image_cycles) | signoff bench, R5 |
-| Setup, func and doze, every corner, extracted | met | slow: -0.553 ns, TNS -3.879 ns on 31 endpoints (missed); typical and fast met | signoff slack, R5, 459057a |
-| Hold, func and doze, every corner | met | met | signoff slack, R5 |
-| Setup and hold, shift | met | setup met; hold -0.749 ns at slow on 4 clock-gate enables of the link FIFOs (missed) | signoff slack, R5 |
-| Slew, capacitance, fanout | within limits | at slow 15 slew and 5 capacitance pins over, at typical and fast 1 slew pin (missed) | signoff electrical, R5 |
-| Clock-pin slew at typical | at most 150 ps | 183 ps on 3 link FIFO entries (missed) | signoff clocks, R5 |
-| Routing, antennas | clean | 0 router violations, 0 antenna nets, no short | signoff routing and antenna, R5 |
-| DRC on the GDS with seal ring and fill | clean | 3 TM2.b markers at supply pad straps (missed); density met (Metal2 43.3%, lowest window above 25%); the kit's pad markers (Pad.fR) not counted, extra rules not run | signoff drc, R5 |
-| LVS | clean | clean | signoff lvs, R5 |
-| Static IR drop at full load | at most 1.6% | 0.24% on VDD, 0.21% on VSS, fed at the ten core pads | signoff ir, R5 |
-| Full-load power, typical | (no limit) | 52.97 mW, pads included | signoff power, R5 |
-| Idle power | at most 12% of full load | 8.53% of 61.52 mW (cells and SRAMs, final netlist and SPEF) | tests/power_ratio.py, R5 |
-| Doze power | at most 30% of full load | 29.39% | tests/power_ratio.py, R5 |
-| Size | about 32,000 cells (estimate) | 67,980 logic cells, 1,168,631 um2 | R5, RTL 3b7cb9e |
-| Starting core utilization | 53% | 53.0% outline, 57.9% placed | R5 |
-| Line and branch coverage | at least 90% | 99.32% of lines, 97.99% of branches | signoff coverage, R5 |
-| Gate simulation, synthesized and final netlists | every run passes | 20 of 20 items | signoff gatesim, R5 |
-| Scan shift through four chains at 20 MHz | every chain | 4 of 4 chains pass on the finished database (2,954 to 2,956 stages) | tests/scan_shift.py, R5 |
-| No unknown control output after reset (four-state) | none | none | tests/reset_x.py, R5 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants, R5 |
+| Demodulation throughput | at least 57.6 MS/s | 57.6 MS/s | signoff bench |
+| Hop latency, listen slot to drv_freq | at most 384 clk cycles | 341 | signoff bench |
+| Image engine, one frame | at most 1,600 clk cycles | 1,130 | signoff bench |
+| Setup, func and doze, every corner, extracted | met | slow: -0.441 ns, TNS -3.205 ns on 16 clock-gate enable and log endpoints (missed); typical +1.233 ns, fast +1.516 ns | signoff slack |
+| Hold, every mode and corner | met | met; worst +0.068 ns (fast corner) | signoff slack |
+| Setup, shift | met | setup +1.184 ns at slow; hold met (see the row above) | signoff slack |
+| Slew, capacitance, fanout | within limits | slow: 10 slew and 4 capacitance pins over; every corner: 10 clock drivers over the fanout limit of 8 (missed) | signoff electrical |
+| Clock-pin slew at typical | at most 150 ps | 110.9 ps | signoff clocks |
+| Routing, antennas | clean | 0 antenna nets and no open or short; 15,464 Metal2, 2,734 Metal3 and 1,299 Metal4 Min_Area markers and 14 Metal2 spacing markers (missed: the ECO extracts before it saves, which drops the router's patches) | signoff routing and antenna |
+| DRC on the GDS with seal ring and fill | clean | 7 Metal2 markers, M2.a 2 and M2.b 5 (missed); no TM2.b; density met; the kit's pad markers (Pad.fR) not counted, extra rules not run | signoff drc |
+| LVS | clean | clean | signoff lvs |
+| Static IR drop at full load | at most 1.6% | 0.29% (3.51 mV) at 64.99 mW, fed at the core pads | signoff ir |
+| Full-load power, typical, pads included | (no limit) | 64.99 mW over the bench's full-load window, 1.92 mW of it in the pads | signoff power |
+| Idle power, slow corner | at most 12% of full load | 9.95% of 51.65 mW (typical 9.88% of 63.63 mW) | tests/power_ratio.py |
+| Doze power, slow corner | at most 30% of full load | 28.84% (typical 28.84%); 1.16 points to spare, short of the 2 aimed at | tests/power_ratio.py |
+| Die area | at most 10,098,544 um2 | 10,098,544 um2 (4,607 x 2,192 um) | signoff goals |
+| Size | about 32,000 cells (estimate) | 68,335 logic cells, 1,175,564 um2 after synthesis | signoff size |
+| Starting core utilization | 53% | 53.1% outline, 58.1% placed | flow/check_floorplan.py |
+| Line and branch coverage | at least 90% | 99.33% of lines, 98.04% of branches | signoff coverage |
+| Gate simulation, synthesized and final netlists | every run passes | 20 of 20 items, the BIST run over all twelve macros among them | signoff gatesim |
+| Scan shift through four chains at 20 MHz | every chain | 4 of 4 chains on the final netlist (2,978 to 2,980 stages) | tests/scan_shift.py |
+| No unknown control output after reset (four-state) | none | none | tests/reset_x.py |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants |
+| Clock trees (specification, section 4.2) | insertion at most 7.5 ns; skew at most 0.35 ns in a group, 0.8 ns over clk, 0.5 ns a link clock; macro lead 0.5 to 1.0 ns | insertion 6.399 ns and leads 0.519 to 0.865 ns (met); skew 1.371 ns over clk, 0.659 ns worst group, 1.215 ns worst link clock (missed) | tests/clock_tree.py |
 
 ## Status
 
-The design is not signed off. Run R5 took the full-size chip with its clock gates through clock trees
-balanced per gate, shift-mode hold repair, routing, an ECO, the GDS with seal ring and fill, and
-`make signoff`. Every miss stands in signoff/pending with its figure, and runs/route-5.rst has the
-diagnosis. The remaining setup misses are the performance counter's carry, the lanes' stage-1 sample
-registers fed by drive_frequency, the frame SRAMs' inputs and three clock-gate enables. The shift-mode misses
-are clock-gate enables, which no stage after placement repairs in that mode.
+The design is not signed off. Run R6 took the full-size chip with the frozen RTL's three setup fixes and two
+narrower clock gates through the shaped clock tree, routing, the shift-mode and functional ECOs and the GDS
+with seal ring and fill, and its sign-off reads SIGNOFF OPEN (24 checks passed; routing, drc, slack and electrical open). Closed against run R5: the shift-mode hold
+misses (a proved hold false path to the clock gates' GATE pins, and shift hold repaired on the routed
+database), the TM2.b markers at the pad straps, clock-pin slew, the performance counter's carry, the lanes'
+drive_frequency fanout and the frame SRAM inputs, the clk insertion delay (8.19 to 6.40 ns at slow) and the
+power window. Open, each in signoff/pending with its figure: setup at slow on clock-gate enables (-0.441 ns),
+the slew, capacitance and clock fanout misses, the routing check's Min_Area markers (the ECO extracts before
+it saves), 7 Metal2 DRC markers from the ECO's reroute, and the clock-tree skew targets. runs/route-6.rst has the causes and the next steps,
+and run R7 there records an ECO that was tried and not kept.
 
 The kit's extra DRC rules are not run: on this die they took over 1 h 38 min in run R3 without finishing,
-and the configuration leaves them out as a release of this size does (decks.extra_rules).
+and the configuration leaves them out as signoff's setting for a release of this size does
+(decks.extra_rules).
 
 signoff's routing check counts the 52 signal ports on the bond pads' TopMetal2 as nets above Metal5. That
-item stays open as a fault of the check's reading of a pad ring, and tests/signal_layers.py stands in for
-it: no signal or clock wire of the routed DEF lies above Metal5.
+item stays open as a fault of the check's reading of a pad ring ('tool:' row in signoff/pending), and
+tests/signal_layers.py stands in for it: no signal or clock wire of the routed DEF lies above Metal5.
+
+## Rebuild
+
+`make signoff RUN=<name>` in a fresh clone with an empty build/ (a link to a cache folder serves) rebuilds
+every stage from synthesis to the GDS with seal ring and fill, writes the hand-off views, runs `signoff run
+signoff/firefinch.toml -D stage=finish` and the project's own checks, and writes doc/pinout.rst and the
+results documents from that build. Run R6 took about 2 h 40 min of stage and sign-off time on four threads a stage (ten for the detailed
+route and the ECO's routing). Each stage is redone only when the content of its inputs changes.
 
 ## Use
 
@@ -72,11 +94,14 @@ KLayout, Python 3, GNU make, the IHP SG13G2 kit in `$PDK_ROOT` and the flow scri
 | `make model` | the reference model's unit tests |
 | `make bench` | `signoff run signoff/firefinch.toml --only design,bench` |
 | `make place` | synthesis, floorplan, pad ring, macros, power grid, scan and placement |
-| `make finish` | the stages after placement: clock trees, shift-mode hold repair, global route, detailed route, ECO, then the GDS with seal ring and fill, the abstract LEF, the netlist and the SPEF |
-| `make views` | one Liberty timing view of the finished chip for each corner, and the SDC as read |
-| `make signoff` | the full sign-off on the finished database and GDS, then the project's own checks on it |
-| `make power-ratio` | idle and doze power against full load on the final netlist with its SPEF |
-| `make shift-capture` | the proof behind the shift mode's false path to the scan flops' D pins |
+| `make finish` | the stages after placement: clock trees, shift-mode hold repair, global route, detailed route, the shift-mode and functional ECOs, then the GDS with seal ring and fill, the abstract LEF, the netlist and the SPEF |
+| `make views` | the hand-off views of the finished chip (section below) |
+| `make signoff RUN=<name>` | the views, the full sign-off on the finished database and GDS, the project's own checks, and the pinout and results documents |
+| `make power-ratio` | idle and doze power against full load on the final netlist with its SPEF, judged at the slow corner |
+| `make clock-tree` | insertion delay, skew and macro lead of the finished clock trees against the specification's targets |
+| `make pinout`, `make results RUN=<name>` | doc/pinout.rst from the finished database, and doc/results_power.rst and doc/results_timing.rst from the run's outputs |
+| `make gds-picture` | the layout picture from the finished GDS |
+| `make shift-capture` | the proof behind the shift mode's hold false paths to the scan flops' D pins and the clock gates' GATE pins |
 | `make signal-layers` | no signal or clock wire of the routed DEF above Metal5, in place of signoff's top_layer item |
 | `make check` | the floorplan and scan target check on the placed database |
 | `make early` | signoff's early check of constraints on the placed database |
@@ -87,7 +112,7 @@ Each of the project's own checks has a `-case` target that shows it failing on a
 
 `make ci` runs, in order, the flow through placement, the floorplan check and its failing case
 (tests/cases/bad_floorplan.tcl), signoff's early check, the placement, macro and grid checks, the shift-mode
-proof and its failing case (tests/cases/bad_scan_cell.lib), the four-state reset check and its failing case,
+proof and its failing cases (tests/cases/bad_scan_cell.lib, tests/cases/bad_clock_gate.lib), the four-state reset check and its failing case,
 and `signoff run signoff/firefinch.toml --only lock,design,bench,coverage,mutants`. Build output goes to build/, which
 may be a link to a cache folder. CI judges the placed database; `make signoff` passes `-D stage=finish` so that
 signoff reads the finished one.
