@@ -37,7 +37,7 @@ inputs_hold      := flow/hold.tcl $(LIBRARY) $(FLOW)/cts.odb $(SDC_SHIFT)
 inputs_route     := flow/route.tcl flow/chains.tcl $(LIBRARY) $(FLOW)/hold.odb $(SDC)
 inputs_detail    := flow/detail.tcl $(LIBRARY) $(FLOW)/route.odb $(SDC)
 inputs_eco_shift := flow/eco_shift.tcl $(LIBRARY) $(FLOW)/detail.odb $(SDC_SHIFT)
-inputs_eco       := flow/eco.tcl flow/chains.tcl $(LIBRARY) $(FLOW)/eco_shift.odb $(SDC)
+inputs_eco       := flow/eco.tcl flow/chains.tcl flow/drivers.tcl flow/extract.tcl $(LIBRARY) $(FLOW)/eco_shift.odb $(SDC)
 inputs_finish    := flow/finish.tcl flow/stream.py flow/fill.py flow/metal_fill.py $(LIBRARY) $(FLOW)/eco.odb
 
 $(FLOW)/%.stamp: FORCE

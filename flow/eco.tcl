@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] chains.tcl]
+source [file join [file dirname [info script]] drivers.tcl]
 
 set start [clock seconds]
 open_stage eco_shift
@@ -14,6 +15,10 @@ read_sdc [file join $root constraints firefinch_func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
+# A scan flop may take its larger drive here: run R6's second worst path
+# started at an sg13g2_sdfrbpq_1 driving 270 fF, which the repair could
+# neither buffer nor resize.
+unset_dont_use sg13g2_sdfrbpq_2
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -110,12 +115,17 @@ proc route_changes {report} {
     }
 }
 
-proc extract_routed {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef [file join $::build eco.spef]
+# The saved stage is extracted in a session of its own (extract.tcl), which
+# keeps the router's patches in this one, and its parasitics are read here.
+proc extract_saved {stage} {
+    set log [file join $::build ${stage}_extract.log]
+    set ::env(EXTRACT_STAGE) $stage
+    if {[catch {exec openroad -no_init -no_splash -threads $::threads -exit -log $log \
+                    [file join $::root flow extract.tcl] > /dev/null 2>@1} message]} {
+        error "extraction of $stage failed, see $log: $message"
+    }
     foreach corner $::corner_names {
-        read_spef -corner $corner [file join $::build eco.spef]
+        read_spef -corner $corner [file join $::build $stage.spef]
     }
 }
 
@@ -139,6 +149,14 @@ close $file
 set eco_setup_margin 0.20
 set eco_hold_margin  0.05
 global_route -start_incremental
+# On the extracted wires repair_timing can resize cells but not buffer a
+# net (RSZ-0075 on every net it tried in run R6), so the weak drivers of
+# slow nets get their buffers first.  The driver's old net keeps its
+# extracted wire until it is routed again, so the repairs below read those
+# paths slower than they are: safe for setup, not for hold, which the
+# second round repairs on the extraction.
+set eco_slow_bound 1.2
+buffer_slow_drivers $eco_slow_bound sg13g2_buf_8 eco_drive
 # The smallest buffer is left out of the repair as well (run R3).
 set_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -157,33 +175,41 @@ set threads 10
 set_thread_count $threads
 route_changes [file join $build eco_drc.rpt]
 log_time detailed_route $start
-extract_routed
+
+save_stage eco
+extract_saved eco
 
 # ----------------------------------------------------------------------------
-# Electrical repair on the extracted wires
+# Second round on the extracted wires
 # ----------------------------------------------------------------------------
-# Nets that the first round created had no wire while it repaired, and the
-# router detours some nets, so slew and capacitance are checked again on the
-# extraction, and a second round repairs and reroutes what misses.
+# The first round repaired on stale wires: a net whose loads went to a new
+# buffer kept its whole extracted wire, and new nets had none.  With its
+# routes extracted, what still misses hold or an electrical limit is
+# repaired and rerouted.  Without this round, run R8 (this ECO tried on run
+# R6's database) missed hold by 19 ps at the fast corner, on a link 3 FIFO
+# register whose data came through a new driver buffer.
 remove_fillers
 set before [instance_states $block]
 global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+mend_hold_endpoints $hold_mend_cell eco_mend
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 set_case_analysis 0 [get_ports test_mode]
 legalize_changes $block $before
 set cleared [clear_changed_wires $block $before {}]
-puts "ECO electrical round: $cleared nets rerouted"
+puts "ECO second round: $cleared nets rerouted"
 global_route -end_incremental
 if {$cleared} {
     route_changes [file join $build eco_drc.rpt]
-    extract_routed
+    save_stage eco
+    extract_saved eco
 } else {
     filler_placement $fill_cells
     global_connect
+    save_stage eco
 }
-log_time repair_electrical $start
-save_stage eco
+log_time second_round $start
 
 # ----------------------------------------------------------------------------
 # Reports

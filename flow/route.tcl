@@ -13,6 +13,9 @@ read_sdc [file join $root constraints firefinch_func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
+# A scan flop may take its larger drive in the repairs from here on (run
+# R6: an sg13g2_sdfrbpq_1 drove 270 fF on the second worst path).
+unset_dont_use sg13g2_sdfrbpq_2
 
 # ----------------------------------------------------------------------------
 # Routing resources
