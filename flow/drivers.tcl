@@ -17,45 +17,67 @@
 # slews, written to the report.  (A design-wide set_max_transition would
 # stay in force for the repairs after it: a looser one set afterwards does
 # not lift it.)
-proc slow_pins {bound report} {
-    sta::worst_slack_cmd max
-    set file [open $report w]
-    set pins {}
-    foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+proc over_bound {pins bound file} {
+    set over {}
+    foreach pin $pins {
         set slew [get_property $pin slew_max]
         if {![string is double -strict $slew]} {
-            close $file
             error "no slew at [get_full_name $pin]: '$slew'"
         }
         if {$slew > $bound} {
-            lappend pins [get_full_name $pin]
+            lappend over $pin
             puts $file [format "%-60s %.3f" [get_full_name $pin] $slew]
         }
+    }
+    return $over
+}
+
+# The SRAMs' input pins have their own, tighter limit (0.595 ns at slow):
+# run R8's sign-off found an A_REN at 0.602 ns behind an sg13g2_nor2_1 whose
+# input slew was 0.83 ns, which the ECO's extraction had read at 0.539 ns.
+# Their nets are taken at the second bound.
+proc slow_pins {bound macro_bound report} {
+    sta::worst_slack_cmd max
+    set file [open $report w]
+    set outputs [get_pins -hierarchical -filter "direction == output" *]
+    set macro_inputs {}
+    foreach master $::sram_masters {
+        foreach pin [get_pins -of_objects [get_cells -quiet -filter "ref_name == $master" *] -filter "direction == input"] {
+            # clock pins belong to the clock tree
+            if {![string match *CLK [get_property $pin lib_pin_name]]} {
+                lappend macro_inputs $pin
+            }
+        }
+    }
+    if {[catch {
+        set pins [concat [over_bound $outputs $bound $file] [over_bound $macro_inputs $macro_bound $file]]
+    } message]} {
+        close $file
+        error $message
     }
     close $file
     return $pins
 }
 
-proc buffer_slow_drivers {bound cell prefix} {
+proc buffer_slow_drivers {bound macro_bound cell prefix} {
     set block [ord::get_db_block]
     set strong {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
+    # The database's nets, by their own (escaped) names: a name read back
+    # from the timer loses its escapes and is not found by findNet.
     set nets [dict create]
-    foreach name [slow_pins $bound [file join $::build ${prefix}_pins.rpt]] {
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            # top-level ports
+    foreach pin [slow_pins $bound $macro_bound [file join $::build ${prefix}_pins.rpt]] {
+        set sta_net [get_nets -quiet -of_objects $pin]
+        if {$sta_net eq ""} {
             continue
         }
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} {
-            dict set nets [get_full_name $net] 1
+        set net [sta::sta_to_db_net $sta_net]
+        if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
         }
     }
     set made 0
-    foreach name [dict keys $nets] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
-            || [llength [$net getBTerms]]} {
+    dict for {name net} $nets {
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
             continue
         }
         set driver ""
@@ -83,6 +105,6 @@ proc buffer_slow_drivers {bound cell prefix} {
             -buffer_name ${prefix}_$made -net_name ${prefix}_$made
         incr made
     }
-    puts "DRIVERS $made nets over [format %.2f $bound] ns of slew at the slow corner buffered beside their drivers with $cell"
+    puts "DRIVERS $made of [dict size $nets] nets over [format %.2f $bound] ns of slew at the slow corner buffered beside their drivers with $cell"
     return $made
 }

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] chains.tcl]
 source [file join [file dirname [info script]] drivers.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
 
 set start [clock seconds]
 open_stage eco_shift
@@ -32,103 +33,6 @@ foreach corner $corner_names {
 }
 report_stage_timing eco_before
 
-# ----------------------------------------------------------------------------
-# Placement before the repair
-# ----------------------------------------------------------------------------
-proc instance_states {block} {
-    set states {}
-    foreach inst [$block getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    return $states
-}
-
-# Only new and resized cells may move, so every other cell is locked while
-# they are legalized.  Macros, pads and other fixed cells keep their status;
-# run R3 had turned them to PLACED here.
-proc legalize_changes {block before} {
-    set unchanged {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend unchanged $inst
-        }
-    }
-    detailed_placement
-    foreach inst $unchanged {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# The router keeps the wires of every net it finds routed, so each net that
-# touches a new, resized or moved cell loses its wires first.
-proc clear_changed_wires {block before extra} {
-    set names $extra
-    dict for {name state} [instance_states $block] {
-        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-            lappend names $name
-        }
-    }
-    set changed {}
-    foreach name $names {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set changed [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $changed {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    return [dict size $changed]
-}
-
-# Detailed routing of the cleared nets, then diodes for the few nets whose
-# detailed routes break the antenna ratio, for at most three rounds
-proc route_changes {report} {
-    filler_placement $::fill_cells
-    global_connect
-    check_placement
-    set route_args [list -output_drc $report -droute_end_iter $::route_end_iteration -verbose 1]
-    detailed_route {*}$route_args
-    for {set round 0} {$round < 3} {incr round} {
-        set violations [check_antennas]
-        puts "ANTENNA round $round: $violations nets"
-        if {!$violations} {
-            break
-        }
-        remove_fillers
-        repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_margin
-        filler_placement $::fill_cells
-        global_connect
-        detailed_route {*}$route_args
-    }
-}
-
-# The saved stage is extracted in a session of its own (extract.tcl), which
-# keeps the router's patches in this one, and its parasitics are read here.
-proc extract_saved {stage} {
-    set log [file join $::build ${stage}_extract.log]
-    set ::env(EXTRACT_STAGE) $stage
-    if {[catch {exec openroad -no_init -no_splash -threads $::threads -exit -log $log \
-                    [file join $::root flow extract.tcl] > /dev/null 2>@1} message]} {
-        error "extraction of $stage failed, see $log: $message"
-    }
-    foreach corner $::corner_names {
-        read_spef -corner $corner [file join $::build $stage.spef]
-    }
-}
-
 remove_fillers
 set before [instance_states $block]
 set file [open [file join $build eco_shift_changed.txt]]
@@ -155,8 +59,9 @@ global_route -start_incremental
 # extracted wire until it is routed again, so the repairs below read those
 # paths slower than they are: safe for setup, not for hold, which the
 # second round repairs on the extraction.
-set eco_slow_bound 1.2
-buffer_slow_drivers $eco_slow_bound sg13g2_buf_8 eco_drive
+set eco_slow_bound  1.2
+set eco_macro_bound 0.45
+buffer_slow_drivers $eco_slow_bound $eco_macro_bound sg13g2_buf_8 eco_drive
 # The smallest buffer is left out of the repair as well (run R3).
 set_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -191,11 +96,13 @@ extract_saved eco
 remove_fillers
 set before [instance_states $block]
 global_route -start_incremental
+# repair_design stopped here in run R8 (RSZ-0074: no tree from the global
+# routes of a routed net), so the drivers that are still slow on the
+# extraction get their buffers as in the first round, ahead of the hold
+# repair.
+buffer_slow_drivers $eco_slow_bound $eco_macro_bound sg13g2_buf_8 eco_drive2
 repair_timing -hold -hold_margin $eco_hold_margin
 mend_hold_endpoints $hold_mend_cell eco_mend
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-set_case_analysis 0 [get_ports test_mode]
 legalize_changes $block $before
 set cleared [clear_changed_wires $block $before {}]
 puts "ECO second round: $cleared nets rerouted"
