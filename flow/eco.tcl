@@ -99,8 +99,13 @@ global_route -start_incremental
 # repair_design stopped here in run R8 (RSZ-0074: no tree from the global
 # routes of a routed net), so the drivers that are still slow on the
 # extraction get their buffers as in the first round, ahead of the hold
-# repair.
-buffer_slow_drivers $eco_slow_bound $eco_macro_bound sg13g2_buf_8 eco_drive2
+# repair.  Each such buffer makes its driver's old net stale for the hold
+# repair that follows, and in run R8 the 90 nets buffered here left hold
+# misses of up to 58 ps after routing; so this round takes only nets near
+# the Liberty limits (2.507 ns at slow; 0.595 ns at the SRAM inputs).
+set eco_slow_limit_bound  2.0
+set eco_macro_limit_bound 0.5
+buffer_slow_drivers $eco_slow_limit_bound $eco_macro_limit_bound sg13g2_buf_8 eco_drive2
 repair_timing -hold -hold_margin $eco_hold_margin
 mend_hold_endpoints $hold_mend_cell eco_mend
 legalize_changes $block $before
