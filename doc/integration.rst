@@ -11,7 +11,7 @@ pads, seal ring and fill. It sits beside four TDDI source drivers, takes their s
 drive slots and reports touches to the host over SPI. The core runs from one 1.2 V supply and the pad ring from
 a 3.3 V supply. The ports, registers and behaviour are specified in the interface specification, and the
 implementation in the specification. Figures marked R5 come from run R5 (runs/route-5.rst) and those marked
-R6 from run R6 (runs/route-6.rst), the release's finished database, whose sign-off is not clean (section 9).
+R9 from run R9 (runs/route-9.rst), the release's finished database, whose sign-off is not clean (section 9).
 The pad timing and the Liberty views have not been read again since run R5.
 
 1. Pinout
@@ -90,19 +90,20 @@ IOVSS   2      sg13g2_IOPadIOVss    0 V                           as IOVDD
 
 Four VDD and VSS pairs lie in the lower halves of the west and east edges, next to the demodulator lanes, and
 the fifth pair is at the middle of the north edge. Every core supply pad must be bonded, because the IR-drop
-budget (specification, section 8.3) assumes all ten. The supply figures of run R5 are given in the following
+budget (specification, section 8.3) assumes all ten. The supply figures of run R9 are given in the following
 table.
 
 ==================================================  ============================================================
-Quantity                                            Run R5
+Quantity                                            Run R9
 ==================================================  ============================================================
-full-load power, typical corner, pads included      52.97 mW, of which 0.91 mW in the pads (signoff power)
-static IR drop at full load, fed at the ten pads    0.24% on VDD, 0.21% on VSS, limit 1.6% (signoff ir)
-idle power, cells and SRAMs, slow corner            8.53% of the full load of 61.52 mW (tests/power_ratio.py)
-doze power, cells and SRAMs, slow corner            29.39% of full load (tests/power_ratio.py)
+full-load power, typical corner, pads included      65.16 mW, of which 1.93 mW in the pads (signoff power, over
+                                                    the bench's full-load window)
+static IR drop at full load, fed at the ten pads    0.29% on VDD, 0.25% on VSS, limit 1.6% (signoff ir)
+idle power, cells and SRAMs, slow corner            9.93% of the full load of 51.78 mW (tests/power_ratio.py)
+doze power, cells and SRAMs, slow corner            28.82% of full load (tests/power_ratio.py)
 ==================================================  ============================================================
 
-The full-load power of 52.97 mW corresponds to about 44 mA at 1.2 V.
+The full-load power of 65.16 mW corresponds to about 54 mA at 1.2 V.
 
 3. Power-up and reset
 =====================
@@ -313,7 +314,7 @@ scan_out[3:0]         Chain outputs on the north edge, scan_out[0] to scan_out[3
 ---------------
 
 Chain i runs from scan_in[i] to scan_out[i] and shifts on the rising edge of clk at 20 MHz. The chains of
-run R6 are given in the following table (build/flow/scan_chains.txt).
+run R9 are given in the following table (build/flow/scan_chains.txt).
 
 =====  ========================  ======  ============  ==========
 Chain  Pads                      Flops   Shift stages  One load
@@ -326,7 +327,7 @@ Chain  Pads                      Flops   Shift stages  One load
 
 Chain 3 holds one falling-edge flop, which follows its predecessor by half a cycle and adds no shift stage.
 The macros and the first stage of each synchronizer are not in the chains. tests/scan_shift.py shifts a
-pattern through all four chains in a simulation of the finished netlist, and in run R6 all four passed.
+pattern through all four chains in a simulation of the finished netlist, and in run R9 all four passed.
 
 7.3 Memory BIST
 ---------------
@@ -373,18 +374,17 @@ The chip is not signed off. The limits that an integrator sees are given in the 
      - Back-to-back slots need the set starts of all four links within one window of 48 nibbles, because the
        backlog behind the readout must fit into each link's 32-entry FIFO. The set tags alone would allow 60
        nibbles (interface specification, section 3.2).
-   * - setup at the slow corner, R6
-     - -0.441 ns, 16 endpoints, -3.205 ns in all, in the functional and doze modes, on clock-gate enables and a
-       lane's log registers. Typical (+1.233 ns) and fast (+1.516 ns) are met, and so is hold in every mode.
-   * - electrical limits, R6
-     - At the slow corner 10 pins over their slew limit and 4 over their capacitance limit; at every corner 10
-       clock drivers over the fanout limit of 8.
-   * - routing and DRC, R6
-     - The routing check's Min_Area markers on Metal2 to Metal4 and 7 Metal2 DRC markers (M2.a, M2.b), from the
-       ECO's reroute. The kit's extra rules are not run.
+   * - setup at the slow corner, R9
+     - -0.206 ns on 2 endpoints, -0.253 ns in all, in the functional and doze modes, from lane 1 to the
+       scheduler. Typical (+1.249 ns) and fast (+1.528 ns) are met, and so is hold in every mode (worst
+       +0.075 ns), and every slew, capacitance and fanout limit.
+   * - routing check, R9
+     - Every rule item is clean, as is DRC on the GDS with seal ring and fill. The top_layer item counts the
+       signal ports on the bond pads' TopMetal2 (a fault of the check); no signal wire lies above Metal5. The
+       kit's extra DRC rules are not run.
    * - output load
      - The 10 pF board load is above the output pad cells' Liberty limit, inside their delay tables.
    * - parasitics
      - One extraction for all corners (section 8).
 
-signoff/pending holds each miss with its figure, and runs/route-6.rst the diagnosis.
+signoff/pending holds each miss with its figure, and runs/route-9.rst the diagnosis.

@@ -145,40 +145,41 @@ the placed database of run P3 (commit 4fbd863) passed 20 of 20 as well.
 ==========
 
 The RTL of commit e03cc20 has passed the bench, coverage (99.33% of lines, 98.04% of branches), mutants (27
-of 30, 16 of 20, with the same survivors as 3b7cb9e), crossings, equivalence and structure in run R6's
-sign-off, and tests/reset_x.py. Gate simulation of the final netlist passed 20 of 20 items there.
+of 30, 16 of 20, with the same survivors as 3b7cb9e), crossings, equivalence and structure in the sign-off
+of run R9 (as in run R6's), and tests/reset_x.py. Gate simulation of run R9's final netlist passed 20 of 20
+items there.
 
 8. Own checks
 =============
 
-Checks of the project's own cover what signoff does not trace or measure. Their results on run R6's
+Checks of the project's own cover what signoff does not trace or measure. Their results on run R9's
 finished database are given in the following table.
 
 ===========================  ====================================================  ===============================
 Check                        Result                                                Failing case
 ===========================  ====================================================  ===============================
 tests/scan_shift.py          all four chains shift a random pattern at 20 MHz on   --break 2 fails chain 2
-                             the finished database of run R6 (2,978 to 2,980
+                             the finished database of run R9 (2,978 to 2,980
                              stages)
 tests/reset_x.py             no X or Z on drv_*, spi_miso, host_irq or scan_out    --drop-reset tsc_drvctl.drv_freq
                              after rst_n in a four-state Icarus run of the RTL     fails on drv_freq
                              (e03cc20, 4,345 samples)
 tests/signal_layers.py       no signal or clock wire above Metal5 in the routed    tests/cases/bad_signal_layer.def
-                             DEF (run R6)                                          fails
+                             DEF (run R9)                                          fails
 tests/shift_capture.py       every scan flop's next state is SCD, and every clock  tests/cases/bad_scan_cell.lib
                              gate's latch is set in each low phase, whenever SCE   (select inverted) and
                              is 1, and every SCE pin is fed from the scan_en pad   tests/cases/bad_clock_gate.lib
                              through buffers alone (11,919 flops, 201 gates, run   (test enable ignored) fail
-                             R6)
+                             R9)
 tests/power_ratio.py         idle and doze power against full load, cells plus     idle and full-load activity
                              SRAMs, judged at the slow corner (section 9)          swapped fails
 tests/clock_tree.py          insertion delay, skew and macro lead against the      a copy with one gate branch
-                             specification's clock tree targets; run R6 misses     delayed (make clock-tree-case)
+                             specification's clock tree targets; run R9 misses     delayed (make clock-tree-case)
                              the skew targets (section 4.2 of the specification)   fails
 flow/pinout.py               the pad order of the finished database against the    two link pads swapped (make
-                             specification's (66 pads, run R6)                     pinout-case) fails
+                             specification's (66 pads, run R9)                     pinout-case) fails
 flow/check_floorplan.py      outline, macros, pads, keep-outs, scan chains and     tests/cases/bad_floorplan.tcl
-                             layers of the placed database (92 items, run R6)      fails five ways
+                             layers of the placed database (92 items, run R9)      fails five ways
 ===========================  ====================================================  ===============================
 
 The scan simulation runs in Verilator with cells modelled from the kit's Liberty, so it has no unknown values
@@ -211,9 +212,11 @@ run R4, placed (RTL 3b7cb9e)        42.5 mW       4.84%       22.80%      placem
 run R5, final (RTL 3b7cb9e)         61.5 mW       8.53%       29.39%      SPEF of the finished database
 run R6, final, slow (RTL e03cc20)   51.6 mW       9.95%       28.84%      SPEF of the finished database
 run R6, final, typical              63.6 mW       9.88%       28.84%      SPEF of the finished database
+run R9, final, slow (RTL e03cc20)   51.8 mW       9.93%       28.82%      SPEF of the finished database
+run R9, final, typical              63.8 mW       9.86%       28.81%      SPEF of the finished database
 ==================================  ============  ==========  ==========  ===============================
 
 The RTL before the clock gates misses the limits of 12% and 30%. The clock-gated RTL meets both on the
 final netlist of run R5, doze with 0.61 points to spare. With the frame and timer gates of e03cc20, run R6
 meets both at the slow corner, doze with 1.16 points to spare, which is short of the 2 points kept for later
-changes. The placed netlist of run R4 had no clock tree and only estimated wires.
+changes; run R9, with the ECO's 275 driver buffers, keeps 1.18. The placed netlist of run R4 had no clock tree and only estimated wires.

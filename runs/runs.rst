@@ -14,7 +14,11 @@ detailed router's count. Run R4 stopped when the setup repair after global route
 is the shift mode's, at four or five clock-gate enables, and it ran the RTL of 3b7cb9e. Runs R6 and R7 ran
 the RTL of e03cc20. Run R6's stages ran the scripts of 041fe3a, its finish stage a second time; run R7 carried
 its build on from the shift-mode ECO with the ECO of 71b9ae6, whose own extraction gives its figures, and was
-stopped there. Run R6's hold figure is its sign-off's worst over every mode and corner. Area is the
+stopped there. Run R6's hold figure is its sign-off's worst over every mode and corner. Run R8 tried the ECO
+changes on run R6's routed database; its figures are signoff's on the finished database of its first part
+(R8a, the ECO of 5bedb06 before its second round), whose hold figure is the shift-mode miss that the
+shift-hold stage of 5fe2377 then repaired. Run R9 ran the RTL of e03cc20 with the flow of 763a497, and
+its hold figure is its sign-off's worst over every mode and corner. Area is the
 standard-cell area after synthesis. Run P2 ran the RTL of 5207127 with the flow of 5024c69 less its SPI port
 placement, which was not committed on its own.
 
@@ -32,4 +36,6 @@ R4     3b7cb9e    global route    -2.153    n/a        +0.043     n/a         n/
 R5     459057a    sign-off        -0.553    -3.879     -0.749     0           3      1,168,631    route-5.rst
 R6     041fe3a    sign-off        -0.441    -3.205     +0.068     0           7      1,175,564    route-6.rst
 R7     71b9ae6    ECO, stopped    -3.193    -187.597   -1.512     n/a         n/a    1,175,564    route-6.rst
+R8     5bedb06    ECO trial       +0.179    0.000      -0.486     n/a         0      1,175,564    route-8.rst
+R9     763a497    sign-off        -0.206    -0.253     +0.075     0           0      1,175,564    route-9.rst
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================

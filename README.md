@@ -8,41 +8,43 @@ The chip runs at 115.2 MHz and holds twelve SRAM macros inside a 66-pad ring.
 
 ![Finished layout](doc/layout.png)
 
-The picture is drawn from the GDS of run R6 (flow/gds_picture.py): the seal ring, the pad ring with its 66
+The picture is drawn from the GDS of run R9 (flow/gds_picture.py): the seal ring, the pad ring with its 66
 bond pads (the 24 link pads on the south edge), the north row of single-port macros and the two rows of
 two-port accumulator macros, and the TopMetal1 and TopMetal2 core ring and mesh over the standard-cell area.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that adds this section. Its build inputs are those of commit 041fe3a, and its
-figures come from run R6, which rebuilt the chip in a fresh clone from an empty build folder with the RTL of
-e03cc20 and ran `make signoff` on it (runs/route-6.rst says where the run was restarted and which stage ran
-again). Release 1.0 is not signed off: signoff reads SIGNOFF OPEN with routing, drc, slack and electrical
-open, and the project's clock-tree check misses its skew targets.
+Release 1.1 is the commit that adds this section, and replaces release 1.0 (commit c20063a, run R6). Its
+figures come from run R9, which rebuilt the chip in a fresh clone from an empty build folder with the RTL of
+e03cc20; its stages ran the flow of commit 763a497, whose build inputs the release keeps (runs/route-9.rst
+says which stages ran again after a commit was pulled in). Release 1.1 is not signed off: signoff reads
+SIGNOFF OPEN, with setup at the slow corner open on two endpoints (-0.206 ns) and the routing check's
+top_layer item open as a fault of the check ('tool:' row); the project's clock-tree check misses its skew
+targets.
 
 ## Targets and results
 
-The targets of the specification against the measured results of run R6 are given in the following table.
+The targets of the specification against the measured results of run R9 are given in the following table.
 Figures name the check or script that made them; runs/ holds the records, and doc/results.rst gives the
 power, IR drop and timing in full.
 
-| Target | Limit | Result (run R6) | Check |
+| Target | Limit | Result (run R9) | Check |
 |---|---|---|---|
 | Demodulation throughput | at least 57.6 MS/s | 57.6 MS/s | signoff bench |
 | Hop latency, listen slot to drv_freq | at most 384 clk cycles | 341 | signoff bench |
 | Image engine, one frame | at most 1,600 clk cycles | 1,130 | signoff bench |
-| Setup, func and doze, every corner, extracted | met | slow: -0.441 ns, TNS -3.205 ns on 16 clock-gate enable and log endpoints (missed); typical +1.233 ns, fast +1.516 ns | signoff slack |
-| Hold, every mode and corner | met | met; worst +0.068 ns (fast corner) | signoff slack |
-| Setup, shift | met | setup +1.184 ns at slow; hold met (see the row above) | signoff slack |
-| Slew, capacitance, fanout | within limits | slow: 10 slew and 4 capacitance pins over; every corner: 10 clock drivers over the fanout limit of 8 (missed) | signoff electrical |
-| Clock-pin slew at typical | at most 150 ps | 110.9 ps | signoff clocks |
-| Routing, antennas | clean | 0 antenna nets and no open or short; 15,464 Metal2, 2,734 Metal3 and 1,299 Metal4 Min_Area markers and 14 Metal2 spacing markers (missed: the ECO extracts before it saves, which drops the router's patches) | signoff routing and antenna |
-| DRC on the GDS with seal ring and fill | clean | 7 Metal2 markers, M2.a 2 and M2.b 5 (missed); no TM2.b; density met; the kit's pad markers (Pad.fR) not counted, extra rules not run | signoff drc |
+| Setup, func and doze, every corner, extracted | met | slow: -0.206 ns, TNS -0.253 ns on 2 endpoints, lane 1 to the scheduler (missed); typical and fast met | signoff slack |
+| Hold, every mode and corner | met | met; worst +0.075 ns (fast corner) | signoff slack |
+| Setup, shift | met | met, +1.424 ns at slow | signoff slack |
+| Slew, capacitance, fanout | within limits | met at every corner and mode (28 of 28 items) | signoff electrical |
+| Clock-pin slew at typical | at most 150 ps | 113 ps | signoff clocks |
+| Routing, antennas | clean | no open, short or rule marker; 0 antenna nets | signoff routing and antenna |
+| DRC on the GDS with seal ring and fill | clean | clean; density met; the kit's pad markers (Pad.fR) not counted, extra rules not run | signoff drc |
 | LVS | clean | clean | signoff lvs |
-| Static IR drop at full load | at most 1.6% | 0.29% (3.51 mV) at 64.99 mW, fed at the core pads | signoff ir |
-| Full-load power, typical, pads included | (no limit) | 64.99 mW over the bench's full-load window, 1.92 mW of it in the pads | signoff power |
-| Idle power, slow corner | at most 12% of full load | 9.95% of 51.65 mW (typical 9.88% of 63.63 mW) | tests/power_ratio.py |
-| Doze power, slow corner | at most 30% of full load | 28.84% (typical 28.84%); 1.16 points to spare, short of the 2 aimed at | tests/power_ratio.py |
+| Static IR drop at full load | at most 1.6% | 0.29% (3.51 mV) on VDD, 0.25% on VSS, at 65.16 mW, fed at the core pads | signoff ir |
+| Full-load power, typical, pads included | (no limit) | 65.16 mW over the bench's full-load window, 1.93 mW of it in the pads | signoff power |
+| Idle power, slow corner | at most 12% of full load | 9.93% of 51.78 mW (typical 9.86% of 63.79 mW) | tests/power_ratio.py |
+| Doze power, slow corner | at most 30% of full load | 28.82% (typical 28.81%); 1.18 points to spare, short of the 2 aimed at | tests/power_ratio.py |
 | Die area | at most 10,098,544 um2 | 10,098,544 um2 (4,607 x 2,192 um) | signoff goals |
 | Size | about 32,000 cells (estimate) | 68,335 logic cells, 1,175,564 um2 after synthesis | signoff size |
 | Starting core utilization | 53% | 53.1% outline, 58.1% placed | flow/check_floorplan.py |
@@ -51,36 +53,39 @@ power, IR drop and timing in full.
 | Scan shift through four chains at 20 MHz | every chain | 4 of 4 chains on the final netlist (2,978 to 2,980 stages) | tests/scan_shift.py |
 | No unknown control output after reset (four-state) | none | none | tests/reset_x.py |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants |
-| Clock trees (specification, section 4.2) | insertion at most 7.5 ns; skew at most 0.35 ns in a group, 0.8 ns over clk, 0.5 ns a link clock; macro lead 0.5 to 1.0 ns | insertion 6.399 ns and leads 0.519 to 0.865 ns (met); skew 1.371 ns over clk, 0.659 ns worst group, 1.215 ns worst link clock (missed) | tests/clock_tree.py |
+| Clock trees (specification, section 4.2) | insertion at most 7.5 ns; skew at most 0.35 ns in a group, 0.8 ns over clk, 0.5 ns a link clock; macro lead 0.5 to 1.0 ns | insertion 6.772 ns (met); skew 1.397 ns over clk, 10 of 73 groups over 0.35 ns (worst 0.626 ns), 1.083 ns worst link clock; leads 0.466 to 0.938 ns, lane 2's two macros under 0.5 ns (missed) | tests/clock_tree.py |
 
 ## Status
 
-The design is not signed off. Run R6 took the full-size chip with the frozen RTL's three setup fixes and two
-narrower clock gates through the shaped clock tree, routing, the shift-mode and functional ECOs and the GDS
-with seal ring and fill, and its sign-off reads SIGNOFF OPEN (24 checks passed; routing, drc, slack and electrical open). Closed against run R5: the shift-mode hold
-misses (a proved hold false path to the clock gates' GATE pins, and shift hold repaired on the routed
-database), the TM2.b markers at the pad straps, clock-pin slew, the performance counter's carry, the lanes'
-drive_frequency fanout and the frame SRAM inputs, the clk insertion delay (8.19 to 6.40 ns at slow) and the
-power window. Open, each in signoff/pending with its figure: setup at slow on clock-gate enables (-0.441 ns),
-the slew, capacitance and clock fanout misses, the routing check's Min_Area markers (the ECO extracts before
-it saves), 7 Metal2 DRC markers from the ECO's reroute, and the clock-tree skew targets. runs/route-6.rst has the causes and the next steps,
-and run R7 there records an ECO that was tried and not kept.
+The design is not signed off. Run R9 took the full-size chip through the tree with its clock buffers cloned
+to the fanout limit, routing, the shift-mode ECO, the functional ECO with its weak-driver buffers and its
+second round on the extraction, the shift-hold stage after it, and the GDS with seal ring and fill. Its
+sign-off reads SIGNOFF OPEN: 26 checks passed, and slack and routing are open. Closed against run
+R6: electrical (10 slew, 4 capacitance and 10 clock fanout misses), the routing check's Min_Area, spacing and
+NS_Metal markers and the 7 Metal2 DRC markers (both from the ECO extracting before it saved, which drops the
+router's patches), and 14 of run R6's 16 setup endpoints, among them every clock-gate enable. Open, each in
+signoff/pending with its figure: setup at slow on two endpoints from lane 1 to the scheduler (-0.206 ns),
+which the ECO's own extraction read at +0.337 ns, and the clock-tree targets. runs/route-9.rst has the causes
+and the next steps, and runs/route-8.rst the trials on run R6's database that led to this flow.
 
 The kit's extra DRC rules are not run: on this die they took over 1 h 38 min in run R3 without finishing,
 and the configuration leaves them out as signoff's setting for a release of this size does
 (decks.extra_rules).
 
 signoff's routing check counts the 52 signal ports on the bond pads' TopMetal2 as nets above Metal5. That
-item stays open as a fault of the check's reading of a pad ring ('tool:' row in signoff/pending), and
-tests/signal_layers.py stands in for it: no signal or clock wire of the routed DEF lies above Metal5.
+item stays open as a fault of the check's reading of a pad ring ('tool:' row in signoff/pending; tried again
+with signoff 1.6d in run R9), and tests/signal_layers.py stands in for it: no signal or clock wire of the
+routed DEF lies above Metal5.
 
 ## Rebuild
 
 `make signoff RUN=<name>` in a fresh clone with an empty build/ (a link to a cache folder serves) rebuilds
 every stage from synthesis to the GDS with seal ring and fill, writes the hand-off views, runs `signoff run
 signoff/firefinch.toml -D stage=finish` and the project's own checks, and writes doc/pinout.rst and the
-results documents from that build. Run R6 took about 2 h 40 min of stage and sign-off time on four threads a stage (ten for the detailed
-route and the ECO's routing). Each stage is redone only when the content of its inputs changes.
+results documents from that build. Run R9 took 3 h 3 min from synthesis to the finished GDS on four threads a
+stage (ten for the detailed route and the ECO stages' routing), beside other runs on the same cores and with
+its ECO stage started twice, and its sign-off 46 min beside the own checks. Each stage is redone only when the
+content of its inputs changes.
 
 ## Use
 
@@ -94,7 +99,7 @@ KLayout, Python 3, GNU make, the IHP SG13G2 kit in `$PDK_ROOT` and the flow scri
 | `make model` | the reference model's unit tests |
 | `make bench` | `signoff run signoff/firefinch.toml --only design,bench` |
 | `make place` | synthesis, floorplan, pad ring, macros, power grid, scan and placement |
-| `make finish` | the stages after placement: clock trees, shift-mode hold repair, global route, detailed route, the shift-mode and functional ECOs, then the GDS with seal ring and fill, the abstract LEF, the netlist and the SPEF |
+| `make finish` | the stages after placement: clock trees, shift-mode hold repair, global route, detailed route, the shift-mode and functional ECOs and the shift-hold stage after them, then the GDS with seal ring and fill, the abstract LEF, the netlist and the SPEF |
 | `make views` | the hand-off views of the finished chip (section below) |
 | `make signoff RUN=<name>` | the views, the full sign-off on the finished database and GDS, the project's own checks, and the pinout and results documents |
 | `make power-ratio` | idle and doze power against full load on the final netlist with its SPEF, judged at the slow corner |
