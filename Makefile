@@ -105,8 +105,8 @@ SESSION_VIEWS := $(VIEW_CORNERS:%=$(FLOW)/firefinch_%.lib) \
                  $(VIEW_MODES:%=$(FLOW)/firefinch_%.sdc) \
                  $(FLOW)/firefinch_logic.v
 
-$(FLOW)/firefinch_%.lib: $(FLOW)/finish.odb flow/views.tcl $(LIBRARY) constraints/firefinch_func.sdc
-	test -s $(FLOW)/firefinch.spef
+$(FLOW)/firefinch_%.lib: $(FLOW)/finish.odb $(FLOW)/firefinch_%.spef flow/views.tcl $(LIBRARY) constraints/firefinch_func.sdc
+	test -s $(FLOW)/firefinch_$*.spef
 	VIEW=$* $(OPENROAD) -log $(FLOW)/views_$*.log flow/views.tcl
 	test -s $@
 
@@ -118,11 +118,21 @@ $(FLOW)/firefinch_logic.v: $(FLOW)/finish.odb flow/views.tcl $(LIBRARY)
 	VIEW=logic $(OPENROAD) -log $(FLOW)/views_logic.log flow/views.tcl
 	test -s $@
 
-# The kit has one set of extraction rules, so every corner gets the same
-# parasitics under its own name.
-$(FLOW)/firefinch_%.spef: $(FLOW)/finish.odb
+# The kit has one set of extraction rules, with nominal values.  Each corner's
+# SPEF is that extraction with the corner's capacitance unit (spef_c_unit in
+# flow/config.tcl: slow 1.12, fast 0.88, typical 1), as the flow's ECO stages
+# read it.
+spef_c_unit = $(shell sed -n 's/^set spef_c_unit($(1)) *//p' flow/config.tcl)
+$(FLOW)/firefinch_typ.spef: $(FLOW)/finish.odb
 	test -s $(FLOW)/firefinch.spef
 	cp $(FLOW)/firefinch.spef $@
+
+$(FLOW)/firefinch_%.spef: $(FLOW)/finish.odb flow/config.tcl
+	test -s $(FLOW)/firefinch.spef
+	test -n "$(call spef_c_unit,$*)"
+	grep -q '^\*C_UNIT 1 PF$$' $(FLOW)/firefinch.spef
+	sed -e '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(call spef_c_unit,$*) PF/' $(FLOW)/firefinch.spef > $@
+	grep -q '^\*C_UNIT $(call spef_c_unit,$*) PF$$' $@
 
 views: $(SESSION_VIEWS)
 	@for view in $(FINISH_VIEWS) $(SESSION_VIEWS); do \
@@ -255,7 +265,7 @@ power-ratio-case: $(FLOW)/finish.odb
 # Insertion delay, skew and macro lead of the finished trees against the
 # specification's clock tree targets.  The case turns two buffers of one
 # branch below the performance counters' gate into delay cells.
-clock-tree: $(FLOW)/finish.odb
+clock-tree: $(FLOW)/finish.odb $(FLOW)/firefinch_slow.spef $(FLOW)/firefinch_fast.spef
 	python3 tests/clock_tree.py $(FLOW)/finish.odb --work build/clock_tree
 
 clock-tree-case: $(FLOW)/finish.odb
@@ -312,16 +322,21 @@ ci: check check-cases early layout shift-capture shift-capture-case reset-x rese
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 
+# signoff runs beside the project's own checks, which write their outputs
+# under other folders; its log is shown once both are done.
 signoff: $(FLOW)/finish.odb
 	@status=0; \
 	$(MAKE) views || status=1; \
-	signoff run signoff/firefinch.toml -D stage=finish -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/firefinch.toml -D stage=finish -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	    > $(FLOW)/signoff_run.log 2>&1 & judge=$$!; \
 	python3 flow/check_floorplan.py $(FLOW)/place.odb || status=1; \
 	$(MAKE) SCAN_STAGE=finish scan-shift scan-shift-case shift-capture shift-capture-case || status=1; \
 	$(MAKE) signal-layers signal-layers-case reset-x reset-x-case || status=1; \
 	$(MAKE) power-ratio power-ratio-case || status=1; \
 	$(MAKE) pinout pinout-case || status=1; \
 	$(MAKE) clock-tree clock-tree-case || status=1; \
+	wait $$judge || status=1; \
+	cat $(FLOW)/signoff_run.log; \
 	$(MAKE) results || status=1; \
 	exit $$status
 

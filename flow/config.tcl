@@ -35,6 +35,15 @@ foreach master $sram_masters {
     lappend corner_files(fast) $kit_views/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 
+# Wire capacitance by corner.  The extraction rules hold nominal values
+# only; the slow corner takes every wire's capacitance 12% above them and
+# the fast corner 12% below, the spread that sign-off's timer reads into its
+# SPEF per corner (*C_UNIT 1.12 PF and 0.88 PF in run R9's parasitics).
+# Run R9's ECO read the nominal extraction at both corners and saw +0.337 ns
+# on the path that sign-off read at -0.206 ns.
+set spef_c_unit(slow) 1.12
+set spef_c_unit(fast) 0.88
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------

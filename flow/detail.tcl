@@ -45,9 +45,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef [file join $build detail.spef]
 
-# Extraction annotates one corner; both are read back from the SPEF.
-foreach corner $corner_names {
-    read_spef -corner $corner [file join $build detail.spef]
-}
+# Extraction annotates one corner; each corner reads it back with its own
+# wire capacitance (read_corner_spefs).
+read_corner_spefs [file join $build detail.spef]
 report_stage_timing detail
 log_time detail $start

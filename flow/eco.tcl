@@ -28,9 +28,7 @@ foreach {layer adjustment} $layer_adjustment {
 # Extracted wires of the routed database.  Nets that the repair creates have
 # no wire here (estimating placement parasitics first stops the repair with
 # EST-0104), so run R3's repair drove a 0.29 pF net with a buf_1.
-foreach corner $corner_names {
-    read_spef -corner $corner [file join $build detail.spef]
-}
+read_corner_spefs [file join $build detail.spef]
 report_stage_timing eco_before
 
 remove_fillers
@@ -47,9 +45,12 @@ close $file
 # limits (run R5's sign-off found a lane 3 log register's D at 3.3 ns of slew
 # at the slow corner).  test_mode is released for the electrical repair, as
 # in the earlier stages.
-# signoff extracts the slow corner with the rule set's maximum RC and the
-# kit's via resistances, and read run R5's ECO result 0.15 ns worse (-0.553
-# against -0.405 ns), so setup is repaired to that margin here.
+# The extraction is read at each corner with its own wire capacitance
+# (read_corner_spefs), as sign-off reads it; run R9's ECO read the nominal
+# extraction at the slow corner too and saw +0.337 ns on a path that
+# sign-off read at -0.206 ns.  The setup margin covers what the shift-hold
+# stage and the finish stage change after this one (run R9: 0.07 ns on that
+# path between the eco_hold and the finished database).
 set eco_setup_margin 0.20
 set eco_hold_margin  0.05
 global_route -start_incremental

@@ -28,9 +28,7 @@ foreach {layer adjustment} $layer_adjustment {
 set clock_tree_built 1
 read_sdc [file join $root constraints firefinch_shift.sdc]
 set_propagated_clock [all_clocks]
-foreach corner $corner_names {
-    read_spef -corner $corner [file join $build eco.spef]
-}
+read_corner_spefs [file join $build eco.spef]
 report_stage_timing eco_hold_before
 
 remove_fillers

@@ -91,7 +91,5 @@ proc extract_saved {stage} {
                     [file join $::root flow extract.tcl] > /dev/null 2>@1} message]} {
         error "extraction of $stage failed, see $log: $message"
     }
-    foreach corner $::corner_names {
-        read_spef -corner $corner [file join $::build $stage.spef]
-    }
+    read_corner_spefs [file join $::build $stage.spef]
 }

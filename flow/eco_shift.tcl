@@ -22,9 +22,7 @@ set_dont_use $dont_use
 set clock_tree_built 1
 read_sdc [file join $root constraints firefinch_shift.sdc]
 set_propagated_clock [all_clocks]
-foreach corner $corner_names {
-    read_spef -corner $corner [file join $build detail.spef]
-}
+read_corner_spefs [file join $build detail.spef]
 report_stage_timing eco_shift_before
 
 proc instance_states {block} {

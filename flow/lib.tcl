@@ -16,6 +16,29 @@ proc read_corners {} {
     }
 }
 
+# A stage's extraction, read at each corner with that corner's wire
+# capacitance (spef_c_unit in config.tcl): a copy of the SPEF per corner
+# whose capacitance unit is scaled, beside the nominal file.
+proc read_corner_spefs {spef} {
+    set file [open $spef]
+    set head [read $file 4096]
+    close $file
+    if {![regexp -line {^\*C_UNIT 1 PF$} $head]} {
+        error "$spef: no '*C_UNIT 1 PF' line in its header"
+    }
+    foreach corner $::corner_names {
+        set scaled [file rootname $spef]_$corner.spef
+        exec sed -e "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $::spef_c_unit($corner) PF/" $spef > $scaled
+        set file [open $scaled]
+        set head [read $file 4096]
+        close $file
+        if {![regexp -line "^\\*C_UNIT $::spef_c_unit($corner) PF\$" $head]} {
+            error "$scaled: capacitance unit not scaled"
+        }
+        read_spef -corner $corner $scaled
+    }
+}
+
 proc read_physical {} {
     read_lef $::tech_lef
     foreach lef $::cell_lefs {

@@ -274,6 +274,13 @@ def electrical_rows(report, modes, corners):
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
+def spef_text(spef):
+    """The clock-tree report's parasitics: one file, or one for each corner."""
+    if isinstance(spef, dict):
+        return ", ".join(f"{path} at {corner}" for corner, path in spef.items())
+    return str(spef)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Timing part of the results from the sign-off output")
     parser.add_argument("--signoff", default=str(ROOT / "build/signoff/firefinch"), help="sign-off output folder")
@@ -411,7 +418,7 @@ def main():
         if key not in clock_tree:
             fail(f"{clock_path} has no '{key}'")
     out.append(paragraph(f"The insertion delay and skew of every clock of the func mode, measured by tests/clock_tree.py on "
-               f"{clock_tree['run']} ({clock_tree.get('database', '?')} with {clock_tree.get('spef', '?')}), "
+               f"{clock_tree['run']} ({clock_tree.get('database', '?')} with {spef_text(clock_tree.get('spef', '?'))}), "
                f"are given in the following table. Insertion delay is the latest rising arrival at the register "
                f"and macro clock pins after the clock's edge at its pad, and skew is taken over the register clock "
                f"pins."))

@@ -40,7 +40,7 @@ set block [ord::get_db_block]
 switch $view {
     slow - typ - fast {
         # Liberty model of the functional mode
-        read_spef [file join $build $design.spef]
+        read_spef [file join $build ${design}_$view.spef]
         set clock_tree_built 1
         read_sdc [file join $root constraints ${design}_func.sdc]
         set_propagated_clock [all_clocks]

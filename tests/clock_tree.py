@@ -82,11 +82,11 @@ def read_targets(path):
 # ----------------------------------------------------------------------------
 # Arrivals
 # ----------------------------------------------------------------------------
-def measure(database, spef, work, threads):
+def measure(database, spefs, work, threads):
     """One OpenROAD session for each corner, all started together."""
     jobs = []
     for corner in CORNERS:
-        environment = dict(os.environ, CLOCK_CORNER=corner, CLOCK_DATABASE=str(database), CLOCK_SPEF=str(spef),
+        environment = dict(os.environ, CLOCK_CORNER=corner, CLOCK_DATABASE=str(database), CLOCK_SPEF=str(spefs[corner]),
                            CLOCK_OUTPUT=str(work / f"arrivals_{corner}.tsv"), CLOCK_THREADS=str(threads))
         (work / f"arrivals_{corner}.tsv").unlink(missing_ok=True)
         log = open(work / f"arrivals_{corner}.log", "w")
@@ -277,7 +277,8 @@ def text_report(measured, results, header):
 def main():
     parser = argparse.ArgumentParser(description="Insertion delay, skew and macro lead of the clock trees")
     parser.add_argument("database", nargs="?", default=str(ROOT / "build/flow/finish.odb"))
-    parser.add_argument("--spef", help="parasitics of the database (default: firefinch.spef beside it)")
+    parser.add_argument("--spef", help="parasitics of the database for every corner (default: each corner's "
+                                       "firefinch_CORNER.spef beside it, as make views writes them)")
     parser.add_argument("--work", default=str(ROOT / "build/clock_tree"), help="build folder")
     parser.add_argument("--run", default="this build", help="name of the run, for the report")
     parser.add_argument("--spec", default=str(ROOT / "doc/specification.rst"))
@@ -285,9 +286,10 @@ def main():
     options = parser.parse_args()
 
     database = Path(options.database).absolute()
-    spef = Path(options.spef).absolute() if options.spef else database.parent / "firefinch.spef"
+    spefs = {corner: Path(options.spef).absolute() if options.spef else database.parent / f"firefinch_{corner}.spef"
+             for corner in CORNERS}
     work = Path(options.work).absolute()
-    for path in (database, spef):
+    for path in (database, *spefs.values()):
         if not path.exists():
             fail(f"missing {path}")
     if shutil.which("openroad") is None:
@@ -296,18 +298,19 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     started = time.monotonic()
-    measure(database, spef, work, options.threads)
+    measure(database, spefs, work, options.threads)
     measured = {corner: figures(parse(work / f"arrivals_{corner}.tsv"), corner) for corner in CORNERS}
     results = judge(measured, targets)
 
     header = [f"clock trees of {options.run}: {database}",
-              f"parasitics {spef}, func SDC, propagated clocks, 5% OCV; arrivals are the latest rising edge at each "
+              f"parasitics {', '.join(f'{corner} {spefs[corner]}' for corner in CORNERS)}, func SDC, propagated clocks, 5% OCV; arrivals are the latest rising edge at each "
               f"clock pin after the clock's edge at its pad",
               f"targets of {options.spec} ('Clock tree targets') are held at the {JUDGED} corner"]
     lines = text_report(measured, results, header)
     (work / "clock_tree.txt").write_text("\n".join(lines) + "\n")
     (work / "clock_tree.json").write_text(json.dumps({
-        "run": options.run, "database": str(database), "spef": str(spef), "judged_corner": JUDGED,
+        "run": options.run, "database": str(database), "spef": {corner: str(spefs[corner]) for corner in CORNERS},
+        "judged_corner": JUDGED,
         "targets": {key: list(value) for key, value in targets.items()},
         "corners": measured, "results": results}, indent=1) + "\n")
     print("\n".join(lines))
