@@ -280,7 +280,7 @@ clock-tree-case: $(FLOW)/finish.odb
 # Power and IR results page from the power-ratio folder and the sign-off
 # output, for the run named by RUN.  The case reads a power-ratio summary
 # without the slow corner's doze section.
-.PHONY: power-results power-results-case results
+.PHONY: power-results power-results-case results timing-summary-case
 power-results:
 	python3 flow/power_results.py --run "$(RUN)" --ratio build/power_ratio --signoff build/signoff/firefinch
 
@@ -289,6 +289,18 @@ power-results:
 results: power-results
 	python3 flow/timing_summary.py --run "$(RUN)" --section 4 --signoff build/signoff/firefinch \
 	    --clock-tree build/clock_tree/clock_tree.json --output doc/results_timing.rst
+
+# The case renames the link pads in the slow Liberty view, which leaves the
+# link group without a window.
+timing-summary-case:
+	@mkdir -p build/timing_summary_case
+	sed -e 's/pin("lnk\([0-9]\)_/pin("other\1_/' $(FLOW)/firefinch_slow.lib > build/timing_summary_case/firefinch_slow.lib
+	cp $(FLOW)/firefinch_typ.lib $(FLOW)/firefinch_fast.lib build/timing_summary_case/
+	! python3 flow/timing_summary.py --run case --section 4 --signoff build/signoff/firefinch \
+	    --clock-tree build/clock_tree/clock_tree.json --views build/timing_summary_case \
+	    --output build/timing_summary_case/results_timing.rst > build/timing_summary_case.txt
+	grep -q "^FAIL .*firefinch_slow.lib: no setup, hold or clock-to-output arc on the pins of lnk" build/timing_summary_case.txt
+	@echo "timing_summary.py fails on a Liberty view without the link pads as expected"
 
 power-results-case:
 	@mkdir -p build/power_results_case

@@ -12,7 +12,6 @@ drive slots and reports touches to the host over SPI. The core runs from one 1.2
 a 3.3 V supply. The ports, registers and behaviour are specified in the interface specification, and the
 implementation in the specification. Figures marked R5 come from run R5 (runs/route-5.rst) and those marked
 R9 from run R9 (runs/route-9.rst), the release's finished database, whose sign-off is not clean (section 9).
-The pad timing and the Liberty views have not been read again since run R5.
 
 1. Pinout
 =========
@@ -156,47 +155,31 @@ LINK_CLOCK, and its channels are left out once the host clears its bit in LINK_C
 
 Every budget counts from the clock's edge at its pad, with 5% OCV and the clock uncertainty of the
 specification (3% of the period for setup, 50 ps for hold). The inputs are driven by an sg13g2_buf_4 and every
-output drives 10 pF in the sign-off constraints (constraints/firefinch_MODE.sdc). The budgets and the smallest
-slack that sign-off reports at each group of pads in run R5 are given in the following table.
+output drives 10 pF in the sign-off constraints (constraints/firefinch_MODE.sdc). The budgets are given in the
+following table.
 
-=======================  ============  ===========================================  ===============================
-Pins                     Clock edge    Budget at the pad                            Run R5, sign-off slack
-=======================  ============  ===========================================  ===============================
-lnk{i}_d, lnk{i}_frm     lnk{i}_clk    valid from 15 ns after a rising edge until   setup 18.383 ns, hold 0.230 ns
-                         rising        2 ns after the next                          (slow)
-drv_slot, drv_grp,       lnk0_clk      valid from 12 ns after the launching edge    setup 1.930 ns (slow), hold
-drv_freq                 rising        until the next edge                          2.521 ns (fast)
-spi_mosi, spi_cs_n       spi_sck       valid 45 ns after a falling edge             spi_mosi setup 2.228 ns
-                         falling                                                    (fast), spi_cs_n recovery
-                                                                                    0.174 ns (slow)
-spi_miso                 spi_sck       valid 40 ns after a falling edge             setup 28.563 ns (slow)
+=======================  ============  ===========================================
+Pins                     Clock edge    Budget at the pad
+=======================  ============  ===========================================
+lnk{i}_d, lnk{i}_frm     lnk{i}_clk    valid from 15 ns after a rising edge until
+                         rising        2 ns after the next
+drv_slot, drv_grp,       lnk0_clk      valid from 12 ns after the launching edge
+drv_freq                 rising        until the next edge
+spi_mosi, spi_cs_n       spi_sck       valid 45 ns after a falling edge
                          falling
-scan_out                 clk rising    valid 10 ns before the next edge at the      setup 24.461 ns (slow), hold
-                                       20 MHz shift clock                           4.536 ns (fast)
-scan_in                  clk rising    valid 10 ns after the edge                   met
-rst_n, pnl_vsync,        none          asynchronous, at least two clk periods       bounded to 8.68 ns, met
+spi_miso                 spi_sck       valid 40 ns after a falling edge
+                         falling
+scan_out                 clk rising    valid 10 ns before the next edge at the
+                                       20 MHz shift clock
+scan_in                  clk rising    valid 10 ns after the edge
+rst_n, pnl_vsync,        none          asynchronous, at least two clk periods
 pnl_hsync, host_irq                    wide
-=======================  ============  ===========================================  ===============================
+=======================  ============  ===========================================
 
-The link inputs' hold and the recovery of spi_cs_n at the SPI frame counters are the smallest margins at the
-pads. The Liberty views of `make views` give the window that the chip itself needs at its pads, for the
-board's own timing budget. Those of run R5 are given in the following table, worst over the pins of each
-group.
-
-=====================================================  ==============  ==============  ==============
-Quantity (Liberty views, run R5)                       Slow            Typical         Fast
-=====================================================  ==============  ==============  ==============
-lnk{i}_d, lnk{i}_frm: setup before lnk{i}_clk rises    0.11 ns         0.03 ns         -0.02 ns
-lnk{i}_d, lnk{i}_frm: hold after lnk{i}_clk rises      1.54 ns         1.00 ns         0.69 ns
-drv_*: lnk0_clk rising to output, 10 pF                7.02 to 8.43    4.18 to 5.30    2.80 to 3.67
-                                                       ns              ns              ns
-spi_mosi: setup before spi_sck rises                   -0.58 ns        -0.40 ns        -0.31 ns
-spi_mosi: hold after spi_sck rises                     1.44 ns         0.94 ns         0.65 ns
-spi_miso: spi_sck falling to output, 10 pF             7.39 to 7.94    4.42 to 4.97    2.96 to 3.40
-                                                       ns              ns              ns
-=====================================================  ==============  ==============  ==============
-
-The slack of sign-off, not these views, is the judged figure.
+The margin that sign-off reports against each budget in the release run is given in doc/results.rst
+(section 4.3, port budgets). The Liberty views of `make views` give the window that the chip itself needs at
+its pads, for the board's own timing budget, and the same document gives it for each group of pads at every
+corner (section 4.7). Both tables are generated from the run by flow/timing_summary.py.
 
 6. Host access
 ==============

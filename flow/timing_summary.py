@@ -272,6 +272,120 @@ def electrical_rows(report, modes, corners):
 
 
 # ----------------------------------------------------------------------------
+# Windows at the pads, from the Liberty views
+# ----------------------------------------------------------------------------
+PAD_GROUPS = (
+    ("lnk{i}_d, lnk{i}_frm", r"lnk\d_(d\[\d\]|frm)"),
+    ("drv_slot, drv_grp, drv_freq", r"drv_\w+(\[\d\])?"),
+    ("spi_mosi", r"spi_mosi"),
+    ("spi_cs_n", r"spi_cs_n"),
+    ("spi_miso", r"spi_miso"),
+    ("host_irq", r"host_irq"),
+)
+ARC_KINDS = {"setup_rising": "setup before {clock} rises", "setup_falling": "setup before {clock} falls",
+             "hold_rising": "hold after {clock} rises", "hold_falling": "hold after {clock} falls",
+             "rising_edge": "{clock} rising to output, {load} pF", "falling_edge": "{clock} falling to output, {load} pF"}
+
+
+def output_load(sdc):
+    """The board load of every output in the functional SDC, in pF."""
+    found = re.findall(r"^set_load\s+([0-9.]+)\s+\[all_outputs\]", sdc.read_text(), re.M)
+    if len(found) != 1:
+        fail(f"{sdc}: expected one 'set_load VALUE [all_outputs]', found {len(found)}")
+    return float(found[0])
+
+
+def numbers(text, where):
+    try:
+        return [float(value) for value in text.replace('"', "").split(",")]
+    except ValueError:
+        fail(f"{where}: cannot read the numbers '{text}'")
+
+
+def liberty_arcs(path):
+    """Every timing arc of the view's pins: (pin, related pin, type, {table: (index, values)})."""
+    if not path.exists():
+        fail(f"missing {path}")
+    text = path.read_text()
+    arcs = []
+    for pin, body in re.findall(r'\n    pin\("([^"]+)"\) \{\n(.*?)\n    \}', text, re.S):
+        for timing in re.findall(r"timing\(\) \{\n(.*?)\n      \}", body, re.S):
+            related = re.search(r'related_pin : "([^"]+)";', timing)
+            kind = re.search(r"timing_type : (\w+);", timing)
+            if not kind:
+                fail(f"{path}: pin {pin} has a timing group without timing_type")
+            if kind.group(1) not in ARC_KINDS:
+                continue
+            if not related:
+                fail(f"{path}: pin {pin} has a {kind.group(1)} arc without related_pin")
+            tables = {}
+            for name, table_body in re.findall(r"(\w+)\([\w]+\) \{\n(.*?)\n        \}", timing, re.S):
+                index = re.search(r'index_1\("([^"]+)"\);', table_body)
+                values = re.search(r'values\("([^)]+)\);', table_body)
+                if not values:
+                    fail(f"{path}: pin {pin}, {name} has no values")
+                tables[name] = (numbers(index.group(1), path) if index else None, numbers(values.group(1), path))
+            arcs.append((pin, related.group(1), kind.group(1), tables))
+    if not arcs:
+        fail(f"{path}: no timing arcs read")
+    return arcs
+
+
+def at_load(table, load, where):
+    """A delay table's value at the given load, interpolated linearly."""
+    index, values = table
+    if index is None:
+        if len(values) != 1:
+            fail(f"{where}: a scalar table with {len(values)} values")
+        return values[0]
+    if len(index) != len(values) or not index[0] <= load <= index[-1]:
+        fail(f"{where}: load {load} pF outside the table {index}")
+    for low, high, first, second in zip(index, index[1:], values, values[1:]):
+        if low <= load <= high:
+            return first + (second - first) * (load - low) / (high - low)
+    fail(f"{where}: load {load} pF not found in {index}")
+
+
+def window_rows(views, corners, load):
+    """One row per pad group and arc kind, with the worst value at each corner."""
+    figures = {}
+    for corner in corners:
+        role = next(role for role in CORNER_ROLES if corner.startswith(role))
+        path = views / f"firefinch_{role}.lib"
+        arcs = liberty_arcs(path)
+        for label, pattern in PAD_GROUPS:
+            found = [arc for arc in arcs if re.fullmatch(pattern, arc[0]) and arc[2] in ARC_KINDS]
+            if not found:
+                fail(f"{path}: no setup, hold or clock-to-output arc on the pins of {label}")
+            for pin, related, kind, tables in found:
+                where = f"{path}, pin {pin}"
+                if kind.startswith(("setup", "hold")):
+                    names = ("rise_constraint", "fall_constraint")
+                else:
+                    names = ("cell_rise", "cell_fall")
+                if not any(name in tables for name in names):
+                    fail(f"{where}: {kind} arc without {' or '.join(names)}")
+                values = [at_load(tables[name], load, where) for name in names if name in tables]
+                clock = re.sub(r"^lnk\d", "lnk{i}", related) if label.startswith("lnk{i}") else related
+                key = (label, ARC_KINDS[kind].format(clock=clock, load=f"{load:g}"))
+                entry = figures.setdefault(key, {}).setdefault(corner, [])
+                entry.extend(values)
+    rows = []
+    for (label, kind), by_corner in figures.items():
+        cells = []
+        for corner in corners:
+            values = by_corner.get(corner)
+            if not values:
+                fail(f"no {kind} figure for {label} at {corner}")
+            if "output" in kind:
+                cells.append(f"{min(values):.2f} to {max(values):.2f}")
+            else:
+                cells.append(f"{max(values):+.2f}")
+        rows.append([label, kind] + cells)
+    return rows
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def spef_text(spef):
@@ -286,6 +400,7 @@ def main():
     parser.add_argument("--signoff", default=str(ROOT / "build/signoff/firefinch"), help="sign-off output folder")
     parser.add_argument("--clock-tree", default=str(ROOT / "build/clock_tree/clock_tree.json"),
                         help="figures of tests/clock_tree.py")
+    parser.add_argument("--views", default=str(ROOT / "build/flow"), help="folder of the Liberty views")
     parser.add_argument("--run", required=True, help="name of the run whose sign-off this is, e.g. R5")
     parser.add_argument("--section", default="1", help="number of the section that the fragment opens")
     parser.add_argument("--output", default=str(ROOT / "doc/results_timing.rst"))
@@ -515,6 +630,20 @@ def main():
                      "-" if endpoints is None else str(endpoints), site["reason"], proof])
     out.append(list_table(["Site", "Modes", "Exception", "Endpoints", "Reason", "Proof"], rows,
                           [16, 8, 30, 8, 26, 12]))
+    out.append("")
+
+    # Windows at the pads
+    out.append(heading(f"{section}.7", "Windows at the pads"))
+    out.append("")
+    load = output_load(ROOT / "constraints/firefinch_func.sdc")
+    out.append(paragraph(f"The Liberty views of `make views` give the window that the chip needs at its pads, for the "
+               f"board's own timing budget. The following table gives, for each group of pads, the worst setup and "
+               f"hold requirement over its pins and both edges of the data, and the range of clock-to-output delay "
+               f"at the {load:g} pF load of the sign-off constraints. A negative setup or hold means that the data "
+               f"may change that long before or after the clock edge. The slack of sign-off in section {section}.3, "
+               f"not these views, is the judged figure."))
+    out.append("")
+    out.append(table(["Pads", "Quantity (ns)"] + corners, window_rows(Path(options.views).absolute(), corners, load)))
     out.append("")
 
     output = Path(options.output)
