@@ -413,7 +413,9 @@ Address    Name                Access  Reset    Fields
                                                 0x46; with the FIFO empty, all six bytes read 0 and nothing
                                                 is popped
 0x48-0x4B  PERF_SAMPLES        RO      0        samples retired by the lanes; a read of 0x48 copies every
-                                                PERF register into the values read at 0x48 to 0x5B
+                                                PERF register into the values read at 0x48 to 0x5B; each
+                                                sample is counted one cycle late, so a copy leaves out a
+                                                sample retired in the cycle before the fetch of 0x48
 0x4C-0x4F  PERF_WORK_CYCLES    RO      0        clk cycles with a sample waiting for or inside the lanes,
                                                 outside readout; each cycle is counted one cycle late, so a
                                                 copy leaves out the cycle before the fetch of 0x48

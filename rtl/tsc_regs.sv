@@ -159,12 +159,13 @@ module tsc_regs #(
     logic       clk_status;
     logic       perf_event;
     logic       perf_work_held;
+    logic       perf_sample_held;
     logic       fifo_push;
     logic       perf_clear;
     logic       reset_active;
 
     assign reset_active = ~rst_n | ~core_rst_n;
-    assign perf_event = perf_clear | perf_sample | perf_work_held | frame_done | rescan_event | hop_event
+    assign perf_event = perf_clear | perf_sample_held | perf_work_held | frame_done | rescan_event | hop_event
                       | (|sample_dropped) | image_done;
 
     tsc_clkgate u_access_gate (
@@ -598,13 +599,16 @@ module tsc_regs #(
     assign dropped_now = 3'(sample_dropped[0]) + 3'(sample_dropped[1])
                        + 3'(sample_dropped[2]) + 3'(sample_dropped[3]);
 
-    // perf_work comes combinationally from the merger, and the counter's carry
-    // does not fit behind it in one cycle, so it is counted a cycle late.
+    // perf_work and perf_sample come combinationally from the merger, and the
+    // counters' carries do not fit behind them in one cycle, so both are
+    // counted a cycle late.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            perf_work_held <= 1'b0;
+            perf_work_held   <= 1'b0;
+            perf_sample_held <= 1'b0;
         end else begin
-            perf_work_held <= perf_work;
+            perf_work_held   <= perf_work;
+            perf_sample_held <= perf_sample;
         end
     end
 
@@ -628,7 +632,7 @@ module tsc_regs #(
             perf_hops        <= 16'd0;
             perf_dropped     <= 16'd0;
         end else begin
-            perf_samples     <= perf_samples + 32'(perf_sample);
+            perf_samples     <= perf_samples + 32'(perf_sample_held);
             perf_work_cycles <= perf_work_cycles + 32'(perf_work_held);
             perf_frames      <= perf_frames + 16'(frame_done);
             perf_rescans     <= perf_rescans + 16'(rescan_event);
