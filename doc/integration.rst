@@ -336,11 +336,15 @@ abstract LEF                   firefinch.lef
 netlist for LVS                firefinch.v, pad ring and physical cells included
 netlist for simulation         firefinch_logic.v, logic cells, signal pads and macros only
 Liberty, functional mode       firefinch_slow.lib, firefinch_typ.lib, firefinch_fast.lib
-SPEF                           firefinch.spef, and a copy of it under each corner's name
+SPEF                           firefinch.spef (nominal), firefinch_slow.spef, firefinch_typ.spef,
+                               firefinch_fast.spef
 SDC, as read                   firefinch_func.sdc, firefinch_doze.sdc, firefinch_shift.sdc
 =============================  ============================================================================
 
-The platform has one set of extraction rules, so the three SPEF files hold the same parasitics.
+The platform has one set of extraction rules, with nominal values. Each corner's SPEF is that extraction with
+the corner's capacitance unit in its header (1.12 pF at slow, 1 pF at typical, 0.88 pF at fast, from
+flow/config.tcl), which is how sign-off reads the corners, and each Liberty view is timed on its own corner's
+file. Resistance is the same at every corner.
 
 9. Known limits
 ===============
@@ -368,6 +372,7 @@ The chip is not signed off. The limits that an integrator sees are given in the 
    * - output load
      - The 10 pF board load is above the output pad cells' Liberty limit, inside their delay tables.
    * - parasitics
-     - One extraction for all corners (section 8).
+     - One set of extraction rules; the corners differ only in a capacitance factor, and resistance is
+       nominal at every corner (section 8).
 
 signoff/pending holds each miss with its figure, and runs/route-9.rst the diagnosis.
