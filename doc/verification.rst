@@ -149,6 +149,12 @@ of 30, 16 of 20, with the same survivors as 3b7cb9e), crossings, equivalence and
 of run R9 (as in run R6's), and tests/reset_x.py. Gate simulation of run R9's final netlist passed 20 of 20
 items there.
 
+The RTL of commit e6f867f, which counts PERF_SAMPLES one cycle late, has passed the bench (18 of 18 items),
+coverage (99.33% of lines, 98.04% of branches) and mutants (27 of 30, 16 of 20, with the same seven survivors
+as e03cc20) in `signoff run signoff/firefinch.toml --only lock,design,bench,coverage,mutants`, and the CI job
+of that commit. Its gate simulation, crossings, equivalence, structure and tests/reset_x.py have not yet run
+on it: run R10, which rebuilds it, had not reached its sign-off when this was written (runs/route-10.rst).
+
 8. Own checks
 =============
 

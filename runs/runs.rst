@@ -18,7 +18,12 @@ stopped there. Run R6's hold figure is its sign-off's worst over every mode and 
 changes on run R6's routed database; its figures are signoff's on the finished database of its first part
 (R8a, the ECO of 5bedb06 before its second round), whose hold figure is the shift-mode miss that the
 shift-hold stage of 5fe2377 then repaired. Run R9 ran the RTL of e03cc20 with the flow of 763a497, and
-its hold figure is its sign-off's worst over every mode and corner. Area is the
+its hold figure is its sign-off's worst over every mode and corner. Trial E10 ran the ECO stages of 11c11cb,
+which read each corner's extraction with its own capacitance unit, on a copy of run R9's detailed route; its
+figures are the ECO's own, and its finish stage and sign-off were cut off when the machine was shut down. Run
+R10 rebuilt the chip from an empty build folder at e6f867f (PERF_SAMPLES counted one cycle late); its
+figures are the ECO's own on the slow copy of the extraction, and its hold figure is the worst of the ECO
+stages' func and shift timing. Area is the
 standard-cell area after synthesis. Run P2 ran the RTL of 5207127 with the flow of 5024c69 less its SPI port
 placement, which was not committed on its own.
 
@@ -38,4 +43,6 @@ R6     041fe3a    sign-off        -0.441    -3.205     +0.068     0           7 
 R7     71b9ae6    ECO, stopped    -3.193    -187.597   -1.512     n/a         n/a    1,175,564    route-6.rst
 R8     5bedb06    ECO trial       +0.179    0.000      -0.486     n/a         0      1,175,564    route-8.rst
 R9     763a497    sign-off        -0.206    -0.253     +0.075     0           0      1,175,564    route-9.rst
+E10    11c11cb    ECO trial       +0.015    0.000      +0.050     n/a         n/a    1,175,564    route-10.rst
+R10    e6f867f    ECO             +0.207    0.000      +0.027     0           0      1,176,225    route-10.rst
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================

@@ -68,6 +68,15 @@ signoff/pending with its figure: setup at slow on two endpoints from lane 1 to t
 which the ECO's own extraction read at +0.337 ns, and the clock-tree targets. runs/route-9.rst has the causes
 and the next steps, and runs/route-8.rst the trials on run R6's database that led to this flow.
 
+Run R10 (runs/route-10.rst) rebuilt commit e6f867f from an empty build folder after two fixes at the cause
+of run R9's setup miss: each corner now reads the extraction with its own capacitance unit, as sign-off
+does (1.12 at slow, 0.88 at fast; 11c11cb), and PERF_SAMPLES is counted one cycle late, which takes the
+sample counter's carry chain out of the worst paths (e6f867f). On the flow's own timing of the slow
+extraction, setup after the ECO read +0.207 ns (run R9, nominal extraction: +0.337 ns, and -0.206 ns in
+sign-off) and hold +0.071 ns at slow and +0.027 ns at fast. The run was stopped in its shift-hold stage,
+before the finish stage and any sign-off, so none of its figures is signoff's, and the release figures
+above stay run R9's.
+
 The kit's extra DRC rules are not run: on this die they took over 1 h 38 min in run R3 without finishing,
 and the configuration leaves them out as signoff's setting for a release of this size does
 (decks.extra_rules).
@@ -84,8 +93,9 @@ every stage from synthesis to the GDS with seal ring and fill, writes the hand-o
 signoff/firefinch.toml -D stage=finish` and the project's own checks, and writes doc/pinout.rst and the
 results documents from that build. Run R9 took 3 h 3 min from synthesis to the finished GDS on four threads a
 stage (ten for the detailed route and the ECO stages' routing), beside other runs on the same cores and with
-its ECO stage started twice, and its sign-off 46 min beside the own checks. Each stage is redone only when the
-content of its inputs changes.
+its ECO stage started twice, and its sign-off 46 min beside the own checks. Run R10 took 5 h 30 min from
+synthesis into the shift-hold stage, 2 h 55 min of it in the ECO stage (runs/route-10.rst). Each stage is
+redone only when the content of its inputs changes.
 
 ## Use
 
