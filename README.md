@@ -75,7 +75,8 @@ sample counter's carry chain out of the worst paths (e6f867f). On the flow's own
 extraction, setup after the ECO read +0.207 ns (run R9, nominal extraction: +0.337 ns, and -0.206 ns in
 sign-off) and hold +0.071 ns at slow and +0.027 ns at fast. The run was stopped in its shift-hold stage,
 before the finish stage and any sign-off, so none of its figures is signoff's, and the release figures
-above stay run R9's.
+above stay run R9's. Those figures are of e03cc20's RTL; the RTL of this commit is e6f867f's, which differs
+only in the sample counter, and a `make signoff` of it has not yet run to its end.
 
 The kit's extra DRC rules are not run: on this die they took over 1 h 38 min in run R3 without finishing,
 and the configuration leaves them out as signoff's setting for a release of this size does
