@@ -17,11 +17,21 @@ foreach file $corner_files($corner) {
     read_liberty $file
 }
 read_db $database
-read_spef $spef
+# "placement" stands for the placer's wire estimates, with which a tree
+# stage's database is judged before it is routed; the figures are then
+# estimates.
+if {$spef eq "placement"} {
+    read_wire_rc
+} else {
+    read_spef $spef
+}
 
 set clock_tree_built 1
 read_sdc [file join $root constraints firefinch_func.sdc]
 set_propagated_clock [all_clocks]
+if {$spef eq "placement"} {
+    estimate_parasitics -placement
+}
 sta::worst_slack_cmd max
 
 set file [open $output w]
@@ -41,7 +51,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "cannot read the parasitic annotation"
 }
 set clock_drivers 0
-foreach line [split $annotation \n] {
+foreach line [expr {$spef eq "placement" ? {} : [split $annotation \n]}] {
     set pin [get_pins -quiet [string map {[ \[ ] \]} [string trim $line]]]
     if {[llength $pin] != 1 || ![sta::is_clock $pin]} {
         continue

@@ -279,6 +279,9 @@ def main():
     parser.add_argument("database", nargs="?", default=str(ROOT / "build/flow/finish.odb"))
     parser.add_argument("--spef", help="parasitics of the database for every corner (default: each corner's "
                                        "firefinch_CORNER.spef beside it, as make views writes them)")
+    parser.add_argument("--placement", action="store_true",
+                        help="time the clock nets on the placer's wire estimates instead of a SPEF, to judge a tree "
+                             "stage's database before routing; the figures are then estimates")
     parser.add_argument("--work", default=str(ROOT / "build/clock_tree"), help="build folder")
     parser.add_argument("--run", default="this build", help="name of the run, for the report")
     parser.add_argument("--spec", default=str(ROOT / "doc/specification.rst"))
@@ -286,10 +289,12 @@ def main():
     options = parser.parse_args()
 
     database = Path(options.database).absolute()
+    if options.placement and options.spef:
+        fail("--placement and --spef exclude each other")
     spefs = {corner: Path(options.spef).absolute() if options.spef else database.parent / f"firefinch_{corner}.spef"
              for corner in CORNERS}
     work = Path(options.work).absolute()
-    for path in (database, *spefs.values()):
+    for path in (database, *([] if options.placement else spefs.values())):
         if not path.exists():
             fail(f"missing {path}")
     if shutil.which("openroad") is None:
@@ -298,12 +303,17 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     started = time.monotonic()
+    if options.placement:
+        spefs = {corner: "placement" for corner in CORNERS}
     measure(database, spefs, work, options.threads)
     measured = {corner: figures(parse(work / f"arrivals_{corner}.tsv"), corner) for corner in CORNERS}
     results = judge(measured, targets)
 
     header = [f"clock trees of {options.run}: {database}",
-              f"parasitics {', '.join(f'{corner} {spefs[corner]}' for corner in CORNERS)}, func SDC, propagated clocks, 5% OCV; arrivals are the latest rising edge at each "
+              ("parasitics: the placer's wire estimates (estimate_parasitics -placement), so every figure is an "
+               "estimate" if options.placement else
+               f"parasitics {', '.join(f'{corner} {spefs[corner]}' for corner in CORNERS)}") +
+              ", func SDC, propagated clocks, 5% OCV; arrivals are the latest rising edge at each "
               f"clock pin after the clock's edge at its pad",
               f"targets of {options.spec} ('Clock tree targets') are held at the {JUDGED} corner"]
     lines = text_report(measured, results, header)
