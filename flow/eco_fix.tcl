@@ -1,0 +1,162 @@
+# ============================================================================
+# eco_fix.tcl : the last electrical and antenna misses, on the routed database
+# ============================================================================
+# Run R11's sign-off found two misses on the shift-hold stage's database
+# that the ECO stages leave: a frame SRAM's A_DOUT[52] drove 66.2 fF at the
+# slow corner (at most 64), and net45710 kept an antenna ratio of 218.64
+# (at most 200) on the Metal2 that reaches an sg13g2_nor2b_1's B_N, through
+# five rounds of repair_antennas in the ECO.  This stage buffers such pins
+# on the routed database and routes only the nets that change.
+
+source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
+
+set start [clock seconds]
+open_stage eco_hold
+set block [ord::get_db_block]
+read_wire_rc
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set clock_tree_built 1
+read_sdc [file join $root constraints firefinch_func.sdc]
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+read_corner_spefs [file join $build eco_hold.spef]
+report_stage_timing eco_fix_before
+
+remove_fillers
+set before [instance_states $block]
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# SRAM outputs near their capacitance limit
+# ----------------------------------------------------------------------------
+# The SRAM views limit each output to 64 fF at the slow corner.  The
+# stage's extraction has no metal fill, whose coupling sign-off reads on
+# top: A_DOUT[52] read 66.2 fF there.  Each SRAM output whose load at the
+# slow corner is over the fraction of the limit gets a buffer beside its
+# pin, which then drives the net's loads.
+set sram_output_max_cap 0.064
+set fix_cap_fraction    0.90
+set fix_cap_cell        sg13g2_buf_4
+
+# Total capacitance of a net at the slow corner in pF, read from report_net
+proc net_capacitance {name} {
+    sta::redirect_string_begin
+    report_net -corner slow -digits 5 $name
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: ([\d.]+)-([\d.]+)} $text -> low high]} {
+        error "cannot read the capacitance of net $name:\n$text"
+    }
+    return [expr {max($low, $high)}]
+}
+
+set cap_fixed 0
+set sram_outputs 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        incr sram_outputs
+        set sta_net [get_full_name [get_nets -of_objects [cell_pin [$inst getName] [[$iterm getMTerm] getName]]]]
+        set load [net_capacitance $sta_net]
+        if {$load <= $fix_cap_fraction * $sram_output_max_cap} {
+            continue
+        }
+        set loads {}
+        foreach other [$net getITerms] {
+            if {$other ne $iterm} {
+                lappend loads [cell_pin [[$other getInst] getName] [[$other getMTerm] getName]]
+            }
+        }
+        if {[catch {
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }]} {
+            lassign [$inst getLocation] x y
+        }
+        puts [format "FIX capacitance %-60s %.4f pF" $sta_net $load]
+        insert_buffer -buffer_cell $fix_cap_cell -net $sta_net -load_pins $loads \
+            -location [list [to_micron $x] [to_micron $y]] \
+            -buffer_name fix_cap_$cap_fixed -net_name fix_cap_${cap_fixed}_net
+        incr cap_fixed
+    }
+}
+puts "FIX $cap_fixed of $sram_outputs SRAM outputs over [format %.0f [expr {100 * $fix_cap_fraction}]]% of $sram_output_max_cap pF buffered"
+
+# ----------------------------------------------------------------------------
+# Antenna pins
+# ----------------------------------------------------------------------------
+# A gate pin over the antenna ratio gets a buffer beside it whose input has
+# the larger gate area (sg13g2_buf_4: 0.3146 um2 against 0.1807 for the
+# nor2b_1's B_N), so that the net's wire ends on that input; the pin itself
+# is then reached by a short new net.  Diodes from repair_antennas did not
+# mend net45710 in five rounds.
+set fix_antenna_cell sg13g2_buf_4
+set report [file join $build eco_fix_antennas_before.rpt]
+check_antennas -report_file $report
+set file [open $report]
+set net_name ""
+set pin_name ""
+set violating {}
+foreach line [split [read $file] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+        set pin_name ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+    } elseif {[string match *VIOLATED* $line]} {
+        if {$net_name eq "" || $pin_name eq ""} {
+            close $file
+            error "$report: a violation outside a net's pin"
+        }
+        dict set violating $pin_name $net_name
+    }
+}
+close $file
+set antenna_fixed 0
+dict for {pin_name net_name} $violating {
+    set pin [get_pins $pin_name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    puts "FIX antenna $pin_name on $net_name"
+    insert_buffer -buffer_cell $fix_antenna_cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+        -location [list [to_micron $x] [to_micron $y]] \
+        -buffer_name fix_antenna_$antenna_fixed -net_name fix_antenna_${antenna_fixed}_net
+    incr antenna_fixed
+}
+puts "FIX $antenna_fixed antenna pins buffered"
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+legalize_changes $block $before
+set cleared [clear_changed_wires $block $before {}]
+puts "ECO_FIX $cleared nets rerouted"
+global_route -end_incremental
+log_time repair $start
+set threads 10
+set_thread_count $threads
+if {$cleared} {
+    route_changes [file join $build eco_fix_drc.rpt]
+} else {
+    filler_placement $fill_cells
+    global_connect
+}
+save_stage eco_fix
+extract_saved eco_fix
+log_time detailed_route $start
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+check_antennas -report_file [file join $build eco_fix_antennas.rpt]
+report_stage_timing eco_fix
+log_time eco_fix $start
