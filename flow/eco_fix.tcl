@@ -48,10 +48,11 @@ proc net_capacitance {name} {
     sta::redirect_string_begin
     report_net -corner slow -digits 5 $name
     set text [sta::redirect_string_end]
-    if {![regexp {Total capacitance: ([\d.]+)-([\d.]+)} $text -> low high]} {
+    # One figure, or a range over the corner's min and max
+    if {![regexp {Total capacitance: ([\d.]+)(?:-([\d.]+))?\s*\n} $text -> low high]} {
         error "cannot read the capacitance of net $name:\n$text"
     }
-    return [expr {max($low, $high)}]
+    return [expr {$high eq "" ? $low : max($low, $high)}]
 }
 
 set cap_fixed 0
@@ -63,6 +64,9 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
             continue
         }
         incr sram_outputs
