@@ -1,12 +1,14 @@
 # ============================================================================
 # eco_fix.tcl : the last electrical and antenna misses, on the routed database
 # ============================================================================
-# Run R11's sign-off found two misses on the shift-hold stage's database
+# Run R11's sign-off found three misses on the shift-hold stage's database
 # that the ECO stages leave: a frame SRAM's A_DOUT[52] drove 66.2 fF at the
-# slow corner (at most 64), and net45710 kept an antenna ratio of 218.64
-# (at most 200) on the Metal2 that reaches an sg13g2_nor2b_1's B_N, through
-# five rounds of repair_antennas in the ECO.  This stage buffers such pins
-# on the routed database and routes only the nets that change.
+# slow corner (at most 64), a register clock pin of lane 0 saw 151.1 ps of
+# slew at typical (at most 150), and net45710 kept an antenna ratio of
+# 218.64 (at most 200) on the Metal2 that reaches an sg13g2_nor2b_1's B_N,
+# through five rounds of repair_antennas in the ECO.  This stage buffers or
+# resizes at such pins on the routed database and routes only the nets that
+# change.
 
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
@@ -98,6 +100,45 @@ foreach inst [$block getInsts] {
 puts "FIX $cap_fixed of $sram_outputs SRAM outputs over [format %.0f [expr {100 * $fix_cap_fraction}]]% of $sram_output_max_cap pF buffered"
 
 # ----------------------------------------------------------------------------
+# Clock-pin slew
+# ----------------------------------------------------------------------------
+# Sign-off holds every clock pin to 150 ps at the typical corner.  In run
+# R11 one register of lane 0's log unit read 151.1 ps there, behind a
+# far-leaf buffer (sg13g2_buf_4) that drove six leaf buffers' inputs; the
+# flow reads that pin at 0.238 ns at the slow corner, so typical is about
+# 0.63 of slow here.  Each clock buffer that drives a register clock pin
+# over the bound at slow takes the next larger buffer in place.  The bound
+# keeps a fifth of the limit: 0.8 * 0.150 / 0.63.
+set fix_clock_slew_bound 0.19
+set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+sta::worst_slack_cmd max
+set resized [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+        error "no slew at [get_full_name $pin]: '$slew'"
+    }
+    if {$slew <= $fix_clock_slew_bound} {
+        continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set name [get_full_name $cell]
+    if {![dict exists $larger $master]} {
+        puts [format "FIX clock slew %-60s %.3f ns left: %s of %s has no larger buffer here" \
+                  [get_full_name $pin] $slew $master $name]
+        continue
+    }
+    puts [format "FIX clock slew %-60s %.3f ns, %s of %s" [get_full_name $pin] $slew $master $name]
+    dict set resized $name [dict get $larger $master]
+}
+dict for {name master} $resized {
+    replace_cell [get_cells $name] $master
+}
+puts "FIX [dict size $resized] clock buffers resized for clock-pin slew over $fix_clock_slew_bound ns at slow"
+
+# ----------------------------------------------------------------------------
 # Antenna pins
 # ----------------------------------------------------------------------------
 # A gate pin over the antenna ratio gets a buffer beside it whose input has
@@ -137,6 +178,16 @@ dict for {pin_name net_name} $violating {
     incr antenna_fixed
 }
 puts "FIX $antenna_fixed antenna pins buffered"
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+# A larger clock buffer brings its registers' clock earlier, which takes
+# hold margin from the paths that they launch.  Hold is repaired with the
+# ECO's margin, on the extraction (new nets have their pins' loads alone).
+set fix_hold_margin 0.05
+set_dont_use sg13g2_buf_1
+repair_timing -hold -hold_margin $fix_hold_margin
 
 # ----------------------------------------------------------------------------
 # Routing
