@@ -150,42 +150,43 @@ of run R9 (as in run R6's), and tests/reset_x.py. Gate simulation of run R9's fi
 items there.
 
 The RTL of commit e6f867f, which counts PERF_SAMPLES one cycle late, has passed the bench (18 of 18 items),
-coverage (99.33% of lines, 98.04% of branches) and mutants (27 of 30, 16 of 20, with the same seven survivors
-as e03cc20) in `signoff run signoff/firefinch.toml --only lock,design,bench,coverage,mutants`, and the CI job
-of that commit. Its gate simulation, crossings, equivalence, structure and tests/reset_x.py have not yet run
-on it: run R10, which rebuilds it, had not reached its sign-off when this was written (runs/route-10.rst).
+coverage (99.33% of lines, 98.04% of branches) and mutants (27 of 30, 16 of 20) in the sign-off of run R11,
+with crossings (18 of 18), equivalence, structure and rtl, and gate simulation of run R11's final netlist
+passed 20 of 20 items there; tests/reset_x.py passed on it in the same run (runs/route-11.rst).
 
 8. Own checks
 =============
 
-Checks of the project's own cover what signoff does not trace or measure. Their results on run R9's
+Checks of the project's own cover what signoff does not trace or measure. Their results on run R11's
 finished database are given in the following table.
 
 ===========================  ====================================================  ===============================
 Check                        Result                                                Failing case
 ===========================  ====================================================  ===============================
 tests/scan_shift.py          all four chains shift a random pattern at 20 MHz on   --break 2 fails chain 2
-                             the finished database of run R9 (2,978 to 2,980
+                             the finished database of run R11 (2,979 to 2,980
                              stages)
 tests/reset_x.py             no X or Z on drv_*, spi_miso, host_irq or scan_out    --drop-reset tsc_drvctl.drv_freq
                              after rst_n in a four-state Icarus run of the RTL     fails on drv_freq
-                             (e03cc20, 4,345 samples)
+                             (e6f867f, 4,345 samples)
 tests/signal_layers.py       no signal or clock wire above Metal5 in the routed    tests/cases/bad_signal_layer.def
-                             DEF (run R9)                                          fails
+                             DEF (run R11, 91,963 routed signal nets)              fails
 tests/shift_capture.py       every scan flop's next state is SCD, and every clock  tests/cases/bad_scan_cell.lib
                              gate's latch is set in each low phase, whenever SCE   (select inverted) and
                              is 1, and every SCE pin is fed from the scan_en pad   tests/cases/bad_clock_gate.lib
-                             through buffers alone (11,919 flops, 201 gates, run   (test enable ignored) fail
-                             R9)
+                             through buffers alone (11,920 flops, 201 gates, run   (test enable ignored) fail
+                             R11)
 tests/power_ratio.py         idle and doze power against full load, cells plus     idle and full-load activity
                              SRAMs, judged at the slow corner (section 9)          swapped fails
 tests/clock_tree.py          insertion delay, skew and macro lead against the      a copy with one gate branch
-                             specification's clock tree targets; run R9 misses     delayed (make clock-tree-case)
-                             the skew targets (section 4.2 of the specification)   fails
+                             specification's clock tree targets; run R11 misses    delayed (make clock-tree-case)
+                             the skew targets and one macro lead (section 4.2 of   fails
+                             the specification); --placement judges a tree
+                             stage's database on wire estimates
 flow/pinout.py               the pad order of the finished database against the    two link pads swapped (make
-                             specification's (66 pads, run R9)                     pinout-case) fails
+                             specification's (66 pads, run R11)                    pinout-case) fails
 flow/check_floorplan.py      outline, macros, pads, keep-outs, scan chains and     tests/cases/bad_floorplan.tcl
-                             layers of the placed database (92 items, run R9)      fails five ways
+                             layers of the placed database (92 items, run R11)     fails five ways
 ===========================  ====================================================  ===============================
 
 The scan simulation runs in Verilator with cells modelled from the kit's Liberty, so it has no unknown values
@@ -220,9 +221,12 @@ run R6, final, slow (RTL e03cc20)   51.6 mW       9.95%       28.84%      SPEF o
 run R6, final, typical              63.6 mW       9.88%       28.84%      SPEF of the finished database
 run R9, final, slow (RTL e03cc20)   51.8 mW       9.93%       28.82%      SPEF of the finished database
 run R9, final, typical              63.8 mW       9.86%       28.81%      SPEF of the finished database
+run R11, final, slow (RTL e6f867f)  52.0 mW       10.16%      28.62%      SPEF of the finished database
+run R11, final, typical             64.1 mW       10.10%      28.60%      SPEF of the finished database
 ==================================  ============  ==========  ==========  ===============================
 
 The RTL before the clock gates misses the limits of 12% and 30%. The clock-gated RTL meets both on the
 final netlist of run R5, doze with 0.61 points to spare. With the frame and timer gates of e03cc20, run R6
 meets both at the slow corner, doze with 1.16 points to spare, which is short of the 2 points kept for later
-changes; run R9, with the ECO's 275 driver buffers, keeps 1.18. The placed netlist of run R4 had no clock tree and only estimated wires.
+changes; run R9, with the ECO's 275 driver buffers, keeps 1.18, and run R11, with its ECO's 350, keeps 1.38
+for doze and 1.84 for idle. The placed netlist of run R4 had no clock tree and only estimated wires.

@@ -143,6 +143,11 @@ The figures of this record are therefore the flow's own. They read each corner's
 sign-off's own slack on them, with the fill's coupling that the finish stage adds (about 0.07 ns on run R9's
 worst path), is not known.
 
+Correction (runs/route-11.rst, section 2): the shift-hold stage's repair did change cells. Its table read no
+buffer, but the stage's database in run R11, which ran the same repair on this run's ECO database, holds 30
+sg13g2_dlygate4sd3_1 that the ECO's does not; those were the 30 cells that legalizing moved. This build folder
+was kept on the machine after all, and run R11 carried it on.
+
 5. Not done and next steps
 ==========================
 

@@ -23,7 +23,11 @@ which read each corner's extraction with its own capacitance unit, on a copy of 
 figures are the ECO's own, and its finish stage and sign-off were cut off when the machine was shut down. Run
 R10 rebuilt the chip from an empty build folder at e6f867f (PERF_SAMPLES counted one cycle late); its
 figures are the ECO's own on the slow copy of the extraction, and its hold figure is the worst of the ECO
-stages' func and shift timing. Area is the
+stages' func and shift timing. Run R11 carried run R10's build on from the ECO, with the shift-hold stage of
+b878d97 and the eco_fix stage of ad3521b; its figures are signoff's on the finished database of 888c4da, and
+its hold figure is signoff's worst over every mode and corner. Trial C11, a changed tree stage on run R10's
+placed database that was not committed, has no row: it measured clock trees alone (runs/route-11.rst,
+section 6). Area is the
 standard-cell area after synthesis. Run P2 ran the RTL of 5207127 with the flow of 5024c69 less its SPI port
 placement, which was not committed on its own.
 
@@ -45,4 +49,5 @@ R8     5bedb06    ECO trial       +0.179    0.000      -0.486     n/a         0 
 R9     763a497    sign-off        -0.206    -0.253     +0.075     0           0      1,175,564    route-9.rst
 E10    11c11cb    ECO trial       +0.015    0.000      +0.050     n/a         n/a    1,175,564    route-10.rst
 R10    e6f867f    ECO             +0.207    0.000      +0.027     0           0      1,176,225    route-10.rst
+R11    888c4da    sign-off        +0.402    0.000      +0.086     0           0      1,176,225    route-11.rst
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================

@@ -8,75 +8,70 @@ The chip runs at 115.2 MHz and holds twelve SRAM macros inside a 66-pad ring.
 
 ![Finished layout](doc/layout.png)
 
-The picture is drawn from the GDS of run R9 (flow/gds_picture.py): the seal ring, the pad ring with its 66
+The picture is drawn from the GDS of run R11 (flow/gds_picture.py): the seal ring, the pad ring with its 66
 bond pads (the 24 link pads on the south edge), the north row of single-port macros and the two rows of
 two-port accumulator macros, and the TopMetal1 and TopMetal2 core ring and mesh over the standard-cell area.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit that adds this section, and replaces release 1.0 (commit c20063a, run R6). Its
-figures come from run R9, which rebuilt the chip in a fresh clone from an empty build folder with the RTL of
-e03cc20; its stages ran the flow of commit 763a497, whose build inputs the release keeps (runs/route-9.rst
-says which stages ran again after a commit was pulled in). Release 1.1 is not signed off: signoff reads
-SIGNOFF OPEN, with setup at the slow corner open on two endpoints (-0.206 ns) and the routing check's
-top_layer item open as a fault of the check ('tool:' row); the project's clock-tree check misses its skew
-targets.
+Release 1.2 is the commit that adds this section, and replaces release 1.1 (commit 292fa2b, run R9). Its
+figures come from run R11 (runs/route-11.rst): run R10's build of commit e6f867f, made in a fresh clone from an
+empty build folder up to the functional ECO, carried on with the shift-hold stage of b878d97 and the eco_fix
+stage of ad3521b to the GDS with seal ring and fill, and signed off at 888c4da. The release commit keeps
+every build input of that run. signoff reads SIGNOFF OPEN: 27 checks pass, and the routing check's top_layer
+item stays open as a fault of the check ('tool:' row in signoff/pending). Release 1.2 is therefore not
+signed off. Of the project's own checks, tests/clock_tree.py misses the specification's skew
+targets, and the idle and doze ratios are met with less margin than the 2 points aimed at.
 
 ## Targets and results
 
-The targets of the specification against the measured results of run R9 are given in the following table.
+The targets of the specification against the measured results of run R11 are given in the following table.
 Figures name the check or script that made them; runs/ holds the records, and doc/results.rst gives the
 power, IR drop and timing in full.
 
-| Target | Limit | Result (run R9) | Check |
+| Target | Limit | Result (run R11) | Check |
 |---|---|---|---|
 | Demodulation throughput | at least 57.6 MS/s | 57.6 MS/s | signoff bench |
 | Hop latency, listen slot to drv_freq | at most 384 clk cycles | 341 | signoff bench |
 | Image engine, one frame | at most 1,600 clk cycles | 1,130 | signoff bench |
-| Setup, func and doze, every corner, extracted | met | slow: -0.206 ns, TNS -0.253 ns on 2 endpoints, lane 1 to the scheduler (missed); typical and fast met | signoff slack |
-| Hold, every mode and corner | met | met; worst +0.075 ns (fast corner) | signoff slack |
-| Setup, shift | met | met, +1.424 ns at slow | signoff slack |
+| Setup, func and doze, every corner, extracted | met | met; slow +0.402 ns, typical +1.277 ns, fast +1.544 ns | signoff slack |
+| Hold, every mode and corner | met | met; worst +0.086 ns (fast corner, func and doze) | signoff slack |
+| Setup, shift | met | met, +1.607 ns at slow | signoff slack |
 | Slew, capacitance, fanout | within limits | met at every corner and mode (28 of 28 items) | signoff electrical |
-| Clock-pin slew at typical | at most 150 ps | 113 ps | signoff clocks |
+| Clock-pin slew at typical | at most 150 ps | 95.7 ps (a link 1 FIFO register); 0 of 12,009 pins over | signoff clocks |
 | Routing, antennas | clean | no open, short or rule marker; 0 antenna nets | signoff routing and antenna |
-| DRC on the GDS with seal ring and fill | clean | clean; density met; the kit's pad markers (Pad.fR) not counted, extra rules not run | signoff drc |
-| LVS | clean | clean | signoff lvs |
-| Static IR drop at full load | at most 1.6% | 0.29% (3.51 mV) on VDD, 0.25% on VSS, at 65.16 mW, fed at the core pads | signoff ir |
-| Full-load power, typical, pads included | (no limit) | 65.16 mW over the bench's full-load window, 1.93 mW of it in the pads | signoff power |
-| Idle power, slow corner | at most 12% of full load | 9.93% of 51.78 mW (typical 9.86% of 63.79 mW) | tests/power_ratio.py |
-| Doze power, slow corner | at most 30% of full load | 28.82% (typical 28.81%); 1.18 points to spare, short of the 2 aimed at | tests/power_ratio.py |
+| DRC on the GDS with seal ring and fill | clean | clean: 591 rules and density; the 775 Pad.fR markers where a bond pad meets its I/O cell, inside the pad cells, not counted; extra rules not run | signoff drc |
+| LVS | clean | clean: 228,234 instances, 93,200 nets and 56 ports compared | signoff lvs |
+| Static IR drop at full load | at most 1.6% | 0.29% (3.52 mV) on VDD, 0.24% on VSS, at 65.52 mW, fed at the core pads | signoff ir |
+| Full-load power, typical, pads included | (no limit) | 65.52 mW over the bench's full-load window | signoff power |
+| Idle power, slow corner | at most 12% of full load | 10.16% of 52.03 mW (typical 10.10%); 1.84 points to spare, short of the 2 aimed at | tests/power_ratio.py |
+| Doze power, slow corner | at most 30% of full load | 28.62% (typical 28.60%); 1.38 points to spare, short of the 2 aimed at | tests/power_ratio.py |
 | Die area | at most 10,098,544 um2 | 10,098,544 um2 (4,607 x 2,192 um) | signoff goals |
-| Size | about 32,000 cells (estimate) | 68,335 logic cells, 1,175,564 um2 after synthesis | signoff size |
-| Starting core utilization | 53% | 53.1% outline, 58.1% placed | flow/check_floorplan.py |
+| Size | about 32,000 cells (estimate) | 68,263 cells after synthesis (68,209 without buffers and ties), 1,176,225 um2 | signoff size |
+| Starting core utilization | 53% | 53.1% outline, 58.2% placed | flow/check_floorplan.py |
 | Line and branch coverage | at least 90% | 99.33% of lines, 98.04% of branches | signoff coverage |
 | Gate simulation, synthesized and final netlists | every run passes | 20 of 20 items, the BIST run over all twelve macros among them | signoff gatesim |
-| Scan shift through four chains at 20 MHz | every chain | 4 of 4 chains on the final netlist (2,978 to 2,980 stages) | tests/scan_shift.py |
+| Scan shift through four chains at 20 MHz | every chain | 4 of 4 chains on the final netlist (2,979 to 2,980 shift stages) | tests/scan_shift.py |
 | No unknown control output after reset (four-state) | none | none | tests/reset_x.py |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants |
-| Clock trees (specification, section 4.2) | insertion at most 7.5 ns; skew at most 0.35 ns in a group, 0.8 ns over clk, 0.5 ns a link clock; macro lead 0.5 to 1.0 ns | insertion 6.772 ns (met); skew 1.397 ns over clk, 10 of 73 groups over 0.35 ns (worst 0.626 ns), 1.083 ns worst link clock; leads 0.466 to 0.938 ns, lane 2's two macros under 0.5 ns (missed) | tests/clock_tree.py |
+| Clock trees (specification, section 4.2) | insertion at most 7.5 ns; skew at most 0.35 ns in a group, 0.8 ns over clk, 0.5 ns a link clock; macro lead 0.5 to 1.0 ns | insertion 6.166 ns (met); skew 1.240 ns over clk, 8 of 73 groups over 0.35 ns (worst 0.546 ns), link clocks 0.501 to 1.088 ns; leads 0.509 to 1.040 ns, frame 1's macro over 1.0 ns (missed) | tests/clock_tree.py |
 
 ## Status
 
-The design is not signed off. Run R9 took the full-size chip through the tree with its clock buffers cloned
-to the fanout limit, routing, the shift-mode ECO, the functional ECO with its weak-driver buffers and its
-second round on the extraction, the shift-hold stage after it, and the GDS with seal ring and fill. Its
-sign-off reads SIGNOFF OPEN: 26 checks passed, and slack and routing are open. Closed against run
-R6: electrical (10 slew, 4 capacitance and 10 clock fanout misses), the routing check's Min_Area, spacing and
-NS_Metal markers and the 7 Metal2 DRC markers (both from the ECO extracting before it saved, which drops the
-router's patches), and 14 of run R6's 16 setup endpoints, among them every clock-gate enable. Open, each in
-signoff/pending with its figure: setup at slow on two endpoints from lane 1 to the scheduler (-0.206 ns),
-which the ECO's own extraction read at +0.337 ns, and the clock-tree targets. runs/route-9.rst has the causes
-and the next steps, and runs/route-8.rst the trials on run R6's database that led to this flow.
+The design is not signed off: signoff's verdict carries the top_layer item, a fault of the check, and the
+project's own clock-tree check fails. Against run R9, run R11 closes setup at the slow corner (R9: -0.206 ns
+on two endpoints; now +0.402 ns), because the ECO reads each corner's extraction with its own capacitance
+unit as sign-off does (11c11cb) and the sample counter's carry chain is out of the worst paths (e6f867f). Its
+first sign-off pass found three misses that the ECO stages left: an SRAM output at 66.2 fF at slow (at most
+64), one clock pin at 151.1 ps of slew at typical (at most 150) and one net over the antenna ratio (218.64
+against 200). The eco_fix stage mends such pins on the routed database (flow/eco_fix.tcl), and the second
+pass found none. Open, each in signoff/pending with its figure: the top_layer item ('tool:') and the clock-tree
+targets. runs/route-11.rst has the causes, the trial of a changed tree stage (C11, not adopted) and the next
+steps.
 
-Run R10 (runs/route-10.rst) rebuilt commit e6f867f from an empty build folder after two fixes at the cause
-of run R9's setup miss: each corner now reads the extraction with its own capacitance unit, as sign-off
-does (1.12 at slow, 0.88 at fast; 11c11cb), and PERF_SAMPLES is counted one cycle late, which takes the
-sample counter's carry chain out of the worst paths (e6f867f). On the flow's own timing of the slow
-extraction, setup after the ECO read +0.207 ns (run R9, nominal extraction: +0.337 ns, and -0.206 ns in
-sign-off) and hold +0.071 ns at slow and +0.027 ns at fast. The run was stopped in its shift-hold stage,
-before the finish stage and any sign-off, so none of its figures is signoff's, and the release figures
-above stay run R9's. Those figures are of e03cc20's RTL; the RTL of this commit is e6f867f's, which differs
-only in the sample counter, and a `make signoff` of it has not yet run to its end.
+The figures are of e6f867f's RTL and the flow of 888c4da, and a rebuild from an empty build folder at this
+commit has not run to its end: run R11's stages up to the ECO are run R10's, built so at e6f867f, whose
+inputs are unchanged here (runs/route-11.rst, section 1).
 
 The kit's extra DRC rules are not run: on this die they took over 1 h 38 min in run R3 without finishing,
 and the configuration leaves them out as signoff's setting for a release of this size does
@@ -84,7 +79,7 @@ and the configuration leaves them out as signoff's setting for a release of this
 
 signoff's routing check counts the 52 signal ports on the bond pads' TopMetal2 as nets above Metal5. That
 item stays open as a fault of the check's reading of a pad ring ('tool:' row in signoff/pending; tried again
-with signoff 1.6d in run R9), and tests/signal_layers.py stands in for it: no signal or clock wire of the
+with signoff 1.6d in run R11), and tests/signal_layers.py stands in for it: no signal or clock wire of the
 routed DEF lies above Metal5.
 
 ## Rebuild
@@ -92,11 +87,11 @@ routed DEF lies above Metal5.
 `make signoff RUN=<name>` in a fresh clone with an empty build/ (a link to a cache folder serves) rebuilds
 every stage from synthesis to the GDS with seal ring and fill, writes the hand-off views, runs `signoff run
 signoff/firefinch.toml -D stage=finish` and the project's own checks, and writes doc/pinout.rst and the
-results documents from that build. Run R9 took 3 h 3 min from synthesis to the finished GDS on four threads a
-stage (ten for the detailed route and the ECO stages' routing), beside other runs on the same cores and with
-its ECO stage started twice, and its sign-off 46 min beside the own checks. Run R10 took 5 h 30 min from
-synthesis into the shift-hold stage, 2 h 55 min of it in the ECO stage (runs/route-10.rst). Each stage is
-redone only when the content of its inputs changes.
+results documents from that build. Run R10 took 5 h 30 min from synthesis into the shift-hold stage on four
+threads a stage (ten for the detailed route and the ECO stages' routing), 2 h 55 min of it in the ECO stage
+(runs/route-10.rst). In run R11 the shift-hold stage took 22 min, the eco_fix stage 27 min and the finish
+stage 32 min, and the sign-off 87 min beside the own checks and a trial on the same cores. A rebuild to
+sign-off thus takes about 6.5 h. Each stage is redone only when the content of its inputs changes.
 
 ## Use
 
@@ -110,7 +105,7 @@ KLayout, Python 3, GNU make, the IHP SG13G2 kit in `$PDK_ROOT` and the flow scri
 | `make model` | the reference model's unit tests |
 | `make bench` | `signoff run signoff/firefinch.toml --only design,bench` |
 | `make place` | synthesis, floorplan, pad ring, macros, power grid, scan and placement |
-| `make finish` | the stages after placement: clock trees, shift-mode hold repair, global route, detailed route, the shift-mode and functional ECOs and the shift-hold stage after them, then the GDS with seal ring and fill, the abstract LEF, the netlist and the SPEF |
+| `make finish` | the stages after placement: clock trees, shift-mode hold repair, global route, detailed route, the shift-mode and functional ECOs, the shift-hold stage and the eco_fix stage after them, then the GDS with seal ring and fill, the abstract LEF, the netlist and the SPEF |
 | `make views` | the hand-off views of the finished chip (section below) |
 | `make signoff RUN=<name>` | the views, the full sign-off on the finished database and GDS, the project's own checks, and the pinout and results documents |
 | `make power-ratio` | idle and doze power against full load on the final netlist with its SPEF, judged at the slow corner |
