@@ -242,8 +242,9 @@ parasitics. finish.tcl renames such nets before the views are written (71 nets i
 views and the own checks read them fully; but the detailed route, the ECO stages and their timing repairs
 timed those clock branches with their pins' loads alone. That is one reason why the ECO's figures and
 sign-off's differ (setup at slow: +0.207 ns on the ECO's extraction, +0.401 ns in the first pass of sign-off).
-A fix that renames such nets whenever a stage is saved was written and is held back, because it changes
-flow/lib.tcl, which every stage reads, and so needs a rebuild from the floorplan (section 7).
+A fix that renames such nets whenever a stage is saved was written (flow/lib.tcl, save_stage) and tried in
+trial E11 below; it is not on the main line, because flow/lib.tcl is read by every stage and the change needs
+a rebuild from the floorplan (section 7).
 
 Clock skew at the tree stage. tests/clock_tree.py now takes --placement (413acf3), which times a tree stage's
 database on the placer's wire estimates. On run R10's tree database it read, as estimates, 1.292 ns of skew
@@ -266,6 +267,25 @@ which branch set that target, and why, is still to be found (section 7). An earl
 gave the near loads of a split net a buffer of their own as well, was stopped in its balance: its target
 was 7.127 ns.
 
+Trial E11: the ECO's antenna rounds. The ECO of run R10 ran eight full detailed routes (the first round's
+route and three antenna rounds, the second round's route and three more), each 20 to 28 minutes with the
+router's pin access. A change to flow/eco_lib.tcl, flow/eco.tcl and flow/eco_hold.tcl routes the first round
+without diodes, mends antennas after the second round's route only, and stops a round that does not lower the
+count; the same change renames nets that bear an instance's name whenever a stage is saved (flow/lib.tcl).
+Trial E11 ran the ECO of that change on a copy of run R10's shift-mode ECO database (eco_shift.odb and the
+detailed route's SPEF), at lower priority beside this run's sign-off. Its first round buffered the same 350 of
+366 slow drivers as run R10 and routed 1,148 nets once (1,689 s into the stage); the second round buffered no
+further driver and rerouted 16 nets after its hold repair, and its route left 93 nets over the antenna ratio,
+which three rounds took to 6, 2 and 1. Five full routes thus ran against run R10's eight, in 9,365 s against
+10,527 s, times that do not compare directly, since the trial ran at lower priority on shared cores; the count
+fell in every round, so the stop did not act, and one net stayed over the ratio as in run R10. The stage's
+save renamed 71 nets, after which its own extraction read setup at slow +0.117 ns and hold +0.089 ns at slow
+and +0.028 ns at fast (run R10, with those clock nets unannotated: +0.207, +0.071 and +0.027 ns). The trial's
+shift-hold stage then stopped: after its repair, global_route -end_incremental ended with GRT-0116
+(congestion) for the 66 nets to reroute, where run R11's same stage on run R10's ECO database had passed. The
+cause was not looked into, so the change is not on the main line; it is kept as commit 98a3ac8 on the branch
+eco-antenna-rounds, with eco_fix.tcl moved onto its procedures (that part has not run).
+
 7. Not done and next steps
 ==========================
 
@@ -274,13 +294,14 @@ was 7.127 ns.
   but put insertion over its limit; the next step is to find which group set its balance target 1.27 ns
   higher than run R10's, then to run the tree stage again and judge it with tests/clock_tree.py --placement
   before any routing.
-- Clock nets named as their buffers. The rename when a stage is saved (section 6) goes in with the next
-  rebuild, together with any tree change, since both rerun the stages from the floorplan or the tree on.
+- Clock nets named as their buffers. The rename when a stage is saved (section 6, branch eco-antenna-rounds)
+  goes in with the next rebuild, together with any tree change, since both rerun the stages from the
+  floorplan or the tree on.
 - ECO run time. A rebuild to sign-off still takes about 6.5 h at run R10's stage times, 2 h 55 min of it in
-  the ECO, whose first and second rounds each ran up to three antenna rounds of a full detailed route.
-  A change that defers the diodes to the second round and stops a round that does not lower the count
-  (mend_antennas) was written and is being tried on a copy of run R10's database (trial E11); it is not
-  committed.
+  the ECO. Trial E11 (section 6) cut its full routes from eight to five; the antenna rounds still cost three
+  of them. The eco_fix stage mended its one antenna net in a single route by a buffer at the gate pin, so
+  the next step is to mend the ECO's antenna nets the same way, in place of the diode rounds, and to find
+  why trial E11's shift-hold stage met congestion in its incremental global route.
 - Doze and idle margins. The ratios keep 1.38 and 1.84 points below their limits at slow, short of the 2
   points aimed at; the breakdown by unit and group in doc/results_power.rst is where the search starts.
 - The macro lead of frame 1's SRAM, 1.039 ns against at most 1.0 ns in the first pass, is a miss that run R9

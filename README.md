@@ -109,7 +109,7 @@ KLayout, Python 3, GNU make, the IHP SG13G2 kit in `$PDK_ROOT` and the flow scri
 | `make views` | the hand-off views of the finished chip (section below) |
 | `make signoff RUN=<name>` | the views, the full sign-off on the finished database and GDS, the project's own checks, and the pinout and results documents |
 | `make power-ratio` | idle and doze power against full load on the final netlist with its SPEF, judged at the slow corner |
-| `make clock-tree` | insertion delay, skew and macro lead of the finished clock trees against the specification's targets |
+| `make clock-tree` | insertion delay, skew and macro lead of the finished clock trees against the specification's targets; `tests/clock_tree.py --placement` judges a tree stage's database on wire estimates |
 | `make pinout`, `make results RUN=<name>` | doc/pinout.rst from the finished database, and doc/results_power.rst and doc/results_timing.rst from the run's outputs |
 | `make gds-picture` | the layout picture from the finished GDS |
 | `make shift-capture` | the proof behind the shift mode's hold false paths to the scan flops' D pins and the clock gates' GATE pins |
