@@ -321,8 +321,16 @@ puts "LEAVES_BUFFERS [dict size $leaves_buffers] gates' own registers buffered a
 # ----------------------------------------------------------------------------
 # The tree builder leaves some clock nets with a few far sinks on one
 # buffer: leaves of lane 0 spread over 1.2 mm had 0.54 ns of slew at the
-# slow corner, and run R3 failed clock-pin slew at typical there.  Loads further than the reach from their driver are grouped
-# by distance, and each group gets a buffer of its own at its middle.
+# slow corner, and run R3 failed clock-pin slew at typical there.  Loads
+# further than the reach from their driver are grouped by distance, and each
+# group gets a buffer of its own at its middle.
+#
+# The far buffer hangs from the driver's input net, beside the driver rather
+# than below it.  Below the driver, the far leaves of the lane gates' own
+# registers came 0.22 to 0.35 ns after their near siblings.  Only register
+# clock pins count as far loads.  When the upper nets were split as well, the
+# far buffers of one net became far loads of the net above and climbed to
+# the pad's tree, and the root gate took its clock 0.85 ns later.
 proc split_far_leaves {reach span cell} {
     set block [ord::get_db_block]
     set made 0
@@ -340,9 +348,16 @@ proc split_far_leaves {reach span cell} {
         if {$driver eq ""} {
             continue
         }
+        set parent [$net getName]
+        if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            set parent [[[$driver findITerm A] getNet] getName]
+        }
         lassign [$driver getLocation] dx dy
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
                 continue
             }
             lassign [[$iterm getInst] getLocation] x y
@@ -376,6 +391,10 @@ proc split_far_leaves {reach span cell} {
             set cy [to_micron [expr {$sy / [llength $group]}]]
             insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pins -location [list $cx $cy] \
                 -buffer_name clk_far_$made -net_name clk_far_$made
+            set buffer [net_driver [[lindex $group 0 2] getNet]]
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect [$block findNet $parent]
             incr made
         }
     }
@@ -384,7 +403,7 @@ proc split_far_leaves {reach span cell} {
 
 set far_reach 250.0
 set far_span  150.0
-set far_cell  sg13g2_buf_4
+set far_cell  sg13g2_buf_8
 puts "FAR [split_far_leaves [micron $far_reach] [micron $far_span] $far_cell] buffers"
 
 detailed_placement
