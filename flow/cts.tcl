@@ -406,8 +406,106 @@ set far_span  150.0
 set far_cell  sg13g2_buf_8
 puts "FAR [split_far_leaves [micron $far_reach] [micron $far_span] $far_cell] buffers"
 
+# ----------------------------------------------------------------------------
+# Clock fanout
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 binds clock nets too.  Run R6's tree left ten
+# clock buffers over it at every corner: tree roots with 16 to 32 loads, and
+# the gates' output buffers, which drive one trunk for each gate below them
+# (12 to 14).  Each such buffer is cloned: its loads are cut into groups of
+# at most the limit along the longer side of their spread, and each further
+# group gets a copy of the buffer beside it, driven from the same net.  A
+# clone can put its input net over the limit in turn, so the passes go on
+# until no clock buffer is.  The clones are made before the balance, which
+# then measures them.  Made after it, they left the lane groups 0.25 to
+# 0.6 ns later than its last round (run R10's tree stage in
+# tests/clock_tree.py --placement).
+proc clock_buffer {inst} {
+    return [expr {[regexp {^clk(buf)?_} [$inst getName]]
+                  && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set made 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set over {}
+        foreach inst [$block getInsts] {
+            if {![clock_buffer $inst]} {
+                continue
+            }
+            set net [[$inst findITerm X] getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] > $limit} {
+                lappend over [list $inst $loads]
+            }
+        }
+        if {![llength $over]} {
+            return $made
+        }
+        foreach entry $over {
+            lassign $entry inst loads
+            set input [[$inst findITerm A] getNet]
+            set points {}
+            foreach iterm $loads {
+                lappend points [list {*}[centre_of [$iterm getInst]] $iterm]
+            }
+            set xs [lmap point $points {lindex $point 0}]
+            set ys [lmap point $points {lindex $point 1}]
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+            set points [lsort -integer -index $axis $points]
+            set groups [expr {int(ceil(double([llength $points]) / $limit))}]
+            set size   [expr {int(ceil(double([llength $points]) / $groups))}]
+            for {set first 0} {$first < [llength $points]} {incr first $size} {
+                set group [lrange $points $first [expr {$first + $size - 1}]]
+                if {$first == 0} {
+                    continue
+                }
+                set name clk_split_$made
+                dict lappend ::clones [$inst getName] $name
+                set clone [odb::dbInst_create $block [$inst getMaster] $name]
+                $clone setLocation {*}[$inst getLocation]
+                $clone setPlacementStatus PLACED
+                [$clone findITerm A] connect $input
+                set net [odb::dbNet_create $block $name]
+                $net setSigType CLOCK
+                [$clone findITerm X] connect $net
+                foreach point $group {
+                    set iterm [lindex $point 2]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                incr made
+            }
+        }
+    }
+    error "clock buffers still over the fanout limit of $limit after four passes"
+}
+
+# A delay put ahead of a cloned buffer goes ahead of its clones too.
+set clones [dict create]
+proc with_clones {name} {
+    set names [list $name]
+    if {[dict exists $::clones $name]} {
+        foreach clone [dict get $::clones $name] {
+            lappend names {*}[with_clones $clone]
+        }
+    }
+    return $names
+}
+
+set clock_fanout_limit 8
+puts "CLOCK_FANOUT [split_clock_fanout $clock_fanout_limit] clock buffers cloned to keep $clock_fanout_limit loads each"
 detailed_placement
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -510,7 +608,7 @@ proc own_leaf_pins {gate} {
     if {![dict exists $::leaves_buffers [$gate getName]]} {
         return {}
     }
-    return [list [cell_pin [dict get $::leaves_buffers [$gate getName]] A]]
+    return [lmap name [with_clones [dict get $::leaves_buffers [$gate getName]]] { cell_pin $name A }]
 }
 
 set always_on [$block findNet "[[core_net clk p2c] getName]_regs"]
@@ -611,7 +709,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         }
         if {$node eq "-"} {
             set load [net_driver $always_on]
-            set pins [list [cell_pin [$load getName] A]]
+            set pins [lmap name [with_clones [$load getName]] { cell_pin $name A }]
             set net [[[$load findITerm A] getNet] getName]
         } elseif {[string match leaves:* $node]} {
             set pins [own_leaf_pins [$block findInst [string range $node 7 end]]]
@@ -680,103 +778,6 @@ for {set round 0} {$round < $macro_lead_rounds} {incr round} {
     estimate_parasitics -placement
 }
 report_macro_lead [dict keys $macro_clock] [file join $build cts_macro_lead.txt]
-
-# ----------------------------------------------------------------------------
-# Clock fanout
-# ----------------------------------------------------------------------------
-# The kit's fanout limit of 8 binds clock nets too.  Run R6's tree left ten
-# clock buffers over it at every corner: tree roots with 16 to 32 loads, and
-# the gates' output buffers, which drive one trunk for each gate below them
-# (12 to 14).  Each such buffer is cloned once the branches are balanced:
-# its loads are cut into groups of at most the limit along the longer side
-# of their spread, the buffer moves to the first group's centre, and each
-# further group gets a copy of it at its own centre, driven from the same
-# net.  No leaf gets another level, so the balance above stands.  A clone
-# can put its input net over the limit in turn, so the passes go on until
-# no clock buffer is.
-proc clock_buffer {inst} {
-    return [expr {[regexp {^clk(buf)?_} [$inst getName]]
-                  && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
-}
-
-proc split_clock_fanout {limit} {
-    set block [ord::get_db_block]
-    set made 0
-    for {set pass 0} {$pass < 4} {incr pass} {
-        set over {}
-        foreach inst [$block getInsts] {
-            if {![clock_buffer $inst]} {
-                continue
-            }
-            set net [[$inst findITerm X] getNet]
-            if {$net eq "NULL"} {
-                continue
-            }
-            set loads {}
-            foreach iterm [$net getITerms] {
-                if {![$iterm isOutputSignal]} {
-                    lappend loads $iterm
-                }
-            }
-            if {[llength $loads] > $limit} {
-                lappend over [list $inst $loads]
-            }
-        }
-        if {![llength $over]} {
-            return $made
-        }
-        foreach entry $over {
-            lassign $entry inst loads
-            set input [[$inst findITerm A] getNet]
-            set points {}
-            foreach iterm $loads {
-                lappend points [list {*}[centre_of [$iterm getInst]] $iterm]
-            }
-            set xs [lmap point $points {lindex $point 0}]
-            set ys [lmap point $points {lindex $point 1}]
-            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-            set points [lsort -integer -index $axis $points]
-            set groups [expr {int(ceil(double([llength $points]) / $limit))}]
-            set size   [expr {int(ceil(double([llength $points]) / $groups))}]
-            for {set first 0} {$first < [llength $points]} {incr first $size} {
-                set group [lrange $points $first [expr {$first + $size - 1}]]
-                set sx 0
-                set sy 0
-                foreach point $group {
-                    incr sx [lindex $point 0]
-                    incr sy [lindex $point 1]
-                }
-                set x [expr {$sx / [llength $group]}]
-                set y [expr {$sy / [llength $group]}]
-                if {$first == 0} {
-                    $inst setLocation $x $y
-                    continue
-                }
-                set name clk_split_$made
-                set clone [odb::dbInst_create $block [$inst getMaster] $name]
-                $clone setLocation $x $y
-                $clone setPlacementStatus PLACED
-                [$clone findITerm A] connect $input
-                set net [odb::dbNet_create $block $name]
-                $net setSigType CLOCK
-                [$clone findITerm X] connect $net
-                foreach point $group {
-                    set iterm [lindex $point 2]
-                    $iterm disconnect
-                    $iterm connect $net
-                }
-                incr made
-            }
-        }
-    }
-    error "clock buffers still over the fanout limit of $limit after four passes"
-}
-
-set clock_fanout_limit 8
-puts "CLOCK_FANOUT [split_clock_fanout $clock_fanout_limit] clock buffers cloned to keep $clock_fanout_limit loads each"
-detailed_placement
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Timing repair
