@@ -248,6 +248,15 @@ set balance_delays {
 }
 set balance_tolerance    0.08
 set balance_rounds       10
+
+# Delay cells for balancing leaves within a group, with their delay in place
+# at the slow corner ahead of a clock buffer.  There sg13g2_buf_1 came out at
+# 0.18 ns on the tree stage's estimates, three times its step above.
+set leaf_delays {
+    sg13g2_dlygate4sd3_1    0.68
+    sg13g2_dlygate4sd1_1    0.24
+    sg13g2_buf_1            0.18
+}
 # The setup margins of the tree and route repairs cover the long enable
 # wires, which the corrected estimate still reads up to 0.5 ns better than
 # the extraction (the worst tenth of run R5's endpoints).
