@@ -257,6 +257,11 @@ set leaf_delays {
     sg13g2_dlygate4sd1_1    0.24
     sg13g2_buf_1            0.18
 }
+
+# Buffer for registers delayed apart from their driver, with its delay
+set leaf_buffer_cell     sg13g2_buf_8
+set leaf_buffer_delay    0.15
+
 # The setup margins of the tree and route repairs cover the long enable
 # wires, which the corrected estimate still reads up to 0.5 ns better than
 # the extraction (the worst tenth of run R5's endpoints).

@@ -645,15 +645,23 @@ proc node_leaves {inst leaves} {
     return [list $pure $latest]
 }
 
+# The gap handed to the chain is half the smallest step above the window's
+# middle, so that the last cell is rounded rather than dropped.  Half the
+# window is more than that half step, so no chain passes the target.
+proc window_gap {target window latest} {
+    return [expr {$target - 0.5 * $window - $latest + 0.5 * [lindex $::leaf_delays end]}]
+}
+
 # Loads below a buffer whose leaves all end before the window below the
-# target, each with the delay that brings its latest leaf to the window's
-# middle.  A pure buffer is taken whole, at the highest point.  Early leaves
-# that share a buffer with other loads, such as link registers beside the
-# FIFO entry gates, are taken as a set of pins on that buffer's net.
+# target, each with the delay that brings its latest leaf nearest the
+# window's middle.  A pure buffer is taken whole, at the highest point.
+# Early leaves that share a buffer with other loads, such as link registers
+# beside the FIFO entry gates, are taken as a set of pins on that buffer's
+# net.
 proc early_loads {inst leaves target window picks} {
     lassign [node_leaves $inst $leaves] pure latest
     if {$pure && $latest >= 0 && $target - $latest > $window} {
-        dict set picks [list "[$inst getName]/A"] [expr {$target - 0.5 * $window - $latest}]
+        dict set picks [list "[$inst getName]/A"] [window_gap $target $window $latest]
         return $picks
     }
     set early {}
@@ -675,7 +683,7 @@ proc early_loads {inst leaves target window picks} {
         }
     }
     if {[llength $early]} {
-        dict set picks $early [expr {$target - 0.5 * $window - $early_latest}]
+        dict set picks $early [window_gap $target $window $early_latest]
     }
     return $picks
 }
@@ -751,6 +759,21 @@ for {set round 0} {$round < $leaf_rounds} {incr round} {
             lappend pins [cell_pin [string range $name 0 $slash-1] [string range $name $slash+1 end]]
         }
         set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+        # Registers taken apart from their buffer get a clock buffer of
+        # their own beside it, ahead of the chain.  A delay cell that drove
+        # them itself over up to 350 um of wire came out at 0.35 to 0.42 ns
+        # for its 0.18 ns step.
+        if {[llength $names] > 1 || ![string match */A [lindex $names 0]]} {
+            lassign [[net_driver [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]] getLocation] x y
+            set cell clk_leaf_${round}_$inserted
+            insert_buffer -buffer_cell $leaf_buffer_cell -net $net -load_pins $pins \
+                -location [list [to_micron $x] [to_micron $y]] -buffer_name $cell -net_name $cell
+            set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+            set pins [list [cell_pin [get_full_name [get_cells -of_objects $driver]] A]]
+            set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+            set gap [expr {$gap - $leaf_buffer_delay}]
+            incr inserted
+        }
         foreach delay [lreverse [branch_delays $gap $leaf_delays]] {
             set cell clk_leaf_${round}_$inserted
             insert_buffer -buffer_cell $delay -net $net -load_pins $pins -buffer_name $cell -net_name $cell
