@@ -228,7 +228,10 @@ set cts_cluster_diameter 60.0
 set cts_buffer_distance  200.0
 set macro_clock_buffer   sg13g2_buf_8
 set macro_clock_delay    sg13g2_dlygate4sd1_1
-set macro_lead_max       0.95
+
+# The lead bound sits below the specification's 1.0 ns, because run R11's
+# frame 1 macro read 0.962 ns of lead at the tree stage and 1.040 ns routed.
+set macro_lead_max       0.85
 
 # Trunks from a gate to the gates below it
 set trunk_cell           sg13g2_buf_8
