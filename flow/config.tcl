@@ -262,8 +262,8 @@ set leaf_delays {
 }
 
 # Buffer for registers delayed apart from their driver, with its delay
-set leaf_buffer_cell     sg13g2_buf_8
-set leaf_buffer_delay    0.15
+set leaf_buffer_cell     sg13g2_buf_4
+set leaf_buffer_delay    0.17
 
 # The setup margins of the tree and route repairs cover the long enable
 # wires, which the corrected estimate still reads up to 0.5 ns better than
