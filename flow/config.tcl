@@ -269,6 +269,14 @@ set antenna_margin              10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration         64
 
+# Detailed routing is the only step that scales with threads, and the
+# stages that run it have the machine to themselves.
+set route_threads               12
+
+# An ECO stage buffers a gate pin over the antenna ratio (see eco_lib.tcl).
+set antenna_buffer              sg13g2_buf_4
+set antenna_rounds              2
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------

@@ -6,8 +6,7 @@ source [file join [file dirname [info script]] lib.tcl]
 
 set start [clock seconds]
 open_stage route
-# Detailed routing is the longest stage and the only one given more threads.
-set threads 10
+set threads $route_threads
 set_thread_count $threads
 
 # ----------------------------------------------------------------------------

@@ -76,10 +76,10 @@ legalize_changes $block $before
 log_time repair_timing $start
 
 puts "ECO [clear_changed_wires $block $before $shift_changed] nets rerouted"
-global_route -end_incremental
-set threads 10
+end_incremental_route
+set threads $route_threads
 set_thread_count $threads
-route_changes [file join $build eco_drc.rpt]
+route_cleared [file join $build eco_drc.rpt]
 log_time detailed_route $start
 
 save_stage eco
@@ -95,6 +95,11 @@ extract_saved eco
 # R6's database) missed hold by 19 ps at the fast corner, on a link 3 FIFO
 # register whose data came through a new driver buffer.
 remove_fillers
+# The first round's antenna misses take their diodes here, so that they are
+# routed with this round's repairs.  In run R10 one round of diodes cleared
+# 86 of 92 nets, and the rest are buffered after the route (mend_antennas).
+puts "ANTENNA after the first round: [check_antennas] nets"
+repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
 set before [instance_states $block]
 global_route -start_incremental
 # repair_design stopped here in run R8 (RSZ-0074: no tree from the global
@@ -112,9 +117,10 @@ mend_hold_endpoints $hold_mend_cell eco_mend
 legalize_changes $block $before
 set cleared [clear_changed_wires $block $before {}]
 puts "ECO second round: $cleared nets rerouted"
-global_route -end_incremental
+end_incremental_route
 if {$cleared} {
-    route_changes [file join $build eco_drc.rpt]
+    route_cleared [file join $build eco_drc.rpt]
+    puts "ANTENNA [mend_antennas $block [file join $build eco_antennas_mend.rpt] eco_antenna_mend] nets left"
     save_stage eco
     extract_saved eco
 } else {

@@ -141,43 +141,7 @@ puts "FIX [dict size $resized] clock buffers resized for clock-pin slew over $fi
 # ----------------------------------------------------------------------------
 # Antenna pins
 # ----------------------------------------------------------------------------
-# A gate pin over the antenna ratio gets a buffer beside it whose input has
-# the larger gate area (sg13g2_buf_4: 0.3146 um2 against 0.1807 for the
-# nor2b_1's B_N), so that the net's wire ends on that input; the pin itself
-# is then reached by a short new net.  Diodes from repair_antennas did not
-# mend net45710 in five rounds.
-set fix_antenna_cell sg13g2_buf_4
-set report [file join $build eco_fix_antennas_before.rpt]
-check_antennas -report_file $report
-set file [open $report]
-set net_name ""
-set pin_name ""
-set violating {}
-foreach line [split [read $file] \n] {
-    if {[regexp {^Net: (\S+)} $line -> net_name]} {
-        set pin_name ""
-    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
-    } elseif {[string match *VIOLATED* $line]} {
-        if {$net_name eq "" || $pin_name eq ""} {
-            close $file
-            error "$report: a violation outside a net's pin"
-        }
-        dict set violating $pin_name $net_name
-    }
-}
-close $file
-set antenna_fixed 0
-dict for {pin_name net_name} $violating {
-    set pin [get_pins $pin_name]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [$inst getLocation] x y
-    puts "FIX antenna $pin_name on $net_name"
-    insert_buffer -buffer_cell $fix_antenna_cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
-        -location [list [to_micron $x] [to_micron $y]] \
-        -buffer_name fix_antenna_$antenna_fixed -net_name fix_antenna_${antenna_fixed}_net
-    incr antenna_fixed
-}
-puts "FIX $antenna_fixed antenna pins buffered"
+puts "FIX [buffer_antenna_pins [antenna_pins [file join $build eco_fix_antennas_before.rpt]] fix_antenna] antenna pins buffered"
 
 # ----------------------------------------------------------------------------
 # Hold
@@ -195,12 +159,13 @@ repair_timing -hold -hold_margin $fix_hold_margin
 legalize_changes $block $before
 set cleared [clear_changed_wires $block $before {}]
 puts "ECO_FIX $cleared nets rerouted"
-global_route -end_incremental
+end_incremental_route
 log_time repair $start
-set threads 10
+set threads $route_threads
 set_thread_count $threads
 if {$cleared} {
-    route_changes [file join $build eco_fix_drc.rpt]
+    route_cleared [file join $build eco_fix_drc.rpt]
+    puts "ANTENNA [mend_antennas $block [file join $build eco_fix_antennas_mend.rpt] fix_antenna_mend] nets left"
 } else {
     filler_placement $fill_cells
     global_connect

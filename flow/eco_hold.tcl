@@ -42,8 +42,6 @@ set sync_hold_extra   0.25
 set plain_flops [get_cells -filter "ref_name =~ sg13g2_dfrbp*" *]
 set_clock_uncertainty -hold [expr {0.05 + $sync_hold_extra}] \
     [get_pins -of_objects $plain_flops -filter "lib_pin_name == CLK"]
-# The antenna count of the ECO's wires, before this stage changes them.
-set antennas_before [check_antennas]
 global_route -start_incremental
 set_dont_use sg13g2_buf_1
 repair_timing -hold -hold_margin $shift_hold_margin
@@ -60,38 +58,17 @@ if {[instance_states $block] eq $before} {
     set cleared [clear_changed_wires $block $before {}]
     puts "ECO_HOLD $cleared nets rerouted"
 }
-global_route -end_incremental
+end_incremental_route
 log_time repair_timing $start
 
-# Diodes are added only while the rerouted nets break the antenna rule
-# beyond what the ECO's wires did, and only while a round lowers the count:
-# in run R10 one net kept its violation (a ratio of 218.6 against 200 on
-# Metal2) through three rounds, each a full detailed route of over twenty
-# minutes.
-set threads 10
+set threads $route_threads
 set_thread_count $threads
-filler_placement $fill_cells
-global_connect
 if {$cleared} {
-    check_placement
-    set route_args [list -output_drc [file join $build eco_hold_drc.rpt] \
-                        -droute_end_iter $route_end_iteration -verbose 1]
-    detailed_route {*}$route_args
-    set antennas [check_antennas]
-    puts "ANTENNA after routing: $antennas nets, $antennas_before before the stage"
-    for {set round 0} {$round < 3 && $antennas > $antennas_before} {incr round} {
-        remove_fillers
-        repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
-        filler_placement $fill_cells
-        global_connect
-        detailed_route {*}$route_args
-        set last $antennas
-        set antennas [check_antennas]
-        puts "ANTENNA round $round: $antennas nets"
-        if {$antennas >= $last} {
-            break
-        }
-    }
+    route_cleared [file join $build eco_hold_drc.rpt]
+    puts "ANTENNA [mend_antennas $block [file join $build eco_hold_antennas_mend.rpt] eco_hold_antenna] nets left"
+} else {
+    filler_placement $fill_cells
+    global_connect
 }
 save_stage eco_hold
 extract_saved eco_hold

@@ -60,26 +60,107 @@ proc clear_changed_wires {block before extra} {
     return [dict size $changed]
 }
 
-# Detailed routing of the cleared nets, then diodes for the few nets whose
-# detailed routes break the antenna ratio, for at most three rounds
-proc route_changes {report} {
+# The incremental route stops on any overflow (GRT-0116).  In trial E11 a
+# single Metal2 gcell edge over by one track stopped the shift-hold stage,
+# which the detailed router resolves, and its DRC report judges the result.
+proc end_incremental_route {} {
+    global_route -end_incremental -allow_congestion
+}
+
+# Detailed routing of the cleared nets
+proc route_cleared {report} {
     filler_placement $::fill_cells
     global_connect
     check_placement
-    set route_args [list -output_drc $report -droute_end_iter $::route_end_iteration -verbose 1]
-    detailed_route {*}$route_args
-    for {set round 0} {$round < 3} {incr round} {
-        set violations [check_antennas]
-        puts "ANTENNA round $round: $violations nets"
-        if {!$violations} {
+    detailed_route -output_drc $report -droute_end_iter $::route_end_iteration -verbose 1
+}
+
+# Gate pins over the antenna ratio on the routed wires, as pin name to net
+proc antenna_pins {report} {
+    check_antennas -report_file $report
+    set file [open $report]
+    set net_name ""
+    set pin_name ""
+    set pins [dict create]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^Net: (\S+)} $line -> net_name]} {
+            set pin_name ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+        } elseif {[string match *VIOLATED* $line]} {
+            if {$net_name eq "" || $pin_name eq ""} {
+                close $file
+                error "$report: a violation outside a net's pin"
+            }
+            dict set pins $pin_name $net_name
+        }
+    }
+    close $file
+    return $pins
+}
+
+# Each gate pin over the antenna ratio gets a buffer beside it, so that the
+# long wire ends on the buffer's input (sg13g2_buf_8: 0.7254 um2 of gate,
+# four times a buf_1) and the pin is reached by a short new net.  Diodes
+# from repair_antennas left run R10's net45710 over the ratio through five
+# rounds.  Call inside an incremental global route.
+proc buffer_antenna_pins {pins prefix} {
+    set index 0
+    dict for {pin_name net_name} $pins {
+        set pin  [get_pins $pin_name]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        # A second buffer ahead of an antenna buffer brings no more gate
+        if {[string match *_antenna_* [$inst getName]]} {
+            puts "ANTENNA left at $pin_name on $net_name, an antenna buffer's input"
+            continue
+        }
+        set box  [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        puts "ANTENNA buffer at $pin_name on $net_name"
+        set name ${prefix}_$index
+        insert_buffer -buffer_cell $::antenna_buffer -net [get_full_name [get_nets -of_objects $pin]] \
+            -load_pins $pin -location [list [to_micron $x] [to_micron $y]] \
+            -buffer_name $name -net_name ${name}_net
+        incr index
+    }
+    return $index
+}
+
+proc antenna_net_count {pins} {
+    return [llength [lsort -unique [dict values $pins]]]
+}
+
+# Antenna rounds on the routed database.  Every round is a detailed route
+# of the whole die (18 to 28 minutes), so one runs only while the last
+# lowered the count.  Returns the count left.
+proc mend_antennas {block report prefix} {
+    set pins  [antenna_pins $report]
+    set count [antenna_net_count $pins]
+    puts "ANTENNA after routing: $count nets, [dict size $pins] pins"
+    for {set round 0} {$round < $::antenna_rounds && $count > 0} {incr round} {
+        set open [dict filter $pins script {pin_name net_name} {
+            expr {![string match *_antenna_* [file dirname $pin_name]]}
+        }]
+        if {![dict size $open]} {
             break
         }
         remove_fillers
-        repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_margin
-        filler_placement $::fill_cells
-        global_connect
-        detailed_route {*}$route_args
+        set before [instance_states $block]
+        global_route -start_incremental
+        set buffered [buffer_antenna_pins $open ${prefix}_${round}]
+        legalize_changes $block $before
+        puts "ANTENNA round $round: $buffered pins buffered, [clear_changed_wires $block $before {}] nets rerouted"
+        end_incremental_route
+        route_cleared [file rootname $report]_drc.rpt
+        set last  $count
+        set pins  [antenna_pins $report]
+        set count [antenna_net_count $pins]
+        puts "ANTENNA round $round: $count nets left"
+        if {$count >= $last} {
+            break
+        }
     }
+    return $count
 }
 
 # The saved stage is extracted in a session of its own (extract.tcl), which

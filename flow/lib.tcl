@@ -53,7 +53,28 @@ proc open_stage {stage} {
     read_db [file join $::build $stage.odb]
 }
 
+# A net that bears an instance's name makes a SPEF reader take that
+# instance's pin for a node of the net.  The tree stage names its trunk,
+# split, far-leaf and balance nets after their buffers, and the ECO its
+# mend and driver nets, so from the detailed route on the flow's own
+# extraction left 204 clock drivers without parasitics (run R10's ECO
+# database, seen by tests/clock_tree.py), and the flow timed those clock
+# branches with pin loads alone.  Each such net is renamed before a stage
+# is saved.
+proc name_nets_apart {block} {
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] ne "NULL"} {
+            $net rename ${name}_net
+            incr renamed
+        }
+    }
+    return $renamed
+}
+
 proc save_stage {stage} {
+    puts "NETS [name_nets_apart [ord::get_db_block]] nets named as an instance renamed"
     write_db [file join $::build $stage.odb]
 }
 
