@@ -271,10 +271,10 @@ set route_end_iteration         64
 
 # Detailed routing is the only step that scales with threads, and the
 # stages that run it have the machine to themselves.
-set route_threads               12
+set route_threads               14
 
 # An ECO stage buffers a gate pin over the antenna ratio (see eco_lib.tcl).
-set antenna_buffer              sg13g2_buf_4
+set antenna_buffer              sg13g2_buf_8
 set antenna_rounds              2
 
 # ----------------------------------------------------------------------------
