@@ -720,14 +720,21 @@ with an sg13g2_buf_16 beside the gate, because sg13g2_slgcp_1 took up to 1.4 ns 
 tree. A gate that drives both gates and registers of its own gives those registers a further sg13g2_buf_16 at
 their centre, so that they can be delayed apart from the gates below.
 
-The leaves are then grouped by the gate nearest above them, and the latest group's mean arrival at the slow
-corner is the target. Every branch whose groups are all early by more than 0.08 ns takes a chain of delay
-cells ahead of its gate's clock pin (or at the root of the always-on register tree, or ahead of a gate's
-own-register buffer) that stays short of the target. A delayed gate's enable gains the same time, which the
-scheduler's slot and timer gates and the register file's gates need, because their enables come from always-on
-registers. Leaves that the tree builder left more than 250 um from their buffer are first grouped within
-150 um and given a buffer of their own, because such leaves of lane 0 saw 0.54 ns of clock slew at the slow
-corner.
+Register leaves that the tree builder left more than 250 um from their buffer are grouped within 150 um, and
+each group is given an sg13g2_buf_8 of its own, fed from the same net as that buffer. Such leaves of lane 0
+saw 0.54 ns of clock slew at the slow corner, and a buffer one level lower made them 0.22 to 0.35 ns later
+than their near siblings. Clock buffers over the fanout limit of 8 are then cloned in place.
+
+The leaves are balanced in two passes at the slow corner. Within each gate group of clk and over each link
+clock, every branch or set of register pins that ends more than 0.20 ns (0.30 ns for a link clock) before the
+group's latest leaf takes a chain of delay cells to the middle of that window. The link FIFOs' entry gates
+need this, because their memory registers are spread over about 400 um and came up to 1.4 ns after the
+link's ungated registers. The leaves are then grouped by the gate nearest above them, and the latest group's
+mean arrival is the target. Every branch whose groups are all early by more than 0.08 ns takes a chain of
+delay cells ahead of its gate's clock pin (or at the root of the always-on register tree, or ahead of a
+gate's own-register buffer) that stays short of the target. A delayed gate's enable gains the same time, which
+the scheduler's slot and timer gates and the register file's gates need, because their enables come from
+always-on registers.
 
 The finished trees are held to the targets in the following table at the slow corner, with extracted
 parasitics and 5% OCV. Insertion delay is the latest arrival of a rising edge at a register or macro clock
