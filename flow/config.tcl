@@ -210,6 +210,13 @@ set place_setup_margin  0.20
 # estimates before extraction, which brought that median to 0.01 ns.
 set wire_resistance_scale   1.3
 set wire_capacitance_scale  1.1
+
+# Clock nets are estimated with the RC of this layer, unscaled.  The
+# platform's clock wire (2.49 ohm/um, 1.3 times that here) read run R12's
+# routed clk arrivals 0.95 ns late on average and its gate groups' means
+# 0.63 ns apart, where Metal4's RC read them 0.10 ns late and 0.19 ns apart
+# (the tree stage's database against the detailed route's slow extraction).
+set clock_wire_layer        Metal4
 set layer_adjustment {
     Metal2  0.65
     Metal3  0.50

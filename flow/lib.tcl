@@ -404,7 +404,14 @@ proc read_wire_rc {} {
             lappend args $word
         }
         $command {*}$args
+        if {$command eq "set_layer_rc" && [lrange $words 0 1] eq [list -layer $::clock_wire_layer]} {
+            set clock_rc [lrange $words 2 end]
+        }
     }
+    if {![info exists clock_rc]} {
+        error "no set_layer_rc for $::clock_wire_layer in $::platform/setRC.tcl"
+    }
+    set_wire_rc -clock {*}$clock_rc
 }
 
 # repair_timing can leave a few hold endpoints short (RSZ-0064).  Each one
