@@ -69,9 +69,19 @@ pass found none. Open, each in signoff/pending with its figure: the top_layer it
 targets. runs/route-11.rst has the causes, the trial of a changed tree stage (C11, not adopted) and the next
 steps.
 
-The figures are of e6f867f's RTL and the flow of 888c4da, and a rebuild from an empty build folder at this
+The figures are of e6f867f's RTL and the flow of 888c4da, and a rebuild from an empty build folder at that
 commit has not run to its end: run R11's stages up to the ECO are run R10's, built so at e6f867f, whose
-inputs are unchanged here (runs/route-11.rst, section 1).
+inputs are unchanged there (runs/route-11.rst, section 1).
+
+Since release 1.2 the flow has changed in three ways (runs/route-12.rst). The tree stage balances the leaves
+within each clk gate group and each link clock before it balances the branches; the ECO stages run one
+detailed route a round, with diodes routed together with the second round's repairs and a buffer at any pin
+left over the antenna ratio; and clock nets are estimated with Metal4's RC, which matches their routed
+arrivals, and keep their parasitics in the flow's own extraction. Run R12, a rebuild at eead9a7 before the
+last of these, reached the end of the ECO in 2 h 17 min, but its routed trees missed the clock-tree targets
+(skew 1.10 ns over clk at slow). Trial C13 of the estimate read 0.525 ns after its detailed route, with one
+gate group at 0.368 ns against 0.35. The release figures above stay run R11's until a rebuild of the current
+flow has run to sign-off.
 
 The kit's extra DRC rules are not run: on this die they took over 1 h 38 min in run R3 without finishing,
 and the configuration leaves them out as signoff's setting for a release of this size does
@@ -79,7 +89,7 @@ and the configuration leaves them out as signoff's setting for a release of this
 
 signoff's routing check counts the 52 signal ports on the bond pads' TopMetal2 as nets above Metal5. That
 item stays open as a fault of the check's reading of a pad ring ('tool:' row in signoff/pending; tried again
-with signoff 1.6d in run R11), and tests/signal_layers.py stands in for it: no signal or clock wire of the
+with signoff 1.6d in run R11 and again before run R12), and tests/signal_layers.py stands in for it: no signal or clock wire of the
 routed DEF lies above Metal5.
 
 ## Rebuild
@@ -87,11 +97,12 @@ routed DEF lies above Metal5.
 `make signoff RUN=<name>` in a fresh clone with an empty build/ (a link to a cache folder serves) rebuilds
 every stage from synthesis to the GDS with seal ring and fill, writes the hand-off views, runs `signoff run
 signoff/firefinch.toml -D stage=finish` and the project's own checks, and writes doc/pinout.rst and the
-results documents from that build. Run R10 took 5 h 30 min from synthesis into the shift-hold stage on four
-threads a stage (ten for the detailed route and the ECO stages' routing), 2 h 55 min of it in the ECO stage
-(runs/route-10.rst). In run R11 the shift-hold stage took 22 min, the eco_fix stage 27 min and the finish
-stage 32 min, and the sign-off 87 min beside the own checks and a trial on the same cores. A rebuild to
-sign-off thus takes about 6.5 h. Each stage is redone only when the content of its inputs changes.
+results documents from that build. Run R12 took 2 h 17 min from synthesis to the end of the ECO on four
+threads a stage and fourteen for detailed routing (runs/route-12.rst), against 4 h 30 min in run R10. In
+trial E12 the shift-hold and eco_fix stages took 15 and 16 min; in run R11 the finish stage took 32 min and
+the sign-off 87 min beside the own checks and a trial on the same cores. A rebuild to sign-off thus takes
+about 4 h 30 min (an estimate from those parts). Each stage is redone only when the content of its inputs
+changes.
 
 ## Use
 
