@@ -157,9 +157,11 @@ routing on fourteen threads), leaving 75 antenna nets; the second round gave the
 repair and routed once, leaving 5 nets, and one round of antenna buffers left none. The whole stage took
 2,915 s (run R10: 10,527 s). Its own extraction read setup at slow -0.026 ns on one endpoint (link 3's
 merge_data[6], the path above; every other endpoint +0.23 ns or more) and hold +0.089 ns at slow and
-+0.051 ns at fast. The shift-hold stage had repaired and was routing its 62 nets when this record was
-written; it was held back for 17 minutes to give trial C13's detailed route the cores, and the run went on
-past the end of this record (section 6).
++0.051 ns at fast. The shift-hold stage repaired shift hold and rerouted 62 nets (3,542 s, held back for 17 minutes to give
+trial C13's detailed route the cores): shift setup +1.588 ns, hold +0.221 ns at slow and +0.058 ns at fast,
+no antenna net. The eco_fix stage buffered 4 of 512 SRAM outputs, resized no clock buffer and rerouted 8
+nets (1,327 s): setup at slow -0.026 ns on the same path, hold +0.221 and +0.051 ns, no antenna net. The run
+was stopped in the finish stage when the working session ended, and its sign-off did not run.
 
 5. Trial C13: the clock wire's estimate
 =======================================
@@ -211,8 +213,8 @@ u_log.quadrature_magnitude_q[5]) up to 0.16 ns earlier still. The leads of lane 
 6. Not done and next steps
 ==========================
 
-- Run R12 went on with the shift-hold stage when this record was written, and is not the release run: its
-  trees miss the clock-tree targets on the routed extraction (section 4). The rebuild that is to close the
+- Run R12 was stopped in the finish stage and is not the release run: its trees miss the clock-tree
+  targets on the routed extraction (section 4). The rebuild that is to close the
   issue list starts from commit db92cf8 or later, in a fresh clone from an empty build folder.
 - Clock trees. Before that rebuild, the leaf balance's window for clk wants a margin for routing (lane 3's
   log group at 0.368 ns against 0.35), and the tree stage wants a floor for the macro clock lead (lane 2's at

@@ -28,8 +28,8 @@ b878d97 and the eco_fix stage of ad3521b; its figures are signoff's on the finis
 its hold figure is signoff's worst over every mode and corner. Trial C11, a changed tree stage on run R10's
 placed database that was not committed, has no row: it measured clock trees alone (runs/route-11.rst,
 section 6). Run R12 rebuilt the chip from an empty build folder at eead9a7 (the tree's leaf balance and the
-faster ECO stages); its figures are the ECO's own extraction, with the clock nets annotated, and it went on
-past its record. Trials C12, E12 and C13 tried the tree stage, the ECO stages and the clock wire's estimate
+faster ECO stages); its figures are the eco_fix stage's own extraction, with the clock nets annotated, and it was
+stopped in the finish stage. Trials C12, E12 and C13 tried the tree stage, the ECO stages and the clock wire's estimate
 on copies of earlier databases and have no row (runs/route-12.rst). Area is the
 standard-cell area after synthesis. Run P2 ran the RTL of 5207127 with the flow of 5024c69 less its SPI port
 placement, which was not committed on its own.
@@ -53,5 +53,5 @@ R9     763a497    sign-off        -0.206    -0.253     +0.075     0           0 
 E10    11c11cb    ECO trial       +0.015    0.000      +0.050     n/a         n/a    1,175,564    route-10.rst
 R10    e6f867f    ECO             +0.207    0.000      +0.027     0           0      1,176,225    route-10.rst
 R11    888c4da    sign-off        +0.402    0.000      +0.086     0           0      1,176,225    route-11.rst
-R12    eead9a7    ECO             -0.026    -0.026     +0.051     0           0      1,176,225    route-12.rst
+R12    eead9a7    eco_fix         -0.026    -0.026     +0.051     0           0      1,176,225    route-12.rst
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================
