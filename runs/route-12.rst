@@ -214,8 +214,8 @@ u_log.quadrature_magnitude_q[5]) up to 0.16 ns earlier still. The leads of lane 
 ==========================
 
 - Run R12 was stopped in the finish stage and is not the release run: its trees miss the clock-tree
-  targets on the routed extraction (section 4). The rebuild that is to close the
-  issue list starts from commit db92cf8 or later, in a fresh clone from an empty build folder.
+  targets on the routed extraction (section 4). The rebuild that is to be signed off
+  starts from commit db92cf8 or later, in a fresh clone from an empty build folder.
 - Clock trees. Before that rebuild, the leaf balance's window for clk wants a margin for routing (lane 3's
   log group at 0.368 ns against 0.35), and the tree stage wants a floor for the macro clock lead (lane 2's at
   0.514 ns), both judged on a routed trial as in C13.
