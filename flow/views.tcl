@@ -40,9 +40,28 @@ set block [ord::get_db_block]
 switch $view {
     slow - typ - fast {
         # Liberty model of the functional mode
+        # write_timing_model would count the input ports' driving cell into
+        # every arc, the clock port's too, which reads a block's hold at
+        # the next level better than it is.  The model is written from a
+        # copy of the functional constraints without set_driving_cell: the
+        # driver then belongs to whoever reads the model.
         read_spef [file join $build ${design}_$view.spef]
         set clock_tree_built 1
-        read_sdc [file join $root constraints ${design}_func.sdc]
+        set sdc_file [file join $build ${design}_func_model_$view.sdc]
+        set source [open [file join $root constraints ${design}_func.sdc]]
+        set target [open $sdc_file w]
+        set dropped 0
+        while {[gets $source line] >= 0} {
+            if {[regexp {^\s*set_driving_cell\s} $line]} {
+                incr dropped
+                continue
+            }
+            puts $target $line
+        }
+        close $source
+        close $target
+        puts "VIEWS model constraints leave out $dropped set_driving_cell lines"
+        read_sdc $sdc_file
         set_propagated_clock [all_clocks]
         write_timing_model -library_name ${design}_$view [file join $build ${design}_$view.lib]
     }
