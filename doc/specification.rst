@@ -726,8 +726,10 @@ saw 0.54 ns of clock slew at the slow corner, and a buffer one level lower made 
 than their near siblings. Clock buffers over the fanout limit of 8 are then cloned in place.
 
 The leaves are balanced in two passes at the slow corner. Within each gate group of clk and over each link
-clock, every branch or set of register pins that ends more than 0.20 ns (0.30 ns for a link clock) before the
-group's latest leaf takes a chain of delay cells to the middle of that window. The link FIFOs' entry gates
+clock, every branch or set of register pins that ends more than 0.16 ns (0.30 ns for a link clock) before the
+group's latest leaf takes a chain of delay cells to the middle of that window. The clk window is 0.16 ns and not
+0.35 ns, the group target, because the routed extraction moved a branch of lane 3's log gate group 0.16 ns away
+from the others (trial C13). The link FIFOs' entry gates
 need this, because their memory registers are spread over about 400 um and came up to 1.4 ns after the
 link's ungated registers. The leaves are then grouped by the gate nearest above them, and the latest group's
 mean arrival is the target. Every branch whose groups are all early by more than 0.08 ns takes a chain of

@@ -706,8 +706,11 @@ proc branch_delays {gap {steps {}}} {
 }
 
 set link_clocks {afe_clk0 afe_clk1 afe_clk2 afe_clk3}
+# The clk window leaves routing room under the 0.35 ns group target: in
+# trial C13 a 0.20 ns window's groups came out up to 0.368 ns once routed,
+# one branch of lane 3's log gate group 0.16 ns earlier than estimated.
 set leaf_rounds      3
-set leaf_window_clk  0.20
+set leaf_window_clk  0.16
 set leaf_window_link 0.30
 set leaf_cells       0
 set leaf_targets     [dict create]
