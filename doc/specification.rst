@@ -738,6 +738,11 @@ gate's own-register buffer) that stays short of the target. A delayed gate's ena
 the scheduler's slot and timer gates and the register file's gates need, because their enables come from
 always-on registers.
 
+The placer's wire estimates move whole branches of a group by up to 0.19 ns against the routed extraction, in
+either direction. The eco_fix stage, on the routed database, therefore reads the leaves' arrivals on the
+extraction, and a clk gate group that spreads over 0.30 ns, or a link clock over 0.45 ns, takes the same leaf
+balance once, with a window of 0.20 ns (0.30 ns for a link clock); the stage's hold repair follows.
+
 The finished trees are held to the targets in the following table at the slow corner, with extracted
 parasitics and 5% OCV. Insertion delay is the latest arrival of a rising edge at a register or macro clock
 pin after the edge at the clock's pad. Skew is the spread of the register clock pins' arrivals, within the

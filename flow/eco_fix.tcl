@@ -12,6 +12,7 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
+source [file join [file dirname [info script]] leaf_lib.tcl]
 
 set start [clock seconds]
 open_stage eco_hold
@@ -137,6 +138,45 @@ dict for {name master} $resized {
     replace_cell [get_cells $name] $master
 }
 puts "FIX [dict size $resized] clock buffers resized for clock-pin slew over $fix_clock_slew_bound ns at slow"
+
+# ----------------------------------------------------------------------------
+# Leaf balance on the extraction
+# ----------------------------------------------------------------------------
+# The tree stage balances the leaves on the placer's estimates, and the
+# routed extraction moves whole branches by up to 0.19 ns against them: run
+# R13's detailed route read lane 0's log gate group at 0.370 ns (at most
+# 0.35), which the tree stage had estimated at 0.181 ns, one branch 0.10 ns
+# later and another 0.07 ns earlier than estimated.  Here the arrivals are
+# the extraction's.  Each clk gate group or link clock that spreads over its
+# bound takes the tree stage's leaf balance once, against its latest leaf,
+# and the hold repair below follows.  Groups within the bound are left
+# alone.
+set link_clocks {afe_clk0 afe_clk1 afe_clk2 afe_clk3}
+set fix_leaf_bound_clk   0.30
+set fix_leaf_window_clk  0.20
+set fix_leaf_bound_link  0.45
+set fix_leaf_window_link 0.30
+set leaf_picks [dict create]
+set leaf_groups_over 0
+dict for {key leaves} [leaf_groups] {
+    if {![dict size $leaves]} {
+        continue
+    }
+    set times [dict values $leaves]
+    set target [tcl::mathfunc::max {*}$times]
+    set span [expr {$target - [tcl::mathfunc::min {*}$times]}]
+    set clk [string match "clk *" $key]
+    if {$span <= ($clk ? $fix_leaf_bound_clk : $fix_leaf_bound_link)} {
+        continue
+    }
+    incr leaf_groups_over
+    lassign [group_picks $leaves $target [expr {$clk ? $fix_leaf_window_clk : $fix_leaf_window_link}]] found count
+    set leaf_picks [dict merge $leaf_picks $found]
+    puts [format "FIX leaf group %-64s %5d leaves, spread %.3f ns, target %.3f, %d branches early" \
+        $key [llength $times] $span $target $count]
+}
+set leaf_inserted [insert_leaf_delays $leaf_picks fix_leaf]
+puts "FIX $leaf_groups_over leaf groups over their bound, [dict size $leaf_picks] branches delayed with $leaf_inserted cells"
 
 # ----------------------------------------------------------------------------
 # Antenna pins
