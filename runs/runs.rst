@@ -30,7 +30,10 @@ placed database that was not committed, has no row: it measured clock trees alon
 section 6). Run R12 rebuilt the chip from an empty build folder at eead9a7 (the tree's leaf balance and the
 faster ECO stages); its figures are the eco_fix stage's own extraction, with the clock nets annotated, and it was
 stopped in the finish stage. Trials C12, E12 and C13 tried the tree stage, the ECO stages and the clock wire's estimate
-on copies of earlier databases and have no row (runs/route-12.rst). Area is the
+on copies of earlier databases and have no row (runs/route-12.rst). Run R13 rebuilt the chip at 0632886 (its
+placement made at 1c42c30 with equal inputs) and run R14 at 11b803c, each from an empty build folder in a
+fresh clone; their figures are signoff's, and the hold figure its worst over every mode and corner. Trials C14
+and F13 have no row (runs/route-13.rst). Area is the
 standard-cell area after synthesis. Run P2 ran the RTL of 5207127 with the flow of 5024c69 less its SPI port
 placement, which was not committed on its own.
 
@@ -54,4 +57,6 @@ E10    11c11cb    ECO trial       +0.015    0.000      +0.050     n/a         n/
 R10    e6f867f    ECO             +0.207    0.000      +0.027     0           0      1,176,225    route-10.rst
 R11    888c4da    sign-off        +0.402    0.000      +0.086     0           0      1,176,225    route-11.rst
 R12    eead9a7    eco_fix         -0.026    -0.026     +0.051     0           0      1,176,225    route-12.rst
+R13    0632886    sign-off        +0.395    0.000      +0.083     0           0      1,176,225    route-13.rst
+R14    11b803c    sign-off        +0.395    0.000      +0.076     0           0      1,176,225    route-13.rst
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================
