@@ -649,8 +649,8 @@ that a pulse leaving a gated unit has ended before its clock stops.
 Behind these, registers that load only on a write or an event have gates of their own, given in the following
 table. Each enable covers every load of the registers behind the gate, which keep their own load conditions,
 so a gate only removes clock edges on which nothing would change. Each enable is a register or logic of
-registers clocked from the gate's own clock, and the gate's latch holds it through the high phase, so a change
-after the edge cannot glitch the gated clock. Every such gate is also open while its reset is asserted, so
+registers clocked from the gate's own clock or from a gate of it, and the gate's latch holds it through the high
+phase, so a change after the edge cannot glitch the gated clock. Every such gate is also open while its reset is asserted, so
 that its registers take their reset on a clock edge as well.
 
 .. list-table::
@@ -670,8 +670,18 @@ that its registers take their reset on a clock edge as well.
      - report FIFO entries
      - a push into the report FIFO
    * - u_regs.u_perf_gate
-     - performance counters
-     - a counted event or a PERF clear
+     - low bytes of PERF_SAMPLES and PERF_WORK_CYCLES
+     - perf_sample or perf_work (as registered), or a PERF clear
+   * - u_regs.u_perf_high_gate
+     - upper 24 bits of PERF_SAMPLES and PERF_WORK_CYCLES
+     - a count that carries out of its low byte, or a PERF clear
+   * - u_regs.u_perf_event_gate
+     - frame, rescan, hop, drop and image-cycle counters
+     - frame_done, rescan_event, hop_event, a dropped sample, image_done, or a PERF clear
+   * - u_regs.u_flag_gate
+     - LINK_ERR and LINK_CLOCK flags, IRQ_STATUS flags, report FIFO pointers and count, the core reset count
+     - a register access, a link error, a change of a link's stopped flag, an interrupt event, a report push,
+       or the core reset pulse
    * - u_regs.u_status_gate
      - DOZE_NODE and BIST_FAIL
      - base_touch or bist_done
@@ -684,8 +694,12 @@ that its registers take their reset on a clock edge as well.
    * - u_sched.u_timer_gate
      - collect_timer and next_timer
      - the collected or next slot has started, or a slot is issued or advanced
+   * - g_link[i].u_link.u_front_gate
+     - nibble shift, sample word, and the FIFO entry gates below (afe_clk{i})
+     - the synchronised slot tag, the latched set tag or the sample's tag marks a slot, or an error waits for
+       its FIFO entry
    * - g_link[i].u_link.u_fifo.g_entry[e].u_gate
-     - FIFO entry e (afe_clk{i})
+     - FIFO entry e (behind u_front_gate)
      - a write into entry e
    * - g_link[i].u_link.u_forward_gate
      - channel, set and index counts, sample fields towards the merger
@@ -1303,10 +1317,21 @@ idle           clk running between frames with the root gate closed             
 
 On the final netlist of run R5 idle is 8.53% and doze 29.39% of 61.5 mW (doc/verification.rst, section 9).
 In idle only the always-on registers outside the register-level gates, the
-clk tree up to the gates and the link front ends stay clocked, besides leakage. The front ends run on
-afe_clk{i} because the drivers keep streaming, and their FIFO entries are clocked only by writes, which stop
-between slots. At 125 C the leakage of the twelve macros and this front-end activity count against the idle
-budget, since neither is gated.
+clk tree up to the gates and the link front ends' framing stay clocked, besides leakage. The front ends run on
+afe_clk{i} because the drivers keep streaming; their nibble shift, sample word and FIFO entry gates sit behind
+u_front_gate, which closes between slots. At 125 C the leakage of the twelve macros and the front ends'
+framing count against the idle budget, since neither is gated.
+
+Run R14 kept idle at 10.17% and doze at 28.62% of full load at the slow corner, less than the 2 points below
+each limit that a later ECO needs (tests/power_ratio.py's WARN lines). Its breakdown by unit
+(doc/results_power.rst) and a breakdown of the synthesized netlist by register with the bench's activity
+showed clocks that those states do not need: the 160 performance-counter bits were all clocked on every
+counted sample and work cycle, the link and interrupt flags, report FIFO pointers and core reset count of the
+register file on every cycle, and the link front ends' sample assembly and FIFO entry gates between slots.
+The gates u_perf_high_gate, u_perf_event_gate, u_flag_gate and u_front_gate (section 4.2) remove those clock
+edges and no load. On the synthesized netlist, without clock tree or parasitics (an estimate), they take
+full load from 33.08 to 32.51 mW, idle from 2.37 to 1.98 mW and doze from 7.58 to 7.04 mW at the slow
+corner.
 
 Full-load power is averaged over one window of the workload run, from the second to the fifth listen slot's
 drv_slot, which covers the three frames after the seeding frame. The bench prints the window's ends as the

@@ -103,6 +103,24 @@ link FIFO entry gate's test_enable       It reaches the SCE pin of lane 2's gate
 inverted at lane 2's gate                function mode, which changes power and no output.
 =======================================  ===================================================================
 
+The draw on the RTL with the register and front-end gates of section 4.2 of the specification (u_regs.u_perf_high_gate,
+u_perf_event_gate and u_flag_gate, and the link front-end gate u_front_gate) catches 27 of 30 and 16 of 20
+with the bench unchanged (signoff mutants, run on that RTL before it was committed). Its survivors are those
+of the draw at 3b7cb9e, except that the link FIFO entry gate's test_enable mutant is no longer drawn and the
+one in the following table takes its number.
+
+=======================================  ===================================================================
+Mutant                                   Reason
+=======================================  ===================================================================
+link 2 FIFO entry 24's gate clocked by   Entry 24 is written on the falling edge of afe_clk2 that follows
+the inverted afe_clk2 (draw number 16)   the rising edge it was due on, with the same data. The read side
+                                         sees the entry's pointer through two clk synchronizer stages and
+                                         read_empty, at least 26 ns after that rising edge, against 17.4 ns
+                                         for the late write, so every read finds the same data and no bench
+                                         run can tell the two apart. It changes only the entry's clock
+                                         timing, which sign-off's timing checks see on the netlist.
+=======================================  ===================================================================
+
 The mutant that holds collect_open at 1 in link 2's head_usable (draw number 110) is caught by the resets
 run. It forwards samples of the next slot that wait in link 2's FIFO after a link 0 reset lands in a
 readout, so link 2's channel count is off at the next listen slot, which then ends as bad, and PERF_SAMPLES

@@ -6,6 +6,7 @@ module tsc_fifo_async #(
     parameter int WIDTH = 21
 ) (
     input  logic             write_clk,
+    input  logic             entry_clk,    // write_clk, gated off where no write can come
     input  logic             write_rst_n,
     input  logic             write_enable,
     input  logic [WIDTH-1:0] write_data,
@@ -63,18 +64,19 @@ module tsc_fifo_async #(
         end
     end
 
-    // entry storage, each entry clocked only by its own writes and in reset
+    // entry storage, each entry clocked only by its own writes and in reset;
+    // entry_clk runs on every edge where write_enable or write_rst_n is active
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-        logic entry_clk;
+        logic entry_gated_clk;
 
         tsc_clkgate u_gate (
-            .clk         (write_clk),
+            .clk         (entry_clk),
             .enable      ((write_accept & (write_binary[4:0] == 5'(entry))) | ~write_rst_n),
             .test_enable (scan_en),
-            .gated_clk   (entry_clk)
+            .gated_clk   (entry_gated_clk)
         );
 
-        always_ff @(posedge entry_clk or negedge write_rst_n) begin
+        always_ff @(posedge entry_gated_clk or negedge write_rst_n) begin
             if (!write_rst_n) begin
                 memory[entry] <= '0;
             end else begin

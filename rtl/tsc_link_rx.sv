@@ -125,10 +125,8 @@ module tsc_link_rx #(
             synced           <= 1'b0;
             dropping         <= 1'b0;
             set_tag          <= '0;
-            shift            <= '0;
             mid_set          <= 1'b0;
             sample_complete  <= 1'b0;
-            sample_word      <= '0;
             sample_first     <= 1'b0;
             sample_tag       <= '0;
             sample_drop      <= 1'b0;
@@ -154,12 +152,10 @@ module tsc_link_rx #(
                 set_tag <= tag_synced;
             end
 
-            shift   <= {shift[7:0], nibble};
             mid_set <= synced & ~strobe & (count == MID_NIBBLE);
 
-            // sample assembly, most significant nibble first
+            // sample framing; the word itself is assembled behind clk_front
             sample_complete <= synced & ~strobe & (count[1:0] == 2'd3);
-            sample_word     <= {shift, nibble};
             sample_first    <= ~strobe & (count == 8'd3);
             sample_tag      <= set_tag;
             sample_drop     <= dropping;
@@ -224,8 +220,44 @@ module tsc_link_rx #(
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Sample assembly and FIFO entries behind the front-end gate
+    // ------------------------------------------------------------------------
+    // Only sets whose tag marks a slot are written into the FIFO, so the
+    // nibble shift, the sample word and the FIFO entries need no clock between
+    // slots. The gate is open while the synchronised tag, the latched set tag
+    // or the sample's tag marks a slot, while an error waits for its entry,
+    // and in reset. A kept set latches its tag from tag_synced at its first
+    // nibble, so the gate is open from that nibble on; a kept sample's word
+    // and its FIFO write both fall on edges where set_tag or sample_tag opens
+    // it.
+    logic clk_front;
+    logic front_enable;
+
+    assign front_enable = tag_synced[2] | set_tag[2] | sample_tag[2] | pending_framing | pending_overflow
+                        | ~afe_rst_n;
+
+    tsc_clkgate u_front_gate (
+        .clk         (afe_clk),
+        .enable      (front_enable),
+        .test_enable (scan_en),
+        .gated_clk   (clk_front)
+    );
+
+    always_ff @(posedge clk_front or negedge afe_rst_n) begin
+        if (!afe_rst_n) begin
+            shift       <= '0;
+            sample_word <= '0;
+        end else begin
+            shift       <= {shift[7:0], nibble};
+            // most significant nibble first
+            sample_word <= {shift, nibble};
+        end
+    end
+
     tsc_fifo_async #(.WIDTH(ENTRY_WIDTH)) u_fifo (
         .write_clk    (afe_clk),
+        .entry_clk    (clk_front),
         .write_rst_n  (afe_rst_n),
         .write_enable (fifo_write),
         .write_data   (fifo_write_data),

@@ -156,7 +156,15 @@ module tsc_regs #(
     logic       clk_table;
     logic       clk_report;
     logic       clk_perf;
+    logic       clk_perf_high;
+    logic       clk_perf_event;
     logic       clk_status;
+    logic       clk_flag;
+    logic       flag_activity;
+    logic       perf_count;
+    logic       perf_carry;
+    logic [31:0] perf_samples;
+    logic [31:0] perf_work_cycles;
     logic       perf_event;
     logic       perf_work_held;
     logic       perf_sample_held;
@@ -165,8 +173,14 @@ module tsc_regs #(
     logic       reset_active;
 
     assign reset_active = ~rst_n | ~core_rst_n;
-    assign perf_event = perf_clear | perf_sample_held | perf_work_held | frame_done | rescan_event | hop_event
-                      | (|sample_dropped) | image_done;
+    // The sample and work counts change on most cycles of a slot, and the
+    // other counters once a frame or less, so each has a gate of its own. The
+    // upper 24 bits of the sample and work counts load only on a carry out of
+    // their low byte.
+    assign perf_count = perf_clear | perf_sample_held | perf_work_held;
+    assign perf_carry = perf_clear | (perf_sample_held & (&perf_samples[7:0]))
+                      | (perf_work_held & (&perf_work_cycles[7:0]));
+    assign perf_event = perf_clear | frame_done | rescan_event | hop_event | (|sample_dropped) | image_done;
 
     tsc_clkgate u_access_gate (
         .clk         (clk),
@@ -191,9 +205,33 @@ module tsc_regs #(
 
     tsc_clkgate u_perf_gate (
         .clk         (clk),
-        .enable      (perf_event | reset_active),
+        .enable      (perf_count | reset_active),
         .test_enable (scan_en),
         .gated_clk   (clk_perf)
+    );
+
+    tsc_clkgate u_perf_high_gate (
+        .clk         (clk),
+        .enable      (perf_carry | reset_active),
+        .test_enable (scan_en),
+        .gated_clk   (clk_perf_high)
+    );
+
+    tsc_clkgate u_perf_event_gate (
+        .clk         (clk),
+        .enable      (perf_event | reset_active),
+        .test_enable (scan_en),
+        .gated_clk   (clk_perf_event)
+    );
+
+    // Link status, interrupt status, report FIFO pointers and the core reset
+    // count change only on an access, a status or interrupt event, a report
+    // push, or while the core reset pulse runs.
+    tsc_clkgate u_flag_gate (
+        .clk         (clk),
+        .enable      (flag_activity | reset_active),
+        .test_enable (scan_en),
+        .gated_clk   (clk_flag)
     );
 
     tsc_clkgate u_status_gate (
@@ -358,7 +396,7 @@ module tsc_regs #(
     // ------------------------------------------------------------------------
     logic [4:0] core_reset_count;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_flag or negedge rst_n) begin
         if (!rst_n) begin
             core_reset       <= 1'b0;
             core_reset_count <= 5'd0;
@@ -384,7 +422,7 @@ module tsc_regs #(
 
     assign stopped_rise = clock_stopped & ~stopped_previous;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_flag or negedge rst_n) begin
         if (!rst_n) begin
             framing_sticky   <= 4'd0;
             overflow_sticky  <= 4'd0;
@@ -444,7 +482,7 @@ module tsc_regs #(
         end
     end
 
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    always_ff @(posedge clk_flag or negedge core_rst_n) begin
         if (!core_rst_n) begin
             write_pointer <= 4'd0;
             read_pointer  <= 4'd0;
@@ -547,7 +585,7 @@ module tsc_regs #(
     assign irq_event[5] = |{framing_error, overflow_error, stopped_rise};
     assign irq_event[6] = frame_done;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_flag or negedge rst_n) begin
         if (!rst_n) begin
             irq_sticky <= 6'd0;
         end else if (written(ADDR_IRQ_STATUS)) begin
@@ -558,6 +596,12 @@ module tsc_regs #(
     end
 
     assign irq_status = {1'b0, irq_sticky, ~fifo_empty};
+
+    // Every load of the registers behind clk_flag: an access (writes, report
+    // pops, the core reset request), a link error or a change of a link's
+    // stopped flag, an interrupt event, a report push, and the core reset pulse.
+    assign flag_activity = access_valid | (|framing_error) | (|overflow_error)
+                         | (|(clock_stopped ^ stopped_previous)) | (|irq_event) | fifo_push | core_reset;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -583,8 +627,6 @@ module tsc_regs #(
     // ------------------------------------------------------------------------
     // Performance counters
     // ------------------------------------------------------------------------
-    logic [31:0] perf_samples;
-    logic [31:0] perf_work_cycles;
     logic [15:0] perf_image_last;
     logic [15:0] perf_image_max;
     logic [15:0] perf_frames;
@@ -612,10 +654,37 @@ module tsc_regs #(
         end
     end
 
+    // sample and work counts, low byte
     always_ff @(posedge clk_perf or negedge rst_n) begin
         if (!rst_n) begin
-            perf_samples     <= 32'd0;
-            perf_work_cycles <= 32'd0;
+            perf_samples[7:0]     <= 8'd0;
+            perf_work_cycles[7:0] <= 8'd0;
+        end else if (perf_clear) begin
+            perf_samples[7:0]     <= 8'd0;
+            perf_work_cycles[7:0] <= 8'd0;
+        end else begin
+            perf_samples[7:0]     <= perf_samples[7:0] + 8'(perf_sample_held);
+            perf_work_cycles[7:0] <= perf_work_cycles[7:0] + 8'(perf_work_held);
+        end
+    end
+
+    // sample and work counts, upper bits, on a carry out of the low byte
+    always_ff @(posedge clk_perf_high or negedge rst_n) begin
+        if (!rst_n) begin
+            perf_samples[31:8]     <= 24'd0;
+            perf_work_cycles[31:8] <= 24'd0;
+        end else if (perf_clear) begin
+            perf_samples[31:8]     <= 24'd0;
+            perf_work_cycles[31:8] <= 24'd0;
+        end else begin
+            perf_samples[31:8]     <= perf_samples[31:8] + 24'(perf_sample_held & (&perf_samples[7:0]));
+            perf_work_cycles[31:8] <= perf_work_cycles[31:8] + 24'(perf_work_held & (&perf_work_cycles[7:0]));
+        end
+    end
+
+    // frame, rescan, hop, drop and image counters
+    always_ff @(posedge clk_perf_event or negedge rst_n) begin
+        if (!rst_n) begin
             perf_image_last  <= 16'd0;
             perf_image_max   <= 16'd0;
             perf_frames      <= 16'd0;
@@ -623,8 +692,6 @@ module tsc_regs #(
             perf_hops        <= 16'd0;
             perf_dropped     <= 16'd0;
         end else if (perf_clear) begin
-            perf_samples     <= 32'd0;
-            perf_work_cycles <= 32'd0;
             perf_image_last  <= 16'd0;
             perf_image_max   <= 16'd0;
             perf_frames      <= 16'd0;
@@ -632,8 +699,6 @@ module tsc_regs #(
             perf_hops        <= 16'd0;
             perf_dropped     <= 16'd0;
         end else begin
-            perf_samples     <= perf_samples + 32'(perf_sample_held);
-            perf_work_cycles <= perf_work_cycles + 32'(perf_work_held);
             perf_frames      <= perf_frames + 16'(frame_done);
             perf_rescans     <= perf_rescans + 16'(rescan_event);
             perf_hops        <= perf_hops + 16'(hop_event);
