@@ -234,7 +234,11 @@ set cts_cluster_size     8
 set cts_cluster_diameter 60.0
 set cts_buffer_distance  200.0
 set macro_clock_buffer   sg13g2_buf_8
-set macro_clock_delay    sg13g2_dlygate4sd1_1
+# The step that takes a macro's lead down towards the bound below.  With
+# sg13g2_dlygate4sd1_1 (about 0.3 ns) lane 3's macros fell from about 0.9 to
+# 0.58 ns of lead on run R15's placement (trial C16); sg13g2_buf_1 steps by
+# about 0.1 ns and left every lead between 0.70 and 0.85 ns (trial C16b).
+set macro_clock_delay    sg13g2_buf_1
 
 # The lead bound sits below the specification's 1.0 ns, because run R11's
 # frame 1 macro read 0.962 ns of lead at the tree stage and 1.040 ns routed.

@@ -105,6 +105,7 @@ log_time clock_tree_synthesis $start
 # Macro clock branches
 # ----------------------------------------------------------------------------
 # Each macro takes one buffer of its own, fed from the gate's output net.
+set macro_buffers [dict create]
 dict for {name pins} $macro_clock {
     set inst [$block findInst $name]
     set net  [lindex $pins 0 1]
@@ -116,6 +117,9 @@ dict for {name pins} $macro_clock {
     }
     insert_buffer -buffer_cell $macro_clock_buffer -net $net -load_pins $loads \
         -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+    # The tool may number the buffer's name, so it is found as the driver.
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+    dict set macro_buffers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] $name
 }
 # ----------------------------------------------------------------------------
 # Gate trunks
@@ -274,7 +278,11 @@ puts "GATE_BUFFERS $gate_buffers gate outputs buffered with $gate_output_buffer"
 
 # A gate that drives gates below it as well as registers of its own gives
 # those registers a strong buffer at their centre, ahead of their tree, so
-# that the balance below can delay them alone.
+# that the balance below can delay them alone.  The macros' clock buffers
+# stay on the gate's net: in run R15 they hung on that buffer, and the
+# chains that delayed the lane gates' own registers (up to 0.35 ns) took
+# lanes 1 and 2's macros along, whose lead over the registers that face
+# them fell to 0.38 to 0.47 ns routed (at least 0.5 ns).
 set leaves_buffers [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $clock_gate_masters} {
@@ -297,6 +305,9 @@ foreach inst [$block getInsts] {
         }
         if {[string match clk_trunk_* [$load getName]] || [[$load getMaster] getName] in $clock_gate_masters} {
             incr below
+            continue
+        }
+        if {[dict exists $macro_buffers [$load getName]]} {
             continue
         }
         lappend pins [cell_pin [$load getName] [[$iterm getMTerm] getName]]
