@@ -732,7 +732,11 @@ is fed from another gate is taken off the parent's tree and fed by a trunk of it
 2.7 ns after the root gate's output in run R5. Each gate output that drives more than one load is buffered
 with an sg13g2_buf_16 beside the gate, because sg13g2_slgcp_1 took up to 1.4 ns to drive its trunks and
 tree. A gate that drives both gates and registers of its own gives those registers a further sg13g2_buf_16 at
-their centre, so that they can be delayed apart from the gates below.
+their centre, so that they can be delayed apart from the gates below. The macros' clock buffers stay on the
+gate's net and not on that buffer, because a chain that delays the gate's own registers would delay the macros
+with them while the registers that face the macros, behind the stage gates, keep their time: in run R15 such
+chains left lanes 1 and 2's macros 0.38 to 0.47 ns of lead. A macro whose lead at the tree stage is over
+0.85 ns takes one sg13g2_buf_1 (about 0.1 ns) ahead of its clock buffer a round until it is not.
 
 Register leaves that the tree builder left more than 250 um from their buffer are grouped within 150 um, and
 each group is given an sg13g2_buf_8 of its own, fed from the same net as that buffer. Such leaves of lane 0
@@ -1331,7 +1335,9 @@ register file on every cycle, and the link front ends' sample assembly and FIFO 
 The gates u_perf_high_gate, u_perf_event_gate, u_flag_gate and u_front_gate (section 4.2) remove those clock
 edges and no load. On the synthesized netlist, without clock tree or parasitics (an estimate), they take
 full load from 33.08 to 32.51 mW, idle from 2.37 to 1.98 mW and doze from 7.58 to 7.04 mW at the slow
-corner.
+corner. On the routed netlist with extracted parasitics, run R16 reads idle at 8.99% and doze at 27.66%
+of 50.42 mW at the slow corner (typical 8.90% and 27.63%), 3.01 and 2.34 points below the limits
+(runs/route-15.rst).
 
 Full-load power is averaged over one window of the workload run, from the second to the fifth listen slot's
 drv_slot, which covers the three frames after the seeding frame. The bench prints the window's ends as the

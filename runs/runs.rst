@@ -33,7 +33,9 @@ stopped in the finish stage. Trials C12, E12 and C13 tried the tree stage, the E
 on copies of earlier databases and have no row (runs/route-12.rst). Run R13 rebuilt the chip at 0632886 (its
 placement made at 1c42c30 with equal inputs) and run R14 at 11b803c, each from an empty build folder in a
 fresh clone; their figures are signoff's, and the hold figure its worst over every mode and corner. Trials C14
-and F13 have no row (runs/route-13.rst). Area is the
+and F13 have no row (runs/route-13.rst). Runs R15 (092c8a8, the RTL's idle and doze clock gates) and R16
+(ac54f87, the macro clock buffers off the balance chains) rebuilt the chip from empty build folders in fresh
+clones, and their figures are signoff's in the same way; trials C16 and C16b have no row (runs/route-15.rst). Area is the
 standard-cell area after synthesis. Run P2 ran the RTL of 5207127 with the flow of 5024c69 less its SPI port
 placement, which was not committed on its own.
 
@@ -59,4 +61,6 @@ R11    888c4da    sign-off        +0.402    0.000      +0.086     0           0 
 R12    eead9a7    eco_fix         -0.026    -0.026     +0.051     0           0      1,176,225    route-12.rst
 R13    0632886    sign-off        +0.395    0.000      +0.083     0           0      1,176,225    route-13.rst
 R14    11b803c    sign-off        +0.395    0.000      +0.076     0           0      1,176,225    route-13.rst
+R15    092c8a8    sign-off        +0.305    0.000      +0.090     0           0      1,177,435    route-15.rst
+R16    ac54f87    sign-off        +0.381    0.000      +0.080     0           0      1,177,435    route-15.rst
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================

@@ -8,72 +8,68 @@ The chip runs at 115.2 MHz and holds twelve SRAM macros inside a 66-pad ring.
 
 ![Finished layout](doc/layout.png)
 
-The picture is drawn from the GDS of run R14 (flow/gds_picture.py): the seal ring, the pad ring with its 66
+The picture is drawn from the GDS of run R16 (flow/gds_picture.py): the seal ring, the pad ring with its 66
 bond pads (the 24 link pads on the south edge), the north row of single-port macros and the two rows of
 two-port accumulator macros, and the TopMetal1 and TopMetal2 core ring and mesh over the standard-cell area.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the commit that adds this section, and replaces release 1.2 (run R11). Its figures come from
-run R14 (runs/route-13.rst, section 5): `make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record RUN=R14` in a
-fresh clone of commit 11b803c with an empty build folder, from synthesis to the GDS with seal ring and fill,
+Release 1.4 is the commit that adds this section, and replaces release 1.3 (run R14). Its figures come from
+run R16 (runs/route-15.rst, section 4): `make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record RUN=R16` in a
+fresh clone of commit ac54f87 with an empty build folder, from synthesis to the GDS with seal ring and fill,
 the views, the sign-off and the project's own checks. The release commit keeps every build input of that
 run; it adds the run's record and its generated documents (doc/pinout.rst, doc/results_power.rst,
 doc/results_timing.rst, runs/signoff.csv) and this picture. signoff reads SIGNOFF OPEN: 27 checks pass, and
 only the routing check's top_layer item stays open, as a fault of the check ('tool:' row in signoff/pending),
-with tests/signal_layers.py standing in for it. Release 1.3 is therefore not signed off by signoff's
-verdict. Every project check passes, tests/clock_tree.py with 91 of 91 figures within target; the idle and
-doze ratios are met with less margin than the 2 points aimed at.
+with tests/signal_layers.py standing in for it. Release 1.4 is therefore not signed off by signoff's
+verdict. Every project check passes, tests/clock_tree.py with 94 of 94 figures within target, and the idle
+and doze ratios now keep more than 2 points below their limits at both corners.
 
 ## Targets and results
 
-The targets of the specification against the measured results of run R14 (commit 11b803c) are given in the following table.
+The targets of the specification against the measured results of run R16 (commit ac54f87) are given in the following table.
 Figures name the check or script that made them; runs/ holds the records, and doc/results.rst gives the
 power, IR drop and timing in full.
 
-| Target | Limit | Result (run R14) | Check |
+| Target | Limit | Result (run R16) | Check |
 |---|---|---|---|
 | Demodulation throughput | at least 57.6 MS/s | 57.6 MS/s | signoff bench |
 | Hop latency, listen slot to drv_freq | at most 384 clk cycles | 341 | signoff bench |
 | Image engine, one frame | at most 1,600 clk cycles | 1,130 | signoff bench |
-| Setup, func and doze, every corner, extracted | met | met; slow +0.395 ns, typical +1.243 ns, fast +1.522 ns; TNS 0 | signoff slack |
-| Hold, every mode and corner | met | met; worst +0.076 ns (fast corner, every mode); slow +0.196 ns | signoff slack |
-| Setup, shift | met | met, +0.798 ns at slow | signoff slack |
+| Setup, func and doze, every corner, extracted | met | met; slow +0.381 ns, typical +1.009 ns, fast +1.359 ns; TNS 0 | signoff slack |
+| Hold, every mode and corner | met | met; worst +0.080 ns (fast corner, func and doze); slow +0.226 ns | signoff slack |
+| Setup, shift | met | met, +1.988 ns at slow | signoff slack |
 | Slew, capacitance, fanout | within limits | met at every corner and mode (28 of 28 items) | signoff electrical |
-| Clock-pin slew at typical | at most 150 ps | 105.84 ps (u_regs read_pointer[3]); 0 of 12,009 pins over | signoff clocks |
+| Clock-pin slew at typical | at most 150 ps | 82.90 ps (u_core.g_link[0].u_link.framing_event); 0 of 12,009 pins over | signoff clocks |
 | Routing, antennas | clean | no open, short or rule marker; 0 antenna nets | signoff routing and antenna |
-| DRC on the GDS with seal ring and fill | clean | clean: 591 rules and density; the 775 Pad.fR markers where a bond pad meets its I/O cell, inside the pad cells, not counted; extra rules not run | signoff drc |
+| DRC on the GDS with seal ring and fill | clean | clean: 3 of 3 items, rules and density; the 775 Pad.fR markers where a bond pad meets its I/O cell, inside the pad cells, not counted; extra rules not run | signoff drc |
 | LVS | clean | clean: 26 of 26 items; the SRAMs and the kit's pad cells compared as black boxes | signoff lvs |
-| Static IR drop at full load | at most 1.6% | 0.293% (3.51 mV) on VDD, 0.234% (2.81 mV) on VSS, at 65.51 mW, fed at the core pads | signoff ir |
-| Full-load power, typical, pads included | (no limit) | 65.51 mW over the bench's full-load window | signoff power |
-| Idle power, slow corner | at most 12% of full load | 10.17% of 52.05 mW (typical 10.11%); 1.83 points to spare, short of the 2 aimed at | tests/power_ratio.py |
-| Doze power, slow corner | at most 30% of full load | 28.62% of 52.05 mW (typical 28.61%); 1.38 points to spare, short of the 2 aimed at | tests/power_ratio.py |
+| Static IR drop at full load | at most 1.6% | 0.282% (3.38 mV) on VDD, 0.230% (2.76 mV) on VSS, at 63.13 mW, fed at the core pads | signoff ir |
+| Full-load power, typical, pads included | (no limit) | 63.13 mW over the bench's full-load window | signoff power |
+| Idle power, slow corner | at most 12% of full load | 8.99% of 50.42 mW (typical 8.90%); 3.01 points to spare | tests/power_ratio.py |
+| Doze power, slow corner | at most 30% of full load | 27.66% of 50.42 mW (typical 27.63%); 2.34 points to spare | tests/power_ratio.py |
 | Die area | at most 10,098,544 um2 | 10,098,544 um2 (4,607 x 2,192 um) | signoff goals |
-| Size | about 32,000 cells (estimate) | 68,263 cells after synthesis (68,209 without buffers and ties), 1,176,225 um2 | signoff size |
-| Starting core utilization | 53% | 53.1% outline, 58.2% placed | flow/check_floorplan.py |
-| Line and branch coverage | at least 90% | 99.33% of lines, 98.04% of branches | signoff coverage |
+| Size | about 32,000 cells (estimate) | 68,335 cells after synthesis (68,281 without buffers and ties), 1,177,435 um2 | signoff size |
+| Starting core utilization | 53% | 53.2% outline, 58.2% placed | flow/check_floorplan.py |
+| Line and branch coverage | at least 90% | 99.33% of lines (2,537 of 2,554), 98.05% of branches (1,206 of 1,230) | signoff coverage |
 | Gate simulation, synthesized and final netlists | every run passes | 20 of 20 items, the BIST run over all twelve macros among them | signoff gatesim |
 | Scan shift through four chains at 20 MHz | every chain | 4 of 4 chains on the final netlist (2,979 to 2,980 shift stages) | tests/scan_shift.py |
 | No unknown control output after reset (four-state) | none | none | tests/reset_x.py |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants |
-| Clock trees (specification, section 4.2) | insertion at most 7.5 ns; skew at most 0.35 ns in a group, 0.8 ns over clk, 0.5 ns a link clock; macro lead 0.5 to 1.0 ns | 91 of 91 within target: insertion 5.003 ns, skew 0.477 ns over clk, worst of 73 groups 0.257 ns (the noise unit's gate), link clocks 0.264 to 0.415 ns, leads 0.592 to 0.801 ns | tests/clock_tree.py |
+| Clock trees (specification, section 4.2) | insertion at most 7.5 ns; skew at most 0.35 ns in a group, 0.8 ns over clk, 0.5 ns a link clock; macro lead 0.5 to 1.0 ns | 94 of 94 within target: insertion 5.191 ns, skew 0.581 ns over clk, worst of 76 groups 0.268 ns (lane 0's gate), link clocks 0.304 to 0.332 ns, leads 0.719 to 0.920 ns | tests/clock_tree.py |
 
 ## Status
 
 The design is not signed off: signoff's verdict carries the top_layer item, a fault of the check, and
-nothing else. Every project check passes on run R14. Against release 1.2 (run R11), the clock trees now meet
-the specification's targets on the routed extraction (R11: skew 1.240 ns over clk, 8 gate groups over
-0.35 ns). Three changes gave that (runs/route-12.rst and runs/route-13.rst): the tree stage balances the
-leaves within each clk gate group and link clock, on clock wires estimated with Metal4's RC; its window over
-a clk group is 0.16 ns; and the eco_fix stage balances once more, on the routed extraction, any group that
-spreads over 0.30 ns (in run R14, lane 0's log gate group, from 0.364 to 0.224 ns with 30 delay cells). The
-ECO stages run one detailed route a round, so that the rebuild to sign-off takes about 4 h 40 min in place
-of about 6.5 h.
+nothing else. Every project check passes on run R16. Against release 1.3 (run R14), the idle and doze
+ratios keep 3.01 and 2.34 points below their limits at slow (R14: 1.83 and 1.38), which leaves a later ECO
+its 2 points. Commit 092c8a8 gave that: performance counters, register-file flags and link front ends that
+were clocked with nothing to load now sit behind clock gates (runs/route-15.rst, section 1). Its first
+rebuild, run R15, met the ratios but left lanes 1 and 2's macros 0.38 to 0.47 ns of clock lead (at least
+0.5 ns), since the tree stage's balance chains for the lane gates' own registers delayed the macros as well;
+commit ac54f87 keeps the macros' clock buffers off those chains (runs/route-15.rst, sections 2 and 3).
 
-Open, with their figures: the top_layer item ('tool:' row in signoff/pending); the idle and doze ratios
-keep 1.83 and 1.38 points below their limits at slow, short of the 2 points that a later ECO would want
-(doc/results_power.rst gives the breakdown by unit and group from which a gating change would start; the
-RTL is frozen, and no such change has been made).
+Open, with its figure: the top_layer item ('tool:' row in signoff/pending).
 
 The kit's extra DRC rules are not run: on this die they took over 1 h 38 min in run R3 without finishing,
 and the configuration leaves them out as signoff's setting for a release of this size does
@@ -81,7 +77,7 @@ and the configuration leaves them out as signoff's setting for a release of this
 
 signoff's routing check counts the 52 signal ports on the bond pads' TopMetal2 as nets above Metal5. That
 item stays open as a fault of the check's reading of a pad ring ('tool:' row in signoff/pending; tried again
-with signoff 1.6d in runs R11, R13 and R14), and tests/signal_layers.py stands in for it: no signal or clock wire of the
+with signoff 1.6d in runs R11, R13, R14, R15 and R16), and tests/signal_layers.py stands in for it: no signal or clock wire of the
 routed DEF lies above Metal5.
 
 ## Rebuild
@@ -89,10 +85,12 @@ routed DEF lies above Metal5.
 `make signoff RUN=<name>` in a fresh clone with an empty build/ (a link to a cache folder serves) rebuilds
 every stage from synthesis to the GDS with seal ring and fill, writes the hand-off views, runs `signoff run
 signoff/firefinch.toml -D stage=finish` and the project's own checks, and writes doc/pinout.rst and the
-results documents from that build. Run R14 took 2 h 56 min from synthesis to the end of the finish stage on
-four threads a stage and fourteen for detailed routing and the ECO routes, and about 1 h 40 min more for the
-views, the sign-off (-j 14; its drc check alone 3,771 s) and the own checks, 4 h 38 min in all
-(runs/route-13.rst, section 5). Each stage is redone only when the content of its inputs changes.
+results documents from that build. Run R16 took 1 h 50 min in all on four threads a stage and fourteen for
+detailed routing and the ECO routes, about 1 h 18 min of it from synthesis to the end of the finish stage and
+the rest for the views, the sign-off (-j 14; its drc check 1,776 s) and the own checks (runs/route-15.rst,
+section 4). Run R14 had taken 4 h 38 min on the same steps; the stages ran two to three times faster in runs
+R15 and R16, for a reason that was not looked into.
+Each stage is redone only when the content of its inputs changes.
 
 ## Use
 
