@@ -211,6 +211,25 @@ set place_setup_margin  0.20
 set wire_resistance_scale   1.3
 set wire_capacitance_scale  1.1
 
+# Wire RC of each routing layer for the estimates on global routes, nominal,
+# in ohm/um and fF/um.  The platform's layer values read Metal5 at 0.086
+# fF/um, where the extraction of run R16's finished chip gives 0.174: the
+# long nets run on Metal5, and run R16's scheduler paths, whose 500 to 850 um
+# wires lie there, fell from +0.013 ns at global route to -1.368 ns after
+# detailed routing, with each such wire's capacitance doubled.  The values
+# below are flow/rc_correlation.py's on run R16's build/flow/firefinch.def and
+# firefinch.spef (nets of 100 um and more with 90% of their length on the
+# layer; Metal2 rests on 12 such nets), copied here by hand.  read_wire_rc
+# sets them for each corner with that corner's capacitance (spef_c_unit), as
+# the extraction is read, in place of the scaled platform values.  Placement
+# and the clock trees keep their own wire values above and below.
+set layer_rc {
+    Metal2  1.169  0.1254
+    Metal3  1.366  0.1686
+    Metal4  1.182  0.1550
+    Metal5  0.983  0.1735
+}
+
 # Clock nets are estimated with the RC of this layer, unscaled.  The
 # platform's clock wire (2.49 ohm/um, 1.3 times that here) read run R12's
 # routed clk arrivals 0.95 ns late on average and its gate groups' means

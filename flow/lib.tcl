@@ -382,7 +382,9 @@ proc report_stage_timing {stage {hold 1}} {
 }
 
 # Wire parasitics of the estimates before extraction: the platform's values,
-# read from its file, scaled by the factors of config.tcl
+# read from its file, scaled by the factors of config.tcl, for placement and
+# the clock trees, and the extraction's per-layer values (layer_rc) for the
+# estimates on global routes
 proc read_wire_rc {} {
     set file [open $::platform/setRC.tcl]
     set text [read $file]
@@ -412,6 +414,14 @@ proc read_wire_rc {} {
         error "no set_layer_rc for $::clock_wire_layer in $::platform/setRC.tcl"
     }
     set_wire_rc -clock {*}$clock_rc
+    # The routing layers take the extraction's values (config.tcl, layer_rc),
+    # each corner with its own capacitance.  Liberty's units are kohm and pF.
+    foreach {layer ohm femto} $::layer_rc {
+        foreach corner $::corner_names {
+            set_layer_rc -layer $layer -corner $corner -resistance [expr {$ohm * 1e-3}] \
+                -capacitance [expr {$femto * 1e-3 * $::spef_c_unit($corner)}]
+        }
+    }
 }
 
 # repair_timing can leave a few hold endpoints short (RSZ-0064).  Each one

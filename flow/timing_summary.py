@@ -388,11 +388,21 @@ def window_rows(views, corners, load):
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
+def build_path(path):
+    """A file of the build, named from the repository's root (build/...), so
+    that the document does not carry the folder the run was made in."""
+    text = str(path)
+    marker = "/build/"
+    if marker in text:
+        return "build/" + text.split(marker, 1)[1]
+    return text
+
+
 def spef_text(spef):
     """The clock-tree report's parasitics: one file, or one for each corner."""
     if isinstance(spef, dict):
-        return ", ".join(f"{path} at {corner}" for corner, path in spef.items())
-    return str(spef)
+        return ", ".join(f"{build_path(path)} at {corner}" for corner, path in spef.items())
+    return build_path(spef)
 
 
 def main():
@@ -533,7 +543,7 @@ def main():
         if key not in clock_tree:
             fail(f"{clock_path} has no '{key}'")
     out.append(paragraph(f"The insertion delay and skew of every clock of the func mode, measured by tests/clock_tree.py on "
-               f"{clock_tree['run']} ({clock_tree.get('database', '?')} with {spef_text(clock_tree.get('spef', '?'))}), "
+               f"{clock_tree['run']} ({build_path(clock_tree.get('database', '?'))} with {spef_text(clock_tree.get('spef', '?'))}), "
                f"are given in the following table. Insertion delay is the latest rising arrival at the register "
                f"and macro clock pins after the clock's edge at its pad, and skew is taken over the register clock "
                f"pins."))
