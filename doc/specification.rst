@@ -1335,9 +1335,9 @@ register file on every cycle, and the link front ends' sample assembly and FIFO 
 The gates u_perf_high_gate, u_perf_event_gate, u_flag_gate and u_front_gate (section 4.2) remove those clock
 edges and no load. On the synthesized netlist, without clock tree or parasitics (an estimate), they take
 full load from 33.08 to 32.51 mW, idle from 2.37 to 1.98 mW and doze from 7.58 to 7.04 mW at the slow
-corner. On the routed netlist with extracted parasitics, run R16 reads idle at 8.99% and doze at 27.66%
-of 50.42 mW at the slow corner (typical 8.90% and 27.63%), 3.01 and 2.34 points below the limits
-(runs/route-15.rst).
+corner. On the routed netlist with extracted parasitics, run R17 reads idle at 8.98% and doze at 27.65%
+of 50.40 mW at the slow corner (typical 8.90% and 27.62%), 3.02 and 2.35 points below the limits
+(runs/route-17.rst; run R16, the first with these gates: 8.99% and 27.66%, runs/route-15.rst).
 
 Full-load power is averaged over one window of the workload run, from the second to the fifth listen slot's
 drv_slot, which covers the three frames after the seeding frame. The bench prints the window's ends as the

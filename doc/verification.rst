@@ -164,8 +164,8 @@ the placed database of run P3 (commit 4fbd863) passed 20 of 20 as well.
 
 The RTL of commit 092c8a8 (the idle and doze clock gates) has passed the bench, coverage (99.33% of lines,
 98.05% of branches), mutants (27 of 30, 16 of 20), crossings, equivalence and structure in the sign-offs of
-runs R15 and R16, and tests/reset_x.py in both. Gate simulation of run R16's final netlist passed 20 of 20
-items there. The RTL of commit e03cc20 has passed the bench, coverage (99.33% of lines, 98.04% of branches), mutants (27
+runs R15, R16 and R17, and tests/reset_x.py in each. Gate simulation of run R17's final netlist passed 20 of
+20 items there. The RTL of commit e03cc20 has passed the bench, coverage (99.33% of lines, 98.04% of branches), mutants (27
 of 30, 16 of 20, with the same survivors as 3b7cb9e), crossings, equivalence and structure in the sign-off
 of run R9 (as in run R6's), and tests/reset_x.py. Gate simulation of run R9's final netlist passed 20 of 20
 items there.
@@ -247,6 +247,8 @@ run R11, final, typical             64.1 mW       10.10%      28.60%      SPEF o
 run R14, final, slow (RTL e6f867f)  52.1 mW       10.17%      28.62%      SPEF of the finished database
 run R16, final, slow (RTL 092c8a8)  50.4 mW       8.99%       27.66%      SPEF of the finished database
 run R16, final, typical             62.1 mW       8.90%       27.63%      SPEF of the finished database
+run R17, final, slow (RTL 092c8a8)  50.4 mW       8.98%       27.65%      SPEF of the finished database
+run R17, final, typical             62.1 mW       8.90%       27.62%      SPEF of the finished database
 ==================================  ============  ==========  ==========  ===============================
 
 The RTL before the clock gates misses the limits of 12% and 30%. The clock-gated RTL meets both on the
@@ -254,5 +256,6 @@ final netlist of run R5, doze with 0.61 points to spare. With the frame and time
 meets both at the slow corner, doze with 1.16 points to spare, which is short of the 2 points kept for later
 changes; run R9, with the ECO's 275 driver buffers, keeps 1.18, and run R11, with its ECO's 350, keeps 1.38
 for doze and 1.84 for idle (run R14: 1.38 and 1.83). Run R16, with the register-file and link front-end
-gates of 092c8a8, keeps 2.34 for doze and 3.01 for idle. The placed netlist of run R4 had no clock tree and
+gates of 092c8a8, keeps 2.34 for doze and 3.01 for idle, and run R17, with the layer estimates of 6899a4e,
+2.35 and 3.02. The placed netlist of run R4 had no clock tree and
 only estimated wires.

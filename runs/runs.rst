@@ -35,7 +35,8 @@ placement made at 1c42c30 with equal inputs) and run R14 at 11b803c, each from a
 fresh clone; their figures are signoff's, and the hold figure its worst over every mode and corner. Trials C14
 and F13 have no row (runs/route-13.rst). Runs R15 (092c8a8, the RTL's idle and doze clock gates) and R16
 (ac54f87, the macro clock buffers off the balance chains) rebuilt the chip from empty build folders in fresh
-clones, and their figures are signoff's in the same way; trials C16 and C16b have no row (runs/route-15.rst). Area is the
+clones, and their figures are signoff's in the same way; trials C16 and C16b have no row (runs/route-15.rst). Run R17 (6899a4e, each routing layer's RC from the
+extraction for the global-route estimates) did the same, and trial T17 has no row (runs/route-17.rst). Area is the
 standard-cell area after synthesis. Run P2 ran the RTL of 5207127 with the flow of 5024c69 less its SPI port
 placement, which was not committed on its own.
 
@@ -63,4 +64,5 @@ R13    0632886    sign-off        +0.395    0.000      +0.083     0           0 
 R14    11b803c    sign-off        +0.395    0.000      +0.076     0           0      1,176,225    route-13.rst
 R15    092c8a8    sign-off        +0.305    0.000      +0.090     0           0      1,177,435    route-15.rst
 R16    ac54f87    sign-off        +0.381    0.000      +0.080     0           0      1,177,435    route-15.rst
+R17    6899a4e    sign-off        +0.374    0.000      +0.091     0           0      1,177,435    route-17.rst
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================

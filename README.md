@@ -8,46 +8,46 @@ The chip runs at 115.2 MHz and holds twelve SRAM macros inside a 66-pad ring.
 
 ![Finished layout](doc/layout.png)
 
-The picture is drawn from the GDS of run R16 (flow/gds_picture.py): the seal ring, the pad ring with its 66
+The picture is drawn from the GDS of run R17 (flow/gds_picture.py): the seal ring, the pad ring with its 66
 bond pads (the 24 link pads on the south edge), the north row of single-port macros and the two rows of
 two-port accumulator macros, and the TopMetal1 and TopMetal2 core ring and mesh over the standard-cell area.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is the commit that adds this section, and replaces release 1.3 (run R14). Its figures come from
-run R16 (runs/route-15.rst, section 4): `make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record RUN=R16` in a
-fresh clone of commit ac54f87 with an empty build folder, from synthesis to the GDS with seal ring and fill,
+Release 1.5 is the commit that adds this section, and replaces release 1.4 (run R16). Its figures come from
+run R17 (runs/route-17.rst, section 3): `make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record RUN=R17` in a
+fresh clone of commit 6899a4e with an empty build folder, from synthesis to the GDS with seal ring and fill,
 the views, the sign-off and the project's own checks. The release commit keeps every build input of that
 run; it adds the run's record and its generated documents (doc/pinout.rst, doc/results_power.rst,
 doc/results_timing.rst, runs/signoff.csv) and this picture. signoff reads SIGNOFF OPEN: 27 checks pass, and
 only the routing check's top_layer item stays open, as a fault of the check ('tool:' row in signoff/pending),
-with tests/signal_layers.py standing in for it. Release 1.4 is therefore not signed off by signoff's
+with tests/signal_layers.py standing in for it. Release 1.5 is therefore not signed off by signoff's
 verdict. Every project check passes, tests/clock_tree.py with 94 of 94 figures within target, and the idle
 and doze ratios now keep more than 2 points below their limits at both corners.
 
 ## Targets and results
 
-The targets of the specification against the measured results of run R16 (commit ac54f87) are given in the following table.
+The targets of the specification against the measured results of run R17 (commit 6899a4e) are given in the following table.
 Figures name the check or script that made them; runs/ holds the records, and doc/results.rst gives the
 power, IR drop and timing in full.
 
-| Target | Limit | Result (run R16) | Check |
+| Target | Limit | Result (run R17) | Check |
 |---|---|---|---|
 | Demodulation throughput | at least 57.6 MS/s | 57.6 MS/s | signoff bench |
 | Hop latency, listen slot to drv_freq | at most 384 clk cycles | 341 | signoff bench |
 | Image engine, one frame | at most 1,600 clk cycles | 1,130 | signoff bench |
-| Setup, func and doze, every corner, extracted | met | met; slow +0.381 ns, typical +1.009 ns, fast +1.359 ns; TNS 0 | signoff slack |
-| Hold, every mode and corner | met | met; worst +0.080 ns (fast corner, func and doze); slow +0.226 ns | signoff slack |
-| Setup, shift | met | met, +1.988 ns at slow | signoff slack |
+| Setup, func and doze, every corner, extracted | met | met; slow +0.374 ns, typical +1.003 ns, fast +1.355 ns; TNS 0 | signoff slack |
+| Hold, every mode and corner | met | met; worst +0.091 ns (fast corner, func and doze); slow +0.280 ns | signoff slack |
+| Setup, shift | met | met, +1.943 ns at slow | signoff slack |
 | Slew, capacitance, fanout | within limits | met at every corner and mode (28 of 28 items) | signoff electrical |
-| Clock-pin slew at typical | at most 150 ps | 82.90 ps (u_core.g_link[0].u_link.framing_event); 0 of 12,009 pins over | signoff clocks |
+| Clock-pin slew at typical | at most 150 ps | 85.88 ps (u_core.g_link[0].u_link.framing_event); 0 of 12,009 pins over | signoff clocks |
 | Routing, antennas | clean | no open, short or rule marker; 0 antenna nets | signoff routing and antenna |
 | DRC on the GDS with seal ring and fill | clean | clean: 3 of 3 items, rules and density; the 775 Pad.fR markers where a bond pad meets its I/O cell, inside the pad cells, not counted; extra rules not run | signoff drc |
 | LVS | clean | clean: 26 of 26 items; the SRAMs and the kit's pad cells compared as black boxes | signoff lvs |
-| Static IR drop at full load | at most 1.6% | 0.282% (3.38 mV) on VDD, 0.230% (2.76 mV) on VSS, at 63.13 mW, fed at the core pads | signoff ir |
-| Full-load power, typical, pads included | (no limit) | 63.13 mW over the bench's full-load window | signoff power |
-| Idle power, slow corner | at most 12% of full load | 8.99% of 50.42 mW (typical 8.90%); 3.01 points to spare | tests/power_ratio.py |
-| Doze power, slow corner | at most 30% of full load | 27.66% of 50.42 mW (typical 27.63%); 2.34 points to spare | tests/power_ratio.py |
+| Static IR drop at full load | at most 1.6% | 0.282% (3.38 mV) on VDD, 0.231% (2.77 mV) on VSS, at 63.10 mW, fed at the core pads | signoff ir |
+| Full-load power, typical, pads included | (no limit) | 63.10 mW over the bench's full-load window | signoff power |
+| Idle power, slow corner | at most 12% of full load | 8.98% of 50.40 mW (typical 8.90%); 3.02 points to spare | tests/power_ratio.py |
+| Doze power, slow corner | at most 30% of full load | 27.65% of 50.40 mW (typical 27.62%); 2.35 points to spare | tests/power_ratio.py |
 | Die area | at most 10,098,544 um2 | 10,098,544 um2 (4,607 x 2,192 um) | signoff goals |
 | Size | about 32,000 cells (estimate) | 68,335 cells after synthesis (68,281 without buffers and ties), 1,177,435 um2 | signoff size |
 | Starting core utilization | 53% | 53.2% outline, 58.2% placed | flow/check_floorplan.py |
@@ -56,18 +56,19 @@ power, IR drop and timing in full.
 | Scan shift through four chains at 20 MHz | every chain | 4 of 4 chains on the final netlist (2,979 to 2,980 shift stages) | tests/scan_shift.py |
 | No unknown control output after reset (four-state) | none | none | tests/reset_x.py |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants |
-| Clock trees (specification, section 4.2) | insertion at most 7.5 ns; skew at most 0.35 ns in a group, 0.8 ns over clk, 0.5 ns a link clock; macro lead 0.5 to 1.0 ns | 94 of 94 within target: insertion 5.191 ns, skew 0.581 ns over clk, worst of 76 groups 0.268 ns (lane 0's gate), link clocks 0.304 to 0.332 ns, leads 0.719 to 0.920 ns | tests/clock_tree.py |
+| Clock trees (specification, section 4.2) | insertion at most 7.5 ns; skew at most 0.35 ns in a group, 0.8 ns over clk, 0.5 ns a link clock; macro lead 0.5 to 1.0 ns | 94 of 94 within target: insertion 5.211 ns, skew 0.619 ns over clk, worst of 76 groups 0.270 ns (the image engine's gate), link clocks 0.284 to 0.328 ns, leads 0.708 to 0.920 ns | tests/clock_tree.py |
 
 ## Status
 
 The design is not signed off: signoff's verdict carries the top_layer item, a fault of the check, and
-nothing else. Every project check passes on run R16. Against release 1.3 (run R14), the idle and doze
-ratios keep 3.01 and 2.34 points below their limits at slow (R14: 1.83 and 1.38), which leaves a later ECO
-its 2 points. Commit 092c8a8 gave that: performance counters, register-file flags and link front ends that
-were clocked with nothing to load now sit behind clock gates (runs/route-15.rst, section 1). Its first
-rebuild, run R15, met the ratios but left lanes 1 and 2's macros 0.38 to 0.47 ns of clock lead (at least
-0.5 ns), since the tree stage's balance chains for the lane gates' own registers delayed the macros as well;
-commit ac54f87 keeps the macros' clock buffers off those chains (runs/route-15.rst, sections 2 and 3).
+nothing else. Every project check passes on run R17. Against release 1.4 (run R16), the global-route
+estimate now reads the long paths within about 0.11 ns of the extraction: run R16 read +0.013 ns of setup on its global
+routes and -1.368 ns after detailed routing, which its ECO mended; run R17 read +0.148 ns and +0.037 ns, and
+its ECO started from a chip whose setup was met. The cause was the estimate's Metal5 capacitance, 0.094
+fF/um against the extraction's 0.1735, on the layer where the long nets run; commit 6899a4e sets each
+routing layer's resistance and capacitance from run R16's extraction (flow/rc_correlation.py,
+runs/route-17.rst, sections 1 and 2). The idle and doze ratios keep 3.02 and 2.35 points below their limits
+at slow, the margin that a later ECO needs, since the clock gates of commit 092c8a8 (runs/route-15.rst).
 
 Open, with its figure: the top_layer item ('tool:' row in signoff/pending).
 
@@ -77,7 +78,7 @@ and the configuration leaves them out as signoff's setting for a release of this
 
 signoff's routing check counts the 52 signal ports on the bond pads' TopMetal2 as nets above Metal5. That
 item stays open as a fault of the check's reading of a pad ring ('tool:' row in signoff/pending; tried again
-with signoff 1.6d in runs R11, R13, R14, R15 and R16), and tests/signal_layers.py stands in for it: no signal or clock wire of the
+with signoff 1.6d in runs R11 and R13 to R17), and tests/signal_layers.py stands in for it: no signal or clock wire of the
 routed DEF lies above Metal5.
 
 ## Rebuild
@@ -85,11 +86,11 @@ routed DEF lies above Metal5.
 `make signoff RUN=<name>` in a fresh clone with an empty build/ (a link to a cache folder serves) rebuilds
 every stage from synthesis to the GDS with seal ring and fill, writes the hand-off views, runs `signoff run
 signoff/firefinch.toml -D stage=finish` and the project's own checks, and writes doc/pinout.rst and the
-results documents from that build. Run R16 took 1 h 50 min in all on four threads a stage and fourteen for
-detailed routing and the ECO routes, about 1 h 18 min of it from synthesis to the end of the finish stage and
-the rest for the views, the sign-off (-j 14; its drc check 1,776 s) and the own checks (runs/route-15.rst,
-section 4). Run R14 had taken 4 h 38 min on the same steps; the stages ran two to three times faster in runs
-R15 and R16, for a reason that was not looked into.
+results documents from that build. Run R17 took 1 h 55 min in all on four threads a stage and fourteen for
+detailed routing and the ECO routes, about 1 h 22 min of it from synthesis to the end of the finish stage and
+the rest for the views, the sign-off (-j 14; its drc check 1,755 s) and the own checks (runs/route-17.rst,
+section 3). Run R14 had taken 4 h 38 min on the same steps; the stages ran two to three times faster from
+run R15 on, for a reason that was not looked into.
 Each stage is redone only when the content of its inputs changes.
 
 ## Use
