@@ -14,7 +14,7 @@ LIBRARY   := flow/config.tcl flow/lib.tcl
 # Name of the run that the generated documents quote, as in runs/
 RUN       ?= the last build
 
-.PHONY: all synth lanes floorplan scan place cts hold route detail eco_shift eco eco_hold eco_fix finish views signoff picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case shift-capture shift-capture-case signal-layers signal-layers-case power-ratio power-ratio-case pinout pinout-case clock-tree clock-tree-case ci clean FORCE
+.PHONY: all synth lanes floorplan scan place cts hold route detail eco_shift eco eco_hold eco_fix finish views signoff picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case shift-capture shift-capture-case signal-layers signal-layers-case antenna-layers antenna-layers-case power-ratio power-ratio-case pinout pinout-case clock-tree clock-tree-case ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -34,7 +34,7 @@ inputs_scan      := flow/scan.tcl $(LIBRARY) $(FLOW)/pdn.odb
 inputs_place     := flow/place.tcl $(LIBRARY) $(FLOW)/scan.odb $(SDC)
 inputs_cts       := flow/cts.tcl flow/leaf_lib.tcl $(LIBRARY) $(FLOW)/place.odb $(SDC)
 inputs_hold      := flow/hold.tcl $(LIBRARY) $(FLOW)/cts.odb $(SDC_SHIFT)
-inputs_route     := flow/route.tcl flow/chains.tcl $(LIBRARY) $(FLOW)/hold.odb $(SDC)
+inputs_route     := flow/route.tcl flow/chains.tcl flow/eco_lib.tcl $(LIBRARY) $(FLOW)/hold.odb $(SDC)
 inputs_detail    := flow/detail.tcl $(LIBRARY) $(FLOW)/route.odb $(SDC)
 inputs_eco_shift := flow/eco_shift.tcl $(LIBRARY) $(FLOW)/detail.odb $(SDC_SHIFT)
 inputs_eco       := flow/eco.tcl flow/eco_lib.tcl flow/chains.tcl flow/drivers.tcl flow/extract.tcl $(LIBRARY) $(FLOW)/eco_shift.odb $(SDC)
@@ -245,6 +245,22 @@ signal-layers-case:
 	grep -q "^FAIL 1 signal nets above Metal5" build/signal_layers_case.txt
 	@echo "signal_layers.py fails on a net routed on TopMetal1 as expected"
 
+# The kit's antenna deck counts a diode on every layer once any layer joins
+# it; this run counts it only from the layer that joins it, and so sees the
+# SRAM inputs that signoff's antenna check takes from their LEF.
+ANTENNA_THREADS ?= 4
+
+antenna-layers: $(FLOW)/finish.odb
+	python3 tests/antenna_layers.py $(FLOW)/firefinch.gds --out build/antenna_layers --threads $(ANTENNA_THREADS)
+
+antenna-layers-case:
+	@mkdir -p build/antenna_layers_case
+	python3 tests/cases/antenna_gate.py build/antenna_layers_case/antenna_gate.gds
+	! python3 tests/antenna_layers.py build/antenna_layers_case/antenna_gate.gds --top antenna_gate \
+	    --out build/antenna_layers_case --threads 2 > build/antenna_layers_case.txt
+	grep -q "^FAIL 7 antenna items at 1 gate shapes" build/antenna_layers_case.txt
+	@echo "antenna_layers.py fails on a gate with 100 um of Metal1 and no diode as expected"
+
 reset-x:
 	python3 tests/reset_x.py --work build/reset_x
 
@@ -350,6 +366,7 @@ signoff: $(FLOW)/finish.odb
 	$(MAKE) power-ratio power-ratio-case || status=1; \
 	$(MAKE) pinout pinout-case || status=1; \
 	$(MAKE) clock-tree clock-tree-case || status=1; \
+	$(MAKE) antenna-layers antenna-layers-case || status=1; \
 	wait $$judge || status=1; \
 	cat $(FLOW)/signoff_run.log; \
 	$(MAKE) results || status=1; \

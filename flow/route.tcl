@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] chains.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
 
 set start [clock seconds]
 open_stage hold
@@ -16,6 +17,83 @@ set_dont_use $dont_use
 # A scan flop may take its larger drive in the repairs from here on (run
 # R6: an sg13g2_sdfrbpq_1 drove 270 fF on the second worst path).
 unset_dont_use sg13g2_sdfrbpq_2
+
+# ----------------------------------------------------------------------------
+# Diodes at the SRAM inputs
+# ----------------------------------------------------------------------------
+# The antenna checker leaves out the metal inside an SRAM, which its LEF
+# gives per pin as ANTENNAMAXAREACAR (up to 82 on an address pin).  The
+# repair keeps every net a margin below the ratio limit, and a pin whose own
+# ratio is larger than that margin gets a diode beside it.  On run R17's GDS,
+# the kit's antenna deck with each diode counted only from the layer that
+# joins it read ratios up to 271 on such pins.
+proc pin_area_ratios {lef_file} {
+    set ratios {}
+    set pin ""
+    set file [open $lef_file]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {ANTENNAMAXAREACAR\s+([0-9.]+)} $line -> value]} {
+            if {![dict exists $ratios $pin] || $value > [dict get $ratios $pin]} {
+                dict set ratios $pin $value
+            }
+        }
+    }
+    close $file
+    return $ratios
+}
+
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set margin_ratio [expr {$antenna_ratio_limit * $antenna_margin / 100.0}]
+set before [instance_states $block]
+set diodes 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set master_name [$master getName]
+    if {![info exists pin_ratios($master_name)]} {
+        set pin_ratios($master_name) [pin_area_ratios $kit_views/sg13g2_sram/lef/$master_name.lef]
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {![dict exists $pin_ratios($master_name) $pin]
+            || [dict get $pin_ratios($master_name) $pin] <= $margin_ratio} {
+            continue
+        }
+        if {[string match sg13g2_tie* [[[net_driver $net] getMaster] getName]]} {
+            continue
+        }
+
+        # Just outside the halo on the pin's edge; legalizing takes it to
+        # the nearest free site.
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+            set y [expr {[$box yMin] - [micron [expr {$macro_halo + $row_height}]]}]
+        } else {
+            set y [expr {[$box yMax] + [micron $macro_halo]}]
+        }
+        set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+        [$diode findITerm A] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr diodes
+    }
+}
+global_connect
+legalize_changes $block $before
+puts "DIODES $diodes SRAM inputs with a ratio of their own above [format %.0f $margin_ratio]"
+log_time sram_diodes $start
 
 # ----------------------------------------------------------------------------
 # Routing resources
