@@ -1266,6 +1266,13 @@ The four 1P macros of the north row stand flush with the core's sides and share 
 core the north row splits, and its two east macros (the delta frames) move to the east end of the middle
 logic.
 
+The SRAM views give each input pin the antenna ratio of the metal inside the macro (ANTENNAMAXAREACAR, up to
+82.4 on an address pin of the 2P macro). The router's antenna check leaves that metal out, and the ECO stages
+reroute nets up to the ratio of 200 itself. Each SRAM input whose net is driven by logic rather than a tie
+cell therefore gets an antenna diode (sg13g2_antennanp) just outside the halo before global routing, 1,443 in
+all (run R18). tests/antenna_layers.py runs the kit's antenna deck on the GDS with each diode counted only
+from the layer that joins it, which sees these pins.
+
 7.5 Utilization and outline
 ---------------------------
 

@@ -311,9 +311,6 @@ set hold_mend_cell              sg13g2_dlygate4sd1_1
 set antenna_diode               sg13g2_antennanp
 set antenna_iterations          5
 set antenna_margin              10
-# The technology LEF's cumulative area ratio on every metal, which the
-# SRAM pins' own ratio counts against (route.tcl)
-set antenna_ratio_limit         200
 
 # Fill cells only; the decap cells break Metal1 spacing after routing.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

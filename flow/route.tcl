@@ -22,51 +22,23 @@ unset_dont_use sg13g2_sdfrbpq_2
 # Diodes at the SRAM inputs
 # ----------------------------------------------------------------------------
 # The antenna checker leaves out the metal inside an SRAM, which its LEF
-# gives per pin as ANTENNAMAXAREACAR (up to 82 on an address pin).  The
-# repair keeps every net a margin below the ratio limit, and a pin whose own
-# ratio is larger than that margin gets a diode beside it.  On run R17's GDS,
-# the kit's antenna deck with each diode counted only from the layer that
-# joins it read ratios up to 271 on such pins.
-proc pin_area_ratios {lef_file} {
-    set ratios {}
-    set pin ""
-    set file [open $lef_file]
-    while {[gets $file line] >= 0} {
-        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
-            set pin $name
-        } elseif {[regexp {ANTENNAMAXAREACAR\s+([0-9.]+)} $line -> value]} {
-            if {![dict exists $ratios $pin] || $value > [dict get $ratios $pin]} {
-                dict set ratios $pin $value
-            }
-        }
-    }
-    close $file
-    return $ratios
-}
-
+# gives per pin as ANTENNAMAXAREACAR (up to 82 on an address pin), and the
+# ECO stages reroute nets up to the ratio limit itself.  So every SRAM input
+# that logic drives gets a diode beside it.  On run R17's GDS, the kit's
+# antenna deck with each diode counted only from the layer that joins it
+# read ratios up to 271 on such pins.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $antenna_diode]
-set margin_ratio [expr {$antenna_ratio_limit * $antenna_margin / 100.0}]
 set before [instance_states $block]
 set diodes 0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} {
+    if {![[$inst getMaster] isBlock]} {
         continue
-    }
-    set master_name [$master getName]
-    if {![info exists pin_ratios($master_name)]} {
-        set pin_ratios($master_name) [pin_area_ratios $kit_views/sg13g2_sram/lef/$master_name.lef]
     }
     set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isInputSignal]} {
-            continue
-        }
-        set pin [[$iterm getMTerm] getName]
-        if {![dict exists $pin_ratios($master_name) $pin]
-            || [dict get $pin_ratios($master_name) $pin] <= $margin_ratio} {
             continue
         }
         if {[string match sg13g2_tie* [[[net_driver $net] getMaster] getName]]} {
@@ -92,7 +64,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 legalize_changes $block $before
-puts "DIODES $diodes SRAM inputs with a ratio of their own above [format %.0f $margin_ratio]"
+puts "DIODES $diodes SRAM inputs driven by logic"
 log_time sram_diodes $start
 
 # ----------------------------------------------------------------------------
