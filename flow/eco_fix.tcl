@@ -205,7 +205,39 @@ set threads $route_threads
 set_thread_count $threads
 if {$cleared} {
     route_cleared [file join $build eco_fix_drc.rpt]
-    puts "ANTENNA [mend_antennas $block [file join $build eco_fix_antennas_mend.rpt] fix_antenna_mend] nets left"
+    set left [mend_antennas $block [file join $build eco_fix_antennas_mend.rpt] fix_antenna_mend]
+    puts "ANTENNA $left nets left"
+
+    # On a clock leaf net a buffer hands the long wire on to the next small
+    # gate (lane 0's register tree in run R18: fix_leaf_444699, then
+    # fix_leaf_244697 at a ratio of 340), so each pin still over the ratio
+    # gets a diode beside it, which guards every gate on that wire.
+    if {$left} {
+        set diode_master [[ord::get_db] findMaster $antenna_diode]
+        set diode_report [file join $build eco_fix_antennas_diode.rpt]
+        set pins [antenna_pins $diode_report]
+        remove_fillers
+        set before [instance_states $block]
+        global_route -start_incremental
+        set diodes 0
+        dict for {pin_name net_name} $pins {
+            set pin   [get_pins $pin_name]
+            set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+            set box   [$iterm getBBox]
+            set diode [odb::dbInst_create $block $diode_master fix_antenna_diode_$diodes]
+            [$diode findITerm A] connect [$iterm getNet]
+            $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            $diode setPlacementStatus PLACED
+            incr diodes
+        }
+        global_connect
+        legalize_changes $block $before
+        puts "ANTENNA $diodes diodes, [clear_changed_wires $block $before {}] nets rerouted"
+        end_incremental_route
+        route_cleared [file join $build eco_fix_diode_drc.rpt]
+        puts "ANTENNA [antenna_net_count [antenna_pins $diode_report]] nets left after the diodes"
+    }
 } else {
     filler_placement $fill_cells
     global_connect
