@@ -114,6 +114,7 @@ KLayout, Python 3, GNU make, the IHP SG13G2 kit in `$PDK_ROOT` and the flow scri
 | `make gds-picture` | the layout picture from the finished GDS |
 | `make shift-capture` | the proof behind the shift mode's hold false paths to the scan flops' D pins and the clock gates' GATE pins |
 | `make signal-layers` | no signal or clock wire of the routed DEF above Metal5, in place of signoff's top_layer item |
+| `make antenna-layers` | the kit's antenna deck on the finished GDS with each diode counted only from the layer that joins it, which sees the SRAM inputs' own metal that signoff's antenna check leaves out (about 35 min) |
 | `make check` | the floorplan and scan target check on the placed database |
 | `make early` | signoff's early check of constraints on the placed database |
 | `make lanes` | synthesis at 3, 4 and 5 lanes with the cell count of each |
