@@ -36,7 +36,11 @@ fresh clone; their figures are signoff's, and the hold figure its worst over eve
 and F13 have no row (runs/route-13.rst). Runs R15 (092c8a8, the RTL's idle and doze clock gates) and R16
 (ac54f87, the macro clock buffers off the balance chains) rebuilt the chip from empty build folders in fresh
 clones, and their figures are signoff's in the same way; trials C16 and C16b have no row (runs/route-15.rst). Run R17 (6899a4e, each routing layer's RC from the
-extraction for the global-route estimates) did the same, and trial T17 has no row (runs/route-17.rst). Area is the
+extraction for the global-route estimates) did the same, and trial T17 has no row (runs/route-17.rst). Runs R18 (cf63f0e, a diode beside every SRAM input that
+logic drives) and R19 (6968e08, with eco_fix's diode step of 4d92e6b) rebuilt the chip from empty build
+folders in fresh clones, and their figures are signoff's; run R18's sign-off failed on one antenna net, and
+its continuation from the eco_fix stage with 4d92e6b was ended by a restart of the machine and gave no
+figures. Trials T18a, T18b and T18c have no row (runs/route-18.rst). Area is the
 standard-cell area after synthesis. Run P2 ran the RTL of 5207127 with the flow of 5024c69 less its SPI port
 placement, which was not committed on its own.
 
@@ -65,4 +69,6 @@ R14    11b803c    sign-off        +0.395    0.000      +0.076     0           0 
 R15    092c8a8    sign-off        +0.305    0.000      +0.090     0           0      1,177,435    route-15.rst
 R16    ac54f87    sign-off        +0.381    0.000      +0.080     0           0      1,177,435    route-15.rst
 R17    6899a4e    sign-off        +0.374    0.000      +0.091     0           0      1,177,435    route-17.rst
+R18    cf63f0e    sign-off        +0.342    0.000      +0.073     0           0      1,177,435    route-18.rst
+R19    6968e08    sign-off        +0.342    0.000      +0.073     0           0      1,177,435    route-18.rst
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================
