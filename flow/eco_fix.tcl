@@ -14,6 +14,71 @@ source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
 source [file join [file dirname [info script]] leaf_lib.tcl]
 
+# Gate pins whose cumulative antenna ratio on some layer is within the
+# margin (a fraction) of a limit that no diode raises, read from
+# check_antennas -verbose, as pin name to net.  The report holds every pin of
+# every net (about 300 MB on this chip) and is deleted once read.
+proc near_antenna_pins {report margin} {
+    check_antennas -verbose -report_file $report
+    set file [open $report]
+    set pins [dict create]
+    set net_name ""
+    set pin_name ""
+    set ratio ""
+    set read 0
+    while {[gets $file line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> net_name]} {
+            set pin_name ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+        } elseif {[regexp {Cumulative area ratio:\s+([\d.]+)} $line -> ratio]} {
+        } elseif {[regexp {Required ratio:\s+([\d.]+) \(Cumulative area\)} $line -> required]} {
+            if {$pin_name eq "" || $ratio eq ""} {
+                close $file
+                error "$report: a cumulative ratio outside a net's pin"
+            }
+            incr read
+            if {$required > 0 && $ratio > $required * (1 - $margin)} {
+                if {![dict exists $pins $pin_name]} {
+                    puts "ANTENNA near $pin_name on $net_name: $ratio of $required"
+                }
+                dict set pins $pin_name $net_name
+            }
+            set ratio ""
+        }
+    }
+    close $file
+    if {!$read} {
+        error "$report: no cumulative ratio read"
+    }
+    file delete $report
+    return $pins
+}
+
+# A diode beside each of the pins, legalized with every other cell where it
+# stands, and the changed nets' wires cleared for routing.
+proc place_antenna_diodes {block pins prefix} {
+    set master [[ord::get_db] findMaster $::antenna_diode]
+    remove_fillers
+    set before [instance_states $block]
+    global_route -start_incremental
+    set index 0
+    dict for {pin_name net_name} $pins {
+        set pin   [get_pins $pin_name]
+        set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        set box   [$iterm getBBox]
+        set diode [odb::dbInst_create $block $master ${prefix}_$index]
+        [$diode findITerm A] connect [$iterm getNet]
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $diode setPlacementStatus PLACED
+        incr index
+    }
+    global_connect
+    legalize_changes $block $before
+    puts "ANTENNA $index diodes, [clear_changed_wires $block $before {}] nets rerouted"
+    end_incremental_route
+}
+
 set start [clock seconds]
 open_stage eco_hold
 set block [ord::get_db_block]
@@ -213,34 +278,33 @@ if {$cleared} {
     # fix_leaf_244697 at a ratio of 340), so each pin still over the ratio
     # gets a diode beside it, which guards every gate on that wire.
     if {$left} {
-        set diode_master [[ord::get_db] findMaster $antenna_diode]
         set diode_report [file join $build eco_fix_antennas_diode.rpt]
-        set pins [antenna_pins $diode_report]
-        remove_fillers
-        set before [instance_states $block]
-        global_route -start_incremental
-        set diodes 0
-        dict for {pin_name net_name} $pins {
-            set pin   [get_pins $pin_name]
-            set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-            set box   [$iterm getBBox]
-            set diode [odb::dbInst_create $block $diode_master fix_antenna_diode_$diodes]
-            [$diode findITerm A] connect [$iterm getNet]
-            $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-            $diode setPlacementStatus PLACED
-            incr diodes
-        }
-        global_connect
-        legalize_changes $block $before
-        puts "ANTENNA $diodes diodes, [clear_changed_wires $block $before {}] nets rerouted"
-        end_incremental_route
+        place_antenna_diodes $block [antenna_pins $diode_report] fix_antenna_diode
         route_cleared [file join $build eco_fix_diode_drc.rpt]
         puts "ANTENNA [antenna_net_count [antenna_pins $diode_report]] nets left after the diodes"
     }
 } else {
     filler_placement $fill_cells
     global_connect
+}
+
+# ----------------------------------------------------------------------------
+# Gates near the antenna ratio
+# ----------------------------------------------------------------------------
+# check_antennas judges each layer's cumulative ratio against 200 with no
+# margin, and the kit's deck on the GDS reads a little more: on run R19,
+# hold40468/A read 198.03 here and 201.9 there, and the SCD pin of
+# u_core.g_link[1].u_link.bad 197.69 and 200.1 (tests/antenna_layers.py).
+# Each gate pin within the margin of the ratio, on a layer that no diode
+# reaches, gets a diode beside it.
+set near_antenna_margin 0.05
+set near [near_antenna_pins [file join $build eco_fix_antennas_verbose.rpt] $near_antenna_margin]
+puts "ANTENNA [dict size $near] pins within [expr {round($near_antenna_margin * 100)}]% of the ratio"
+if {[dict size $near]} {
+    set_thread_count $route_threads
+    place_antenna_diodes $block $near fix_near_diode
+    route_cleared [file join $build eco_fix_near_drc.rpt]
+    puts "ANTENNA [antenna_net_count [antenna_pins [file join $build eco_fix_antennas_near.rpt]]] nets left after the near diodes"
 }
 save_stage eco_fix
 extract_saved eco_fix
