@@ -1,6 +1,6 @@
 .. ============================================================================
 .. route-18.rst : antenna diodes at the SRAM inputs, trials T18a and T18b,
-..                runs R18 and R19
+..                runs R18 to R20
 .. ============================================================================
 
 ==========================================================================
@@ -199,7 +199,33 @@ macro's own metal and the Metal4 below the diode count without it. This check st
 (signoff/pending, row antenna_layers).
 
 
-5. Not done and next steps
+5. Run R20: gates near the ratio
+================================
+
+Commit f98132a adds a step to eco_fix after its antenna rounds: check_antennas -verbose is read for every
+gate pin whose cumulative ratio on some layer lies within 5% of a limit that no diode raises, and each such
+pin gets a diode beside it, legalized, with its net rerouted. Run R20 carried run R19's build folder (a copy,
+without its sign-off output) on from the eco_fix stage in a fresh clone of f98132a, with `make signoff
+SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record RUN=R20`; make reran eco_fix and every stage and check after it, in
+4,781 s. It is not a clean rebuild, so release 1.6 stays with run R19, and the generated documents in doc/
+are run R19's.
+
+The step found 13 pins from 190.28 to 198.03 (hold40468/A 198.03, u_core.g_link[1].u_link.bad's SCD pin
+197.69), put 13 diodes, rerouted 12 nets and left 0 antenna nets and 0 DRC markers; the stage read setup
++0.200 ns at slow and hold +0.216/+0.042 ns (1,397 s, 14 threads). signoff 1.6d read SIGNOFF OPEN, 27 checks
+passed, open only the top_layer item; setup +0.342 ns at slow, hold +0.073 ns at fast, 63.24 mW, drc 3 of 3
+(1,665 s), lvs 26 of 26 (1,812 s). tests/power_ratio.py read idle 8.96% and doze 27.64% at slow;
+tests/clock_tree.py, scan shift, signal layers and pinout passed as in run R19. tests/antenna_layers.py
+failed on one gate:
+
+.. code-block:: text
+
+   FAIL 8 antenna items at 2 gate shapes, worst ratio 215.7 (Ant.b_TopMetal2) at 2760.86 1104.39 um
+
+That is lane 2's I accumulator macro's B_ADDR[7], whose diode joins at Metal5 (section 3); the two logic
+gates are mended.
+
+6. Not done and next steps
 ==========================
 
 - The top_layer item of signoff's routing check stays open as a fault of the check ('tool:' row in
@@ -207,8 +233,9 @@ macro's own metal and the Metal4 below the diode count without it. This check st
   R19, and tests/signal_layers.py stands in for it.
 - check_antennas, which every ECO stage uses to find what to mend, judges a net against the ratio of 200
   with no margin and without the SRAM pins' own metal, so a net that it leaves just under 200 can read just
-  over 200 in the kit's deck. The ECO stages were not given a margin, and no diode was made to join an SRAM
-  input below Metal5; those are the next changes for tests/antenna_layers.py's three gates.
+  over 200 in the kit's deck. Commit f98132a gives eco_fix a 5% margin (run R20, section 5), which mended
+  two of the three gates; no diode was made to join an SRAM input below Metal5, which the third needs. No
+  clean rebuild of f98132a has been run.
 - Fast hold fell to +0.073 ns at sign-off and the clk skew over all leaves rose to 0.732 ns (at most 0.8 ns)
   with the diodes; both are met, with less margin than run R17's, and neither was raised.
 - The peak memory of run R19 was not recorded.

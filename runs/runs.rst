@@ -40,7 +40,8 @@ extraction for the global-route estimates) did the same, and trial T17 has no ro
 logic drives) and R19 (6968e08, with eco_fix's diode step of 4d92e6b) rebuilt the chip from empty build
 folders in fresh clones, and their figures are signoff's; run R18's sign-off failed on one antenna net, and
 its continuation from the eco_fix stage with 4d92e6b was ended by a restart of the machine and gave no
-figures. Trials T18a, T18b and T18c have no row (runs/route-18.rst). Area is the
+figures. Trials T18a, T18b and T18c have no row (runs/route-18.rst). Run R20 carried a copy of run R19's build on from the
+eco_fix stage with f98132a (diodes at gates within 5% of the antenna ratio); its figures are signoff's. Area is the
 standard-cell area after synthesis. Run P2 ran the RTL of 5207127 with the flow of 5024c69 less its SPI port
 placement, which was not committed on its own.
 
@@ -71,4 +72,5 @@ R16    ac54f87    sign-off        +0.381    0.000      +0.080     0           0 
 R17    6899a4e    sign-off        +0.374    0.000      +0.091     0           0      1,177,435    route-17.rst
 R18    cf63f0e    sign-off        +0.342    0.000      +0.073     0           0      1,177,435    route-18.rst
 R19    6968e08    sign-off        +0.342    0.000      +0.073     0           0      1,177,435    route-18.rst
+R20    f98132a    sign-off        +0.342    0.000      +0.073     0           0      1,177,435    route-18.rst
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================

@@ -77,6 +77,11 @@ that check_antennas reads at 198.03 and 197.69, just under 200. Setup at slow fe
 and the clk skew over all leaves rose from 0.619 to 0.732 ns (at most 0.8 ns). The idle and doze ratios keep
 3.04 and 2.37 points below their limits at slow.
 
+After the release, commit f98132a gives the eco_fix stage a diode at each gate within 5% of its antenna ratio.
+Run R20, which carried a copy of run R19's build on from eco_fix with that commit (not a clean rebuild), read
+SIGNOFF OPEN with the same figures and left one gate for tests/antenna_layers.py: B_ADDR[7] at 215.7
+(runs/route-18.rst, section 5). No clean rebuild of f98132a has been run.
+
 Open, with its figures: the top_layer item ('tool:' row in signoff/pending), and tests/antenna_layers.py's
 three gates (row antenna_layers in signoff/pending, a project row that signoff does not judge).
 
