@@ -14,22 +14,54 @@ source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
 source [file join [file dirname [info script]] leaf_lib.tcl]
 
+# The antenna ratio that a block's pin carries inside the block, given in
+# its LEF as ANTENNAMAXAREACAR, as master/pin to ratio.  check_antennas
+# leaves it out; the kit's deck on the GDS counts the block's own metal.
+proc macro_pin_ratios {} {
+    set ratios [dict create]
+    foreach lef $::cell_lefs {
+        set file [open $lef]
+        set macro ""
+        set pin ""
+        while {[gets $file line] >= 0} {
+            if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+            } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+            } elseif {[regexp {^\s*ANTENNAMAXAREACAR\s+([-\d.eE+]+)\s} $line -> ratio]} {
+                set key $macro/$pin
+                if {![dict exists $ratios $key] || $ratio > [dict get $ratios $key]} {
+                    dict set ratios $key $ratio
+                }
+            } elseif {[regexp {ANTENNAMAXAREACAR} $line]} {
+                close $file
+                error "$lef: unread ANTENNAMAXAREACAR line '$line'"
+            }
+        }
+        close $file
+    }
+    return $ratios
+}
+
 # Gate pins whose cumulative antenna ratio on some layer is within the
 # margin (a fraction) of a limit that no diode raises, read from
-# check_antennas -verbose, as pin name to net.  The report holds every pin of
-# every net (about 300 MB on this chip) and is deleted once read.
+# check_antennas -verbose, as pin name to net.  A block's pin has its own
+# ratio from macro_pin_ratios added.  The report holds every pin of every
+# net (about 300 MB on this chip) and is deleted once read.
 proc near_antenna_pins {report margin} {
+    set own_ratios [macro_pin_ratios]
     check_antennas -verbose -report_file $report
     set file [open $report]
     set pins [dict create]
     set net_name ""
     set pin_name ""
+    set own 0.0
     set ratio ""
     set read 0
     while {[gets $file line] >= 0} {
         if {[regexp {^Net: (\S+)} $line -> net_name]} {
             set pin_name ""
-        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+        } elseif {[regexp {^\s+Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin_name master]} {
+            set key $master/[lindex [split $pin_name /] end]
+            set own [expr {[dict exists $own_ratios $key] ? [dict get $own_ratios $key] : 0.0}]
         } elseif {[regexp {Cumulative area ratio:\s+([\d.]+)} $line -> ratio]} {
         } elseif {[regexp {Required ratio:\s+([\d.]+) \(Cumulative area\)} $line -> required]} {
             if {$pin_name eq "" || $ratio eq ""} {
@@ -37,9 +69,10 @@ proc near_antenna_pins {report margin} {
                 error "$report: a cumulative ratio outside a net's pin"
             }
             incr read
-            if {$required > 0 && $ratio > $required * (1 - $margin)} {
+            set total [expr {$ratio + $own}]
+            if {$required > 0 && $total > $required * (1 - $margin)} {
                 if {![dict exists $pins $pin_name]} {
-                    puts "ANTENNA near $pin_name on $net_name: $ratio of $required"
+                    puts "ANTENNA near $pin_name on $net_name: $ratio and $own in the block, of $required"
                 }
                 dict set pins $pin_name $net_name
             }
@@ -54,9 +87,10 @@ proc near_antenna_pins {report margin} {
     return $pins
 }
 
-# A diode beside each of the pins, legalized with every other cell where it
-# stands, and the changed nets' wires cleared for routing.
-proc place_antenna_diodes {block pins prefix} {
+# A diode beside each of the pins, and a buffer beside each of the block
+# pins, legalized with every other cell where they stand, and the changed
+# nets' wires cleared for routing.
+proc place_antenna_diodes {block pins prefix {block_pins {}}} {
     set master [[ord::get_db] findMaster $::antenna_diode]
     remove_fillers
     set before [instance_states $block]
@@ -73,9 +107,13 @@ proc place_antenna_diodes {block pins prefix} {
         $diode setPlacementStatus PLACED
         incr index
     }
+    set buffers 0
+    if {[dict size $block_pins]} {
+        set buffers [buffer_antenna_pins $block_pins ${prefix}_buffer]
+    }
     global_connect
     legalize_changes $block $before
-    puts "ANTENNA $index diodes, [clear_changed_wires $block $before {}] nets rerouted"
+    puts "ANTENNA $index diodes, $buffers block pins buffered, [clear_changed_wires $block $before {}] nets rerouted"
     end_incremental_route
 }
 
@@ -297,12 +335,28 @@ if {$cleared} {
 # u_core.g_link[1].u_link.bad 197.69 and 200.1 (tests/antenna_layers.py).
 # Each gate pin within the margin of the ratio, on a layer that no diode
 # reaches, gets a diode beside it.
+#
+# A block's input carries its own metal as well (82.4 on an SRAM address
+# pin), which check_antennas leaves out.  On run R20 lane 2's I accumulator
+# macro's B_ADDR[7] read 132.91 here on Metal4 and 215.7 in the kit's deck:
+# its SRAM diode stood 45 um below the pin, but the router had joined it
+# over Metal5, so the 129 um of Metal4 up to the pin counted without it.  A
+# second diode could be joined in the same way, so each such pin gets an
+# antenna buffer outside the halo that drives it alone, and its net is the
+# short wire across the halo.
 set near_antenna_margin 0.05
 set near [near_antenna_pins [file join $build eco_fix_antennas_verbose.rpt] $near_antenna_margin]
-puts "ANTENNA [dict size $near] pins within [expr {round($near_antenna_margin * 100)}]% of the ratio"
+set near_block_pins [dict filter $near script {pin_name net_name} {
+    [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]] getMaster] isBlock
+}]
+set near_gate_pins [dict filter $near script {pin_name net_name} {
+    expr {![dict exists $near_block_pins $pin_name]}
+}]
+puts "ANTENNA [dict size $near] pins within [expr {round($near_antenna_margin * 100)}]% of the ratio,\
+    [dict size $near_block_pins] of them block pins"
 if {[dict size $near]} {
     set_thread_count $route_threads
-    place_antenna_diodes $block $near fix_near_diode
+    place_antenna_diodes $block $near_gate_pins fix_near_diode $near_block_pins
     route_cleared [file join $build eco_fix_near_drc.rpt]
     puts "ANTENNA [antenna_net_count [antenna_pins [file join $build eco_fix_antennas_near.rpt]]] nets left after the near diodes"
 }

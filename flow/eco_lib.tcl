@@ -103,6 +103,22 @@ proc antenna_pins {report} {
 # four times a buf_1) and the pin is reached by a short new net.  Diodes
 # from repair_antennas left run R10's net45710 over the ratio through five
 # rounds.  Call inside an incremental global route.
+# A place level with a block's pin, just outside the halo on the block's
+# edge nearer the pin; legalizing takes a cell from there to the nearest
+# free site.
+proc beside_macro_pin {iterm} {
+    set box     [[$iterm getInst] getBBox]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - [micron [expr {$::macro_halo + $::row_height}]]}]
+    } else {
+        set y [expr {[$box yMax] + [micron $::macro_halo]}]
+    }
+    return [list $x $y]
+}
+
 proc buffer_antenna_pins {pins prefix} {
     set index 0
     dict for {pin_name net_name} $pins {
@@ -113,9 +129,14 @@ proc buffer_antenna_pins {pins prefix} {
             puts "ANTENNA left at $pin_name on $net_name, an antenna buffer's input"
             continue
         }
-        set box  [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        if {[[$inst getMaster] isBlock]} {
+            lassign [beside_macro_pin $iterm] x y
+        } else {
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
         puts "ANTENNA buffer at $pin_name on $net_name"
         set name ${prefix}_$index
         insert_buffer -buffer_cell $::antenna_buffer -net [get_full_name [get_nets -of_objects $pin]] \

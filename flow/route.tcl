@@ -35,7 +35,6 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isInputSignal]} {
@@ -44,17 +43,7 @@ foreach inst [$block getInsts] {
         if {[string match sg13g2_tie* [[[net_driver $net] getMaster] getName]]} {
             continue
         }
-
-        # Just outside the halo on the pin's edge; legalizing takes it to
-        # the nearest free site.
-        set pin_box [$iterm getBBox]
-        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-        if {$y - [$box yMin] < [$box yMax] - $y} {
-            set y [expr {[$box yMin] - [micron [expr {$macro_halo + $row_height}]]}]
-        } else {
-            set y [expr {[$box yMax] + [micron $macro_halo]}]
-        }
+        lassign [beside_macro_pin $iterm] x y
         set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
         [$diode findITerm A] connect $net
         $diode setLocation $x $y
