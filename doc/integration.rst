@@ -11,8 +11,8 @@ pads, seal ring and fill. It sits beside four TDDI source drivers, takes their s
 drive slots and reports touches to the host over SPI. The core runs from one 1.2 V supply and the pad ring from
 a 3.3 V supply. The ports, registers and behaviour are specified in the interface specification, and the
 implementation in the specification. Figures marked R5 come from run R5 (runs/route-5.rst) and those marked
-R19 from run R19 (runs/route-18.rst), the release's finished database, whose sign-off is open only on a fault
-of the check, with one project check not met (section 9).
+R21 from run R21 (runs/route-21.rst), the release's finished database, whose sign-off is open only on a fault
+of the check (section 9).
 
 1. Pinout
 =========
@@ -90,17 +90,17 @@ IOVSS   2      sg13g2_IOPadIOVss    0 V                           as IOVDD
 
 Four VDD and VSS pairs lie in the lower halves of the west and east edges, next to the demodulator lanes, and
 the fifth pair is at the middle of the north edge. Every core supply pad must be bonded, because the IR-drop
-budget (specification, section 8.3) assumes all ten. The supply figures of run R19 are given in the following
+budget (specification, section 8.3) assumes all ten. The supply figures of run R21 are given in the following
 table.
 
 ==================================================  ============================================================
-Quantity                                            Run R19
+Quantity                                            Run R21
 ==================================================  ============================================================
 full-load power, typical corner, pads included      63.24 mW (signoff power, over the bench's full-load
                                                     window)
 static IR drop at full load, fed at the ten pads    0.28% on VDD, 0.23% on VSS, limit 1.6% (signoff ir)
 idle power, cells and SRAMs, slow corner            8.96% of the full load of 50.52 mW (tests/power_ratio.py)
-doze power, cells and SRAMs, slow corner            27.63% of full load (tests/power_ratio.py)
+doze power, cells and SRAMs, slow corner            27.64% of full load (tests/power_ratio.py)
 ==================================================  ============================================================
 
 The full-load power of 63.24 mW corresponds to about 53 mA at 1.2 V.
@@ -298,7 +298,7 @@ scan_out[3:0]         Chain outputs on the north edge, scan_out[0] to scan_out[3
 ---------------
 
 Chain i runs from scan_in[i] to scan_out[i] and shifts on the rising edge of clk at 20 MHz. The chains of
-run R19 are given in the following table (build/flow/scan_chains.txt).
+run R21 are given in the following table (build/flow/scan_chains.txt).
 
 =====  ========================  ======  ============  ==========
 Chain  Pads                      Flops   Shift stages  One load
@@ -311,7 +311,7 @@ Chain  Pads                      Flops   Shift stages  One load
 
 Chain 3 holds one falling-edge flop, which follows its predecessor by half a cycle and adds no shift stage.
 The macros and the first stage of each synchronizer are not in the chains. tests/scan_shift.py shifts a
-pattern through all four chains in a simulation of the finished netlist, and in run R19 all four passed.
+pattern through all four chains in a simulation of the finished netlist, and in run R21 all four passed.
 
 7.3 Memory BIST
 ---------------
@@ -362,23 +362,22 @@ The chip is not signed off. The limits that an integrator sees are given in the 
      - Back-to-back slots need the set starts of all four links within one window of 48 nibbles, because the
        backlog behind the readout must fit into each link's 32-entry FIFO. The set tags alone would allow 60
        nibbles (interface specification, section 3.2).
-   * - routing check, R19
+   * - routing check, R21
      - Every rule item is clean, as is DRC on the GDS with seal ring and fill. The top_layer item counts the
        signal ports on the bond pads' TopMetal2 (a fault of the check); no signal wire lies above Metal5. The
        kit's extra DRC rules are not run. Setup and hold are met in every mode and corner (worst +0.342 ns
        setup at slow, +0.073 ns hold at fast), and every slew, capacitance and fanout limit.
-   * - antennas, R19
+   * - antennas, R21
      - signoff's antenna check reads 0 nets. The kit's antenna deck with each diode counted only from the
-       layer that joins it (tests/antenna_layers.py) reads three gates over the ratio of 200: an address
-       input of lane 2's I accumulator macro at 215.7 and two logic gates at 201.9 and 200.1. This is open
-       (signoff/pending, row antenna_layers).
-   * - clock trees, R19
+       layer that joins it (tests/antenna_layers.py), which counts the SRAM inputs' own metal, reads no item
+       over the ratio of 200.
+   * - clock trees, R21
      - Within the specification's targets: the clk tree's insertion delay is 5.308 ns and its skew over all
-       leaves 0.732 ns at slow (at most 0.8 ns), the link clocks' skew 0.311 to 0.356 ns (at most 0.5 ns).
+       leaves 0.731 ns at slow (at most 0.8 ns), the link clocks' skew 0.311 to 0.356 ns (at most 0.5 ns).
    * - output load
      - The 10 pF board load is above the output pad cells' Liberty limit, inside their delay tables.
    * - parasitics
      - One set of extraction rules; the corners differ only in a capacitance factor, and resistance is
        nominal at every corner (section 8).
 
-signoff/pending holds each open item with its figure, and runs/route-18.rst the run's record.
+signoff/pending holds each open item with its figure, and runs/route-21.rst the run's record.

@@ -1270,9 +1270,13 @@ The SRAM views give each input pin the antenna ratio of the metal inside the mac
 82.4 on an address pin of the 2P macro). The router's antenna check leaves that metal out, and the ECO stages
 reroute nets up to the ratio of 200 itself. Each SRAM input whose net is driven by logic rather than a tie
 cell therefore gets an antenna diode (sg13g2_antennanp) just outside the halo before global routing, 1,443 in
-all (runs R18 and R19). tests/antenna_layers.py runs the kit's antenna deck on the GDS with each diode counted
-only from the layer that joins it, which sees these pins. On run R19's GDS it reads three gates over 200
-(runs/route-18.rst, section 4.2), one of them an SRAM address input whose diode the router joined at Metal5.
+all (runs R18 to R21). The router may still join such a diode to the pin over a higher metal than the wire
+below it, so the eco_fix stage adds each block pin's own ratio to the router's figure and gives a pin within
+5% of the ratio an antenna buffer outside the halo that drives it alone (one in run R21). tests/antenna_layers.py
+runs the kit's antenna deck on the GDS with each diode counted only from the layer that joins it, which sees
+these pins. On run R19's GDS it read three gates over 200, one of them an SRAM address input whose diode the
+router joined at Metal5 (runs/route-18.rst, section 4.2); on run R21's it reads none (runs/route-21.rst,
+section 4.2).
 
 7.5 Utilization and outline
 ---------------------------
@@ -1343,9 +1347,9 @@ register file on every cycle, and the link front ends' sample assembly and FIFO 
 The gates u_perf_high_gate, u_perf_event_gate, u_flag_gate and u_front_gate (section 4.2) remove those clock
 edges and no load. On the synthesized netlist, without clock tree or parasitics (an estimate), they take
 full load from 33.08 to 32.51 mW, idle from 2.37 to 1.98 mW and doze from 7.58 to 7.04 mW at the slow
-corner. On the routed netlist with extracted parasitics, run R19 reads idle at 8.96% and doze at 27.63%
-of 50.52 mW at the slow corner (typical 8.88% and 27.60%), 3.04 and 2.37 points below the limits
-(runs/route-18.rst; run R16, the first with these gates: 8.99% and 27.66%, runs/route-15.rst).
+corner. On the routed netlist with extracted parasitics, run R21 reads idle at 8.96% and doze at 27.64%
+of 50.52 mW at the slow corner (typical 8.88% and 27.61%), 3.04 and 2.36 points below the limits
+(runs/route-21.rst; run R16, the first with these gates: 8.99% and 27.66%, runs/route-15.rst).
 
 Full-load power is averaged over one window of the workload run, from the second to the fifth listen slot's
 drv_slot, which covers the three frames after the seeding frame. The bench prints the window's ends as the

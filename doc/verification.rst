@@ -164,7 +164,7 @@ the placed database of run P3 (commit 4fbd863) passed 20 of 20 as well.
 
 The RTL of commit 092c8a8 (the idle and doze clock gates) has passed the bench, coverage (99.33% of lines,
 98.05% of branches), mutants (27 of 30, 16 of 20), crossings, equivalence and structure in the sign-offs of
-runs R15 to R19, and tests/reset_x.py in each. Gate simulation of run R19's final netlist passed 20 of
+runs R15 to R21, and tests/reset_x.py in each. Gate simulation of run R21's final netlist passed 20 of
 20 items there. The RTL of commit e03cc20 has passed the bench, coverage (99.33% of lines, 98.04% of branches), mutants (27
 of 30, 16 of 20, with the same survivors as 3b7cb9e), crossings, equivalence and structure in the sign-off
 of run R9 (as in run R6's), and tests/reset_x.py. Gate simulation of run R9's final netlist passed 20 of 20
@@ -210,8 +210,8 @@ flow/check_floorplan.py      outline, macros, pads, keep-outs, scan chains and  
                              layers of the placed database (92 items, run R11)     fails five ways
 tests/antenna_layers.py      the kit's antenna deck on the finished GDS, each      tests/cases/antenna_gate.py (a
                              diode counted only from the layer that joins it;      gate on 100 um of Metal1, no
-                             run R19 fails: 3 gates over 200, worst 215.7 at an    diode) fails with 7 items
-                             SRAM address input (signoff/pending)
+                             run R21 passes (run R19: 3 gates over 200, worst      diode) fails with 7 items
+                             215.7 at an SRAM address input)
 ===========================  ====================================================  ===============================
 
 The scan simulation runs in Verilator with cells modelled from the kit's Liberty, so it has no unknown values
@@ -255,6 +255,8 @@ run R17, final, slow (RTL 092c8a8)  50.4 mW       8.98%       27.65%      SPEF o
 run R17, final, typical             62.1 mW       8.90%       27.62%      SPEF of the finished database
 run R19, final, slow (RTL 092c8a8)  50.5 mW       8.96%       27.63%      SPEF of the finished database
 run R19, final, typical             62.2 mW       8.88%       27.60%      SPEF of the finished database
+run R21, final, slow (RTL 092c8a8)  50.5 mW       8.96%       27.64%      SPEF of the finished database
+run R21, final, typical             62.2 mW       8.88%       27.61%      SPEF of the finished database
 ==================================  ============  ==========  ==========  ===============================
 
 The RTL before the clock gates misses the limits of 12% and 30%. The clock-gated RTL meets both on the
@@ -263,5 +265,6 @@ meets both at the slow corner, doze with 1.16 points to spare, which is short of
 changes; run R9, with the ECO's 275 driver buffers, keeps 1.18, and run R11, with its ECO's 350, keeps 1.38
 for doze and 1.84 for idle (run R14: 1.38 and 1.83). Run R16, with the register-file and link front-end
 gates of 092c8a8, keeps 2.34 for doze and 3.01 for idle, run R17, with the layer estimates of 6899a4e,
-2.35 and 3.02, and run R19, with the SRAM input diodes of cf63f0e, 2.37 and 3.04. The placed netlist of run R4 had no clock tree and
+2.35 and 3.02, run R19, with the SRAM input diodes of cf63f0e, 2.37 and 3.04, and run R21, with the
+antenna diodes and buffer of eco_fix, 2.36 and 3.04. The placed netlist of run R4 had no clock tree and
 only estimated wires.

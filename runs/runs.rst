@@ -41,7 +41,9 @@ logic drives) and R19 (6968e08, with eco_fix's diode step of 4d92e6b) rebuilt th
 folders in fresh clones, and their figures are signoff's; run R18's sign-off failed on one antenna net, and
 its continuation from the eco_fix stage with 4d92e6b was ended by a restart of the machine and gave no
 figures. Trials T18a, T18b and T18c have no row (runs/route-18.rst). Run R20 carried a copy of run R19's build on from the
-eco_fix stage with f98132a (diodes at gates within 5% of the antenna ratio); its figures are signoff's. Area is the
+eco_fix stage with f98132a (diodes at gates within 5% of the antenna ratio); its figures are signoff's. Run R21 (58c3b3a, an
+antenna buffer at each block pin near the ratio with the block's own metal counted) rebuilt the chip from an
+empty build folder in a fresh clone, and its figures are signoff's; trial T21a has no row (runs/route-21.rst). Area is the
 standard-cell area after synthesis. Run P2 ran the RTL of 5207127 with the flow of 5024c69 less its SPI port
 placement, which was not committed on its own.
 
@@ -73,4 +75,5 @@ R17    6899a4e    sign-off        +0.374    0.000      +0.091     0           0 
 R18    cf63f0e    sign-off        +0.342    0.000      +0.073     0           0      1,177,435    route-18.rst
 R19    6968e08    sign-off        +0.342    0.000      +0.073     0           0      1,177,435    route-18.rst
 R20    f98132a    sign-off        +0.342    0.000      +0.073     0           0      1,177,435    route-18.rst
+R21    58c3b3a    sign-off        +0.342    0.000      +0.073     0           0      1,177,435    route-21.rst
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================

@@ -8,48 +8,47 @@ The chip runs at 115.2 MHz and holds twelve SRAM macros inside a 66-pad ring.
 
 ![Finished layout](doc/layout.png)
 
-The picture is drawn from the GDS of run R19 (flow/gds_picture.py): the seal ring, the pad ring with its 66
+The picture is drawn from the GDS of run R21 (flow/gds_picture.py): the seal ring, the pad ring with its 66
 bond pads (the 24 link pads on the south edge), the north row of single-port macros and the two rows of
 two-port accumulator macros, and the TopMetal1 and TopMetal2 core ring and mesh over the standard-cell area.
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is the commit that adds this section, and replaces release 1.5 (run R17). Its figures come from
-run R19 (runs/route-18.rst, section 4): `make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record RUN=R19` in a
-fresh clone of commit 6968e08 with an empty build folder, from synthesis to the GDS with seal ring and fill,
+Release 1.7 is the commit that adds this section, and replaces release 1.6 (run R19). Its figures come from
+run R21 (runs/route-21.rst, section 4): `make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record RUN=R21` in a
+fresh clone of commit 58c3b3a with an empty build folder, from synthesis to the GDS with seal ring and fill,
 the views, the sign-off and the project's own checks. The release commit keeps every build input of that
 run; it adds the run's record and its generated documents (doc/pinout.rst, doc/results_power.rst,
 doc/results_timing.rst, runs/signoff.csv) and this picture. signoff reads SIGNOFF OPEN: 27 checks pass, and
 only the routing check's top_layer item stays open, as a fault of the check ('tool:' row in signoff/pending),
-with tests/signal_layers.py standing in for it. Release 1.6 is therefore not signed off by signoff's
-verdict. One project check fails and is listed as open: tests/antenna_layers.py, the kit's antenna deck with
-each diode counted only from the layer that joins it, finds three gates over the ratio of 200 (worst 215.7,
-at an SRAM address input), against 58 gate shapes on run R17's GDS. Every other project check passes.
+with tests/signal_layers.py standing in for it. Release 1.7 is therefore not signed off by signoff's
+verdict. Every project check passes, tests/antenna_layers.py among them (release 1.6 failed it on three
+gates).
 
 ## Targets and results
 
-The targets of the specification against the measured results of run R19 (commit 6968e08) are given in the following table.
+The targets of the specification against the measured results of run R21 (commit 58c3b3a) are given in the following table.
 Figures name the check or script that made them; runs/ holds the records, and doc/results.rst gives the
 power, IR drop and timing in full.
 
-| Target | Limit | Result (run R19) | Check |
+| Target | Limit | Result (run R21) | Check |
 |---|---|---|---|
 | Demodulation throughput | at least 57.6 MS/s | 57.6 MS/s | signoff bench |
 | Hop latency, listen slot to drv_freq | at most 384 clk cycles | 341 | signoff bench |
 | Image engine, one frame | at most 1,600 clk cycles | 1,130 | signoff bench |
 | Setup, func and doze, every corner, extracted | met | met; slow +0.342 ns, typical +0.985 ns, fast +1.344 ns; TNS 0 | signoff slack |
 | Hold, every mode and corner | met | met; worst +0.073 ns (fast corner, every mode); slow +0.275 ns | signoff slack |
-| Setup, shift | met | met, +1.968 ns at slow | signoff slack |
+| Setup, shift | met | met, +1.994 ns at slow | signoff slack |
 | Slew, capacitance, fanout | within limits | met at every corner and mode (28 of 28 items) | signoff electrical |
 | Clock-pin slew at typical | at most 150 ps | 85.55 ps (u_core.g_link[0].u_link.framing_event); 0 of 12,009 pins over | signoff clocks |
 | Routing, antennas | clean | no open, short or rule marker; 0 antenna nets | signoff routing and antenna |
-| Antennas on the GDS, SRAM inputs' own metal counted, each diode from the layer that joins it | clean (the kit's ratio, at most 200) | not met: 3 gates over 200 (30 items at 6 gate shapes), worst 215.7 at lane 2's I accumulator macro's B_ADDR[7], then 201.9 and 200.1; run R17's GDS: 58 gate shapes, worst 271.3 | tests/antenna_layers.py |
+| Antennas on the GDS, SRAM inputs' own metal counted, each diode from the layer that joins it | clean (the kit's ratio, at most 200) | clean: no item; run R19's GDS: 3 gates over 200, worst 215.7; run R17's: 58 gate shapes, worst 271.3 | tests/antenna_layers.py |
 | DRC on the GDS with seal ring and fill | clean | clean: 3 of 3 items, rules and density; the 775 Pad.fR markers where a bond pad meets its I/O cell, inside the pad cells, not counted; extra rules not run | signoff drc |
 | LVS | clean | clean: 26 of 26 items; the SRAMs and the kit's pad cells compared as black boxes | signoff lvs |
 | Static IR drop at full load | at most 1.6% | 0.283% (3.40 mV) on VDD, 0.230% (2.76 mV) on VSS, at 63.24 mW, fed at the core pads | signoff ir |
 | Full-load power, typical, pads included | (no limit) | 63.24 mW over the bench's full-load window | signoff power |
 | Idle power, slow corner | at most 12% of full load | 8.96% of 50.52 mW (typical 8.88%); 3.04 points to spare | tests/power_ratio.py |
-| Doze power, slow corner | at most 30% of full load | 27.63% of 50.52 mW (typical 27.60%); 2.37 points to spare | tests/power_ratio.py |
+| Doze power, slow corner | at most 30% of full load | 27.64% of 50.52 mW (typical 27.61%); 2.36 points to spare | tests/power_ratio.py |
 | Die area | at most 10,098,544 um2 | 10,098,544 um2 (4,607 x 2,192 um) | signoff goals |
 | Size | about 32,000 cells (estimate) | 68,335 cells after synthesis (68,281 without buffers and ties), 1,177,435 um2 | signoff size |
 | Starting core utilization | 53% | 53.2% outline, 58.2% placed | flow/check_floorplan.py |
@@ -58,32 +57,26 @@ power, IR drop and timing in full.
 | Scan shift through four chains at 20 MHz | every chain | 4 of 4 chains on the final netlist (2,979 to 2,980 shift stages) | tests/scan_shift.py |
 | No unknown control output after reset (four-state) | none | none | tests/reset_x.py |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants |
-| Clock trees (specification, section 4.2) | insertion at most 7.5 ns; skew at most 0.35 ns in a group, 0.8 ns over clk, 0.5 ns a link clock; macro lead 0.5 to 1.0 ns | 94 of 94 within target: insertion 5.308 ns, skew 0.732 ns over clk, worst of 76 groups 0.288 ns (the image engine's gate), link clocks 0.311 to 0.356 ns, leads 0.700 to 0.894 ns | tests/clock_tree.py |
+| Clock trees (specification, section 4.2) | insertion at most 7.5 ns; skew at most 0.35 ns in a group, 0.8 ns over clk, 0.5 ns a link clock; macro lead 0.5 to 1.0 ns | 94 of 94 within target: insertion 5.308 ns, skew 0.731 ns over clk, worst of 76 groups 0.286 ns, link clocks 0.311 to 0.356 ns, leads 0.701 to 0.893 ns | tests/clock_tree.py |
 
 ## Status
 
 The design is not signed off: signoff's verdict carries the top_layer item, a fault of the check, and
-nothing else. One project check is not met on run R19: tests/antenna_layers.py.
+nothing else. Every project check passes on run R21.
 
-The kit's antenna deck, run with each diode counted only from the layer that joins it (tests/antenna_layers.py,
-new since release 1.5), sees the metal inside each SRAM that the macro's LEF gives as the input pin's
-ANTENNAMAXAREACAR (up to 82.4) and that signoff's antenna check and the router's check_antennas leave out. On
-run R17's GDS it read 58 gate shapes inside the SRAMs over the ratio of 200, worst 271.3. Commit cf63f0e puts
-a diode just outside the halo beside every SRAM input that logic drives (1,443), and commit 4d92e6b a diode
-beside any pin that the eco_fix stage's buffers leave over the ratio (runs/route-18.rst, sections 1 to 3). On
-run R19's GDS the check reads three gates over 200: lane 2's I accumulator macro's B_ADDR[7] at 215.7, whose
-diode the router joined only at Metal5 (read on run R18's database), and two logic gates at 201.9 and 200.1
-that check_antennas reads at 198.03 and 197.69, just under 200. Setup at slow fell from +0.374 to +0.342 ns and fast hold from +0.091 to +0.073 ns against run R17,
-and the clk skew over all leaves rose from 0.619 to 0.732 ns (at most 0.8 ns). The idle and doze ratios keep
-3.04 and 2.37 points below their limits at slow.
+The kit's antenna deck, run with each diode counted only from the layer that joins it (tests/antenna_layers.py),
+sees the metal inside each SRAM that the macro's LEF gives as the input pin's ANTENNAMAXAREACAR (up to 82.4)
+and that signoff's antenna check and the router's check_antennas leave out. On run R17's GDS it read 58 gate
+shapes inside the SRAMs over the ratio of 200, worst 271.3. Commit cf63f0e puts a diode just outside the halo
+beside every SRAM input that logic drives (1,443), commit 4d92e6b a diode beside any pin that the eco_fix
+stage's buffers leave over the ratio (runs/route-18.rst), commit f98132a a diode at each gate within 5% of its
+ratio, and commit 58c3b3a an antenna buffer at each block pin within 5% of the ratio once the block's own
+metal is added, since the router can join a pin's diode over Metal5 (runs/route-21.rst). Run R21's GDS has
+no item over the ratio. Against run R19, setup in shift rose from +1.968 to +1.994 ns and the other slack
+figures moved by 2 ps at the most. The idle and doze ratios keep 3.04 and 2.36 points below their limits at
+slow.
 
-After the release, commit f98132a gives the eco_fix stage a diode at each gate within 5% of its antenna ratio.
-Run R20, which carried a copy of run R19's build on from eco_fix with that commit (not a clean rebuild), read
-SIGNOFF OPEN with the same figures and left one gate for tests/antenna_layers.py: B_ADDR[7] at 215.7
-(runs/route-18.rst, section 5). No clean rebuild of f98132a has been run.
-
-Open, with its figures: the top_layer item ('tool:' row in signoff/pending), and tests/antenna_layers.py's
-three gates (row antenna_layers in signoff/pending, a project row that signoff does not judge).
+Open, with its figure: the top_layer item ('tool:' row in signoff/pending).
 
 The kit's extra DRC rules are not run: on this die they took over 1 h 38 min in run R3 without finishing,
 and the configuration leaves them out as signoff's setting for a release of this size does
@@ -91,7 +84,7 @@ and the configuration leaves them out as signoff's setting for a release of this
 
 signoff's routing check counts the 52 signal ports on the bond pads' TopMetal2 as nets above Metal5. That
 item stays open as a fault of the check's reading of a pad ring ('tool:' row in signoff/pending; tried again
-with signoff 1.6d in runs R11 and R13 to R19), and tests/signal_layers.py stands in for it: no signal or clock wire of the
+with signoff 1.6d in runs R11 and R13 to R21), and tests/signal_layers.py stands in for it: no signal or clock wire of the
 routed DEF lies above Metal5.
 
 ## Rebuild
@@ -99,10 +92,10 @@ routed DEF lies above Metal5.
 `make signoff RUN=<name>` in a fresh clone with an empty build/ (a link to a cache folder serves) rebuilds
 every stage from synthesis to the GDS with seal ring and fill, writes the hand-off views, runs `signoff run
 signoff/firefinch.toml -D stage=finish` and the project's own checks, and writes doc/pinout.rst and the
-results documents from that build. Run R19 took 2 h 17 min in all on four threads a stage and fourteen for
-detailed routing and the ECO routes, 1 h 30 min of it from synthesis to the end of the finish stage and the
-rest for the views, the sign-off (-j 14; its lvs check 1,703 s) and the own checks, with tests/antenna_layers.py
-(32 min on four threads) beside the sign-off (runs/route-18.rst, section 4). Run R14 had taken 4 h 38 min on
+results documents from that build. Run R21 took 2 h 16 min in all on four threads a stage and fourteen for
+detailed routing and the ECO routes, 1 h 21 min of it from synthesis to the end of the finish stage and the
+rest for the views, the sign-off (-j 14; its lvs check 1,836 s) and the own checks, with tests/antenna_layers.py
+(32 min on four threads) beside the sign-off (runs/route-21.rst, section 4). Run R14 had taken 4 h 38 min on
 the same steps; the stages ran two to three times faster from run R15 on, for a reason that was not looked into.
 Each stage is redone only when the content of its inputs changes.
 
