@@ -173,10 +173,12 @@ module tsc_drvctl (
                     end
                 end
 
+                // A descriptor stored at the last mid_set is in the waiting
+                // registers by the next edge, so it follows back to back too.
                 RUNNING: begin
                     if (mid_set) begin
                         sets_left <= sets_left - 5'd1;
-                        if (sets_left <= 5'd1 && waiting_valid) begin
+                        if (sets_left <= 5'd1 && (waiting_valid || store_waiting)) begin
                             drv_slot <= 1'b0;
                             state    <= SWITCH_LOW;
                         end else if (sets_left <= 5'd1) begin
