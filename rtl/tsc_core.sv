@@ -130,6 +130,7 @@ module tsc_core #(
     logic                    slot_timeout;
     logic [3:0]              link_done;
     logic [3:0]              link_bad;
+    logic [3:0]              link_busy;
     // Only link 0 times the driver control, so the other links' mid_set has no load
     // verilator lint_off UNUSEDSIGNAL
     logic [3:0]              mid_set;
@@ -397,6 +398,7 @@ module tsc_core #(
             .link_enable      (link_enable[i]),
             .link_done        (link_done[i]),
             .link_bad         (link_bad[i]),
+            .link_busy        (link_busy[i]),
             .merge_valid      (link_valid[i]),
             .merge_data       (link_data[16*i+:16]),
             .merge_channel    (link_channel[8*i+:8]),
@@ -686,6 +688,7 @@ module tsc_core #(
         .image_start          (image_start),
         .image_busy           (image_busy),
         .tracks_clear         (tracks_clear),
+        .link_busy            (link_busy),
         .clock_enable_link    (clock_enable_link),
         .clock_enable_lane    (clock_enable_lane),
         .clock_enable_noise   (clock_enable_noise),

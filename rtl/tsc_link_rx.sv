@@ -23,6 +23,7 @@ module tsc_link_rx #(
     input  logic        link_enable,
     output logic        link_done,
     output logic        link_bad,
+    output logic        link_busy,
 
     output logic        merge_valid,
     output logic [15:0] merge_data,
@@ -58,6 +59,7 @@ module tsc_link_rx #(
 
     logic alive;
     logic drop_toggle;
+    logic writing;
 
     // ========================================================================
     // Front end (afe_clk)
@@ -201,6 +203,7 @@ module tsc_link_rx #(
             pending_overflow <= 1'b0;
             pending_sequence <= '0;
             drop_toggle      <= 1'b0;
+            writing          <= 1'b0;
         end else begin
             if (error_push) begin
                 pending_framing  <= framing_event;
@@ -217,6 +220,8 @@ module tsc_link_rx #(
             if (sample_lost) begin
                 drop_toggle <= ~drop_toggle;
             end
+
+            writing <= set_tag[2] | sample_tag[2] | error_pending;
         end
     end
 
@@ -301,12 +306,14 @@ module tsc_link_rx #(
     logic failure;
 
     // head classification
+    // Entries of the next slot wait only while a slot is open. With none open,
+    // every entry is left over from a slot that has ended, and is discarded.
     assign head_valid   = ~fifo_empty;
     assign head_error   = head_kind != KIND_SAMPLE;
     assign head_current = head_sequence == collect_sequence;
     assign head_next    = head_sequence == collect_sequence + 2'd1;
     assign head_aligned = head_first == (channel_count == 6'd0);
-    assign head_hold    = head_next & link_enable;
+    assign head_hold    = head_next & link_enable & collect_open;
     assign head_usable  = ~head_error & head_current & head_aligned & collect_open & ~done & link_enable;
 
     // A forwarded sample waits in the output register, so a new one is taken
@@ -418,6 +425,7 @@ module tsc_link_rx #(
     logic       alive_last;
     logic       drop_synced;
     logic       drop_last;
+    logic       writing_synced;
     logic [6:0] quiet_cycles;
 
     tsc_sync #(.WIDTH(1)) u_alive_sync (
@@ -455,5 +463,19 @@ module tsc_link_rx #(
     end
 
     assign clock_stopped = quiet_cycles[6];
+
+    // back-end clock request
+    // The receiver keeps writing the sets of a slot that has already ended for
+    // the back end (a link 0 reset, an error, then a stop), so the back end
+    // runs until the receiver is quiet and the FIFO is empty. A stopped link
+    // clock freezes the receiver and no longer counts.
+    tsc_sync #(.WIDTH(1)) u_writing_sync (
+        .clk   (clk_always),
+        .rst_n (rst_n),
+        .d     (writing),
+        .q     (writing_synced)
+    );
+
+    assign link_busy = (writing_synced & ~clock_stopped) | ~fifo_empty;
 
 endmodule

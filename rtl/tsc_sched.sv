@@ -81,6 +81,7 @@ module tsc_sched #(
     output logic                   tracks_clear,
     input  logic                   image_busy,
 
+    input  logic [3:0]             link_busy,
     output logic                   clock_enable_link,
     output logic [NUM_LANES-1:0]   clock_enable_lane,
     output logic                   clock_enable_noise,
@@ -889,7 +890,10 @@ module tsc_sched #(
     logic       base_on;
     logic       image_on;
 
-    assign link_need  = collect_valid || next_valid || descriptor_valid || (readout_state != READOUT_IDLE);
+    // The link back ends also drain what the receivers write after a slot has
+    // ended, so their need lasts until every receiver is quiet.
+    assign link_need  = collect_valid || next_valid || descriptor_valid || (readout_state != READOUT_IDLE)
+                     || (link_busy != 4'd0);
     assign noise_need = ((readout_state != READOUT_IDLE) && !frame_doze)
                      || ((judge_state == JUDGE_WAIT) && !judge_doze);
     assign base_need  = ((readout_state != READOUT_IDLE) && !collect_listen)
