@@ -176,6 +176,7 @@ slot_timeout        1      sched>link   end the slot now: a link not done become
 link_enable         4      regs>link    enabled links; a disabled link is always done, never bad
 link_done           4      link>sched   the link has finished the collected slot
 link_bad            4      link>sched   the slot is invalid for the link (valid while done)
+link_busy           4      link>sched   the receiver is inside a set of a slot or its FIFO holds entries
 merge_hold          1      sched>merge  issue no sample (readout running or about to start)
 merge_idle          1      merge>sched  no sample waiting inside the merger
 ==================  =====  ===========  ===================================================================
@@ -602,8 +603,8 @@ edge.
 The clk tree has a root gate and, behind it, one gate per unit (link back ends and merger, noise estimator,
 baseline tracker, image engine, delta-frame port and macros, BIST) and one per lane. All are tsc_clkgate
 (sg13g2_slgcp_1) with the test enable on scan_en. The always-on branch holds the register file, the SPI request port, the report FIFO and
-interrupt, the scheduler, the driver control's clk side, panel sync detection, the reset synchronizers and the
-link clock monitors. The scheduler drives the unit and lane enables, each ORed with the BIST run flag, and the
+interrupt, the scheduler, the driver control's clk side, panel sync detection, the reset synchronizers, the
+link clock monitors and the synchronizers of link_busy. The scheduler drives the unit and lane enables, each ORed with the BIST run flag, and the
 root enable is the OR of all of them.
 
 The gates are given in the following table with the times at which the scheduler opens them.
@@ -620,7 +621,8 @@ The gates are given in the following table with the times at which the scheduler
      - any enable below is high
    * - u_link_gate
      - link back ends, merger
-     - a slot is collected, waiting, offered or read out
+     - a slot is collected, waiting, offered or read out, or a link is busy (link_busy, a link with a stopped
+       clock left out), so that what a receiver writes after its slot has ended is drained
    * - g_lane_gate[l].u_gate
      - lane l and its two macros
      - the link gate is open, in doze only for the lane of the drive frequency (drive frequency >> 1)
