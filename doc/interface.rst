@@ -319,7 +319,7 @@ effect. The space counted for a push is the space before any pop in that cycle.
 With CTRL.mode = 2 (doze), a frame is one drive slot of group DOZE_GROUP at the drive frequency, without a
 listen slot, noise update, rescan or image engine. Only the drive frequency's lane and its two macros are
 enabled. When a node of the group is touched, IRQ_STATUS.doze_touch is set and DOZE_NODE holds the lowest
-touched node. An invalid doze slot changes nothing. A doze frame counts in PERF_FRAMES and sets frame_done,
+touched node. A doze slot is never judged noisy. An invalid doze slot changes nothing. A doze frame counts in PERF_FRAMES and sets frame_done,
 but leaves no previous frame for seeding. A
 mode change takes effect at the next frame. Mode 0 (stop) issues no new slot. Slots already issued finish,
 and an incomplete frame is abandoned without reports.

@@ -566,7 +566,7 @@ module tsc_sched #(
     assign noise_ready        = judge_doze || noise_seen || noise_done;
     assign base_ready         = judge_listen || ((judge_guard == 2'd3) && !base_busy);
     assign decide             = (judge_state == JUDGE_WAIT) && noise_ready && base_ready;
-    assign slot_noisy         = noise_done ? noise_noisy : noisy_seen;
+    assign slot_noisy         = !judge_doze && (noise_done ? noise_noisy : noisy_seen);
     assign slot_hop           = noise_done ? noise_hop : hop_seen;
     assign slot_hop_frequency = noise_done ? noise_frequency : hop_frequency_seen;
     assign slot_accept        = (judge_bad == 4'd0) && !slot_noisy;
