@@ -121,10 +121,12 @@ report and pops nothing.
 
 While LINK_CTRL.reset[i] is high, link i's receiver, both sides of its FIFO and its clock monitor are held in
 reset, and the link is treated as disabled. A slot in progress when the reset is applied is invalid for that
-link. After the bit is cleared the receiver ignores nibbles until the first lnk{i}_frm, and accepts the set
-that it starts. For link 0 the reset also holds the driver control in reset, so drv_slot falls and
-drv_grp and drv_freq return to 0. The scheduler then abandons the current frame and starts a new one (with a
-listen slot) once the reset has been released.
+link. A link that is in reset when a slot is issued counts as disabled for that whole slot, also when the
+reset ends during it, so its channels get delta 0 and the slot does not wait for it. Its channels are seeded
+in the next accepted slot of each group (section 4.5). After the bit is cleared the receiver ignores nibbles
+until the first lnk{i}_frm, and accepts the set that it starts. For link 0 the reset also holds the driver
+control in reset, so drv_slot falls and drv_grp and drv_freq return to 0. The scheduler then abandons the
+current frame and starts a new one (with a listen slot) once the reset has been released.
 
 2.5 SPI frame reset
 -------------------
@@ -227,11 +229,11 @@ interval, so that a hop reaches the drivers within the latency of section 4.3.
 After the listen slot, the noise estimator sums each frequency's average log power over the 144 channels. The
 frequency with the smallest sum (the lowest index on a tie) is chosen. If it differs from the drive frequency
 and its sum plus HOP_MARGIN is less than the drive frequency's sum, the chip hops: drv_freq changes while
-drv_slot is low, before the frame's first drive slot, and the frame seeds the baselines (section 4.5). The
+drv_slot is low, before the frame's first drive slot, and the frame carries the baselines (section 4.5). The
 latency from the last nibble of the listen slot at any link pad to the new drv_freq at its pads is at most 384
 clk cycles. A listen slot that is invalid causes no hop. A host write to DRV_FREQ forces a hop to that
-frequency at the start of the next frame, with seeding and a PERF_HOPS count, even when the frequency is
-unchanged. That frame's listen slot updates the noise averages but makes no choice of its own.
+frequency at the start of the next frame, with a carry of the baselines and a PERF_HOPS count, even when the
+frequency is unchanged. That frame's listen slot updates the noise averages but makes no choice of its own.
 
 4.4 Noise estimate
 ------------------
@@ -251,8 +253,8 @@ The channels of a disabled link take no part in the noise update, the noisy coun
 Until the first valid listen slot has seeded the averages, drive slots neither update them nor count as
 noisy. An invalid slot is never judged noisy.
 
-4.5 Baselines, deltas and seeding
----------------------------------
+4.5 Baselines, deltas, seeding and carry
+----------------------------------------
 
 Node (x, y) of the 48 x 30 matrix (x = 0 to 47, y = 0 to 29) is node n = 48 y + x. Group g drives rows 3 g to
 3 g + 2, and channel c of group g is node 144 g + c. The node's raw value is computed from the drive
@@ -262,14 +264,30 @@ TOUCH_THRESHOLD.
 
 Deltas are written while a slot is read out. Baselines change only after the slot has been accepted: for
 each untouched node, baseline = baseline + (delta >>> BASE_SHIFT), saturated to 0 to 65535. A touched node's
-baseline is frozen. A rejected slot leaves no trace in the baselines.
+baseline is frozen. A rejected slot leaves no trace in the baselines, except for the seeded channels below,
+whose baselines the accepted slot writes again.
 
-A group is seeded in the first accepted slot of it after rst_n, a core reset, BIST, or a hop. When seeding,
-an untouched node takes baseline = raw and delta 0. A node that was touched in the previous frame keeps its
-previous delta, and takes baseline = raw - previous delta, so a finger that rests on the panel through a hop
-stays reported. The previous frame is the last complete scan frame. After rst_n, a core reset or BIST there is
-none, and every node counts as untouched. The channels of a disabled link get delta 0 and keep their
-baselines, also when seeding.
+The channels of a link are seeded in the first accepted slot of their group after rst_n, a core reset or BIST,
+and after any time in which the link was disabled or held in reset. A seeded node takes baseline = raw and
+delta 0, and its baseline is written while the slot is read out. The channels of a link that is disabled for a
+slot get delta 0 and keep their baselines.
+
+A hop changes the raw values of each channel by a factor that depends on the channel and hardly on the group,
+so the baselines are carried to the new frequency rather than seeded. A hop marks every group to be carried. A
+scan slot of such a group writes the raw value of each channel that is not seeded into the delta frame in
+place of its delta, and leaves the baselines unchanged. If the slot is rejected, all 144 deltas of the group
+are set to 0 and the group is carried in a later frame. When the frame is complete, a carry pass runs before
+the image engine over the groups accepted in the frame. For each channel c, it sums the raw values R_c and the
+baselines B_c of the channel's nodes in those groups, leaving out nodes touched in the previous frame, and
+takes the scale k_c = min(1023, floor(256 R_c / B_c)), or 256 when B_c is 0. The previous frame is the last
+complete scan frame, and there is none after rst_n, a core reset or BIST. Each carried node n then takes p =
+min(65535, floor(baseline x k_c / 256)). If raw - p is greater than TOUCH_THRESHOLD, the node keeps baseline p
+and takes delta min(32767, raw - p), else it takes baseline = raw and delta 0. A finger that rests, lands,
+moves or lifts in the hop frame is thus reported correctly from the hop frame on, and its lift leaves no touch
+behind. The pass takes 2,844 clk cycles. The first carry pass after a hop keeps its scales, and a later pass
+for the same hop, over groups that were rejected in the hop frame, uses them instead of its own sums. An
+abandoned frame leaves its groups to be carried in a later frame, and a doze slot of a group still to be
+carried seeds it instead.
 
 4.6 Image engine
 ----------------
@@ -319,10 +337,10 @@ effect. The space counted for a push is the space before any pop in that cycle.
 With CTRL.mode = 2 (doze), a frame is one drive slot of group DOZE_GROUP at the drive frequency, without a
 listen slot, noise update, rescan or image engine. Only the drive frequency's lane and its two macros are
 enabled. When a node of the group is touched, IRQ_STATUS.doze_touch is set and DOZE_NODE holds the lowest
-touched node. A doze slot is never judged noisy. An invalid doze slot changes nothing. A doze frame counts in PERF_FRAMES and sets frame_done,
-but leaves no previous frame for seeding. A
-mode change takes effect at the next frame. Mode 0 (stop) issues no new slot. Slots already issued finish,
-and an incomplete frame is abandoned without reports.
+touched node. A doze slot is never judged noisy. An invalid doze slot changes nothing. A doze frame counts in
+PERF_FRAMES and sets frame_done, but is not a previous frame for the carry of section 4.5. A mode change takes
+effect at the next frame. Mode 0 (stop) issues no new slot. Slots already issued finish, and an incomplete
+frame is abandoned without reports.
 
 4.9 Memory BIST
 ---------------

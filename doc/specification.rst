@@ -131,8 +131,14 @@ channel. The baseline tracker takes the raw values of the drive frequency's lane
 -----------------------
 
 When the scheduler has judged a slot it orders one pass over the group's 36 words. An accepted slot updates
-the baselines from the delta frame (seeding slots wrote theirs during readout), a finally rejected slot clears
-the rejected words of the delta frame, and a slot that will be scanned again needs no pass.
+the baselines from the delta frame (seeded links wrote theirs during readout), a finally rejected slot clears
+the rejected words of the delta frame, and a slot that will be scanned again needs no pass. A carry slot after
+a hop holds raw values in the delta frame and has no accept pass. Once its frame is complete, the carry pass
+visits the 36 word columns in turn. For each column it reads every carried group's raw word, previous delta
+and baseline, sums raw and baseline per channel, divides to get the four channels' scales, and then reads
+and writes each carried group's word again (79 cycles a column, 2,844 in all). The first pass after a hop
+keeps the 144 scales in the spare baseline words 360 to 395, and a later pass for the same hop reads them
+there instead of dividing.
 
 3. Unit interfaces
 ==================
@@ -327,13 +333,13 @@ The baseline tracker has the inputs and outputs in the following table.
      - in
      - drive frequency (selects lane and bit)
    * - base_seed
+     - 4
+     - in
+     - the links whose channels are seeded in this slot
+   * - base_carry
      - 1
      - in
-     - the group is seeded in this slot
-   * - base_previous
-     - 1
-     - in
-     - the previous frame's deltas are valid
+     - the slot is a carry slot: write raw values, no accept pass
    * - base_links
      - 4
      - in
@@ -350,6 +356,22 @@ The baseline tracker has the inputs and outputs in the following table.
      - 1
      - in
      - start the 36-word pass (pulse)
+   * - carry_start
+     - 1
+     - in
+     - start the carry pass (pulse)
+   * - carry_links
+     - 40
+     - in
+     - the links carried in each group, group g in bits 4 g + 3 to 4 g
+   * - carry_previous
+     - 1
+     - in
+     - the previous frame's deltas are valid (nodes touched there are left out of the sums)
+   * - carry_reuse
+     - 1
+     - in
+     - take the scales kept by the hop's first carry pass (latched with carry_start)
    * - base_busy
      - 1
      - out
@@ -518,7 +540,7 @@ bist_run                 1      regs>sched    BIST running: issue no frame
 bist_finished            1      regs>sched    BIST ended (pulse): seed everything, clear tracks
 frame_done               1      sched>regs    a frame completed (pulse)
 frame_reject             10     sched>regs    groups finally rejected in the last frame
-seeding                  1      sched>regs    some group is still to be seeded
+seeding                  1      sched>regs    some group is still to be seeded or carried
 rescan_event, hop_event  1      sched>regs    performance counts (pulses)
 clock_enable_link        1      sched>core    gate of the link back ends and the merger
 clock_enable_lane        L      sched>core    gate of each lane
@@ -631,7 +653,7 @@ The gates are given in the following table with the times at which the scheduler
      - a readout outside doze and its judgement
    * - u_base_gate
      - baseline tracker and its macro
-     - a drive-slot readout, its judgement and its pass
+     - a drive-slot readout, its judgement and its pass, and the carry pass
    * - u_image_gate
      - image engine scan, peak and centroid logic, tracking
      - the image engine runs, and for the tracks_clear pulse after BIST
@@ -1078,10 +1100,11 @@ is u_macro inside its wrapper.
      - one read and, in a valid slot, one write per channel during a readout
    * - u_base.u_baselines
      - RM_IHPSG13_1P_512x64_c2_bm_bist
-     - 360, at 36 g to 36 g + 35 for group g
-     - four baselines, node n in word n >> 2, bits 16 (n & 3) + 15 to 16 (n & 3)
+     - 396: 36 g to 36 g + 35 for group g, 360 to 395 for the kept carry scales
+     - four baselines, node n in word n >> 2, bits 16 (n & 3) + 15 to 16 (n & 3); a scale word holds the
+       four channels' scales in bits 16 q + 9 to 16 q
      - A
-     - reads in a drive-slot readout (writes too when seeding) and in the 36-word pass
+     - reads in a drive-slot readout (writes too when seeding), in the 36-word pass and in the carry pass
    * - u_image.g_frame[m].u_frame (two)
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - 360, as the baselines

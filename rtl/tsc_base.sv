@@ -15,13 +15,17 @@ module tsc_base #(
     input  logic                    base_start,
     input  logic [3:0]              base_group,
     input  logic [3:0]              base_drive,
-    input  logic                    base_seed,
-    input  logic                    base_previous,
+    input  logic [3:0]              base_seed,
+    input  logic                    base_carry,
     input  logic [3:0]              base_links,
     input  logic                    base_doze,
     input  logic [1:0]              base_pass,
     input  logic [3:0]              base_pass_links,
     input  logic                    base_pass_start,
+    input  logic                    carry_start,
+    input  logic [39:0]             carry_links,
+    input  logic                    carry_previous,
+    input  logic                    carry_reuse,
     output logic                    base_busy,
     output logic                    base_touch,
     output logic [10:0]             base_touch_node,
@@ -49,16 +53,19 @@ module tsc_base #(
     output logic                    bist_fail
 );
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         IDLE,
         READOUT,
         ACCEPT,
-        REJECT
+        REJECT,
+        CARRY
     } state_t;
 
     localparam logic [8:0] READOUT_LAST = 9'd289;
     localparam logic [8:0] ACCEPT_LAST  = 9'd74;
     localparam logic [8:0] REJECT_LAST  = 9'd35;
+    localparam logic [8:0] CARRY_LAST   = 9'd78;
+    localparam logic [8:0] SCALE_WORDS  = 9'd360;
 
     state_t     state;
     logic [8:0] step;
@@ -69,8 +76,8 @@ module tsc_base #(
     // ------------------------------------------------------------------------
     logic [2:0]  lane;
     logic        drive_bit;
-    logic        seed;
-    logic        previous;
+    logic [3:0]  seed_links;
+    logic        carry;
     logic [3:0]  links;
     logic        doze;
     logic [3:0]  clear_links;
@@ -81,8 +88,8 @@ module tsc_base #(
         if (!rst_n) begin
             lane       <= '0;
             drive_bit  <= 1'b0;
-            seed       <= 1'b0;
-            previous   <= 1'b0;
+            seed_links <= '0;
+            carry      <= 1'b0;
             links      <= '0;
             doze       <= 1'b0;
             group_word <= '0;
@@ -90,8 +97,8 @@ module tsc_base #(
         end else if (base_start) begin
             lane       <= base_drive[3:1];
             drive_bit  <= base_drive[0];
-            seed       <= base_seed;
-            previous   <= base_previous;
+            seed_links <= base_seed;
+            carry      <= base_carry;
             links      <= base_links;
             doze       <= base_doze;
             group_word <= {base_group, 5'b0} + {3'b0, base_group, 2'b0};
@@ -117,8 +124,10 @@ module tsc_base #(
     // ------------------------------------------------------------------------
     logic        selected_valid;
     logic [15:0] selected_raw;
+    logic [3:0]  kept_links;
     logic        accept_skip;
     logic        last_step;
+    logic [5:0]  carry_word;
 
     always_comb begin
         selected_valid = 1'b0;
@@ -131,13 +140,17 @@ module tsc_base #(
         end
     end
 
-    assign accept_skip    = seed | ~|links;
+    // Seeded links are written in the readout, and a carry slot's baselines
+    // wait for the frame's carry pass, so neither takes an accept pass.
+    assign kept_links  = links & ~seed_links;
+    assign accept_skip = carry | ~|kept_links;
 
     always_comb begin
         case (state)
             READOUT: last_step = running && (step == READOUT_LAST);
             ACCEPT:  last_step = step == ACCEPT_LAST;
             REJECT:  last_step = step == REJECT_LAST;
+            CARRY:   last_step = (step == CARRY_LAST) && (carry_word == 6'd35);
             default: last_step = 1'b0;
         endcase
     end
@@ -157,13 +170,28 @@ module tsc_base #(
         end else if (base_pass_start && (base_pass == 2'd2)) begin
             state <= REJECT;
             step  <= '0;
+        end else if (carry_start) begin
+            state <= CARRY;
+            step  <= '0;
         end else if (last_step) begin
             state   <= IDLE;
             running <= 1'b0;
         end else if (state == READOUT && !running) begin
             running <= selected_valid;
+        end else if (state == CARRY && step == CARRY_LAST) begin
+            step <= '0;
         end else if (state != IDLE) begin
             step <= step + 9'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            carry_word <= '0;
+        end else if (carry_start) begin
+            carry_word <= '0;
+        end else if (state == CARRY && step == CARRY_LAST) begin
+            carry_word <= carry_word + 6'd1;
         end
     end
 
@@ -197,7 +225,6 @@ module tsc_base #(
     // Step decode
     // ------------------------------------------------------------------------
     logic       readout_fetch;
-    logic       readout_frame_fetch;
     logic       readout_compute;
     logic       readout_store;
     logic [5:0] fetch_word;
@@ -215,7 +242,6 @@ module tsc_base #(
     // frame port is registered beside its macros, so the frame is read two
     // steps ahead of the baseline macro and both meet at compute.
     assign readout_fetch       = running && (step[2:0] == 3'd6) && (step < 9'd288);
-    assign readout_frame_fetch = running && (step[2:0] == 3'd4) && (step < 9'd288);
     assign readout_store       = running && (step[2:0] == 3'd1) && (step >= 9'd9);
     assign fetch_word          = step[8:3];
     assign compute_word        = step[8:3] - 6'd1;
@@ -258,18 +284,29 @@ module tsc_base #(
     logic [63:0] result_base;
     logic        result_base_write;
 
-    assign fetch_enabled = (state == ACCEPT) ? links[link_of(accept_fetch_word)] : links[link_of(fetch_word)];
-    assign base_read     = ((readout_fetch && !seed) || accept_fetch) && fetch_enabled;
-    assign base_write    = (readout_store || accept_store) && result_base_write;
-    assign fetch_address = group_word + 9'((state == ACCEPT) ? accept_fetch_word : fetch_word);
-    assign base_address  = base_write ? result_address : fetch_address;
+    logic        carry_fetch;
+    logic        carry_store;
+    logic        scale_fetch;
+    logic        scale_store;
+    logic [63:0] scale_word;
+    logic [8:0]  carry_fetch_address;
+
+    assign fetch_enabled = (state == ACCEPT) ? kept_links[link_of(accept_fetch_word)]
+                                             : kept_links[link_of(fetch_word)] && !carry;
+    assign base_read     = ((readout_fetch || accept_fetch) && fetch_enabled) || carry_fetch || scale_fetch;
+    assign base_write    = ((readout_store || accept_store || carry_store) && result_base_write) || scale_store;
+    assign fetch_address = scale_fetch ? SCALE_WORDS + 9'(carry_word)
+                         : (state == CARRY) ? carry_fetch_address
+                         : group_word + 9'((state == ACCEPT) ? accept_fetch_word : fetch_word);
+    assign base_address  = scale_store ? SCALE_WORDS + 9'(carry_word)
+                         : base_write  ? result_address : fetch_address;
 
     tsc_sram_1p512x64 u_baselines (
         .clk          (clk),
         .enable       (base_read | base_write),
         .write        (base_write),
         .address      (base_address),
-        .write_data   (result_base),
+        .write_data   (scale_store ? scale_word : result_base),
         .read_data    (base_read_data),
         .bist_enable  (bist_enable),
         .bist_write   (bist_write),
@@ -302,28 +339,25 @@ module tsc_base #(
     logic [63:0]        readout_base;
     logic [63:0]        accept_base;
     logic               compute_enabled;
+    logic               compute_seed;
 
     assign threshold       = {1'b0, touch_threshold[14:0]};
     assign compute_enabled = links[link_of(compute_word)];
+    assign compute_seed    = seed_links[link_of(compute_word)];
 
+    // A carry slot stores its raw values in the frame for the carry pass.
     always_comb begin
         for (int q = 0; q < 4; q++) begin
             logic [15:0]        node_raw;
             logic [15:0]        node_base;
-            logic signed [15:0] node_previous;
             logic signed [16:0] difference;
-            logic signed [16:0] seed_base;
-            logic               held;
-            node_raw      = raw_word[q];
-            node_base     = baseline[16*q +: 16];
-            node_previous = frame_read_data[16*q +: 16];
-            difference    = $signed({1'b0, node_raw}) - $signed({1'b0, node_base});
-            seed_base     = $signed({1'b0, node_raw}) - 17'(node_previous);
-            held          = previous && (node_previous > threshold);
-            if (!compute_enabled) begin
+            node_raw   = raw_word[q];
+            node_base  = baseline[16*q +: 16];
+            difference = $signed({1'b0, node_raw}) - $signed({1'b0, node_base});
+            if (!compute_enabled || compute_seed) begin
                 readout_delta[16*q +: 16] = '0;
-            end else if (seed) begin
-                readout_delta[16*q +: 16] = held ? node_previous : 16'sd0;
+            end else if (carry) begin
+                readout_delta[16*q +: 16] = node_raw;
             end else if (difference > 17'sd32767) begin
                 readout_delta[16*q +: 16] = 16'h7FFF;
             end else if (difference < -17'sd32768) begin
@@ -331,18 +365,11 @@ module tsc_base #(
             end else begin
                 readout_delta[16*q +: 16] = difference[15:0];
             end
-            // A held node has a positive previous delta, so its seed
-            // baseline can only fall below the range.
-            if (!held) begin
-                readout_base[16*q +: 16] = node_raw;
-            end else if (seed_base < 17'sd0) begin
-                readout_base[16*q +: 16] = '0;
-            end else begin
-                readout_base[16*q +: 16] = seed_base[15:0];
-            end
+            readout_base[16*q +: 16] = node_raw;
         end
     end
 
+    // tracker update
     always_comb begin
         for (int q = 0; q < 4; q++) begin
             logic [15:0]        node_base;
@@ -361,6 +388,205 @@ module tsc_base #(
                 accept_base[16*q +: 16] = 16'hFFFF;
             end else begin
                 accept_base[16*q +: 16] = updated[15:0];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Carry pass
+    // ------------------------------------------------------------------------
+    // After a hop the frame's carry slots hold raw values at the new
+    // frequency and the baselines of the old one. A channel's gain change is
+    // the same in every group, so for each channel the pass sums raw and old
+    // baseline over the carried groups, leaving out nodes touched in the
+    // previous frame, takes scale = 256 x raw / baseline, and scales each old
+    // baseline by it. A node more than the threshold above its scaled
+    // baseline keeps it as a touch, every other node restarts from its raw
+    // value. The first pass after a hop keeps its scales in the spare words
+    // 360 to 395 of the baseline macro, and a later pass for the same hop
+    // (groups rejected in the hop frame) takes them from there instead of
+    // from its own few groups. Each word column of the matrix takes 79 steps:
+    //   0 to 23   read each group's raw, previous delta and baseline, and sum
+    //   24 to 34  divide, one quotient bit per step, or read the kept scales
+    //   35        keep the scales
+    //   35 to 78  read each group's word again, four steps apart, multiply in
+    //             two halves, add them, compare, and write it, a step each
+    logic [3:0]  sum_group;
+    logic [3:0]  apply_group;
+    logic        sum_fetch;
+    logic        sum_frame_fetch;
+    logic        sum_hold;
+    logic        sum_add;
+    logic        apply_fetch;
+    logic        apply_frame_fetch;
+    logic        apply_compute;
+    logic        apply_hold;
+    logic        apply_scale;
+    logic [15:0] apply_scaled [4];
+    logic [20:0] product_high [4];
+    logic [20:0] product_low [4];
+    logic [63:0] apply_raw;
+    logic        reuse;
+    logic        scale_load;
+    logic        divide_load;
+    logic        divide_step;
+    logic        previous_fetch;
+    logic [3:0]  fetch_group;
+    logic [3:0]  frame_group;
+    logic [63:0] held_raw;
+    logic [19:0] sum_raw [4];
+    logic [19:0] sum_base [4];
+    logic [27:0] remainder [4];
+    logic [28:0] divisor [4];
+    logic [8:0]  quotient [4];
+    logic [9:0]  scale [4];
+    logic [63:0] carry_base;
+    logic [63:0] carry_delta;
+
+    function automatic logic [8:0] group_base(input logic [3:0] group);
+        return {group, 5'b0} + {3'b0, group, 2'b0};
+    endfunction
+
+    function automatic logic carried(input logic [3:0] group, input logic [5:0] word);
+        return carry_links[4*group + 6'(link_of(word))];
+    endfunction
+
+    assign sum_frame_fetch   = (state == CARRY) && (step < 9'd20);
+    assign previous_fetch    = sum_frame_fetch && step[0];
+    assign sum_fetch         = (state == CARRY) && (step >= 9'd3) && (step < 9'd22) && step[0];
+    assign sum_hold          = (state == CARRY) && (step >= 9'd4) && (step < 9'd23) && !step[0];
+    assign sum_add           = (state == CARRY) && (step >= 9'd5) && (step < 9'd24) && step[0];
+    assign divide_load       = (state == CARRY) && (step == 9'd24);
+    assign scale_fetch       = (state == CARRY) && (step == 9'd24) && reuse;
+    assign scale_load        = (state == CARRY) && (step == 9'd26) && reuse;
+    assign scale_store       = (state == CARRY) && (step == 9'd35) && !reuse;
+    assign divide_step       = (state == CARRY) && (step >= 9'd25) && (step < 9'd35);
+    assign apply_frame_fetch = (state == CARRY) && (step >= 9'd35) && (step < 9'd75) && (step[1:0] == 2'd3);
+    assign apply_fetch       = (state == CARRY) && (step >= 9'd37) && (step < 9'd77) && (step[1:0] == 2'd1);
+    assign apply_hold        = (state == CARRY) && (step >= 9'd39) && (step < 9'd79) && (step[1:0] == 2'd3);
+    assign apply_scale       = (state == CARRY) && (step >= 9'd40) && (step < 9'd80) && (step[1:0] == 2'd0);
+    assign apply_compute     = (state == CARRY) && (step >= 9'd41) && (step < 9'd81) && (step[1:0] == 2'd1);
+    assign carry_store       = (state == CARRY) && (step >= 9'd42) && (step[1:0] == 2'd2);
+
+    assign sum_group   = 4'((step - 9'd5) >> 1);
+    assign apply_group = 4'((step - 9'd41) >> 2);
+    assign fetch_group = sum_fetch ? 4'((step - 9'd3) >> 1) : 4'((step - 9'd37) >> 2);
+    assign frame_group = sum_frame_fetch ? 4'(step >> 1) : 4'((step - 9'd35) >> 2);
+    assign carry_fetch = (sum_fetch || apply_fetch) && carried(fetch_group, carry_word);
+    assign carry_fetch_address = group_base(fetch_group) + 9'(carry_word);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_raw <= '0;
+        end else if (sum_hold) begin
+            held_raw <= frame_read_data;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reuse <= 1'b0;
+        end else if (carry_start) begin
+            reuse <= carry_reuse;
+        end
+    end
+
+    always_comb begin
+        scale_word = '0;
+        for (int q = 0; q < 4; q++) begin
+            scale_word[16*q +: 10] = scale[q];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            apply_raw <= '0;
+        end else if (apply_hold) begin
+            apply_raw <= frame_read_data;
+        end
+    end
+
+    for (genvar q = 0; q < 4; q++) begin : g_scale
+        logic quotient_bit;
+        logic scale_zero;
+        logic scale_over;
+
+        assign quotient_bit = {1'b0, remainder[q]} >= divisor[q];
+        assign scale_zero   = sum_base[q] == 20'd0;
+        assign scale_over   = {2'b00, sum_raw[q]} >= {sum_base[q], 2'b00};
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                sum_raw[q]  <= '0;
+                sum_base[q] <= '0;
+            end else if (state == CARRY && step == 9'd0) begin
+                sum_raw[q]  <= '0;
+                sum_base[q] <= '0;
+            end else if (sum_add && carried(sum_group, carry_word)
+                         && !(carry_previous && ($signed(frame_read_data[16*q +: 16]) > threshold))) begin
+                sum_raw[q]  <= sum_raw[q] + 20'(held_raw[16*q +: 16]);
+                sum_base[q] <= sum_base[q] + 20'(baseline[16*q +: 16]);
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                remainder[q] <= '0;
+                divisor[q]   <= '0;
+                quotient[q]  <= '0;
+                scale[q]     <= 10'd256;
+            end else if (divide_load) begin
+                remainder[q] <= {sum_raw[q], 8'd0};
+                divisor[q]   <= {sum_base[q], 9'd0};
+                quotient[q]  <= '0;
+            end else if (divide_step) begin
+                if (quotient_bit) begin
+                    remainder[q] <= remainder[q] - divisor[q][27:0];
+                end
+                divisor[q]  <= divisor[q] >> 1;
+                quotient[q] <= {quotient[q][7:0], quotient_bit};
+                if (scale_load) begin
+                    scale[q] <= baseline[16*q +: 10];
+                end else if (step == 9'd34 && !reuse) begin
+                    scale[q] <= scale_zero ? 10'd256 : scale_over ? 10'd1023 : {quotient[q], quotient_bit};
+                end
+            end
+        end
+
+        // halves of baseline x scale, registered before the compare
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                product_high[q] <= '0;
+                product_low[q]  <= '0;
+            end else if (apply_hold) begin
+                product_high[q] <= baseline[16*q +: 16] * scale[q][9:5];
+                product_low[q]  <= baseline[16*q +: 16] * scale[q][4:0];
+            end
+        end
+
+        logic [25:0] product;
+
+        assign product = {product_high[q], 5'd0} + 26'(product_low[q]);
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                apply_scaled[q] <= '0;
+            end else if (apply_scale) begin
+                apply_scaled[q] <= (product[25:24] != 2'd0) ? 16'hFFFF : product[23:8];
+            end
+        end
+
+        always_comb begin
+            logic [15:0]        node_raw;
+            logic signed [17:0] excess;
+            node_raw = apply_raw[16*q +: 16];
+            excess   = $signed({2'b00, node_raw}) - $signed({2'b00, apply_scaled[q]});
+            if (excess > 18'(threshold)) begin
+                carry_base[16*q +: 16]  = apply_scaled[q];
+                carry_delta[16*q +: 16] = (excess > 18'sd32767) ? 16'h7FFF : excess[15:0];
+            end else begin
+                carry_base[16*q +: 16]  = node_raw;
+                carry_delta[16*q +: 16] = '0;
             end
         end
     end
@@ -385,12 +611,18 @@ module tsc_base #(
             result_base        <= readout_base;
             result_delta       <= readout_delta;
             result_word        <= compute_word;
-            result_base_write  <= seed & compute_enabled;
+            result_base_write  <= compute_enabled & compute_seed;
             result_frame_write <= 1'b1;
+        end else if (apply_compute) begin
+            result_address     <= group_base(apply_group) + 9'(carry_word);
+            result_base        <= carry_base;
+            result_delta       <= carry_delta;
+            result_base_write  <= carried(apply_group, carry_word);
+            result_frame_write <= carried(apply_group, carry_word);
         end else if (accept_compute) begin
             result_address     <= group_word + 9'(step[6:1] - 6'd1);
             result_base        <= accept_base;
-            result_base_write  <= links[link_of(step[6:1] - 6'd1)];
+            result_base_write  <= kept_links[link_of(step[6:1] - 6'd1)];
             result_frame_write <= 1'b0;
         end
     end
@@ -403,16 +635,21 @@ module tsc_base #(
     logic       accept_frame;
     logic [5:0] frame_word;
 
-    assign accept_frame = accept_begin || accept_frame_fetch;
-    assign frame_word   = accept_frame ? accept_frame_word : fetch_word;
-    assign frame_fetch  = (readout_frame_fetch && seed && previous) || (accept_frame && links[link_of(frame_word)]);
-    assign frame_store  = (readout_store && result_frame_write) || reject_store;
+    logic carry_frame_fetch;
+
+    assign accept_frame      = accept_begin || accept_frame_fetch;
+    assign frame_word        = accept_frame ? accept_frame_word : fetch_word;
+    assign carry_frame_fetch = (sum_frame_fetch || apply_frame_fetch) && carried(frame_group, carry_word)
+                            && !(previous_fetch && !carry_previous);
+    assign frame_fetch       = (accept_frame && kept_links[link_of(frame_word)]) || carry_frame_fetch;
+    assign frame_store       = ((readout_store || carry_store) && result_frame_write) || reject_store;
 
     assign frame_enable     = frame_fetch | frame_store;
     assign frame_write      = frame_store;
-    assign frame_select     = (readout_frame_fetch && seed) ? ~frame_current : frame_current;
-    assign frame_address    = reject_store ? group_word + 9'(step[5:0])
-                            : frame_store  ? result_address
+    assign frame_select     = previous_fetch ? ~frame_current : frame_current;
+    assign frame_address    = reject_store      ? group_word + 9'(step[5:0])
+                            : frame_store       ? result_address
+                            : carry_frame_fetch ? group_base(frame_group) + 9'(carry_word)
                             : group_word + 9'(frame_word);
     assign frame_write_data = reject_store ? 64'd0 : result_delta;
 

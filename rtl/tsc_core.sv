@@ -195,8 +195,12 @@ module tsc_core #(
     logic                    base_start;
     logic [3:0]              base_group;
     logic [3:0]              base_drive;
-    logic                    base_seed;
-    logic                    base_previous;
+    logic [3:0]              base_seed;
+    logic                    base_carry;
+    logic                    carry_start;
+    logic [39:0]             carry_links;
+    logic                    carry_previous;
+    logic                    carry_reuse;
     logic [3:0]              base_links;
     logic                    base_doze;
     logic [1:0]              base_pass;
@@ -550,12 +554,16 @@ module tsc_core #(
         .base_group       (base_group),
         .base_drive       (base_drive),
         .base_seed        (base_seed),
-        .base_previous    (base_previous),
+        .base_carry       (base_carry),
         .base_links       (base_links),
         .base_doze        (base_doze),
         .base_pass        (base_pass),
         .base_pass_links  (base_pass_links),
         .base_pass_start  (base_pass_start),
+        .carry_start      (carry_start),
+        .carry_links      (carry_links),
+        .carry_previous   (carry_previous),
+        .carry_reuse      (carry_reuse),
         .base_busy        (base_busy),
         .base_touch       (base_touch),
         .base_touch_node  (base_touch_node),
@@ -677,12 +685,16 @@ module tsc_core #(
         .base_group           (base_group),
         .base_drive           (base_drive),
         .base_seed            (base_seed),
-        .base_previous        (base_previous),
+        .base_carry           (base_carry),
         .base_links           (base_links),
         .base_doze            (base_doze),
         .base_pass            (base_pass),
         .base_pass_links      (base_pass_links),
         .base_pass_start      (base_pass_start),
+        .carry_start          (carry_start),
+        .carry_links          (carry_links),
+        .carry_previous       (carry_previous),
+        .carry_reuse          (carry_reuse),
         .base_busy            (base_busy),
         .frame_current        (frame_current),
         .image_start          (image_start),

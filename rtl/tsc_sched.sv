@@ -67,13 +67,17 @@ module tsc_sched #(
     output logic                   base_start,
     output logic [3:0]             base_group,
     output logic [3:0]             base_drive,
-    output logic                   base_seed,
-    output logic                   base_previous,
+    output logic [3:0]             base_seed,
+    output logic                   base_carry,
     output logic [3:0]             base_links,
     output logic                   base_doze,
     output logic [1:0]             base_pass,
     output logic [3:0]             base_pass_links,
     output logic                   base_pass_start,
+    output logic                   carry_start,
+    output logic [39:0]            carry_links,
+    output logic                   carry_previous,
+    output logic                   carry_reuse,
     input  logic                   base_busy,
 
     output logic                   image_start,
@@ -150,9 +154,14 @@ module tsc_sched #(
     logic [1:0] attempts [GROUPS];
     logic [3:0] last_group;
 
-    logic [9:0] seed_groups;
+    logic [3:0] seed_links [GROUPS];
+    logic [9:0] carry_groups;
+    logic [3:0] seed_pending;
     logic       noise_seed_pending;
+    logic       carry_running;
+    logic [1:0] carry_guard;
     logic       previous_valid;
+    logic       scales_kept;
     logic       force_pending;
     logic       force_event;
 
@@ -166,6 +175,7 @@ module tsc_sched #(
     logic [13:0] collect_timer;
     logic        collect_timeout_sent;
     logic [3:0]  collect_reset_hit;
+    logic [3:0]  collect_skip;
     logic        next_valid;
     logic        next_started;
     logic [3:0]  next_group;
@@ -174,6 +184,7 @@ module tsc_sched #(
     logic [1:0]  next_sequence;
     logic [13:0] next_timer;
     logic [3:0]  next_reset_hit;
+    logic [3:0]  next_skip;
     logic [1:0]  issue_sequence;
     logic        hsync_seen;
     logic        drive_issued;
@@ -196,7 +207,7 @@ module tsc_sched #(
 
     assign mode_stop   = (mode == 2'd0) || (mode == 2'd3);
     assign link_active = link_enable & ~link_reset;
-    assign links_done  = &(link_done | ~link_active);
+    assign links_done  = &(link_done | ~link_active | collect_skip);
     assign work_idle   = !collect_valid && !next_valid && !descriptor_valid
                       && (readout_state == READOUT_IDLE) && (judge_state == JUDGE_IDLE);
 
@@ -313,6 +324,7 @@ module tsc_sched #(
             collect_sequence     <= '0;
             collect_timeout_sent <= 1'b0;
             collect_reset_hit    <= '0;
+            collect_skip         <= '0;
             next_valid           <= 1'b0;
             next_started         <= 1'b0;
             next_group           <= '0;
@@ -320,13 +332,15 @@ module tsc_sched #(
             next_sets            <= '0;
             next_sequence        <= '0;
             next_reset_hit       <= '0;
+            next_skip            <= '0;
         end else begin
-            // link resets seen during a slot
+            // Link resets applied during a slot. A link already in reset when
+            // the slot was issued counts as disabled for the whole slot.
             if (collect_started) begin
-                collect_reset_hit <= collect_reset_hit | (link_reset & link_enable);
+                collect_reset_hit <= collect_reset_hit | (link_reset & link_enable & ~collect_skip);
             end
             if (next_started) begin
-                next_reset_hit <= next_reset_hit | (link_reset & link_enable);
+                next_reset_hit <= next_reset_hit | (link_reset & link_enable & ~next_skip);
             end
             if (started_collect) begin
                 collect_started <= 1'b1;
@@ -349,10 +363,12 @@ module tsc_sched #(
                 collect_sets         <= next_sets;
                 collect_sequence     <= next_sequence;
                 collect_timeout_sent <= 1'b0;
-                collect_reset_hit    <= next_reset_hit | (link_reset & link_enable & {4{next_started}});
+                collect_reset_hit    <= next_reset_hit | (link_reset & link_enable & ~next_skip & {4{next_started}});
+                collect_skip         <= next_skip;
                 next_valid           <= 1'b0;
                 next_started         <= 1'b0;
                 next_reset_hit       <= '0;
+                next_skip            <= '0;
             end
 
             // new descriptor
@@ -367,6 +383,7 @@ module tsc_sched #(
                     collect_sequence     <= issue_sequence;
                     collect_timeout_sent <= 1'b0;
                     collect_reset_hit    <= '0;
+                    collect_skip         <= link_reset;
                 end else begin
                     next_valid     <= 1'b1;
                     next_started   <= 1'b0;
@@ -375,6 +392,7 @@ module tsc_sched #(
                     next_sets      <= slot_sets;
                     next_sequence  <= issue_sequence;
                     next_reset_hit <= '0;
+                    next_skip      <= link_reset;
                 end
             end
 
@@ -445,10 +463,10 @@ module tsc_sched #(
     // Triggering waits out the cycle of slot_advance, because link_done of the
     // finished slot is still high in it.
     assign readout_trigger = collect_valid && collect_started && links_done && !link_reset[0] && !slot_advance
-                          && (judge_state == JUDGE_IDLE) && (collect_listen || !image_running);
+                          && (judge_state == JUDGE_IDLE) && (collect_listen || (!image_running && !carry_running));
     assign readout_launch  = (readout_state == READOUT_SETTLE) && lanes_quiet && (settle_count == 2'd2);
     assign advance_now     = (readout_state == READOUT_RUN) && (run_count == 2'd3) && !lanes_reading;
-    assign slot_bad        = (link_bad | collect_reset_hit) & link_enable;
+    assign slot_bad        = (link_bad | collect_reset_hit) & link_enable & ~collect_skip;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -523,8 +541,8 @@ module tsc_sched #(
             noise_update  <= 1'b0;
             base_group    <= '0;
             base_drive    <= '0;
-            base_seed     <= 1'b0;
-            base_previous <= 1'b0;
+            base_seed     <= '0;
+            base_carry    <= 1'b0;
             base_links    <= '0;
             base_doze     <= 1'b0;
         end else if (readout_launch) begin
@@ -534,9 +552,9 @@ module tsc_sched #(
             noise_update  <= slot_bad == 4'd0;
             base_group    <= collect_group;
             base_drive    <= collect_frequency;
-            base_seed     <= seed_groups[collect_group];
-            base_previous <= previous_valid;
-            base_links    <= link_active;
+            base_seed     <= seed_links[collect_group] | {4{frame_doze && carry_groups[collect_group]}};
+            base_carry    <= carry_groups[collect_group] && !frame_doze;
+            base_links    <= link_active & ~collect_skip;
             base_doze     <= frame_doze;
         end
     end
@@ -548,7 +566,9 @@ module tsc_sched #(
     logic       judge_doze;
     logic [3:0] judge_group;
     logic [3:0] judge_bad;
-    logic       judge_seed;
+    logic [3:0] judge_links;
+    logic [3:0] judge_kept;
+    logic       judge_carry;
     logic [1:0] judge_guard;
     logic       noise_seen;
     logic       noisy_seen;
@@ -579,7 +599,9 @@ module tsc_sched #(
             judge_doze         <= 1'b0;
             judge_group        <= '0;
             judge_bad          <= '0;
-            judge_seed         <= 1'b0;
+            judge_links        <= '0;
+            judge_kept         <= '0;
+            judge_carry        <= 1'b0;
             judge_guard        <= '0;
             noise_seen         <= 1'b0;
             noisy_seen         <= 1'b0;
@@ -607,7 +629,9 @@ module tsc_sched #(
                         judge_doze   <= frame_doze;
                         judge_group  <= collect_group;
                         judge_bad    <= slot_bad;
-                        judge_seed   <= seed_groups[collect_group];
+                        judge_links  <= link_active & ~collect_skip;
+                        judge_kept   <= link_active & ~collect_skip & ~seed_links[collect_group];
+                        judge_carry  <= carry_groups[collect_group] && !frame_doze;
                         judge_guard  <= '0;
                         noise_seen   <= 1'b0;
                     end
@@ -620,7 +644,7 @@ module tsc_sched #(
                             judge_guard     <= '0;
                             base_pass_start <= 1'b1;
                             base_pass       <= slot_accept ? 2'd1 : 2'd2;
-                            base_pass_links <= (judge_bad == 4'd0) ? 4'hF : judge_bad;
+                            base_pass_links <= (judge_bad == 4'd0 || judge_carry) ? 4'hF : judge_bad;
                         end
                     end
                 end
@@ -743,16 +767,33 @@ module tsc_sched #(
             drive_frequency    <= '0;
             force_pending      <= 1'b1;
             force_event        <= 1'b0;
-            seed_groups        <= 10'h3FF;
+            carry_groups       <= '0;
             noise_seed_pending <= 1'b1;
             previous_valid     <= 1'b0;
+            scales_kept        <= 1'b0;
         end else begin
+            // A carry slot's group waits for the frame's carry pass, and the
+            // pass clears its flag as it starts, so that a hop decided while
+            // it runs marks the group again.
+            if (decide && !judge_listen && !frame_abandon && slot_accept && !(judge_carry && judge_kept != 4'd0)) begin
+                carry_groups[judge_group] <= 1'b0;
+            end
+            if (carry_start) begin
+                scales_kept <= 1'b1;
+                for (int g = 0; g < GROUPS; g++) begin
+                    if (carry_links[4*g +: 4] != 4'd0) begin
+                        carry_groups[g] <= 1'b0;
+                    end
+                end
+            end
+
             if (frame_begin && force_pending) begin
                 drive_frequency <= drive_request;
                 force_pending   <= 1'b0;
                 force_event     <= 1'b0;
                 if (force_event) begin
-                    seed_groups <= 10'h3FF;
+                    carry_groups <= 10'h3FF;
+                    scales_kept  <= 1'b0;
                 end
             end
             if (frequency_write) begin
@@ -762,13 +803,13 @@ module tsc_sched #(
 
             if (hop_now) begin
                 drive_frequency <= slot_hop_frequency;
-                seed_groups     <= 10'h3FF;
             end
             if (decide && judge_listen && !frame_abandon && (judge_bad == 4'd0)) begin
                 noise_seed_pending <= 1'b0;
             end
-            if (decide && !judge_listen && !frame_abandon && slot_accept && judge_seed) begin
-                seed_groups[judge_group] <= 1'b0;
+            if (hop_now) begin
+                carry_groups <= 10'h3FF;
+                scales_kept  <= 1'b0;
             end
 
             if (image_step == 3'd7 && image_running && !image_busy) begin
@@ -776,14 +817,57 @@ module tsc_sched #(
             end
 
             if (bist_finished) begin
-                seed_groups        <= 10'h3FF;
+                carry_groups       <= '0;
                 noise_seed_pending <= 1'b1;
                 previous_valid     <= 1'b0;
+                scales_kept        <= 1'b0;
             end
         end
     end
 
-    assign seeding = (seed_groups != 10'd0) || noise_seed_pending;
+    // Seeding of each group's channels, one flag per link. A link that is
+    // disabled or in reset misses its groups' baseline updates, so its
+    // channels are seeded again once it is back.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int g = 0; g < GROUPS; g++) begin
+                seed_links[g] <= 4'hF;
+            end
+        end else begin
+            for (int g = 0; g < GROUPS; g++) begin
+                if (bist_finished) begin
+                    seed_links[g] <= 4'hF;
+                end else if (decide && !judge_listen && !frame_abandon && slot_accept && (int'(judge_group) == g)) begin
+                    seed_links[g] <= (seed_links[g] & ~judge_links) | ~link_active;
+                end else begin
+                    seed_links[g] <= seed_links[g] | ~link_active;
+                end
+            end
+        end
+    end
+
+    // links of each group that the frame's carry pass converts
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            carry_links <= '0;
+        end else if (bist_finished || frame_drop || (carry_running && (carry_guard == 2'd3) && !base_busy)) begin
+            carry_links <= '0;
+        end else if (decide && !judge_listen && !frame_abandon && slot_accept && judge_carry) begin
+            carry_links[4*judge_group +: 4] <= judge_kept;
+        end
+    end
+
+    always_comb begin
+        seed_pending = '0;
+        for (int g = 0; g < GROUPS; g++) begin
+            seed_pending = seed_pending | seed_links[g];
+        end
+    end
+
+    assign carry_previous = previous_valid;
+    assign carry_reuse    = scales_kept;
+
+    assign seeding = (carry_groups != 10'd0) || |(seed_pending & link_active) || noise_seed_pending;
 
     // ------------------------------------------------------------------------
     // Lane copies of the drive frequency
@@ -820,7 +904,7 @@ module tsc_sched #(
         assign frequency_enable[2*l + 1] = !lane_doze || (int'(lane_frequency) == 2 * l + 1);
     end
 
-    assign scheduler_idle = mode_stop && !frame_active && work_idle && !image_running && !base_busy;
+    assign scheduler_idle = mode_stop && !frame_active && work_idle && !image_running && !carry_running && !base_busy;
 
     // ------------------------------------------------------------------------
     // Image run and frame flip
@@ -831,9 +915,24 @@ module tsc_sched #(
             image_step    <= '0;
             image_start   <= 1'b0;
             frame_current <= 1'b0;
+            carry_running <= 1'b0;
+            carry_guard   <= '0;
+            carry_start   <= 1'b0;
         end else begin
             image_start <= image_running && (image_step == 3'd1);
-            if (frame_complete && !frame_doze) begin
+            carry_start <= 1'b0;
+            if (carry_guard != 2'd3) begin
+                carry_guard <= carry_guard + 2'd1;
+            end
+            if (frame_complete && !frame_doze && (carry_links != 40'd0)) begin
+                carry_running <= 1'b1;
+                carry_start   <= 1'b1;
+                carry_guard   <= '0;
+            end else if (carry_running && (carry_guard == 2'd3) && !base_busy) begin
+                carry_running <= 1'b0;
+                image_running <= 1'b1;
+                image_step    <= '0;
+            end else if (frame_complete && !frame_doze) begin
                 image_running <= 1'b1;
                 image_step    <= '0;
             end else if (image_running && (image_step != 3'd7)) begin
@@ -897,7 +996,7 @@ module tsc_sched #(
     assign noise_need = ((readout_state != READOUT_IDLE) && !frame_doze)
                      || ((judge_state == JUDGE_WAIT) && !judge_doze);
     assign base_need  = ((readout_state != READOUT_IDLE) && !collect_listen)
-                     || ((judge_state != JUDGE_IDLE) && !judge_listen);
+                     || ((judge_state != JUDGE_IDLE) && !judge_listen) || carry_running;
 
     // The gates are open in reset and for eight cycles after it, so that the
     // gated units take their reset on a clock edge as well.
