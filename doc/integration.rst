@@ -146,10 +146,18 @@ clk, shift  clk           20 MHz            tester, with test_mode and scan_en h
 ==========  ============  ================  ==============================================================
 
 The throughput and hop latency of the specification assume clk at four times the link clock. The merger then
-takes one sample every two clk cycles, and the four links together deliver one every four. afe_clk0 also clocks the
-driver control outputs, so drv_slot, drv_grp and drv_freq change only while lnk0_clk runs. A stopped lnk0_clk
-sets IRQ_STATUS.link0_stop. The link clocks need not run during reset. A link whose clock stops is flagged in
-LINK_CLOCK, and its channels are left out once the host clears its bit in LINK_CTRL.enable.
+takes one sample every two clk cycles, and the four links together deliver one every four. afe_clk0 also
+clocks the driver control outputs, so drv_slot, drv_grp and drv_freq change only while lnk0_clk runs. A
+stopped lnk0_clk sets IRQ_STATUS.link0_stop. drv_slot also rises only at a link 0 set, so a link 0 that sends
+no lnk0_frm stops scanning with no status bit set, and frame_done never comes. The link clocks need not run
+during reset. A link whose clock stops is flagged in LINK_CLOCK, and its channels are left out once the host
+clears its bit in LINK_CTRL.enable.
+
+The slot timeout is (N + 1) x 576 + 64 clk cycles whatever the link rate, so the link clocks must not run much
+slower than a quarter of clk: link clocks 2.6% slower than a quarter of clk time out every slot of N = 16.
+The SPI port needs clk faster than four times spi_sck. The written byte's last bit is read from the MOSI
+flop about three clk cycles after its spi_sck edge, so at 10 MHz SPI a clk of 40 MHz or less loses bits of
+multi-byte writes.
 
 5. Timing at the pads
 =====================
@@ -209,9 +217,10 @@ clear IRQ_STATUS bits 1 to 6   07 7E                       00 00
 Each register access crosses into the clk domain as a request and returns as an acknowledge, so clk must run
 during every frame. A written configuration register takes effect within 8 clk cycles of the byte's last
 rising spi_sck edge. A read is fetched one byte ahead of the shift register, which gives the first read byte
-seven spi_sck periods to return. A read of address 0x41 pops the oldest report, and one frame reads one
-report. A multi-byte register is read or written in one frame from its lowest address. A read frame that ends
-right after its command byte reads nothing and changes nothing.
+seven spi_sck periods to return, and a read frame fetches the two registers after its last byte as well, so a
+report read of 0x41 to 0x46 also fetches 0x48 and takes a PERF copy. A read of address 0x41 pops the oldest
+report, and one frame reads one report. A multi-byte register is read or written in one frame from its lowest
+address. A read frame that ends right after its command byte reads nothing and changes nothing.
 
 6.3 Bring-up
 ------------
@@ -269,6 +278,9 @@ Bit    Name             Host action
 6      frame_done       Optional frame tick, for example to read the PERF registers.
 =====  ===============  ============================================================================
 
+The end of BIST clears every track and the chip's record of what the host has seen, so no up reports follow.
+The host takes every touch as released at bist_done.
+
 A frame pushes its reports only if they all fit into the 16-entry report FIFO, so the host must empty it about
 once per frame. With CTRL.sync = 0 and N = 2, a scan frame without rescans lasts 11 slots of 1,152 cycles,
 about 110 us. Ten reports take ten 8-byte frames, 64 us of SPI at 10 MHz, which leaves about 40 us of each
@@ -317,10 +329,10 @@ pattern through all four chains in a simulation of the finished netlist, and in 
 ---------------
 
 Memory BIST needs no test pin. Writing 1 to BIST_CTRL.start (0x18) runs March C- over all twelve macros at
-once, if the scheduler is idle (CTRL.mode 0 and no slot, readout or image run). Otherwise BIST_STATUS.refused
-is set and nothing else changes. A run takes 5,132 clk cycles (44.5 us at 115.2 MHz). At its end
-BIST_STATUS.done is set, BIST_FAIL (0x1A to 0x1B) holds one bit per macro (interface specification, section
-6.2) and IRQ_STATUS.bist_done is set. A tester starts it over SPI as in step 5 of section 6.3.
+once, if the scheduler is idle (CTRL.mode 0 or 3 and no slot, readout or image run). Otherwise
+BIST_STATUS.refused is set and nothing else changes. A run takes 5,132 clk cycles (44.5 us at 115.2 MHz). At
+its end BIST_STATUS.done is set, BIST_FAIL (0x1A to 0x1B) holds one bit per macro (interface specification,
+section 6.2) and IRQ_STATUS.bist_done is set. A tester starts it over SPI as in step 5 of section 6.3.
 
 8. Hand-off views
 =================

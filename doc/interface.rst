@@ -108,13 +108,16 @@ no clock edges with which to synchronize its release.
 --------------
 
 Writing 1 to CTRL.core_reset holds the clk data path in reset for 32 clk cycles. The data path is the
-scheduler, the link FIFOs (both sides), the merger, the lanes, the noise estimator, the baseline tracker,
-the image engine, the touch tracks, the report FIFO, the memory BIST and the driver control. After a core
-reset the chip behaves as after rst_n, except that configuration registers and sticky status bits keep
-their values. The report FIFO is empty, every baseline group and the noise averages are marked for
-seeding, drv_slot is low, and the scheduler starts a new frame if CTRL.mode asks for one. An SPI access in
-the cycle after a core reset ends is served normally. A read of RPT_DATA0 during the reset returns an empty
-report and pops nothing.
+scheduler, the link FIFOs (both sides), the merger, the lanes, the noise estimator, the baseline tracker, the
+image engine, the touch tracks, the report FIFO, the memory BIST and the driver control. After a core reset
+the chip behaves as after rst_n, except that configuration registers and sticky status bits keep their values.
+The report FIFO is empty, FRAME_REJECT is 0, DOZE_NODE keeps its value, every baseline group and the noise
+averages are marked for seeding, drv_slot is low, and the scheduler starts a new frame if CTRL.mode asks for
+one. After rst_n or a core reset the first frame takes DRV_FREQ as its drive frequency without a PERF_HOPS
+count, and a DRV_FREQ write still pending is taken then, also uncounted. Until that frame starts, STATUS shows
+drive frequency 0. A core reset during the image engine's run leaves the frame counted in PERF_FRAMES, with no
+reports and PERF_IMAGE_LAST unchanged. An SPI access in the cycle after a core reset ends is served normally.
+A read of RPT_DATA0 during the reset returns an empty report and pops nothing.
 
 2.4 Link reset
 --------------
@@ -149,21 +152,21 @@ the chip's channel 36 i + j (0 to 143).
 3.2 Set tags
 ------------
 
-The driver control (afe_clk0) defines the slots. The drivers read drv_slot, drv_grp and drv_freq on the
-rising edge of lnk{i}_clk that carries lnk{i}_frm, and apply them to the set that this nibble starts. The chip
+The driver control (afe_clk0) defines the slots. The drivers read drv_slot, drv_grp and drv_freq on the rising
+edge of lnk{i}_clk that carries lnk{i}_frm, and apply them to the set that this nibble starts. The chip
 follows the same rule: each receiver records, at each strobe, whether a slot is running and the slot's
-sequence number, and this tag travels with every sample of the set. The driver control changes drv_slot only in
-the middle of a link 0 set (at nibble 72), and drv_grp and drv_freq only while drv_slot is low, so a tag is
-unambiguous as long as the links' set starts lie within
-60 nibbles of link 0's. The FIFO depth sets a tighter bound: with back-to-back slots at N = 2, the readout
-backlog fits in 32 entries while the four links' set starts lie within one window of 48 nibbles, which the
-drivers must keep.
+sequence number, and this tag travels with every sample of the set. The driver control changes drv_slot only
+at the lnk0_clk edge that captures nibble 74 of a link 0 set, and drv_grp and drv_freq only while drv_slot is
+low, so a tag is unambiguous as long as the links' set starts lie within 60 nibbles of link 0's. The FIFO
+depth sets a tighter bound: with back-to-back slots at N = 2, the readout backlog fits in 32 entries while the
+four links' set starts lie within one window of 48 nibbles, which the drivers must keep.
 
 3.3 Framing and errors
 ----------------------
 
 A receiver expects lnk{i}_frm exactly every 144 nibbles once it has seen one. The errors in the following
-table are detected. They are reported only for sets inside a slot.
+table are detected. A stopped clock is reported whether or not a slot runs. The other errors are reported only
+for sets inside a slot.
 
 ================  =========================================  ==========================================
 Error             Condition                                  Action
@@ -179,12 +182,12 @@ stopped clock     no lnk{i}_clk edge for 64 clk cycles       the link counts as 
                                                              the slot is invalid for the link
 ================  =========================================  ==========================================
 
-A misplaced strobe counts against the slot of the set that it cuts short, and a missing strobe against the
-tag read at the nibble where the set should have started. A link whose slot is ended by a sample of the next
-slot before N x 36 samples is invalid for it; samples beyond N x 36 are dropped without an error. Each error
-also sets a sticky bit in LINK_ERR or LINK_CLOCK, and IRQ_STATUS.link_error. A timeout makes the slot invalid
-but sets no status bit. A stopped lnk0_clk also sets IRQ_STATUS.link0_stop,
-because drv_* can no longer change.
+A misplaced strobe counts against the slot of the set that it cuts short, and a missing strobe against the tag
+read at the nibble where the set should have started. A link whose slot is ended by a sample of the next slot
+before N x 36 samples is invalid for it; samples beyond N x 36 are dropped without an error. Each error also
+sets a sticky bit in LINK_ERR or LINK_CLOCK, and IRQ_STATUS.link_error, at the latest by the end of the
+readout of the slot that it makes invalid. A timeout makes the slot invalid but sets no status bit. A stopped
+lnk0_clk also sets IRQ_STATUS.link0_stop, because drv_* can no longer change.
 
 4. Scanning
 ===========
@@ -193,11 +196,12 @@ because drv_* can no longer change.
 ---------
 
 A slot is N consecutive sample sets (N = SLOT_SETS, 2 to 16) of every link, taken while the drivers drive one
-group (drv_grp 0 to 9) at one frequency, or listen (drv_grp 15). The driver control raises drv_slot in the
-middle of a link 0 set, so the slot's first set is the next one, and lowers it in the middle of the slot's
-N-th set. When the next slot is already waiting, drv_slot is low for two lnk0_clk cycles, drv_grp and drv_freq
-change in the second, and drv_slot rises again in the third, so the next slot's first set follows the last one
-without a gap. drv_freq and drv_grp change only while drv_slot is low.
+group (drv_grp 0 to 9) at one frequency, or listen (drv_grp 15). The driver control raises drv_slot at the
+lnk0_clk edge that captures nibble 74 of a link 0 set, so the slot's first set is the next one, and lowers it
+at the edge that captures nibble 74 of the slot's N-th set. When the next slot is already waiting, drv_slot
+falls at the edge of nibble 74, drv_grp and drv_freq change at the edge of nibble 75, and drv_slot rises again
+at the edge of nibble 76, so the next slot's first set follows the last one without a gap. drv_freq and
+drv_grp change only while drv_slot is low.
 
 A slot ends, for each enabled link, when N x 36 samples of the slot have arrived, when an error of section 3.3
 occurs, or when a sample of the next slot arrives. The lanes then read out their accumulators. A timeout of
@@ -217,11 +221,12 @@ RESCAN_LIMIT more times in the frame. The last failed attempt finally rejects th
 and its bit is set in FRAME_REJECT. The frame is complete when every group has been accepted or rejected. The
 image engine then runs, and the reports of the frame are pushed.
 
-With CTRL.sync = 0 a frame starts as soon as the previous one is complete. With CTRL.sync = 1 it starts at
-the next rising edge of pnl_vsync, and each slot is issued only after a rising edge of pnl_hsync seen since the
-previous slot was issued, so that slots fall in the display's blanking intervals. The first drive slot of a
-frame is the exception: it follows the listen slot's frequency choice at once, in the same blanking
-interval, so that a hop reaches the drivers within the latency of section 4.3.
+With CTRL.sync = 0 a frame starts as soon as the previous one is complete. With CTRL.sync = 1 it starts at the
+next rising edge of pnl_vsync (an edge that comes while a frame is in progress, during BIST or before sync
+mode is set is not kept, and the frame waits for the next edge), and each slot is issued only after a rising
+edge of pnl_hsync seen since the previous slot was issued, so that slots fall in the display's blanking
+intervals. The first drive slot of a frame is the exception: it follows the listen slot's frequency choice at
+once, in the same blanking interval, so that a hop reaches the drivers within the latency of section 4.3.
 
 4.3 Drive frequency and hop
 ---------------------------
@@ -249,6 +254,9 @@ m = max(abs(I), abs(Q)), the shift s is max(0, bit length of m - 12), and P = (a
 P = 0, lp = 0. Otherwise, with e = bit length of P - 1 and f the two bits below the leading one of P,
 lp = min(255, 4 e + f + 8 s), where bits below bit 0 of P count as 0 (so P = 1 or 2 gives f = 0).
 
+At NUM_LANES = 5 the 6-bit average holds lp / 4, and the update works in those units. The noise excess and the
+frequency sums then use four times the average.
+
 The channels of a disabled link take no part in the noise update, the noisy count or the frequency sums.
 Until the first valid listen slot has seeded the averages, drive slots neither update them nor count as
 noisy. An invalid slot is never judged noisy.
@@ -268,9 +276,11 @@ baseline is frozen. A rejected slot leaves no trace in the baselines, except for
 whose baselines the accepted slot writes again.
 
 The channels of a link are seeded in the first accepted slot of their group after rst_n, a core reset or BIST,
-and after any time in which the link was disabled or held in reset. A seeded node takes baseline = raw and
-delta 0, and its baseline is written while the slot is read out. The channels of a link that is disabled for a
-slot get delta 0 and keep their baselines.
+and after any time in which the link was disabled or held in reset. Until then every slot of the group is read
+out as a seeding slot for them, also when it is then rejected: a seeded node takes baseline = raw and delta 0,
+and its baseline is written while the slot is read out. The channels count as seeded once such a slot is
+accepted, and a rejected seeding slot's baselines are written again by that accepted slot. The channels of a
+link that is disabled for a slot get delta 0 and keep their baselines.
 
 A hop changes the raw values of each channel by a factor that depends on the channel and hardly on the group,
 so the baselines are carried to the new frequency rather than seeded. A hop marks every group to be carried. A
@@ -337,21 +347,29 @@ effect. The space counted for a push is the space before any pop in that cycle.
 With CTRL.mode = 2 (doze), a frame is one drive slot of group DOZE_GROUP at the drive frequency, without a
 listen slot, noise update, rescan or image engine. Only the drive frequency's lane and its two macros are
 enabled. When a node of the group is touched, IRQ_STATUS.doze_touch is set and DOZE_NODE holds the lowest
-touched node. A doze slot is never judged noisy. An invalid doze slot changes nothing. A doze frame counts in
-PERF_FRAMES and sets frame_done, but is not a previous frame for the carry of section 4.5. A mode change takes
-effect at the next frame. Mode 0 (stop) issues no new slot. Slots already issued finish, and an incomplete
-frame is abandoned without reports.
+touched node. A doze slot is never judged noisy. A doze frame counts in PERF_FRAMES and sets frame_done
+whether its slot is valid or not. It sets FRAME_REJECT to its group's bit when its slot is invalid and to 0
+when it is valid. An invalid doze slot changes nothing else. A doze frame is not a previous frame for the
+carry of section 4.5. A mode change takes effect at the next frame.
+
+Mode 0 (stop) issues no new slot. Slots already issued finish, and the frame in progress is abandoned without
+reports, also when its last slot has already been issued. A slot that finishes after the stop updates the
+noise averages when it is valid (a listen slot writes them as a seeding slot would while they wait for
+seeding). It seeds and carries no group, updates no baseline (beyond the seeded channels written in its
+readout, which are written again when their group is seeded), makes no hop and clears no seeding flag.
 
 4.9 Memory BIST
 ---------------
 
-Writing 1 to BIST_CTRL.start starts March C- over all twelve macros, if the scheduler is idle (mode 0 and no
-slot, readout or image engine busy). Otherwise the start is refused: BIST_STATUS.refused is set and nothing
+Writing 1 to BIST_CTRL.start starts March C- over all twelve macros, if the scheduler is idle (mode 0 or 3 and
+no slot, readout or image engine busy). Otherwise the start is refused: BIST_STATUS.refused is set and nothing
 else changes. While BIST runs, no frame starts. At the end BIST_STATUS.done is set, BIST_FAIL holds one bit
-per macro, and IRQ_STATUS.bist_done is set. The next frame seeds every group and the noise averages.
-A start is also refused while BIST runs or a core reset is active. A core reset aborts BIST without done.
-BIST_FAIL is captured at done, and it and BIST_STATUS.done keep their values through a core reset. The two-port macros are tested through port A;
-port B is exercised only by the lanes' function.
+per macro, and IRQ_STATUS.bist_done is set. The end of BIST clears every track and the chip's record of what
+the host has seen, so no up reports follow, and the host takes every touch as released. The next frame seeds
+every group and the noise averages. A start is also refused while BIST runs or a core reset is active. A core
+reset aborts BIST without done. BIST_FAIL is captured at done, and it and BIST_STATUS.done keep their values
+through a core reset. The two-port macros are tested through port A; port B is exercised only by the lanes'
+function.
 
 5. SPI
 ======
@@ -377,11 +395,14 @@ write and the core update the same register bit in the same cycle, the core's up
 new event is never lost) and the SPI write wins for configuration bits. A write to a configuration register
 takes effect in the clk domain within 8 clk cycles of the byte's last rising spi_sck edge.
 
-Read requests run one byte ahead of the shift register, so a read frame also fetches the byte after its last
-one, which is never shifted out. A read frame that ends right after its command byte fetches nothing. A read of REPORT_DATA0 (0x41) copies the oldest report into 0x41 to 0x46,
-and the report is popped only once the 0x41 byte has been shifted out completely, so a fetch that is never
-shifted out pops nothing. A fetch of 0x48 takes a new PERF copy. spi_miso is 0 while spi_cs_n is high, during
-the command and turnaround bytes, and in write frames.
+A read frame also fetches the two registers after its last byte, which are never shifted out, so a report read
+of 0x41 to 0x46 also fetches 0x48 and takes a PERF copy. A read frame that ends right after its command byte
+fetches nothing. A read of REPORT_DATA0 (0x41) copies the oldest report into 0x41 to 0x46, and the report is
+popped only once the 0x41 byte has been shifted out completely, so a fetch that is never shifted out pops
+nothing. A fetch of 0x48 takes a new PERF copy. A write to NOISE_THRESHOLD, NOISY_COUNT, NOISE_SHIFT, SHIFTS,
+TOUCH_THRESHOLD or RESCAN_LIMIT while a slot is read out and judged may apply to part of that slot. The host
+writes them in mode 0 for a defined effect. spi_miso is 0 while spi_cs_n is high, during the command and
+turnaround bytes, and in write frames.
 
 6. Registers
 ============
@@ -399,7 +420,7 @@ Address    Name                Access  Reset    Fields
 0x01       VERSION             RO      0xL1     bits 7:4 NUM_LANES, bits 3:0 revision 1
 0x02       CTRL                RW      0x00     1:0 mode (0 stop, 1 scan, 2 doze, 3 stop), 2 sync, 4 core_reset
                                                 (W1P, reads 0), 5 perf_clear (W1P, reads 0)
-0x03       SLOT_SETS           RW      0x02     4:0 N; a write below 2 stores 2, above 16 stores 16
+0x03       SLOT_SETS           RW      0x02     4:0 N; a write below 2 stores 2, above 16 stores 16; 7:5 ignored
 0x04       LINK_CTRL           RW      0x0F     3:0 enable, 7:4 reset
 0x05       LINK_ERR            W1C     0x00     3:0 framing error, 7:4 overflow (one bit per link)
 0x06       LINK_CLOCK          RO/W1C  0x00     3:0 clock stopped now (RO), 7:4 clock stopped (W1C)
@@ -407,10 +428,12 @@ Address    Name                Access  Reset    Fields
                                                 3 doze_touch, 4 bist_done, 5 link_error, 6 frame_done
 0x08       IRQ_MASK            RW      0x00     host_irq = OR of (IRQ_STATUS and IRQ_MASK)
 0x09       STATUS              RO      0x04     0 scheduler busy, 1 BIST busy, 2 seeding pending,
-                                                3 image busy, 7:4 drive frequency
-0x0A       DRV_FREQ            RW      0x00     3:0 drive frequency; a write forces a hop at the next frame
+                                                3 image engine running, 7:4 drive frequency (see below)
+0x0A       DRV_FREQ            RW      0x00     3:0 drive frequency, read back as stored; 7:4 ignored; a
+                                                write forces a hop at the next frame
 0x0B       DOZE_GROUP          RW      0x00     3:0 group scanned in doze (values above 9 act as 9)
-0x0C-0x0D  TOUCH_THRESHOLD     RW      0x0100   15:0, taken as positive (bit 15 ignored)
+0x0C-0x0D  TOUCH_THRESHOLD     RW      0x0100   15:0, taken as positive (bit 15 stored and read back, but
+                                                not used)
 0x0E       SHIFTS              RW      0x40     3:0 RAW_SHIFT, 7:4 BASE_SHIFT
 0x0F       NOISE_SHIFT         RW      0x02     2:0
 0x10       NOISE_THRESHOLD     RW      0x10     7:0, unsigned
@@ -444,6 +467,11 @@ Address    Name                Access  Reset    Fields
 0x58-0x59  PERF_HOPS           RO      0        frequency hops
 0x5A-0x5B  PERF_DROPPED        RO      0        samples dropped by overflow or framing errors
 =========  ==================  ======  =======  ===============================================================
+
+STATUS bit 0 is 0 only while CTRL.mode is 0 or 3 and no frame, slot, readout, baseline or carry pass or image
+run is in progress. Bit 2 is 1 while a group waits for the accepted slot that seeds it, or for its carry, or the
+noise averages wait for a valid listen slot, so it stays 1 through doze frames until a scan frame's listen
+slot.
 
 The performance counters wrap, keep their values through a core reset and are cleared only by
 CTRL.perf_clear, which also clears PERF_IMAGE_MAX. A core reset clears the report FIFO and the REPORT_DATA

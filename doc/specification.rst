@@ -1031,9 +1031,9 @@ given in the following table.
 With the 2.3 cycles ahead of the capture edge the RTL stays below 353 cycles, 31 cycles inside the limit. The
 bench measures 341 cycles (hop_cycles of its hop, rescan and workload runs).
 
-The count assumes that the first drive slot is offered as soon as the hop is chosen. With CTRL.sync = 1 that
-slot also waits for pnl_hsync, which may come a display line later. The new drv_freq must then be applied as
-soon as the hop is chosen, while drv_slot is low, and only the slot itself waits for pnl_hsync.
+The count assumes that the first drive slot is offered as soon as the hop is chosen, which holds with
+CTRL.sync = 1 as well, because the first drive slot follows the listen slot's choice at once without waiting for
+pnl_hsync (interface specification, section 4.2).
 
 5.7 Image engine
 ----------------
