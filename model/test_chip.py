@@ -4,8 +4,9 @@
 
 import unittest
 
-from tsc_model import (IRQ_DOZE_TOUCH, IRQ_LINK0_STOP, IRQ_LINK_ERROR, IRQ_REPORT_OVERFLOW, MODE_DOZE,
-                       MODE_SCAN, Chip, Registers, SlotSamples, log_power, report_bytes)
+from tsc_model import (EVENT_DOWN, EVENT_MOVE, EVENT_UP, IRQ_DOZE_TOUCH, IRQ_LINK0_STOP, IRQ_LINK_ERROR,
+                       IRQ_REPORT_OVERFLOW, MODE_DOZE, MODE_SCAN, Chip, Registers, SlotSamples, log_power,
+                       report_bytes)
 
 # Frequencies 2 to 7 cancel a constant sample over an even number of sets, and
 # frequency 1 sees a constant exactly as frequency 0 does.
@@ -26,6 +27,7 @@ class Panel:
         self.listen = 0
         self.noise = {}
         self.errors = {}
+        self.silent = set()
         self.requests = []
 
     def press(self, x, y, shape=None):
@@ -41,7 +43,14 @@ class Panel:
         values = [base + self.touch.get(144 * group + c, 0) for c in range(144)]
         noise = self.noise.get((group, request.attempt), 0)
         sets = [[value + noise * (-1) ** s for value in values] for s in range(request.sets)]
-        return SlotSamples(sets, self.errors.get((group, request.attempt), {}))
+        errors = dict(self.errors.get((group, request.attempt), {}))
+
+        # a link in reset sends nothing, so its slot times out
+        for link in self.silent:
+            errors[link] = "timeout"
+            for samples in sets:
+                samples[36 * link:36 * (link + 1)] = [None] * 36
+        return SlotSamples(sets, errors)
 
 
 def chip(table=HOP_TABLE, noise_threshold=255, mode=MODE_SCAN):
@@ -50,35 +59,130 @@ def chip(table=HOP_TABLE, noise_threshold=255, mode=MODE_SCAN):
     return Chip(registers)
 
 
-class SeedingTest(unittest.TestCase):
+class HopTest(unittest.TestCase):
 
-    def test_finger_held_through_hop(self):
+    def hop_chip(self):
         device = chip()
         device.registers.hop_margin = 0xFFFF
+        return device
+
+    def test_finger_held_through_hop(self):
+        device = self.hop_chip()
         panel = Panel()
         first = device.run_frame(panel)
         self.assertEqual(first.reports, [])
-        self.assertTrue(all(s.seeded for s in first.slots[1:]))
+        self.assertTrue(all(s.seeded_links == (0, 1, 2, 3) for s in first.slots[1:]))
         self.assertEqual(device.baselines[202], 25625)
 
         panel.press(10, 4)
         second = device.run_frame(panel)
-        self.assertEqual(second.reports, [report_bytes(1, 0, 161, 66, 160)])
+        self.assertEqual(second.reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 160)])
 
-        # forced hop to frequency 1, where the panel reads 10 lower
+        # Forced hop to frequency 1, where the panel reads 10 lower. Five nodes
+        # were touched, so k = floor(256 x 3206642 / 3561939) = 230 comes from
+        # 135 nodes at b 25625 and the four corners at b 25641.
         device.write_drive_frequency(1)
         third = device.run_frame(panel)
         self.assertTrue(third.hop)
         self.assertEqual(panel.requests[-1].frequency, 1)
-        self.assertEqual(third.reports, [report_bytes(2, 0, 161, 66, 160)])
-        self.assertEqual(device.baselines[202], 25625 - 2562)
+        self.assertTrue(all(s.carried and s.seeded_links == () for s in third.slots[1:]))
+        self.assertEqual(third.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 162)])
+        self.assertEqual(device.baselines[202], 23022)
+        self.assertEqual(device.deltas[202], 25625 - 23022)
+        self.assertEqual(device.baselines[48 * 3 + 9], 23036)
+        self.assertEqual(device.deltas[48 * 3 + 9], 23318 - 23036)
+        self.assertEqual(device.baselines[48 * 4], 23062)
+        self.assertEqual(device.deltas[48 * 4], 0)
+
+        fourth = device.run_frame(panel)
+        self.assertEqual(fourth.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 162)])
+
+        panel.touch = {}
+        fifth = device.run_frame(panel)
+        self.assertEqual(fifth.reports, [report_bytes(EVENT_UP, 0, 161, 66, 162)])
+        self.assertEqual(device.deltas[202], 40)
+        self.assertEqual(device.run_frame(panel).reports, [])
+
+    def test_finger_lands_in_hop_frame(self):
+        device = self.hop_chip()
+        panel = Panel()
+        device.run_frame(panel)
+        device.run_frame(panel)
+
+        # No node was touched, so group 1's sums take the finger too:
+        # k = floor(256 x 3331178 / 3690000) = 231 and p = 23122.
+        device.write_drive_frequency(1)
+        panel.press(10, 4)
+        hop = device.run_frame(panel)
+        self.assertTrue(hop.hop)
+        self.assertEqual(hop.reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 156)])
+        self.assertEqual(device.baselines[202], 23122)
+        self.assertEqual(device.deltas[202], 2503)
         self.assertEqual(device.baselines[48 * 3 + 9], 23318)
         self.assertEqual(device.deltas[48 * 3 + 9], 0)
 
+        for _ in range(3):
+            self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 156)])
         panel.touch = {}
-        fourth = device.run_frame(panel)
-        self.assertEqual(fourth.reports, [report_bytes(3, 0, 161, 66, 160)])
-        self.assertEqual(device.deltas[202], -1)
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 156)])
+        self.assertEqual(device.run_frame(panel).reports, [])
+
+    def test_finger_lifts_in_hop_frame(self):
+        device = self.hop_chip()
+        panel = Panel()
+        device.run_frame(panel)
+        panel.press(10, 4)
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 160)])
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 160)])
+
+        # the lifted finger's nodes take baseline = raw
+        device.write_drive_frequency(1)
+        panel.touch = {}
+        hop = device.run_frame(panel)
+        self.assertTrue(hop.hop)
+        self.assertEqual(hop.reports, [report_bytes(EVENT_UP, 0, 161, 66, 160)])
+        self.assertEqual(device.baselines[202], 23062)
+        self.assertEqual(device.deltas[202], 0)
+        for _ in range(3):
+            self.assertEqual(device.run_frame(panel).reports, [])
+            self.assertEqual(max(device.deltas), 0)
+
+    def test_enabled_link_seeded_in_carry_slot(self):
+        device = self.hop_chip()
+        device.registers.link_enable = 0xB
+        panel = Panel()
+        device.run_frame(panel)
+        self.assertEqual(device.baselines[144 + 72], 0)
+
+        # link 2 is seeded, and its zero baselines stay out of the sums
+        device.registers.link_enable = 0xF
+        device.write_drive_frequency(1)
+        hop = device.run_frame(panel)
+        self.assertTrue(all(s.carried and s.seeded_links == (2,) for s in hop.slots[1:]))
+        self.assertEqual(hop.reports, [])
+        self.assertEqual(device.baselines[144:288], [23062] * 144)
+        self.assertEqual(max(map(abs, device.deltas)), 0)
+
+    def test_rejected_carry_slot_keeps_group_to_carry(self):
+        device = chip(noise_threshold=16)
+        device.registers.hop_margin = 0xFFFF
+        panel = Panel()
+        device.run_frame(panel)
+
+        device.write_drive_frequency(1)
+        panel.noise = {(3, attempt): 10 for attempt in range(3)}
+        hop = device.run_frame(panel)
+        self.assertEqual(hop.frame_reject, 0x008)
+        self.assertEqual(device.carry_groups, {3})
+        self.assertEqual(device.baselines[432], 25625)
+
+        panel.noise = {}
+        after = device.run_frame(panel)
+        self.assertTrue(after.slots[4].carried)
+        self.assertEqual(after.frame_reject, 0)
+        self.assertEqual(device.carry_groups, set())
+        self.assertEqual(device.baselines[432], 23062)
+        self.assertEqual(after.reports, [])
 
     def test_listen_slot_chooses_hop(self):
         device = chip()
@@ -103,6 +207,68 @@ class SeedingTest(unittest.TestCase):
             expected += (power - expected) >> 2
         self.assertEqual(device.noise[5][0], expected)
         self.assertEqual(device.drive_frequency, 2)
+
+
+class LinkTest(unittest.TestCase):
+
+    def test_link_enabled_after_seeding(self):
+        device = chip()
+        device.registers.link_enable = 0xB
+        panel = Panel()
+        device.run_frame(panel)
+        device.run_frame(panel)
+
+        device.registers.link_enable = 0xF
+        for _ in range(4):
+            result = device.run_frame(panel)
+            self.assertEqual(result.reports, [])
+            self.assertEqual(result.frame_reject, 0)
+        self.assertEqual(device.baselines[72:108], [25625] * 36)
+        self.assertEqual(max(map(abs, device.deltas)), 0)
+
+    def test_link_held_in_reset_counts_as_disabled(self):
+        device = chip()
+        device.registers.slot_sets = 2
+        device.registers.rescan_limit = 1
+        panel = Panel()
+        device.run_frame(panel)
+        link_one = [144 * g + c for g in range(10) for c in range(36, 72)]
+
+        # The panel drifts under link 1 while it is held in reset.
+        device.registers.link_reset = 0x2
+        panel.silent = {1}
+        panel.touch = {node: 4 for node in link_one}
+        for _ in range(2):
+            result = device.run_frame(panel)
+            self.assertEqual(result.frame_reject, 0)
+            self.assertEqual(len(result.slots), 11)
+            self.assertEqual(result.reports, [])
+            self.assertEqual([device.deltas[n] for n in link_one], [0] * 360)
+            self.assertEqual({device.baselines[n] for n in link_one}, {25625})
+        self.assertEqual(device.perf["rescans"], 0)
+
+        # leaving reset seeds link 1 in every group
+        device.registers.link_reset = 0
+        panel.silent = set()
+        result = device.run_frame(panel)
+        self.assertTrue(all(s.seeded_links == (1,) for s in result.slots[1:]))
+        self.assertEqual(result.reports, [])
+        self.assertEqual({device.baselines[n] for n in link_one}, {26650})
+        self.assertEqual(max(map(abs, device.deltas)), 0)
+
+    def test_link_zero_reset_stops_slots(self):
+        device = chip()
+        panel = Panel()
+        device.run_frame(panel)
+
+        device.registers.link_reset = 0x1
+        self.assertEqual(device.run_frame(panel).slots, [])
+        self.assertEqual(len(panel.requests), 11)
+
+        device.registers.link_reset = 0
+        result = device.run_frame(panel)
+        self.assertTrue(all(s.seeded_links == (0,) for s in result.slots[1:]))
+        self.assertEqual(result.reports, [])
 
 
 class RescanTest(unittest.TestCase):
@@ -206,6 +372,88 @@ class DozeTest(unittest.TestCase):
         self.assertEqual(device.doze_node, 154)
         self.assertTrue(device.status() & IRQ_DOZE_TOUCH)
         self.assertEqual(len(panel.requests), 2)
+
+    def test_doze_after_noisy_scan_slot(self):
+        device = chip(NOISE_TABLE, noise_threshold=16)
+        panel = Panel()
+        device.run_frame(panel)
+
+        # group 9, the frame's last judged slot, stays noisy
+        panel.noise = {(9, attempt): 10 for attempt in range(3)}
+        scan = device.run_frame(panel)
+        self.assertTrue(scan.slots[-1].noisy)
+        self.assertEqual(scan.frame_reject, 0x200)
+
+        panel.noise = {}
+        panel.press(10, 4)
+        device.registers.mode = MODE_DOZE
+        device.registers.doze_group = 1
+        doze = device.run_frame(panel)
+        self.assertFalse(doze.slots[0].noisy)
+        self.assertTrue(doze.slots[0].accepted)
+        self.assertEqual(device.doze_node, 154)
+        self.assertTrue(device.status() & IRQ_DOZE_TOUCH)
+
+    def test_doze_slot_seeds_group_to_carry(self):
+        device = chip()
+        panel = Panel()
+        device.run_frame(panel)
+        panel.press(10, 4)
+        device.run_frame(panel)
+
+        # The finger resting through the hop is seeded into the baselines.
+        device.registers.mode = MODE_DOZE
+        device.registers.doze_group = 1
+        device.write_drive_frequency(1)
+        doze = device.run_frame(panel)
+        self.assertTrue(doze.hop)
+        self.assertEqual(doze.slots[0].seeded_links, (0, 1, 2, 3))
+        self.assertFalse(doze.slots[0].carried)
+        self.assertEqual(device.baselines[202], 25625)
+        self.assertEqual(device.deltas[144:288], [0] * 144)
+        self.assertFalse(device.status() & IRQ_DOZE_TOUCH)
+        self.assertEqual(device.carry_groups, set(range(10)) - {1})
+
+        panel.touch = {}
+        device.run_frame(panel)
+        panel.press(30, 4)
+        device.run_frame(panel)
+        self.assertEqual(device.doze_node, 174)
+        self.assertTrue(device.status() & IRQ_DOZE_TOUCH)
+
+
+class StatusTest(unittest.TestCase):
+
+    def test_seeding_bit(self):
+        device = chip()
+        device.registers.hop_margin = 0xFFFF
+        device.registers.link_enable = 0xB
+        panel = Panel()
+        self.assertEqual(device.status_register(), 0x04)
+
+        # a disabled link's flags do not count
+        device.run_frame(panel)
+        self.assertEqual(device.status_register(), 0x00)
+        device.registers.link_enable = 0xF
+        self.assertEqual(device.status_register(), 0x04)
+        device.registers.link_reset = 0x4
+        self.assertEqual(device.status_register(), 0x00)
+        device.registers.link_reset = 0
+        device.run_frame(panel)
+        self.assertEqual(device.status_register(), 0x00)
+
+        # a group left to carry
+        device.registers.rescan_limit = 0
+        device.write_drive_frequency(1)
+        panel.errors = {(6, 0): {3: "framing"}}
+        self.assertEqual(device.run_frame(panel).frame_reject, 0x040)
+        self.assertEqual(device.status_register(), 0x14)
+        panel.errors = {}
+        device.run_frame(panel)
+        self.assertEqual(device.status_register(), 0x10)
+
+        device.bist_finished()
+        self.assertEqual(device.status_register(), 0x14)
 
 
 if __name__ == "__main__":

@@ -37,6 +37,9 @@ IRQ_BIST_DONE = 0x10
 IRQ_LINK_ERROR = 0x20
 IRQ_FRAME_DONE = 0x40
 
+# STATUS bits
+STATUS_SEEDING = 0x04
+
 
 def to_signed(value, bits):
     value &= (1 << bits) - 1
@@ -296,7 +299,7 @@ def choose_frequency(averages, drive, hop_margin):
 
 
 # ----------------------------------------------------------------------------
-# Baselines and seeding
+# Baselines, seeding and carry
 # ----------------------------------------------------------------------------
 
 def group_deltas(raws, baselines, enabled):
@@ -304,25 +307,39 @@ def group_deltas(raws, baselines, enabled):
             for raw, baseline, use in zip(raws, baselines, enabled)]
 
 
-def seed_group(raws, baselines, previous_deltas, enabled, touch_threshold):
-    """Seeded deltas and baselines of one group.
+def carry_scale(raw_sum, base_sum):
+    """Scale k, in units of 1/256, from the untouched nodes of a carry slot."""
+    if base_sum == 0:
+        return 256
+    return min(1023, (256 * raw_sum) // base_sum)
 
-    A node touched in the previous frame keeps its delta, so a finger resting
-    through a hop stays reported. previous_deltas is None after a reset or BIST.
+
+def carry_group(raws, deltas, baselines, previous_deltas, carried, touch_threshold):
+    """Deltas and baselines of a group once its carry slot is accepted.
+
+    Only nodes with carried set change. previous_deltas is None when there is
+    no previous frame.
     """
-    deltas = []
-    seeded = []
-    for channel, raw in enumerate(raws):
-        if not enabled[channel]:
-            deltas.append(0)
-            seeded.append(baselines[channel])
+    untouched = [c for c in range(len(raws)) if carried[c]
+                 and (previous_deltas is None or previous_deltas[c] <= touch_threshold)]
+    scale = carry_scale(sum(raws[c] for c in untouched),
+                        sum(baselines[c] for c in untouched))
+
+    deltas = list(deltas)
+    baselines = list(baselines)
+    for c in range(len(raws)):
+        if not carried[c]:
             continue
-        previous = 0
-        if previous_deltas is not None and previous_deltas[channel] > touch_threshold:
-            previous = previous_deltas[channel]
-        deltas.append(previous)
-        seeded.append(saturate(raw - previous, 0, 65535))
-    return deltas, seeded
+        raw = saturate(baselines[c] + deltas[c], 0, 65535)
+        predicted = min(65535, baselines[c] * scale // 256)
+        excess = raw - predicted
+        if excess > touch_threshold:
+            deltas[c] = min(32767, excess)
+            baselines[c] = predicted
+        else:
+            deltas[c] = 0
+            baselines[c] = raw
+    return deltas, baselines
 
 
 def delta_words(deltas):
@@ -528,6 +545,7 @@ class Registers:
     mode: int = MODE_STOP
     slot_sets: int = 2
     link_enable: int = 0xF
+    link_reset: int = 0
     doze_group: int = 0
     touch_threshold: int = 0x0100
     raw_shift: int = 0
@@ -550,8 +568,10 @@ class Registers:
     def group(self):
         return min(self.doze_group & 0xF, GROUPS - 1)
 
-    def enabled_links(self):
-        return [bool((self.link_enable >> link) & 1) for link in range(LINKS)]
+    def active_links(self):
+        """Links that take part in a slot issued now: enabled and not in reset."""
+        return [bool((self.link_enable >> link) & 1) and not (self.link_reset >> link) & 1
+                for link in range(LINKS)]
 
 
 # ----------------------------------------------------------------------------
@@ -585,7 +605,8 @@ class SlotRecord:
     valid: bool
     noisy: bool = False
     accepted: bool = False
-    seeded: bool = False
+    seeded_links: tuple = ()
+    carried: bool = False
     bad_links: tuple = ()
 
 
@@ -627,18 +648,27 @@ class Chip:
         self.forced_frequency = None
         self.sequence = 0
         self.deltas = [0] * NODES
-        self.previous_deltas = None
-        self.seed_groups = set(range(GROUPS))
-        self.seed_noise = True
         self.fifo = ReportFifo()
-        self.tracker.clear()
+        self._seed_everything()
 
     def bist_finished(self):
+        self._seed_everything()
+        self.irq_status |= IRQ_BIST_DONE
+
+    def _seed_everything(self):
         self.previous_deltas = None
-        self.seed_groups = set(range(GROUPS))
+        self.seed_links = [[True] * LINKS for _ in range(GROUPS)]
+        self.carry_groups = set()
         self.seed_noise = True
         self.tracker.clear()
-        self.irq_status |= IRQ_BIST_DONE
+
+    def _hold_seed_flags(self):
+        # The model reads LINK_CTRL only at slot issue and at STATUS reads, so a
+        # link disabled and enabled again between two of them keeps its flags.
+        for link, active in enumerate(self.registers.active_links()):
+            if not active:
+                for flags in self.seed_links:
+                    flags[link] = True
 
     def write_drive_frequency(self, frequency):
         self.forced_frequency = min(frequency & 0xF, self.frequencies - 1)
@@ -650,9 +680,18 @@ class Chip:
         pending = IRQ_REPORT_PENDING if self.fifo.entries else 0
         return self.irq_status | pending
 
+    def status_register(self):
+        """STATUS between frames, when the busy bits are 0."""
+        self._hold_seed_flags()
+        active = self.registers.active_links()
+        seeding = (bool(self.carry_groups) or self.seed_noise
+                   or any(flags[link] for flags in self.seed_links
+                          for link in range(LINKS) if active[link]))
+        return (self.drive_frequency << 4) | (STATUS_SEEDING if seeding else 0)
+
     def _hop(self, frequency):
         self.drive_frequency = frequency
-        self.seed_groups = set(range(GROUPS))
+        self.carry_groups = set(range(GROUPS))
         self.perf["hops"] += 1
 
     # slot issue and readout
@@ -660,12 +699,16 @@ class Chip:
         request = SlotRequest(kind, group, self.drive_frequency, self.registers.sets(),
                               self.sequence, attempt)
         self.sequence = (self.sequence + 1) & 3
+
+        # A link in reset at issue counts as disabled for the whole slot.
+        self._hold_seed_flags()
+        active = self.registers.active_links()
+
         samples = source(request)
         if not isinstance(samples, SlotSamples):
             samples = SlotSamples(samples)
-        enabled = self.registers.enabled_links()
         bad = tuple(link for link in range(LINKS)
-                    if enabled[link] and link in samples.errors)
+                    if active[link] and link in samples.errors)
         for link in bad:
             kind_of_error = samples.errors[link]
             if kind_of_error == "timeout":
@@ -679,17 +722,16 @@ class Chip:
             else:
                 self.link_err |= 0x01 << link
             self.irq_status |= IRQ_LINK_ERROR
-        channel_enabled = [enabled[c // LINK_CHANNELS] for c in range(CHANNELS)]
         in_phase, quadrature = demodulate_slot(samples.sets, self.registers.freq_inc[:self.frequencies])
-        return request, in_phase, quadrature, bad, channel_enabled
+        return request, in_phase, quadrature, bad, active
 
     def _powers(self, in_phase, quadrature):
         return [[log_power(in_phase[f][c], quadrature[f][c]) for f in range(self.frequencies)]
                 for c in range(CHANNELS)]
 
-    def _update_noise_averages(self, powers, channel_enabled, skip):
+    def _update_noise_averages(self, powers, channel_active, skip):
         for channel in range(CHANNELS):
-            if not channel_enabled[channel]:
+            if not channel_active[channel]:
                 continue
             for frequency in range(self.frequencies):
                 if frequency == skip:
@@ -702,60 +744,73 @@ class Chip:
                         self.registers.noise_shift)
 
     def _listen(self, source, result):
-        request, in_phase, quadrature, bad, channel_enabled = self._issue(source, "listen", LISTEN_GROUP)
+        request, in_phase, quadrature, bad, active = self._issue(source, "listen", LISTEN_GROUP)
         result.slots.append(SlotRecord(request, not bad, bad_links=bad))
         if bad:
             return
+        channel_active = [active[c // LINK_CHANNELS] for c in range(CHANNELS)]
         powers = self._powers(in_phase, quadrature)
-        self._update_noise_averages(powers, channel_enabled, None)
+        self._update_noise_averages(powers, channel_active, None)
         self.seed_noise = False
-        rows = [self.noise[c] for c in range(CHANNELS) if channel_enabled[c]]
+        rows = [self.noise[c] for c in range(CHANNELS) if channel_active[c]]
         chosen, hop = choose_frequency(rows, self.drive_frequency, self.registers.hop_margin)
         if hop:
             self._hop(chosen)
             result.hop = True
 
-    def _drive(self, source, group, attempt, noise_used):
+    def _drive(self, source, group, attempt, scan):
         registers = self.registers
-        request, in_phase, quadrature, bad, channel_enabled = self._issue(source, "drive", group, attempt)
+        threshold = registers.threshold()
+        request, in_phase, quadrature, bad, active = self._issue(source, "drive", group, attempt)
+        channel_active = [active[c // LINK_CHANNELS] for c in range(CHANNELS)]
         record = SlotRecord(request, not bad, bad_links=bad)
         drive = request.frequency
 
         # noise judgement and update
-        if noise_used and not bad and not self.seed_noise:
+        if scan and not bad and not self.seed_noise:
             powers = self._powers(in_phase, quadrature)
-            channels = [c for c in range(CHANNELS) if channel_enabled[c]]
+            channels = [c for c in range(CHANNELS) if channel_active[c]]
             record.noisy = noisy_slot(powers, self.noise, drive, channels,
                                       registers.noise_threshold, registers.noisy_count)
-            self._update_noise_averages(powers, channel_enabled, drive)
+            self._update_noise_averages(powers, channel_active, drive)
+
+        # seeded and carried links
+        carry = group in self.carry_groups
+        record.seeded_links = tuple(link for link in range(LINKS) if active[link]
+                                    and (self.seed_links[group][link] or (carry and not scan)))
+        record.carried = carry and scan
+        seeded = [c // LINK_CHANNELS in record.seeded_links for c in range(CHANNELS)]
+        read = [use and not seed for use, seed in zip(channel_active, seeded)]
 
         # deltas during readout
-        nodes = range(group * CHANNELS, (group + 1) * CHANNELS)
+        # Seeded baselines are written here, also for a slot that is then
+        # rejected, and the accepted slot writes them again.
+        first = group * CHANNELS
         raws = [raw_value(in_phase[drive][c], quadrature[drive][c], registers.raw_shift)
                 for c in range(CHANNELS)]
-        baselines = [self.baselines[n] for n in nodes]
-        seeding = group in self.seed_groups
-        if seeding:
-            previous = None
-            if self.previous_deltas is not None:
-                previous = [self.previous_deltas[n] for n in nodes]
-            deltas, seeded = seed_group(raws, baselines, previous, channel_enabled,
-                                        registers.threshold())
-        else:
-            deltas = group_deltas(raws, baselines, channel_enabled)
-        self.deltas[group * CHANNELS:(group + 1) * CHANNELS] = deltas
+        for channel in range(CHANNELS):
+            if seeded[channel]:
+                self.baselines[first + channel] = raws[channel]
+        baselines = self.baselines[first:first + CHANNELS]
+        deltas = group_deltas(raws, baselines, read)
+        self.deltas[first:first + CHANNELS] = deltas
 
         # pass after acceptance
         if record.valid and not record.noisy:
             record.accepted = True
-            record.seeded = seeding
-            if seeding:
-                new_baselines = seeded
-                self.seed_groups.discard(group)
+            if record.carried:
+                previous = None
+                if self.previous_deltas is not None:
+                    previous = self.previous_deltas[first:first + CHANNELS]
+                deltas, baselines = carry_group(raws, deltas, baselines, previous, read, threshold)
+                self.deltas[first:first + CHANNELS] = deltas
             else:
-                new_baselines = update_baselines(deltas, baselines, registers.threshold(),
-                                                 registers.base_shift)
-            self.baselines[group * CHANNELS:(group + 1) * CHANNELS] = new_baselines
+                baselines = update_baselines(deltas, baselines, threshold, registers.base_shift)
+            self.baselines[first:first + CHANNELS] = baselines
+            self.carry_groups.discard(group)
+            for link in range(LINKS):
+                if active[link]:
+                    self.seed_links[group][link] = False
         return record
 
     def _reject(self, record):
@@ -774,7 +829,11 @@ class Chip:
         """One frame in the current mode; source(SlotRequest) gives its samples."""
         mode = self.registers.mode
         result = FrameResult(mode)
-        if mode == MODE_DOZE:
+
+        # Link 0's reset holds the driver control, so no slot is issued.
+        if self.registers.link_reset & 1:
+            self._hold_seed_flags()
+        elif mode == MODE_DOZE:
             self._start_frame(result)
             self._doze(source, result)
         elif mode == MODE_SCAN:
@@ -828,7 +887,7 @@ class Chip:
         record = self._drive(source, group, 0, False)
         result.slots.append(record)
 
-        # A doze frame holds one group, so it leaves no previous frame for seeding.
+        # A doze frame holds one group, so it leaves no previous frame for a carry.
         self.previous_deltas = None
         self.perf["frames"] += 1
         self.irq_status |= IRQ_FRAME_DONE
