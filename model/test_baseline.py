@@ -4,7 +4,7 @@
 
 import unittest
 
-from tsc_model import carry_group, carry_scale, group_deltas, update_baselines
+from tsc_model import carry_pass, carry_scale, carry_scales, group_deltas, update_baselines
 
 THRESHOLD = 256
 
@@ -31,56 +31,88 @@ class UpdateTest(unittest.TestCase):
 
 
 class CarryTest(unittest.TestCase):
+    """Carry pass over groups 2 and 7, with links 0 to 3 carried in group 2 and
+    link 0 alone in group 7; channel c is node 288 + c and node 1008 + c."""
 
-    def test_scale_and_predicted_baseline(self):
-        # node 2 at the threshold counts as untouched, node 3 touched stays out
-        # of the sums, node 4 (a seeded link) is left alone
-        raws = [1100, 2200, 3300, 4000, 60000]
-        baselines = [1000, 2000, 3000, 500, 7]
-        previous = [0, 0, 256, 900, 0]
-        carried = [True, True, True, True, False]
-        readout = group_deltas(raws, baselines, carried)
-        self.assertEqual(readout, [100, 200, 300, 3500, 0])
+    RECORDS = {2: (0, 1, 2, 3), 7: (0,)}
 
-        # k = floor(256 x 6600 / 6000) = 281, p = floor(b x 281 / 256)
-        self.assertEqual(carry_scale(6600, 6000), 281)
-        deltas, carried_baselines = carry_group(raws, readout, baselines, previous, carried, THRESHOLD)
-        self.assertEqual(carried_baselines, [1100, 2200, 3300, 548, 7])
-        self.assertEqual(deltas, [0, 0, 0, 3452, 0])
+    def frames(self, nodes):
+        """Delta frame, baselines and previous frame from {channel: (group 2 node, group 7 node)},
+        each node given as (raw, baseline, previous delta)."""
+        deltas = [0] * 1440
+        baselines = [0] * 1440
+        previous = [0] * 1440
+        for channel, pair in nodes.items():
+            for first, (raw, baseline, touched) in zip((288, 1008), pair):
+                deltas[first + channel] = raw
+                baselines[first + channel] = baseline
+                previous[first + channel] = touched
+        return deltas, baselines, previous
 
-    def test_no_previous_frame_and_zero_sum(self):
+    def test_scale_rule(self):
         self.assertEqual(carry_scale(0, 0), 256)
         self.assertEqual(carry_scale(5000, 0), 256)
+        self.assertEqual(carry_scale(0, 5000), 0)
+        self.assertEqual(carry_scale(6600, 6000), 281)
 
-        # B = 0 gives p = 0, and a saturated readout delta limits r to 32767
-        raws = [100, 300, 40000]
-        baselines = [0, 0, 0]
-        readout = group_deltas(raws, baselines, [True] * 3)
-        self.assertEqual(readout, [100, 300, 32767])
-        deltas, carried_baselines = carry_group(raws, readout, baselines, None, [True] * 3, THRESHOLD)
-        self.assertEqual(deltas, [0, 300, 32767])
-        self.assertEqual(carried_baselines, [100, 0, 0])
-
-    def test_scale_and_baseline_limits(self):
-        # 256 x 2000 / 20 = 25600 is held at 1023
+        # R = 4 B reaches 1024, R = 4 B - 1 gives 1024 - 256 / B
+        self.assertEqual(carry_scale(4000, 1000), 1023)
+        self.assertEqual(carry_scale(3999, 1000), 1023)
+        self.assertEqual(carry_scale(399, 100), 1021)
         self.assertEqual(carry_scale(2000, 20), 1023)
-        raws = [1000, 1000]
-        deltas, baselines = carry_group(raws, [990, 990], [10, 10], None, [True, True], THRESHOLD)
-        self.assertEqual(deltas, [961, 961])
-        self.assertEqual(baselines, [39, 39])
 
-        # k = 287: p = 67265 is held at 65535
-        raws = [3000, 65535]
-        deltas, baselines = carry_group(raws, [2000, 5535], [1000, 60000], None, [True, True], THRESHOLD)
-        self.assertEqual(deltas, [1879, 0])
-        self.assertEqual(baselines, [1121, 65535])
+    def test_sum_over_two_groups(self):
+        # channel 5: k = floor(256 x (1100 + 4000) / (1000 + 2000)) = 435, so
+        # group 2 reads p = 1699, e = -599 and group 7 p = 3398, e = 602.
+        # Channel 40 is carried in group 2 only: k = 512, p = 2000, e = 0.
+        deltas, baselines, previous = self.frames({5: ((1100, 1000, 0), (4000, 2000, 0)),
+                                                   40: ((2000, 1000, 0), (-5, 777, 0))})
+        scales = carry_scales(deltas, baselines, previous, self.RECORDS, THRESHOLD)
+        self.assertEqual((scales[5], scales[40], scales[0]), (435, 512, 256))
+        deltas, baselines = carry_pass(deltas, baselines, previous, self.RECORDS, THRESHOLD)
+        self.assertEqual((deltas[293], baselines[293]), (0, 1100))
+        self.assertEqual((deltas[1013], baselines[1013]), (602, 3398))
+        self.assertEqual((deltas[328], baselines[328]), (0, 2000))
+        self.assertEqual((deltas[1048], baselines[1048]), (-5, 777))
+        self.assertEqual((deltas[288], baselines[288]), (0, 0))
 
-        # k = 128 from node 0 alone: e = 52767 - 10000 is held at 32767
-        raws = [10000, 60000]
-        readout = group_deltas(raws, [20000, 20000], [True, True])
-        deltas, baselines = carry_group(raws, readout, [20000, 20000], [0, 300], [True, True], THRESHOLD)
-        self.assertEqual(deltas, [0, 32767])
-        self.assertEqual(baselines, [10000, 10000])
+    def test_previous_touch_left_out(self):
+        # channel 6: group 2 was touched (300), group 7 at the threshold counts:
+        # k = floor(256 x 1500 / 1000) = 384, p = 1500 on both nodes.
+        # Channel 11: both touched, R = B = 0 and k = 256, so p = b.
+        # Channel 12: group 7 touched, k = 256, e = 256 is not over the threshold.
+        deltas, baselines, previous = self.frames({6: ((5000, 1000, 300), (1500, 1000, 256)),
+                                                   11: ((3000, 2000, 500), (2100, 2000, 400)),
+                                                   12: ((1000, 1000, 0), (1256, 1000, 300))})
+        scales = carry_scales(deltas, baselines, previous, self.RECORDS, THRESHOLD)
+        self.assertEqual((scales[6], scales[11], scales[12]), (384, 256, 256))
+        deltas, baselines = carry_pass(deltas, baselines, previous, self.RECORDS, THRESHOLD)
+        self.assertEqual([(deltas[n], baselines[n]) for n in (294, 1014, 299, 1019, 300, 1020)],
+                         [(3500, 1500), (0, 1500), (1000, 2000), (0, 2100), (0, 1000), (0, 1256)])
+
+        # without a previous frame every node counts: channel 6 takes
+        # k = floor(256 x 6500 / 2000) = 832, p = 3250 on both nodes
+        deltas, baselines, previous = self.frames({6: ((5000, 1000, 300), (1500, 1000, 256))})
+        deltas, baselines = carry_pass(deltas, baselines, None, self.RECORDS, THRESHOLD)
+        self.assertEqual([(deltas[n], baselines[n]) for n in (294, 1014)], [(1750, 3250), (0, 1500)])
+
+    def test_limits(self):
+        # channel 7: B = 0, k = 256 and p = 0, so e = raw.
+        # Channel 8: R = 4 B, k = 1023, p = floor(100 x 1023 / 256) = 399.
+        # Channel 9: k = floor(256 x 74535 / 61000) = 312, p = 73125 held at
+        # 65535 in group 2, p = 1218 in group 7.
+        # Channel 10: k = 128 from group 7, e = 50000 held at 32767 in group 2.
+        deltas, baselines, previous = self.frames({7: ((200, 0, 0), (300, 0, 0)),
+                                                   8: ((300, 100, 0), (500, 100, 0)),
+                                                   9: ((65535, 60000, 0), (9000, 1000, 0)),
+                                                   10: ((60000, 20000, 300), (10000, 20000, 0))})
+        scales = carry_scales(deltas, baselines, previous, self.RECORDS, THRESHOLD)
+        self.assertEqual(scales[7:11], [256, 1023, 312, 128])
+        deltas, baselines = carry_pass(deltas, baselines, previous, self.RECORDS, THRESHOLD)
+        self.assertEqual([(deltas[n], baselines[n]) for n in (295, 1015, 296, 1016)],
+                         [(0, 200), (300, 0), (0, 300), (0, 500)])
+        self.assertEqual([(deltas[n], baselines[n]) for n in (297, 1017, 298, 1018)],
+                         [(0, 65535), (7782, 1218), (32767, 10000), (0, 10000)])
 
 
 if __name__ == "__main__":

@@ -5,8 +5,8 @@
 import unittest
 
 from tsc_model import (EVENT_DOWN, EVENT_MOVE, EVENT_UP, IRQ_DOZE_TOUCH, IRQ_LINK0_STOP, IRQ_LINK_ERROR,
-                       IRQ_REPORT_OVERFLOW, MODE_DOZE, MODE_SCAN, Chip, Registers, SlotSamples, log_power,
-                       report_bytes)
+                       IRQ_REPORT_OVERFLOW, MODE_DOZE, MODE_SCAN, MODE_STOP, Chip, Registers, SlotSamples,
+                       log_power, report_bytes)
 
 # Frequencies 2 to 7 cancel a constant sample over an even number of sets, and
 # frequency 1 sees a constant exactly as frequency 0 does.
@@ -23,24 +23,37 @@ class Panel:
 
     def __init__(self):
         self.base = {0: 100, 1: 90}
+        self.gain = None
         self.touch = {}
         self.listen = 0
         self.noise = {}
         self.errors = {}
         self.silent = set()
+        self.during = {}
         self.requests = []
 
     def press(self, x, y, shape=None):
         for (dx, dy), value in (shape or FINGER).items():
             self.touch[48 * (y + dy) + x + dx] = value
 
+    def sample(self, group, channel, frequency):
+        if self.gain:
+            return self.gain(group, channel, frequency)
+        return self.base.get(frequency, 100)
+
     def __call__(self, request):
         self.requests.append(request)
         if request.kind == "listen":
             return [[self.listen] * 144 for _ in range(request.sets)]
         group = request.group
-        base = self.base.get(request.frequency, 100)
-        values = [base + self.touch.get(144 * group + c, 0) for c in range(144)]
+
+        # host writes while this group's slot runs
+        action = self.during.pop(group, None)
+        if action:
+            action()
+
+        values = [self.sample(group, c, request.frequency) + self.touch.get(144 * group + c, 0)
+                  for c in range(144)]
         noise = self.noise.get((group, request.attempt), 0)
         sets = [[value + noise * (-1) ** s for value in values] for s in range(request.sets)]
         errors = dict(self.errors.get((group, request.attempt), {}))
@@ -78,14 +91,18 @@ class HopTest(unittest.TestCase):
         second = device.run_frame(panel)
         self.assertEqual(second.reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 160)])
 
-        # Forced hop to frequency 1, where the panel reads 10 lower. Five nodes
-        # were touched, so k = floor(256 x 3206642 / 3561939) = 230 comes from
-        # 135 nodes at b 25625 and the four corners at b 25641.
+        # Forced hop to frequency 1, where the panel reads 10 lower. The five
+        # touched nodes are left out of their channels' sums, which then take
+        # the nine other groups: k = floor(256 x 207558 / 230625) = 230. A
+        # corner's channel takes all ten groups, its own node at b 25641:
+        # k = floor(256 x 230876 / 256266) = 230, p = 23036, e = 282.
         device.write_drive_frequency(1)
         third = device.run_frame(panel)
         self.assertTrue(third.hop)
         self.assertEqual(panel.requests[-1].frequency, 1)
-        self.assertTrue(all(s.carried and s.seeded_links == () for s in third.slots[1:]))
+        self.assertTrue(all(s.carried and s.seeded_links == () and s.carried_links == (0, 1, 2, 3)
+                            for s in third.slots[1:]))
+        self.assertEqual(sorted(third.carried), list(range(10)))
         self.assertEqual(third.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 162)])
         self.assertEqual(device.baselines[202], 23022)
         self.assertEqual(device.deltas[202], 25625 - 23022)
@@ -93,6 +110,7 @@ class HopTest(unittest.TestCase):
         self.assertEqual(device.deltas[48 * 3 + 9], 23318 - 23036)
         self.assertEqual(device.baselines[48 * 4], 23062)
         self.assertEqual(device.deltas[48 * 4], 0)
+        self.assertEqual(device.carry_groups, set())
 
         fourth = device.run_frame(panel)
         self.assertEqual(fourth.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 162)])
@@ -109,23 +127,30 @@ class HopTest(unittest.TestCase):
         device.run_frame(panel)
         device.run_frame(panel)
 
-        # No node was touched, so group 1's sums take the finger too:
-        # k = floor(256 x 3331178 / 3690000) = 231 and p = 23122.
+        # No node was touched, so each finger channel's sum takes its finger
+        # node: k = floor(256 x 233183 / 256250) = 232 for the centre (10, 4),
+        # p = 23222 and e = 2403. The same channel in group 0 reads e = -160
+        # and takes baseline = raw. A corner, k = floor(256 x 230876 / 256250)
+        # = 230, keeps p = 23022 and e = 296.
         device.write_drive_frequency(1)
         panel.press(10, 4)
         hop = device.run_frame(panel)
         self.assertTrue(hop.hop)
-        self.assertEqual(hop.reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 156)])
-        self.assertEqual(device.baselines[202], 23122)
-        self.assertEqual(device.deltas[202], 2503)
-        self.assertEqual(device.baselines[48 * 3 + 9], 23318)
-        self.assertEqual(device.deltas[48 * 3 + 9], 0)
+        self.assertEqual(hop.reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 150)])
+        self.assertEqual(device.baselines[202], 23222)
+        self.assertEqual(device.deltas[202], 2403)
+        self.assertEqual(device.baselines[58], 23062)
+        self.assertEqual(device.deltas[58], 0)
+        self.assertEqual(device.baselines[48 * 3 + 9], 23022)
+        self.assertEqual(device.deltas[48 * 3 + 9], 296)
 
         for _ in range(3):
-            self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 156)])
+            self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 150)])
         panel.touch = {}
-        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 156)])
-        self.assertEqual(device.run_frame(panel).reports, [])
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 150)])
+        for _ in range(3):
+            self.assertEqual(device.run_frame(panel).reports, [])
+            self.assertLessEqual(max(device.deltas), 256)
 
     def test_finger_lifts_in_hop_frame(self):
         device = self.hop_chip()
@@ -135,7 +160,9 @@ class HopTest(unittest.TestCase):
         self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 160)])
         self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 160)])
 
-        # the lifted finger's nodes take baseline = raw
+        # The lifted finger's nodes take baseline = raw: the centre's channel
+        # leaves group 1 out (k = 230, p = 23022, e = 40), a corner's takes it
+        # at b 25656 (k = floor(256 x 230620 / 256281) = 230, p = 23050, e = 12).
         device.write_drive_frequency(1)
         panel.touch = {}
         hop = device.run_frame(panel)
@@ -143,9 +170,85 @@ class HopTest(unittest.TestCase):
         self.assertEqual(hop.reports, [report_bytes(EVENT_UP, 0, 161, 66, 160)])
         self.assertEqual(device.baselines[202], 23062)
         self.assertEqual(device.deltas[202], 0)
+        self.assertEqual(device.baselines[48 * 3 + 9], 23062)
         for _ in range(3):
             self.assertEqual(device.run_frame(panel).reports, [])
             self.assertEqual(max(device.deltas), 0)
+
+    def test_channel_sum_spans_two_groups(self):
+        device = self.hop_chip()
+        device.registers.rescan_limit = 0
+        panel = Panel()
+        device.run_frame(panel)
+        device.run_frame(panel)
+
+        # Only groups 2 and 7 are accepted, so channel 58 sums nodes (10, 7) and
+        # (10, 22). A finger of 40 lands on (10, 7), raw 33312:
+        # k = floor(256 x (33312 + 23062) / (2 x 25625)) = 281, p = 28127 and
+        # e = 5185. Node (10, 22) reads e = 23062 - 28127 and takes raw.
+        device.write_drive_frequency(1)
+        panel.errors = {(group, 0): {3: "framing"} for group in range(10) if group not in (2, 7)}
+        panel.press(10, 7, {(0, 0): 40})
+        hop = device.run_frame(panel)
+        self.assertEqual(hop.frame_reject, 0x37B)
+        self.assertEqual(sorted(hop.carried), [2, 7])
+        self.assertEqual(hop.reports, [report_bytes(EVENT_DOWN, 0, 160, 112, 255)])
+        self.assertEqual(device.baselines[346], 28127)
+        self.assertEqual(device.deltas[346], 5185)
+        self.assertEqual(device.baselines[1066], 23062)
+        self.assertEqual(device.deltas[1066], 0)
+        self.assertEqual(device.baselines[347], 23062)
+        self.assertEqual(device.carry_groups, set(range(10)) - {2, 7})
+
+        # the rejected groups are carried in the next frame
+        panel.errors = {}
+        after = device.run_frame(panel)
+        self.assertEqual(sorted(after.carried), [0, 1, 3, 4, 5, 6, 8, 9])
+        self.assertEqual(after.reports, [report_bytes(EVENT_MOVE, 0, 160, 112, 255)])
+        self.assertEqual(device.carry_groups, set())
+        self.assertEqual(sorted(set(device.baselines) - {28127}), [23062])
+
+    def test_channel_gains_differ_at_new_frequency(self):
+        # Sample = row part x channel part. The channel part changes from
+        # 10 + c % 3 to 8 + 3 c % 7 across the hop, the row part is 6 + g.
+        device = self.hop_chip()
+        panel = Panel()
+        panel.gain = lambda group, channel, frequency: (6 + group) * (
+            10 + channel % 3 if frequency == 0 else 8 + (3 * channel) % 7)
+        device.run_frame(panel)
+        panel.press(10, 4)
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 160)])
+        touched = {n for n in range(1440) if device.deltas[n] > 256}
+        self.assertEqual(len(touched), 5)
+
+        # One scale for group 0 would leave errors of 24 thresholds.
+        raw = lambda x: (4100 * x) >> 4
+        new = [raw(6 * (8 + (3 * c) % 7)) for c in range(144)]
+        old = device.baselines[:144]
+        scale = min(1023, 256 * sum(new) // sum(old))
+        self.assertEqual(scale, 255)
+        self.assertEqual(max(r - b * scale // 256 for r, b in zip(new, old)), 6211)
+
+        # Channel 58 of the nine other groups: k = floor(256 x 351573 / 276234)
+        # = 325, so the centre at b 19731 takes p = 25049 and e = 2626. The
+        # corners, one threshold above their baselines before the hop, read
+        # e = 262, 267, 230 and 293, and the centroid moves by 1/16 node.
+        device.write_drive_frequency(1)
+        hop = device.run_frame(panel)
+        self.assertEqual(hop.reports, [report_bytes(EVENT_MOVE, 0, 162, 65, 164)])
+        self.assertEqual(device.baselines[202], 25049)
+        self.assertEqual(device.deltas[202], 2626)
+        corners = {48 * 3 + 9, 48 * 3 + 11, 48 * 5 + 11}
+        self.assertEqual({n for n in range(1440) if device.deltas[n] > 256}, touched | corners)
+        finger = set(panel.touch)
+        self.assertEqual(max(device.deltas[n] for n in range(1440) if n not in finger), 0)
+
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 162, 65, 164)])
+        panel.touch = {}
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 162, 65, 164)])
+        for _ in range(3):
+            self.assertEqual(device.run_frame(panel).reports, [])
+            self.assertLessEqual(max(device.deltas), 256)
 
     def test_enabled_link_seeded_in_carry_slot(self):
         device = self.hop_chip()
@@ -158,7 +261,8 @@ class HopTest(unittest.TestCase):
         device.registers.link_enable = 0xF
         device.write_drive_frequency(1)
         hop = device.run_frame(panel)
-        self.assertTrue(all(s.carried and s.seeded_links == (2,) for s in hop.slots[1:]))
+        self.assertTrue(all(s.carried and s.seeded_links == (2,) and s.carried_links == (0, 1, 3)
+                            for s in hop.slots[1:]))
         self.assertEqual(hop.reports, [])
         self.assertEqual(device.baselines[144:288], [23062] * 144)
         self.assertEqual(max(map(abs, device.deltas)), 0)
@@ -179,10 +283,129 @@ class HopTest(unittest.TestCase):
         panel.noise = {}
         after = device.run_frame(panel)
         self.assertTrue(after.slots[4].carried)
+        self.assertEqual(after.carried, {3: (0, 1, 2, 3)})
         self.assertEqual(after.frame_reject, 0)
         self.assertEqual(device.carry_groups, set())
         self.assertEqual(device.baselines[432], 23062)
         self.assertEqual(after.reports, [])
+
+    def test_invalid_carry_slot_clears_group(self):
+        device = self.hop_chip()
+        panel = Panel()
+        device.run_frame(panel)
+        device.run_frame(panel)
+
+        # link 2 fails in every attempt, and links 0, 1 and 3 hold raw words
+        device.write_drive_frequency(1)
+        panel.errors = {(1, attempt): {2: "framing"} for attempt in range(3)}
+        hop = device.run_frame(panel)
+        self.assertEqual(hop.frame_reject, 0x002)
+        self.assertEqual(hop.reports, [])
+        self.assertEqual(device.deltas[144:288], [0] * 144)
+        self.assertEqual(device.baselines[144:288], [25625] * 144)
+        self.assertEqual(device.carry_groups, {1})
+
+        panel.errors = {}
+        after = device.run_frame(panel)
+        self.assertEqual(after.carried, {1: (0, 1, 2, 3)})
+        self.assertEqual(after.reports, [])
+        self.assertEqual(device.baselines[144:288], [23062] * 144)
+
+    @unittest.expectedFailure
+    def test_finger_on_group_rejected_in_hop_frame(self):
+        # Listed miss. Group 1 is rejected in the hop frame, so that frame
+        # leaves the finger's nodes at delta 0, and the next frame carries
+        # group 1 alone. Each finger channel's sum is then the finger node
+        # itself, so k follows its own raw and the resting finger goes into the
+        # baselines. It is not reported again until it lifts and lands.
+        device = self.hop_chip()
+        panel = Panel()
+        device.run_frame(panel)
+        panel.press(10, 4)
+        device.run_frame(panel)
+
+        device.write_drive_frequency(1)
+        panel.errors = {(1, attempt): {2: "framing"} for attempt in range(3)}
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 160)])
+        panel.errors = {}
+        for _ in range(3):
+            self.assertEqual(len(device.run_frame(panel).reports), 1)
+
+    def test_abandoned_frame_drops_records(self):
+        device = self.hop_chip()
+        panel = Panel()
+        device.run_frame(panel)
+        device.run_frame(panel)
+        self.assertEqual(device.perf["frames"], 2)
+
+        # Mode 0 written during group 5's slot: groups 0 to 4 were accepted and
+        # recorded, and every group stays to carry.
+        device.write_drive_frequency(1)
+        panel.during = {5: lambda: setattr(device.registers, "mode", MODE_STOP)}
+        stopped = device.run_frame(panel)
+        self.assertTrue(stopped.abandoned)
+        self.assertEqual([s.request.group for s in stopped.slots[1:]], [0, 1, 2, 3, 4, 5])
+        self.assertEqual([s.accepted for s in stopped.slots[1:]], [True] * 5 + [False])
+        self.assertEqual(stopped.carried, {})
+        self.assertEqual(stopped.reports, [])
+        self.assertEqual(device.carry_groups, set(range(10)))
+        self.assertEqual(device.baselines[0], 25625)
+        self.assertEqual(device.deltas[0], 23062)
+        self.assertEqual(device.perf["frames"], 2)
+        self.assertEqual(device.status_register(), 0x14)
+
+        device.registers.mode = MODE_SCAN
+        after = device.run_frame(panel)
+        self.assertTrue(all(s.carried for s in after.slots[1:]))
+        self.assertEqual(sorted(after.carried), list(range(10)))
+        self.assertEqual(after.reports, [])
+        self.assertEqual(set(device.baselines), {23062})
+        self.assertEqual(max(map(abs, device.deltas)), 0)
+        self.assertEqual(device.status_register(), 0x10)
+
+    def test_carry_slot_without_links_clears_flag(self):
+        device = self.hop_chip()
+        panel = Panel()
+        device.run_frame(panel)
+
+        # After BIST every link is to seed, so the hop frame's carry slots have
+        # no link to carry and clear their flags when accepted.
+        device.bist_finished()
+        device.write_drive_frequency(1)
+        panel.during = {5: lambda: setattr(device.registers, "mode", MODE_STOP)}
+        stopped = device.run_frame(panel)
+        self.assertTrue(stopped.abandoned)
+        self.assertTrue(all(s.carried and s.carried_links == () and s.seeded_links == (0, 1, 2, 3)
+                            for s in stopped.slots[1:]))
+        self.assertEqual(device.carry_groups, {5, 6, 7, 8, 9})
+
+        device.registers.mode = MODE_SCAN
+        after = device.run_frame(panel)
+        self.assertEqual([s.carried for s in after.slots[1:]], [False] * 5 + [True] * 5)
+        self.assertEqual(after.carried, {})
+        self.assertEqual(after.reports, [])
+        self.assertEqual(set(device.baselines), {23062})
+        self.assertEqual(device.status_register(), 0x10)
+
+    def test_previous_frame_kept_through_doze(self):
+        device = self.hop_chip()
+        panel = Panel()
+        device.run_frame(panel)
+        panel.press(10, 4)
+        device.run_frame(panel)
+        device.run_frame(panel)
+
+        device.registers.mode = MODE_DOZE
+        device.run_frame(panel)
+
+        # The last scan frame still counts as the previous frame, so the finger
+        # stays out of its channels' sums: k = 230, p = 23022 and e = 2603.
+        device.registers.mode = MODE_SCAN
+        device.write_drive_frequency(1)
+        hop = device.run_frame(panel)
+        self.assertEqual(hop.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 162)])
+        self.assertEqual(device.baselines[202], 23022)
+        self.assertEqual(device.deltas[202], 2603)
 
     def test_listen_slot_chooses_hop(self):
         device = chip()

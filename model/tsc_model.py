@@ -308,37 +308,56 @@ def group_deltas(raws, baselines, enabled):
 
 
 def carry_scale(raw_sum, base_sum):
-    """Scale k, in units of 1/256, from the untouched nodes of a carry slot."""
+    """Scale k of one channel across a hop, in units of 1/256."""
     if base_sum == 0:
         return 256
-    return min(1023, (256 * raw_sum) // base_sum)
+    if raw_sum >= 4 * base_sum:
+        return 1023
+    return (256 * raw_sum) // base_sum
 
 
-def carry_group(raws, deltas, baselines, previous_deltas, carried, touch_threshold):
-    """Deltas and baselines of a group once its carry slot is accepted.
+def carry_scales(deltas, baselines, previous_deltas, records, touch_threshold):
+    """k of every channel over the recorded groups that carry its link.
 
-    Only nodes with carried set change. previous_deltas is None when there is
-    no previous frame.
+    deltas holds the raw words of the carried nodes. A node touched in the
+    previous frame stays out of the sums; previous_deltas is None when there
+    is no previous frame.
     """
-    untouched = [c for c in range(len(raws)) if carried[c]
-                 and (previous_deltas is None or previous_deltas[c] <= touch_threshold)]
-    scale = carry_scale(sum(raws[c] for c in untouched),
-                        sum(baselines[c] for c in untouched))
+    scales = []
+    for channel in range(CHANNELS):
+        raw_sum = 0
+        base_sum = 0
+        for group, links in records.items():
+            node = group * CHANNELS + channel
+            if channel // LINK_CHANNELS not in links:
+                continue
+            if previous_deltas is not None and previous_deltas[node] > touch_threshold:
+                continue
+            raw_sum += deltas[node] & 0xFFFF
+            base_sum += baselines[node]
+        scales.append(carry_scale(raw_sum, base_sum))
+    return scales
 
+
+def carry_pass(deltas, baselines, previous_deltas, records, touch_threshold):
+    """Deltas and baselines after the carry pass; records maps a group to its carried links."""
+    scales = carry_scales(deltas, baselines, previous_deltas, records, touch_threshold)
     deltas = list(deltas)
     baselines = list(baselines)
-    for c in range(len(raws)):
-        if not carried[c]:
-            continue
-        raw = saturate(baselines[c] + deltas[c], 0, 65535)
-        predicted = min(65535, baselines[c] * scale // 256)
-        excess = raw - predicted
-        if excess > touch_threshold:
-            deltas[c] = min(32767, excess)
-            baselines[c] = predicted
-        else:
-            deltas[c] = 0
-            baselines[c] = raw
+    for group, links in records.items():
+        for channel in range(CHANNELS):
+            if channel // LINK_CHANNELS not in links:
+                continue
+            node = group * CHANNELS + channel
+            raw = deltas[node] & 0xFFFF
+            predicted = min(65535, baselines[node] * scales[channel] // 256)
+            excess = raw - predicted
+            if excess > touch_threshold:
+                baselines[node] = predicted
+                deltas[node] = min(32767, excess)
+            else:
+                baselines[node] = raw
+                deltas[node] = 0
     return deltas, baselines
 
 
@@ -607,7 +626,9 @@ class SlotRecord:
     accepted: bool = False
     seeded_links: tuple = ()
     carried: bool = False
+    carried_links: tuple = ()
     bad_links: tuple = ()
+    abandoned: bool = False
 
 
 @dataclass
@@ -620,6 +641,8 @@ class FrameResult:
     peaks: list = field(default_factory=list)
     reports: list = field(default_factory=list)
     pushed: bool = True
+    carried: dict = field(default_factory=dict)
+    abandoned: bool = False
 
 
 class Chip:
@@ -659,6 +682,7 @@ class Chip:
         self.previous_deltas = None
         self.seed_links = [[True] * LINKS for _ in range(GROUPS)]
         self.carry_groups = set()
+        self.carry_records = {}
         self.seed_noise = True
         self.tracker.clear()
 
@@ -688,6 +712,9 @@ class Chip:
                    or any(flags[link] for flags in self.seed_links
                           for link in range(LINKS) if active[link]))
         return (self.drive_frequency << 4) | (STATUS_SEEDING if seeding else 0)
+
+    def _stopped(self):
+        return self.registers.mode == MODE_STOP or bool(self.registers.link_reset & 1)
 
     def _hop(self, frequency):
         self.drive_frequency = frequency
@@ -766,8 +793,12 @@ class Chip:
         record = SlotRecord(request, not bad, bad_links=bad)
         drive = request.frequency
 
+        # A stop written while a scan slot runs abandons the frame. The slot is
+        # still read out, but it is never judged.
+        record.abandoned = scan and self._stopped()
+
         # noise judgement and update
-        if scan and not bad and not self.seed_noise:
+        if scan and not bad and not record.abandoned and not self.seed_noise:
             powers = self._powers(in_phase, quadrature)
             channels = [c for c in range(CHANNELS) if channel_active[c]]
             record.noisy = noisy_slot(powers, self.noise, drive, channels,
@@ -779,12 +810,17 @@ class Chip:
         record.seeded_links = tuple(link for link in range(LINKS) if active[link]
                                     and (self.seed_links[group][link] or (carry and not scan)))
         record.carried = carry and scan
+        if record.carried:
+            record.carried_links = tuple(link for link in range(LINKS)
+                                         if active[link] and link not in record.seeded_links)
         seeded = [c // LINK_CHANNELS in record.seeded_links for c in range(CHANNELS)]
+        carried = [c // LINK_CHANNELS in record.carried_links for c in range(CHANNELS)]
         read = [use and not seed for use, seed in zip(channel_active, seeded)]
 
         # deltas during readout
         # Seeded baselines are written here, also for a slot that is then
-        # rejected, and the accepted slot writes them again.
+        # rejected, and the accepted slot writes them again. A carried node
+        # holds its raw word in the delta frame until the carry pass.
         first = group * CHANNELS
         raws = [raw_value(in_phase[drive][c], quadrature[drive][c], registers.raw_shift)
                 for c in range(CHANNELS)]
@@ -793,30 +829,32 @@ class Chip:
                 self.baselines[first + channel] = raws[channel]
         baselines = self.baselines[first:first + CHANNELS]
         deltas = group_deltas(raws, baselines, read)
+        for channel in range(CHANNELS):
+            if carried[channel]:
+                deltas[channel] = raws[channel]
         self.deltas[first:first + CHANNELS] = deltas
+        if record.abandoned or not record.valid or record.noisy:
+            return record
 
         # pass after acceptance
-        if record.valid and not record.noisy:
-            record.accepted = True
-            if record.carried:
-                previous = None
-                if self.previous_deltas is not None:
-                    previous = self.previous_deltas[first:first + CHANNELS]
-                deltas, baselines = carry_group(raws, deltas, baselines, previous, read, threshold)
-                self.deltas[first:first + CHANNELS] = deltas
-            else:
-                baselines = update_baselines(deltas, baselines, threshold, registers.base_shift)
-            self.baselines[first:first + CHANNELS] = baselines
+        record.accepted = True
+        for link in range(LINKS):
+            if active[link]:
+                self.seed_links[group][link] = False
+        if record.carried_links:
+            self.carry_records[group] = record.carried_links
+        else:
+            if not record.carried:
+                self.baselines[first:first + CHANNELS] = update_baselines(
+                    deltas, baselines, threshold, registers.base_shift)
             self.carry_groups.discard(group)
-            for link in range(LINKS):
-                if active[link]:
-                    self.seed_links[group][link] = False
         return record
 
     def _reject(self, record):
+        # A carry slot clears the whole group, because its other links hold raw words.
         group = record.request.group
         for channel in range(CHANNELS):
-            if record.valid or channel // LINK_CHANNELS in record.bad_links:
+            if record.carried or record.valid or channel // LINK_CHANNELS in record.bad_links:
                 self.deltas[group * CHANNELS + channel] = 0
 
     def _start_frame(self, result):
@@ -856,6 +894,10 @@ class Chip:
                     self.perf["rescans"] += 1
                 record = self._drive(source, group, attempt, True)
                 result.slots.append(record)
+                if record.abandoned:
+                    self.carry_records = {}
+                    result.abandoned = True
+                    return
                 if not record.accepted:
                     failed[group] = record
             pending = sorted(failed)
@@ -867,8 +909,16 @@ class Chip:
             self._reject(record)
             result.frame_reject |= 1 << group
 
-        # image engine and reports
+        # carry pass
         threshold = registers.threshold()
+        if self.carry_records:
+            result.carried = self.carry_records
+            self.carry_groups -= set(self.carry_records)
+            self.deltas, self.baselines = carry_pass(self.deltas, self.baselines, self.previous_deltas,
+                                                     self.carry_records, threshold)
+            self.carry_records = {}
+
+        # image engine and reports
         result.peaks = image_peaks(self.deltas, threshold, registers.z_shift)
         self.tracker.update(result.peaks, registers.track_distance)
         result.reports = self.tracker.reports()
@@ -886,9 +936,6 @@ class Chip:
         group = self.registers.group()
         record = self._drive(source, group, 0, False)
         result.slots.append(record)
-
-        # A doze frame holds one group, so it leaves no previous frame for a carry.
-        self.previous_deltas = None
         self.perf["frames"] += 1
         self.irq_status |= IRQ_FRAME_DONE
         if not record.accepted:
