@@ -76,6 +76,13 @@ class CarryTest(unittest.TestCase):
         self.assertEqual((deltas[1048], baselines[1048]), (-5, 777))
         self.assertEqual((deltas[288], baselines[288]), (0, 0))
 
+    def test_kept_scales_replace_sums(self):
+        # Channel 5's sums give k = 435, but the kept k = 256 is used: group 2
+        # reads p = 1000, e = 100 and takes raw, group 7 p = 2000, e = 2000.
+        deltas, baselines, previous = self.frames({5: ((1100, 1000, 0), (4000, 2000, 0))})
+        deltas, baselines = carry_pass(deltas, baselines, previous, self.RECORDS, THRESHOLD, [256] * 144)
+        self.assertEqual([(deltas[n], baselines[n]) for n in (293, 1013)], [(0, 1100), (2000, 2000)])
+
     def test_previous_touch_left_out(self):
         # channel 6: group 2 was touched (300), group 7 at the threshold counts:
         # k = floor(256 x 1500 / 1000) = 384, p = 1500 on both nodes.

@@ -311,13 +311,11 @@ class HopTest(unittest.TestCase):
         self.assertEqual(after.reports, [])
         self.assertEqual(device.baselines[144:288], [23062] * 144)
 
-    @unittest.expectedFailure
     def test_finger_on_group_rejected_in_hop_frame(self):
-        # Listed miss. Group 1 is rejected in the hop frame, so that frame
-        # leaves the finger's nodes at delta 0, and the next frame carries
-        # group 1 alone. Each finger channel's sum is then the finger node
-        # itself, so k follows its own raw and the resting finger goes into the
-        # baselines. It is not reported again until it lifts and lands.
+        # Group 1 is rejected in the hop frame, which leaves the finger at delta
+        # 0 there. The next frame carries group 1 alone with the scales kept
+        # from the nine other groups (k = 230), so the finger centre takes
+        # p = 23022 and e = 2603 and is reported again.
         device = self.hop_chip()
         panel = Panel()
         device.run_frame(panel)
@@ -326,10 +324,78 @@ class HopTest(unittest.TestCase):
 
         device.write_drive_frequency(1)
         panel.errors = {(1, attempt): {2: "framing"} for attempt in range(3)}
-        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 160)])
+        hop = device.run_frame(panel)
+        self.assertEqual(hop.frame_reject, 0x002)
+        self.assertEqual(hop.reports, [report_bytes(EVENT_UP, 0, 161, 66, 160)])
+        self.assertEqual(device.carry_groups, {1})
+
         panel.errors = {}
-        for _ in range(3):
-            self.assertEqual(len(device.run_frame(panel).reports), 1)
+        after = device.run_frame(panel)
+        self.assertEqual(after.carried, {1: (0, 1, 2, 3)})
+        self.assertEqual(after.reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 162)])
+        self.assertEqual(device.baselines[202], 23022)
+        self.assertEqual(device.deltas[202], 2603)
+        self.assertEqual(device.baselines[48 * 4], 23062)
+        self.assertEqual(device.carry_groups, set())
+        for _ in range(2):
+            self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 162)])
+
+        panel.touch = {}
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 162)])
+        self.assertEqual(device.run_frame(panel).reports, [])
+        self.assertLessEqual(max(device.deltas), 256)
+
+    def test_second_hop_discards_kept_scales(self):
+        device = self.hop_chip()
+        panel = Panel()
+        device.run_frame(panel)
+        panel.press(10, 4)
+        device.run_frame(panel)
+
+        device.write_drive_frequency(1)
+        panel.errors = {(1, attempt): {2: "framing"} for attempt in range(3)}
+        device.run_frame(panel)
+        panel.errors = {}
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 162)])
+        self.assertEqual(device.kept_scales, [230] * 144)
+
+        # Back to frequency 0, where the panel reads 10 higher. The pass
+        # computes k = floor(256 x 230625 / 207558) = 284 afresh, so the
+        # finger centre takes p = 25540 and e = 2647 and the other nodes
+        # take raw. The kept k = 230 would leave every node touched.
+        device.write_drive_frequency(0)
+        hop = device.run_frame(panel)
+        self.assertTrue(hop.hop)
+        self.assertEqual(sorted(hop.carried), list(range(10)))
+        self.assertEqual(hop.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 165)])
+        self.assertEqual(device.kept_scales, [284] * 144)
+        self.assertEqual(device.baselines[202], 25540)
+        self.assertEqual(device.deltas[202], 2647)
+        finger = set(panel.touch)
+        self.assertEqual({device.baselines[n] for n in range(1440) if n not in finger}, {25625})
+        self.assertEqual(max(device.deltas[n] for n in range(1440) if n not in finger), 0)
+
+        panel.touch = {}
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 165)])
+        self.assertEqual(device.run_frame(panel).reports, [])
+
+    def test_reset_and_bist_discard_kept_scales(self):
+        # A pass after a reset always follows a new hop, which discards the
+        # scales anyway, so only the kept state shows the discard here.
+        for restart in ("reset", "bist_finished"):
+            with self.subTest(restart):
+                device = self.hop_chip()
+                panel = Panel()
+                device.run_frame(panel)
+                device.write_drive_frequency(1)
+                panel.errors = {(1, attempt): {2: "framing"} for attempt in range(3)}
+                device.run_frame(panel)
+                self.assertEqual(device.kept_scales, [230] * 144)
+                self.assertEqual(device.carry_groups, {1})
+
+                getattr(device, restart)()
+                self.assertIsNone(device.kept_scales)
+                self.assertEqual(device.carry_groups, set())
 
     def test_abandoned_frame_drops_records(self):
         device = self.hop_chip()

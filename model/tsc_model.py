@@ -339,9 +339,14 @@ def carry_scales(deltas, baselines, previous_deltas, records, touch_threshold):
     return scales
 
 
-def carry_pass(deltas, baselines, previous_deltas, records, touch_threshold):
-    """Deltas and baselines after the carry pass; records maps a group to its carried links."""
-    scales = carry_scales(deltas, baselines, previous_deltas, records, touch_threshold)
+def carry_pass(deltas, baselines, previous_deltas, records, touch_threshold, scales=None):
+    """Deltas and baselines after the carry pass; records maps a group to its carried links.
+
+    scales, when given, are the ones kept from an earlier pass for the same
+    hop, and the sums of this pass are not formed.
+    """
+    if scales is None:
+        scales = carry_scales(deltas, baselines, previous_deltas, records, touch_threshold)
     deltas = list(deltas)
     baselines = list(baselines)
     for group, links in records.items():
@@ -683,6 +688,7 @@ class Chip:
         self.seed_links = [[True] * LINKS for _ in range(GROUPS)]
         self.carry_groups = set()
         self.carry_records = {}
+        self.kept_scales = None
         self.seed_noise = True
         self.tracker.clear()
 
@@ -719,6 +725,7 @@ class Chip:
     def _hop(self, frequency):
         self.drive_frequency = frequency
         self.carry_groups = set(range(GROUPS))
+        self.kept_scales = None
         self.perf["hops"] += 1
 
     # slot issue and readout
@@ -910,12 +917,17 @@ class Chip:
             result.frame_reject |= 1 << group
 
         # carry pass
+        # Groups left over from the hop frame are carried with the scales of
+        # the first pass, because their own sums may hold only a few nodes.
         threshold = registers.threshold()
         if self.carry_records:
             result.carried = self.carry_records
             self.carry_groups -= set(self.carry_records)
+            if self.kept_scales is None:
+                self.kept_scales = carry_scales(self.deltas, self.baselines, self.previous_deltas,
+                                                self.carry_records, threshold)
             self.deltas, self.baselines = carry_pass(self.deltas, self.baselines, self.previous_deltas,
-                                                     self.carry_records, threshold)
+                                                     self.carry_records, threshold, self.kept_scales)
             self.carry_records = {}
 
         # image engine and reports
