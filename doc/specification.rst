@@ -136,7 +136,7 @@ the rejected words of the delta frame, and a slot that will be scanned again nee
 a hop holds raw values in the delta frame and has no accept pass. Once its frame is complete, the carry pass
 visits the 36 word columns in turn. For each column it reads every carried group's raw word, previous delta
 and baseline, sums raw and baseline per channel, divides to get the four channels' scales, and then reads
-and writes each carried group's word again (79 cycles a column, 2,844 in all). The first pass after a hop
+and writes each carried group's word again (80 cycles a column, 2,880 in all). The first pass after a hop
 keeps the 144 scales in the spare baseline words 360 to 395, and a later pass for the same hop reads them
 there instead of dividing.
 

@@ -64,7 +64,7 @@ module tsc_base #(
     localparam logic [8:0] READOUT_LAST = 9'd289;
     localparam logic [8:0] ACCEPT_LAST  = 9'd74;
     localparam logic [8:0] REJECT_LAST  = 9'd35;
-    localparam logic [8:0] CARRY_LAST   = 9'd78;
+    localparam logic [8:0] CARRY_LAST   = 9'd79;
     localparam logic [8:0] SCALE_WORDS  = 9'd360;
 
     state_t     state;
@@ -405,12 +405,12 @@ module tsc_base #(
     // value. The first pass after a hop keeps its scales in the spare words
     // 360 to 395 of the baseline macro, and a later pass for the same hop
     // (groups rejected in the hop frame) takes them from there instead of
-    // from its own few groups. Each word column of the matrix takes 79 steps:
+    // from its own few groups. Each word column of the matrix takes 80 steps:
     //   0 to 23   read each group's raw, previous delta and baseline, and sum
     //   24 to 34  divide, one quotient bit per step, or read the kept scales
     //   35        keep the scales
-    //   35 to 78  read each group's word again, four steps apart, multiply in
-    //             two halves, add them, compare, and write it, a step each
+    //   36 to 79  read each group's word again, four steps apart, then
+    //             multiply in two halves, add, compare and write, a step each
     logic [3:0]  sum_group;
     logic [3:0]  apply_group;
     logic        sum_fetch;
@@ -422,7 +422,10 @@ module tsc_base #(
     logic        apply_compute;
     logic        apply_hold;
     logic        apply_scale;
+    logic        apply_judge;
     logic [15:0] apply_scaled [4];
+    logic [15:0] apply_excess [4];
+    logic [3:0]  apply_touched;
     logic [20:0] product_high [4];
     logic [20:0] product_low [4];
     logic [63:0] apply_raw;
@@ -461,17 +464,18 @@ module tsc_base #(
     assign scale_load        = (state == CARRY) && (step == 9'd26) && reuse;
     assign scale_store       = (state == CARRY) && (step == 9'd35) && !reuse;
     assign divide_step       = (state == CARRY) && (step >= 9'd25) && (step < 9'd35);
-    assign apply_frame_fetch = (state == CARRY) && (step >= 9'd35) && (step < 9'd75) && (step[1:0] == 2'd3);
+    assign apply_frame_fetch = (state == CARRY) && (step >= 9'd36) && (step < 9'd76) && (step[1:0] == 2'd0);
     assign apply_fetch       = (state == CARRY) && (step >= 9'd37) && (step < 9'd77) && (step[1:0] == 2'd1);
     assign apply_hold        = (state == CARRY) && (step >= 9'd39) && (step < 9'd79) && (step[1:0] == 2'd3);
     assign apply_scale       = (state == CARRY) && (step >= 9'd40) && (step < 9'd80) && (step[1:0] == 2'd0);
-    assign apply_compute     = (state == CARRY) && (step >= 9'd41) && (step < 9'd81) && (step[1:0] == 2'd1);
-    assign carry_store       = (state == CARRY) && (step >= 9'd42) && (step[1:0] == 2'd2);
+    assign apply_judge       = (state == CARRY) && (step >= 9'd41) && (step < 9'd81) && (step[1:0] == 2'd1);
+    assign apply_compute     = (state == CARRY) && (step >= 9'd42) && (step < 9'd82) && (step[1:0] == 2'd2);
+    assign carry_store       = (state == CARRY) && (step >= 9'd43) && (step[1:0] == 2'd3);
 
     assign sum_group   = 4'((step - 9'd5) >> 1);
-    assign apply_group = 4'((step - 9'd41) >> 2);
+    assign apply_group = 4'((step - 9'd42) >> 2);
     assign fetch_group = sum_fetch ? 4'((step - 9'd3) >> 1) : 4'((step - 9'd37) >> 2);
-    assign frame_group = sum_frame_fetch ? 4'(step >> 1) : 4'((step - 9'd35) >> 2);
+    assign frame_group = sum_frame_fetch ? 4'(step >> 1) : 4'((step - 9'd36) >> 2);
     assign carry_fetch = (sum_fetch || apply_fetch) && carried(fetch_group, carry_word);
     assign carry_fetch_address = group_base(fetch_group) + 9'(carry_word);
 
@@ -501,7 +505,7 @@ module tsc_base #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             apply_raw <= '0;
-        end else if (apply_hold) begin
+        end else if (apply_scale) begin
             apply_raw <= frame_read_data;
         end
     end
@@ -576,19 +580,24 @@ module tsc_base #(
             end
         end
 
-        always_comb begin
-            logic [15:0]        node_raw;
-            logic signed [17:0] excess;
-            node_raw = apply_raw[16*q +: 16];
-            excess   = $signed({2'b00, node_raw}) - $signed({2'b00, apply_scaled[q]});
-            if (excess > 18'(threshold)) begin
-                carry_base[16*q +: 16]  = apply_scaled[q];
-                carry_delta[16*q +: 16] = (excess > 18'sd32767) ? 16'h7FFF : excess[15:0];
-            end else begin
-                carry_base[16*q +: 16]  = node_raw;
-                carry_delta[16*q +: 16] = '0;
+        logic signed [17:0] excess;
+
+        assign excess = $signed({2'b00, apply_raw[16*q +: 16]}) - $signed({2'b00, apply_scaled[q]});
+
+        // The compare is registered, because result_base is clocked early
+        // for the baseline macro's input hold.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                apply_excess[q]  <= '0;
+                apply_touched[q] <= 1'b0;
+            end else if (apply_judge) begin
+                apply_excess[q]  <= (excess > 18'sd32767) ? 16'h7FFF : excess[15:0];
+                apply_touched[q] <= excess > 18'(threshold);
             end
         end
+
+        assign carry_base[16*q +: 16]  = apply_touched[q] ? apply_scaled[q] : apply_raw[16*q +: 16];
+        assign carry_delta[16*q +: 16] = apply_touched[q] ? apply_excess[q] : 16'd0;
     end
 
     // ------------------------------------------------------------------------
