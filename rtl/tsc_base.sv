@@ -402,7 +402,8 @@ module tsc_base #(
     // previous frame, takes scale = 256 x raw / baseline, and scales each old
     // baseline by it. A node more than the threshold above its scaled
     // baseline keeps it as a touch, every other node restarts from its raw
-    // value. The first pass after a hop keeps its scales in the spare words
+    // value. A channel whose raw values grew fourfold or more (scale 1023) is
+    // seeded instead, because its old baselines are too small to scale. The first pass after a hop keeps its scales in the spare words
     // 360 to 395 of the baseline macro, and a later pass for the same hop
     // (groups rejected in the hop frame) takes them from there instead of
     // from its own few groups. Each word column of the matrix takes 80 steps:
@@ -592,7 +593,7 @@ module tsc_base #(
                 apply_touched[q] <= 1'b0;
             end else if (apply_judge) begin
                 apply_excess[q]  <= (excess > 18'sd32767) ? 16'h7FFF : excess[15:0];
-                apply_touched[q] <= excess > 18'(threshold);
+                apply_touched[q] <= (excess > 18'(threshold)) && (scale[q] != 10'd1023);
             end
         end
 
