@@ -348,10 +348,14 @@ module firefinch_tb;
   int     slot_bad [RING];
   int     slot_suspect [RING];
   int     slot_seen [RING][4];
+  int     slot_links [RING];
   longint slot_last_cycle [RING];
   longint acc_i [RING][MAX_FREQ][CHANNELS];
   longint acc_q [RING][MAX_FREQ][CHANNELS];
   longint samples_sent = 0;
+  longint slot_fall_cycle = 0;
+  bit     slot_back_to_back = 0;
+  int     reset_at_rise = 0;
 
   // interference plan
   int     hum_listen = -1;
@@ -366,6 +370,7 @@ module firefinch_tb;
   always @(posedge drv_slot) begin
     int r;
     slot_count++;
+    slot_back_to_back = (cycle - slot_fall_cycle < 16);
     r = slot_count % RING;
     slot_group[r] = drv_grp;
     slot_freq[r] = drv_freq;
@@ -375,6 +380,11 @@ module firefinch_tb;
       fail($sformatf("slot %0d of the frame began after only %0d pnl_hsync pulses", slot_count - sync_first + 1,
                      hsync_count));
     slot_doze_group[r] = (cfg_doze_group > 9) ? 9 : cfg_doze_group;
+
+    // A slot that follows back to back was issued early in the one before,
+    // so its links in reset are taken from that slot's start.
+    slot_links[r] = cfg_link_enable & ~(slot_back_to_back ? reset_at_rise : cfg_link_reset) & 'hF;
+    reset_at_rise = cfg_link_reset;
     slot_bad[r] = 0;
     slot_suspect[r] = 0;
     slot_last_cycle[r] = 0;
@@ -410,6 +420,9 @@ module firefinch_tb;
         suspect_rises--;
     end
   end
+
+  always @(negedge drv_slot)
+    slot_fall_cycle = cycle;
 
   // panel sync, a short pnl_hsync pulse every 13 us while enabled
   bit     hsync_run = 0;
@@ -693,11 +706,14 @@ module firefinch_tb;
   int      delta_now [NODES];
   int      delta_prev [NODES];
   bit      prev_valid;
-  bit      seed_pending [GROUPS];
+  bit      seed_link [GROUPS][4];
+  bit      carry_pending [GROUPS];
+  int      model_links;
   int      noise_avg [CHANNELS][MAX_FREQ];
   bit      noise_seed;
   int      drive_freq;
   int      forced_freq;
+  int      forced_after;
   bit      model_loose;
   bit      abandon_allowed;
 
@@ -729,6 +745,7 @@ module firefinch_tb;
   int      model_credit = 0;
   int      reports_popped = 0;
   int      reports_compared = 0;
+  int      events_read [4] = '{0, 0, 0, 0};
 
   // results
   int      frames_done;
@@ -754,8 +771,11 @@ module firefinch_tb;
 
   // rst_n, core reset and BIST all seed every group and the noise averages
   function automatic void model_seed_all(bit clear_fifo);
-    for (int g = 0; g < GROUPS; g++)
-      seed_pending[g] = 1;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int l = 0; l < 4; l++)
+        seed_link[g][l] = 1;
+      carry_pending[g] = 0;
+    end
     noise_seed = 1;
     prev_valid = 0;
     frame_open = 0;
@@ -765,6 +785,18 @@ module firefinch_tb;
       popped_q.delete();
       model_fifo = 0;
     end
+  endfunction
+
+  // STATUS bit 2
+  function automatic bit model_seeding();
+    int links = channel_links();
+    bit pending = noise_seed;
+    for (int g = 0; g < GROUPS; g++) begin
+      pending |= carry_pending[g];
+      for (int l = 0; l < 4; l++)
+        pending |= seed_link[g][l] && ((links >> l) & 1);
+    end
+    return pending;
   endfunction
 
   function automatic void model_init();
@@ -897,6 +929,7 @@ module firefinch_tb;
         lp_work[c][f] = log_power(acc_i[r][f][c], acc_q[r][f][c]);
       raw_work[c] = raw_value(acc_i[r][f_drive][c], acc_q[r][f_drive][c]);
     end
+    model_links = slot_links[r] & channel_links();
 
     if (slot_mode[r] == 2)
       model_doze(id);
@@ -909,7 +942,7 @@ module firefinch_tb;
   endfunction
 
   function automatic void noise_update(int skip);
-    int links = channel_links();
+    int links = model_links;
     for (int c = 0; c < CHANNELS; c++) begin
       if (((links >> (c / 36)) & 1) == 0)
         continue;
@@ -929,7 +962,7 @@ module firefinch_tb;
     bit valid = ((slot_bad[r] & 'hF) == 0);
     int sums [MAX_FREQ];
     int chosen;
-    int links = channel_links();
+    int links = model_links;
 
     if (frame_open)
       frame_close();
@@ -943,12 +976,12 @@ module firefinch_tb;
       group_final[g] = 0;
     end
 
-    if (forced_freq >= 0) begin
+    if (forced_freq >= 0 && id > forced_after) begin
       drive_freq = forced_freq;
       forced_freq = -1;
       model_hops++;
       for (int g = 0; g < GROUPS; g++)
-        seed_pending[g] = 1;
+        carry_pending[g] = 1;
     end
 
     if (!valid || slot_suspect[r] != 0)
@@ -973,7 +1006,7 @@ module firefinch_tb;
       drive_freq = chosen;
       model_hops++;
       for (int g = 0; g < GROUPS; g++)
-        seed_pending[g] = 1;
+        carry_pending[g] = 1;
     end
   endfunction
 
@@ -982,7 +1015,7 @@ module firefinch_tb;
     int g = slot_group[r];
     bit valid = ((slot_bad[r] & 'hF) == 0);
     bit noisy = 0;
-    int links = channel_links();
+    int links = model_links;
 
     if (!frame_open) begin
       if (!abandon_allowed && !model_loose)
@@ -1091,20 +1124,50 @@ module firefinch_tb;
     frame_open = 0;
   endfunction
 
-  function automatic void group_accept(int g);
-    int th = threshold();
+  // Seeding is per link, and a group marked to carry after a hop scales its
+  // old baselines by the change of its nodes untouched in the previous frame.
+  function automatic void group_accept(int g, bit doze);
+    int     th = threshold();
+    int     links = attempt_links[g];
+    bit     carry = carry_pending[g];
+    longint raw_sum = 0;
+    longint base_sum = 0;
+    int     scale = 256;
+
+    // carry scale
+    if (carry && !doze) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        int n = CHANNELS * g + c;
+        int l = c / 36;
+        if (((links >> l) & 1) == 0 || seed_link[g][l] || (prev_valid && delta_prev[n] > th))
+          continue;
+        raw_sum += attempt_raw[g][c];
+        base_sum += base_line[n];
+      end
+      if (base_sum != 0)
+        scale = (256 * raw_sum / base_sum > 1023) ? 1023 : int'(256 * raw_sum / base_sum);
+      if (trace)
+        $display("TRACE %0.1f ns: model carries group %0d, scale %0d/256", $realtime, g, scale);
+    end
+
     for (int c = 0; c < CHANNELS; c++) begin
       int n = CHANNELS * g + c;
+      int l = c / 36;
       int raw = attempt_raw[g][c];
-      if (((attempt_links[g] >> (c / 36)) & 1) == 0) begin
+      if (((links >> l) & 1) == 0) begin
         delta_now[n] = 0;
-      end else if (seed_pending[g]) begin
-        if (prev_valid && delta_prev[n] > th) begin
-          delta_now[n] = delta_prev[n];
-          base_line[n] = saturate(raw - delta_prev[n], 0, 65535);
+      end else if (seed_link[g][l] || (carry && doze)) begin
+        delta_now[n] = 0;
+        base_line[n] = raw;
+      end else if (carry) begin
+        int level = saturate(base_line[n] + saturate(raw - base_line[n], -32768, 32767), 0, 65535);
+        int carried = saturate(base_line[n] * scale / 256, 0, 65535);
+        if (level - carried > th) begin
+          delta_now[n] = saturate(level - carried, 0, 32767);
+          base_line[n] = carried;
         end else begin
           delta_now[n] = 0;
-          base_line[n] = raw;
+          base_line[n] = level;
         end
       end else begin
         delta_now[n] = saturate(raw - base_line[n], -32768, 32767);
@@ -1112,20 +1175,20 @@ module firefinch_tb;
           base_line[n] = saturate(base_line[n] + (delta_now[n] >>> cfg_base_shift), 0, 65535);
       end
     end
-    seed_pending[g] = 0;
+    for (int l = 0; l < 4; l++)
+      if (((links >> l) & 1) != 0)
+        seed_link[g][l] = 0;
+    carry_pending[g] = 0;
   endfunction
 
   function automatic void group_reject(int g);
-    int th = threshold();
     for (int c = 0; c < CHANNELS; c++) begin
       int n = CHANNELS * g + c;
-      int raw = attempt_raw[g][c];
-      if (attempt_noisy[g] || ((attempt_bad[g] >> (c / 36)) & 1) != 0 || ((attempt_links[g] >> (c / 36)) & 1) == 0)
+      int l = c / 36;
+      if (attempt_noisy[g] || ((attempt_bad[g] >> l) & 1) != 0 || ((attempt_links[g] >> l) & 1) == 0 || seed_link[g][l])
         delta_now[n] = 0;
-      else if (seed_pending[g])
-        delta_now[n] = (prev_valid && delta_prev[n] > th) ? delta_prev[n] : 0;
       else
-        delta_now[n] = saturate(raw - base_line[n], -32768, 32767);
+        delta_now[n] = saturate(attempt_raw[g][c] - base_line[n], -32768, 32767);
     end
   endfunction
 
@@ -1133,7 +1196,7 @@ module firefinch_tb;
     model_reject = 0;
     for (int g = 0; g < GROUPS; g++) begin
       if (attempt_good[g] || attempt_suspect[g]) begin
-        group_accept(g);
+        group_accept(g, 0);
       end else begin
         group_reject(g);
         model_reject |= 1 << g;
@@ -1161,14 +1224,14 @@ module firefinch_tb;
     if (g != expected_group)
       fail($sformatf("doze slot of group %0d, expected %0d", g, expected_group));
     doze_slots++;
+    model_reject = (slot_bad[r] != 0) ? 1 << g : 0;
     if (slot_bad[r] != 0)
       return;
     for (int c = 0; c < CHANNELS; c++)
       attempt_raw[g][c] = raw_work[c];
-    attempt_links[g] = channel_links();
-    prev_valid = 0;
-    group_accept(g);
-    for (int c = 0; c < CHANNELS; c++) begin
+    attempt_links[g] = model_links;
+    group_accept(g, 1);
+    for (int c = CHANNELS - 1; c >= 0; c--) begin
       int n = CHANNELS * g + c;
       if (delta_now[n] > th) begin
         doze_node_expected = n;
@@ -1402,10 +1465,15 @@ module firefinch_tb;
       REG_LINK_CTRL: begin
         cfg_link_enable = value & 15;
         cfg_link_reset = (value >> 4) & 15;
+        for (int l = 0; l < 4; l++)
+          if (((channel_links() >> l) & 1) == 0)
+            for (int g = 0; g < GROUPS; g++)
+              seed_link[g][l] = 1;
       end
       REG_DRV_FREQ: begin
         cfg_drv_freq = saturate(value & 15, 0, num_freq - 1);
         forced_freq = cfg_drv_freq;
+        forced_after = slot_count;
       end
       REG_DOZE_GROUP:          cfg_doze_group = value & 15;
       REG_TOUCH_THRESHOLD:     cfg_touch_threshold = (cfg_touch_threshold & 'hFF00) | value;
@@ -1522,6 +1590,7 @@ module firefinch_tb;
     if (trace)
       $display("TRACE %0.1f ns: report read, %s", $realtime, report_text(report));
     popped_q.push_back(report);
+    events_read[report.event_code]++;
     model_fifo--;
     reports_match();
   endfunction
@@ -1620,9 +1689,13 @@ module firefinch_tb;
     end while (((status & 'h0B) != 0 || drv_slot || slot_processed < slot_count) && count < 200);
     if (count >= 200)
       fail($sformatf("chip not idle after stop, STATUS %02h", status));
+    if (frame_open)
+      frame_close();
   endtask
 
   task automatic chip_reset();
+    for (int e = 0; e < 4; e++)
+      events_read[e] = 0;
     rst_n = 1'b0;
     spi_cs_n = 1'b1;
     drive_exempt = 1;
@@ -2411,6 +2484,7 @@ module firefinch_tb;
                     value >> 4, drive_freq, chosen));
     check(hops_measured == 2, $sformatf("%0d hops measured at the pads, expected 2", hops_measured));
     stop_and_idle();
+    drain_reports();
     read_perf(perf);
     check(perf[6] == model_hops, $sformatf("PERF_HOPS %0d, expected %0d", perf[6], model_hops));
   endtask
@@ -2421,37 +2495,72 @@ module firefinch_tb;
 
   task automatic test_rescan();
     longint perf [8];
+    int reports;
     chip_reset();
     configure();
     write8(REG_NOISE_SHIFT, 4);
     hum_listen = 1;
     burst_group = 5;
     burst_frame = 2;
-    dc_listen = 3;
     start_scan();
 
-    // frame 2: the burst makes group 5 noisy
+    // frame 2: the burst makes group 5 noisy, and finger 0 lands
     wait_listen(2);
     finger_set(0, 14.4, 7.3, 1400.0);
     wait_cycles(700);
     write8(REG_NOISE_THRESHOLD, 16);
     wait_frame(1);
 
-    // frame 3 hops while the finger rests
+    // Frames 3 and 5 hop, forced by DRV_FREQ, between frequencies whose raw
+    // values agree on every node, so the untouched nodes change by a common
+    // factor. Finger 1 lands in frame 3, finger 0 rests through frame 3's hop
+    // and lifts in frame 5's.
+    write8(REG_DRV_FREQ, 2);
+    fork
+      begin
+        wait_listen(3);
+        finger_set(1, 31.6, 19.4, 1300.0);
+      end
+    join_none
     wait_listen(3);
     wait_cycles(700);
-    write_bytes(REG_NOISE_SHIFT, '{8'h00, 8'hFF});
+    write8(REG_NOISE_THRESHOLD, 'hFF);
     wait_frame(1);
     check(model_rescans == 1, $sformatf("model rescanned %0d slots in frame 2, expected only group 5", model_rescans));
     read_perf(perf);
     check(perf[5] == model_rescans, $sformatf("PERF_RESCANS %0d, expected %0d", perf[5], model_rescans));
+    check(events_read[EVENT_DOWN] == 1 && reports_compared == 1, "finger 0 not reported down in frame 2");
+
+    // landing and resting through the hop
     wait_frame(1);
-    check(model_hops == 1, "the model expected no hop in frame 3");
+    check(model_hops == 1 && drive_freq == 2, "frame 3 did not hop to frequency 2");
+    check(events_read[EVENT_DOWN] == 2 && events_read[EVENT_MOVE] == 1,
+          $sformatf("hop frame: %0d down and %0d move reports in all, expected 2 and 1", events_read[EVENT_DOWN],
+                    events_read[EVENT_MOVE]));
+    write8(REG_DRV_FREQ, 1);
+    fork
+      begin
+        wait_listen(5);
+        finger_lift(0);
+      end
+    join_none
     wait_frame(1);
+    check(events_read[EVENT_MOVE] == 3, "fingers 0 and 1 not both reported in the frame after the hop");
+
+    // lifting in the hop frame
+    wait_frame(1);
+    check(model_hops == 2 && drive_freq == 1, "frame 5 did not hop to frequency 1");
+    check(events_read[EVENT_UP] == 1 && events_read[EVENT_MOVE] == 4,
+          $sformatf("hop frame with finger 0 lifted: %0d up and %0d move reports in all, expected 1 and 4",
+                    events_read[EVENT_UP], events_read[EVENT_MOVE]));
+    reports = reports_compared;
+    wait_frame(1);
+    check(reports_compared == reports + 1 && events_read[EVENT_MOVE] == 5 && events_read[EVENT_DOWN] == 2,
+          $sformatf("%0d reports in the frame after finger 0 lifted, expected one move", reports_compared - reports));
     read_perf(perf);
-    check(perf[6] == 1, $sformatf("PERF_HOPS %0d, expected 1", perf[6]));
-    check(reports_compared == 3, $sformatf("%0d reports compared, expected 3 for one resting finger", reports_compared));
+    check(perf[6] == 2, $sformatf("PERF_HOPS %0d, expected 2", perf[6]));
     stop_and_idle();
+    drain_reports();
   endtask
 
   // ==========================================================================
