@@ -353,6 +353,7 @@ module firefinch_tb;
   longint acc_i [RING][MAX_FREQ][CHANNELS];
   longint acc_q [RING][MAX_FREQ][CHANNELS];
   longint samples_sent = 0;
+  longint slot_rise_cycle = 0;
   longint slot_fall_cycle = 0;
   bit     slot_back_to_back = 0;
   int     reset_at_rise = 0;
@@ -371,6 +372,7 @@ module firefinch_tb;
     int r;
     slot_count++;
     slot_back_to_back = (cycle - slot_fall_cycle < 16);
+    slot_rise_cycle = cycle;
     r = slot_count % RING;
     slot_group[r] = drv_grp;
     slot_freq[r] = drv_freq;
@@ -1911,6 +1913,109 @@ module firefinch_tb;
     sync_first = 0;
     stop_and_idle();
     drain_reports();
+
+    // pnl_hsync close to the end of a drive window
+    sync_sweep(2, '{12, 13, 14, 15, 16}, '{20, 21, 22, 23, 24}, 0);
+    sync_sweep(3, '{13, 15}, '{20, 22, 24}, 1);
+    sync_sweep(8, '{14}, '{21}, 0);
+  endtask
+
+  task automatic hsync_pulse();
+    pnl_hsync = 1'b1;
+    hsync_count++;
+    if (trace)
+      $display("TRACE %0.1f ns: pnl_hsync %0d", $realtime, hsync_count);
+    repeat (3)
+      @(posedge clk);
+    pnl_hsync = 1'b0;
+  endtask
+
+  task automatic sync_frame_start();
+    hsync_pulse();
+    wait_cycles(20);
+    pnl_vsync = 1'b1;
+    wait_cycles(3);
+    pnl_vsync = 1'b0;
+    wait_group(15);
+    wait_group(0);
+    @(posedge clk);
+  endtask
+
+  // Sync mode at N = sets, one pnl_hsync for each drive slot after the
+  // first, lead clk cycles before the running slot's drive window ends (its
+  // drv_slot rise plus N x 576). A slot that started after a gap ends its
+  // drive window at its last mid-set, one that followed back to back 8 cycles
+  // after it, so the leads of each kind are given apart. Lead 4 makes a gap
+  // and lead 30 a back-to-back start, to reach the kind that is wanted next.
+  task automatic sync_sweep(input int sets, input int after_gap [$], input int back_to_back [$],
+                            input bit back_to_back_first);
+    int rises;
+    int waited;
+    int lead;
+    bit stalled = 0;
+    write8(REG_SLOT_SETS, sets);
+    write8(REG_CTRL, 'h05);
+    abandon_allowed = 0;
+    sync_frame_start();
+    while ((after_gap.size() > 0 || back_to_back.size() > 0) && !stalled) begin
+      bit chained = slot_back_to_back;
+      bit placed = 1;
+      string start = chained ? "back-to-back" : "first";
+      if (chained && back_to_back.size() > 0 && (back_to_back_first || after_gap.size() == 0)) begin
+        lead = back_to_back.pop_front();
+      end else if (!chained && after_gap.size() > 0 && (!back_to_back_first || back_to_back.size() == 0)) begin
+        lead = after_gap.pop_front();
+      end else begin
+        lead = chained ? 4 : 30;
+        placed = 0;
+      end
+      rises = slot_count;
+      while (cycle < slot_rise_cycle + sets * 576 - lead)
+        @(posedge clk);
+      check(slot_count == rises, $sformatf("a slot rose before its pnl_hsync, N %0d", sets));
+      hsync_pulse();
+      waited = 0;
+      while (slot_count == rises && waited < 2 * 576 + lead) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (slot_count == rises) begin
+        hsync_pulse();
+        waited = 0;
+        while (slot_count == rises && waited < 3 * 576) begin
+          @(posedge clk);
+          waited++;
+        end
+      end
+      if (slot_count == rises) begin
+        fail($sformatf("sync mode stalled after group %0d at N %0d, pnl_hsync %0d cycles before the end of its %s drive window",
+                       slot_group[rises % RING], sets, lead, start));
+        stalled = 1;
+      end else if (placed || trace) begin
+        note($sformatf("sync N %0d, lead %0d in a %s slot: next slot %0d cycles after pnl_hsync", sets, lead, start,
+                       waited));
+      end
+      @(posedge clk);
+      if (!stalled && slot_group[slot_count % RING] == GROUPS - 1) begin
+        wait_frame(1);
+        if (after_gap.size() > 0 || back_to_back.size() > 0)
+          sync_frame_start();
+      end
+    end
+
+    // a stalled driver control needs a core reset
+    if (stalled) begin
+      drive_exempt = 1;
+      abandon_allowed = 1;
+      write8(REG_CTRL, 'h10);
+      void_slots_in_flight();
+      model_seed_all(1);
+      drive_freq = 0;
+      wait_cycles(200);
+      drive_exempt = 0;
+    end
+    stop_and_idle();
+    drain_reports();
   endtask
 
   // ==========================================================================
@@ -2768,7 +2873,7 @@ module firefinch_tb;
     #1;
     case (test_name)
       "workload": limit_us = 1200.0;
-      "idle":     limit_us = 900.0;
+      "idle":     limit_us = 2500.0;
       "doze":     limit_us = 600.0;
       "bist":     limit_us = 2500.0;
       "spi":      limit_us = 900.0;
