@@ -73,6 +73,7 @@ module firefinch_tb;
   localparam int HUM   = 1;
   localparam int DC    = 2;
   localparam int BURST = 3;
+  localparam int TONE  = 4;
 
   // link error plans
   localparam int GLITCH  = 1;
@@ -365,6 +366,9 @@ module firefinch_tb;
   int     listen_slots [$];
   int     burst_group = -1;
   int     burst_frame = -1;
+  int     tone_frame = -1;
+  int     tone_freq = 4;
+  real    tone_amplitude = 5000.0;
   int     suspect_rises = 0;
   bit     link_reset_window = 0;
 
@@ -411,6 +415,8 @@ module firefinch_tb;
     end else if (drv_grp == burst_group && listen_count == burst_frame) begin
       slot_interference[r] = BURST;
       burst_group = -1;
+    end else if (listen_count == tone_frame) begin
+      slot_interference[r] = TONE;
     end
     if (valid_next && drv_grp < GROUPS) begin
       valid_groups |= 1 << drv_grp;
@@ -483,6 +489,7 @@ module firefinch_tb;
         HUM:   x += amplitude[c] * $cos(angle);
         DC:    x += (c % 2 == 1) ? dc_amplitude : -dc_amplitude;
         BURST: x += (c % 2 == 1) ? 2.0 * dc_amplitude : -2.0 * dc_amplitude;
+        TONE:  x += tone_amplitude * $cos(2.0 * PI * real'(cfg_inc[tone_freq]) * real'(k) / 65536.0);
         default: ;
       endcase
     end
@@ -711,6 +718,7 @@ module firefinch_tb;
   bit      seed_link [GROUPS][4];
   bit      carry_pending [GROUPS];
   int      model_links;
+  bit      last_judged_noisy;
   int      noise_avg [CHANNELS][MAX_FREQ];
   bit      noise_seed;
   int      drive_freq;
@@ -1063,6 +1071,7 @@ module firefinch_tb;
           count++;
       end
       noisy = (count > cfg_noisy_count);
+      last_judged_noisy = noisy;
       if (trace) begin
         int histogram [8];
         for (int k = 0; k < 8; k++)
@@ -2056,6 +2065,34 @@ module firefinch_tb;
     touch[node] = 0.0;
     stop_and_idle();
     check(doze_slots >= 6, $sformatf("only %0d doze slots", doze_slots));
+
+    // A scan frame whose slots carry a tone at a frequency that doze leaves
+    // off is stopped in group 5, so the last slot judged before doze is noisy.
+    chip_reset();
+    configure();
+    write8(REG_DOZE_GROUP, 4);
+    write8(REG_NOISE_SHIFT, 7);
+    tone_frame = listen_count + 2;
+    start_scan();
+    wait_frame(1);
+    wait_listen(tone_frame);
+    write8(REG_NOISE_THRESHOLD, 'h20);
+    wait_group(5);
+    stop_and_idle();
+    tone_frame = -1;
+    check(last_judged_noisy, "the last scan slot before doze was not noisy");
+
+    // doze after it accepts its slot, and a finger on the group wakes it
+    write8(REG_IRQ_STATUS, 'hFF);
+    write8(REG_IRQ_MASK, IRQ_DOZE);
+    finger_set(0, 20.4, 13.2, 1400.0);
+    write8(REG_CTRL, 2);
+    wait_irq(12000, "doze_touch after a noisy scan slot");
+    expect16(REG_FRAME_REJECT, 0, "FRAME_REJECT in doze after a noisy scan slot");
+    read16(REG_DOZE_NODE, value);
+    check(value == doze_node_expected && doze_node_expected >= CHANNELS * 4 && doze_node_expected < CHANNELS * 5,
+          $sformatf("DOZE_NODE %0d, model %0d", value, doze_node_expected));
+    stop_and_idle();
   endtask
 
   // ==========================================================================
@@ -2874,7 +2911,7 @@ module firefinch_tb;
     case (test_name)
       "workload": limit_us = 1200.0;
       "idle":     limit_us = 2500.0;
-      "doze":     limit_us = 600.0;
+      "doze":     limit_us = 1000.0;
       "bist":     limit_us = 2500.0;
       "spi":      limit_us = 900.0;
       "resets":   limit_us = 2500.0;
