@@ -43,7 +43,7 @@
     "data": [],
     "seconds": 13,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=idle", "+test=doze", "+test=bist", "+test=spi", "+test=resets", "+test=linkerr", "+test=hop", "+test=rescan", "+test=touch10"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=doze", "+test=bist", "+test=spi", "+test=resets", "+test=linkerr", "+test=hop", "+test=rescan", "+test=touch10", "+test=links"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tsc_model.py",

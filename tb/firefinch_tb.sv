@@ -2566,6 +2566,81 @@ module firefinch_tb;
   endtask
 
   // ==========================================================================
+  // Run: links
+  // ==========================================================================
+
+  task automatic expect_seeding(input string what);
+    int value;
+    read8(REG_STATUS, value);
+    check(((value >> 2) & 1) == model_seeding(), $sformatf("STATUS %02h %s, seeding pending expected %0d", value, what,
+                                                           model_seeding()));
+  endtask
+
+  task automatic test_links();
+    longint perf [8];
+    int listens;
+
+    // link 2 disabled from rst_n while every group is seeded, then enabled
+    chip_reset();
+    configure();
+    write8(REG_LINK_CTRL, 'h0B);
+    start_scan();
+    wait_frame(1);
+    expect_seeding("after a frame with link 2 disabled");
+    stop_and_idle();
+    write8(REG_LINK_CTRL, 'h0F);
+    expect_seeding("with link 2 enabled again");
+    check(model_seeding(), "model: link 2 not marked for seeding");
+    start_scan();
+    wait_frame(1);
+    expect_seeding("after the frame that seeds link 2");
+    wait_frame(1);
+    check(reports_compared == 0 && events_read[EVENT_DOWN] == 0,
+          $sformatf("%0d touches reported with no finger after link 2 was enabled", events_read[EVENT_DOWN]));
+    stop_and_idle();
+    drain_reports();
+
+    // Link 1 held in reset from rst_n counts as disabled: every slot is
+    // valid, and finger 0 is seen on links 0 and 2 alone. Once released,
+    // link 1 is seeded, and its baselines from power-up show nothing.
+    chip_reset();
+    configure();
+    write8(REG_RESCAN_LIMIT, 1);
+    write8(REG_LINK_CTRL, 'h2F);
+    listens = listen_count;
+    fork
+      begin
+        wait_listen(listens + 2);
+        finger_set(0, 35.4, 9.6, 1400.0);
+        finger_set(1, 30.4, 21.2, 1300.0);
+      end
+    join_none
+    start_scan();
+    wait_frame(1);
+    wait_frame(1);
+    read_perf(perf);
+    check(perf[5] == 0, $sformatf("PERF_RESCANS %0d with link 1 held in reset on clean links", perf[5]));
+    expect16(REG_FRAME_REJECT, 0, "FRAME_REJECT with link 1 held in reset");
+    check(events_read[EVENT_DOWN] == 2, $sformatf("%0d down reports with link 1 in reset, expected 2",
+                                                  events_read[EVENT_DOWN]));
+    expect_seeding("with link 1 in reset");
+    stop_and_idle();
+    finger_lift(0);
+    write8(REG_LINK_CTRL, 'h0F);
+    expect_seeding("with link 1 out of reset");
+    start_scan();
+    wait_frame(1);
+    wait_frame(1);
+    check(events_read[EVENT_DOWN] == 2 && events_read[EVENT_UP] == 1,
+          $sformatf("after link 1 left reset %0d down and %0d up reports in all, expected 2 and 1", events_read[EVENT_DOWN],
+                    events_read[EVENT_UP]));
+    read_perf(perf);
+    check(perf[5] == 0, $sformatf("PERF_RESCANS %0d after link 1 left reset", perf[5]));
+    stop_and_idle();
+    drain_reports();
+  endtask
+
+  // ==========================================================================
   // Run: hop
   // ==========================================================================
 
@@ -2919,6 +2994,7 @@ module firefinch_tb;
       "hop":      limit_us = 1200.0;
       "rescan":   limit_us = 1500.0;
       "touch10":  limit_us = 2200.0;
+      "links":    limit_us = 1500.0;
       default:    limit_us = 10.0;
     endcase
     fork
@@ -2928,7 +3004,8 @@ module firefinch_tb;
         finish_run();
       end
     join_none
-    if (!(test_name inside {"workload", "idle", "doze", "bist", "spi", "resets", "linkerr", "hop", "rescan", "touch10"})) begin
+    if (!(test_name inside {"workload", "idle", "doze", "bist", "spi", "resets", "linkerr", "hop", "rescan", "touch10",
+                            "links"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_run();
     end
@@ -3011,6 +3088,14 @@ module firefinch_tb;
     #2;
     if (test_name == "touch10") begin
       test_touch10();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "links") begin
+      test_links();
       finish_run();
     end
   end
