@@ -2468,6 +2468,55 @@ module firefinch_tb;
     check(perf[0] - samples_mark == samples_sent - sent_mark,
           $sformatf("PERF_SAMPLES grew by %0d after the link 0 reset in a readout, bench sent %0d samples in slots",
                     perf[0] - samples_mark, samples_sent - sent_mark));
+
+    // Link 0 resets in mid drive slot on clean links. Each lands just after
+    // the sets of links 1 to 3 begin, when the most of a set is still to come.
+    write8(REG_LINK_ERR, 'hFF);
+    write8(REG_IRQ_STATUS, 'hFF);
+    write8(REG_IRQ_MASK, IRQ_FRAME);
+    write8(REG_SLOT_SETS, 3);
+    start_scan();
+    link0_reset_in_slot(900, 700, 4);
+    link0_reset_in_slot(1480, 1400, 5);
+    link0_reset_in_slot(930, 1050, 5);
+    link0_reset_in_slot(1500, 900, 2);
+    read8(REG_IRQ_STATUS, value);
+    check((value & IRQ_LINK_ERROR) == 0, $sformatf("IRQ_STATUS %02h, link_error after link 0 resets on clean links", value));
+    stop_and_idle();
+    drain_reports();
+  endtask
+
+  // Delay and hold are clk cycles from the drive slot's drv_slot rise to the
+  // reset, and from there to its release, each write taking 200 of them. N
+  // changes while link 0 is in reset, when no slot can be issued.
+  task automatic link0_reset_in_slot(input int delay, input int hold, input int next_sets);
+    int value;
+    int sets = cfg_slot_sets;
+    longint perf [8];
+    longint earlier [8];
+    read_perf(earlier);
+    do
+      @(posedge drv_slot);
+    while (drv_grp == 15);
+    wait_cycles(delay - 200);
+    drive_exempt = 1;
+    abandon_allowed = 1;
+    write8(REG_LINK_CTRL, 'h1F);
+    void_slots_in_flight();
+    write8(REG_SLOT_SETS, next_sets);
+    wait_cycles(hold - 400);
+    write8(REG_LINK_CTRL, 'h0F);
+    drive_exempt = 0;
+    @(posedge drv_slot);
+    check(drv_grp == 15, $sformatf("first slot after a link 0 reset has drv_grp %0d", drv_grp));
+    abandon_allowed = 0;
+    wait_cycles(2000);
+    read8(REG_LINK_ERR, value);
+    read_perf(perf);
+    check(value == 0 && perf[7] == earlier[7] && perf[5] == earlier[5],
+          $sformatf("link 0 reset %0d cycles into a slot at N %0d, held %0d: LINK_ERR %02h, %0d samples dropped, %0d rescans",
+                    delay, sets, hold, value, perf[7] - earlier[7], perf[5] - earlier[5]));
+    write8(REG_LINK_ERR, 'hFF);
   endtask
 
   // ==========================================================================
@@ -2563,6 +2612,63 @@ module firefinch_tb;
     write8(REG_IRQ_STATUS, IRQ_LINK0_STOP);
     wait_cycles(20);
     check(host_irq === 1'b0, "host_irq high after link0_stop was cleared");
+    drive_exempt = 0;
+
+    // a stop while the slots in flight each lose one strobe on every link
+    stop_after_missing(2, 0);
+    stop_after_missing(6, 1);
+  endtask
+
+  // The strobe plans fire in group 1's slot, and the stop lands as it starts.
+  // Then two scan frames at N = 2, or BIST, must find every link clean.
+  task automatic stop_after_missing(input int sets, input bit bist);
+    int value;
+    longint perf [8];
+    longint dropped;
+    write8(REG_IRQ_MASK, IRQ_FRAME);
+    write8(REG_SLOT_SETS, sets);
+    for (int l = 0; l < 4; l++) begin
+      error_kind[l] = MISSING;
+      error_group[l] = 1;
+    end
+    start_scan();
+    wait_group(1);
+    stop_and_idle();
+    drain_reports();
+    wait_cycles(2000);
+    read8(REG_LINK_ERR, value);
+    check(value == 'h0F, $sformatf("LINK_ERR %02h after missing strobes on every link and a stop at N %0d, expected 0F",
+                                   value, sets));
+    read_perf(perf);
+    dropped = perf[7];
+    write8(REG_LINK_ERR, 'hFF);
+    write8(REG_IRQ_STATUS, 'hFF);
+
+    if (bist) begin
+      write8(REG_IRQ_MASK, IRQ_BIST);
+      write8(REG_BIST_CTRL, 1);
+      wait_irq(200000, "bist_done");
+      model_seed_all(0);
+      write8(REG_IRQ_STATUS, IRQ_BIST);
+      read_perf(perf);
+      check(perf[7] == dropped, $sformatf("PERF_DROPPED went from %0d to %0d in BIST after a stop at N %0d", dropped,
+                                          perf[7], sets));
+    end else begin
+      write8(REG_SLOT_SETS, 2);
+      start_scan();
+      wait_frame(1);
+      wait_frame(1);
+      stop_and_idle();
+      drain_reports();
+      read_perf(perf);
+      check(perf[7] == 0 && perf[5] == 0, $sformatf("PERF_DROPPED %0d and PERF_RESCANS %0d in two frames after a stop at N %0d",
+                                                   perf[7], perf[5], sets));
+    end
+    read8(REG_LINK_ERR, value);
+    check(value == 0, $sformatf("LINK_ERR %02h on clean links after a stop at N %0d", value, sets));
+    read8(REG_IRQ_STATUS, value);
+    check((value & IRQ_LINK_ERROR) == 0, $sformatf("IRQ_STATUS %02h, link_error on clean links after a stop at N %0d",
+                                                   value, sets));
   endtask
 
   // ==========================================================================
@@ -2989,8 +3095,8 @@ module firefinch_tb;
       "doze":     limit_us = 1000.0;
       "bist":     limit_us = 2500.0;
       "spi":      limit_us = 900.0;
-      "resets":   limit_us = 2500.0;
-      "linkerr":  limit_us = 2500.0;
+      "resets":   limit_us = 3500.0;
+      "linkerr":  limit_us = 3500.0;
       "hop":      limit_us = 1200.0;
       "rescan":   limit_us = 1500.0;
       "touch10":  limit_us = 2200.0;
