@@ -14,13 +14,20 @@ models the four drivers, which build each sample set from drv_slot, drv_grp and 
 and an SPI host at 10 MHz. The bench computes every expected value itself from what it sent, with the exact
 arithmetic of interface.rst sections 4.4 to 4.7 and 6.3, and compares every report, status register and
 counter that a run reads. The Python reference model (model/tsc_model.py) follows the same rules and was used
-to cross-check the bench's arithmetic. Checks that the signoff command makes (bench, coverage, mutants, gate
+to cross-check the bench's arithmetic.
+
+The bench's drive table gives every node the same raw value at frequencies 0 to 3 at N = 2, because their
+double-frequency terms cancel, while at frequencies 4 to 7 the raw value depends on the channel's phase. A hop
+between these two sets therefore changes the nodes of a group by different factors, and the baselines carried
+across it leave touches where the change exceeds TOUCH_THRESHOLD. The hop run's natural hops are of that kind
+and are compared exactly. The cases in which a finger must be reported right through a hop use forced hops
+within frequencies 0 to 3. Checks that the signoff command makes (bench, coverage, mutants, gate
 simulation, equivalence, timing, layout and decks) are run by that command alone.
 
 2. Runs
 =======
 
-The bench has ten runs, chosen by +test=NAME. They are given in the following table.
+The bench has eleven runs, chosen by +test=NAME. They are given in the following table.
 
 =========  ===================================================================================================
 Run        What it checks
@@ -31,9 +38,14 @@ workload   Full load: all links, eight frequencies, back-to-back N = 2 slots, im
            the second and fifth listen slot's drv_slot, which bound the full-load window of signoff's power
            and of tests/power_ratio.py.
 idle       Stop mode, reports read over SPI with the root gate closed, host_irq, and a frame in sync mode
-           (nothing before pnl_vsync, each slot after its own pnl_hsync).
+           (nothing before pnl_vsync, each slot after its own pnl_hsync). Then sync mode at N = 2, 3 and 8
+           with each pnl_hsync placed 12 to 16 clk cycles before the end of a drive window that started after
+           a gap, or 20 to 24 before the end of one that followed back to back (its drv_slot rise plus
+           N x 576); the next slot must follow that edge or the next one.
 doze       One group at the drive frequency, a touch on a node near 90 degrees of phase, doze_touch and
-           DOZE_NODE, DOZE_GROUP clamp and change at the next frame.
+           DOZE_NODE, DOZE_GROUP clamp and change at the next frame. Then a scan frame stopped after slots
+           made noisy by a tone at a frequency that doze leaves off, and doze with a finger on DOZE_GROUP:
+           the doze slot is accepted (FRAME_REJECT 0) and doze_touch is set.
 bist       A start during traffic refused, March C- passing on all macros, the seeding frame after BIST
            reporting nothing false, rst_n during BIST.
 spi        Reset values over the whole map, read and write of every configuration register, clamps (SLOT_SETS
@@ -41,12 +53,24 @@ spi        Reset values over the whole map, read and write of every configuratio
 resets     Core reset mid-frame, each link reset alone mid-slot, an SPI frame cut by spi_cs_n, each with an
            access in the first cycle after it ends (for the core reset, the earliest that SPI can make).
            A second link 0 reset lands in a readout while the next slot's samples wait in the link FIFOs,
-           and PERF_SAMPLES must then grow by exactly the samples sent.
+           and PERF_SAMPLES must then grow by exactly the samples sent. Then four link 0 resets at N = 3 to
+           5, each landing just after the sets of links 1 to 3 begin and held 700 to 1,400 clk cycles, on
+           clean links: no LINK_ERR bit, link_error, dropped sample or rescan.
 linkerr    Misplaced strobe, missing strobes on links 0 and 3, a link stopped mid-slot and for a whole frame,
            FIFO overflow; flags, exact rescans, final rejection, reports from the good links, link0_stop.
+           Then a stop while the slots in flight lose one strobe on every link, at N = 2 followed by two
+           scan frames and at N = 6 followed by BIST: framing errors alone, and no error, dropped sample or
+           rescan afterwards.
 hop        Back-to-back N = 2 slots ending with a listen slot; hop latency at the pads (FIGURE hop_cycles);
-           drv_grp and drv_freq changing only while drv_slot is low; HOP_MARGIN at its exact boundary.
-rescan     A noisy group rescanned alone; a hop with a finger resting through the seeding frame.
+           drv_grp and drv_freq changing only while drv_slot is low; HOP_MARGIN at its exact boundary. The
+           baselines carried across its hops are compared through the reports.
+rescan     A noisy group rescanned alone; hops forced by DRV_FREQ within frequencies 0 to 3, with one finger
+           resting through a hop frame, one landing in it, and one lifting in the next hop frame (an up
+           report, and no touch afterwards).
+links      Link 2 disabled from rst_n and enabled after the other links' channels were seeded: its channels
+           are seeded in the next accepted slot and report no touch. Link 1 held in reset from rst_n at
+           RESCAN_LIMIT 1: no rescan, FRAME_REJECT 0, its channels at delta 0 under a finger, and seeded
+           once released. STATUS bit 2 is compared with the bench's seeding flags throughout.
 touch10    Ten fingers, an eleventh ignored, releases, report FIFO overflow when the host stops reading for two
            frames, a read overlapping a push, links whose sets start 44 nibbles apart.
 =========  ===================================================================================================
@@ -142,8 +166,8 @@ Case   Rule                                                            Status   
 =====  ==============================================================  =========  ===================
 a      Slots judged on their own errors, rescans limited, final        held       linkerr
        rejection, disabled links excluded
-b      Seeding in the first frame at the new frequency keeps a         held       rescan
-       resting finger's delta
+b      Baselines carried across a hop keep a resting finger            held       rescan
+       reported, and report one landing or lifting in the hop frame
 c      Slots defined by set tags; next-slot samples held until the     held       hop, workload
        readout ends; the clk count only a timeout
 d      Baselines change only in a pass after acceptance                held       rescan
