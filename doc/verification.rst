@@ -17,11 +17,12 @@ counter that a run reads. The Python reference model (model/tsc_model.py) follow
 to cross-check the bench's arithmetic.
 
 The bench's drive table gives every node the same raw value at frequencies 0 to 3 at N = 2, because their
-double-frequency terms cancel, while at frequencies 4 to 7 the raw value depends on the channel's phase. A hop
-between these two sets therefore changes the nodes of a group by different factors, and the baselines carried
-across it leave touches where the change exceeds TOUCH_THRESHOLD. The hop run's natural hops are of that kind
-and are compared exactly. The cases in which a finger must be reported right through a hop use forced hops
-within frequencies 0 to 3. Checks that the signoff command makes (bench, coverage, mutants, gate
+double-frequency terms cancel, while at frequencies 4 to 7 a node's raw value depends on its channel's phase,
+equally in every group. The carry's scale per channel follows such a change up to its limit of 1023/256, which
+a hop from frequencies 4 to 7 to frequencies 0 to 3 exceeds on some channels, leaving touches there. The hop
+run's hops include one of that kind (from 6 to 2), and its reports are compared exactly. The cases in which a
+finger must be reported right through a hop use a natural hop from frequency 0 to 6 and a forced hop from 6
+to 6. Checks that the signoff command makes (bench, coverage, mutants, gate
 simulation, equivalence, timing, layout and decks) are run by that command alone.
 
 2. Runs
@@ -64,9 +65,9 @@ linkerr    Misplaced strobe, missing strobes on links 0 and 3, a link stopped mi
 hop        Back-to-back N = 2 slots ending with a listen slot; hop latency at the pads (FIGURE hop_cycles);
            drv_grp and drv_freq changing only while drv_slot is low; HOP_MARGIN at its exact boundary. The
            baselines carried across its hops are compared through the reports.
-rescan     A noisy group rescanned alone; hops forced by DRV_FREQ within frequencies 0 to 3, with one finger
-           resting through a hop frame, one landing in it, and one lifting in the next hop frame (an up
-           report, and no touch afterwards).
+rescan     A noisy group rescanned alone; a natural hop from frequency 0 to 6 with one finger resting through
+           it and one landing in its frame, then a hop forced by DRV_FREQ to the same frequency in whose frame
+           the resting finger lifts (an up report, and no touch afterwards).
 links      Link 2 disabled from rst_n and enabled after the other links' channels were seeded: its channels
            are seeded in the next accepted slot and report no touch. Link 1 held in reset from rst_n at
            RESCAN_LIMIT 1: no rescan, FRAME_REJECT 0, its channels at delta 0 under a finger, and seeded

@@ -717,6 +717,10 @@ module firefinch_tb;
   bit      prev_valid;
   bit      seed_link [GROUPS][4];
   bit      carry_pending [GROUPS];
+  int      carry_links [GROUPS];
+  int      carry_scale [CHANNELS];
+  bit      scales_kept;
+  bit      frame_carried;
   int      model_links;
   bit      last_judged_noisy;
   int      noise_avg [CHANNELS][MAX_FREQ];
@@ -785,7 +789,9 @@ module firefinch_tb;
       for (int l = 0; l < 4; l++)
         seed_link[g][l] = 1;
       carry_pending[g] = 0;
+      carry_links[g] = 0;
     end
+    scales_kept = 0;
     noise_seed = 1;
     prev_valid = 0;
     frame_open = 0;
@@ -990,6 +996,7 @@ module firefinch_tb;
       drive_freq = forced_freq;
       forced_freq = -1;
       model_hops++;
+      scales_kept = 0;
       for (int g = 0; g < GROUPS; g++)
         carry_pending[g] = 1;
     end
@@ -1015,6 +1022,7 @@ module firefinch_tb;
                      sums[drive_freq], chosen, sums[chosen]));
       drive_freq = chosen;
       model_hops++;
+      scales_kept = 0;
       for (int g = 0; g < GROUPS; g++)
         carry_pending[g] = 1;
     end
@@ -1133,34 +1141,17 @@ module firefinch_tb;
     end
     frames_abandoned++;
     frame_open = 0;
+    for (int g = 0; g < GROUPS; g++)
+      carry_links[g] = 0;
   endfunction
 
-  // Seeding is per link, and a group marked to carry after a hop scales its
-  // old baselines by the change of its nodes untouched in the previous frame.
+  // Seeding is per link. The accepted slot of a group marked to carry after a
+  // hop is recorded for the frame's carry pass.
   function automatic void group_accept(int g, bit doze);
-    int     th = threshold();
-    int     links = attempt_links[g];
-    bit     carry = carry_pending[g];
-    longint raw_sum = 0;
-    longint base_sum = 0;
-    int     scale = 256;
-
-    // carry scale
-    if (carry && !doze) begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        int n = CHANNELS * g + c;
-        int l = c / 36;
-        if (((links >> l) & 1) == 0 || seed_link[g][l] || (prev_valid && delta_prev[n] > th))
-          continue;
-        raw_sum += attempt_raw[g][c];
-        base_sum += base_line[n];
-      end
-      if (base_sum != 0)
-        scale = (256 * raw_sum / base_sum > 1023) ? 1023 : int'(256 * raw_sum / base_sum);
-      if (trace)
-        $display("TRACE %0.1f ns: model carries group %0d, scale %0d/256", $realtime, g, scale);
-    end
-
+    int th = threshold();
+    int links = attempt_links[g];
+    bit carry = carry_pending[g];
+    int carried = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       int n = CHANNELS * g + c;
       int l = c / 36;
@@ -1171,15 +1162,7 @@ module firefinch_tb;
         delta_now[n] = 0;
         base_line[n] = raw;
       end else if (carry) begin
-        int level = saturate(base_line[n] + saturate(raw - base_line[n], -32768, 32767), 0, 65535);
-        int carried = saturate(base_line[n] * scale / 256, 0, 65535);
-        if (level - carried > th) begin
-          delta_now[n] = saturate(level - carried, 0, 32767);
-          base_line[n] = carried;
-        end else begin
-          delta_now[n] = 0;
-          base_line[n] = level;
-        end
+        carried |= 1 << l;
       end else begin
         delta_now[n] = saturate(raw - base_line[n], -32768, 32767);
         if (delta_now[n] <= th)
@@ -1189,18 +1172,79 @@ module firefinch_tb;
     for (int l = 0; l < 4; l++)
       if (((links >> l) & 1) != 0)
         seed_link[g][l] = 0;
-    carry_pending[g] = 0;
+    if (carried == 0)
+      carry_pending[g] = 0;
+    carry_links[g] = carried;
   endfunction
 
+  // A rejected carry slot clears all 144 deltas of its group.
   function automatic void group_reject(int g);
     for (int c = 0; c < CHANNELS; c++) begin
       int n = CHANNELS * g + c;
       int l = c / 36;
-      if (attempt_noisy[g] || ((attempt_bad[g] >> l) & 1) != 0 || ((attempt_links[g] >> l) & 1) == 0 || seed_link[g][l])
+      if (attempt_noisy[g] || carry_pending[g] || ((attempt_bad[g] >> l) & 1) != 0 || ((attempt_links[g] >> l) & 1) == 0 ||
+          seed_link[g][l])
         delta_now[n] = 0;
       else
         delta_now[n] = saturate(attempt_raw[g][c] - base_line[n], -32768, 32767);
     end
+  endfunction
+
+  // Each channel's scale is the ratio of raw value to baseline over the
+  // recorded groups' nodes untouched in the previous frame. The first pass
+  // after a hop keeps its scales for the later passes of that hop.
+  function automatic void carry_pass();
+    int th = threshold();
+    bit recorded = 0;
+    for (int g = 0; g < GROUPS; g++)
+      if (carry_links[g] != 0) begin
+        recorded = 1;
+        carry_pending[g] = 0;
+      end
+    frame_carried = recorded;
+    if (!recorded)
+      return;
+
+    // scales
+    if (!scales_kept) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        longint raw_sum = 0;
+        longint base_sum = 0;
+        for (int g = 0; g < GROUPS; g++) begin
+          int n = CHANNELS * g + c;
+          if (((carry_links[g] >> (c / 36)) & 1) == 0 || (prev_valid && delta_prev[n] > th))
+            continue;
+          raw_sum += attempt_raw[g][c];
+          base_sum += base_line[n];
+        end
+        carry_scale[c] = (base_sum == 0) ? 256 : (raw_sum >= 4 * base_sum) ? 1023 : int'(256 * raw_sum / base_sum);
+      end
+      scales_kept = 1;
+    end
+
+    // carried nodes
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        int n = CHANNELS * g + c;
+        int carried;
+        int excess;
+        if (((carry_links[g] >> (c / 36)) & 1) == 0)
+          continue;
+        carried = saturate(base_line[n] * carry_scale[c] / 256, 0, 65535);
+        excess = attempt_raw[g][c] - carried;
+        if (excess > th) begin
+          delta_now[n] = saturate(excess, 0, 32767);
+          base_line[n] = carried;
+        end else begin
+          delta_now[n] = 0;
+          base_line[n] = attempt_raw[g][c];
+        end
+      end
+      carry_links[g] = 0;
+    end
+    if (trace)
+      $display("TRACE %0.1f ns: model carry pass, scales of channels 0 and 143: %0d %0d", $realtime, carry_scale[0],
+               carry_scale[CHANNELS - 1]);
   endfunction
 
   function automatic void frame_finish();
@@ -1215,6 +1259,7 @@ module firefinch_tb;
     end
     if (frame_rescans > 0)
       note($sformatf("model: frame %0d rescanned groups%s, rejected %03h", frames_done + 1, rescan_list, model_reject));
+    carry_pass();
     image_engine();
     for (int n = 0; n < NODES; n++)
       delta_prev[n] = delta_now[n];
@@ -1650,6 +1695,15 @@ module firefinch_tb;
     if (clear)
       write8(REG_IRQ_STATUS, IRQ_FRAME);
     frames_seen++;
+
+    // A carry pass runs ahead of the image engine, with STATUS bit 3 low.
+    if (frame_carried) begin
+      do begin
+        read8(REG_STATUS, status);
+        count++;
+      end while ((status & 'h08) == 0 && count < 20);
+      count = 0;
+    end
     do begin
       read8(REG_STATUS, status);
       count++;
@@ -1768,8 +1822,8 @@ module firefinch_tb;
       fail($sformatf("%0d expected reports were never read, first: %s", expected_q.size(), report_text(expected_q[0])));
     if (popped_q.size() > 0)
       fail($sformatf("%0d reports read that the model does not expect, first: %s", popped_q.size(), report_text(popped_q[0])));
-    $display("SUMMARY test %s: %0d slots, %0d frames, %0d reports compared, %0d errors", test_name,
-             slot_count, frames_done, reports_compared, errors);
+    $display("SUMMARY test %s: %0d slots, %0d frames, %0d reports compared, %0d errors, %0.0f us", test_name,
+             slot_count, frames_done, reports_compared, errors, $realtime / 1000.0);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2819,12 +2873,14 @@ module firefinch_tb;
   task automatic test_rescan();
     longint perf [8];
     int reports;
+    int hopped;
     chip_reset();
     configure();
     write8(REG_NOISE_SHIFT, 4);
     hum_listen = 1;
     burst_group = 5;
     burst_frame = 2;
+    dc_listen = 3;
     start_scan();
 
     // frame 2: the burst makes group 5 noisy, and finger 0 lands
@@ -2834,11 +2890,7 @@ module firefinch_tb;
     write8(REG_NOISE_THRESHOLD, 16);
     wait_frame(1);
 
-    // Frames 3 and 5 hop, forced by DRV_FREQ, between frequencies whose raw
-    // values agree on every node, so the untouched nodes change by a common
-    // factor. Finger 1 lands in frame 3, finger 0 rests through frame 3's hop
-    // and lifts in frame 5's.
-    write8(REG_DRV_FREQ, 2);
+    // frame 3 hops on its listen slot while finger 0 rests and finger 1 lands
     fork
       begin
         wait_listen(3);
@@ -2847,20 +2899,23 @@ module firefinch_tb;
     join_none
     wait_listen(3);
     wait_cycles(700);
-    write8(REG_NOISE_THRESHOLD, 'hFF);
+    write_bytes(REG_NOISE_SHIFT, '{8'h00, 8'hFF});
     wait_frame(1);
     check(model_rescans == 1, $sformatf("model rescanned %0d slots in frame 2, expected only group 5", model_rescans));
     read_perf(perf);
     check(perf[5] == model_rescans, $sformatf("PERF_RESCANS %0d, expected %0d", perf[5], model_rescans));
     check(events_read[EVENT_DOWN] == 1 && reports_compared == 1, "finger 0 not reported down in frame 2");
-
-    // landing and resting through the hop
     wait_frame(1);
-    check(model_hops == 1 && drive_freq == 2, "frame 3 did not hop to frequency 2");
+    check(model_hops == 1 && drive_freq != 0, "the model expected no hop in frame 3");
     check(events_read[EVENT_DOWN] == 2 && events_read[EVENT_MOVE] == 1,
           $sformatf("hop frame: %0d down and %0d move reports in all, expected 2 and 1", events_read[EVENT_DOWN],
                     events_read[EVENT_MOVE]));
-    write8(REG_DRV_FREQ, 1);
+
+    // Frame 5 hops by DRV_FREQ to the same frequency while finger 0 lifts. A
+    // hop from frequencies 4 to 7 to 0 to 3 would scale some channels by
+    // more than the carry's limit of 1023/256 in this bench.
+    hopped = drive_freq;
+    write8(REG_DRV_FREQ, hopped);
     fork
       begin
         wait_listen(5);
@@ -2869,10 +2924,8 @@ module firefinch_tb;
     join_none
     wait_frame(1);
     check(events_read[EVENT_MOVE] == 3, "fingers 0 and 1 not both reported in the frame after the hop");
-
-    // lifting in the hop frame
     wait_frame(1);
-    check(model_hops == 2 && drive_freq == 1, "frame 5 did not hop to frequency 1");
+    check(model_hops == 2 && drive_freq == hopped, $sformatf("frame 5 did not hop to frequency %0d", hopped));
     check(events_read[EVENT_UP] == 1 && events_read[EVENT_MOVE] == 4,
           $sformatf("hop frame with finger 0 lifted: %0d up and %0d move reports in all, expected 1 and 4",
                     events_read[EVENT_UP], events_read[EVENT_MOVE]));
