@@ -64,7 +64,9 @@ linkerr    Misplaced strobe, missing strobes on links 0 and 3, a link stopped mi
            rescan afterwards.
 hop        Back-to-back N = 2 slots ending with a listen slot; hop latency at the pads (FIGURE hop_cycles);
            drv_grp and drv_freq changing only while drv_slot is low; HOP_MARGIN at its exact boundary. The
-           baselines carried across its hops are compared through the reports.
+           baselines carried across its hops are compared through the reports. Group 4 loses a strobe in the
+           first hop frame and is rejected at RESCAN_LIMIT 0, so the next frame carries it with the kept
+           scales, under a finger that landed in the hop frame and must be reported there.
 rescan     A noisy group rescanned alone; a natural hop from frequency 0 to 6 with one finger resting through
            it and one landing in its frame, then a hop forced by DRV_FREQ to the same frequency in whose frame
            the resting finger lifts (an up report, and no touch afterwards).

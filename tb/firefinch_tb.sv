@@ -2812,11 +2812,25 @@ module firefinch_tb;
     chip_reset();
     configure();
     write8(REG_NOISE_SHIFT, 0);
+    write8(REG_RESCAN_LIMIT, 0);
     dc_listen = 2;
+
+    // Group 4 loses a strobe in the hop frame and is rejected, so frame 3
+    // carries it with the scales kept from the hop frame, under a finger
+    // that landed in the hop frame.
+    fork
+      begin
+        wait_listen(2);
+        finger_set(0, 24.5, 13.2, 1400.0);
+        error_kind[1] = MISSING;
+        error_group[1] = 4;
+      end
+    join_none
     start_scan();
     wait_frame(1);
     wait_frame(1);
     check(hops_measured == 1, $sformatf("%0d hops measured at the pads, expected 1", hops_measured));
+    check(model_reject == 'h010 && events_read[EVENT_DOWN] == 0, "group 4 not rejected in the hop frame");
     check(model_hops == 1, "the model expected no hop, so the interference did not force one");
     read8(REG_STATUS, value);
     check((value >> 4) == drive_freq, $sformatf("STATUS drive frequency %0d, expected %0d", value >> 4, drive_freq));
@@ -2839,6 +2853,7 @@ module firefinch_tb;
     difference = listen_plan[2] - listen_plan[chosen];
     check(chosen != 2 && difference > 1, $sformatf("DC listen sums %p offer no hop from frequency 2", listen_plan));
     wait_frame(1);
+    check(events_read[EVENT_DOWN] == 1, "finger not reported in the frame that carries its group");
 
     // HOP_MARGIN equal to the difference of the sums keeps the frequency,
     // one less hops (4.3)
