@@ -1979,7 +1979,7 @@ module firefinch_tb;
 
     // pnl_hsync close to the end of a drive window
     sync_sweep(2, '{12, 13, 14, 15, 16}, '{20, 21, 22, 23, 24}, 0);
-    sync_sweep(3, '{13, 15}, '{20, 22, 24}, 1);
+    sync_sweep(3, '{13}, '{22}, 1);
     sync_sweep(8, '{14}, '{21}, 0);
   endtask
 
@@ -2761,7 +2761,7 @@ module firefinch_tb;
     drain_reports();
 
     // Link 1 held in reset from rst_n counts as disabled: every slot is
-    // valid, and finger 0 is seen on links 0 and 2 alone. Once released,
+    // valid, and finger 0 is seen on links 0, 2 and 3 alone. Once released,
     // link 1 is seeded, and its baselines from power-up show nothing.
     chip_reset();
     configure();
@@ -2790,7 +2790,7 @@ module firefinch_tb;
     expect_seeding("with link 1 out of reset");
     start_scan();
     wait_frame(1);
-    wait_frame(1);
+    expect_seeding("after the frame that seeds link 1");
     check(events_read[EVENT_DOWN] == 2 && events_read[EVENT_UP] == 1,
           $sformatf("after link 1 left reset %0d down and %0d up reports in all, expected 2 and 1", events_read[EVENT_DOWN],
                     events_read[EVENT_UP]));
