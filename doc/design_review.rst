@@ -66,8 +66,9 @@ The findings on the first plan are given in the following table.
        under them. A frequency hop does the same on a smaller scale.
      - serious
      - A group is seeded (each baseline takes the raw value) in its first accepted slot after rst_n, a
-       core reset, BIST or a hop. Touched nodes are handled as in finding 17.
-     - +test=resets, +test=bist, +test=rescan
+       core reset or BIST, and a link's channels after the link was disabled or in reset. After a hop the
+       baselines are carried as in finding 17.
+     - +test=resets, +test=bist, +test=links, +test=rescan
    * - 5
      - I and Q of the drive frequency sit in different macros. With only the I macro enabled in doze, a
        channel sees A cos(phi) alone, so a touch on a channel near 90 degrees of phase reads about zero and
@@ -138,7 +139,7 @@ The findings on the first plan are given in the following table.
      - serious
      - drv_freq and drv_grp change only while drv_slot is low. A frame opens with its listen slot, its
        first drive slot starts only after the new drv_freq is at the pads, every slot carries its frequency
-       index to readout, and the frame after a hop seeds the baselines.
+       index to readout, and the frame after a hop carries the baselines to the new frequency.
      - +test=hop, +test=rescan (drv_freq changes only with drv_slot low)
    * - 15
      - In mode 0 at 10 MHz the first data bit is driven 50 ns after the last address bit is sampled. The
@@ -178,10 +179,11 @@ their fixes.
        so the finger's delta falls to zero and is built into its baselines. The touch disappears while the
        finger is still down.
      - serious
-     - Seeding takes place in the first accepted slot driven at the new frequency. A node touched in the
-       previous frame keeps its previous delta and takes baseline = raw - previous delta, so the finger
-       stays reported.
-     - +test=rescan, model test of a finger held through a hop
+     - The baselines are carried to the new frequency instead of seeded. A carry pass at the end of the
+       hop frame scales each old baseline by its channel's change of raw value over the frame's groups,
+       and a node more than TOUCH_THRESHOLD above its scaled baseline stays touched, so a finger that
+       rests, lands or lifts in the hop frame is reported correctly (interface specification, section 4.5).
+     - +test=rescan, +test=hop, model tests of fingers resting, landing and lifting in the hop frame
    * - 18
      - A slot end counted on clk cannot separate back-to-back slots. The link clocks' phases are unknown,
        so the last samples of one slot and the first of the next reach the merger within the count's
