@@ -105,7 +105,7 @@ class CarryTest(unittest.TestCase):
 
     def test_limits(self):
         # channel 7: B = 0, k = 256 and p = 0, so e = raw.
-        # Channel 8: R = 4 B, k = 1023, p = floor(100 x 1023 / 256) = 399.
+        # Channel 8: R = 4 B, k = 1023, seeded.
         # Channel 9: k = floor(256 x 74535 / 61000) = 312, p = 73125 held at
         # 65535 in group 2, p = 1218 in group 7.
         # Channel 10: k = 128 from group 7, e = 50000 held at 32767 in group 2.
@@ -120,6 +120,30 @@ class CarryTest(unittest.TestCase):
                          [(0, 200), (300, 0), (0, 300), (0, 500)])
         self.assertEqual([(deltas[n], baselines[n]) for n in (297, 1017, 298, 1018)],
                          [(0, 65535), (7782, 1218), (32767, 10000), (0, 10000)])
+
+    def test_scale_limit_seeds_channel(self):
+        # Channel 13 grew more than fourfold: R = 4600, B = 800, k = 1023.
+        # Scaling would give p = 1598 and e = 402 and 1002, two false touches.
+        # Channel 14 (k = 1023 from group 7 alone) is seeded on its node
+        # touched in the previous frame too. Channel 15, k = 768, is carried.
+        deltas, baselines, previous = self.frames({13: ((2000, 400, 0), (2600, 400, 0)),
+                                                   14: ((9000, 500, 700), (2000, 400, 0)),
+                                                   15: ((9000, 1000, 700), (3000, 1000, 0))})
+        scales = carry_scales(deltas, baselines, previous, self.RECORDS, THRESHOLD)
+        self.assertEqual(scales[13:16], [1023, 1023, 768])
+        deltas, baselines = carry_pass(deltas, baselines, previous, self.RECORDS, THRESHOLD)
+        self.assertEqual([(deltas[n], baselines[n]) for n in (301, 1021, 302, 1022)],
+                         [(0, 2000), (0, 2600), (0, 9000), (0, 2000)])
+        self.assertEqual([(deltas[n], baselines[n]) for n in (303, 1023)], [(6000, 3000), (0, 3000)])
+
+    def test_kept_scale_limit_seeds_channel(self):
+        # Channel 5's own sums give k = 844, but the kept k = 1023 seeds it,
+        # also the node well above its scaled baseline.
+        deltas, baselines, previous = self.frames({5: ((5000, 1000, 0), (1600, 1000, 0))})
+        scales = [256] * 144
+        scales[5] = 1023
+        deltas, baselines = carry_pass(deltas, baselines, previous, self.RECORDS, THRESHOLD, scales)
+        self.assertEqual([(deltas[n], baselines[n]) for n in (293, 1013)], [(0, 5000), (0, 1600)])
 
 
 if __name__ == "__main__":

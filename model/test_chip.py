@@ -250,6 +250,36 @@ class HopTest(unittest.TestCase):
             self.assertEqual(device.run_frame(panel).reports, [])
             self.assertLessEqual(max(device.deltas), 256)
 
+    def test_channel_grows_more_than_fourfold(self):
+        # Channels 40 to 43 read 5125 at frequency 0 and 25625 at frequency 1,
+        # so k = 1023 and p = 20480. Scaled, all 40 of their nodes would read
+        # e = 5145 and be touched. They are seeded, and the finger on the
+        # other channels is carried (k = 256, so the centre keeps p = 25625
+        # and e = 2562) and stays reported.
+        device = self.hop_chip()
+        panel = Panel()
+        grown = range(40, 44)
+        panel.gain = lambda group, channel, frequency: 20 if channel in grown and frequency == 0 else 100
+        device.run_frame(panel)
+        panel.press(10, 4)
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 160)])
+
+        device.write_drive_frequency(1)
+        hop = device.run_frame(panel)
+        self.assertTrue(hop.hop)
+        self.assertEqual(device.kept_scales[39:45], [256, 1023, 1023, 1023, 1023, 256])
+        self.assertEqual(hop.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 160)])
+        nodes = [144 * group + channel for group in range(10) for channel in grown]
+        self.assertEqual({device.baselines[n] for n in nodes}, {25625})
+        self.assertEqual({device.deltas[n] for n in nodes}, {0})
+        self.assertEqual(device.deltas[202], 2562)
+
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 160)])
+        panel.touch = {}
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 160)])
+        self.assertEqual(device.run_frame(panel).reports, [])
+        self.assertLessEqual(max(device.deltas), 256)
+
     def test_enabled_link_seeded_in_carry_slot(self):
         device = self.hop_chip()
         device.registers.link_enable = 0xB

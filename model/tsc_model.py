@@ -307,12 +307,15 @@ def group_deltas(raws, baselines, enabled):
             for raw, baseline, use in zip(raws, baselines, enabled)]
 
 
+SCALE_LIMIT = 1023
+
+
 def carry_scale(raw_sum, base_sum):
     """Scale k of one channel across a hop, in units of 1/256."""
     if base_sum == 0:
         return 256
     if raw_sum >= 4 * base_sum:
-        return 1023
+        return SCALE_LIMIT
     return (256 * raw_sum) // base_sum
 
 
@@ -343,7 +346,8 @@ def carry_pass(deltas, baselines, previous_deltas, records, touch_threshold, sca
     """Deltas and baselines after the carry pass; records maps a group to its carried links.
 
     scales, when given, are the ones kept from an earlier pass for the same
-    hop, and the sums of this pass are not formed.
+    hop, and the sums of this pass are not formed. A channel at the scale
+    limit is seeded, because its old baselines are too small to scale.
     """
     if scales is None:
         scales = carry_scales(deltas, baselines, previous_deltas, records, touch_threshold)
@@ -355,6 +359,10 @@ def carry_pass(deltas, baselines, previous_deltas, records, touch_threshold, sca
                 continue
             node = group * CHANNELS + channel
             raw = deltas[node] & 0xFFFF
+            if scales[channel] == SCALE_LIMIT:
+                baselines[node] = raw
+                deltas[node] = 0
+                continue
             predicted = min(65535, baselines[node] * scales[channel] // 256)
             excess = raw - predicted
             if excess > touch_threshold:
