@@ -294,12 +294,12 @@ complete scan frame, and there is none after rst_n, a core reset or BIST. Each c
 min(65535, floor(baseline x k_c / 256)). If raw - p is greater than TOUCH_THRESHOLD, the node keeps baseline p
 and takes delta min(32767, raw - p), else it takes baseline = raw and delta 0. A channel whose scale is 1023
 (its raw values grew by 1023/256 or more) is seeded instead, so its nodes take baseline = raw and delta 0, a
-finger resting on it included. A finger that rests, lands, moves or lifts in the hop frame is thus reported
-correctly from the hop frame on, and its lift leaves no touch behind. The pass takes 2,880 clk cycles, with
-STATUS bit 0 set and bit 3 clear, and delays that frame's image engine run and reports by as much. The first
-carry pass after a hop keeps its scales, and a later pass for the same hop, over groups that were rejected in
-the hop frame, uses them instead of its own sums. An abandoned frame leaves its groups to be carried in a
-later frame, and a doze slot of a group still to be carried seeds it instead.
+finger resting on it included. Elsewhere, a finger that rests, lands, moves or lifts in the hop frame is thus
+reported correctly from the hop frame on, and its lift leaves no touch behind. The pass takes 2,880 clk
+cycles, with STATUS bit 0 set and bit 3 clear, and delays that frame's image engine run and reports by as
+much. The first carry pass after a hop keeps its scales, and a later pass for the same hop, over groups that
+were rejected in the hop frame, uses them instead of its own sums. An abandoned frame leaves its groups to be
+carried in a later frame, and a doze slot of a group still to be carried seeds it instead.
 
 4.6 Image engine
 ----------------
