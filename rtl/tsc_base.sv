@@ -62,7 +62,7 @@ module tsc_base #(
     } state_t;
 
     localparam logic [8:0] READOUT_LAST = 9'd289;
-    localparam logic [8:0] ACCEPT_LAST  = 9'd74;
+    localparam logic [8:0] ACCEPT_LAST  = 9'd76;
     localparam logic [8:0] REJECT_LAST  = 9'd35;
     localparam logic [8:0] CARRY_LAST   = 9'd79;
     localparam logic [8:0] SCALE_WORDS  = 9'd360;
@@ -233,6 +233,7 @@ module tsc_base #(
     logic       accept_begin;
     logic       accept_frame_fetch;
     logic       accept_compute;
+    logic       accept_result;
     logic       accept_store;
     logic [5:0] accept_fetch_word;
     logic [5:0] accept_frame_word;
@@ -248,7 +249,8 @@ module tsc_base #(
 
     assign accept_frame_fetch = (state == ACCEPT) && step[0] && (step < 9'd70);
     assign accept_fetch       = (state == ACCEPT) && step[0] && (step < 9'd72);
-    assign accept_store       = (state == ACCEPT) && !step[0] && (step >= 9'd4);
+    assign accept_store       = (state == ACCEPT) && !step[0] && (step >= 9'd6);
+    assign accept_result      = (state == ACCEPT) && !step[0] && (step >= 9'd4) && (step < 9'd76);
     assign accept_fetch_word  = step[6:1];
 
     // An accept pass requests frame word w at step 2 w - 1, two steps ahead
@@ -607,6 +609,24 @@ module tsc_base #(
     logic [63:0] result_delta;
     logic [5:0]  result_word;
     logic        result_frame_write;
+    logic [63:0] accept_hold;
+    logic [8:0]  accept_hold_address;
+    logic        accept_hold_write;
+
+    // An accept pass's updated word waits a step here before the result
+    // registers, because those are clocked early for the baseline macro's
+    // input hold and sit beside it, away from the delta frame's port.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            accept_hold         <= '0;
+            accept_hold_address <= '0;
+            accept_hold_write   <= 1'b0;
+        end else if (accept_compute) begin
+            accept_hold         <= accept_base;
+            accept_hold_address <= group_word + 9'(step[6:1] - 6'd1);
+            accept_hold_write   <= kept_links[link_of(step[6:1] - 6'd1)];
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -629,10 +649,10 @@ module tsc_base #(
             result_delta       <= carry_delta;
             result_base_write  <= carried(apply_group, carry_word);
             result_frame_write <= carried(apply_group, carry_word);
-        end else if (accept_compute) begin
-            result_address     <= group_word + 9'(step[6:1] - 6'd1);
-            result_base        <= accept_base;
-            result_base_write  <= kept_links[link_of(step[6:1] - 6'd1)];
+        end else if (accept_result) begin
+            result_address     <= accept_hold_address;
+            result_base        <= accept_hold;
+            result_base_write  <= accept_hold_write;
             result_frame_write <= 1'b0;
         end
     end
