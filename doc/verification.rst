@@ -19,10 +19,10 @@ to cross-check the bench's arithmetic.
 The bench's drive table gives every node the same raw value at frequencies 0 to 3 at N = 2, because their
 double-frequency terms cancel, while at frequencies 4 to 7 a node's raw value depends on its channel's phase,
 equally in every group. The carry's scale per channel follows such a change up to its limit of 1023/256, which
-a hop from frequencies 4 to 7 to frequencies 0 to 3 exceeds on some channels, leaving touches there. The hop
-run's hops include one of that kind (from 6 to 2), and its reports are compared exactly. The cases in which a
-finger must be reported right through a hop use a natural hop from frequency 0 to 6 and a forced hop from 6
-to 6. Checks that the signoff command makes (bench, coverage, mutants, gate
+a hop from frequencies 4 to 7 to frequencies 0 to 3 reaches on some channels (11 of 144 in the hop run's hop
+from 6 to 2). Those channels are seeded, and the hop run checks that this hop reports no touch with no finger
+on the panel. The cases in which a finger must be reported right through a hop use a natural hop from frequency
+0 to 6 and a forced hop from 6 to 6. Checks that the signoff command makes (bench, coverage, mutants, gate
 simulation, equivalence, timing, layout and decks) are run by that command alone.
 
 2. Runs
@@ -66,7 +66,9 @@ hop        Back-to-back N = 2 slots ending with a listen slot; hop latency at th
            drv_grp and drv_freq changing only while drv_slot is low; HOP_MARGIN at its exact boundary. The
            baselines carried across its hops are compared through the reports. Group 4 loses a strobe in the
            first hop frame and is rejected at RESCAN_LIMIT 0, so the next frame carries it with the kept
-           scales, under a finger that landed in the hop frame and must be reported there.
+           scales, under a finger that landed in the hop frame and must be reported there. The finger lifts
+           in the frame of the forced hop from 6 to 2, in which some channels reach the scale limit and are
+           seeded: an up report and no touch.
 rescan     A noisy group rescanned alone; a natural hop from frequency 0 to 6 with one finger resting through
            it and one landing in its frame, then a hop forced by DRV_FREQ to the same frequency in whose frame
            the resting finger lifts (an up report, and no touch afterwards).

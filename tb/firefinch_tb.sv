@@ -720,6 +720,7 @@ module firefinch_tb;
   int      carry_links [GROUPS];
   int      carry_scale [CHANNELS];
   bit      scales_kept;
+  int      scales_at_limit;
   bit      frame_carried;
   int      model_links;
   bit      last_judged_noisy;
@@ -792,6 +793,7 @@ module firefinch_tb;
       carry_links[g] = 0;
     end
     scales_kept = 0;
+    scales_at_limit = 0;
     noise_seed = 1;
     prev_valid = 0;
     frame_open = 0;
@@ -1192,7 +1194,9 @@ module firefinch_tb;
 
   // Each channel's scale is the ratio of raw value to baseline over the
   // recorded groups' nodes untouched in the previous frame. The first pass
-  // after a hop keeps its scales for the later passes of that hop.
+  // after a hop keeps its scales for the later passes of that hop. A channel
+  // at the scale's limit of 1023 is seeded, since its old baselines are too
+  // small to scale.
   function automatic void carry_pass();
     int th = threshold();
     bit recorded = 0;
@@ -1207,6 +1211,7 @@ module firefinch_tb;
 
     // scales
     if (!scales_kept) begin
+      scales_at_limit = 0;
       for (int c = 0; c < CHANNELS; c++) begin
         longint raw_sum = 0;
         longint base_sum = 0;
@@ -1218,6 +1223,8 @@ module firefinch_tb;
           base_sum += base_line[n];
         end
         carry_scale[c] = (base_sum == 0) ? 256 : (raw_sum >= 4 * base_sum) ? 1023 : int'(256 * raw_sum / base_sum);
+        if (carry_scale[c] == 1023)
+          scales_at_limit++;
       end
       scales_kept = 1;
     end
@@ -1232,7 +1239,7 @@ module firefinch_tb;
           continue;
         carried = saturate(base_line[n] * carry_scale[c] / 256, 0, 65535);
         excess = attempt_raw[g][c] - carried;
-        if (excess > th) begin
+        if (excess > th && carry_scale[c] != 1023) begin
           delta_now[n] = saturate(excess, 0, 32767);
           base_line[n] = carried;
         end else begin
@@ -1243,8 +1250,8 @@ module firefinch_tb;
       carry_links[g] = 0;
     end
     if (trace)
-      $display("TRACE %0.1f ns: model carry pass, scales of channels 0 and 143: %0d %0d", $realtime, carry_scale[0],
-               carry_scale[CHANNELS - 1]);
+      $display("TRACE %0.1f ns: model carry pass, scales of channels 0 and 143: %0d %0d, %0d at the limit", $realtime,
+               carry_scale[0], carry_scale[CHANNELS - 1], scales_at_limit);
   endfunction
 
   function automatic void frame_finish();
@@ -2844,6 +2851,12 @@ module firefinch_tb;
     dc_every = 1;
     write16(REG_HOP_MARGIN, 'hFFFF);
     write8(REG_DRV_FREQ, 2);
+    fork
+      begin
+        wait_listen(5);
+        finger_lift(0);
+      end
+    join_none
     dc_listen_sums(listen_plan);
     listen_plan_valid = 1;
     chosen = 0;
@@ -2879,6 +2892,16 @@ module firefinch_tb;
     drain_reports();
     read_perf(perf);
     check(perf[6] == model_hops, $sformatf("PERF_HOPS %0d, expected %0d", perf[6], model_hops));
+
+    // The hop from 6 to 2 raises some channels' raw values fourfold or more,
+    // so those channels are seeded. Finger 0 lifted in its frame, which must
+    // give its up report and no touch.
+    check(frames_done == 5 && scales_at_limit > 0,
+          $sformatf("%0d frames, %0d channels at the scale limit in the hop from frequency 6 to 2, expected 5 and some",
+                    frames_done, scales_at_limit));
+    check(events_read[EVENT_DOWN] == 1 && events_read[EVENT_UP] == 1,
+          $sformatf("hop from frequency 6 to 2 with no finger on the panel: %0d down and %0d up reports in all, expected 1 and 1",
+                    events_read[EVENT_DOWN], events_read[EVENT_UP]));
   endtask
 
   // ==========================================================================
