@@ -38,11 +38,12 @@ workload   Full load: all links, eight frequencies, back-to-back N = 2 slots, im
            sent) and image_cycles from PERF_IMAGE_MAX. Also prints load_start_ns and load_end_ns, the times of
            the second and fifth listen slot's drv_slot, which bound the full-load window of signoff's power
            and of tests/power_ratio.py.
-idle       Stop mode, reports read over SPI with the root gate closed, host_irq, and a frame in sync mode
-           (nothing before pnl_vsync, each slot after its own pnl_hsync). Then sync mode with each pnl_hsync
-           placed 12 to 16 clk cycles before the end of a drive window that started after a gap, or 20 to 24
-           before the end of one that followed back to back (its drv_slot rise plus N x 576), every lead at
-           N = 2 and a few at N = 3 and 8; the next slot must follow that edge or the next one.
+idle       Stop mode, reports read over SPI with the root gate closed, host_irq, and sync mode (nothing
+           before pnl_vsync or on pnl_hsync alone, each slot after its own pnl_hsync, no frame after a frame's
+           end without pnl_vsync). Each pnl_hsync is placed 12 to 16 clk cycles before the end of a drive
+           window that started after a gap, or 20 to 24 before the end of one that followed back to back (its
+           drv_slot rise plus N x 576), every lead at N = 2 and one of each kind at N = 3 and 8; the next slot
+           must follow that edge or the next one.
 doze       One group at the drive frequency, a touch on a node near 90 degrees of phase, doze_touch and
            DOZE_NODE, DOZE_GROUP clamp and change at the next frame. Then a scan frame stopped after slots
            made noisy by a tone at a frequency that doze leaves off, and doze with a finger on DOZE_GROUP:

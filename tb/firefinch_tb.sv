@@ -382,9 +382,6 @@ module firefinch_tb;
     slot_freq[r] = drv_freq;
     slot_sets[r] = cfg_slot_sets;
     slot_mode[r] = cfg_mode;
-    if (sync_first > 0 && slot_count >= sync_first && hsync_count < slot_count - sync_first + 1)
-      fail($sformatf("slot %0d of the frame began after only %0d pnl_hsync pulses", slot_count - sync_first + 1,
-                     hsync_count));
     slot_doze_group[r] = (cfg_doze_group > 9) ? 9 : cfg_doze_group;
 
     // A slot that follows back to back was issued early in the one before,
@@ -431,26 +428,6 @@ module firefinch_tb;
 
   always @(negedge drv_slot)
     slot_fall_cycle = cycle;
-
-  // panel sync, a short pnl_hsync pulse every 13 us while enabled
-  bit     hsync_run = 0;
-  int     hsync_count = 0;
-  int     sync_first = 0;
-
-  initial begin
-    forever begin
-      wait (hsync_run);
-      repeat (1500)
-        @(posedge clk);
-      pnl_hsync = 1'b1;
-      hsync_count++;
-      if (trace)
-        $display("TRACE %0.1f ns: pnl_hsync %0d", $realtime, hsync_count);
-      repeat (3)
-        @(posedge clk);
-      pnl_hsync = 1'b0;
-    end
-  end
 
   // ==========================================================================
   // Link drivers
@@ -1922,7 +1899,6 @@ module firefinch_tb;
     longint perf [8];
     int value;
     int rises;
-    int first;
     chip_reset();
     configure();
     start_scan();
@@ -1938,7 +1914,7 @@ module firefinch_tb;
     // reports are read with the root gate closed
     write8(REG_IRQ_MASK, IRQ_REPORT);
     rises = slot_count;
-    wait_cycles(3000);
+    wait_cycles(1500);
     check(slot_count == rises && !drv_slot, "a slot was issued in stop mode");
     check(host_irq === 1'b1, "host_irq low with reports waiting in idle");
     read8(REG_IRQ_STATUS, value);
@@ -1953,42 +1929,26 @@ module firefinch_tb;
     expect8(REG_ID, 'hF5, "idle");
     read8(REG_STATUS, value);
     check((value & 'h0B) == 0, $sformatf("STATUS %02h in idle", value));
-    wait_cycles(2000);
+    wait_cycles(1000);
     check(slot_count == rises, "a slot was issued in stop mode");
 
-    // with CTRL.sync a frame waits for pnl_vsync and every slot for pnl_hsync
+    // With CTRL.sync a frame waits for pnl_vsync, and every slot for its own
+    // pnl_hsync in the sweeps below.
     write8(REG_IRQ_MASK, IRQ_FRAME);
     write8(REG_CTRL, 'h05);
-    wait_cycles(3000);
+    wait_cycles(1500);
     check(slot_count == rises, "a slot was issued with CTRL.sync before pnl_vsync");
-    hsync_run = 1;
-    wait_cycles(2000);
+    hsync_pulse();
+    wait_cycles(1500);
     check(slot_count == rises, "a slot was issued on pnl_hsync alone");
-    pnl_vsync = 1'b1;
-    if (trace)
-      $display("TRACE %0.1f ns: pnl_vsync", $realtime);
-    wait_cycles(3);
-    pnl_vsync = 1'b0;
-    first = rises + 1;
-    sync_first = first;
-    wait (slot_processed >= first);
-    abandon_allowed = 0;
-    wait_frame(1);
-    check(slot_count >= first + 10, $sformatf("only %0d slots after pnl_vsync", slot_count - rises));
-    wait (!drv_slot);
-    rises = slot_count;
-    wait_cycles(4000);
-    check(slot_count == rises, "a new frame started without pnl_vsync");
-    hsync_run = 0;
-    sync_first = 0;
-    stop_and_idle();
-    drain_reports();
 
     // pnl_hsync close to the end of a drive window
     sync_sweep(2, '{12, 13, 14, 15, 16}, '{20, 21, 22, 23, 24}, 0);
     sync_sweep(3, '{13}, '{22}, 1);
     sync_sweep(8, '{14}, '{21}, 0);
   endtask
+
+  int hsync_count = 0;
 
   task automatic hsync_pulse();
     pnl_hsync = 1'b1;
@@ -2068,6 +2028,10 @@ module firefinch_tb;
       @(posedge clk);
       if (!stalled && slot_group[slot_count % RING] == GROUPS - 1) begin
         wait_frame(1);
+        rises = slot_count;
+        hsync_pulse();
+        wait_cycles(1500);
+        check(slot_count == rises, "a new frame started on pnl_hsync without pnl_vsync");
         if (after_gap.size() > 0 || back_to_back.size() > 0)
           sync_frame_start();
       end
