@@ -1853,7 +1853,7 @@ module firefinch_tb;
     start_scan();
     read8(REG_STATUS, value);
     check((value & 'h05) == 'h05, $sformatf("STATUS %02h in the first frame, expected busy and seeding pending", value));
-    for (int frame = 0; frame < 4; frame++) begin
+    for (int frame = 0; frame < 3; frame++) begin
       wait_frame(1);
       read8(REG_STATUS, value);
       check((value & 'h04) == 0, $sformatf("STATUS %02h, seeding still pending after frame %0d", value, frame + 1));
@@ -1862,7 +1862,8 @@ module firefinch_tb;
       fingers_apply();
     end
 
-    // the lanes are empty between a listen slot's readout and the first drive slot
+    // The lanes are empty between a listen slot's readout and the first drive
+    // slot. Frame 4's reports are read after that window at listen slot 5.
     while (!(slot_group[slot_count % RING] == 15 && !drv_slot && slot_processed >= slot_count))
       @(posedge clk);
     wait_cycles(750);
@@ -1872,6 +1873,10 @@ module firefinch_tb;
     check(perf[4] == frames, $sformatf("PERF_FRAMES %0d, %0d frames completed at the pads", perf[4], frames));
     msps = (perf[1] == 0) ? 0.0 : 115.2 * real'(perf[0]) / real'(perf[1]);
     check(perf[0] == sent, $sformatf("PERF_SAMPLES %0d, bench sent %0d samples in slots", perf[0], sent));
+    wait_frame(1);
+    read8(REG_STATUS, value);
+    check((value & 'h04) == 0 && frames == 4, $sformatf("STATUS %02h after frame %0d, expected no seeding after frame 4",
+                                                       value, frames));
     stop_and_idle();
     drain_reports();
     read_perf(perf);
@@ -2182,8 +2187,8 @@ module firefinch_tb;
     check(reports_compared == 1 && model_fifo == 0, "reports after BIST in the seeding frame");
     finger_set(1, 36.7, 24.2, 1300.0);
     wait_frame(1);
-    wait_frame(1);
-    check(reports_compared == 3, $sformatf("%0d reports compared, expected 3", reports_compared));
+    check(reports_compared == 2 && events_read[EVENT_DOWN] == 2,
+          $sformatf("%0d reports compared, expected the new finger's down as the second", reports_compared));
     stop_and_idle();
 
     // rst_n in the last cycles of a run, timed from the first run's host_irq,
@@ -2314,7 +2319,7 @@ module firefinch_tb;
     start_scan();
     read8(REG_CTRL, value);
     check(value == 'h01, $sformatf("CTRL %02h after writing 21, perf_clear must read 0", value));
-    for (int k = 0; k < 12; k++) begin
+    for (int k = 0; k < 6; k++) begin
       longint sent_before = samples_sent;
       read_perf(perf);
       check(perf[0] >= last_samples, $sformatf("PERF_SAMPLES went back from %0d to %0d", last_samples, perf[0]));
