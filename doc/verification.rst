@@ -55,14 +55,14 @@ spi        Reset values over the whole map, read and write of every configuratio
 resets     Core reset mid-frame, each link reset alone mid-slot, an SPI frame cut by spi_cs_n, each with an
            access in the first cycle after it ends (for the core reset, the earliest that SPI can make).
            A second link 0 reset lands in a readout while the next slot's samples wait in the link FIFOs,
-           and PERF_SAMPLES must then grow by exactly the samples sent. Then four link 0 resets at N = 3 to
-           5, each landing just after the sets of links 1 to 3 begin and held 700 to 1,400 clk cycles, on
+           and PERF_SAMPLES must then grow by exactly the samples sent. Then three link 0 resets at N = 3, 4
+           and 5, each landing just after the sets of links 1 to 3 begin and held 700 to 1,400 clk cycles, on
            clean links: no LINK_ERR bit, link_error, dropped sample or rescan.
 linkerr    Misplaced strobe, missing strobes on links 0 and 3, a link stopped mid-slot and for a whole frame,
            FIFO overflow; flags, exact rescans, final rejection, reports from the good links, link0_stop.
-           Then a stop while the slots in flight lose one strobe on every link, at N = 2 followed by two
-           scan frames and at N = 6 followed by BIST: framing errors alone, and no error, dropped sample or
-           rescan afterwards.
+           Then a stop while the slots in flight lose one strobe on every link, at N = 2 followed by a scan
+           frame and at N = 3 followed by BIST: framing errors alone, and no error, dropped sample or rescan
+           afterwards.
 hop        Back-to-back N = 2 slots ending with a listen slot; hop latency at the pads (FIGURE hop_cycles);
            drv_grp and drv_freq changing only while drv_slot is low; HOP_MARGIN at its exact boundary. The
            baselines carried across its hops are compared through the reports. Group 4 loses a strobe in the

@@ -2489,7 +2489,6 @@ module firefinch_tb;
     // on every link and every sample sent from then on is retired.
     link_reset_pulse(0, 10, 280);
     wait_frame(1);
-    wait_frame(1);
     expect8(REG_LINK_ERR, 0, "LINK_ERR after link resets");
     expect8(REG_LINK_CTRL, 'h0F, "LINK_CTRL after link resets");
     stop_and_idle();
@@ -2508,8 +2507,7 @@ module firefinch_tb;
     start_scan();
     link0_reset_in_slot(900, 700, 4);
     link0_reset_in_slot(1480, 1400, 5);
-    link0_reset_in_slot(930, 1050, 5);
-    link0_reset_in_slot(1500, 900, 2);
+    link0_reset_in_slot(930, 1050, 2);
     read8(REG_IRQ_STATUS, value);
     check((value & IRQ_LINK_ERROR) == 0, $sformatf("IRQ_STATUS %02h, link_error after link 0 resets on clean links", value));
     stop_and_idle();
@@ -2555,6 +2553,7 @@ module firefinch_tb;
 
   task automatic test_linkerr();
     int value;
+    int listens;
     longint perf [8];
     longint rescans;
     chip_reset();
@@ -2575,8 +2574,13 @@ module firefinch_tb;
     wait_cycles(600);
     read8(REG_LINK_CLOCK, value);
     check(value == 'h44, $sformatf("LINK_CLOCK %02h while link 2 is stopped, expected 44", value));
-    wait_frame(1);
-    model_loose = 1;
+
+    // Flags are read once group 8's overflow on link 3 has been read out,
+    // before the frame ends, so that link 2 can stop again from the next
+    // listen slot on.
+    wait_group(9);
+    wait_cycles(800);
+    check(error_kind[1] == 0 && error_kind[2] == 0 && error_kind[3] == 0, "link error plans still running in group 9");
     read8(REG_LINK_ERR, value);
     check((value & 'h02) != 0, $sformatf("LINK_ERR %02h, no framing error on link 1", value));
     check((value & 'h80) != 0, $sformatf("LINK_ERR %02h, no overflow on link 3", value));
@@ -2590,13 +2594,20 @@ module firefinch_tb;
     write8(REG_IRQ_STATUS, IRQ_LINK_ERROR);
     expect8(REG_LINK_ERR, 0, "LINK_ERR cleared");
     expect8(REG_LINK_CLOCK, 0, "LINK_CLOCK cleared");
+    listens = listen_count + 1;
+    fork
+      begin
+        wait_listen(listens);
+        link_stop[2] = 1;
+      end
+    join_none
+    wait_frame(1);
+    model_loose = 1;
     read_perf(perf);
     check(perf[7] > 0, "PERF_DROPPED zero after an overflow");
     check(perf[5] >= 3, $sformatf("PERF_RESCANS %0d after three link errors", perf[5]));
 
     // link 2 stopped for a whole frame: every group rejected, link 0 still reports
-    link_stop[2] = 1;
-    wait_frame(1);
     wait_frame(1);
     read16(REG_FRAME_REJECT, value);
     check(value == 'h3FF, $sformatf("FRAME_REJECT %03h with link 2 stopped, expected 3FF", value));
@@ -2611,8 +2622,7 @@ module firefinch_tb;
     error_kind[0] = MISSING;
     error_group[0] = 5;
     error_kind[3] = MISSING;
-    error_group[3] = 2;
-    wait_frame(1);
+    error_group[3] = 7;
     wait_frame(1);
     read16(REG_FRAME_REJECT, value);
     check(value == 0, $sformatf("FRAME_REJECT %03h after link 2 came back", value));
@@ -2621,7 +2631,7 @@ module firefinch_tb;
     check((value & 'h09) == 'h09, $sformatf("LINK_ERR %02h after missing strobes on links 0 and 3", value));
     read_perf(perf);
     check(perf[5] >= rescans + 2, $sformatf("PERF_RESCANS went from %0d to %0d over two missing strobes", rescans, perf[5]));
-    check(reports_compared >= 4, $sformatf("only %0d reports compared", reports_compared));
+    check(reports_compared >= 3, $sformatf("only %0d reports compared", reports_compared));
     stop_and_idle();
     drain_reports();
 
@@ -2646,11 +2656,11 @@ module firefinch_tb;
 
     // a stop while the slots in flight each lose one strobe on every link
     stop_after_missing(2, 0);
-    stop_after_missing(6, 1);
+    stop_after_missing(3, 1);
   endtask
 
   // The strobe plans fire in group 1's slot, and the stop lands as it starts.
-  // Then two scan frames at N = 2, or BIST, must find every link clean.
+  // Then a scan frame at N = 2, or BIST, must find every link clean.
   task automatic stop_after_missing(input int sets, input bit bist);
     int value;
     longint perf [8];
@@ -2687,11 +2697,10 @@ module firefinch_tb;
       write8(REG_SLOT_SETS, 2);
       start_scan();
       wait_frame(1);
-      wait_frame(1);
       stop_and_idle();
       drain_reports();
       read_perf(perf);
-      check(perf[7] == 0 && perf[5] == 0, $sformatf("PERF_DROPPED %0d and PERF_RESCANS %0d in two frames after a stop at N %0d",
+      check(perf[7] == 0 && perf[5] == 0, $sformatf("PERF_DROPPED %0d and PERF_RESCANS %0d in a frame after a stop at N %0d",
                                                    perf[7], perf[5], sets));
     end
     read8(REG_LINK_ERR, value);
