@@ -2820,21 +2820,14 @@ module firefinch_tb;
     read8(REG_STATUS, value);
     check((value >> 4) == drive_freq, $sformatf("STATUS drive frequency %0d, expected %0d", value >> 4, drive_freq));
 
-    // a DRV_FREQ write forces a hop at the next frame; from then on every
-    // listen slot carries a noiseless DC pattern, and with NOISE_SHIFT 0 each
-    // average is that slot's log power, so the sums are known exactly
+    // A DRV_FREQ write in frame 3 forces a hop at listen slot 4. From then
+    // on every listen slot carries a noiseless DC pattern, and with
+    // NOISE_SHIFT 0 each average is that slot's log power, so the sums are
+    // known exactly. HOP_MARGIN equal to their difference keeps the forced
+    // frequency at listen slot 4, and one less hops at listen slot 5 (4.3).
     hop_measure = 0;
-    wait_group(2);
     noise_amplitude = 0;
     dc_every = 1;
-    write16(REG_HOP_MARGIN, 'hFFFF);
-    write8(REG_DRV_FREQ, 2);
-    fork
-      begin
-        wait_listen(5);
-        finger_lift(0);
-      end
-    join_none
     dc_listen_sums(listen_plan);
     listen_plan_valid = 1;
     chosen = 0;
@@ -2843,24 +2836,26 @@ module firefinch_tb;
         chosen = f;
     difference = listen_plan[2] - listen_plan[chosen];
     check(chosen != 2 && difference > 1, $sformatf("DC listen sums %p offer no hop from frequency 2", listen_plan));
+    write16(REG_HOP_MARGIN, difference);
+    write8(REG_DRV_FREQ, 2);
+    fork
+      begin
+        wait_listen(4);
+        finger_lift(0);
+      end
+    join_none
     wait_frame(1);
     check(events_read[EVENT_DOWN] == 1, "finger not reported in the frame that carries its group");
-
-    // HOP_MARGIN equal to the difference of the sums keeps the frequency,
-    // one less hops (4.3)
-    write16(REG_HOP_MARGIN, difference);
-    wait_frame(1);
-    read_perf(perf);
-    check(perf[6] == model_hops, $sformatf("PERF_HOPS %0d, expected %0d", perf[6], model_hops));
-    check(drive_freq == 2, "forced hop did not go to frequency 2");
-    wait_listen_decided(5);
+    wait_listen_decided(4);
     read8(REG_STATUS, value);
     check((value >> 4) == 2 && drive_freq == 2,
-          $sformatf("drive frequency %0d (model %0d) with HOP_MARGIN equal to the sum difference %0d, expected 2",
+          $sformatf("drive frequency %0d (model %0d) after the forced hop, HOP_MARGIN %0d, expected 2",
                     value >> 4, drive_freq, difference));
+    read_perf(perf);
+    check(perf[6] == model_hops, $sformatf("PERF_HOPS %0d, expected %0d", perf[6], model_hops));
     hop_measure = 1;
     write16(REG_HOP_MARGIN, difference - 1);
-    wait_listen_decided(6);
+    wait_listen_decided(5);
     read8(REG_STATUS, value);
     check((value >> 4) == chosen && drive_freq == chosen,
           $sformatf("drive frequency %0d (model %0d) with HOP_MARGIN one below the sum difference, expected %0d",
@@ -2874,8 +2869,8 @@ module firefinch_tb;
     // The hop from 6 to 2 raises some channels' raw values fourfold or more,
     // so those channels are seeded. Finger 0 lifted in its frame, which must
     // give its up report and no touch.
-    check(frames_done == 5 && scales_at_limit > 0,
-          $sformatf("%0d frames, %0d channels at the scale limit in the hop from frequency 6 to 2, expected 5 and some",
+    check(frames_done == 4 && scales_at_limit > 0,
+          $sformatf("%0d frames, %0d channels at the scale limit in the hop from frequency 6 to 2, expected 4 and some",
                     frames_done, scales_at_limit));
     check(events_read[EVENT_DOWN] == 1 && events_read[EVENT_UP] == 1,
           $sformatf("hop from frequency 6 to 2 with no finger on the panel: %0d down and %0d up reports in all, expected 1 and 1",
