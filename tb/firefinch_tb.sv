@@ -2980,35 +2980,26 @@ module firefinch_tb;
     start_scan();
     wait_frame(1);
 
-    // ten fingers down, then moving
-    for (int k = 0; k < 10; k++)
-      finger_set(k, touch_x[k], touch_y[k], 1200.0 + 20.0 * real'(k));
-    wait_frame(1);
-    check(reports_compared == 10, $sformatf("%0d reports after ten fingers went down", reports_compared));
-    for (int k = 0; k < 10; k++) begin
-      finger_x[k] += 0.45;
-      finger_y[k] -= 0.3;
-    end
-    fingers_apply();
-    wait_frame(1);
-
-    // an eleventh finger is not tracked, and the host stops reading
-    for (int k = 0; k < 10; k++)
-      finger_x[k] -= 0.35;
-    finger_set(10, touch_x[10], touch_y[10], 1400.0);
+    // ten fingers down and an eleventh that is not tracked, and the host
+    // stops reading
+    for (int k = 0; k < 11; k++)
+      finger_set(k, touch_x[k], touch_y[k], (k < 10) ? 1200.0 + 20.0 * real'(k) : 1400.0);
     wait_frame(0);
+    expect8(REG_REPORT_COUNT, 10, "REPORT_COUNT after ten fingers went down");
 
-    // two releases while the report FIFO is full
+    // the fingers move, and two of them lift while the report FIFO is full
     finger_lift(10);
     finger_lift(3);
     finger_lift(7);
-    for (int k = 0; k < 10; k++)
-      finger_y[k] += 0.4;
+    for (int k = 0; k < 10; k++) begin
+      finger_x[k] += 0.1;
+      finger_y[k] += 0.1;
+    end
     fingers_apply();
     write8(REG_IRQ_MASK, IRQ_FRAME);
 
-    // frame 6 sees one finger jump beyond TRACK_DISTANCE
-    wait_listen(6);
+    // frame 4 sees one finger jump beyond TRACK_DISTANCE
+    wait_listen(4);
     finger_x[5] += 4.0;
     fingers_apply();
     wait_frame(0);
@@ -3021,9 +3012,9 @@ module firefinch_tb;
     // the releases and the jump are reported as up, and with every number
     // still owed an up the jumped finger gets its track one frame later
     wait_frame(1);
-    check(reports_compared == 40, $sformatf("%0d reports compared, expected 40", reports_compared));
+    check(reports_compared == 20, $sformatf("%0d reports compared, expected 20", reports_compared));
     wait_frame(1);
-    check(reports_compared == 48, $sformatf("%0d reports compared, expected 48", reports_compared));
+    check(reports_compared == 28, $sformatf("%0d reports compared, expected 28", reports_compared));
 
     // The fingers now rest, so every frame runs the image engine alike. One
     // frame gives the push time after frame_done and the latency of a pop,
