@@ -434,7 +434,10 @@ module firefinch_tb;
   // ==========================================================================
 
   real    link_phase [4] = '{3.1, 11.9, 20.3, 28.7};
-  real    link_delay [4] = '{4.0, 7.5, 11.0, 14.0};
+  // Each link's data changes 9.8 to 10.4 ns after its clock rises, inside
+  // the input delay of 2 to 15 ns and on a clk falling edge, which saves the
+  // simulator a time step per nibble and link.
+  real    link_delay [4] = '{9.92, 9.8, 10.08, 10.36};
   int     link_skew  [4] = '{0, 2, 5, 7};
   real    link_half [4];
   bit     link_stop [4];
@@ -1450,6 +1453,8 @@ module firefinch_tb;
   // ==========================================================================
 
   // One process drives the pins, so that the frame sequence exists once.
+  // spi_mosi takes its next bit on the falling edge of spi_sck, which saves
+  // the simulator a time step per bit.
   byte unsigned spi_transmit [$];
   byte unsigned spi_receive [$];
   int           spi_cut = 0;
@@ -1462,23 +1467,26 @@ module firefinch_tb;
       spi_receive = {};
       spi_cs_n = 1'b0;
       #(spi_lead);
+      spi_mosi = spi_transmit[0][7];
+      #(SPI_HALF - 10.0);
       foreach (spi_transmit[b]) begin
         byte unsigned value;
         int last_bit;
         value = 0;
         last_bit = (b == spi_transmit.size() - 1 && spi_cut > 0) ? 8 - spi_cut : 0;
         for (int position = 7; position >= last_bit; position--) begin
-          spi_mosi = spi_transmit[b][position];
-          #(SPI_HALF - 10.0);
           spi_sck = 1'b1;
           value[position] = spi_miso;
           #(SPI_HALF);
           spi_sck = 1'b0;
-          #(10.0);
+          if (position > last_bit)
+            spi_mosi = spi_transmit[b][position - 1];
+          else if (b < spi_transmit.size() - 1)
+            spi_mosi = spi_transmit[b + 1][7];
+          #(SPI_HALF);
         end
         spi_receive.push_back(value);
       end
-      #(SPI_HALF - 10.0);
       spi_cs_n = 1'b1;
       spi_mosi = 1'b0;
       if (trace)
