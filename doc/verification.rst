@@ -71,8 +71,9 @@ hop        Back-to-back N = 2 slots ending with a listen slot; hop latency at th
            in the frame of the forced hop from 6 to 2, in which some channels reach the scale limit and are
            seeded: an up report and no touch.
 rescan     A noisy group rescanned alone; a natural hop from frequency 0 to 6 with one finger resting through
-           it and one landing in its frame, then a hop forced by DRV_FREQ to the same frequency in whose frame
-           the resting finger lifts (an up report, and no touch afterwards).
+           it and one landing in its frame, then in the next frame a hop forced by DRV_FREQ to the same
+           frequency, in whose frame the first finger lifts (an up report, and no touch afterwards) while the
+           other rests.
 links      Link 2 disabled from rst_n and enabled after the other links' channels were seeded: its channels
            are seeded in the next accepted slot and report no touch. Link 1 held in reset from rst_n at
            RESCAN_LIMIT 1: no rescan, FRAME_REJECT 0, its channels at delta 0 under a finger, and seeded

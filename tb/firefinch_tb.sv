@@ -2924,33 +2924,33 @@ module firefinch_tb;
     read_perf(perf);
     check(perf[5] == model_rescans, $sformatf("PERF_RESCANS %0d, expected %0d", perf[5], model_rescans));
     check(events_read[EVENT_DOWN] == 1 && reports_compared == 1, "finger 0 not reported down in frame 2");
-    wait_frame(1);
-    check(model_hops == 1 && drive_freq != 0, "the model expected no hop in frame 3");
-    check(events_read[EVENT_DOWN] == 2 && events_read[EVENT_MOVE] == 1,
-          $sformatf("hop frame: %0d down and %0d move reports in all, expected 2 and 1", events_read[EVENT_DOWN],
-                    events_read[EVENT_MOVE]));
 
-    // Frame 5 hops by DRV_FREQ to the same frequency while finger 0 lifts. A
-    // hop from frequencies 4 to 7 to 0 to 3 would scale some channels by
-    // more than the carry's limit of 1023/256 in this bench.
+    // Frame 4 hops by DRV_FREQ to the frequency that frame 3 chose, while
+    // finger 0 lifts and finger 1 rests. A hop from frequencies 4 to 7 to 0
+    // to 3 would take some channels of this bench to the scale limit of
+    // 1023/256, where they are seeded.
+    wait_listen_decided(3);
+    check(model_hops == 1 && drive_freq != 0, "the model expected no hop in frame 3");
     hopped = drive_freq;
     write8(REG_DRV_FREQ, hopped);
     fork
       begin
-        wait_listen(5);
+        wait_listen(4);
         finger_lift(0);
       end
     join_none
     wait_frame(1);
-    check(events_read[EVENT_MOVE] == 3, "fingers 0 and 1 not both reported in the frame after the hop");
+    check(events_read[EVENT_DOWN] == 2 && events_read[EVENT_MOVE] == 1,
+          $sformatf("hop frame: %0d down and %0d move reports in all, expected 2 and 1", events_read[EVENT_DOWN],
+                    events_read[EVENT_MOVE]));
     wait_frame(1);
-    check(model_hops == 2 && drive_freq == hopped, $sformatf("frame 5 did not hop to frequency %0d", hopped));
-    check(events_read[EVENT_UP] == 1 && events_read[EVENT_MOVE] == 4,
-          $sformatf("hop frame with finger 0 lifted: %0d up and %0d move reports in all, expected 1 and 4",
+    check(model_hops == 2 && drive_freq == hopped, $sformatf("frame 4 did not hop to frequency %0d", hopped));
+    check(events_read[EVENT_UP] == 1 && events_read[EVENT_MOVE] == 2,
+          $sformatf("hop frame with finger 0 lifted: %0d up and %0d move reports in all, expected 1 and 2",
                     events_read[EVENT_UP], events_read[EVENT_MOVE]));
     reports = reports_compared;
     wait_frame(1);
-    check(reports_compared == reports + 1 && events_read[EVENT_MOVE] == 5 && events_read[EVENT_DOWN] == 2,
+    check(reports_compared == reports + 1 && events_read[EVENT_MOVE] == 3 && events_read[EVENT_DOWN] == 2,
           $sformatf("%0d reports in the frame after finger 0 lifted, expected one move", reports_compared - reports));
     read_perf(perf);
     check(perf[6] == 2, $sformatf("PERF_HOPS %0d, expected 2", perf[6]));
