@@ -41,7 +41,7 @@
     "files": ["tb/firefinch_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 36,
+    "seconds": 38,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=idle", "+test=doze", "+test=bist", "+test=spi", "+test=resets", "+test=linkerr", "+test=hop", "+test=rescan", "+test=touch10", "+test=links"]
   },

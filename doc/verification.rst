@@ -97,6 +97,10 @@ mutants, all           27 of 30        at least 26 (85%)
 mutants, control       16 of 20        at least 14 (70%)
 =====================  ==============  =================================================
 
+The eleven runs simulate 10.3 ms together. signoff's bench check, running four at a time (-j 4), counted
+37.8 s for them while the layout flow kept the machine's 15 cores busy (load average 12 to 15), within the
+40 s that keeps gate simulation and mutants practical.
+
 4. Mutants left alive
 =====================
 
