@@ -184,9 +184,13 @@ def check_utilization(records, checks, instances, core):
         checks.item("utilization/outline", False, "the database holds no synthesized cell area")
         return
     synthesized = float(records["synth_cell_area"][0][0])
+    # The starting utilization fixed the outline at RTL freeze, and the
+    # outline stays frozen (outline/*). Logic added to the RTL since then
+    # can only fill it further, up to the placement ceiling below, so here
+    # the core must not be larger than the starting figure gives.
     planned = (synthesized + macros) / area(core)
-    checks.item("utilization/outline", abs(planned - target) <= 0.01,
-                f"synthesized cells and macros fill {planned:.1%} of the core, target {target:.0%}")
+    checks.item("utilization/outline", planned >= target - 0.01,
+                f"synthesized cells and macros fill {planned:.1%} of the core, starting target {target:.0%}")
     placed = (cells + macros) / area(core)
     checks.item("utilization/placed", placed <= 0.70,
                 f"placed cells and macros fill {placed:.1%} of the core, at most 70% before the clock tree")
