@@ -112,6 +112,11 @@ scheme = "synchroniser"
 from   = ["u_core.g_link*.u_link.alive", "u_core.g_link*.u_link.drop_toggle"]
 reason = "link clock heartbeat and drop toggles, one bit each"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.g_link*.u_link.u_writing_sync.d"]
+reason = "a receiver's busy flag (inside a set of a slot, or an error entry waiting), one bit, which only keeps the link gate open and drains the FIFO"
+
 # ----------------------------------------------------------------------------
 # Driver control
 # ----------------------------------------------------------------------------
