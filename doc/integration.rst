@@ -310,20 +310,20 @@ scan_out[3:0]         Chain outputs on the north edge, scan_out[0] to scan_out[3
 ---------------
 
 Chain i runs from scan_in[i] to scan_out[i] and shifts on the rising edge of clk at 20 MHz. The chains of
-run R21 are given in the following table (build/flow/scan_chains.txt).
+run R23 are given in the following table (build/flow/scan_chains.txt).
 
 =====  ========================  ======  ============  ==========
 Chain  Pads                      Flops   Shift stages  One load
 =====  ========================  ======  ============  ==========
-0      scan_in[0], scan_out[0]   2,980   2,980         149.0 us
-1      scan_in[1], scan_out[1]   2,980   2,980         149.0 us
-2      scan_in[2], scan_out[2]   2,980   2,980         149.0 us
-3      scan_in[3], scan_out[3]   2,980   2,979         149.0 us
+0      scan_in[0], scan_out[0]   3,248   3,248         162.4 us
+1      scan_in[1], scan_out[1]   3,247   3,247         162.4 us
+2      scan_in[2], scan_out[2]   3,247   3,247         162.4 us
+3      scan_in[3], scan_out[3]   3,247   3,246         162.3 us
 =====  ========================  ======  ============  ==========
 
 Chain 3 holds one falling-edge flop, which follows its predecessor by half a cycle and adds no shift stage.
 The macros and the first stage of each synchronizer are not in the chains. tests/scan_shift.py shifts a
-pattern through all four chains in a simulation of the finished netlist, and in run R21 all four passed.
+pattern through all four chains in a simulation of the finished netlist, and in run R23 all four passed.
 
 7.3 Memory BIST
 ---------------
@@ -374,22 +374,29 @@ The chip is not signed off. The limits that an integrator sees are given in the 
      - Back-to-back slots need the set starts of all four links within one window of 48 nibbles, because the
        backlog behind the readout must fit into each link's 32-entry FIFO. The set tags alone would allow 60
        nibbles (interface specification, section 3.2).
-   * - routing check, R21
+   * - routing check and timing, R23
      - Every rule item is clean, as is DRC on the GDS with seal ring and fill. The top_layer item counts the
        signal ports on the bond pads' TopMetal2 (a fault of the check); no signal wire lies above Metal5. The
-       kit's extra DRC rules are not run. Setup and hold are met in every mode and corner (worst +0.342 ns
-       setup at slow, +0.073 ns hold at fast), and every slew, capacitance and fanout limit.
-   * - antennas, R21
+       kit's extra DRC rules are not run. Setup is met in every mode and corner (worst +0.465 ns at slow),
+       hold misses by 0.000187 ns at fast on one link 1 reset synchronizer, and two clock pins see 203.53 ps
+       of slew at typical against 150 ps.
+   * - antennas, R23
      - signoff's antenna check reads 0 nets. The kit's antenna deck with each diode counted only from the
-       layer that joins it (tests/antenna_layers.py), which counts the SRAM inputs' own metal, reads no item
-       over the ratio of 200.
-   * - clock trees, R21
-     - Within the specification's targets: the clk tree's insertion delay is 5.308 ns and its skew over all
-       leaves 0.731 ns at slow (at most 0.8 ns), the link clocks' skew 0.311 to 0.356 ns (at most 0.5 ns).
+       layer that joins it (tests/antenna_layers.py), which counts the SRAM inputs' own metal, had not
+       finished on run R23's GDS when this was written (run R21's GDS had no item over the ratio of 200).
+   * - clock trees, R23
+     - The clk tree's insertion delay is 5.582 ns and its skew over all leaves 0.679 ns at slow (at most 0.8
+       ns). The link clocks' skew is 0.323 to 0.414 ns, except afe_clk1 at 0.512 ns (at most 0.5 ns).
+   * - carry after a hop
+     - The baselines are carried by a scale per channel (interface specification, section 4.5). A channel
+       whose raw values grow by 1023/256 or more is seeded instead, and a finger resting on it through the
+       hop is taken into its baselines until it lifts. A finger that lands in the hop frame raises the scale
+       of its channels by its share of their sums, so its own delta in the carry is slightly low. The pass
+       delays the hop frame's reports by 2,880 clk cycles.
    * - output load
      - The 10 pF board load is above the output pad cells' Liberty limit, inside their delay tables.
    * - parasitics
      - One set of extraction rules; the corners differ only in a capacitance factor, and resistance is
        nominal at every corner (section 8).
 
-signoff/pending holds each open item with its figure, and runs/route-21.rst the run's record.
+signoff/pending holds each open item with its figure, and runs/route-22.rst the run's record.

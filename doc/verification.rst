@@ -101,6 +101,12 @@ The eleven runs simulate 10.3 ms together. signoff's bench check, running four a
 37.8 s for them while the layout flow kept the machine's 15 cores busy (load average 12 to 15), within the
 40 s that keeps gate simulation and mutants practical.
 
+The mutant figures above are those of commit c5215ff. At the RTL of release 1.8 the mutants check draws no
+mutant: its Verilog of the RTL as Yosys reads it writes tsc_sched's carry_links[4*judge_group +: 4] as a
+part-select with a negative start, which Verilator writes for group 0 alone, so the hop and rescan runs fail
+with no mutant on (run R23, a 'tool:' row in signoff/pending). The same runs pass on the RTL and on the
+synthesized and final netlists.
+
 4. Mutants left alive
 =====================
 

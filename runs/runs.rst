@@ -76,4 +76,7 @@ R18    cf63f0e    sign-off        +0.342    0.000      +0.073     0           0 
 R19    6968e08    sign-off        +0.342    0.000      +0.073     0           0      1,177,435    route-18.rst
 R20    f98132a    sign-off        +0.342    0.000      +0.073     0           0      1,177,435    route-18.rst
 R21    58c3b3a    sign-off        +0.342    0.000      +0.073     0           0      1,177,435    route-21.rst
+R22a   815474a    route           -2.559    -35.030    +0.043     n/a         n/a    1,303,761    route-22.rst
+R22b   923efbb    route           -3.866    -77.633    +0.013     n/a         n/a    1,309,048    route-22.rst
+R23    0ba6d2b    sign-off        +0.465    0.000      -0.0002    0           0      1,313,512    route-22.rst
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================

@@ -8,75 +8,99 @@ The chip runs at 115.2 MHz and holds twelve SRAM macros inside a 66-pad ring.
 
 ![Finished layout](doc/layout.png)
 
-The picture is drawn from the GDS of run R21 (flow/gds_picture.py): the seal ring, the pad ring with its 66
+The picture is drawn from the GDS of run R23 (flow/gds_picture.py): the seal ring, the pad ring with its 66
 bond pads (the 24 link pads on the south edge), the north row of single-port macros and the two rows of
 two-port accumulator macros, and the TopMetal1 and TopMetal2 core ring and mesh over the standard-cell area.
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 is the commit that adds this section, and replaces release 1.6 (run R19). Its figures come from
-run R21 (runs/route-21.rst, section 4): `make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record RUN=R21` in a
-fresh clone of commit 58c3b3a with an empty build folder, from synthesis to the GDS with seal ring and fill,
-the views, the sign-off and the project's own checks. The release commit keeps every build input of that
-run; it adds the run's record and its generated documents (doc/pinout.rst, doc/results_power.rst,
-doc/results_timing.rst, runs/signoff.csv) and this picture. signoff reads SIGNOFF OPEN: 27 checks pass, and
-only the routing check's top_layer item stays open, as a fault of the check ('tool:' row in signoff/pending),
-with tests/signal_layers.py standing in for it. Release 1.7 is therefore not signed off by signoff's
-verdict. Every project check passes, tests/antenna_layers.py among them (release 1.6 failed it on three
-gates).
+Release 1.8 is the commit that adds this section, and replaces release 1.7 (run R21). It repairs six defects
+of release 1.7 in scanning, doze, seeding and link handling (runs/route-22.rst, section 1), each with a
+testbench case that fails on release 1.7 and passes now:
+
+- In sync mode a slot descriptor that reached the driver control at a slot's last mid-set was lost and
+  scanning stopped; it now follows back to back (idle run).
+- Doze slots are never judged noisy, so a noisy scan slot no longer blocks doze_touch (doze run).
+- After a hop the baselines are carried to the new frequency by a scale per channel, in a carry pass at the
+  end of the hop frame, instead of being seeded from that frame's raw values, so a finger that rests, lands,
+  moves or lifts in the hop frame is reported correctly (interface specification, section 4.5; rescan and hop
+  runs).
+- A link's channels are seeded again once the link is enabled or leaves reset (links run).
+- A link in reset when a slot is issued counts as disabled for that slot (links run).
+- The link back ends drain what the receivers write after a slot has ended, so clean links show no overflow
+  after a link 0 reset in mid-slot or a stop after framing errors (resets and linkerr runs).
+
+The interface specification, the integration notes and the specification were also corrected where they
+said something false or left it out (commit 009ca6b).
+
+The change is laid out by a new run from synthesis, not by an ECO on release 1.7's database, so no ECO script
+or patch belongs to it. The figures come from run R23 (runs/route-22.rst, section 3): `make finish` and then
+`make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record RUN=R23` in a fresh clone of commit 0ba6d2b, with the
+clone brought to commit 6c3d37b (the testbench and documents, no RTL, flow or constraint change) before the
+sign-off; synthesis reran for the changed design.json and gave the same netlist (the same SHA-256), and no
+later stage reran.
+
+Run R23 does not sign the design off. signoff reads SIGNOFF FAIL, with 23 checks passed, and fails on
+four items beside the top_layer tool row, each now in signoff/pending: hold at fast in func and doze misses
+by 0.000187 ns on one link 1 reset synchronizer; the clock pins of u_core.tracks_clear and one other flop
+see 203.53 ps of slew at typical (at most 150 ps); the mutants check cannot draw a mutant, because its Verilog
+of the RTL as Yosys reads it drops all but group 0 of a part-select in tsc_sched (a 'tool:' row; the same runs
+pass on the RTL and on both netlists); and the crossings check had no entry for the new link busy
+synchronizers, which signoff/firefinch.toml now lists (the check alone then passed, 19 of 19, on run R23's
+database). tests/clock_tree.py reads afe_clk1's skew at 0.512 ns
+against 0.5 ns. Release 1.8 is therefore not signed off, and these items are the next work.
 
 ## Targets and results
 
-The targets of the specification against the measured results of run R21 (commit 58c3b3a) are given in the following table.
+The targets of the specification against the measured results of run R23 (commit 0ba6d2b) are given in the following table.
 Figures name the check or script that made them; runs/ holds the records, and doc/results.rst gives the
 power, IR drop and timing in full.
 
-| Target | Limit | Result (run R21) | Check |
+| Target | Limit | Result (run R23) | Check |
 |---|---|---|---|
 | Demodulation throughput | at least 57.6 MS/s | 57.6 MS/s | signoff bench |
 | Hop latency, listen slot to drv_freq | at most 384 clk cycles | 341 | signoff bench |
 | Image engine, one frame | at most 1,600 clk cycles | 1,130 | signoff bench |
-| Setup, func and doze, every corner, extracted | met | met; slow +0.342 ns, typical +0.985 ns, fast +1.344 ns; TNS 0 | signoff slack |
-| Hold, every mode and corner | met | met; worst +0.073 ns (fast corner, every mode); slow +0.275 ns | signoff slack |
-| Setup, shift | met | met, +1.994 ns at slow | signoff slack |
+| Setup, func and doze, every corner, extracted | met | met; slow +0.465 ns, typical +1.050 ns, fast +1.384 ns; TNS 0 | signoff slack |
+| Hold, every mode and corner | met | missed: -0.000187 ns at fast in func and doze on 1 endpoint (link 1 reset synchronizer); shift +0.006 ns at fast; slow +0.064 ns | signoff slack |
+| Setup, shift | met | met, +1.272 ns at slow | signoff slack |
 | Slew, capacitance, fanout | within limits | met at every corner and mode (28 of 28 items) | signoff electrical |
-| Clock-pin slew at typical | at most 150 ps | 85.55 ps (u_core.g_link[0].u_link.framing_event); 0 of 12,009 pins over | signoff clocks |
+| Clock-pin slew at typical | at most 150 ps | missed: 203.53 ps at u_core.tracks_clear; 2 of 13,082 pins over | signoff clocks |
 | Routing, antennas | clean | no open, short or rule marker; 0 antenna nets | signoff routing and antenna |
-| Antennas on the GDS, SRAM inputs' own metal counted, each diode from the layer that joins it | clean (the kit's ratio, at most 200) | clean: no item; run R19's GDS: 3 gates over 200, worst 215.7; run R17's: 58 gate shapes, worst 271.3 | tests/antenna_layers.py |
+| Antennas on the GDS, SRAM inputs' own metal counted, each diode from the layer that joins it | clean (the kit's ratio, at most 200) | not known for run R23: the check had not finished when the release was committed; run R21's GDS had no item | tests/antenna_layers.py |
 | DRC on the GDS with seal ring and fill | clean | clean: 3 of 3 items, rules and density; the 775 Pad.fR markers where a bond pad meets its I/O cell, inside the pad cells, not counted; extra rules not run | signoff drc |
 | LVS | clean | clean: 26 of 26 items; the SRAMs and the kit's pad cells compared as black boxes | signoff lvs |
-| Static IR drop at full load | at most 1.6% | 0.283% (3.40 mV) on VDD, 0.230% (2.76 mV) on VSS, at 63.24 mW, fed at the core pads | signoff ir |
-| Full-load power, typical, pads included | (no limit) | 63.24 mW over the bench's full-load window | signoff power |
-| Idle power, slow corner | at most 12% of full load | 8.96% of 50.52 mW (typical 8.88%); 3.04 points to spare | tests/power_ratio.py |
-| Doze power, slow corner | at most 30% of full load | 27.64% of 50.52 mW (typical 27.61%); 2.36 points to spare | tests/power_ratio.py |
+| Static IR drop at full load | at most 1.6% | 0.304% (3.64 mV), at 67.82 mW, fed at the core pads | signoff ir |
+| Full-load power, typical, pads included | (no limit) | 67.82 mW over the bench's full-load window | signoff power |
+| Idle power, slow corner | at most 12% of full load | 10.92% of 54.72 mW (typical 10.86%); 1.08 points to spare | tests/power_ratio.py |
+| Doze power, slow corner | at most 30% of full load | 29.98% of 54.72 mW (typical 29.97%); 0.02 points to spare | tests/power_ratio.py |
 | Die area | at most 10,098,544 um2 | 10,098,544 um2 (4,607 x 2,192 um) | signoff goals |
-| Size | about 32,000 cells (estimate) | 68,335 cells after synthesis (68,281 without buffers and ties), 1,177,435 um2 | signoff size |
-| Starting core utilization | 53% | 53.2% outline, 58.2% placed | flow/check_floorplan.py |
-| Line and branch coverage | at least 90% | 99.33% of lines (2,537 of 2,554), 98.05% of branches (1,206 of 1,230) | signoff coverage |
-| Gate simulation, synthesized and final netlists | every run passes | 20 of 20 items, the BIST run over all twelve macros among them | signoff gatesim |
-| Scan shift through four chains at 20 MHz | every chain | 4 of 4 chains on the final netlist (2,979 to 2,980 shift stages) | tests/scan_shift.py |
+| Size | about 32,000 cells (estimate) | 77,997 cells after synthesis (77,943 without buffers and ties), 1,313,512 um2 | signoff size |
+| Starting core utilization | 53% | outline fixed from 53% at RTL freeze; release 1.8's RTL fills 55.6% of it, 61.1% placed | flow/check_floorplan.py |
+| Line and branch coverage | at least 90% | 99.37% of lines, 98.01% of branches | signoff coverage |
+| Gate simulation, synthesized and final netlists | every run passes | 22 of 22 items, the BIST run over all twelve macros among them | signoff gatesim |
+| Scan shift through four chains at 20 MHz | every chain | 4 of 4 chains on the final netlist (3,246 to 3,248 shift stages) | tests/scan_shift.py |
 | No unknown control output after reset (four-state) | none | none | tests/reset_x.py |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants |
-| Clock trees (specification, section 4.2) | insertion at most 7.5 ns; skew at most 0.35 ns in a group, 0.8 ns over clk, 0.5 ns a link clock; macro lead 0.5 to 1.0 ns | 94 of 94 within target: insertion 5.308 ns, skew 0.731 ns over clk, worst of 76 groups 0.286 ns, link clocks 0.311 to 0.356 ns, leads 0.701 to 0.893 ns | tests/clock_tree.py |
+| Mutants caught | 26 of 30, 14 of 20 | not drawn: the check's Verilog of the RTL fails the hop and rescan runs with no mutant on ('tool:' row; release 1.7: 27 of 30, 16 of 20) | signoff mutants |
+| Clock trees (specification, section 4.2) | insertion at most 7.5 ns; skew at most 0.35 ns in a group, 0.8 ns over clk, 0.5 ns a link clock; macro lead 0.5 to 1.0 ns | 93 of 94 within target: afe_clk1 skew 0.512 ns missed; insertion 5.582 ns, skew 0.679 ns over clk, worst of 76 groups 0.251 ns, other link clocks 0.323 to 0.414 ns, leads 0.790 to 0.876 ns | tests/clock_tree.py |
 
 ## Status
 
-The design is not signed off: signoff's verdict carries the top_layer item, a fault of the check, and
-nothing else. Every project check passes on run R21.
+The design is not signed off. Run R23 misses hold at fast by 0.000187 ns on one endpoint, clock-pin slew at
+typical on two pins, and afe_clk1's skew target by 12 ps, and its doze ratio keeps only 0.02 points below the
+limit; the mutants check is open as a fault of the check, and the top_layer item as before (signoff/pending).
+tests/antenna_layers.py had not finished on run R23's GDS when this release was committed. DRC (3 of 3), LVS
+(26 of 26), routing rules, signoff's antenna check (0 nets), setup in every mode and corner,
+IR drop, electrical limits, gate simulation and coverage pass. The six repairs pass the testbench on the RTL
+and on both netlists.
 
-The kit's antenna deck, run with each diode counted only from the layer that joins it (tests/antenna_layers.py),
-sees the metal inside each SRAM that the macro's LEF gives as the input pin's ANTENNAMAXAREACAR (up to 82.4)
-and that signoff's antenna check and the router's check_antennas leave out. On run R17's GDS it read 58 gate
-shapes inside the SRAMs over the ratio of 200, worst 271.3. Commit cf63f0e puts a diode just outside the halo
-beside every SRAM input that logic drives (1,443), commit 4d92e6b a diode beside any pin that the eco_fix
-stage's buffers leave over the ratio (runs/route-18.rst), commit f98132a a diode at each gate within 5% of its
-ratio, and commit 58c3b3a an antenna buffer at each block pin within 5% of the ratio once the block's own
-metal is added, since the router can join a pin's diode over Metal5 (runs/route-21.rst). Run R21's GDS has
-no item over the ratio. Against run R19, setup in shift rose from +1.968 to +1.994 ns and the other slack
-figures moved by 2 ps at the most. The idle and doze ratios keep 3.04 and 2.36 points below their limits at
-slow.
+The carry across a hop seeds a channel whose raw values grow by 1023/256 or more, and a finger resting on
+such a channel through the hop is then taken into its baselines until it lifts (integration notes, section 9).
 
-Open, with its figure: the top_layer item ('tool:' row in signoff/pending).
+Against release 1.7 the repairs add 9,608 cells after synthesis (the carry pass's dividers, multipliers and
+registers, the seed flags and the link busy synchronizers), which fill the frozen core to 55.6%. The idle and
+doze ratios rose from 8.96% and 27.64% to 10.92% and 29.98% at slow; the scheduler's always-on registers draw
+0.70 mW in idle, and the cause of the rise was not looked into further.
 
 The kit's extra DRC rules are not run: on this die they took over 1 h 38 min in run R3 without finishing,
 and the configuration leaves them out as signoff's setting for a release of this size does
@@ -84,7 +108,7 @@ and the configuration leaves them out as signoff's setting for a release of this
 
 signoff's routing check counts the 52 signal ports on the bond pads' TopMetal2 as nets above Metal5. That
 item stays open as a fault of the check's reading of a pad ring ('tool:' row in signoff/pending; tried again
-with signoff 1.6d in runs R11 and R13 to R21), and tests/signal_layers.py stands in for it: no signal or clock wire of the
+with signoff 1.6d in runs R11, R13 to R21 and R23), and tests/signal_layers.py stands in for it: no signal or clock wire of the
 routed DEF lies above Metal5.
 
 ## Rebuild
@@ -92,11 +116,10 @@ routed DEF lies above Metal5.
 `make signoff RUN=<name>` in a fresh clone with an empty build/ (a link to a cache folder serves) rebuilds
 every stage from synthesis to the GDS with seal ring and fill, writes the hand-off views, runs `signoff run
 signoff/firefinch.toml -D stage=finish` and the project's own checks, and writes doc/pinout.rst and the
-results documents from that build. Run R21 took 2 h 16 min in all on four threads a stage and fourteen for
-detailed routing and the ECO routes, 1 h 21 min of it from synthesis to the end of the finish stage and the
-rest for the views, the sign-off (-j 14; its lvs check 1,836 s) and the own checks, with tests/antenna_layers.py
-(32 min on four threads) beside the sign-off (runs/route-21.rst, section 4). Run R14 had taken 4 h 38 min on
-the same steps; the stages ran two to three times faster from run R15 on, for a reason that was not looked into.
+results documents from that build. Run R23 took 2 h 24 min from synthesis to the end of the finish stage on
+four threads a stage and fourteen for detailed routing and the ECO routes (the eco_fix stage 43 min), and the
+sign-off (-j 14; its lvs check 2,613 s) ran for about 45 min after it, with the own checks beside it
+(runs/route-22.rst, section 3).
 Each stage is redone only when the content of its inputs changes.
 
 ## Use
