@@ -14,7 +14,7 @@ LIBRARY   := flow/config.tcl flow/lib.tcl
 # Name of the run that the generated documents quote, as in runs/
 RUN       ?= the last build
 
-.PHONY: all synth lanes floorplan scan place cts hold route detail eco_shift eco eco_hold eco_fix finish views signoff picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case shift-capture shift-capture-case signal-layers signal-layers-case antenna-layers antenna-layers-case power-ratio power-ratio-case pinout pinout-case clock-tree clock-tree-case ci clean FORCE
+.PHONY: all synth lanes floorplan scan place cts hold route detail eco_shift eco eco_hold eco_fix eco_close finish views signoff picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case shift-capture shift-capture-case signal-layers signal-layers-case antenna-layers antenna-layers-case power-ratio power-ratio-case pinout pinout-case clock-tree clock-tree-case ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -40,7 +40,8 @@ inputs_eco_shift := flow/eco_shift.tcl $(LIBRARY) $(FLOW)/detail.odb $(SDC_SHIFT
 inputs_eco       := flow/eco.tcl flow/eco_lib.tcl flow/chains.tcl flow/drivers.tcl flow/extract.tcl $(LIBRARY) $(FLOW)/eco_shift.odb $(SDC)
 inputs_eco_hold  := flow/eco_hold.tcl flow/eco_lib.tcl flow/extract.tcl $(LIBRARY) $(FLOW)/eco.odb $(SDC_SHIFT)
 inputs_eco_fix   := flow/eco_fix.tcl flow/eco_lib.tcl flow/leaf_lib.tcl flow/extract.tcl $(LIBRARY) $(FLOW)/eco_hold.odb $(SDC)
-inputs_finish    := flow/finish.tcl flow/stream.py flow/fill.py flow/metal_fill.py $(LIBRARY) $(FLOW)/eco_fix.odb
+inputs_eco_close := flow/eco_close.tcl flow/eco_lib.tcl flow/leaf_lib.tcl flow/extract.tcl $(LIBRARY) $(FLOW)/eco_fix.odb $(SDC)
+inputs_finish    := flow/finish.tcl flow/stream.py flow/fill.py flow/metal_fill.py $(LIBRARY) $(FLOW)/eco_close.odb
 
 $(FLOW)/%.stamp: FORCE
 	@mkdir -p $(FLOW)
@@ -78,7 +79,8 @@ $(FLOW)/eco_shift.stamp: $(FLOW)/detail.odb
 $(FLOW)/eco.stamp:       $(FLOW)/eco_shift.odb
 $(FLOW)/eco_hold.stamp:  $(FLOW)/eco.odb
 $(FLOW)/eco_fix.stamp:   $(FLOW)/eco_hold.odb
-$(FLOW)/finish.stamp:    $(FLOW)/eco_fix.odb
+$(FLOW)/eco_close.stamp: $(FLOW)/eco_fix.odb
+$(FLOW)/finish.stamp:    $(FLOW)/eco_close.odb
 
 synth:     $(FLOW)/synth.v
 floorplan: $(FLOW)/pdn.odb
@@ -92,6 +94,7 @@ eco_shift: $(FLOW)/eco_shift.odb
 eco:       $(FLOW)/eco.odb
 eco_hold:  $(FLOW)/eco_hold.odb
 eco_fix:   $(FLOW)/eco_fix.odb
+eco_close: $(FLOW)/eco_close.odb
 finish:    $(FLOW)/finish.odb
 
 # ----------------------------------------------------------------------------

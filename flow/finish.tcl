@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] lib.tcl]
 
 set start [clock seconds]
-open_stage eco_fix
+open_stage eco_close
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,197 @@
+# ============================================================================
+# eco_close.tcl : closing ECO on the routed database of the eco_fix stage
+# ============================================================================
+# Run R23's sign-off and own checks left three small misses on the eco_fix
+# database, each mended here on the routed database:
+#
+#   - clock-pin slew at typical: 203.5 ps at u_core.tracks_clear's CLK and
+#     197.5 ps at core_host_irq's (at most 150).  Both hang at the far end
+#     of a clock net whose driver, wire45255, is an sg13g2_buf_16 about
+#     900 um away, so eco_fix could not size it up;
+#   - afe_clk1's leaf spread: 0.512 ns at slow in tests/clock_tree.py (at
+#     most 0.5), 2.977 ns at u_fifo.memory[334] to 3.490 ns at memory[8];
+#   - hold at fast: -0.000187 ns at u_core.g_link_reset[1].u_front_reset's
+#     released register, and 0.003 to 0.028 ns at five more afe_clk1
+#     endpoints; the flow's own timing of eco_fix read -0.028 ns there.
+#
+# Only the cells and nets that change are placed and routed again; every
+# other cell keeps its place and every other wire its route.
+
+source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
+source [file join [file dirname [info script]] leaf_lib.tcl]
+
+set start [clock seconds]
+open_stage eco_fix
+set block [ord::get_db_block]
+read_wire_rc
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set clock_tree_built 1
+read_sdc [file join $root constraints firefinch_func.sdc]
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+read_corner_spefs [file join $build eco_fix.spef]
+report_stage_timing eco_close_before
+
+remove_fillers
+set before [instance_states $block]
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock-pin slew at the far end of a net
+# ----------------------------------------------------------------------------
+# The typical corner reads about 0.63 of the slow one at a clock pin (see
+# eco_fix.tcl), so 0.19 ns at slow keeps a fifth of the 150 ps limit.  The
+# register clock pins over it on one net take a buffer of their own at
+# their centre, which drives them alone; the long wire then ends at that
+# buffer's input, where no clock-pin limit applies.
+set close_slew_bound 0.19
+set close_slew_cell  sg13g2_buf_4
+sta::worst_slack_cmd max
+set far_pins [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+        error "no slew at [get_full_name $pin]: '$slew'"
+    }
+    if {$slew <= $close_slew_bound} {
+        continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    puts [format "CLOSE clock slew %-60s %.3f ns on %s" [get_full_name $pin] $slew $net]
+    dict lappend far_pins $net $pin
+}
+set slew_buffers 0
+dict for {net pins} $far_pins {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set box   [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+    set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+    set name close_slew_$slew_buffers
+    insert_buffer -buffer_cell $close_slew_cell -net $net -load_pins $pins \
+        -location [list [to_micron $x] [to_micron $y]] -buffer_name $name -net_name ${name}_net
+    incr slew_buffers
+}
+puts "CLOSE $slew_buffers clock buffers put in at [dict size $far_pins] far ends"
+
+# ----------------------------------------------------------------------------
+# Link clock leaf spread
+# ----------------------------------------------------------------------------
+# tests/clock_tree.py reads the link clocks with 5% OCV, which widens the
+# spread of eco_fix's own reading by about 0.02 ns; 0.44 ns here keeps
+# 0.5 ns there.  A link clock over it takes the leaf balance once more:
+# leaves that end more than the window before the latest get a delay to the
+# window's middle.  clk's groups are left alone.
+set link_clocks {afe_clk0 afe_clk1 afe_clk2 afe_clk3}
+set close_leaf_bound_link  0.44
+set close_leaf_window_link 0.44
+set leaf_picks [dict create]
+set leaf_groups_over 0
+dict for {key leaves} [leaf_groups] {
+    if {$key ni $link_clocks || ![dict size $leaves]} {
+        continue
+    }
+    set times [dict values $leaves]
+    set target [tcl::mathfunc::max {*}$times]
+    set span [expr {$target - [tcl::mathfunc::min {*}$times]}]
+    puts [format "CLOSE link clock %-10s %5d leaves, spread %.3f ns" $key [llength $times] $span]
+    if {$span <= $close_leaf_bound_link} {
+        continue
+    }
+    incr leaf_groups_over
+    lassign [group_picks $leaves $target $close_leaf_window_link] found count
+    set leaf_picks [dict merge $leaf_picks $found]
+    puts [format "CLOSE leaf group %-10s target %.3f, %d branches early" $key $target $count]
+}
+set leaf_inserted [insert_leaf_delays $leaf_picks close_leaf]
+puts "CLOSE $leaf_groups_over link clocks over their bound, [dict size $leaf_picks] branches delayed with $leaf_inserted cells"
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+# Sign-off read hold at fast up to 0.03 ns better than this stage's own
+# extraction at the same endpoints (run R23); the margin covers that and the
+# new leaves' estimates.
+set close_hold_margin 0.06
+set_dont_use sg13g2_buf_1
+repair_timing -hold -hold_margin $close_hold_margin
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+legalize_changes $block $before
+set cleared [clear_changed_wires $block $before {}]
+puts "ECO_CLOSE $cleared nets rerouted"
+end_incremental_route
+log_time repair $start
+set_thread_count $route_threads
+route_cleared [file join $build eco_close_drc.rpt]
+puts "ANTENNA [mend_antennas $block [file join $build eco_close_antennas_mend.rpt] close_antenna_mend] nets left"
+save_stage eco_close
+extract_saved eco_close
+log_time detailed_route $start
+
+# ----------------------------------------------------------------------------
+# Hold on the extraction
+# ----------------------------------------------------------------------------
+# Endpoints still short of the floor at fast on the routed extraction take
+# a delay cell at their pin, if setup at slow leaves room for it, and only
+# their nets are routed again.
+set close_hold_floor  0.03
+set close_setup_room  1.0
+set_thread_count $threads
+set short {}
+foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $close_hold_floor] {
+    set pin [$path_end pin]
+    # slack in seconds, the pin's setup slack in ns
+    set hold  [expr {1e9 * [$path_end slack]}]
+    set setup [get_property $pin slack_max]
+    set name  [get_full_name $pin]
+    if {![string is double -strict $setup] || $setup < $close_setup_room} {
+        puts [format "CLOSE hold left %-60s %.3f ns, setup %s" $name $hold $setup]
+        continue
+    }
+    puts [format "CLOSE hold %-60s %.3f ns, setup %.3f ns" $name $hold $setup]
+    lappend short $pin
+}
+if {[llength $short]} {
+    remove_fillers
+    set before [instance_states $block]
+    global_route -start_incremental
+    set index 0
+    foreach pin $short {
+        set net [get_full_name [get_nets -of_objects $pin]]
+        insert_buffer -buffer_cell $hold_mend_cell -net $net -load_pins $pin \
+            -buffer_name close_hold_$index -net_name close_hold_${index}_net
+        incr index
+    }
+    legalize_changes $block $before
+    puts "ECO_CLOSE $index hold endpoints mended, [clear_changed_wires $block $before {}] nets rerouted"
+    end_incremental_route
+    set_thread_count $route_threads
+    route_cleared [file join $build eco_close_hold_drc.rpt]
+    puts "ANTENNA [mend_antennas $block [file join $build eco_close_hold_antennas_mend.rpt] close_hold_antenna] nets left"
+    save_stage eco_close
+    extract_saved eco_close
+    set_thread_count $threads
+} else {
+    puts "ECO_CLOSE no hold endpoint under $close_hold_floor ns at fast"
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+check_antennas -report_file [file join $build eco_close_antennas.rpt]
+report_stage_timing eco_close
+log_time eco_close $start
