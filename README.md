@@ -148,6 +148,7 @@ KLayout, Python 3, GNU make, the IHP SG13G2 kit in `$PDK_ROOT` and the flow scri
 | `make early` | signoff's early check of constraints on the placed database |
 | `make lanes` | synthesis at 3, 4 and 5 lanes with the cell count of each |
 | `make scan-shift`, `make reset-x` | the project's own scan shift and four-state reset checks |
+| `make mutants` | fourteen mutants of release 1.8's repairs (tests/cases/mutants.txt), each built with Verilator and put through the bench's runs, every one of which some run must catch; it stands in for signoff's mutants item while that item's Verilog of the RTL fails the bench with no mutant on (about 14 min on four threads) |
 
 Each of the project's own checks has a `-case` target that shows it failing on a bad input.
 
