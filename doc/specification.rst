@@ -783,7 +783,12 @@ always-on registers.
 The placer's wire estimates move whole branches of a group by up to 0.19 ns against the routed extraction, in
 either direction. The eco_fix stage, on the routed database, therefore reads the leaves' arrivals on the
 extraction, and a clk gate group that spreads over 0.30 ns, or a link clock over 0.45 ns, takes the same leaf
-balance once, with a window of 0.20 ns (0.30 ns for a link clock); the stage's hold repair follows.
+balance once, with a window of 0.20 ns (0.30 ns for a link clock); the stage's hold repair follows. The
+eco_fix stage's antenna buffers on the link FIFO entries' leaf nets can widen a link clock again, so the
+eco_close stage reads the extraction once more and balances a link clock that spreads over 0.44 ns, with a
+window of 0.44 ns. That stage also gives the register clock pins of one net that see more than 0.19 ns of slew
+at slow a buffer of their own beside them, and repairs hold with a margin of 0.06 ns, then once more on its own
+extraction at each endpoint under 0.03 ns at fast.
 
 The finished trees are held to the targets in the following table at the slow corner, with extracted
 parasitics and 5% OCV. Insertion delay is the latest arrival of a rising edge at a register or macro clock
