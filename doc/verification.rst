@@ -104,8 +104,15 @@ The eleven runs simulate 10.3 ms together. signoff's bench check, running four a
 The mutant figures above are those of commit c5215ff. At the RTL of release 1.8 the mutants check draws no
 mutant: its Verilog of the RTL as Yosys reads it writes tsc_sched's carry_links[4*judge_group +: 4] as a
 part-select with a negative start, which Verilator writes for group 0 alone, so the hop and rescan runs fail
-with no mutant on (run R23, a 'tool:' row in signoff/pending). The same runs pass on the RTL and on the
-synthesized and final netlists.
+with no mutant on (runs R23 and R24, a 'tool:' row in signoff/pending). The same runs pass on the RTL and on
+the synthesized and final netlists.
+
+tests/mutants.py stands in for that check (make mutants, about 13 min on four threads). It applies the
+fourteen mutants of tests/cases/mutants.txt, each one small change that undoes or alters one of release 1.8's
+repairs, to a copy of the RTL, builds the testbench with Verilator and runs the bench's runs. A mutant is
+caught when any run fails or times out. The unmutated RTL must pass every run first, and a build that fails
+fails the check. The mutants-case target runs it on an equivalent mutant, which survives, so the check fails.
+Its result is given in section 4.
 
 4. Mutants left alive
 =====================
@@ -171,6 +178,20 @@ Two weaknesses of the bench remain. After the first link reset of the resets run
 reports with a tolerance of 3 and skips FRAME_REJECT for the rest of that run, so its end rests mainly on
 the sample count and LINK_ERR. Only the workload, idle and resets runs check PERF_SAMPLES exactly; linkerr
 checks only that PERF_DROPPED is above zero and a lower bound on rescans.
+
+tests/mutants.py at commit a970fc9 catches 11 of its 14 mutants. The three that survive are given in the
+following table, and each is a test that the bench lacks.
+
+=======================================  ===================================================================
+Mutant                                   Reason
+=======================================  ===================================================================
+link_rx_writing_stuck_low                The link gate then drains only while a FIFO holds an entry. No run
+                                         ends a slot while a receiver is in mid-set with its FIFO empty.
+link_rx_next_held_without_slot           Needs a link 0 reset just after the next slot's first set has
+                                         begun; the bench's link 0 resets land in the current slot's sets.
+sched_seed_not_set_while_inactive        Both cases of the links run start from reset, when every seed flag
+                                         is set already. None disables a link after its groups were seeded.
+=======================================  ===================================================================
 
 5. Cases from the second review
 ===============================

@@ -43,7 +43,10 @@ its continuation from the eco_fix stage with 4d92e6b was ended by a restart of t
 figures. Trials T18a, T18b and T18c have no row (runs/route-18.rst). Run R20 carried a copy of run R19's build on from the
 eco_fix stage with f98132a (diodes at gates within 5% of the antenna ratio); its figures are signoff's. Run R21 (58c3b3a, an
 antenna buffer at each block pin near the ratio with the block's own metal counted) rebuilt the chip from an
-empty build folder in a fresh clone, and its figures are signoff's; trial T21a has no row (runs/route-21.rst). Area is the
+empty build folder in a fresh clone, and its figures are signoff's; trial T21a has no row (runs/route-21.rst). Runs
+R22a and R22b were stopped after routing, and run R23 (0ba6d2b) rebuilt the chip from an empty build folder in a fresh
+clone (runs/route-22.rst). Run R24 carried a copy of run R23's build on from the eco_fix stage with the eco_close stage
+of 68a531f; its figures are signoff's (runs/route-24.rst). Area is the
 standard-cell area after synthesis. Run P2 ran the RTL of 5207127 with the flow of 5024c69 less its SPI port
 placement, which was not committed on its own.
 
@@ -79,4 +82,5 @@ R21    58c3b3a    sign-off        +0.342    0.000      +0.073     0           0 
 R22a   815474a    route           -2.559    -35.030    +0.043     n/a         n/a    1,303,761    route-22.rst
 R22b   923efbb    route           -3.866    -77.633    +0.013     n/a         n/a    1,309,048    route-22.rst
 R23    0ba6d2b    sign-off        +0.465    0.000      -0.0002    0           0      1,313,512    route-22.rst
+R24    68a531f    sign-off        +0.465    0.000      +0.039     0           0      1,313,512    route-24.rst
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================
