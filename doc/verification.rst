@@ -57,7 +57,10 @@ resets     Core reset mid-frame, each link reset alone mid-slot, an SPI frame cu
            A second link 0 reset lands in a readout while the next slot's samples wait in the link FIFOs,
            and PERF_SAMPLES must then grow by exactly the samples sent. Then three link 0 resets at N = 3, 4
            and 5, each landing just after the sets of links 1 to 3 begin and held 700 to 1,400 clk cycles, on
-           clean links: no LINK_ERR bit, link_error, dropped sample or rescan.
+           clean links: no LINK_ERR bit, link_error, dropped sample or rescan. A last link 0 reset, with links
+           2 and 3 held in reset, lands just after link 1 begins the first set of group 1's slot while group 0
+           still waits for its readout, so link 1 alone writes the rest of a set whose slot is no longer open
+           and the next slot's samples must not wait: the same checks.
 linkerr    Misplaced strobe, missing strobes on links 0 and 3, a link stopped mid-slot and for a whole frame,
            FIFO overflow; flags, exact rescans, final rejection, reports from the good links, link0_stop.
            Then a stop while the slots in flight lose one strobe on every link, at N = 2 followed by a scan
@@ -75,9 +78,12 @@ rescan     A noisy group rescanned alone; a natural hop from frequency 0 to 6 wi
            frequency, in whose frame the first finger lifts (an up report, and no touch afterwards) while the
            other rests.
 links      Link 2 disabled from rst_n and enabled after the other links' channels were seeded: its channels
-           are seeded in the next accepted slot and report no touch. Link 1 held in reset from rst_n at
-           RESCAN_LIMIT 1: no rescan, FRAME_REJECT 0, its channels at delta 0 under a finger, and seeded
-           once released. STATUS bit 2 is compared with the bench's seeding flags throughout.
+           are seeded in the next accepted slot and report no touch. Link 3 disabled for a moment in stop mode
+           after its channels were seeded, while its driver's gain rises by 30%: STATUS bit 2 is set once it
+           is enabled again, and its channels are seeded in the next frame with no false touch. Link 1 held
+           in reset from rst_n at RESCAN_LIMIT 1: no rescan, FRAME_REJECT 0, its channels at delta 0 under a
+           finger, and seeded once released. STATUS bit 2 is compared with the bench's seeding flags
+           throughout.
 touch10    Ten fingers, an eleventh ignored, releases, report FIFO overflow when the host stops reading for two
            frames, a read overlapping a push, links whose sets start 44 nibbles apart.
 =========  ===================================================================================================

@@ -2520,28 +2520,55 @@ module firefinch_tb;
     check((value & IRQ_LINK_ERROR) == 0, $sformatf("IRQ_STATUS %02h, link_error after link 0 resets on clean links", value));
     stop_and_idle();
     drain_reports();
+
+    // Link 0 reset just as link 1 begins group 1's first set, which follows
+    // group 0 back to back while group 0 waits for its readout. With links 2
+    // and 3 held in reset, link 1 alone writes the rest of that set for a
+    // slot that is no longer open, one sample every 16 clk cycles. The write
+    // lands about 48 nibbles after it starts, so 3 nibbles into link 1's set,
+    // ahead of group 0's readout about 5 nibbles in.
+    write8(REG_LINK_CTRL, 'hCF);
+    start_scan();
+    read_perf(perf);
+    wait_group(1);
+    while (link_pos[1] != 99)
+      @(posedge link_clk[1]);
+    link0_reset_clean(perf, 700, 2, "link 0 reset as link 1 begins the next slot's first set, links 2 and 3 in reset");
+    read8(REG_IRQ_STATUS, value);
+    check((value & IRQ_LINK_ERROR) == 0, $sformatf("IRQ_STATUS %02h, link_error after a link 0 reset with link 1 alone",
+                                                   value));
+    stop_and_idle();
+    write8(REG_LINK_CTRL, 'h0F);
+    drain_reports();
   endtask
 
   // Delay and hold are clk cycles from the drive slot's drv_slot rise to the
   // reset, and from there to its release, each write taking 200 of them. N
   // changes while link 0 is in reset, when no slot can be issued.
   task automatic link0_reset_in_slot(input int delay, input int hold, input int next_sets);
-    int value;
-    int sets = cfg_slot_sets;
-    longint perf [8];
     longint earlier [8];
+    string  what;
+    what = $sformatf("link 0 reset %0d cycles into a slot at N %0d, held %0d", delay, cfg_slot_sets, hold);
     read_perf(earlier);
     do
       @(posedge drv_slot);
     while (drv_grp == 15);
     wait_cycles(delay - 200);
+    link0_reset_clean(earlier, hold, next_sets, what);
+  endtask
+
+  // links held in reset stay held through link 0's reset
+  task automatic link0_reset_clean(input longint earlier [8], input int hold, input int next_sets, input string what);
+    int value;
+    int kept = cfg_link_enable | (cfg_link_reset << 4);
+    longint perf [8];
     drive_exempt = 1;
     abandon_allowed = 1;
-    write8(REG_LINK_CTRL, 'h1F);
+    write8(REG_LINK_CTRL, kept | 'h10);
     void_slots_in_flight();
     write8(REG_SLOT_SETS, next_sets);
     wait_cycles(hold - 400);
-    write8(REG_LINK_CTRL, 'h0F);
+    write8(REG_LINK_CTRL, kept);
     drive_exempt = 0;
     @(posedge drv_slot);
     check(drv_grp == 15, $sformatf("first slot after a link 0 reset has drv_grp %0d", drv_grp));
@@ -2550,8 +2577,8 @@ module firefinch_tb;
     read8(REG_LINK_ERR, value);
     read_perf(perf);
     check(value == 0 && perf[7] == earlier[7] && perf[5] == earlier[5],
-          $sformatf("link 0 reset %0d cycles into a slot at N %0d, held %0d: LINK_ERR %02h, %0d samples dropped, %0d rescans",
-                    delay, sets, hold, value, perf[7] - earlier[7], perf[5] - earlier[5]));
+          $sformatf("%s: LINK_ERR %02h, %0d samples dropped, %0d rescans", what, value, perf[7] - earlier[7],
+                    perf[5] - earlier[5]));
     write8(REG_LINK_ERR, 'hFF);
   endtask
 
@@ -2741,17 +2768,30 @@ module firefinch_tb;
     wait_frame(1);
     expect_seeding("after a frame with link 2 disabled");
     stop_and_idle();
+
+    // Link 3 disabled for a moment after its channels were seeded, while
+    // its driver's gain rises by 30%. Its old baselines are stale, so every
+    // group must seed it again.
+    write8(REG_LINK_CTRL, 'h03);
+    for (int c = 108; c < CHANNELS; c++)
+      amplitude[c] *= 1.3;
+    write8(REG_LINK_CTRL, 'h0B);
+    expect_seeding("with link 3 enabled again");
+    check(model_seeding(), "model: link 3 not marked for seeding");
+
     write8(REG_LINK_CTRL, 'h0F);
     expect_seeding("with link 2 enabled again");
     check(model_seeding(), "model: link 2 not marked for seeding");
     start_scan();
     wait_frame(1);
-    expect_seeding("after the frame that seeds link 2");
+    expect_seeding("after the frame that seeds links 2 and 3");
     wait_frame(1);
     check(reports_compared == 0 && events_read[EVENT_DOWN] == 0,
-          $sformatf("%0d touches reported with no finger after link 2 was enabled", events_read[EVENT_DOWN]));
+          $sformatf("%0d touches reported with no finger after links 2 and 3 were enabled", events_read[EVENT_DOWN]));
     stop_and_idle();
     drain_reports();
+    for (int c = 108; c < CHANNELS; c++)
+      amplitude[c] /= 1.3;
 
     // Link 1 held in reset from rst_n counts as disabled: every slot is
     // valid, and finger 0 is seen on links 0, 2 and 3 alone. Once released,
