@@ -103,9 +103,10 @@ mutants, all           27 of 30        at least 26 (85%)
 mutants, control       16 of 20        at least 14 (70%)
 =====================  ==============  =================================================
 
-The eleven runs simulate 10.3 ms together. signoff's bench check, running four at a time (-j 4), counted
-37.8 s for them while the layout flow kept the machine's 15 cores busy (load average 12 to 15), within the
-40 s that keeps gate simulation and mutants practical.
+The eleven runs simulate 10.42 ms together. signoff's bench check, running four at a time (-j 4), counted
+23.8 s for them on a machine with few other jobs, and 37.8 s for the 10.3 ms of release 1.8's first bench while
+the layout flow kept the machine's 15 cores busy (load average 12 to 15), within the 40 s that keeps gate
+simulation and mutants practical.
 
 The mutant figures above are those of commit c5215ff. At the RTL of release 1.8 the mutants check draws no
 mutant: its Verilog of the RTL as Yosys reads it writes tsc_sched's carry_links[4*judge_group +: 4] as a
@@ -185,19 +186,37 @@ reports with a tolerance of 3 and skips FRAME_REJECT for the rest of that run, s
 the sample count and LINK_ERR. Only the workload, idle and resets runs check PERF_SAMPLES exactly; linkerr
 checks only that PERF_DROPPED is above zero and a lower bound on rescans.
 
-tests/mutants.py at commit a970fc9 catches 11 of its 14 mutants. The three that survive are given in the
-following table, and each is a test that the bench lacks.
+tests/mutants.py first caught 11 of its 14 mutants (commit a970fc9). The three survivors were tests that the
+bench lacked, and the cases added for them (commit ea88a93) catch all 14. They are given in the following
+table.
 
 =======================================  ===================================================================
-Mutant                                   Reason
+Mutant                                   Case that catches it
 =======================================  ===================================================================
-link_rx_writing_stuck_low                The link gate then drains only while a FIFO holds an entry. No run
-                                         ends a slot while a receiver is in mid-set with its FIFO empty.
-link_rx_next_held_without_slot           Needs a link 0 reset just after the next slot's first set has
-                                         begun; the bench's link 0 resets land in the current slot's sets.
-sched_seed_not_set_while_inactive        Both cases of the links run start from reset, when every seed flag
-                                         is set already. None disables a link after its groups were seeded.
+link_rx_writing_stuck_low                resets run: links 2 and 3 held in reset, and a link 0 reset lands 3
+                                         nibbles into link 1's first set of the next slot while group 0
+                                         waits for its readout, so link 1 alone writes the rest of a set
+                                         for a dropped slot. The mutant reads LINK_ERR 20, 4 samples
+                                         dropped.
+link_rx_next_held_without_slot           the same case, with the same outcome.
+sched_seed_not_set_while_inactive        links run: link 3 is disabled after its groups were seeded, its
+                                         gain raised by 30% and the link enabled again. STATUS bit 2 must
+                                         read 1, and the next frames must seed it and report no touch. The
+                                         mutant reads STATUS 00 and reports 10 false touches.
 =======================================  ===================================================================
+
+4.1 Known fault
+---------------
+
+The new resets case found a fault of the scheduler that release 1.8 still has. tsc_sched's readout_launch
+does not look at link_reset[0]. When link 0's reset rises in the very cycle of a readout launch, the readout
+state returns to IDLE, but merge_hold, the lanes' start pulses and the judge still take the launch, and
+merge_hold stays high until a later advance. The listen slot after the reset then times out and the live links'
+FIFOs overflow: LINK_ERR 30, IRQ_STATUS.link_error and 78 samples dropped, on clean links. The same case with
+`+launch_nibble=102` on the resets run (the reset written at link 1's nibble 102 instead of 99) shows it, and
+reads BENCH FAIL on the RTL of release 1.8. Gating readout_launch with link 0's reset is the likely repair, which
+needs a new layout; it is not in the bench's default runs, so that the bench and the mutant checks stay
+usable on the rest.
 
 5. Cases from the second review
 ===============================

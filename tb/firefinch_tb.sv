@@ -149,6 +149,7 @@ module firefinch_tb;
   string   test_name = "workload";
   bit      trace = 0;
   real     period_ns = 8.68;
+  int      launch_nibble = 99;
   longint  cycle = 0;
   int      errors = 0;
   int      num_lanes = 4;
@@ -177,6 +178,7 @@ module firefinch_tb;
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("launch_nibble=%d", launch_nibble));
     forever begin
       #(period_ns / 2.0);
       clk = ~clk;
@@ -2526,12 +2528,14 @@ module firefinch_tb;
     // and 3 held in reset, link 1 alone writes the rest of that set for a
     // slot that is no longer open, one sample every 16 clk cycles. The write
     // lands about 48 nibbles after it starts, so 3 nibbles into link 1's set,
-    // ahead of group 0's readout about 5 nibbles in.
+    // ahead of group 0's readout about 5 nibbles in. +launch_nibble=102
+    // lands the reset on the readout's launch cycle, a known failure of the
+    // scheduler (verification notes, section 4).
     write8(REG_LINK_CTRL, 'hCF);
     start_scan();
     read_perf(perf);
     wait_group(1);
-    while (link_pos[1] != 99)
+    while (link_pos[1] != launch_nibble)
       @(posedge link_clk[1]);
     link0_reset_clean(perf, 700, 2, "link 0 reset as link 1 begins the next slot's first set, links 2 and 3 in reset");
     read8(REG_IRQ_STATUS, value);
