@@ -362,6 +362,7 @@ pinout-case: $(FLOW)/finish.odb
 # The RTL is frozen at 3b7cb9e, so coverage is held from here on as well.
 ci: check check-cases early layout shift-capture shift-capture-case reset-x reset-x-case
 	signoff run signoff/firefinch.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) mutants mutants-case
 
 # ----------------------------------------------------------------------------
 # Full sign-off

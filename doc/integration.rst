@@ -374,19 +374,23 @@ The chip is not signed off. The limits that an integrator sees are given in the 
      - Back-to-back slots need the set starts of all four links within one window of 48 nibbles, because the
        backlog behind the readout must fit into each link's 32-entry FIFO. The set tags alone would allow 60
        nibbles (interface specification, section 3.2).
-   * - routing check and timing, R23
+   * - routing check and timing, R24
      - Every rule item is clean, as is DRC on the GDS with seal ring and fill. The top_layer item counts the
        signal ports on the bond pads' TopMetal2 (a fault of the check); no signal wire lies above Metal5. The
        kit's extra DRC rules are not run. Setup is met in every mode and corner (worst +0.465 ns at slow),
-       hold misses by 0.000187 ns at fast on one link 1 reset synchronizer, and two clock pins see 203.53 ps
-       of slew at typical against 150 ps.
-   * - antennas, R23
-     - signoff's antenna check reads 0 nets. The kit's antenna deck with each diode counted only from the
-       layer that joins it (tests/antenna_layers.py), which counts the SRAM inputs' own metal, had not
-       finished on run R23's GDS when this was written (run R21's GDS had no item over the ratio of 200).
-   * - clock trees, R23
-     - The clk tree's insertion delay is 5.582 ns and its skew over all leaves 0.679 ns at slow (at most 0.8
-       ns). The link clocks' skew is 0.323 to 0.414 ns, except afe_clk1 at 0.512 ns (at most 0.5 ns).
+       hold too (worst +0.039 ns at fast), and no clock pin sees more than 117.36 ps of slew at typical.
+   * - antennas, R24
+     - signoff's antenna check reads 0 nets, and the kit's antenna deck with each diode counted only from the
+       layer that joins it (tests/antenna_layers.py), which counts the SRAM inputs' own metal, finds no item.
+   * - clock trees, R24
+     - The clk tree's insertion delay is 5.582 ns and its skew over all leaves 0.678 ns at slow (at most 0.8
+       ns). The link clocks' skew is 0.323 to 0.486 ns (at most 0.5 ns).
+   * - link 0 reset at a readout launch
+     - A link 0 reset whose rising edge falls in the very clk cycle in which a readout is launched leaves
+       the sample merge held, so the next slots time out and the live links' FIFOs overflow on clean links
+       (LINK_ERR overflow bits, link_error, PERF_DROPPED). This is a fault of release 1.8. A core reset
+       returns the scheduler to its reset state, and a link 0 reset written while scanning is stopped meets
+       no readout launch; neither was tested as a way round the fault.
    * - carry after a hop
      - The baselines are carried by a scale per channel (interface specification, section 4.5). A channel
        whose raw values grow by 1023/256 or more is seeded instead, and a finger resting on it through the
@@ -399,4 +403,4 @@ The chip is not signed off. The limits that an integrator sees are given in the 
      - One set of extraction rules; the corners differ only in a capacitance factor, and resistance is
        nominal at every corner (section 8).
 
-signoff/pending holds each open item with its figure, and runs/route-22.rst the run's record.
+signoff/pending holds each open item with its figure, and runs/route-22.rst and runs/route-24.rst the runs' records.

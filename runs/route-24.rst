@@ -118,5 +118,9 @@ branches, bench 57.6 MS/s, hop 341 cycles, image 1,130 cycles; crossings, equiva
 ===========
 
 - The doze ratio's margin of 0.02 points was not widened; that needs a change to the RTL and a new layout.
-- The mutants item stays open on its 'tool:' row. tests/mutants.py stands in for it on the RTL (commit a970fc9);
-  it reads FAIL 3 of 14 mutants survived, each a missing testbench case..
+- The mutants item stays open on its 'tool:' row. tests/mutants.py stands in for it on the RTL; it first
+  read FAIL 3 of 14 mutants survived (commit a970fc9), and with the bench cases of ea88a93 it reads PASS 14
+  of 14.
+- The resets run's case for those survivors found a fault of tsc_sched that this layout keeps: a link 0
+  reset that rises in the cycle of a readout launch leaves merge_hold high, and clean links then overflow
+  (verification notes, section 4.1). Its repair needs an RTL change and a new layout.

@@ -80,7 +80,7 @@ power, IR drop and timing in full.
 | Gate simulation, synthesized and final netlists | every run passes | 22 of 22 items, the BIST run over all twelve macros among them | signoff gatesim |
 | Scan shift through four chains at 20 MHz | every chain | 4 of 4 chains on the final netlist (3,246 to 3,248 shift stages) | tests/scan_shift.py |
 | No unknown control output after reset (four-state) | none | none | tests/reset_x.py |
-| Mutants caught | 26 of 30, 14 of 20 | not drawn: the check's Verilog of the RTL fails the hop run with no mutant on ('tool:' row; release 1.7: 27 of 30, 16 of 20); tests/mutants.py in its place: 11 of 14 listed mutants of release 1.8's repairs caught, 3 survive | signoff mutants, tests/mutants.py |
+| Mutants caught | 26 of 30, 14 of 20 | not drawn: the check's Verilog of the RTL fails the hop run with no mutant on ('tool:' row; release 1.7: 27 of 30, 16 of 20); tests/mutants.py in its place: 14 of 14 listed mutants of release 1.8's repairs caught | signoff mutants, tests/mutants.py |
 | Clock trees (specification, section 4.2) | insertion at most 7.5 ns; skew at most 0.35 ns in a group, 0.8 ns over clk, 0.5 ns a link clock; macro lead 0.5 to 1.0 ns | 94 of 94 within target; insertion 5.582 ns, skew 0.678 ns over clk, worst of 76 groups 0.252 ns, link clocks 0.323 to 0.486 ns (afe_clk1), leads 0.790 to 0.876 ns | tests/clock_tree.py |
 
 ## Status
@@ -94,10 +94,15 @@ netlists.
 
 tests/mutants.py (`make mutants`) stands in for signoff's mutants check while that check cannot draw a mutant.
 It applies fourteen listed mutants of release 1.8's repairs (tests/cases/mutants.txt) to the RTL and runs the
-bench on each. At commit a970fc9 it reads FAIL 3 of 14 mutants survived: two of the link receivers' drain
-(writing held low, and the next slot's head held without an open collect) and the seed flag of a link that
-is not active. These are listed misses of the testbench, and its mutants-case target shows the check failing
+bench on each. Its first reading left three survivors, which the bench's resets and links runs now catch
+(commit ea88a93), and it reads PASS 14 of 14 (`make mutants` at commit 2d3b4de, 1,205 s on three threads). Its mutants-case target shows the check failing
 on an equivalent mutant.
+
+The resets run's new case also found a fault that release 1.8 keeps: when link 0's reset rises in the very
+cycle of a readout launch, tsc_sched still takes the launch, merge_hold stays high, and the live links'
+FIFOs overflow on clean links (LINK_ERR 30, 78 samples dropped). `+launch_nibble=102` on the resets run
+shows it (BENCH FAIL); the bench's default runs leave it out. Its repair needs a change to the RTL and a new
+layout (verification notes, section 4.1).
 
 The carry across a hop seeds a channel whose raw values grow by 1023/256 or more, and a finger resting on
 such a channel through the hop is then taken into its baselines until it lifts (integration notes, section 9).
@@ -161,7 +166,8 @@ Each of the project's own checks has a `-case` target that shows it failing on a
 `make ci` runs, in order, the flow through placement, the floorplan check and its failing case
 (tests/cases/bad_floorplan.tcl), signoff's early check, the placement, macro and grid checks, the shift-mode
 proof and its failing cases (tests/cases/bad_scan_cell.lib, tests/cases/bad_clock_gate.lib), the four-state reset check and its failing case,
-and `signoff run signoff/firefinch.toml --only lock,design,bench,coverage,mutants`. Build output goes to build/, which
+`signoff run signoff/firefinch.toml --only lock,design,bench,coverage,mutants`, and tests/mutants.py with its
+failing case, which stands in for the mutants item. Build output goes to build/, which
 may be a link to a cache folder. CI judges the placed database; `make signoff` passes `-D stage=finish` so that
 signoff reads the finished one.
 
