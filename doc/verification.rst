@@ -103,10 +103,10 @@ mutants, all           27 of 30        at least 26 (85%)
 mutants, control       16 of 20        at least 14 (70%)
 =====================  ==============  =================================================
 
-The eleven runs simulate 10.42 ms together. signoff's bench check, running four at a time (-j 4), counted
-23.8 s for them on a machine with few other jobs, and 37.8 s for the 10.3 ms of release 1.8's first bench while
-the layout flow kept the machine's 15 cores busy (load average 12 to 15), within the 40 s that keeps gate
-simulation and mutants practical.
+The eleven runs simulate 10.42 ms together. signoff's bench check counted 23.8 s for them with -j 4 on a
+machine with few other jobs, and 36.1 s in the sign-off of run R24 at commit 2d3b4de (-j 12), within the
+40 s that keeps gate simulation and mutants practical. The 10.3 ms of release 1.8's first bench took 37.8 s
+while the layout flow kept the machine's 15 cores busy (load average 12 to 15).
 
 The mutant figures above are those of commit c5215ff. At the RTL of release 1.8 the mutants check draws no
 mutant: its Verilog of the RTL as Yosys reads it writes tsc_sched's carry_links[4*judge_group +: 4] as a

@@ -101,7 +101,23 @@ Its other figures: recovery at slow +0.465 ns (spi_cs_n), setup +0.476 ns; drc 3
 26 (2,731 s), antenna 0 nets, electrical 28 of 28, gatesim 22 of 22, coverage 99.37% of lines and 98.01% of
 branches, bench 57.6 MS/s, hop 341 cycles, image 1,130 cycles; crossings, equivalence and structure pass.
 
-3.2 The project's own checks
+3.2 Sign-off at the release's testbench
+---------------------------------------
+
+The bench's new cases (commits ea88a93 and 2d3b4de) change no layout. `signoff run signoff/firefinch.toml -D
+stage=finish -j 12 --record` at commit 2d3b4de on the same build folder read:
+
+.. code-block:: text
+
+   OPEN  mutants      0 of 1 items passed, 389 s
+   OPEN  routing      5 of 6 items passed, 972 s
+   PASS  drc          3 of 3 items passed, 2287 s
+   PASS  lvs          26 of 26 items passed, 2502 s
+   SIGNOFF OPEN firefinch (not signed off): 26 passed; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its figures equal those above; the bench's eleven runs took 36.1 s in its bench check under load.
+
+3.3 The project's own checks
 ----------------------------
 
 - tests/clock_tree.py: 94 of 94 within target; afe_clk1 0.486 ns, clk insertion 5.582 ns, skew over all

@@ -14,7 +14,7 @@ two-port accumulator macros, and the TopMetal1 and TopMetal2 core ring and mesh 
 
 ## Release 1.8
 
-Release 1.8 is the commit that adds this section, and replaces release 1.7 (run R21). It repairs six defects
+Release 1.8 is the last commit that changes this section, and replaces release 1.7 (run R21). It repairs six defects
 of release 1.7 in scanning, doze, seeding and link handling (runs/route-22.rst, section 1), each with a
 testbench case that fails on release 1.7 and passes now:
 
@@ -41,13 +41,13 @@ balances afe_clk1's early leaves once more and repairs hold at fast with a margi
 folder in a clone of commit 68a531f, in which no stage before eco_close reran, followed by `make finish` and
 `make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record RUN=R24`.
 
-Run R24's sign-off read SIGNOFF FAIL with 24 checks passed, on two rows of signoff/pending under which nothing
-failed any more (hold at fast and clock-pin slew). They were removed (commit 645889a), and `signoff run
-signoff/firefinch.toml -D stage=finish --only slack,clocks` on the same database then passed, 57 of 57 and 39
-of 39 items. Two items stay open on 'tool:' rows, so release 1.8 is not signed off: routing's top_layer item,
-as in every release, and the mutants check, whose Verilog of the RTL as Yosys reads it fails the hop run with
-no mutant on (a part-select with a negative start in tsc_sched). tests/mutants.py stands in for the mutants
-check (section Status).
+`signoff run signoff/firefinch.toml -D stage=finish -j 12 --record` at commit 2d3b4de (this release's
+testbench, the same layout) on run R24's database reads SIGNOFF OPEN, with 26 checks passed and none failed.
+Two items stay open on 'tool:' rows, so release 1.8 is not signed off: routing's top_layer item, as in every
+release, and the mutants check, whose Verilog of the RTL as Yosys reads it fails the hop run with no mutant on
+(a part-select with a negative start in tsc_sched). tests/mutants.py stands in for the mutants check (section
+Status). The first sign-off of run R24, at commit 68a531f, failed only on two rows of signoff/pending under
+which nothing failed any more, which commit 645889a removed.
 
 ## Targets and results
 
