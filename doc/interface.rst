@@ -124,8 +124,10 @@ A read of RPT_DATA0 during the reset returns an empty report and pops nothing.
 
 While LINK_CTRL.reset[i] is high, link i's receiver, both sides of its FIFO and its clock monitor are held in
 reset, and the link is treated as disabled. A slot in progress when the reset is applied is invalid for that
-link. A link that is in reset when a slot is issued counts as disabled for that whole slot, also when the
-reset ends during it, so its channels get delta 0 and the slot does not wait for it. Its channels are seeded
+link. A slot is issued when the scheduler hands it to the driver control, at the earliest once the slot before
+it has started and at the latest when drv_slot rises for it. A link that is in reset when a slot is issued
+counts as disabled for that whole slot, also when the reset ends during it, so its channels get delta 0 and
+the slot does not wait for it. Its channels are seeded
 in the next accepted slot of each group (section 4.5). After the bit is cleared the receiver ignores nibbles
 until the first lnk{i}_frm, and accepts the set that it starts. For link 0 the reset also holds the driver
 control in reset, so drv_slot falls and drv_grp and drv_freq return to 0. The scheduler then abandons the
