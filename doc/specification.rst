@@ -127,6 +127,11 @@ two consecutive cycles. Each lane's readout pipeline computes the log power (int
 4.4) and the raw value (section 4.5) of every word. The noise estimator reads and writes its macro once per
 channel. The baseline tracker takes the raw values of the drive frequency's lane.
 
+The scheduler launches the readout once the slot's sets are complete and the lanes have been quiet for three
+cycles, and holds the merger from the launch to the end of the readout. A link 0 reset drops the collected
+slot until the readout has been launched, in the launch cycle too, and then nothing of the readout starts. A
+readout already launched runs to its end.
+
 2.4 Passes after a slot
 -----------------------
 

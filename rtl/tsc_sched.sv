@@ -464,7 +464,11 @@ module tsc_sched #(
     // finished slot is still high in it.
     assign readout_trigger = collect_valid && collect_started && links_done && !link_reset[0] && !slot_advance
                           && (judge_state == JUDGE_IDLE) && (collect_listen || (!image_running && !carry_running));
-    assign readout_launch  = (readout_state == READOUT_SETTLE) && lanes_quiet && (settle_count == 2'd2);
+    // A link 0 reset drops the collected slot, so it also holds back a
+    // launch in its cycle: nothing of the readout starts, and the merge is
+    // not held.
+    assign readout_launch  = (readout_state == READOUT_SETTLE) && lanes_quiet && (settle_count == 2'd2)
+                          && !link_reset[0];
     assign advance_now     = (readout_state == READOUT_RUN) && (run_count == 2'd3) && !lanes_reading;
     assign slot_bad        = (link_bad | collect_reset_hit) & link_enable & ~collect_skip;
 
@@ -853,7 +857,11 @@ module tsc_sched #(
         end else if (bist_finished || frame_drop || (carry_running && (carry_guard == 2'd3) && !base_busy)) begin
             carry_links <= '0;
         end else if (decide && !judge_listen && !frame_abandon && slot_accept && judge_carry) begin
-            carry_links[4*judge_group +: 4] <= judge_kept;
+            for (int g = 0; g < GROUPS; g++) begin
+                if (judge_group == 4'(g)) begin
+                    carry_links[4*g +: 4] <= judge_kept;
+                end
+            end
         end
     end
 
