@@ -385,18 +385,12 @@ The chip is not signed off. The limits that an integrator sees are given in the 
    * - clock trees, R24
      - The clk tree's insertion delay is 5.582 ns and its skew over all leaves 0.678 ns at slow (at most 0.8
        ns). The link clocks' skew is 0.323 to 0.486 ns (at most 0.5 ns).
-   * - link 0 reset at a readout launch
-     - A link 0 reset whose rising edge falls in the very clk cycle in which a readout is launched leaves
-       the sample merge held, so the next slots time out and the live links' FIFOs overflow on clean links
-       (LINK_ERR overflow bits, link_error, PERF_DROPPED). This is a fault of release 1.8. A core reset
-       returns the scheduler to its reset state, and a link 0 reset written while scanning is stopped meets
-       no readout launch; neither was tested as a way round the fault.
    * - carry after a hop
-     - The baselines are carried by a scale per channel (interface specification, section 4.5). A channel
-       whose raw values grow by 1023/256 or more is seeded instead, and a finger resting on it through the
-       hop is taken into its baselines until it lifts. A finger that lands in the hop frame raises the scale
-       of its channels by its share of their sums, so its own delta in the carry is slightly low. The pass
-       delays the hop frame's reports by 2,880 clk cycles.
+     - The baselines are carried by a scale per channel with ten significant bits (interface specification,
+       section 4.5), which follows a change of response to within 0.2% (more coarsely only for a response
+       that falls more than 128-fold). A finger that lands in the hop frame raises the scale of its
+       channels by its share of their sums, so its own delta in the carry is slightly low. The pass delays
+       the hop frame's reports by 2,880 clk cycles.
    * - output load
      - The 10 pF board load is above the output pad cells' Liberty limit, inside their delay tables.
    * - parasitics

@@ -140,7 +140,8 @@ the baselines from the delta frame (seeded links wrote theirs during readout), a
 the rejected words of the delta frame, and a slot that will be scanned again needs no pass. A carry slot after
 a hop holds raw values in the delta frame and has no accept pass. Once its frame is complete, the carry pass
 visits the 36 word columns in turn. For each column it reads every carried group's raw word, previous delta
-and baseline, sums raw and baseline per channel, divides to get the four channels' scales, and then reads
+and baseline, sums raw and baseline per channel, takes each sum's leading one to find the exponent of the
+channel's scale and divides for its ten-bit mantissa, and then reads
 and writes each carried group's word again (80 cycles a column, 2,880 in all). The first pass after a hop
 keeps the 144 scales in the spare baseline words 360 to 395, and a later pass for the same hop reads them
 there instead of dividing.
@@ -1111,8 +1112,8 @@ is u_macro inside its wrapper.
    * - u_base.u_baselines
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - 396: 36 g to 36 g + 35 for group g, 360 to 395 for the kept carry scales
-     - four baselines, node n in word n >> 2, bits 16 (n & 3) + 15 to 16 (n & 3); a scale word holds the
-       four channels' scales in bits 16 q + 9 to 16 q
+     - four baselines, node n in word n >> 2, bits 16 (n & 3) + 15 to 16 (n & 3); a scale word holds
+       channel q's e + 8 in bits 16 q + 14 to 16 q + 10 and its m in bits 16 q + 9 to 16 q
      - A
      - reads in a drive-slot readout (writes too when seeding), in the 36-word pass and in the carry pass
    * - u_image.g_frame[m].u_frame (two)

@@ -401,19 +401,22 @@ module tsc_base #(
     // frequency and the baselines of the old one. A channel's gain change is
     // the same in every group, so for each channel the pass sums raw and old
     // baseline over the carried groups, leaving out nodes touched in the
-    // previous frame, takes scale = 256 x raw / baseline, and scales each old
-    // baseline by it. A node more than the threshold above its scaled
-    // baseline keeps it as a touch, every other node restarts from its raw
-    // value. A channel whose raw values grew fourfold or more (scale 1023) is
-    // seeded instead, because its old baselines are too small to scale. The first pass after a hop keeps its scales in the spare words
-    // 360 to 395 of the baseline macro, and a later pass for the same hop
-    // (groups rejected in the hop frame) takes them from there instead of
-    // from its own few groups. Each word column of the matrix takes 80 steps:
+    // previous frame, takes the scale raw / baseline as m x 2^e / 256, with
+    // a ten-bit m (512 to 1023 unless e is -8) and e from -8 to 18, which
+    // covers every ratio of the sums, and scales each old baseline by it. A
+    // node more than the threshold above its scaled baseline keeps it as a
+    // touch, every other node restarts from its raw value. The first pass after a
+    // hop keeps its scales in the spare words 360 to 395 of the baseline
+    // macro, and a later pass for the same hop (groups rejected in the hop
+    // frame) takes them from there instead of from its own few groups. Each
+    // word column of the matrix takes 80 steps:
     //   0 to 23   read each group's raw, previous delta and baseline, and sum
-    //   24 to 34  divide, one quotient bit per step, or read the kept scales
-    //   35        keep the scales
+    //   24        find e from the sums' leading ones, or read the kept scales
+    //   25 to 35  divide the sums aligned by e, one bit of m per step
+    //   36        keep the scales
     //   36 to 79  read each group's word again, four steps apart, then
-    //             multiply in two halves, add, compare and write, a step each
+    //             multiply in two halves, add and shift, compare and write,
+    //             a step each
     logic [3:0]  sum_group;
     logic [3:0]  apply_group;
     logic        sum_fetch;
@@ -434,6 +437,7 @@ module tsc_base #(
     logic [63:0] apply_raw;
     logic        reuse;
     logic        scale_load;
+    logic        exponent_load;
     logic        divide_load;
     logic        divide_step;
     logic        previous_fetch;
@@ -442,10 +446,10 @@ module tsc_base #(
     logic [63:0] held_raw;
     logic [19:0] sum_raw [4];
     logic [19:0] sum_base [4];
-    logic [27:0] remainder [4];
+    logic [29:0] remainder [4];
     logic [28:0] divisor [4];
-    logic [8:0]  quotient [4];
     logic [9:0]  scale [4];
+    logic [4:0]  exponent [4];
     logic [63:0] carry_base;
     logic [63:0] carry_delta;
 
@@ -462,11 +466,12 @@ module tsc_base #(
     assign sum_fetch         = (state == CARRY) && (step >= 9'd3) && (step < 9'd22) && step[0];
     assign sum_hold          = (state == CARRY) && (step >= 9'd4) && (step < 9'd23) && !step[0];
     assign sum_add           = (state == CARRY) && (step >= 9'd5) && (step < 9'd24) && step[0];
-    assign divide_load       = (state == CARRY) && (step == 9'd24);
+    assign exponent_load     = (state == CARRY) && (step == 9'd24);
+    assign divide_load       = (state == CARRY) && (step == 9'd25);
     assign scale_fetch       = (state == CARRY) && (step == 9'd24) && reuse;
     assign scale_load        = (state == CARRY) && (step == 9'd26) && reuse;
-    assign scale_store       = (state == CARRY) && (step == 9'd35) && !reuse;
-    assign divide_step       = (state == CARRY) && (step >= 9'd25) && (step < 9'd35);
+    assign scale_store       = (state == CARRY) && (step == 9'd36) && !reuse;
+    assign divide_step       = (state == CARRY) && (step >= 9'd26) && (step < 9'd36);
     assign apply_frame_fetch = (state == CARRY) && (step >= 9'd36) && (step < 9'd76) && (step[1:0] == 2'd0);
     assign apply_fetch       = (state == CARRY) && (step >= 9'd37) && (step < 9'd77) && (step[1:0] == 2'd1);
     assign apply_hold        = (state == CARRY) && (step >= 9'd39) && (step < 9'd79) && (step[1:0] == 2'd3);
@@ -501,7 +506,7 @@ module tsc_base #(
     always_comb begin
         scale_word = '0;
         for (int q = 0; q < 4; q++) begin
-            scale_word[16*q +: 10] = scale[q];
+            scale_word[16*q +: 15] = {exponent[q], scale[q]};
         end
     end
 
@@ -513,14 +518,53 @@ module tsc_base #(
         end
     end
 
-    for (genvar q = 0; q < 4; q++) begin : g_scale
-        logic quotient_bit;
-        logic scale_zero;
-        logic scale_over;
+    function automatic logic [4:0] leading_one(input logic [19:0] value);
+        logic [4:0] index;
+        index = '0;
+        for (int i = 0; i < 20; i++) begin
+            if (value[i]) begin
+                index = 5'(i);
+            end
+        end
+        return index;
+    endfunction
 
-        assign quotient_bit = {1'b0, remainder[q]} >= divisor[q];
+    for (genvar q = 0; q < 4; q++) begin : g_scale
+        logic              quotient_bit;
+        logic              scale_zero;
+        logic [4:0]        raw_lead;
+        logic [4:0]        base_lead;
+        logic [19:0]       raw_aligned;
+        logic [19:0]       base_aligned;
+        logic signed [6:0] lead_gap;
+        logic signed [6:0] exponent_free;
+        logic [4:0]        exponent_next;
+        logic signed [6:0] exponent_value;
+        logic [21:0]       raw_shifted;
+        logic [19:0]       base_shifted;
+
+        assign quotient_bit = remainder[q] >= {1'b0, divisor[q]};
         assign scale_zero   = sum_base[q] == 20'd0;
-        assign scale_over   = {2'b00, sum_raw[q]} >= {sum_base[q], 2'b00};
+
+        // e is the least exponent from -8 that brings 256 x raw / (baseline
+        // x 2^e) below 1024: with the sums' leading ones at r and b, it is
+        // r - b - 2 when raw, aligned to its leading one, is below the
+        // baseline aligned the same way, else r - b - 1.
+        assign raw_lead      = leading_one(sum_raw[q]);
+        assign base_lead     = leading_one(sum_base[q]);
+        assign raw_aligned   = sum_raw[q] << (5'd19 - raw_lead);
+        assign base_aligned  = sum_base[q] << (5'd19 - base_lead);
+        assign lead_gap      = $signed({2'b00, raw_lead}) - $signed({2'b00, base_lead});
+        assign exponent_free = lead_gap - ((raw_aligned < base_aligned) ? 7'sd2 : 7'sd1);
+        assign exponent_next = scale_zero                 ? 5'd8
+                             : (exponent_free < -7'sd8)   ? 5'd0
+                             : 5'(exponent_free + 7'sd8);
+
+        // Aligned by e, raw x 2^-e stays below 4 x baseline < 2^22 and
+        // baseline x 2^e below raw / 2 < 2^19, so neither loses a bit.
+        assign exponent_value = $signed({2'b00, exponent[q]}) - 7'sd8;
+        assign raw_shifted    = (exponent_value < 0) ? 22'(sum_raw[q]) << 4'(-exponent_value) : 22'(sum_raw[q]);
+        assign base_shifted   = (exponent_value > 0) ? sum_base[q] << 5'(exponent_value) : sum_base[q];
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -540,22 +584,25 @@ module tsc_base #(
             if (!rst_n) begin
                 remainder[q] <= '0;
                 divisor[q]   <= '0;
-                quotient[q]  <= '0;
                 scale[q]     <= 10'd256;
+                exponent[q]  <= 5'd8;
+            end else if (exponent_load) begin
+                exponent[q] <= exponent_next;
             end else if (divide_load) begin
-                remainder[q] <= {sum_raw[q], 8'd0};
-                divisor[q]   <= {sum_base[q], 9'd0};
-                quotient[q]  <= '0;
+                remainder[q] <= {raw_shifted, 8'd0};
+                divisor[q]   <= {base_shifted, 9'd0};
             end else if (divide_step) begin
                 if (quotient_bit) begin
-                    remainder[q] <= remainder[q] - divisor[q][27:0];
+                    remainder[q] <= remainder[q] - {1'b0, divisor[q]};
                 end
-                divisor[q]  <= divisor[q] >> 1;
-                quotient[q] <= {quotient[q][7:0], quotient_bit};
+                divisor[q] <= divisor[q] >> 1;
+
+                // m is shifted into the scale a bit per step
                 if (scale_load) begin
-                    scale[q] <= baseline[16*q +: 10];
-                end else if (step == 9'd34 && !reuse) begin
-                    scale[q] <= scale_zero ? 10'd256 : scale_over ? 10'd1023 : {quotient[q], quotient_bit};
+                    scale[q]    <= baseline[16*q +: 10];
+                    exponent[q] <= baseline[16*q + 10 +: 5];
+                end else if (!reuse) begin
+                    scale[q] <= (step == 9'd35 && scale_zero) ? 10'd256 : {scale[q][8:0], quotient_bit};
                 end
             end
         end
@@ -572,14 +619,17 @@ module tsc_base #(
         end
 
         logic [25:0] product;
+        logic [51:0] product_scaled;
 
-        assign product = {product_high[q], 5'd0} + 26'(product_low[q]);
+        // baseline x m x 2^e / 256 = (baseline x m) x 2^(e + 8) / 2^16
+        assign product        = {product_high[q], 5'd0} + 26'(product_low[q]);
+        assign product_scaled = 52'(product) << exponent[q];
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 apply_scaled[q] <= '0;
             end else if (apply_scale) begin
-                apply_scaled[q] <= (product[25:24] != 2'd0) ? 16'hFFFF : product[23:8];
+                apply_scaled[q] <= (product_scaled[51:32] != '0) ? 16'hFFFF : product_scaled[31:16];
             end
         end
 
@@ -595,7 +645,7 @@ module tsc_base #(
                 apply_touched[q] <= 1'b0;
             end else if (apply_judge) begin
                 apply_excess[q]  <= (excess > 18'sd32767) ? 16'h7FFF : excess[15:0];
-                apply_touched[q] <= (excess > 18'(threshold)) && (scale[q] != 10'd1023);
+                apply_touched[q] <= excess > 18'(threshold);
             end
         end
 
