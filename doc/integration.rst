@@ -386,8 +386,8 @@ The chip is not signed off. The limits that an integrator sees are given in the 
      - The clk tree's insertion delay is 5.582 ns and its skew over all leaves 0.678 ns at slow (at most 0.8
        ns). The link clocks' skew is 0.323 to 0.486 ns (at most 0.5 ns).
    * - carry after a hop
-     - The baselines are carried by a scale per channel with ten significant bits (interface specification,
-       section 4.5), which follows a change of response to within 0.2% (more coarsely only for a response
+     - The baselines are carried by a scale per channel with a ten-bit mantissa (interface specification,
+       section 4.5), which follows a change of response to within 0.4% (more coarsely only for a response
        that falls more than 128-fold). A finger that lands in the hop frame raises the scale of its
        channels by its share of their sums, so its own delta in the carry is slightly low. The pass delays
        the hop frame's reports by 2,880 clk cycles.

@@ -291,10 +291,10 @@ place of its delta, and leaves the baselines unchanged. If the slot is rejected,
 are set to 0 and the group is carried in a later frame. When the frame is complete, a carry pass runs before
 the image engine over the groups accepted in the frame. For each channel c, it sums the raw values R_c and the
 baselines B_c of the channel's nodes in those groups, leaving out nodes touched in the previous frame, and
-takes the scale k_c = m_c x 2^e_c / 256. Its exponent e_c is the least integer from -8 to 18 for which
-R_c < 4 x B_c x 2^e_c, and m_c = floor(256 R_c / (B_c x 2^e_c)), which is 512 to 1023 unless e_c is -8, so
-that k_c holds ten significant bits over every ratio of the sums. When B_c is 0 the scale is 1 (m_c = 256, e_c
-= 0). The previous frame is the last complete scan frame, and there is none after rst_n, a core reset or BIST.
+takes the scale k_c = m_c x 2^e_c / 256. With L(x) the position of the leading one of x (L(0) = 0), the
+exponent e_c is L(R_c) - L(B_c) - 1 limited to -8 to 18, and m_c = floor(256 R_c / (B_c x 2^e_c)), which is
+256 to 1023 unless e_c is -8, so that k_c holds at least nine significant bits over every ratio of the sums.
+When B_c is 0 the scale is 1 (m_c = 256, e_c = 0). The previous frame is the last complete scan frame, and there is none after rst_n, a core reset or BIST.
 Each carried node n then takes p = min(65535, floor(baseline x m_c x 2^e_c / 256)). If raw - p is greater than
 TOUCH_THRESHOLD, the node keeps baseline p and takes delta min(32767, raw - p), else it takes baseline = raw
 and delta 0. Every channel is carried this way, however much its response changed, so a finger that rests,

@@ -402,7 +402,7 @@ module tsc_base #(
     // the same in every group, so for each channel the pass sums raw and old
     // baseline over the carried groups, leaving out nodes touched in the
     // previous frame, takes the scale raw / baseline as m x 2^e / 256, with
-    // a ten-bit m (512 to 1023 unless e is -8) and e from -8 to 18, which
+    // a ten-bit m (256 to 1023 unless e is -8) and e from -8 to 18, which
     // covers every ratio of the sums, and scales each old baseline by it. A
     // node more than the threshold above its scaled baseline keeps it as a
     // touch, every other node restarts from its raw value. The first pass after a
@@ -415,8 +415,7 @@ module tsc_base #(
     //   25 to 35  divide the sums aligned by e, one bit of m per step
     //   36        keep the scales
     //   36 to 79  read each group's word again, four steps apart, then
-    //             multiply in two halves, add and shift, compare and write,
-    //             a step each
+    //             multiply, shift, compare and write, a step each
     logic [3:0]  sum_group;
     logic [3:0]  apply_group;
     logic        sum_fetch;
@@ -432,8 +431,7 @@ module tsc_base #(
     logic [15:0] apply_scaled [4];
     logic [15:0] apply_excess [4];
     logic [3:0]  apply_touched;
-    logic [20:0] product_high [4];
-    logic [20:0] product_low [4];
+    logic [25:0] product [4];
     logic [63:0] apply_raw;
     logic        reuse;
     logic        scale_load;
@@ -534,8 +532,6 @@ module tsc_base #(
         logic              scale_zero;
         logic [4:0]        raw_lead;
         logic [4:0]        base_lead;
-        logic [19:0]       raw_aligned;
-        logic [19:0]       base_aligned;
         logic signed [6:0] lead_gap;
         logic signed [6:0] exponent_free;
         logic [4:0]        exponent_next;
@@ -546,22 +542,18 @@ module tsc_base #(
         assign quotient_bit = remainder[q] >= {1'b0, divisor[q]};
         assign scale_zero   = sum_base[q] == 20'd0;
 
-        // e is the least exponent from -8 that brings 256 x raw / (baseline
-        // x 2^e) below 1024: with the sums' leading ones at r and b, it is
-        // r - b - 2 when raw, aligned to its leading one, is below the
-        // baseline aligned the same way, else r - b - 1.
+        // With the sums' leading ones at r and b, e = r - b - 1 puts m
+        // from 256 to 1023.
         assign raw_lead      = leading_one(sum_raw[q]);
         assign base_lead     = leading_one(sum_base[q]);
-        assign raw_aligned   = sum_raw[q] << (5'd19 - raw_lead);
-        assign base_aligned  = sum_base[q] << (5'd19 - base_lead);
         assign lead_gap      = $signed({2'b00, raw_lead}) - $signed({2'b00, base_lead});
-        assign exponent_free = lead_gap - ((raw_aligned < base_aligned) ? 7'sd2 : 7'sd1);
+        assign exponent_free = lead_gap - 7'sd1;
         assign exponent_next = scale_zero                 ? 5'd8
                              : (exponent_free < -7'sd8)   ? 5'd0
                              : 5'(exponent_free + 7'sd8);
 
         // Aligned by e, raw x 2^-e stays below 4 x baseline < 2^22 and
-        // baseline x 2^e below raw / 2 < 2^19, so neither loses a bit.
+        // baseline x 2^e below raw < 2^20, so neither loses a bit.
         assign exponent_value = $signed({2'b00, exponent[q]}) - 7'sd8;
         assign raw_shifted    = (exponent_value < 0) ? 22'(sum_raw[q]) << 4'(-exponent_value) : 22'(sum_raw[q]);
         assign base_shifted   = (exponent_value > 0) ? sum_base[q] << 5'(exponent_value) : sum_base[q];
@@ -607,29 +599,36 @@ module tsc_base #(
             end
         end
 
-        // halves of baseline x scale, registered before the compare
+        // baseline x m, registered before the shift
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                product_high[q] <= '0;
-                product_low[q]  <= '0;
+                product[q] <= '0;
             end else if (apply_hold) begin
-                product_high[q] <= baseline[16*q +: 16] * scale[q][9:5];
-                product_low[q]  <= baseline[16*q +: 16] * scale[q][4:0];
+                product[q] <= baseline[16*q +: 16] * scale[q];
             end
         end
 
-        logic [25:0] product;
+        // baseline x m x 2^e / 256 = (baseline x m) x 2^(e + 8) / 2^16. The
+        // saturation test masks the product by the exponent alone, so that
+        // it runs beside the shift rather than after it.
         logic [51:0] product_scaled;
+        logic [25:0] saturate_mask;
+        logic        saturate;
 
-        // baseline x m x 2^e / 256 = (baseline x m) x 2^(e + 8) / 2^16
-        assign product        = {product_high[q], 5'd0} + 26'(product_low[q]);
-        assign product_scaled = 52'(product) << exponent[q];
+        assign product_scaled = 52'(product[q]) << exponent[q];
+        assign saturate       = (product[q] & saturate_mask) != '0;
+
+        always_comb begin
+            for (int i = 0; i < 26; i++) begin
+                saturate_mask[i] = 6'(i) + 6'(exponent[q]) >= 6'd32;
+            end
+        end
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 apply_scaled[q] <= '0;
             end else if (apply_scale) begin
-                apply_scaled[q] <= (product_scaled[51:32] != '0) ? 16'hFFFF : product_scaled[31:16];
+                apply_scaled[q] <= saturate ? 16'hFFFF : product_scaled[31:16];
             end
         end
 
