@@ -296,10 +296,13 @@ exponent e_c is L(R_c) - L(B_c) - 1 limited to -8 to 18, and m_c = floor(256 R_c
 256 to 1023 unless e_c is -8, so that k_c holds at least nine significant bits over every ratio of the sums.
 When B_c is 0 the scale is 1 (m_c = 256, e_c = 0). The previous frame is the last complete scan frame, and there is none after rst_n, a core reset or BIST.
 Each carried node n then takes p = min(65535, floor(baseline x m_c x 2^e_c / 256)). If raw - p is greater than
-TOUCH_THRESHOLD, the node keeps baseline p and takes delta min(32767, raw - p), else it takes baseline = raw
-and delta 0. Every channel is carried this way, however much its response changed, so a finger that rests,
-lands, moves or lifts in the hop frame is reported correctly from the hop frame on, and its lift leaves no
-touch behind. The pass takes 2,880 clk
+TOUCH_THRESHOLD and the node's old baseline is greater than TOUCH_THRESHOLD, the node keeps baseline p and
+takes delta min(32767, raw - p), else it takes baseline = raw and delta 0. A node whose old baseline is no
+more than TOUCH_THRESHOLD therefore restarts from its raw value: scaled by a large change of response, the
+noise of so small a baseline alone would exceed the threshold. Every channel is carried this way, however
+much its response changed, so a finger that rests, lands, moves or lifts in the hop frame on a node whose
+baseline exceeds TOUCH_THRESHOLD is reported correctly from the hop frame on, and its lift leaves no touch
+behind. The pass takes 2,880 clk
 cycles, with STATUS bit 0 set and bit 3 clear, and delays that frame's image engine run and reports by as
 much. The first carry pass after a hop keeps its scales, and a later pass for the same hop, over groups that
 were rejected in the hop frame, uses them instead of its own sums. An abandoned frame leaves its groups to be

@@ -405,7 +405,9 @@ module tsc_base #(
     // a ten-bit m (256 to 1023 unless e is -8) and e from -8 to 18, which
     // covers every ratio of the sums, and scales each old baseline by it. A
     // node more than the threshold above its scaled baseline keeps it as a
-    // touch, every other node restarts from its raw value. The first pass after a
+    // touch, every other node restarts from its raw value. So does a node
+    // whose old baseline is no more than the threshold: scaled by a large
+    // change of response, such a baseline's noise alone would pass it. The first pass after a
     // hop keeps its scales in the spare words 360 to 395 of the baseline
     // macro, and a later pass for the same hop (groups rejected in the hop
     // frame) takes them from there instead of from its own few groups. Each
@@ -600,11 +602,15 @@ module tsc_base #(
         end
 
         // baseline x m, registered before the shift
+        logic base_weak;
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 product[q] <= '0;
+                base_weak  <= 1'b0;
             end else if (apply_hold) begin
                 product[q] <= baseline[16*q +: 16] * scale[q];
+                base_weak  <= $signed({1'b0, baseline[16*q +: 16]}) <= 17'(threshold);
             end
         end
 
@@ -644,7 +650,7 @@ module tsc_base #(
                 apply_touched[q] <= 1'b0;
             end else if (apply_judge) begin
                 apply_excess[q]  <= (excess > 18'sd32767) ? 16'h7FFF : excess[15:0];
-                apply_touched[q] <= excess > 18'(threshold);
+                apply_touched[q] <= (excess > 18'(threshold)) && !base_weak;
             end
         end
 
