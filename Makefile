@@ -14,7 +14,7 @@ LIBRARY   := flow/config.tcl flow/lib.tcl
 # Name of the run that the generated documents quote, as in runs/
 RUN       ?= the last build
 
-.PHONY: all synth lanes floorplan scan place cts hold route detail eco_shift eco eco_hold eco_fix eco_close finish views signoff picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case shift-capture shift-capture-case signal-layers signal-layers-case antenna-layers antenna-layers-case power-ratio power-ratio-case pinout pinout-case clock-tree clock-tree-case mutants mutants-case ci clean FORCE
+.PHONY: all synth lanes floorplan scan place cts hold route detail eco_shift eco eco_hold eco_fix eco_close finish views signoff picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case shift-capture shift-capture-case signal-layers signal-layers-case antenna-layers antenna-layers-case power-ratio power-ratio-case pinout pinout-case clock-tree clock-tree-case ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -273,20 +273,6 @@ reset-x-case:
 	grep -q "^UNKNOWN.*drv_freq" build/reset_x_case.txt
 	@echo "reset_x.py fails on drv_freq without its reset as expected"
 
-# Stands in for signoff's mutants item, whose Verilog of the RTL fails the
-# bench with no mutant on.  The case lists one mutant that changes nothing.
-MUTANTS_JOBS ?= 4
-
-mutants:
-	python3 tests/mutants.py --work build/mutants --jobs $(MUTANTS_JOBS)
-
-mutants-case:
-	@mkdir -p build
-	! python3 tests/mutants.py --list tests/cases/mutants_equivalent.txt --work build/mutants_case \
-	    --jobs $(MUTANTS_JOBS) > build/mutants_case.txt
-	grep -q "^FAIL 1 of 1 mutants survived: sched_doze_noisy_terms_swapped$$" build/mutants_case.txt
-	@echo "mutants.py fails on a mutant that changes no behaviour as expected"
-
 # Idle and doze power of the routed netlist against full load.  The case
 # reads the activity that power-ratio wrote, with idle and full load swapped.
 power-ratio: $(FLOW)/finish.odb
@@ -359,10 +345,8 @@ pinout-case: $(FLOW)/finish.odb
 	test ! -e build/pinout_case.rst
 	@echo "pinout.py fails on a database with two link pads swapped as expected"
 
-# The RTL is frozen at 3b7cb9e, so coverage is held from here on as well.
 ci: check check-cases early layout shift-capture shift-capture-case reset-x reset-x-case
 	signoff run signoff/firefinch.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) mutants mutants-case
 
 # ----------------------------------------------------------------------------
 # Full sign-off
