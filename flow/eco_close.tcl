@@ -24,6 +24,54 @@ source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
 source [file join [file dirname [info script]] leaf_lib.tcl]
 
+# New and resized cells are legalized with every other cell locked, except
+# the unchanged cells within about twice close_room um of one, which may move
+# aside.  In run R25 the rows around link 2's back end were full, and a
+# placement buffer sized up from sg13g2_buf_1 found no site (DPL-0036).
+set close_room 5.0
+proc legalize_with_room {block before room} {
+    set size [expr {round($room * [$block getDbUnitsPerMicron])}]
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            lassign [$inst getLocation] x y
+            dict set bins [expr {$x / $size}],[expr {$y / $size}] 1
+        }
+    }
+    set locked {}
+    set free 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]
+            || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set column [expr {$x / $size}]
+        set row    [expr {$y / $size}]
+        set near 0
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                if {[dict exists $bins [expr {$column + $dx}],[expr {$row + $dy}]]} {
+                    set near 1
+                }
+            }
+        }
+        if {$near} {
+            incr free
+        } else {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "CLOSE [dict size $bins] places changed, $free unchanged cells beside them free to move"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 set start [clock seconds]
 open_stage eco_fix
 set block [ord::get_db_block]
@@ -199,7 +247,7 @@ repair_timing -hold -hold_margin $close_hold_margin
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-legalize_changes $block $before
+legalize_with_room $block $before $close_room
 set cleared [clear_changed_wires $block $before [lsort -unique $far_roots]]
 puts "ECO_CLOSE $cleared nets rerouted"
 end_incremental_route
@@ -246,7 +294,7 @@ if {[llength $short]} {
             -buffer_name close_hold_$index -net_name close_hold_${index}_net
         incr index
     }
-    legalize_changes $block $before
+    legalize_with_room $block $before $close_room
     puts "ECO_CLOSE $index hold endpoints mended, [clear_changed_wires $block $before {}] nets rerouted"
     end_incremental_route
     set_thread_count $route_threads
