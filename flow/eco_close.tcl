@@ -126,16 +126,16 @@ foreach inst [$block getInsts] {
     if {![string is double -strict $slack] || $slack >= $close_setup_margin} {
         continue
     }
-    set root [drive_root $inst]
+    set origin [drive_root $inst]
     lassign [$inst getLocation] x y
-    lassign [$root getLocation] root_x root_y
-    set distance [to_micron [expr {abs($x - $root_x) + abs($y - $root_y)}]]
+    lassign [$origin getLocation] origin_x origin_y
+    set distance [to_micron [expr {abs($x - $origin_x) + abs($y - $origin_y)}]]
     if {$distance <= $close_far} {
         continue
     }
-    puts [format "CLOSE far buffer %-24s %7.1f um from %s, slack %.3f ns" $name $distance [$root getName] $slack]
+    puts [format "CLOSE far buffer %-24s %7.1f um from %s, slack %.3f ns" $name $distance [$origin getName] $slack]
     lappend far_buffers $name
-    lappend far_roots [$root getName]
+    lappend far_roots [$origin getName]
 }
 # The incremental global route cannot follow a buffer taken out of a routed
 # net (GRT-0703), so this runs ahead of it, and the merged nets lose their
