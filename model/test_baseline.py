@@ -50,25 +50,30 @@ class CarryTest(unittest.TestCase):
         return deltas, baselines, previous
 
     def test_scale_rule(self):
-        self.assertEqual(carry_scale(0, 0), 256)
-        self.assertEqual(carry_scale(5000, 0), 256)
-        self.assertEqual(carry_scale(0, 5000), 0)
-        self.assertEqual(carry_scale(6600, 6000), 281)
+        self.assertEqual(carry_scale(0, 0), (256, 0))
+        self.assertEqual(carry_scale(5000, 0), (256, 0))
+        self.assertEqual(carry_scale(0, 5000), (0, -8))
+        self.assertEqual(carry_scale(6600, 6000), (563, -1))
 
-        # R = 4 B reaches 1024, R = 4 B - 1 gives 1024 - 256 / B
-        self.assertEqual(carry_scale(4000, 1000), 1023)
-        self.assertEqual(carry_scale(3999, 1000), 1023)
-        self.assertEqual(carry_scale(399, 100), 1021)
-        self.assertEqual(carry_scale(2000, 20), 1023)
+        # R = 4 B takes the next exponent, R = 4 B - 1 the largest m
+        self.assertEqual(carry_scale(4000, 1000), (512, 1))
+        self.assertEqual(carry_scale(3999, 1000), (1023, 0))
+        self.assertEqual(carry_scale(2000, 20), (800, 5))
+
+        # ends of the exponent's range: 4 B / 256 = 15.625 for B = 1000
+        self.assertEqual(carry_scale(15, 1000), (983, -8))
+        self.assertEqual(carry_scale(16, 1000), (524, -7))
+        self.assertEqual(carry_scale(655350, 1), (639, 18))
 
     def test_sum_over_two_groups(self):
-        # channel 5: k = floor(256 x (1100 + 4000) / (1000 + 2000)) = 435, so
-        # group 2 reads p = 1699, e = -599 and group 7 p = 3398, e = 602.
-        # Channel 40 is carried in group 2 only: k = 512, p = 2000, e = 0.
+        # channel 5: R = 1100 + 4000, B = 1000 + 2000, e = -1 and
+        # m = floor(256 x 5100 / 1500) = 870, so group 2 reads p = 1699,
+        # e = -599 and group 7 p = 3398, e = 602. Channel 40 is carried in
+        # group 2 only: k = 512 x 2^0 / 256 = 2, p = 2000, e = 0.
         deltas, baselines, previous = self.frames({5: ((1100, 1000, 0), (4000, 2000, 0)),
                                                    40: ((2000, 1000, 0), (-5, 777, 0))})
         scales = carry_scales(deltas, baselines, previous, self.RECORDS, THRESHOLD)
-        self.assertEqual((scales[5], scales[40], scales[0]), (435, 512, 256))
+        self.assertEqual((scales[5], scales[40], scales[0]), ((870, -1), (512, 0), (256, 0)))
         deltas, baselines = carry_pass(deltas, baselines, previous, self.RECORDS, THRESHOLD)
         self.assertEqual((deltas[293], baselines[293]), (0, 1100))
         self.assertEqual((deltas[1013], baselines[1013]), (602, 3398))
@@ -77,73 +82,76 @@ class CarryTest(unittest.TestCase):
         self.assertEqual((deltas[288], baselines[288]), (0, 0))
 
     def test_kept_scales_replace_sums(self):
-        # Channel 5's sums give k = 435, but the kept k = 256 is used: group 2
-        # reads p = 1000, e = 100 and takes raw, group 7 p = 2000, e = 2000.
+        # Channel 5's sums give k = 870 x 2^-1 / 256, but the kept k = 1 is
+        # used: group 2 reads p = 1000, e = 100 and takes raw, group 7
+        # p = 2000, e = 2000.
         deltas, baselines, previous = self.frames({5: ((1100, 1000, 0), (4000, 2000, 0))})
-        deltas, baselines = carry_pass(deltas, baselines, previous, self.RECORDS, THRESHOLD, [256] * 144)
+        deltas, baselines = carry_pass(deltas, baselines, previous, self.RECORDS, THRESHOLD, [(256, 0)] * 144)
         self.assertEqual([(deltas[n], baselines[n]) for n in (293, 1013)], [(0, 1100), (2000, 2000)])
 
     def test_previous_touch_left_out(self):
         # channel 6: group 2 was touched (300), group 7 at the threshold counts:
-        # k = floor(256 x 1500 / 1000) = 384, p = 1500 on both nodes.
-        # Channel 11: both touched, R = B = 0 and k = 256, so p = b.
-        # Channel 12: group 7 touched, k = 256, e = 256 is not over the threshold.
+        # R = 1500, B = 1000, k = 768 x 2^-1 / 256 = 1.5, p = 1500 on both nodes.
+        # Channel 11: both touched, R = B = 0 and k = 1, so p = b.
+        # Channel 12: group 7 touched, k = 1, e = 256 is not over the threshold.
         deltas, baselines, previous = self.frames({6: ((5000, 1000, 300), (1500, 1000, 256)),
                                                    11: ((3000, 2000, 500), (2100, 2000, 400)),
                                                    12: ((1000, 1000, 0), (1256, 1000, 300))})
         scales = carry_scales(deltas, baselines, previous, self.RECORDS, THRESHOLD)
-        self.assertEqual((scales[6], scales[11], scales[12]), (384, 256, 256))
+        self.assertEqual((scales[6], scales[11], scales[12]), ((768, -1), (256, 0), (512, -1)))
         deltas, baselines = carry_pass(deltas, baselines, previous, self.RECORDS, THRESHOLD)
         self.assertEqual([(deltas[n], baselines[n]) for n in (294, 1014, 299, 1019, 300, 1020)],
                          [(3500, 1500), (0, 1500), (1000, 2000), (0, 2100), (0, 1000), (0, 1256)])
 
         # without a previous frame every node counts: channel 6 takes
-        # k = floor(256 x 6500 / 2000) = 832, p = 3250 on both nodes
+        # k = floor(256 x 6500 / 2000) / 256, p = 3250 on both nodes
         deltas, baselines, previous = self.frames({6: ((5000, 1000, 300), (1500, 1000, 256))})
         deltas, baselines = carry_pass(deltas, baselines, None, self.RECORDS, THRESHOLD)
         self.assertEqual([(deltas[n], baselines[n]) for n in (294, 1014)], [(1750, 3250), (0, 1500)])
 
     def test_limits(self):
-        # channel 7: B = 0, k = 256 and p = 0, so e = raw.
-        # Channel 8: R = 4 B, k = 1023, seeded.
-        # Channel 9: k = floor(256 x 74535 / 61000) = 312, p = 73125 held at
-        # 65535 in group 2, p = 1218 in group 7.
-        # Channel 10: k = 128 from group 7, e = 50000 held at 32767 in group 2.
+        # channel 7: B = 0, k = 1 and p = 0, so e = raw.
+        # Channel 8: R = 4 B, k = 512 x 2^1 / 256 = 4, p = 400, both take raw.
+        # Channel 9: R = 74535, B = 61000, m = floor(256 x 74535 / 30500) = 625
+        # at e = -1, p = 73242 held at 65535 in group 2, p = 1220 in group 7.
+        # Channel 10: k = 0.5 from group 7, e = 50000 held at 32767 in group 2.
         deltas, baselines, previous = self.frames({7: ((200, 0, 0), (300, 0, 0)),
                                                    8: ((300, 100, 0), (500, 100, 0)),
                                                    9: ((65535, 60000, 0), (9000, 1000, 0)),
                                                    10: ((60000, 20000, 300), (10000, 20000, 0))})
         scales = carry_scales(deltas, baselines, previous, self.RECORDS, THRESHOLD)
-        self.assertEqual(scales[7:11], [256, 1023, 312, 128])
+        self.assertEqual(scales[7:11], [(256, 0), (512, 1), (625, -1), (512, -2)])
         deltas, baselines = carry_pass(deltas, baselines, previous, self.RECORDS, THRESHOLD)
         self.assertEqual([(deltas[n], baselines[n]) for n in (295, 1015, 296, 1016)],
                          [(0, 200), (300, 0), (0, 300), (0, 500)])
         self.assertEqual([(deltas[n], baselines[n]) for n in (297, 1017, 298, 1018)],
-                         [(0, 65535), (7782, 1218), (32767, 10000), (0, 10000)])
+                         [(0, 65535), (7780, 1220), (32767, 10000), (0, 10000)])
 
-    def test_scale_limit_seeds_channel(self):
-        # Channel 13 grew more than fourfold: R = 4600, B = 800, k = 1023.
-        # Scaling would give p = 1598 and e = 402 and 1002, two false touches.
-        # Channel 14 (k = 1023 from group 7 alone) is seeded on its node
-        # touched in the previous frame too. Channel 15, k = 768, is carried.
-        deltas, baselines, previous = self.frames({13: ((2000, 400, 0), (2600, 400, 0)),
+    def test_grown_channel_carried(self):
+        # Channel 13 grew fivefold: R = 4000, B = 800, k = 640 x 2^1 / 256,
+        # p = 2000 on both nodes. Channel 14's finger node in group 2 was
+        # touched, so group 7 alone gives k = 5, and the finger keeps p = 2500
+        # and e = 6500. Channel 15 grew 300-fold: k = 600 x 2^7 / 256.
+        deltas, baselines, previous = self.frames({13: ((2000, 400, 0), (2000, 400, 0)),
                                                    14: ((9000, 500, 700), (2000, 400, 0)),
-                                                   15: ((9000, 1000, 700), (3000, 1000, 0))})
+                                                   15: ((30000, 100, 0), (30000, 100, 0))})
         scales = carry_scales(deltas, baselines, previous, self.RECORDS, THRESHOLD)
-        self.assertEqual(scales[13:16], [1023, 1023, 768])
+        self.assertEqual(scales[13:16], [(640, 1), (640, 1), (600, 7)])
         deltas, baselines = carry_pass(deltas, baselines, previous, self.RECORDS, THRESHOLD)
-        self.assertEqual([(deltas[n], baselines[n]) for n in (301, 1021, 302, 1022)],
-                         [(0, 2000), (0, 2600), (0, 9000), (0, 2000)])
-        self.assertEqual([(deltas[n], baselines[n]) for n in (303, 1023)], [(6000, 3000), (0, 3000)])
+        self.assertEqual([(deltas[n], baselines[n]) for n in (301, 1021, 302, 1022, 303, 1023)],
+                         [(0, 2000), (0, 2000), (6500, 2500), (0, 2000), (0, 30000), (0, 30000)])
 
-    def test_kept_scale_limit_seeds_channel(self):
-        # Channel 5's own sums give k = 844, but the kept k = 1023 seeds it,
-        # also the node well above its scaled baseline.
-        deltas, baselines, previous = self.frames({5: ((5000, 1000, 0), (1600, 1000, 0))})
-        scales = [256] * 144
-        scales[5] = 1023
+    def test_exponent_ends(self):
+        # Channel 5 at e = -8: p = floor(65535 x 983 / 65536) = 982, e = 518.
+        # Channel 6 at e = 18: p = 639 x 1024 for b = 1, held at 65535.
+        deltas, baselines, previous = self.frames({5: ((1500, 65535, 0), (100, 1, 0)),
+                                                   6: ((60000, 1, 0), (0, 0, 0))})
+        scales = [(256, 0)] * 144
+        scales[5] = (983, -8)
+        scales[6] = (639, 18)
         deltas, baselines = carry_pass(deltas, baselines, previous, self.RECORDS, THRESHOLD, scales)
-        self.assertEqual([(deltas[n], baselines[n]) for n in (293, 1013)], [(0, 5000), (0, 1600)])
+        self.assertEqual([(deltas[n], baselines[n]) for n in (293, 1013, 294, 1014)],
+                         [(518, 982), (0, 100), (0, 60000), (0, 0)])
 
 
 if __name__ == "__main__":

@@ -6,7 +6,7 @@ import unittest
 
 from tsc_model import (EVENT_DOWN, EVENT_MOVE, EVENT_UP, IRQ_DOZE_TOUCH, IRQ_LINK0_STOP, IRQ_LINK_ERROR,
                        IRQ_REPORT_OVERFLOW, MODE_DOZE, MODE_SCAN, MODE_STOP, Chip, Registers, SlotSamples,
-                       log_power, report_bytes)
+                       carry_baseline, carry_scale, log_power, report_bytes)
 
 # Frequencies 2 to 7 cancel a constant sample over an even number of sets, and
 # frequency 1 sees a constant exactly as frequency 0 does.
@@ -93,9 +93,10 @@ class HopTest(unittest.TestCase):
 
         # Forced hop to frequency 1, where the panel reads 10 lower. The five
         # touched nodes are left out of their channels' sums, which then take
-        # the nine other groups: k = floor(256 x 207558 / 230625) = 230. A
-        # corner's channel takes all ten groups, its own node at b 25641:
-        # k = floor(256 x 230876 / 256266) = 230, p = 23036, e = 282.
+        # the nine other groups: e = -2 and m = floor(1024 x 207558 / 230625)
+        # = 921, so the centre keeps p = 23047. A corner's channel takes all
+        # ten groups, its own node at b 25641: m = floor(1024 x 230876 /
+        # 256266) = 922, p = 23086 and e = 232, so the corner takes raw.
         device.write_drive_frequency(1)
         third = device.run_frame(panel)
         self.assertTrue(third.hop)
@@ -103,22 +104,22 @@ class HopTest(unittest.TestCase):
         self.assertTrue(all(s.carried and s.seeded_links == () and s.carried_links == (0, 1, 2, 3)
                             for s in third.slots[1:]))
         self.assertEqual(sorted(third.carried), list(range(10)))
-        self.assertEqual(third.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 162)])
-        self.assertEqual(device.baselines[202], 23022)
-        self.assertEqual(device.deltas[202], 25625 - 23022)
-        self.assertEqual(device.baselines[48 * 3 + 9], 23036)
-        self.assertEqual(device.deltas[48 * 3 + 9], 23318 - 23036)
+        self.assertEqual(third.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 161)])
+        self.assertEqual(device.baselines[202], 23047)
+        self.assertEqual(device.deltas[202], 25625 - 23047)
+        self.assertEqual(device.baselines[48 * 3 + 9], 23318)
+        self.assertEqual(device.deltas[48 * 3 + 9], 0)
         self.assertEqual(device.baselines[48 * 4], 23062)
         self.assertEqual(device.deltas[48 * 4], 0)
         self.assertEqual(device.carry_groups, set())
 
         fourth = device.run_frame(panel)
-        self.assertEqual(fourth.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 162)])
+        self.assertEqual(fourth.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 161)])
 
         panel.touch = {}
         fifth = device.run_frame(panel)
-        self.assertEqual(fifth.reports, [report_bytes(EVENT_UP, 0, 161, 66, 162)])
-        self.assertEqual(device.deltas[202], 40)
+        self.assertEqual(fifth.reports, [report_bytes(EVENT_UP, 0, 161, 66, 161)])
+        self.assertEqual(device.deltas[202], 15)
         self.assertEqual(device.run_frame(panel).reports, [])
 
     def test_finger_lands_in_hop_frame(self):
@@ -128,26 +129,26 @@ class HopTest(unittest.TestCase):
         device.run_frame(panel)
 
         # No node was touched, so each finger channel's sum takes its finger
-        # node: k = floor(256 x 233183 / 256250) = 232 for the centre (10, 4),
-        # p = 23222 and e = 2403. The same channel in group 0 reads e = -160
-        # and takes baseline = raw. A corner, k = floor(256 x 230876 / 256250)
-        # = 230, keeps p = 23022 and e = 296.
+        # node: m = floor(1024 x 233183 / 256250) = 931 at e = -2 for the
+        # centre (10, 4), p = 23297 and e = 2328. The same channel in group 0
+        # reads e = -235 and takes baseline = raw. A corner, m = floor(1024 x
+        # 230876 / 256250) = 922, reads p = 23072 and e = 246 and takes raw.
         device.write_drive_frequency(1)
         panel.press(10, 4)
         hop = device.run_frame(panel)
         self.assertTrue(hop.hop)
-        self.assertEqual(hop.reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 150)])
-        self.assertEqual(device.baselines[202], 23222)
-        self.assertEqual(device.deltas[202], 2403)
+        self.assertEqual(hop.reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 145)])
+        self.assertEqual(device.baselines[202], 23297)
+        self.assertEqual(device.deltas[202], 2328)
         self.assertEqual(device.baselines[58], 23062)
         self.assertEqual(device.deltas[58], 0)
-        self.assertEqual(device.baselines[48 * 3 + 9], 23022)
-        self.assertEqual(device.deltas[48 * 3 + 9], 296)
+        self.assertEqual(device.baselines[48 * 3 + 9], 23318)
+        self.assertEqual(device.deltas[48 * 3 + 9], 0)
 
         for _ in range(3):
-            self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 150)])
+            self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 145)])
         panel.touch = {}
-        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 150)])
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 145)])
         for _ in range(3):
             self.assertEqual(device.run_frame(panel).reports, [])
             self.assertLessEqual(max(device.deltas), 256)
@@ -161,8 +162,9 @@ class HopTest(unittest.TestCase):
         self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 160)])
 
         # The lifted finger's nodes take baseline = raw: the centre's channel
-        # leaves group 1 out (k = 230, p = 23022, e = 40), a corner's takes it
-        # at b 25656 (k = floor(256 x 230620 / 256281) = 230, p = 23050, e = 12).
+        # leaves group 1 out (m = 921 at e = -2, p = 23047, e = 15), a
+        # corner's takes it at b 25656 (m = floor(1024 x 230620 / 256281) =
+        # 921, p = 23075, e = -13).
         device.write_drive_frequency(1)
         panel.touch = {}
         hop = device.run_frame(panel)
@@ -183,9 +185,9 @@ class HopTest(unittest.TestCase):
         device.run_frame(panel)
 
         # Only groups 2 and 7 are accepted, so channel 58 sums nodes (10, 7) and
-        # (10, 22). A finger of 40 lands on (10, 7), raw 33312:
-        # k = floor(256 x (33312 + 23062) / (2 x 25625)) = 281, p = 28127 and
-        # e = 5185. Node (10, 22) reads e = 23062 - 28127 and takes raw.
+        # (10, 22). A finger of 40 lands on (10, 7), raw 33312: e = -1 and
+        # m = floor(512 x (33312 + 23062) / (2 x 25625)) = 563, p = 28177 and
+        # e = 5135. Node (10, 22) reads e = 23062 - 28177 and takes raw.
         device.write_drive_frequency(1)
         panel.errors = {(group, 0): {3: "framing"} for group in range(10) if group not in (2, 7)}
         panel.press(10, 7, {(0, 0): 40})
@@ -193,8 +195,8 @@ class HopTest(unittest.TestCase):
         self.assertEqual(hop.frame_reject, 0x37B)
         self.assertEqual(sorted(hop.carried), [2, 7])
         self.assertEqual(hop.reports, [report_bytes(EVENT_DOWN, 0, 160, 112, 255)])
-        self.assertEqual(device.baselines[346], 28127)
-        self.assertEqual(device.deltas[346], 5185)
+        self.assertEqual(device.baselines[346], 28177)
+        self.assertEqual(device.deltas[346], 5135)
         self.assertEqual(device.baselines[1066], 23062)
         self.assertEqual(device.deltas[1066], 0)
         self.assertEqual(device.baselines[347], 23062)
@@ -206,7 +208,7 @@ class HopTest(unittest.TestCase):
         self.assertEqual(sorted(after.carried), [0, 1, 3, 4, 5, 6, 8, 9])
         self.assertEqual(after.reports, [report_bytes(EVENT_MOVE, 0, 160, 112, 255)])
         self.assertEqual(device.carry_groups, set())
-        self.assertEqual(sorted(set(device.baselines) - {28127}), [23062])
+        self.assertEqual(sorted(set(device.baselines) - {28177}), [23062])
 
     def test_channel_gains_differ_at_new_frequency(self):
         # Sample = row part x channel part. The channel part changes from
@@ -225,37 +227,36 @@ class HopTest(unittest.TestCase):
         raw = lambda x: (4100 * x) >> 4
         new = [raw(6 * (8 + (3 * c) % 7)) for c in range(144)]
         old = device.baselines[:144]
-        scale = min(1023, 256 * sum(new) // sum(old))
-        self.assertEqual(scale, 255)
-        self.assertEqual(max(r - b * scale // 256 for r, b in zip(new, old)), 6211)
+        scale = carry_scale(sum(new), sum(old))
+        self.assertEqual(scale, (1023, -2))
+        self.assertEqual(max(r - carry_baseline(b, scale) for r, b in zip(new, old)), 6166)
 
-        # Channel 58 of the nine other groups: k = floor(256 x 351573 / 276234)
-        # = 325, so the centre at b 19731 takes p = 25049 and e = 2626. The
-        # corners, one threshold above their baselines before the hop, read
-        # e = 262, 267, 230 and 293, and the centroid moves by 1/16 node.
+        # Channel 58 of the nine other groups: e = -1 and m = floor(512 x
+        # 351573 / 276234) = 651, so the centre at b 19731 takes p = 25087 and
+        # e = 2588. The corners, one threshold above their baselines before
+        # the hop, take raw.
         device.write_drive_frequency(1)
         hop = device.run_frame(panel)
-        self.assertEqual(hop.reports, [report_bytes(EVENT_MOVE, 0, 162, 65, 164)])
-        self.assertEqual(device.baselines[202], 25049)
-        self.assertEqual(device.deltas[202], 2626)
-        corners = {48 * 3 + 9, 48 * 3 + 11, 48 * 5 + 11}
-        self.assertEqual({n for n in range(1440) if device.deltas[n] > 256}, touched | corners)
+        self.assertEqual(hop.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 161)])
+        self.assertEqual(device.baselines[202], 25087)
+        self.assertEqual(device.deltas[202], 2588)
+        self.assertEqual({n for n in range(1440) if device.deltas[n] > 256}, touched)
         finger = set(panel.touch)
         self.assertEqual(max(device.deltas[n] for n in range(1440) if n not in finger), 0)
 
-        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 162, 65, 164)])
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 161)])
         panel.touch = {}
-        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 162, 65, 164)])
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 161)])
         for _ in range(3):
             self.assertEqual(device.run_frame(panel).reports, [])
             self.assertLessEqual(max(device.deltas), 256)
 
     def test_channel_grows_more_than_fourfold(self):
         # Channels 40 to 43 read 5125 at frequency 0 and 25625 at frequency 1,
-        # so k = 1023 and p = 20480. Scaled, all 40 of their nodes would read
-        # e = 5145 and be touched. They are seeded, and the finger on the
-        # other channels is carried (k = 256, so the centre keeps p = 25625
-        # and e = 2562) and stays reported.
+        # so e = 1 and m = 640, k = 5 exactly, and all 40 of their nodes read
+        # p = 25625 and take raw. The finger on the other channels is carried
+        # (k = 512 x 2^-1 / 256 = 1, so the centre keeps p = 25625 and
+        # e = 2562) and stays reported.
         device = self.hop_chip()
         panel = Panel()
         grown = range(40, 44)
@@ -267,7 +268,7 @@ class HopTest(unittest.TestCase):
         device.write_drive_frequency(1)
         hop = device.run_frame(panel)
         self.assertTrue(hop.hop)
-        self.assertEqual(device.kept_scales[39:45], [256, 1023, 1023, 1023, 1023, 256])
+        self.assertEqual(device.kept_scales[39:45], [(512, -1)] + [(640, 1)] * 4 + [(512, -1)])
         self.assertEqual(hop.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 160)])
         nodes = [144 * group + channel for group in range(10) for channel in grown]
         self.assertEqual({device.baselines[n] for n in nodes}, {25625})
@@ -279,6 +280,33 @@ class HopTest(unittest.TestCase):
         self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 160)])
         self.assertEqual(device.run_frame(panel).reports, [])
         self.assertLessEqual(max(device.deltas), 256)
+
+    def test_finger_held_through_fivefold_response(self):
+        # The panel reads 20 at frequency 0 and 100 at frequency 1 on every
+        # channel. The finger's channels leave its nodes out and take the nine
+        # other groups: R = 9 x 25625, B = 9 x 5125, so e = 1 and m = 640,
+        # and the centre keeps p = 25625 and e = 2562.
+        device = self.hop_chip()
+        panel = Panel()
+        panel.base = {0: 20, 1: 100}
+        self.assertEqual(device.run_frame(panel).reports, [])
+        panel.press(10, 4)
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 160)])
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 160)])
+
+        device.write_drive_frequency(1)
+        hop = device.run_frame(panel)
+        self.assertTrue(hop.hop)
+        self.assertEqual(set(device.kept_scales), {(640, 1)})
+        self.assertEqual(hop.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 160)])
+        self.assertEqual((device.baselines[202], device.deltas[202]), (25625, 2562))
+        self.assertEqual({n for n in range(1440) if device.deltas[n] > 256}, {154, 201, 202, 203, 250})
+
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 160)])
+        panel.touch = {}
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 160)])
+        self.assertEqual(device.run_frame(panel).reports, [])
+        self.assertEqual(max(device.deltas), 0)
 
     def test_enabled_link_seeded_in_carry_slot(self):
         device = self.hop_chip()
@@ -344,8 +372,8 @@ class HopTest(unittest.TestCase):
     def test_finger_on_group_rejected_in_hop_frame(self):
         # Group 1 is rejected in the hop frame, which leaves the finger at delta
         # 0 there. The next frame carries group 1 alone with the scales kept
-        # from the nine other groups (k = 230), so the finger centre takes
-        # p = 23022 and e = 2603 and is reported again.
+        # from the nine other groups (m = 921 at e = -2), so the finger centre
+        # takes p = 23047 and e = 2578 and is reported again.
         device = self.hop_chip()
         panel = Panel()
         device.run_frame(panel)
@@ -362,16 +390,16 @@ class HopTest(unittest.TestCase):
         panel.errors = {}
         after = device.run_frame(panel)
         self.assertEqual(after.carried, {1: (0, 1, 2, 3)})
-        self.assertEqual(after.reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 162)])
-        self.assertEqual(device.baselines[202], 23022)
-        self.assertEqual(device.deltas[202], 2603)
+        self.assertEqual(after.reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 161)])
+        self.assertEqual(device.baselines[202], 23047)
+        self.assertEqual(device.deltas[202], 2578)
         self.assertEqual(device.baselines[48 * 4], 23062)
         self.assertEqual(device.carry_groups, set())
         for _ in range(2):
-            self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 162)])
+            self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 161)])
 
         panel.touch = {}
-        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 162)])
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 161)])
         self.assertEqual(device.run_frame(panel).reports, [])
         self.assertLessEqual(max(device.deltas), 256)
 
@@ -386,27 +414,27 @@ class HopTest(unittest.TestCase):
         panel.errors = {(1, attempt): {2: "framing"} for attempt in range(3)}
         device.run_frame(panel)
         panel.errors = {}
-        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 162)])
-        self.assertEqual(device.kept_scales, [230] * 144)
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 161)])
+        self.assertEqual(device.kept_scales, [(921, -2)] * 144)
 
         # Back to frequency 0, where the panel reads 10 higher. The pass
-        # computes k = floor(256 x 230625 / 207558) = 284 afresh, so the
-        # finger centre takes p = 25540 and e = 2647 and the other nodes
-        # take raw. The kept k = 230 would leave every node touched.
+        # computes m = floor(512 x 230625 / 207558) = 568 at e = -1 afresh, so
+        # the finger centre takes p = 25567 and e = 2620 and the other nodes
+        # take raw. The kept scale would leave every node touched.
         device.write_drive_frequency(0)
         hop = device.run_frame(panel)
         self.assertTrue(hop.hop)
         self.assertEqual(sorted(hop.carried), list(range(10)))
-        self.assertEqual(hop.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 165)])
-        self.assertEqual(device.kept_scales, [284] * 144)
-        self.assertEqual(device.baselines[202], 25540)
-        self.assertEqual(device.deltas[202], 2647)
+        self.assertEqual(hop.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 163)])
+        self.assertEqual(device.kept_scales, [(568, -1)] * 144)
+        self.assertEqual(device.baselines[202], 25567)
+        self.assertEqual(device.deltas[202], 2620)
         finger = set(panel.touch)
         self.assertEqual({device.baselines[n] for n in range(1440) if n not in finger}, {25625})
         self.assertEqual(max(device.deltas[n] for n in range(1440) if n not in finger), 0)
 
         panel.touch = {}
-        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 165)])
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 163)])
         self.assertEqual(device.run_frame(panel).reports, [])
 
     def test_reset_and_bist_discard_kept_scales(self):
@@ -420,7 +448,7 @@ class HopTest(unittest.TestCase):
                 device.write_drive_frequency(1)
                 panel.errors = {(1, attempt): {2: "framing"} for attempt in range(3)}
                 device.run_frame(panel)
-                self.assertEqual(device.kept_scales, [230] * 144)
+                self.assertEqual(device.kept_scales, [(921, -2)] * 144)
                 self.assertEqual(device.carry_groups, {1})
 
                 getattr(device, restart)()
@@ -495,13 +523,14 @@ class HopTest(unittest.TestCase):
         device.run_frame(panel)
 
         # The last scan frame still counts as the previous frame, so the finger
-        # stays out of its channels' sums: k = 230, p = 23022 and e = 2603.
+        # stays out of its channels' sums: m = 921 at e = -2, p = 23047 and
+        # e = 2578.
         device.registers.mode = MODE_SCAN
         device.write_drive_frequency(1)
         hop = device.run_frame(panel)
-        self.assertEqual(hop.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 162)])
-        self.assertEqual(device.baselines[202], 23022)
-        self.assertEqual(device.deltas[202], 2603)
+        self.assertEqual(hop.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 161)])
+        self.assertEqual(device.baselines[202], 23047)
+        self.assertEqual(device.deltas[202], 2578)
 
     def test_listen_slot_chooses_hop(self):
         device = chip()

@@ -307,20 +307,33 @@ def group_deltas(raws, baselines, enabled):
             for raw, baseline, use in zip(raws, baselines, enabled)]
 
 
-SCALE_LIMIT = 1023
+EXPONENT_LOW = -8
+EXPONENT_HIGH = 18
 
 
 def carry_scale(raw_sum, base_sum):
-    """Scale k of one channel across a hop, in units of 1/256."""
+    """Scale of one channel across a hop as (m, e), for k = m x 2^e / 256.
+
+    e is the least exponent from -8 to 18 with raw_sum < 4 x base_sum x 2^e,
+    and m = floor(256 x raw_sum / (base_sum x 2^e)). Both sides are taken
+    times 2^8, so that every e is a left shift.
+    """
     if base_sum == 0:
-        return 256
-    if raw_sum >= 4 * base_sum:
-        return SCALE_LIMIT
-    return (256 * raw_sum) // base_sum
+        return 256, 0
+    exponent = EXPONENT_LOW
+    while exponent < EXPONENT_HIGH and raw_sum << 8 >= (4 * base_sum) << (exponent + 8):
+        exponent += 1
+    return (raw_sum << 16) // (base_sum << (exponent + 8)), exponent
+
+
+def carry_baseline(baseline, scale):
+    """p = min(65535, floor(baseline x m x 2^e / 256))."""
+    mantissa, exponent = scale
+    return min(65535, (baseline * mantissa << (exponent + 8)) >> 16)
 
 
 def carry_scales(deltas, baselines, previous_deltas, records, touch_threshold):
-    """k of every channel over the recorded groups that carry its link.
+    """(m, e) of every channel over the recorded groups that carry its link.
 
     deltas holds the raw words of the carried nodes. A node touched in the
     previous frame stays out of the sums; previous_deltas is None when there
@@ -346,8 +359,7 @@ def carry_pass(deltas, baselines, previous_deltas, records, touch_threshold, sca
     """Deltas and baselines after the carry pass; records maps a group to its carried links.
 
     scales, when given, are the ones kept from an earlier pass for the same
-    hop, and the sums of this pass are not formed. A channel at the scale
-    limit is seeded, because its old baselines are too small to scale.
+    hop, and the sums of this pass are not formed.
     """
     if scales is None:
         scales = carry_scales(deltas, baselines, previous_deltas, records, touch_threshold)
@@ -359,11 +371,7 @@ def carry_pass(deltas, baselines, previous_deltas, records, touch_threshold, sca
                 continue
             node = group * CHANNELS + channel
             raw = deltas[node] & 0xFFFF
-            if scales[channel] == SCALE_LIMIT:
-                baselines[node] = raw
-                deltas[node] = 0
-                continue
-            predicted = min(65535, baselines[node] * scales[channel] // 256)
+            predicted = carry_baseline(baselines[node], scales[channel])
             excess = raw - predicted
             if excess > touch_threshold:
                 baselines[node] = predicted

@@ -700,9 +700,10 @@ module firefinch_tb;
   bit      seed_link [GROUPS][4];
   bit      carry_pending [GROUPS];
   int      carry_links [GROUPS];
-  int      carry_scale [CHANNELS];
+  int      carry_mantissa [CHANNELS];
+  int      carry_exponent [CHANNELS];
   bit      scales_kept;
-  int      scales_at_limit;
+  int      scales_fourfold;
   bit      frame_carried;
   int      model_links;
   bit      last_judged_noisy;
@@ -775,7 +776,7 @@ module firefinch_tb;
       carry_links[g] = 0;
     end
     scales_kept = 0;
-    scales_at_limit = 0;
+    scales_fourfold = 0;
     noise_seed = 1;
     prev_valid = 0;
     frame_open = 0;
@@ -1175,10 +1176,10 @@ module firefinch_tb;
   endfunction
 
   // Each channel's scale is the ratio of raw value to baseline over the
-  // recorded groups' nodes untouched in the previous frame. The first pass
-  // after a hop keeps its scales for the later passes of that hop. A channel
-  // at the scale's limit of 1023 is seeded, since its old baselines are too
-  // small to scale.
+  // recorded groups' nodes untouched in the previous frame, held as
+  // m x 2^e / 256 with e the least from -8 to 18 that keeps m below 1024.
+  // The first pass after a hop keeps its scales for the later passes of
+  // that hop.
   function automatic void carry_pass();
     int th = threshold();
     bit recorded = 0;
@@ -1193,10 +1194,11 @@ module firefinch_tb;
 
     // scales
     if (!scales_kept) begin
-      scales_at_limit = 0;
+      scales_fourfold = 0;
       for (int c = 0; c < CHANNELS; c++) begin
         longint raw_sum = 0;
         longint base_sum = 0;
+        int e = -8;
         for (int g = 0; g < GROUPS; g++) begin
           int n = CHANNELS * g + c;
           if (((carry_links[g] >> (c / 36)) & 1) == 0 || (prev_valid && delta_prev[n] > th))
@@ -1204,9 +1206,17 @@ module firefinch_tb;
           raw_sum += attempt_raw[g][c];
           base_sum += base_line[n];
         end
-        carry_scale[c] = (base_sum == 0) ? 256 : (raw_sum >= 4 * base_sum) ? 1023 : int'(256 * raw_sum / base_sum);
-        if (carry_scale[c] == 1023)
-          scales_at_limit++;
+        if (base_sum == 0) begin
+          carry_mantissa[c] = 256;
+          carry_exponent[c] = 0;
+        end else begin
+          while (e < 18 && ((e < 0) ? (raw_sum << -e) >= 4 * base_sum : raw_sum >= (4 * base_sum) << e))
+            e++;
+          carry_exponent[c] = e;
+          carry_mantissa[c] = int'((e < 0) ? (256 * raw_sum << -e) / base_sum : 256 * raw_sum / (base_sum << e));
+        end
+        if (carry_exponent[c] > 0)
+          scales_fourfold++;
       end
       scales_kept = 1;
     end
@@ -1215,13 +1225,16 @@ module firefinch_tb;
     for (int g = 0; g < GROUPS; g++) begin
       for (int c = 0; c < CHANNELS; c++) begin
         int n = CHANNELS * g + c;
+        int e = carry_exponent[c];
+        longint product = longint'(base_line[n]) * carry_mantissa[c];
         int carried;
         int excess;
         if (((carry_links[g] >> (c / 36)) & 1) == 0)
           continue;
-        carried = saturate(base_line[n] * carry_scale[c] / 256, 0, 65535);
+        product = (e < 0) ? product >> (8 - e) : (product << e) >> 8;
+        carried = (product > 65535) ? 65535 : int'(product);
         excess = attempt_raw[g][c] - carried;
-        if (excess > th && carry_scale[c] != 1023) begin
+        if (excess > th) begin
           delta_now[n] = saturate(excess, 0, 32767);
           base_line[n] = carried;
         end else begin
@@ -1232,8 +1245,9 @@ module firefinch_tb;
       carry_links[g] = 0;
     end
     if (trace)
-      $display("TRACE %0.1f ns: model carry pass, scales of channels 0 and 143: %0d %0d, %0d at the limit", $realtime,
-               carry_scale[0], carry_scale[CHANNELS - 1], scales_at_limit);
+      $display("TRACE %0.1f ns: model carry pass, scales of channels 0 and 143: %0d x 2^%0d and %0d x 2^%0d, %0d of 4 or more",
+               $realtime, carry_mantissa[0], carry_exponent[0], carry_mantissa[CHANNELS - 1],
+               carry_exponent[CHANNELS - 1], scales_fourfold);
   endfunction
 
   function automatic void frame_finish();
@@ -2919,11 +2933,11 @@ module firefinch_tb;
     check(perf[6] == model_hops, $sformatf("PERF_HOPS %0d, expected %0d", perf[6], model_hops));
 
     // The hop from 6 to 2 raises some channels' raw values fourfold or more,
-    // so those channels are seeded. Finger 0 lifted in its frame, which must
-    // give its up report and no touch.
-    check(frames_done == 4 && scales_at_limit > 0,
-          $sformatf("%0d frames, %0d channels at the scale limit in the hop from frequency 6 to 2, expected 4 and some",
-                    frames_done, scales_at_limit));
+    // and those channels are carried like the others. Finger 0 lifted in its
+    // frame, which must give its up report and no touch.
+    check(frames_done == 4 && scales_fourfold > 0,
+          $sformatf("%0d frames, %0d channels scaled by 4 or more in the hop from frequency 6 to 2, expected 4 and some",
+                    frames_done, scales_fourfold));
     check(events_read[EVENT_DOWN] == 1 && events_read[EVENT_UP] == 1,
           $sformatf("hop from frequency 6 to 2 with no finger on the panel: %0d down and %0d up reports in all, expected 1 and 1",
                     events_read[EVENT_DOWN], events_read[EVENT_UP]));
@@ -2970,9 +2984,7 @@ module firefinch_tb;
     check(events_read[EVENT_DOWN] == 1 && reports_compared == 1, "finger 0 not reported down in frame 2");
 
     // Frame 4 hops by DRV_FREQ to the frequency that frame 3 chose, while
-    // finger 0 lifts and finger 1 rests. A hop from frequencies 4 to 7 to 0
-    // to 3 would take some channels of this bench to the scale limit of
-    // 1023/256, where they are seeded.
+    // finger 0 lifts and finger 1 rests.
     wait_listen_decided(3);
     check(model_hops == 1 && drive_freq != 0, "the model expected no hop in frame 3");
     hopped = drive_freq;
