@@ -242,6 +242,7 @@ module firefinch_tb;
   real amplitude [CHANNELS];
   real phase [CHANNELS];
   real touch [NODES];
+  real response [MAX_FREQ];
   real finger_x [12];
   real finger_y [12];
   real finger_strength [12];
@@ -266,6 +267,8 @@ module firefinch_tb;
       touch[n] = 0.0;
     for (int k = 0; k < 12; k++)
       finger_on[k] = 0;
+    for (int f = 0; f < MAX_FREQ; f++)
+      response[f] = 1.0;
   endfunction
 
   // Fingers are cones of radius 1.6 nodes; touch[] is rebuilt on every change.
@@ -466,7 +469,7 @@ module firefinch_tb;
       int k = 36 * link_set_index[link] + j;
       real angle = 2.0 * PI * real'(cfg_inc[f]) * real'(k) / 65536.0 + phase[c];
       if (group < GROUPS)
-        x = (amplitude[c] + touch[CHANNELS * group + c]) * $cos(angle);
+        x = response[f] * (amplitude[c] + touch[CHANNELS * group + c]) * $cos(angle);
       case (slot_interference[r])
         HUM:   x += amplitude[c] * $cos(angle);
         DC:    x += (c % 2 == 1) ? dc_amplitude : -dc_amplitude;
@@ -739,6 +742,7 @@ module firefinch_tb;
   bit      host_seen [TRACKS];
   report_t expected_q [$];
   report_t popped_q [$];
+  report_t last_read;
   int      model_fifo;
   int      model_credit = 0;
   int      reports_popped = 0;
@@ -1654,6 +1658,7 @@ module firefinch_tb;
     if (trace)
       $display("TRACE %0.1f ns: report read, %s", $realtime, report_text(report));
     popped_q.push_back(report);
+    last_read = report;
     events_read[report.event_code]++;
     model_fifo--;
     reports_match();
@@ -3012,6 +3017,66 @@ module firefinch_tb;
     check(perf[6] == 2, $sformatf("PERF_HOPS %0d, expected 2", perf[6]));
     stop_and_idle();
     drain_reports();
+    finger_through_fivefold_hop();
+  endtask
+
+  // The panel responds five times as strongly at frequency 2 as at 0, on
+  // every channel. After rst_n, at N = 4, a finger lands in frame 2 and
+  // rests, DRV_FREQ = 2 is written in frame 3, so frame 4 hops, and the
+  // finger lifts in frame 6. RAW_SHIFT 10 keeps the finger below 65535.
+  task automatic finger_through_fivefold_hop();
+    int  first;
+    int  compared;
+    real low = 100.0;
+    real high = 0.0;
+    chip_reset();
+    configure();
+    write_bytes(REG_TOUCH_THRESHOLD, '{8'hF4, 8'h01, 8'h4A});
+    write16(REG_HOP_MARGIN, 'hFFFF);
+    write8(REG_SLOT_SETS, 4);
+    response[2] = 5.0;
+    first = listen_count;
+    compared = reports_compared;
+    fork
+      begin
+        wait_listen(first + 2);
+        finger_set(0, 20.4, 12.3, 1000.0);
+        wait_listen(first + 6);
+        finger_lift(0);
+      end
+    join_none
+    start_scan();
+    wait_frame(1);
+    check(reports_compared == compared, "report in the seeding frame at N = 4");
+    wait_frame(1);
+    check(events_read[EVENT_DOWN] == 1 && reports_compared == compared + 1, "finger at N = 4 not reported down in frame 2");
+    wait_listen(first + 3);
+    wait_cycles(700);
+    write8(REG_DRV_FREQ, 2);
+
+    // frames 3 to 5, the hop in frame 4
+    for (int frame = 3; frame <= 5; frame++) begin
+      wait_frame(1);
+      check(events_read[EVENT_MOVE] == frame - 2 && reports_compared == compared + frame - 1 && last_read.track == 0 &&
+            distance_of(last_read.cx, 326) <= 16 && distance_of(last_read.cy, 197) <= 16,
+            $sformatf("finger resting through a hop to five times the response: %0d move reports after frame %0d, last at %0d/%0d",
+                      events_read[EVENT_MOVE], frame, last_read.cx, last_read.cy));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      real scale = real'(carry_mantissa[c]) * (2.0 ** carry_exponent[c]) / 256.0;
+      low = (scale < low) ? scale : low;
+      high = (scale > high) ? scale : high;
+    end
+    check(model_hops == 1 && drive_freq == 2 && low >= 4.2 && high <= 6.0,
+          $sformatf("hop to frequency 2 at N = 4: %0d hops, frequency %0d, scales %0.2f to %0.2f, expected 4.2 to 6",
+                    model_hops, drive_freq, low, high));
+    wait_frame(1);
+    check(events_read[EVENT_DOWN] == 1 && events_read[EVENT_MOVE] == 3 && events_read[EVENT_UP] == 1 &&
+          reports_compared == compared + 5,
+          $sformatf("finger lifted in frame 6 after a hop to five times the response: %0d down, %0d move and %0d up reports in all, expected 1, 3 and 1",
+                    events_read[EVENT_DOWN], events_read[EVENT_MOVE], events_read[EVENT_UP]));
+    stop_and_idle();
+    drain_reports();
   endtask
 
   // ==========================================================================
@@ -3217,7 +3282,7 @@ module firefinch_tb;
       "resets":   limit_us = 3500.0;
       "linkerr":  limit_us = 3500.0;
       "hop":      limit_us = 1200.0;
-      "rescan":   limit_us = 1500.0;
+      "rescan":   limit_us = 3500.0;
       "touch10":  limit_us = 2200.0;
       "links":    limit_us = 1500.0;
       default:    limit_us = 10.0;
