@@ -149,7 +149,6 @@ module firefinch_tb;
   string   test_name = "workload";
   bit      trace = 0;
   real     period_ns = 8.68;
-  int      launch_nibble = 99;
   longint  cycle = 0;
   int      errors = 0;
   int      num_lanes = 4;
@@ -178,7 +177,6 @@ module firefinch_tb;
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
     void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("launch_nibble=%d", launch_nibble));
     forever begin
       #(period_ns / 2.0);
       clk = ~clk;
@@ -2547,14 +2545,12 @@ module firefinch_tb;
     // and 3 held in reset, link 1 alone writes the rest of that set for a
     // slot that is no longer open, one sample every 16 clk cycles. The write
     // lands about 48 nibbles after it starts, so 3 nibbles into link 1's set,
-    // ahead of group 0's readout about 5 nibbles in. +launch_nibble=102
-    // lands the reset on the readout's launch cycle, a known failure of the
-    // scheduler (verification notes, section 4).
+    // ahead of group 0's readout about 5 nibbles in.
     write8(REG_LINK_CTRL, 'hCF);
     start_scan();
     read_perf(perf);
     wait_group(1);
-    while (link_pos[1] != launch_nibble)
+    while (link_pos[1] != 99)
       @(posedge link_clk[1]);
     link0_reset_clean(perf, 700, 2, "link 0 reset as link 1 begins the next slot's first set, links 2 and 3 in reset");
     read8(REG_IRQ_STATUS, value);
@@ -2562,6 +2558,94 @@ module firefinch_tb;
                                                    value));
     stop_and_idle();
     write8(REG_LINK_CTRL, 'h0F);
+    drain_reports();
+    link0_reset_sweep(20, 28);
+  endtask
+
+  // A one-byte write started on a clk rising edge takes effect this many
+  // cycles later.
+  localparam int WRITE_CYCLES = 187;
+
+  // Link 0 resets swept a clk cycle a step over the end of slots at N = 2,
+  // from first to last cycles after the slot's last sample at the pads.
+  // A listen slot's readout is launched 24 cycles after that sample. Each
+  // reset is released by the next write, about 200 cycles later, and the
+  // frame restarts with a listen slot, which the next step takes. The first
+  // step takes group 0's drive slot, which follows the first listen slot.
+  task automatic link0_reset_sweep(input int first, input int last);
+    longint earlier [8];
+    longint perf [8];
+    longint span;
+    int     value;
+    int     slots;
+    write8(REG_LINK_ERR, 'hFF);
+    write8(REG_IRQ_STATUS, 'hFF);
+    write8(REG_SLOT_SETS, 2);
+    read_perf(earlier);
+
+    // drv_slot rise to the last sample at the pads
+    slots = slot_count;
+    start_scan();
+    wait (slot_count > slots);
+    wait (slot_last_cycle[slot_count % RING] > 0);
+    wait_cycles(64);
+    span = slot_last_cycle[slot_count % RING] - slot_rise_cycle;
+
+    for (int offset = first; offset <= last + 1; offset++) begin
+      string  what = (offset == first) ? "the sweep's first listen slot"
+                   : $sformatf("a link 0 reset %0d cycles after a slot's last sample", offset - 1);
+      int     waited = 0;
+      longint rise;
+      slots = slot_count;
+      while (slot_count == slots && waited < 4608) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (slot_count == slots) begin
+        fail($sformatf("no slot issued within 4,608 clk cycles after %s", what));
+        return;
+      end
+      if (offset > last)
+        break;
+      check(drv_grp == 15 || offset == first, $sformatf("first slot after %s has drv_grp %0d", what, drv_grp));
+      rise = slot_rise_cycle;
+
+      // An overflow in the slot after a reset shows by the end of its sets.
+      if (offset > first) begin
+        wait_cycles(int'(rise + span + offset - WRITE_CYCLES - 320 - cycle));
+        read8(REG_LINK_ERR, value);
+        if (value != 0) begin
+          fail($sformatf("LINK_ERR %02h in the slot after %s", value, what));
+          write8(REG_LINK_ERR, 'hFF);
+        end
+      end
+
+      wait_cycles(int'(rise + span + offset - WRITE_CYCLES - cycle));
+      if (trace)
+        $display("TRACE %0.1f ns: link 0 reset for %0d cycles after the last sample, due at %0.1f ns", $realtime, offset,
+                 $realtime + WRITE_CYCLES * period_ns);
+      drive_exempt = 1;
+      abandon_allowed = 1;
+      write8(REG_LINK_CTRL, 'h1F);
+      void_slots_in_flight();
+      write8(REG_LINK_CTRL, 'h0F);
+      drive_exempt = 0;
+    end
+
+    // the frame after the sweep
+    abandon_allowed = 0;
+    wait_frame(1);
+    read_perf(perf);
+    read8(REG_LINK_ERR, value);
+    check(value == 0 && perf[7] == earlier[7] && perf[5] == earlier[5] && perf[4] == earlier[4] + 1,
+          $sformatf("link 0 resets swept over readout launches: LINK_ERR %02h, %0d samples dropped, %0d rescans, %0d frames",
+                    value, perf[7] - earlier[7], perf[5] - earlier[5], perf[4] - earlier[4]));
+    read16(REG_FRAME_REJECT, value);
+    check(value == 0, $sformatf("FRAME_REJECT %03h after link 0 resets swept over readout launches", value));
+    read8(REG_IRQ_STATUS, value);
+    check((value & IRQ_LINK_ERROR) == 0,
+          $sformatf("IRQ_STATUS %02h, link_error after link 0 resets swept over readout launches", value));
+    stop_and_idle();
     drain_reports();
   endtask
 
