@@ -55,25 +55,28 @@ class CarryTest(unittest.TestCase):
         self.assertEqual(carry_scale(0, 5000), (0, -8))
         self.assertEqual(carry_scale(6600, 6000), (563, -1))
 
-        # R = 4 B takes the next exponent, R = 4 B - 1 the largest m
+        # e follows the leading ones alone, so m spans 256 to 1023
+        self.assertEqual(carry_scale(2048, 1024), (512, 0))
+        self.assertEqual(carry_scale(2047, 1024), (1023, -1))
         self.assertEqual(carry_scale(4000, 1000), (512, 1))
-        self.assertEqual(carry_scale(3999, 1000), (1023, 0))
+        self.assertEqual(carry_scale(3999, 1000), (511, 1))
         self.assertEqual(carry_scale(2000, 20), (800, 5))
 
-        # ends of the exponent's range: 4 B / 256 = 15.625 for B = 1000
-        self.assertEqual(carry_scale(15, 1000), (983, -8))
-        self.assertEqual(carry_scale(16, 1000), (524, -7))
+        # ends of the exponent's range; below e = -8, m falls under 256
+        self.assertEqual(carry_scale(1, 128), (512, -8))
+        self.assertEqual(carry_scale(1, 300), (218, -8))
+        self.assertEqual(carry_scale(16, 1000), (262, -6))
         self.assertEqual(carry_scale(655350, 1), (639, 18))
 
     def test_sum_over_two_groups(self):
-        # channel 5: R = 1100 + 4000, B = 1000 + 2000, e = -1 and
-        # m = floor(256 x 5100 / 1500) = 870, so group 2 reads p = 1699,
+        # channel 5: R = 1100 + 4000, B = 1000 + 2000, e = 12 - 11 - 1 = 0
+        # and m = floor(256 x 5100 / 3000) = 435, so group 2 reads p = 1699,
         # e = -599 and group 7 p = 3398, e = 602. Channel 40 is carried in
         # group 2 only: k = 512 x 2^0 / 256 = 2, p = 2000, e = 0.
         deltas, baselines, previous = self.frames({5: ((1100, 1000, 0), (4000, 2000, 0)),
                                                    40: ((2000, 1000, 0), (-5, 777, 0))})
         scales = carry_scales(deltas, baselines, previous, self.RECORDS, THRESHOLD)
-        self.assertEqual((scales[5], scales[40], scales[0]), ((870, -1), (512, 0), (256, 0)))
+        self.assertEqual((scales[5], scales[40], scales[0]), ((435, 0), (512, 0), (256, 0)))
         deltas, baselines = carry_pass(deltas, baselines, previous, self.RECORDS, THRESHOLD)
         self.assertEqual((deltas[293], baselines[293]), (0, 1100))
         self.assertEqual((deltas[1013], baselines[1013]), (602, 3398))
@@ -82,50 +85,65 @@ class CarryTest(unittest.TestCase):
         self.assertEqual((deltas[288], baselines[288]), (0, 0))
 
     def test_kept_scales_replace_sums(self):
-        # Channel 5's sums give k = 870 x 2^-1 / 256, but the kept k = 1 is
-        # used: group 2 reads p = 1000, e = 100 and takes raw, group 7
-        # p = 2000, e = 2000.
+        # Channel 5's sums give k = 435 / 256, but the kept k = 1 is used:
+        # group 2 reads p = 1000, e = 100 and takes raw, group 7 p = 2000,
+        # e = 2000.
         deltas, baselines, previous = self.frames({5: ((1100, 1000, 0), (4000, 2000, 0))})
         deltas, baselines = carry_pass(deltas, baselines, previous, self.RECORDS, THRESHOLD, [(256, 0)] * 144)
         self.assertEqual([(deltas[n], baselines[n]) for n in (293, 1013)], [(0, 1100), (2000, 2000)])
 
     def test_previous_touch_left_out(self):
         # channel 6: group 2 was touched (300), group 7 at the threshold counts:
-        # R = 1500, B = 1000, k = 768 x 2^-1 / 256 = 1.5, p = 1500 on both nodes.
+        # R = 1500, B = 1000, k = 384 x 2^0 / 256 = 1.5, p = 1500 on both nodes.
         # Channel 11: both touched, R = B = 0 and k = 1, so p = b.
-        # Channel 12: group 7 touched, k = 1, e = 256 is not over the threshold.
+        # Channel 12: group 7 touched, k = 512 x 2^-1 / 256 = 1, e = 256 is
+        # not over the threshold.
         deltas, baselines, previous = self.frames({6: ((5000, 1000, 300), (1500, 1000, 256)),
                                                    11: ((3000, 2000, 500), (2100, 2000, 400)),
                                                    12: ((1000, 1000, 0), (1256, 1000, 300))})
         scales = carry_scales(deltas, baselines, previous, self.RECORDS, THRESHOLD)
-        self.assertEqual((scales[6], scales[11], scales[12]), ((768, -1), (256, 0), (512, -1)))
+        self.assertEqual((scales[6], scales[11], scales[12]), ((384, 0), (256, 0), (512, -1)))
         deltas, baselines = carry_pass(deltas, baselines, previous, self.RECORDS, THRESHOLD)
         self.assertEqual([(deltas[n], baselines[n]) for n in (294, 1014, 299, 1019, 300, 1020)],
                          [(3500, 1500), (0, 1500), (1000, 2000), (0, 2100), (0, 1000), (0, 1256)])
 
         # without a previous frame every node counts: channel 6 takes
-        # k = floor(256 x 6500 / 2000) / 256, p = 3250 on both nodes
+        # R = 6500, B = 2000, k = 416 x 2^1 / 256, p = 3250 on both nodes
         deltas, baselines, previous = self.frames({6: ((5000, 1000, 300), (1500, 1000, 256))})
+        self.assertEqual(carry_scales(deltas, baselines, None, self.RECORDS, THRESHOLD)[6], (416, 1))
         deltas, baselines = carry_pass(deltas, baselines, None, self.RECORDS, THRESHOLD)
         self.assertEqual([(deltas[n], baselines[n]) for n in (294, 1014)], [(1750, 3250), (0, 1500)])
 
     def test_limits(self):
-        # channel 7: B = 0, k = 1 and p = 0, so e = raw.
-        # Channel 8: R = 4 B, k = 512 x 2^1 / 256 = 4, p = 400, both take raw.
-        # Channel 9: R = 74535, B = 61000, m = floor(256 x 74535 / 30500) = 625
-        # at e = -1, p = 73242 held at 65535 in group 2, p = 1220 in group 7.
+        # channel 7: B = 0, k = 1 and p = 0; both old baselines are 0, so
+        # both nodes take raw, also group 7's 300 over the threshold.
+        # Channel 8: R = 800, B = 200, k = 512 x 2^1 / 256 = 4, p = 400, both
+        # take raw.
+        # Channel 9: R = 74535, B = 61000, m = floor(256 x 74535 / 61000) = 312
+        # at e = 0, p = 73125 held at 65535 in group 2, p = 1218 in group 7.
         # Channel 10: k = 0.5 from group 7, e = 50000 held at 32767 in group 2.
         deltas, baselines, previous = self.frames({7: ((200, 0, 0), (300, 0, 0)),
                                                    8: ((300, 100, 0), (500, 100, 0)),
                                                    9: ((65535, 60000, 0), (9000, 1000, 0)),
                                                    10: ((60000, 20000, 300), (10000, 20000, 0))})
         scales = carry_scales(deltas, baselines, previous, self.RECORDS, THRESHOLD)
-        self.assertEqual(scales[7:11], [(256, 0), (512, 1), (625, -1), (512, -2)])
+        self.assertEqual(scales[7:11], [(256, 0), (512, 1), (312, 0), (512, -2)])
         deltas, baselines = carry_pass(deltas, baselines, previous, self.RECORDS, THRESHOLD)
         self.assertEqual([(deltas[n], baselines[n]) for n in (295, 1015, 296, 1016)],
-                         [(0, 200), (300, 0), (0, 300), (0, 500)])
+                         [(0, 200), (0, 300), (0, 300), (0, 500)])
         self.assertEqual([(deltas[n], baselines[n]) for n in (297, 1017, 298, 1018)],
-                         [(0, 65535), (7780, 1220), (32767, 10000), (0, 10000)])
+                         [(0, 65535), (7782, 1218), (32767, 10000), (0, 10000)])
+
+    def test_low_baseline_restarts(self):
+        # At k = 640 x 2^3 / 256 = 20 both nodes of channel 20 read about
+        # 2,870 over p. Group 2's old baseline 256 is not over the
+        # threshold, so that node restarts from raw; group 7's 257 keeps its
+        # touch with p = 5140.
+        deltas, baselines, previous = self.frames({20: ((8000, 256, 0), (8000, 257, 0))})
+        scales = [(256, 0)] * 144
+        scales[20] = (640, 3)
+        deltas, baselines = carry_pass(deltas, baselines, previous, self.RECORDS, THRESHOLD, scales)
+        self.assertEqual([(deltas[n], baselines[n]) for n in (308, 1028)], [(0, 8000), (2860, 5140)])
 
     def test_grown_channel_carried(self):
         # Channel 13 grew fivefold: R = 4000, B = 800, k = 640 x 2^1 / 256,

@@ -93,10 +93,10 @@ class HopTest(unittest.TestCase):
 
         # Forced hop to frequency 1, where the panel reads 10 lower. The five
         # touched nodes are left out of their channels' sums, which then take
-        # the nine other groups: e = -2 and m = floor(1024 x 207558 / 230625)
-        # = 921, so the centre keeps p = 23047. A corner's channel takes all
-        # ten groups, its own node at b 25641: m = floor(1024 x 230876 /
-        # 256266) = 922, p = 23086 and e = 232, so the corner takes raw.
+        # the nine other groups: e = -1 and m = floor(512 x 207558 / 230625)
+        # = 460, so the centre keeps p = 23022. A corner's channel takes all
+        # ten groups, its own node at b 25641: m = floor(512 x 230876 /
+        # 256266) = 461, p = 23086 and e = 232, so the corner takes raw.
         device.write_drive_frequency(1)
         third = device.run_frame(panel)
         self.assertTrue(third.hop)
@@ -104,9 +104,9 @@ class HopTest(unittest.TestCase):
         self.assertTrue(all(s.carried and s.seeded_links == () and s.carried_links == (0, 1, 2, 3)
                             for s in third.slots[1:]))
         self.assertEqual(sorted(third.carried), list(range(10)))
-        self.assertEqual(third.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 161)])
-        self.assertEqual(device.baselines[202], 23047)
-        self.assertEqual(device.deltas[202], 25625 - 23047)
+        self.assertEqual(third.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 162)])
+        self.assertEqual(device.baselines[202], 23022)
+        self.assertEqual(device.deltas[202], 25625 - 23022)
         self.assertEqual(device.baselines[48 * 3 + 9], 23318)
         self.assertEqual(device.deltas[48 * 3 + 9], 0)
         self.assertEqual(device.baselines[48 * 4], 23062)
@@ -114,12 +114,12 @@ class HopTest(unittest.TestCase):
         self.assertEqual(device.carry_groups, set())
 
         fourth = device.run_frame(panel)
-        self.assertEqual(fourth.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 161)])
+        self.assertEqual(fourth.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 162)])
 
         panel.touch = {}
         fifth = device.run_frame(panel)
-        self.assertEqual(fifth.reports, [report_bytes(EVENT_UP, 0, 161, 66, 161)])
-        self.assertEqual(device.deltas[202], 15)
+        self.assertEqual(fifth.reports, [report_bytes(EVENT_UP, 0, 161, 66, 162)])
+        self.assertEqual(device.deltas[202], 40)
         self.assertEqual(device.run_frame(panel).reports, [])
 
     def test_finger_lands_in_hop_frame(self):
@@ -129,26 +129,26 @@ class HopTest(unittest.TestCase):
         device.run_frame(panel)
 
         # No node was touched, so each finger channel's sum takes its finger
-        # node: m = floor(1024 x 233183 / 256250) = 931 at e = -2 for the
-        # centre (10, 4), p = 23297 and e = 2328. The same channel in group 0
-        # reads e = -235 and takes baseline = raw. A corner, m = floor(1024 x
-        # 230876 / 256250) = 922, reads p = 23072 and e = 246 and takes raw.
+        # node: m = floor(512 x 233183 / 256250) = 465 at e = -1 for the
+        # centre (10, 4), p = 23272 and e = 2353. The same channel in group 0
+        # reads e = -210 and takes baseline = raw. A corner, m = floor(512 x
+        # 230876 / 256250) = 461, reads p = 23072 and e = 246 and takes raw.
         device.write_drive_frequency(1)
         panel.press(10, 4)
         hop = device.run_frame(panel)
         self.assertTrue(hop.hop)
-        self.assertEqual(hop.reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 145)])
-        self.assertEqual(device.baselines[202], 23297)
-        self.assertEqual(device.deltas[202], 2328)
+        self.assertEqual(hop.reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 147)])
+        self.assertEqual(device.baselines[202], 23272)
+        self.assertEqual(device.deltas[202], 2353)
         self.assertEqual(device.baselines[58], 23062)
         self.assertEqual(device.deltas[58], 0)
         self.assertEqual(device.baselines[48 * 3 + 9], 23318)
         self.assertEqual(device.deltas[48 * 3 + 9], 0)
 
         for _ in range(3):
-            self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 145)])
+            self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 147)])
         panel.touch = {}
-        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 145)])
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 147)])
         for _ in range(3):
             self.assertEqual(device.run_frame(panel).reports, [])
             self.assertLessEqual(max(device.deltas), 256)
@@ -162,9 +162,9 @@ class HopTest(unittest.TestCase):
         self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 160)])
 
         # The lifted finger's nodes take baseline = raw: the centre's channel
-        # leaves group 1 out (m = 921 at e = -2, p = 23047, e = 15), a
-        # corner's takes it at b 25656 (m = floor(1024 x 230620 / 256281) =
-        # 921, p = 23075, e = -13).
+        # leaves group 1 out (m = 460 at e = -1, p = 23022, e = 40), a
+        # corner's takes it at b 25656 (m = floor(512 x 230620 / 256281) =
+        # 460, p = 23050, e = 12).
         device.write_drive_frequency(1)
         panel.touch = {}
         hop = device.run_frame(panel)
@@ -228,8 +228,8 @@ class HopTest(unittest.TestCase):
         new = [raw(6 * (8 + (3 * c) % 7)) for c in range(144)]
         old = device.baselines[:144]
         scale = carry_scale(sum(new), sum(old))
-        self.assertEqual(scale, (1023, -2))
-        self.assertEqual(max(r - carry_baseline(b, scale) for r, b in zip(new, old)), 6166)
+        self.assertEqual(scale, (511, -1))
+        self.assertEqual(max(r - carry_baseline(b, scale) for r, b in zip(new, old)), 6181)
 
         # Channel 58 of the nine other groups: e = -1 and m = floor(512 x
         # 351573 / 276234) = 651, so the centre at b 19731 takes p = 25087 and
@@ -308,6 +308,27 @@ class HopTest(unittest.TestCase):
         self.assertEqual(device.run_frame(panel).reports, [])
         self.assertEqual(max(device.deltas), 0)
 
+    def test_low_baselines_restart_from_raw(self):
+        # Channel 36 reads 0 in even groups and 1 (raw 256) in odd ones at
+        # frequency 0, and 100 at frequency 1: R = 256250, B = 1280, e = 6
+        # and m = 800, a scale of 200. The even groups' nodes read p = 0 and
+        # e = 25625, but their old baselines are not over the threshold, so
+        # every node of the channel restarts from raw with no touch.
+        device = self.hop_chip()
+        panel = Panel()
+        panel.gain = lambda group, channel, frequency: group % 2 if channel == 36 and frequency == 0 else 100
+        self.assertEqual(device.run_frame(panel).reports, [])
+        self.assertEqual(device.run_frame(panel).reports, [])
+
+        device.write_drive_frequency(1)
+        hop = device.run_frame(panel)
+        self.assertTrue(hop.hop)
+        self.assertEqual(device.kept_scales[36], (800, 6))
+        self.assertEqual(hop.reports, [])
+        nodes = [144 * group + 36 for group in range(10)]
+        self.assertEqual({device.baselines[n] for n in nodes}, {25625})
+        self.assertEqual(max(device.deltas), 0)
+
     def test_enabled_link_seeded_in_carry_slot(self):
         device = self.hop_chip()
         device.registers.link_enable = 0xB
@@ -372,8 +393,8 @@ class HopTest(unittest.TestCase):
     def test_finger_on_group_rejected_in_hop_frame(self):
         # Group 1 is rejected in the hop frame, which leaves the finger at delta
         # 0 there. The next frame carries group 1 alone with the scales kept
-        # from the nine other groups (m = 921 at e = -2), so the finger centre
-        # takes p = 23047 and e = 2578 and is reported again.
+        # from the nine other groups (m = 460 at e = -1), so the finger centre
+        # takes p = 23022 and e = 2603 and is reported again.
         device = self.hop_chip()
         panel = Panel()
         device.run_frame(panel)
@@ -390,16 +411,16 @@ class HopTest(unittest.TestCase):
         panel.errors = {}
         after = device.run_frame(panel)
         self.assertEqual(after.carried, {1: (0, 1, 2, 3)})
-        self.assertEqual(after.reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 161)])
-        self.assertEqual(device.baselines[202], 23047)
-        self.assertEqual(device.deltas[202], 2578)
+        self.assertEqual(after.reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 162)])
+        self.assertEqual(device.baselines[202], 23022)
+        self.assertEqual(device.deltas[202], 2603)
         self.assertEqual(device.baselines[48 * 4], 23062)
         self.assertEqual(device.carry_groups, set())
         for _ in range(2):
-            self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 161)])
+            self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 162)])
 
         panel.touch = {}
-        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 161)])
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 162)])
         self.assertEqual(device.run_frame(panel).reports, [])
         self.assertLessEqual(max(device.deltas), 256)
 
@@ -414,27 +435,27 @@ class HopTest(unittest.TestCase):
         panel.errors = {(1, attempt): {2: "framing"} for attempt in range(3)}
         device.run_frame(panel)
         panel.errors = {}
-        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 161)])
-        self.assertEqual(device.kept_scales, [(921, -2)] * 144)
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_DOWN, 0, 161, 66, 162)])
+        self.assertEqual(device.kept_scales, [(460, -1)] * 144)
 
         # Back to frequency 0, where the panel reads 10 higher. The pass
         # computes m = floor(512 x 230625 / 207558) = 568 at e = -1 afresh, so
-        # the finger centre takes p = 25567 and e = 2620 and the other nodes
-        # take raw. The kept scale would leave every node touched.
+        # the finger centre at b 23022 takes p = 25540 and e = 2647 and the
+        # other nodes take raw. The kept scale would leave every node touched.
         device.write_drive_frequency(0)
         hop = device.run_frame(panel)
         self.assertTrue(hop.hop)
         self.assertEqual(sorted(hop.carried), list(range(10)))
-        self.assertEqual(hop.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 163)])
+        self.assertEqual(hop.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 165)])
         self.assertEqual(device.kept_scales, [(568, -1)] * 144)
-        self.assertEqual(device.baselines[202], 25567)
-        self.assertEqual(device.deltas[202], 2620)
+        self.assertEqual(device.baselines[202], 25540)
+        self.assertEqual(device.deltas[202], 2647)
         finger = set(panel.touch)
         self.assertEqual({device.baselines[n] for n in range(1440) if n not in finger}, {25625})
         self.assertEqual(max(device.deltas[n] for n in range(1440) if n not in finger), 0)
 
         panel.touch = {}
-        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 163)])
+        self.assertEqual(device.run_frame(panel).reports, [report_bytes(EVENT_UP, 0, 161, 66, 165)])
         self.assertEqual(device.run_frame(panel).reports, [])
 
     def test_reset_and_bist_discard_kept_scales(self):
@@ -448,7 +469,7 @@ class HopTest(unittest.TestCase):
                 device.write_drive_frequency(1)
                 panel.errors = {(1, attempt): {2: "framing"} for attempt in range(3)}
                 device.run_frame(panel)
-                self.assertEqual(device.kept_scales, [(921, -2)] * 144)
+                self.assertEqual(device.kept_scales, [(460, -1)] * 144)
                 self.assertEqual(device.carry_groups, {1})
 
                 getattr(device, restart)()
@@ -523,14 +544,14 @@ class HopTest(unittest.TestCase):
         device.run_frame(panel)
 
         # The last scan frame still counts as the previous frame, so the finger
-        # stays out of its channels' sums: m = 921 at e = -2, p = 23047 and
-        # e = 2578.
+        # stays out of its channels' sums: m = 460 at e = -1, p = 23022 and
+        # e = 2603.
         device.registers.mode = MODE_SCAN
         device.write_drive_frequency(1)
         hop = device.run_frame(panel)
-        self.assertEqual(hop.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 161)])
-        self.assertEqual(device.baselines[202], 23047)
-        self.assertEqual(device.deltas[202], 2578)
+        self.assertEqual(hop.reports, [report_bytes(EVENT_MOVE, 0, 161, 66, 162)])
+        self.assertEqual(device.baselines[202], 23022)
+        self.assertEqual(device.deltas[202], 2603)
 
     def test_listen_slot_chooses_hop(self):
         device = chip()

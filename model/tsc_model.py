@@ -311,18 +311,22 @@ EXPONENT_LOW = -8
 EXPONENT_HIGH = 18
 
 
+def leading_one(value):
+    """Position of the leading one, 0 for 0."""
+    return max(value.bit_length() - 1, 0)
+
+
 def carry_scale(raw_sum, base_sum):
     """Scale of one channel across a hop as (m, e), for k = m x 2^e / 256.
 
-    e is the least exponent from -8 to 18 with raw_sum < 4 x base_sum x 2^e,
-    and m = floor(256 x raw_sum / (base_sum x 2^e)). Both sides are taken
-    times 2^8, so that every e is a left shift.
+    e = L(raw_sum) - L(base_sum) - 1 limited to -8 to 18, and
+    m = floor(256 x raw_sum / (base_sum x 2^e)). Both sides are taken times
+    2^8, so that every e is a left shift.
     """
     if base_sum == 0:
         return 256, 0
-    exponent = EXPONENT_LOW
-    while exponent < EXPONENT_HIGH and raw_sum << 8 >= (4 * base_sum) << (exponent + 8):
-        exponent += 1
+    exponent = leading_one(raw_sum) - leading_one(base_sum) - 1
+    exponent = min(EXPONENT_HIGH, max(EXPONENT_LOW, exponent))
     return (raw_sum << 16) // (base_sum << (exponent + 8)), exponent
 
 
@@ -373,7 +377,7 @@ def carry_pass(deltas, baselines, previous_deltas, records, touch_threshold, sca
             raw = deltas[node] & 0xFFFF
             predicted = carry_baseline(baselines[node], scales[channel])
             excess = raw - predicted
-            if excess > touch_threshold:
+            if excess > touch_threshold and baselines[node] > touch_threshold:
                 baselines[node] = predicted
                 deltas[node] = min(32767, excess)
             else:

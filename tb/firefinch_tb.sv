@@ -705,6 +705,7 @@ module firefinch_tb;
   int      carry_exponent [CHANNELS];
   bit      scales_kept;
   int      scales_fourfold;
+  int      carry_restarted;
   bit      frame_carried;
   int      model_links;
   bit      last_judged_noisy;
@@ -779,6 +780,7 @@ module firefinch_tb;
     end
     scales_kept = 0;
     scales_fourfold = 0;
+    carry_restarted = 0;
     noise_seed = 1;
     prev_valid = 0;
     frame_open = 0;
@@ -834,6 +836,10 @@ module firefinch_tb;
       value >>= 1;
     end
     return length;
+  endfunction
+
+  function automatic int leading_one(longint unsigned value);
+    return (value == 0) ? 0 : bit_length(value) - 1;
   endfunction
 
   function automatic longint magnitude(longint value);
@@ -1179,9 +1185,9 @@ module firefinch_tb;
 
   // Each channel's scale is the ratio of raw value to baseline over the
   // recorded groups' nodes untouched in the previous frame, held as
-  // m x 2^e / 256 with e the least from -8 to 18 that keeps m below 1024.
-  // The first pass after a hop keeps its scales for the later passes of
-  // that hop.
+  // m x 2^e / 256 with e = L(R) - L(B) - 1 from the sums' leading ones,
+  // limited to -8 to 18. The first pass after a hop keeps its scales for the
+  // later passes of that hop.
   function automatic void carry_pass();
     int th = threshold();
     bit recorded = 0;
@@ -1197,10 +1203,11 @@ module firefinch_tb;
     // scales
     if (!scales_kept) begin
       scales_fourfold = 0;
+      carry_restarted = 0;
       for (int c = 0; c < CHANNELS; c++) begin
         longint raw_sum = 0;
         longint base_sum = 0;
-        int e = -8;
+        int e;
         for (int g = 0; g < GROUPS; g++) begin
           int n = CHANNELS * g + c;
           if (((carry_links[g] >> (c / 36)) & 1) == 0 || (prev_valid && delta_prev[n] > th))
@@ -1212,12 +1219,12 @@ module firefinch_tb;
           carry_mantissa[c] = 256;
           carry_exponent[c] = 0;
         end else begin
-          while (e < 18 && ((e < 0) ? (raw_sum << -e) >= 4 * base_sum : raw_sum >= (4 * base_sum) << e))
-            e++;
+          e = leading_one(raw_sum) - leading_one(base_sum) - 1;
+          e = (e < -8) ? -8 : (e > 18) ? 18 : e;
           carry_exponent[c] = e;
           carry_mantissa[c] = int'((e < 0) ? (256 * raw_sum << -e) / base_sum : 256 * raw_sum / (base_sum << e));
         end
-        if (carry_exponent[c] > 0)
+        if (carry_exponent[c] >= 0 && (carry_mantissa[c] << carry_exponent[c]) >= 1024)
           scales_fourfold++;
       end
       scales_kept = 1;
@@ -1236,7 +1243,9 @@ module firefinch_tb;
         product = (e < 0) ? product >> (8 - e) : (product << e) >> 8;
         carried = (product > 65535) ? 65535 : int'(product);
         excess = attempt_raw[g][c] - carried;
-        if (excess > th) begin
+        if (excess > th && base_line[n] <= th)
+          carry_restarted++;
+        if (excess > th && base_line[n] > th) begin
           delta_now[n] = saturate(excess, 0, 32767);
           base_line[n] = carried;
         end else begin
@@ -1247,9 +1256,9 @@ module firefinch_tb;
       carry_links[g] = 0;
     end
     if (trace)
-      $display("TRACE %0.1f ns: model carry pass, scales of channels 0 and 143: %0d x 2^%0d and %0d x 2^%0d, %0d of 4 or more",
+      $display("TRACE %0.1f ns: model carry pass, scales of channels 0 and 143: %0d x 2^%0d and %0d x 2^%0d, %0d of 4 or more, %0d low baselines restarted",
                $realtime, carry_mantissa[0], carry_exponent[0], carry_mantissa[CHANNELS - 1],
-               carry_exponent[CHANNELS - 1], scales_fourfold);
+               carry_exponent[CHANNELS - 1], scales_fourfold, carry_restarted);
   endfunction
 
   function automatic void frame_finish();
@@ -3022,11 +3031,14 @@ module firefinch_tb;
     check(perf[6] == model_hops, $sformatf("PERF_HOPS %0d, expected %0d", perf[6], model_hops));
 
     // The hop from 6 to 2 raises some channels' raw values fourfold or more,
-    // and those channels are carried like the others. Finger 0 lifted in its
-    // frame, which must give its up report and no touch.
-    check(frames_done == 4 && scales_fourfold > 0,
-          $sformatf("%0d frames, %0d channels scaled by 4 or more in the hop from frequency 6 to 2, expected 4 and some",
-                    frames_done, scales_fourfold));
+    // and those channels are carried like the others. A few nodes of
+    // channels 36 and 108 have baselines under TOUCH_THRESHOLD at frequency
+    // 6 and would exceed it on their scaled noise alone, so they must restart
+    // from raw. Finger 0 lifted in the hop frame, which must give its up
+    // report and no touch.
+    check(frames_done == 4 && scales_fourfold > 0 && carry_restarted > 0,
+          $sformatf("%0d frames, %0d channels scaled by 4 or more and %0d low baselines restarted in the hop from frequency 6 to 2, expected 4, some and some",
+                    frames_done, scales_fourfold, carry_restarted));
     check(events_read[EVENT_DOWN] == 1 && events_read[EVENT_UP] == 1,
           $sformatf("hop from frequency 6 to 2 with no finger on the panel: %0d down and %0d up reports in all, expected 1 and 1",
                     events_read[EVENT_DOWN], events_read[EVENT_UP]));
