@@ -741,7 +741,7 @@ module firefinch_tb;
   bit      host_seen [TRACKS];
   report_t expected_q [$];
   report_t popped_q [$];
-  report_t last_read;
+  report_t last_of_track [TRACKS];
   int      model_fifo;
   int      model_credit = 0;
   int      reports_popped = 0;
@@ -1665,7 +1665,8 @@ module firefinch_tb;
     if (trace)
       $display("TRACE %0.1f ns: report read, %s", $realtime, report_text(report));
     popped_q.push_back(report);
-    last_read = report;
+    if (report.track < TRACKS)
+      last_of_track[report.track] = report;
     events_read[report.event_code]++;
     model_fifo--;
     reports_match();
@@ -2459,8 +2460,7 @@ module firefinch_tb;
     byte unsigned receive [$];
     chip_reset();
     configure();
-    start_scan();
-    wait_frame(1);
+    link0_reset_sweep();
     finger_set(0, 9.4, 6.6, 1400.0);
     wait_frame(0, 0);
 
@@ -2568,20 +2568,23 @@ module firefinch_tb;
     stop_and_idle();
     write8(REG_LINK_CTRL, 'h0F);
     drain_reports();
-    link0_reset_sweep(20, 28);
   endtask
 
   // A one-byte write started on a clk rising edge takes effect this many
   // cycles later.
   localparam int WRITE_CYCLES = 187;
 
-  // Link 0 resets swept a clk cycle a step over the end of slots at N = 2,
-  // from first to last cycles after the slot's last sample at the pads.
-  // A listen slot's readout is launched 24 cycles after that sample. Each
-  // reset is released by the next write, about 200 cycles later, and the
-  // frame restarts with a listen slot, which the next step takes. The first
-  // step takes group 0's drive slot, which follows the first listen slot.
-  task automatic link0_reset_sweep(input int first, input int last);
+  // Link 0 resets at N = 2 over the end of a slot, at offsets in clk cycles
+  // from the slot's last sample at the pads. Readouts are launched 23
+  // cycles after that sample for group 0's drive slot and 24 cycles after
+  // it for a listen slot, so the steps take each launch cycle and the cycles
+  // on either side. Each reset is released by the next write, about 200
+  // cycles later, and the frame restarts with a listen slot, which a
+  // listen step takes. A drive step lets that slot pass and takes group 0's
+  // slot after it. The last frame restarted must complete clean.
+  task automatic link0_reset_sweep();
+    int     offsets [6] = '{22, 23, 23, 24, 24, 25};
+    bit     drives [6] = '{1, 0, 1, 0, 1, 0};
     longint earlier [8];
     longint perf [8];
     longint span;
@@ -2589,7 +2592,6 @@ module firefinch_tb;
     int     slots;
     write8(REG_LINK_ERR, 'hFF);
     write8(REG_IRQ_STATUS, 'hFF);
-    write8(REG_SLOT_SETS, 2);
     read_perf(earlier);
 
     // drv_slot rise to the last sample at the pads
@@ -2600,9 +2602,10 @@ module firefinch_tb;
     wait_cycles(64);
     span = slot_last_cycle[slot_count % RING] - slot_rise_cycle;
 
-    for (int offset = first; offset <= last + 1; offset++) begin
-      string  what = (offset == first) ? "the sweep's first listen slot"
-                   : $sformatf("a link 0 reset %0d cycles after a slot's last sample", offset - 1);
+    for (int step = 0; step <= 6; step++) begin
+      string  what = (step == 0) ? "the sweep's first listen slot"
+                   : $sformatf("a link 0 reset %0d cycles after a %s slot's last sample", offsets[step - 1],
+                               drives[step - 1] ? "drive" : "listen");
       int     waited = 0;
       longint rise;
       slots = slot_count;
@@ -2614,25 +2617,31 @@ module firefinch_tb;
         fail($sformatf("no slot issued within 4,608 clk cycles after %s", what));
         return;
       end
-      if (offset > last)
+      if (step == 6)
         break;
-      check(drv_grp == 15 || offset == first, $sformatf("first slot after %s has drv_grp %0d", what, drv_grp));
-      rise = slot_rise_cycle;
+      check(drv_grp == 15 || step == 0, $sformatf("first slot after %s has drv_grp %0d", what, drv_grp));
 
       // An overflow in the slot after a reset shows by the end of its sets.
-      if (offset > first) begin
-        wait_cycles(int'(rise + span + offset - WRITE_CYCLES - 320 - cycle));
+      if (step > 0) begin
+        wait_cycles(int'(slot_rise_cycle + span + offsets[step] - WRITE_CYCLES - 320 - cycle));
         read8(REG_LINK_ERR, value);
         if (value != 0) begin
           fail($sformatf("LINK_ERR %02h in the slot after %s", value, what));
           write8(REG_LINK_ERR, 'hFF);
         end
       end
+      if (drives[step] && drv_grp == 15) begin
+        slots = slot_count;
+        wait (slot_count > slots);
+      end
+      check(drv_grp == (drives[step] ? 0 : 15),
+            $sformatf("link 0 reset %0d of the sweep taken by a slot with drv_grp %0d", step, drv_grp));
+      rise = slot_rise_cycle;
 
-      wait_cycles(int'(rise + span + offset - WRITE_CYCLES - cycle));
+      wait_cycles(int'(rise + span + offsets[step] - WRITE_CYCLES - cycle));
       if (trace)
-        $display("TRACE %0.1f ns: link 0 reset for %0d cycles after the last sample, due at %0.1f ns", $realtime, offset,
-                 $realtime + WRITE_CYCLES * period_ns);
+        $display("TRACE %0.1f ns: link 0 reset for %0d cycles after the last sample, due at %0.1f ns", $realtime,
+                 offsets[step], $realtime + WRITE_CYCLES * period_ns);
       drive_exempt = 1;
       abandon_allowed = 1;
       write8(REG_LINK_CTRL, 'h1F);
@@ -2641,21 +2650,21 @@ module firefinch_tb;
       drive_exempt = 0;
     end
 
-    // the frame after the sweep
+    // The model sees the last abandoned frame when it takes the listen slot
+    // that restarts it.
+    wait (slot_processed >= slot_count);
     abandon_allowed = 0;
     wait_frame(1);
     read_perf(perf);
     read8(REG_LINK_ERR, value);
     check(value == 0 && perf[7] == earlier[7] && perf[5] == earlier[5] && perf[4] == earlier[4] + 1,
-          $sformatf("link 0 resets swept over readout launches: LINK_ERR %02h, %0d samples dropped, %0d rescans, %0d frames",
+          $sformatf("link 0 resets over readout launches: LINK_ERR %02h, %0d samples dropped, %0d rescans, %0d frames",
                     value, perf[7] - earlier[7], perf[5] - earlier[5], perf[4] - earlier[4]));
     read16(REG_FRAME_REJECT, value);
-    check(value == 0, $sformatf("FRAME_REJECT %03h after link 0 resets swept over readout launches", value));
+    check(value == 0, $sformatf("FRAME_REJECT %03h after link 0 resets over readout launches", value));
     read8(REG_IRQ_STATUS, value);
     check((value & IRQ_LINK_ERROR) == 0,
-          $sformatf("IRQ_STATUS %02h, link_error after link 0 resets swept over readout launches", value));
-    stop_and_idle();
-    drain_reports();
+          $sformatf("IRQ_STATUS %02h, link_error after link 0 resets over readout launches", value));
   endtask
 
   // Delay and hold are clk cycles from the drive slot's drv_slot rise to the
@@ -3117,14 +3126,16 @@ module firefinch_tb;
   endtask
 
   // The panel responds five times as strongly at frequency 2 as at 0, on
-  // every channel. After rst_n, at N = 4, a finger lands in frame 2 and
-  // rests, DRV_FREQ = 2 is written in frame 3, so frame 4 hops, and the
-  // finger lifts in frame 6. RAW_SHIFT 10 keeps the finger below 65535.
+  // every channel. After rst_n, at N = 4, fingers 0 and 1 land in frame 2
+  // and rest, DRV_FREQ = 2 is written in frame 2, so frame 3 hops, and in
+  // frame 4 finger 0 rests while finger 1 lifts. RAW_SHIFT 10 keeps the
+  // fingers below 65535.
   task automatic finger_through_fivefold_hop();
     int  first;
     int  compared;
     real low = 100.0;
     real high = 0.0;
+    finger_lift(1);
     chip_reset();
     configure();
     write_bytes(REG_TOUCH_THRESHOLD, '{8'hF4, 8'h01, 8'h4A});
@@ -3137,27 +3148,26 @@ module firefinch_tb;
       begin
         wait_listen(first + 2);
         finger_set(0, 20.4, 12.3, 1000.0);
-        wait_listen(first + 6);
-        finger_lift(0);
+        finger_set(1, 33.6, 21.4, 1000.0);
+        wait_listen(first + 4);
+        finger_lift(1);
       end
     join_none
     start_scan();
     wait_frame(1);
     check(reports_compared == compared, "report in the seeding frame at N = 4");
-    wait_frame(1);
-    check(events_read[EVENT_DOWN] == 1 && reports_compared == compared + 1, "finger at N = 4 not reported down in frame 2");
-    wait_listen(first + 3);
+    wait_listen(first + 2);
     wait_cycles(700);
     write8(REG_DRV_FREQ, 2);
+    wait_frame(1);
+    check(events_read[EVENT_DOWN] == 2 && reports_compared == compared + 2, "fingers at N = 4 not reported down in frame 2");
 
-    // frames 3 to 5, the hop in frame 4
-    for (int frame = 3; frame <= 5; frame++) begin
-      wait_frame(1);
-      check(events_read[EVENT_MOVE] == frame - 2 && reports_compared == compared + frame - 1 && last_read.track == 0 &&
-            distance_of(last_read.cx, 326) <= 16 && distance_of(last_read.cy, 197) <= 16,
-            $sformatf("finger resting through a hop to five times the response: %0d move reports after frame %0d, last at %0d/%0d",
-                      events_read[EVENT_MOVE], frame, last_read.cx, last_read.cy));
-    end
+    // the hop in frame 3, then finger 1 lifts
+    wait_frame(1);
+    check(events_read[EVENT_MOVE] == 2 && reports_compared == compared + 4 && fingers_at(2),
+          $sformatf("fingers resting through a hop to five times the response: %0d move reports in the hop frame, last at %0d/%0d and %0d/%0d",
+                    events_read[EVENT_MOVE], last_of_track[0].cx, last_of_track[0].cy, last_of_track[1].cx,
+                    last_of_track[1].cy));
     for (int c = 0; c < CHANNELS; c++) begin
       real scale = real'(carry_mantissa[c]) * (2.0 ** carry_exponent[c]) / 256.0;
       low = (scale < low) ? scale : low;
@@ -3167,13 +3177,22 @@ module firefinch_tb;
           $sformatf("hop to frequency 2 at N = 4: %0d hops, frequency %0d, scales %0.2f to %0.2f, expected 4.2 to 6",
                     model_hops, drive_freq, low, high));
     wait_frame(1);
-    check(events_read[EVENT_DOWN] == 1 && events_read[EVENT_MOVE] == 3 && events_read[EVENT_UP] == 1 &&
-          reports_compared == compared + 5,
-          $sformatf("finger lifted in frame 6 after a hop to five times the response: %0d down, %0d move and %0d up reports in all, expected 1, 3 and 1",
+    check(events_read[EVENT_DOWN] == 2 && events_read[EVENT_MOVE] == 3 && events_read[EVENT_UP] == 1 &&
+          reports_compared == compared + 6 && fingers_at(1) && last_of_track[1].event_code == EVENT_UP,
+          $sformatf("frame after a hop to five times the response, finger 1 lifted: %0d down, %0d move and %0d up reports in all, expected 2, 3 and 1",
                     events_read[EVENT_DOWN], events_read[EVENT_MOVE], events_read[EVENT_UP]));
     stop_and_idle();
     drain_reports();
   endtask
+
+  // The last report of tracks 0 to count - 1 is at fingers 0 to count - 1.
+  function automatic bit fingers_at(int count);
+    for (int k = 0; k < count; k++)
+      if (distance_of(last_of_track[k].cx, int'(finger_x[k] * 16.0)) > 16 ||
+          distance_of(last_of_track[k].cy, int'(finger_y[k] * 16.0)) > 16)
+        return 0;
+    return 1;
+  endfunction
 
   // ==========================================================================
   // Run: touch10
@@ -3378,7 +3397,7 @@ module firefinch_tb;
       "resets":   limit_us = 3500.0;
       "linkerr":  limit_us = 3500.0;
       "hop":      limit_us = 1200.0;
-      "rescan":   limit_us = 3500.0;
+      "rescan":   limit_us = 2500.0;
       "touch10":  limit_us = 2200.0;
       "links":    limit_us = 1500.0;
       default:    limit_us = 10.0;
