@@ -18,12 +18,12 @@ to cross-check the bench's arithmetic.
 
 The bench's drive table gives every node the same raw value at frequencies 0 to 3 at N = 2, because their
 double-frequency terms cancel, while at frequencies 4 to 7 a node's raw value depends on its channel's phase,
-equally in every group. The carry's scale per channel follows such a change up to its limit of 1023/256, which
-a hop from frequencies 4 to 7 to frequencies 0 to 3 reaches on some channels (11 of 144 in the hop run's hop
-from 6 to 2). Those channels are seeded, and the hop run checks that this hop reports no touch with no finger
-on the panel. The cases in which a finger must be reported right through a hop use a natural hop from frequency
-0 to 6 and a forced hop from 6 to 6. Checks that the signoff command makes (bench, coverage, mutants, gate
-simulation, equivalence, timing, layout and decks) are run by that command alone.
+equally in every group. The carry pass therefore sees a different change of response on each channel. In the
+hop run's forced hop from frequency 6 to 2, 11 of 144 channels are scaled by 4 or more, and channels 36 and
+108 have nodes whose baselines at frequency 6 are no more than TOUCH_THRESHOLD. Those nodes restart from
+their raw values (interface specification, section 4.5), and the hop run checks that this hop reports
+nothing but the up of the finger that lifts in its frame. Checks that the signoff command makes (bench,
+coverage, mutants, gate simulation, equivalence, timing, layout and decks) are run by that command alone.
 
 2. Runs
 =======
@@ -52,15 +52,20 @@ bist       A start during traffic refused, March C- passing on all macros, the s
            reporting nothing false, rst_n during BIST.
 spi        Reset values over the whole map, read and write of every configuration register, clamps (SLOT_SETS
            written 1 reads 2), read-only and unused addresses, W1C and W1P bits, reads of changing counters.
-resets     Core reset mid-frame, each link reset alone mid-slot, an SPI frame cut by spi_cs_n, each with an
-           access in the first cycle after it ends (for the core reset, the earliest that SPI can make).
-           A second link 0 reset lands in a readout while the next slot's samples wait in the link FIFOs,
-           and PERF_SAMPLES must then grow by exactly the samples sent. Then three link 0 resets at N = 3, 4
-           and 5, each landing just after the sets of links 1 to 3 begin and held 700 to 1,400 clk cycles, on
-           clean links: no LINK_ERR bit, link_error, dropped sample or rescan. A last link 0 reset, with links
-           2 and 3 held in reset, lands just after link 1 begins the first set of group 1's slot while group 0
-           still waits for its readout, so link 1 alone writes the rest of a set whose slot is no longer open
-           and the next slot's samples must not wait: the same checks.
+resets     Link 0 resets (LINK_CTRL = 0x1F, released about 200 clk cycles later) in the first frame after
+           rst_n at N = 2 on clean links, at 22, 23 and 24 clk cycles after the last sample of group 0's drive
+           slot at the pads and at 23, 24 and 25 after a listen slot's, around the readout launch cycle. The
+           slot after each reset must be issued within 4,608 cycles with no LINK_ERR bit, and the frame
+           that completes must have FRAME_REJECT 0 and no LINK_ERR bit, link_error, dropped sample or rescan.
+           Then a core reset mid-frame, each link reset alone mid-slot, an SPI frame cut by spi_cs_n, each
+           with an access in the first cycle after it ends (for the core reset, the earliest that SPI can
+           make). A second link 0 reset lands in a readout while the next slot's samples wait in the link
+           FIFOs, and PERF_SAMPLES must then grow by exactly the samples sent. Then three link 0 resets at
+           N = 3, 4 and 5, each landing just after the sets of links 1 to 3 begin and held 700 to 1,400 clk
+           cycles, on clean links: no LINK_ERR bit, link_error, dropped sample or rescan. A last link 0
+           reset, with links 2 and 3 held in reset, lands just after link 1 begins the first set of group
+           1's slot while group 0 still waits for its readout, so link 1 alone writes the rest of a set
+           whose slot is no longer open and the next slot's samples must not wait: the same checks.
 linkerr    Misplaced strobe, missing strobes on links 0 and 3, a link stopped mid-slot and for a whole frame,
            FIFO overflow; flags, exact rescans, final rejection, reports from the good links, link0_stop.
            Then a stop while the slots in flight lose one strobe on every link, at N = 2 followed by a scan
@@ -71,12 +76,16 @@ hop        Back-to-back N = 2 slots ending with a listen slot; hop latency at th
            baselines carried across its hops are compared through the reports. Group 4 loses a strobe in the
            first hop frame and is rejected at RESCAN_LIMIT 0, so the next frame carries it with the kept
            scales, under a finger that landed in the hop frame and must be reported there. The finger lifts
-           in the frame of the forced hop from 6 to 2, in which some channels reach the scale limit and are
-           seeded: an up report and no touch.
+           in the frame of the forced hop from 6 to 2, which scales some channels by 4 or more and restarts
+           nodes whose old baselines are no more than TOUCH_THRESHOLD from raw: an up report and no touch.
 rescan     A noisy group rescanned alone; a natural hop from frequency 0 to 6 with one finger resting through
            it and one landing in its frame, then in the next frame a hop forced by DRV_FREQ to the same
            frequency, in whose frame the first finger lifts (an up report, and no touch afterwards) while the
-           other rests.
+           other rests. Then, after rst_n at N = 4, TOUCH_THRESHOLD 500, RAW_SHIFT 10, NOISE_THRESHOLD 0xFF
+           and HOP_MARGIN 0xFFFF, a panel that responds five times as strongly at frequency 2 as at 0 on every
+           channel: two fingers land in frame 2, DRV_FREQ = 2 makes frame 3 hop with every scale between 4.2
+           and 6, both fingers must be reported at their places in the hop frame, and in frame 4 one rests
+           and the other lifts (2 down, 3 move and 1 up reports in all).
 links      Link 2 disabled from rst_n and enabled after the other links' channels were seeded: its channels
            are seeded in the next accepted slot and report no touch. Link 3 disabled for a moment in stop mode
            after its channels were seeded, while its driver's gain rises by 30%: STATUS bit 2 is set once it
@@ -91,7 +100,8 @@ touch10    Ten fingers, an eleventh ignored, releases, report FIFO overflow when
 3. Results
 ==========
 
-The bench results of commit c5215ff are given in the following table (signoff --only design,bench,mutants).
+The bench and coverage results of commit 56a5cce on the RTL of 9809041 are given in the following table
+(`signoff run signoff/firefinch.toml --only design,bench,coverage -j 4`). The bench passed 19 of 19 items.
 
 =====================  ==============  =================================================
 Figure                 Result          Limit
@@ -99,27 +109,30 @@ Figure                 Result          Limit
 bench_demod_msps       57.6            at least 57.6
 bench_hop_cycles       341             at most 384
 bench_image_cycles     1130            at most 1,600
-mutants, all           27 of 30        at least 26 (85%)
-mutants, control       16 of 20        at least 14 (70%)
+line coverage          99.45%          at least 90%
+branch coverage        98.10%          at least 90%
 =====================  ==============  =================================================
 
-The eleven runs simulate 10.42 ms together. signoff's bench check counted 23.8 s for them with -j 4 on a
-machine with few other jobs, and 36.1 s in the sign-off of run R24 at commit 2d3b4de (-j 12), within the
-40 s that keeps gate simulation and mutants practical. The 10.3 ms of release 1.8's first bench took 37.8 s
-while the layout flow kept the machine's 15 cores busy (load average 12 to 15).
+The eleven runs simulate 11.69 ms together (11,689 us, per run from 438 us for spi to 1,823 us for rescan),
+against 10.42 ms before the fivefold hop and launch cases were added. In the run above the eleven runs took
+26.2 s together at a load average of 15 to 20. signoff's bench check took 36.1 s for
+10.42 ms in the sign-off of run R24 (-j 12), and 37.8 s for 10.3 ms while the layout flow kept the machine's
+15 cores busy, so under such load the present bench can exceed the 40 s that keeps gate simulation and
+mutants practical.
 
-The mutant figures above are those of commit c5215ff. At the RTL of release 1.8 the mutants check draws no
-mutant: its Verilog of the RTL as Yosys reads it writes tsc_sched's carry_links[4*judge_group +: 4] as a
-part-select with a negative start, which Verilator writes for group 0 alone, so the hop and rescan runs fail
-with no mutant on (runs R23 and R24, a 'tool:' row in signoff/pending). The same runs pass on the RTL and on
-the synthesized and final netlists.
+On the RTL of release 1.8 (7689b2b) the bench fails both new cases, in the following messages:
 
-tests/mutants.py stands in for that check (make mutants, about 13 min on four threads). It applies the
-fourteen mutants of tests/cases/mutants.txt, each one small change that undoes or alters one of release 1.8's
-repairs, to a copy of the RTL, builds the testbench with Verilator and runs the bench's runs. A mutant is
-caught when any run fails or times out. The unmutated RTL must pass every run first, and a build that fails
-fails the check. The mutants-case target runs it on an equivalent mutant, which survives, so the check fails.
-Its result is given in section 4.
+::
+
+  ERROR 1569309.9 ns: fingers resting through a hop to five times the response: 0 move reports in the hop frame, last at 325/195 and 539/341
+  ERROR 1771465.5 ns: frame after a hop to five times the response, finger 1 lifted: 2 down, 0 move and 2 up reports in all, expected 2, 3 and 1
+  ERROR 207274.1 ns: no slot issued within 4,608 clk cycles after a link 0 reset 24 cycles after a listen slot's last sample
+
+The drive-slot steps at 22 and 23 cycles pass on that RTL, so the sweep's failure there comes from the
+listen slot's launch cycle. On the RTL of 1ddbb1d, whose carry pass keeps a touch on a node of any old
+baseline, the hop run fails with
+``hop from frequency 6 to 2 with no finger on the panel: 10 down and 1 up reports in all, expected 1 and 1``.
+The hop run passes on 7689b2b, which seeds the channels that reach its scale limit.
 
 4. Mutants left alive
 =====================
@@ -185,38 +198,6 @@ Two weaknesses of the bench remain. After the first link reset of the resets run
 reports with a tolerance of 3 and skips FRAME_REJECT for the rest of that run, so its end rests mainly on
 the sample count and LINK_ERR. Only the workload, idle and resets runs check PERF_SAMPLES exactly; linkerr
 checks only that PERF_DROPPED is above zero and a lower bound on rescans.
-
-tests/mutants.py first caught 11 of its 14 mutants (commit a970fc9). The three survivors were tests that the
-bench lacked, and the cases added for them (commit ea88a93) catch all 14. They are given in the following
-table.
-
-=======================================  ===================================================================
-Mutant                                   Case that catches it
-=======================================  ===================================================================
-link_rx_writing_stuck_low                resets run: links 2 and 3 held in reset, and a link 0 reset lands 3
-                                         nibbles into link 1's first set of the next slot while group 0
-                                         waits for its readout, so link 1 alone writes the rest of a set
-                                         for a dropped slot. The mutant reads LINK_ERR 20, 4 samples
-                                         dropped.
-link_rx_next_held_without_slot           the same case, with the same outcome.
-sched_seed_not_set_while_inactive        links run: link 3 is disabled after its groups were seeded, its
-                                         gain raised by 30% and the link enabled again. STATUS bit 2 must
-                                         read 1, and the next frames must seed it and report no touch. The
-                                         mutant reads STATUS 00 and reports 10 false touches.
-=======================================  ===================================================================
-
-4.1 Known fault
----------------
-
-The new resets case found a fault of the scheduler that release 1.8 still has. tsc_sched's readout_launch
-does not look at link_reset[0]. When link 0's reset rises in the very cycle of a readout launch, the readout
-state returns to IDLE, but merge_hold, the lanes' start pulses and the judge still take the launch, and
-merge_hold stays high until a later advance. The listen slot after the reset then times out and the live links'
-FIFOs overflow: LINK_ERR 30, IRQ_STATUS.link_error and 78 samples dropped, on clean links. The same case with
-`+launch_nibble=102` on the resets run (the reset written at link 1's nibble 102 instead of 99) shows it, and
-reads BENCH FAIL on the RTL of release 1.8. Gating readout_launch with link 0's reset is the likely repair, which
-needs a new layout; it is not in the bench's default runs, so that the bench and the mutant checks stay
-usable on the rest.
 
 5. Cases from the second review
 ===============================
