@@ -111,7 +111,13 @@ bench_hop_cycles       341             at most 384
 bench_image_cycles     1130            at most 1,600
 line coverage          99.45%          at least 90%
 branch coverage        98.10%          at least 90%
+mutants, all           26 of 30        at least 26 (85%)
+mutants, control       15 of 20        at least 14 (70%)
 =====================  ==============  =================================================
+
+The mutant figures come from `signoff run signoff/firefinch.toml --only mutants -j 4` at the same commit
+(666 s). Its Verilog of the RTL passes every run with no mutant on, so the check draws and judges its
+mutants. Four drawn mutants were proved equivalent and replaced.
 
 The eleven runs simulate 11.69 ms together (11,689 us, per run from 438 us for spi to 1,823 us for rescan),
 against 10.42 ms before the fivefold hop and launch cases were added. In the run above the eleven runs took
@@ -137,27 +143,30 @@ The hop run passes on 7689b2b, which seeds the channels that reach its scale lim
 4. Mutants left alive
 =====================
 
-Each mutant that survives the bench was examined. The survivors of the draw at commit c5215ff are given in the
-following table with the reason that no test reaches them.
+The survivors of the draw at commit 56a5cce on the RTL of 9809041 are given in the following table. Those
+seen in earlier draws keep the reason found then. The two carry-pass survivors have not been examined yet.
 
-=======================================  ===================================================================
-Mutant                                   Reason
-=======================================  ===================================================================
-lane readout_pipe_q never reset          The gates are open during reset, so a core reset flushes the pipe;
-                                         after rst_n the stray valid pulses reach no unit that is listening.
-lane 2 cosine sign inverted              Every in-phase product is negated exactly, so I becomes -I, and the
-                                         readout uses only abs(I).
-baseline clock gate SCE stuck at 0       Matters only while scan_en is high, and the scan chains exist only
-                                         after layout.
-tsc_base link mask loaded late           The scheduler changes the mask one cycle before base_start, and the
-                                         mutant loads it one cycle later, before its first use.
-tsc_sched next_started set at advance    next_started is read only with next_valid, which is 0 after an
-                                         advance.
-tsc_sched next_timer bit 13 stuck at 0   A started next slot waits at most about 3,000 cycles, so the timer
-                                         never reaches 8,192.
-tsc_sched work_idle ignores next_valid   next_valid is set only while collect_valid is set, so the term is
-                                         redundant.
-=======================================  ===================================================================
+==================================================  ========================================================
+Mutant                                              Reason
+==================================================  ========================================================
+6: lane 2 readout_pipe_q never reset                The gates are open during reset, so a core reset
+                                                    flushes the pipe; after rst_n the stray valid pulses
+                                                    reach no unit that is listening.
+16: link 2 FIFO entry 24's gate clocked by the      The late write carries the same data and is read at
+inverted afe_clk2                                   least 26 ns after the due edge (see below).
+17: lane 2 cosine sign inverted                     I becomes -I, and the readout uses only abs(I).
+30: tsc_base sum_add window (steps 5 to 23) stuck   not examined
+at 1
+95: tsc_base link mask loaded on the inverse of     The scheduler changes the mask one cycle before
+base_start                                          base_start, before its first use.
+99: tsc_sched carry_guard[1] inverted               not examined
+101: tsc_sched next_started set at advance          next_started is read only with next_valid, which is 0
+                                                    after an advance.
+105: tsc_sched next_timer bit 13 stuck at 0         A started next slot waits at most about 3,000 cycles,
+                                                    so the timer never reaches 8,192.
+107: tsc_sched work_idle ignores next_valid         next_valid is set only while collect_valid is set, so
+                                                    the term is redundant.
+==================================================  ========================================================
 
 The draw on the clock-gated RTL of commit 3b7cb9e keeps the survivors above but the baseline gate's, and
 adds the one in the following table. With the bench of that commit it caught 27 of 30 and 15 of 20; the
