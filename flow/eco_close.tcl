@@ -14,63 +14,12 @@
 #     released register, and 0.003 to 0.028 ns at five more afe_clk1
 #     endpoints; the flow's own timing of eco_fix read -0.028 ns there.
 #
-# Run R25's ECO stage left setup misses at slow, mended here as well: see
-# the setup section below.
-#
 # Only the cells and nets that change are placed and routed again; every
 # other cell keeps its place and every other wire its route.
 
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
 source [file join [file dirname [info script]] leaf_lib.tcl]
-
-# New and resized cells are legalized with every other cell locked, except
-# the unchanged cells within about twice close_room um of one, which may move
-# aside.  In run R25 the rows around link 2's back end were full, and a
-# placement buffer sized up from sg13g2_buf_1 found no site (DPL-0036).
-set close_room 5.0
-proc legalize_with_room {block before room} {
-    set size [expr {round($room * [$block getDbUnitsPerMicron])}]
-    set bins [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-            lassign [$inst getLocation] x y
-            dict set bins [expr {$x / $size}],[expr {$y / $size}] 1
-        }
-    }
-    set locked {}
-    set free 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]
-            || [$inst getPlacementStatus] ne "PLACED"} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        set column [expr {$x / $size}]
-        set row    [expr {$y / $size}]
-        set near 0
-        foreach dx {-1 0 1} {
-            foreach dy {-1 0 1} {
-                if {[dict exists $bins [expr {$column + $dx}],[expr {$row + $dy}]]} {
-                    set near 1
-                }
-            }
-        }
-        if {$near} {
-            incr free
-        } else {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    puts "CLOSE [dict size $bins] places changed, $free unchanged cells beside them free to move"
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
 
 set start [clock seconds]
 open_stage eco_fix
@@ -90,74 +39,7 @@ report_stage_timing eco_close_before
 
 remove_fillers
 set before [instance_states $block]
-
-# ----------------------------------------------------------------------------
-# Setup at slow
-# ----------------------------------------------------------------------------
-# Run R25's ECO stage left three setup misses at slow in link 2's back end.
-# Two (-0.106 and -0.080 ns) run through placement buffers (sg13g2_buf_1,
-# sg13g2_buf_2) that drive up to 0.307 pF, which resizing mends.  The
-# third, -1.803 ns at merge_data[0], runs through an sg13g2_o21ai_1 whose
-# two drive buffers (eco_drive, eco_drive2) were put beside it and then
-# legalized 370 um away, because every row around it was full with the
-# other cells locked; the o21ai_1 drove 0.225 pF to them, and they drove
-# the loads 215 um from it.
-set close_setup_margin 0.05
-
-# A drive buffer on a path under the margin that stands more than
-# close_far um from the first cell ahead of it that is not a drive buffer
-# is taken out, so that this cell drives the loads again over its own, far
-# shorter wire.  The nets of those cells are routed again.
-set close_far 50.0
-proc drive_root {inst} {
-    while {[string match eco_drive* [$inst getName]]} {
-        set inst [net_driver [[$inst findITerm A] getNet]]
-    }
-    return $inst
-}
-set far_buffers {}
-set far_roots {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match eco_drive* $name]} {
-        continue
-    }
-    set slack [get_property [cell_pin $name X] slack_max]
-    if {![string is double -strict $slack] || $slack >= $close_setup_margin} {
-        continue
-    }
-    set origin [drive_root $inst]
-    lassign [$inst getLocation] x y
-    lassign [$origin getLocation] origin_x origin_y
-    set distance [to_micron [expr {abs($x - $origin_x) + abs($y - $origin_y)}]]
-    if {$distance <= $close_far} {
-        continue
-    }
-    puts [format "CLOSE far buffer %-24s %7.1f um from %s, slack %.3f ns" $name $distance [$origin getName] $slack]
-    lappend far_buffers $name
-    lappend far_roots [$origin getName]
-}
-# The incremental global route cannot follow a buffer taken out of a routed
-# net (GRT-0703), so this runs ahead of it, and the merged nets lose their
-# wires first.
-foreach name [lsort -unique [concat $far_roots $far_buffers]] {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-if {[llength $far_buffers]} {
-    remove_buffers {*}$far_buffers
-}
-puts "CLOSE [llength $far_buffers] far drive buffers taken out"
-
 global_route -start_incremental
-
-# The placement buffers on the paths under the margin are sized up.
-repair_timing -setup -setup_margin $close_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
-
 
 # ----------------------------------------------------------------------------
 # Clock-pin slew at the far end of a net
@@ -247,8 +129,8 @@ repair_timing -hold -hold_margin $close_hold_margin
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-legalize_with_room $block $before $close_room
-set cleared [clear_changed_wires $block $before [lsort -unique $far_roots]]
+legalize_changes $block $before
+set cleared [clear_changed_wires $block $before {}]
 puts "ECO_CLOSE $cleared nets rerouted"
 end_incremental_route
 log_time repair $start
@@ -294,7 +176,7 @@ if {[llength $short]} {
             -buffer_name close_hold_$index -net_name close_hold_${index}_net
         incr index
     }
-    legalize_with_room $block $before $close_room
+    legalize_changes $block $before
     puts "ECO_CLOSE $index hold endpoints mended, [clear_changed_wires $block $before {}] nets rerouted"
     end_incremental_route
     set_thread_count $route_threads
