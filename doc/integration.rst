@@ -362,7 +362,9 @@ file. Resistance is the same at every corner.
 9. Known limits
 ===============
 
-The chip is not signed off. The limits that an integrator sees are given in the following table.
+The chip is not signed off. The limits that an integrator sees are given in the following table. Rows named
+after a run give the layout of release 1.8 (run R24); the RTL has changed since in the carry pass and the
+readout launch, and its layout has not been rebuilt.
 
 .. list-table::
    :header-rows: 1

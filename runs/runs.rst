@@ -46,7 +46,8 @@ antenna buffer at each block pin near the ratio with the block's own metal count
 empty build folder in a fresh clone, and its figures are signoff's; trial T21a has no row (runs/route-21.rst). Runs
 R22a and R22b were stopped after routing, and run R23 (0ba6d2b) rebuilt the chip from an empty build folder in a fresh
 clone (runs/route-22.rst). Run R24 carried a copy of run R23's build on from the eco_fix stage with the eco_close stage
-of 68a531f; its figures are signoff's (runs/route-24.rst). Area is the
+of 68a531f; its figures are signoff's (runs/route-24.rst). Runs R25 and R26 started from synthesis in fresh
+clones and were not finished; their figures are the flow's own at the stage given (runs/route-25.rst). Area is the
 standard-cell area after synthesis. Run P2 ran the RTL of 5207127 with the flow of 5024c69 less its SPI port
 placement, which was not committed on its own.
 
@@ -83,4 +84,6 @@ R22a   815474a    route           -2.559    -35.030    +0.043     n/a         n/
 R22b   923efbb    route           -3.866    -77.633    +0.013     n/a         n/a    1,309,048    route-22.rst
 R23    0ba6d2b    sign-off        +0.465    0.000      -0.0002    0           0      1,313,512    route-22.rst
 R24    68a531f    sign-off        +0.465    0.000      +0.039     0           0      1,313,512    route-24.rst
+R25    1ddbb1d    eco_fix         -1.797    -2.007     -0.097     0           n/a    1,330,668    route-25.rst
+R26    9809041    route           -2.526    -31.425    +0.009     0           n/a    1,332,686    route-25.rst
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================

@@ -45,8 +45,8 @@ folder in a clone of commit 68a531f, in which no stage before eco_close reran, f
 testbench, the same layout) on run R24's database reads SIGNOFF OPEN, with 26 checks passed and none failed.
 Two items stay open on 'tool:' rows, so release 1.8 is not signed off: routing's top_layer item, as in every
 release, and the mutants check, whose Verilog of the RTL as Yosys reads it fails the hop run with no mutant on
-(a part-select with a negative start in tsc_sched). tests/mutants.py stands in for the mutants check (section
-Status). The first sign-off of run R24, at commit 68a531f, failed only on two rows of signoff/pending under
+(a part-select with a negative start in tsc_sched). In release 1.8 tests/mutants.py stood in for the mutants
+check. The first sign-off of run R24, at commit 68a531f, failed only on two rows of signoff/pending under
 which nothing failed any more, which commit 645889a removed.
 
 ## Targets and results
@@ -85,27 +85,34 @@ power, IR drop and timing in full.
 
 ## Status
 
-The design is not signed off: signoff's routing top_layer item and its mutants check stay open on 'tool:' rows
-(signoff/pending). Every other signoff check passes on run R24, among them DRC (3 of 3), LVS (26 of 26),
-routing rules, the antenna check (0 nets), setup and hold in every mode and corner, clock-pin slew, IR drop,
-electrical limits, gate simulation and coverage, and so does every one of the project's own checks. The doze
-ratio keeps only 0.02 points below its limit. The six repairs pass the testbench on the RTL and on both
-netlists.
+The design is not signed off. Release 1.8's layout (run R24) is the last finished one, and the RTL on main has
+moved on from it: two faults of release 1.8 are repaired in the RTL and the testbench, but the layout has not
+been rebuilt for them, so the targets table above is still release 1.8's. signoff on run R24 reads SIGNOFF
+OPEN, open only on routing's top_layer item and the mutants check, each on a 'tool:' row (section Release 1.8).
 
-tests/mutants.py (`make mutants`) stands in for signoff's mutants check while that check cannot draw a mutant.
-It applies fourteen listed mutants of release 1.8's repairs (tests/cases/mutants.txt) to the RTL and runs the
-bench on each. Its first reading left three survivors, which the bench's resets and links runs now catch
-(commit ea88a93), and it reads PASS 14 of 14 (`make mutants` at commit 2d3b4de, 1,205 s on three threads). Its mutants-case target shows the check failing
-on an equivalent mutant.
+- The carry pass after a hop scales each channel's baselines by m x 2^e / 256, with a ten-bit mantissa and an
+  exponent from -8 to 18, so that a finger resting through a hop to a frequency with four or more times the
+  response stays reported. A node whose old baseline is no more than TOUCH_THRESHOLD restarts from its raw
+  value, because scaled by a large change of response its noise alone passes the threshold (interface
+  specification, section 4.5). The rescan run's fivefold hop fails on release 1.8's RTL, and the hop run's
+  check for false touches after a hop from frequency 6 to 2 fails on the RTL of 1ddbb1d, which scaled such
+  baselines too.
+- A link 0 reset in the cycle of a readout launch holds the launch back (specification, section 2.3). On
+  release 1.8's RTL the resets run's launch sweep stops with no slot issued after the reset.
+- Interface 2.4 says when a slot is issued.
 
-The resets run's new case also found a fault that release 1.8 keeps: when link 0's reset rises in the very
-cycle of a readout launch, tsc_sched still takes the launch, merge_hold stays high, and the live links'
-FIFOs overflow on clean links (LINK_ERR 30, 78 samples dropped). `+launch_nibble=102` on the resets run
-shows it (BENCH FAIL); the bench's default runs leave it out. Its repair needs a change to the RTL and a new
-layout (verification notes, section 4.1).
+On the RTL of 9809041, signoff's bench passes 19 of 19 items (its eleven runs 26.2 s together under load),
+coverage reads 99.45% of lines and 98.10% of branches, and the mutants check draws again and passes, 26 of 30
+and 15 of 20 (verification notes, section 4). Its 'tool:' row is gone, and tests/mutants.py, which stood in
+for it, has left the project.
 
-The carry across a hop seeds a channel whose raw values grow by 1023/256 or more, and a finger resting on
-such a channel through the hop is then taken into its baselines until it lifts (integration notes, section 9).
+Runs R25 and R26 laid the new RTL out from synthesis and were not finished (runs/route-25.rst). Run R25's
+eco stage left -1.803 ns at slow behind two drive buffers that legalization had put 379 to 427 um from their
+driver. A setup section tried in the eco_close stage on that database made it worse (-1.985 ns) and was
+taken out again, so the flow is release 1.8's. Run R26 was stopped in the detailed route: timing-driven
+placement kept chains of rebuffer cells on the accept pass, and once the route stage had taken them out,
+sg13g2_o21ai_1 cells drove their long wires (-2.526 ns at slow after global route). The next layout run has
+to solve both first.
 
 Against release 1.7 the repairs add 9,608 cells after synthesis (the carry pass's dividers, multipliers and
 registers, the seed flags and the link busy synchronizers), which fill the frozen core to 55.6%. The idle and
@@ -159,15 +166,14 @@ KLayout, Python 3, GNU make, the IHP SG13G2 kit in `$PDK_ROOT` and the flow scri
 | `make early` | signoff's early check of constraints on the placed database |
 | `make lanes` | synthesis at 3, 4 and 5 lanes with the cell count of each |
 | `make scan-shift`, `make reset-x` | the project's own scan shift and four-state reset checks |
-| `make mutants` | fourteen mutants of release 1.8's repairs (tests/cases/mutants.txt), each built with Verilator and put through the bench's runs, every one of which some run must catch; it stands in for signoff's mutants item while that item's Verilog of the RTL fails the bench with no mutant on (about 14 min on four threads) |
 
 Each of the project's own checks has a `-case` target that shows it failing on a bad input.
 
 `make ci` runs, in order, the flow through placement, the floorplan check and its failing case
 (tests/cases/bad_floorplan.tcl), signoff's early check, the placement, macro and grid checks, the shift-mode
 proof and its failing cases (tests/cases/bad_scan_cell.lib, tests/cases/bad_clock_gate.lib), the four-state reset check and its failing case,
-`signoff run signoff/firefinch.toml --only lock,design,bench,coverage,mutants`, and tests/mutants.py with its
-failing case, which stands in for the mutants item. Build output goes to build/, which
+and `signoff run signoff/firefinch.toml --only lock,design,bench,coverage,mutants`. Build output goes to
+build/, which
 may be a link to a cache folder. CI judges the placed database; `make signoff` passes `-D stage=finish` so that
 signoff reads the finished one.
 
