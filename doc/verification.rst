@@ -144,7 +144,8 @@ The hop run passes on 7689b2b, which seeds the channels that reach its scale lim
 =====================
 
 The survivors of the draw at commit 56a5cce on the RTL of 9809041 are given in the following table. Those
-seen in earlier draws keep the reason found then. The two carry-pass survivors have not been examined yet.
+seen in earlier draws keep the reason found then. The two carry-pass survivors (30 and 99) are equivalent, as
+explained below the table.
 
 ==================================================  ========================================================
 Mutant                                              Reason
@@ -155,11 +156,12 @@ Mutant                                              Reason
 16: link 2 FIFO entry 24's gate clocked by the      The late write carries the same data and is read at
 inverted afe_clk2                                   least 26 ns after the due edge (see below).
 17: lane 2 cosine sign inverted                     I becomes -I, and the readout uses only abs(I).
-30: tsc_base sum_add window (steps 5 to 23) stuck   not examined
-at 1
+30: tsc_base sum_add window (steps 5 to 23) stuck   The added terms fall where carry_links reads as 0,
+at 1                                                or after the sums have been used.
 95: tsc_base link mask loaded on the inverse of     The scheduler changes the mask one cycle before
 base_start                                          base_start, before its first use.
-99: tsc_sched carry_guard[1] inverted               not examined
+99: tsc_sched carry_guard[1] inverted               The guard runs 2, 1, 0, 3 in place of 0, 1, 2, 3 and
+                                                    reaches 3 in the same cycle.
 101: tsc_sched next_started set at advance          next_started is read only with next_valid, which is 0
                                                     after an advance.
 105: tsc_sched next_timer bit 13 stuck at 0         A started next slot waits at most about 3,000 cycles,
@@ -167,6 +169,26 @@ base_start                                          base_start, before its first
 107: tsc_sched work_idle ignores next_valid         next_valid is set only while collect_valid is set, so
                                                     the term is redundant.
 ==================================================  ========================================================
+
+The sum_add mutant (30) adds to the sums at every odd step, in every state. Each addition is still gated by
+carried(sum_group, carry_word), where sum_group is (step - 5) / 2 cut to four bits. At steps 1 and 3 of a
+word column it is 14 and 15, and at steps 25 to 35 it is 10 to 15, so the bit-select reaches bits 40 to 63
+of the 40-bit carry_links. Such a bit-select is x in SystemVerilog, and the Verilog that the mutants check
+simulates ties those bits to 0, so nothing is added there. Steps 37 to 79 add groups 0 to 9 again, but only
+after the exponent (step 24), the division (step 25) and the zero test of the base sum (step 35) have read
+the sums, and step 0 of the next column clears them. Every carry pass starts at step 0, so additions made
+outside the pass are cleared before use as well. The mutant is therefore equivalent and no check at the pins
+can catch it. The same change made by hand in a copy of the RTL fails the hop and rescan runs with false
+down reports in the hop frame, but only because the Verilator model of the RTL reads the out-of-range bits
+as 1 and adds the held raw word and baseline twice at steps 1 and 3.
+
+carry_guard (99) counts from 0 to 3 after rst_n and after each carry start, and is read only by
+comparisons with 3 (the end of the carry pass, the clear of carry_links and its own increment). With bit 1
+inverted at the register's output, the value seen is the stored value with bit 1 flipped. From the same clear
+it then runs 2, 1, 0, 3 where the design runs 0, 1, 2, 3, and both hold at 3. The map from 0, 1, 2, 3 to 2, 1,
+0, 3 commutes with the saturating increment and keeps 3 in place, so every comparison gives the same result
+in every cycle and the mutant is equivalent. For both mutants the check's equivalence proofs stopped at their
+CPU limits without a result, so they are counted as survivors.
 
 The draw on the clock-gated RTL of commit 3b7cb9e keeps the survivors above but the baseline gate's, and
 adds the one in the following table. With the bench of that commit it caught 27 of 30 and 15 of 20; the
