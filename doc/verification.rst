@@ -180,15 +180,21 @@ the sums, and step 0 of the next column clears them. Every carry pass starts at 
 outside the pass are cleared before use as well. The mutant is therefore equivalent and no check at the pins
 can catch it. The same change made by hand in a copy of the RTL fails the hop and rescan runs with false
 down reports in the hop frame, but only because the Verilator model of the RTL reads the out-of-range bits
-as 1 and adds the held raw word and baseline twice at steps 1 and 3.
+as 1 and adds the held raw word and baseline twice at steps 1 and 3. The hop run then ends with the
+following message.
 
-carry_guard (99) counts from 0 to 3 after rst_n and after each carry start, and is read only by
-comparisons with 3 (the end of the carry pass, the clear of carry_links and its own increment). With bit 1
-inverted at the register's output, the value seen is the stored value with bit 1 flipped. From the same clear
-it then runs 2, 1, 0, 3 where the design runs 0, 1, 2, 3, and both hold at 3. The map from 0, 1, 2, 3 to 2, 1,
-0, 3 commutes with the saturating increment and keeps 3 in place, so every comparison gives the same result
-in every cycle and the mutant is equivalent. For both mutants the check's equivalence proofs stopped at their
-CPU limits without a result, so they are counted as survivors.
+::
+
+  ERROR 692881.8 ns: hop from frequency 6 to 2 with no finger on the panel: 11 down and 5 up reports in all, expected 1 and 1
+
+carry_guard (99) counts from 0 to 3 after rst_n and after each carry start, and is read only by comparisons
+with 3 (the end of the carry pass, the clear of carry_links and its own increment). With bit 1 inverted at the
+register's output, the value seen is the stored value with bit 1 flipped. From the same clear it then runs 2,
+1, 0, 3 where the design runs 0, 1, 2, 3, and both hold at 3. The map from 0, 1, 2, 3 to 2, 1, 0, 3 commutes
+with the saturating increment and keeps 3 in place, so every comparison gives the same result in every cycle
+and the mutant is equivalent. Made by hand in a copy of the RTL, it passes the hop and rescan runs. For both
+mutants the check's equivalence proofs stopped at their CPU limits without a result, so they are counted as
+survivors.
 
 The draw on the clock-gated RTL of commit 3b7cb9e keeps the survivors above but the baseline gate's, and
 adds the one in the following table. With the bench of that commit it caught 27 of 30 and 15 of 20; the
