@@ -119,6 +119,11 @@ The mutant figures come from `signoff run signoff/firefinch.toml --only mutants 
 (666 s). Its Verilog of the RTL passes every run with no mutant on, so the check draws and judges its
 mutants. Four drawn mutants were proved equivalent and replaced.
 
+The RTL and bench of commit 3588e55 are those of 56a5cce. On them, `signoff run signoff/firefinch.toml --only
+design,bench -j 4` passed 19 of 19 bench items with the figures above (194 s), and `signoff run
+signoff/firefinch.toml --only mutants -j 3` drew the same mutants and caught 26 of 30 and 15 of 20 again
+(980 s), with the survivors of section 4.
+
 The eleven runs simulate 11.69 ms together (11,689 us, per run from 438 us for spi to 1,823 us for rescan),
 against 10.42 ms before the fivefold hop and launch cases were added. In the run above the eleven runs took
 26.2 s together at a load average of 15 to 20. signoff's bench check took 36.1 s for
@@ -143,9 +148,9 @@ The hop run passes on 7689b2b, which seeds the channels that reach its scale lim
 4. Mutants left alive
 =====================
 
-The survivors of the draw at commit 56a5cce on the RTL of 9809041 are given in the following table. Those
-seen in earlier draws keep the reason found then. The two carry-pass survivors (30 and 99) are equivalent, as
-explained below the table.
+The survivors of the draw at commit 56a5cce on the RTL of 9809041, the same at 3588e55, are given in the
+following table. Those seen in earlier draws keep the reason found then. The two carry-pass survivors (30 and
+99) are equivalent, as explained below the table.
 
 ==================================================  ========================================================
 Mutant                                              Reason
