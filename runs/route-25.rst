@@ -26,7 +26,7 @@ folder and `make -j 4 finish`. Neither run reached the finish stage, and no sign
 The first start, at f1ada30 (81,342 cells after synthesis), was stopped in the tree stage. Its placement read
 -0.734 ns at slow into u_base's apply_scaled registers and the tree stage -1.139 ns. The path ran from the
 product halves through their add, the 52-bit exponent shift and the saturation OR, and a chain of 40
-sg13g2_buf_1 ("rebuffer" cells kept from the timing-driven global placement) sat between two cells of the
+sg13g2_buf_1 ("rebuffer" cells of the placement's repair) sat between two cells of the
 add, about 4.3 ns of the path:
 
 .. code-block:: text
@@ -84,8 +84,8 @@ stage to release 1.8's.
 ==========
 
 Run R26 started at 9809041 (80,177 cells after synthesis). Its placement read -0.315 ns at slow
-on the accept pass (base_shift to accept_hold), where timing-driven placement had left two chains of about 17
-rebuffer cells each. The route stage removed 3 chains of 46 rebuffer cells (flow/chains.tcl), which left
+on the accept pass (base_shift to accept_hold), where the placement's setup repair had strung two chains of
+about 17 rebuffer cells each. The route stage removed 3 chains of 46 rebuffer cells (flow/chains.tcl), which left
 sg13g2_o21ai_1 cells driving up to 0.110 pF over the wires the chains had spanned, and its repair may not
 buffer there:
 
@@ -98,15 +98,31 @@ buffer there:
 The run was stopped in the detailed route as not converging: release 1.8's accept pass read +0.165 ns at
 the same stage of run R23, and run R25 +0.022 ns.
 
-A trial of the placement with the global placer keeping none of its resizing
-(-keep_resize_below_overflow 0) on run R26's scan database read worse: -7.23 ns before the setup repair and
--1.361 ns after it. It was not committed.
+Three trials on run R26's scan database, none committed, looked for the chains' source (flow run by hand,
+four threads):
+
+===========================================================  =========  =========  ================
+Trial                                                         place      tree       global route
+===========================================================  =========  =========  ================
+run R26 as committed                                          -0.315     -0.547     -2.526
+global placement keeping none of its resizing                 -1.361     not run    not run
+(-keep_resize_below_overflow 0)
+chains counted after global placement and after setup repair  -0.315     not run    not run
+sg13g2_buf_1 kept out of the placement's setup repair         +0.009     -0.076     -2.777
+===========================================================  =========  =========  ================
+
+Global placement leaves no chain of four or more rebuffer cells; the placement's setup repair makes three. Kept
+from sg13g2_buf_1, it still made three chains, and the route stage removed 3 chains of 42 rebuffer cells on
+the same accept pass, after which global route read -2.777 ns. The chains stand in for repeaters on long
+wires between the accept pass's cells, and taking them out without buffering those wires again is what
+leaves the weak drivers.
 
 4. Not done
 ===========
 
 - No layout of the RTL after release 1.8 has been finished or signed off. The next run has two problems to
-  solve first: the rebuffer chains that timing-driven placement keeps on long paths (run R26), and setup
+  solve first: the rebuffer chains that the placement's setup repair strings on the accept pass's long
+  wires, which the route stage takes out without buffering the wires again (run R26), and setup
   misses that the eco stage leaves where legalization puts its drive buffers far from their drivers (run
   R25). Neither has a fix in the flow yet.
 - The segmentation fault in eco_close's hold section was not looked into; it came after the trial section's

@@ -109,10 +109,10 @@ for it, has left the project.
 Runs R25 and R26 laid the new RTL out from synthesis and were not finished (runs/route-25.rst). Run R25's
 eco stage left -1.803 ns at slow behind two drive buffers that legalization had put 379 to 427 um from their
 driver. A setup section tried in the eco_close stage on that database made it worse (-1.985 ns) and was
-taken out again, so the flow is release 1.8's. Run R26 was stopped in the detailed route: timing-driven
-placement kept chains of rebuffer cells on the accept pass, and once the route stage had taken them out,
-sg13g2_o21ai_1 cells drove their long wires (-2.526 ns at slow after global route). The next layout run has
-to solve both first.
+taken out again, so the flow is release 1.8's. Run R26 was stopped in the detailed route: the
+placement's setup repair strung chains of rebuffer cells on the accept pass, and once the route stage had
+taken them out, sg13g2_o21ai_1 cells drove their long wires (-2.526 ns at slow after global route). The next
+layout run has to solve both first.
 
 Against release 1.7 the repairs add 9,608 cells after synthesis (the carry pass's dividers, multipliers and
 registers, the seed flags and the link busy synchronizers), which fill the frozen core to 55.6%. The idle and
