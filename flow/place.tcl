@@ -76,7 +76,19 @@ foreach port {spi_mosi spi_cs_n} {
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
+set stripes {}
+set core_box [$block getCoreArea]
+set row_height [micron 3.78]
+for {set y [expr {[$core_box yMin] + 3 * $row_height}]} {$y < [$core_box yMin] + [micron 130]} {incr y [expr {4 * $row_height}]} {
+    set stripe [odb::dbBlockage_create $block [$core_box xMin] $y [$core_box xMax] [expr {$y + $row_height}]]
+    $stripe setSoft
+    lappend stripes $stripe
+}
+puts "STRIPES [llength $stripes]"
 global_placement -timing_driven -density $place_density
+foreach stripe $stripes {
+    odb::dbBlockage_destroy $stripe
+}
 foreach inst $anchored {
     $inst setPlacementStatus PLACED
 }
