@@ -40,7 +40,7 @@ inputs_eco_shift := flow/eco_shift.tcl $(LIBRARY) $(FLOW)/detail.odb $(SDC_SHIFT
 inputs_eco       := flow/eco.tcl flow/eco_lib.tcl flow/chains.tcl flow/drivers.tcl flow/extract.tcl $(LIBRARY) $(FLOW)/eco_shift.odb $(SDC)
 inputs_eco_hold  := flow/eco_hold.tcl flow/eco_lib.tcl flow/extract.tcl $(LIBRARY) $(FLOW)/eco.odb $(SDC_SHIFT)
 inputs_eco_fix   := flow/eco_fix.tcl flow/eco_lib.tcl flow/leaf_lib.tcl flow/extract.tcl $(LIBRARY) $(FLOW)/eco_hold.odb $(SDC)
-inputs_eco_close := flow/eco_close.tcl flow/eco_lib.tcl flow/leaf_lib.tcl flow/extract.tcl $(LIBRARY) $(FLOW)/eco_fix.odb $(SDC)
+inputs_eco_close := flow/eco_close.tcl flow/chains.tcl flow/eco_lib.tcl flow/leaf_lib.tcl flow/extract.tcl $(LIBRARY) $(FLOW)/eco_fix.odb $(SDC)
 inputs_finish    := flow/finish.tcl flow/stream.py flow/fill.py flow/metal_fill.py $(LIBRARY) $(FLOW)/eco_close.odb
 
 $(FLOW)/%.stamp: FORCE

@@ -14,12 +14,14 @@
 #     released register, and 0.003 to 0.028 ns at five more afe_clk1
 #     endpoints; the flow's own timing of eco_fix read -0.028 ns there.
 #
-# Only the cells and nets that change are placed and routed again; every
-# other cell keeps its place and every other wire its route.
+# It also reduces the compact rebuffer chains that the setup repairs leave
+# (see below).  Only the cells and nets that change are placed and routed
+# again; every other cell keeps its place and every other wire its route.
 
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
 source [file join [file dirname [info script]] leaf_lib.tcl]
+source [file join [file dirname [info script]] chains.tcl]
 
 set start [clock seconds]
 open_stage eco_fix
@@ -39,7 +41,73 @@ report_stage_timing eco_close_before
 
 remove_fillers
 set before [instance_states $block]
+
+# ----------------------------------------------------------------------------
+# Compact rebuffer chains
+# ----------------------------------------------------------------------------
+# The placement's setup repair can string dozens of rebuffer cells in a row
+# whose cells all stand within a few tens of um of the driver that feeds
+# them, each driving under 0.03 pF.  Such a chain is no repeater: it only
+# adds about 0.12 ns a cell.  Trial T35's eco_fix database read -0.648 ns
+# at u_base remainder[101] behind one of 45 cells whose driver and final
+# load stand 16 um apart, and all of its other clk paths met.  Of each
+# chain of four or more whose cells all lie within the reach of its driver,
+# every cell but the last is taken out, so that the driver feeds the last
+# cell over a short wire and that cell drives the chain's loads as before.
+# The cells are taken out by the database alone, before the incremental
+# route starts: remove_buffers after its start stopped on the chain's short
+# routes (GRT-0703), and with it before the start trial T35's eco_close
+# crashed later, in its hold section (cause not found).  The last cell's input
+# joins its new net only once the route has started, so that the route
+# marks that net for rerouting; its wires are cleared below.
+set close_chain_reach 100.0
+set chain_drivers {}
+set chain_removed 0
+set chain_joins {}
+foreach chain [buffer_chains rebuffer* 4] {
+    set head  [$block findInst [lindex $chain 0]]
+    set input [[$head findITerm A] getNet]
+    if {$input eq "NULL" || [catch {net_driver $input} driver]} {
+        continue
+    }
+    lassign [$driver getLocation] x0 y0
+    set far 0
+    foreach name $chain {
+        lassign [[$block findInst $name] getLocation] x y
+        set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+    }
+    set far [to_micron $far]
+    if {$far > $close_chain_reach} {
+        puts [format "CLOSE chain kept    %-40s %3d cells, %.1f um from its driver" \
+                  [$driver getName] [llength $chain] $far]
+        continue
+    }
+    puts [format "CLOSE chain reduced %-40s %3d cells, %.1f um from its driver" \
+              [$driver getName] [llength $chain] $far]
+    set last [$block findInst [lindex $chain end]]
+    [$last findITerm A] disconnect
+    set outputs {}
+    foreach name [lrange $chain 0 end-1] {
+        set inst [$block findInst $name]
+        lappend outputs [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+    }
+    foreach output $outputs {
+        if {[llength [$output getITerms]] || [llength [$output getBTerms]]} {
+            error "chain at [$driver getName]: net [$output getName] keeps pins without the chain"
+        }
+        odb::dbNet_destroy $output
+    }
+    lappend chain_joins [list [$last findITerm A] $input]
+    lappend chain_drivers [$driver getName]
+    incr chain_removed [expr {[llength $chain] - 1}]
+}
 global_route -start_incremental
+foreach join $chain_joins {
+    lassign $join iterm net
+    $iterm connect $net
+}
+puts "CLOSE [llength $chain_drivers] compact chains reduced, $chain_removed rebuffer cells removed"
 
 # ----------------------------------------------------------------------------
 # Clock-pin slew at the far end of a net
@@ -130,7 +198,7 @@ repair_timing -hold -hold_margin $close_hold_margin
 # Routing
 # ----------------------------------------------------------------------------
 legalize_changes $block $before
-set cleared [clear_changed_wires $block $before {}]
+set cleared [clear_changed_wires $block $before $chain_drivers]
 puts "ECO_CLOSE $cleared nets rerouted"
 end_incremental_route
 log_time repair $start
@@ -151,11 +219,20 @@ set close_hold_floor  0.03
 set close_setup_room  1.0
 set_thread_count $threads
 set short {}
+# The path ends are read out in full, with the setup search already up to
+# date, before any pin's setup slack is asked for: asked for between two of
+# them, it crashed trial T35's eco_close on the second path end (signal 11,
+# in the formatting of a delay), as a new search frees the path ends.
+sta::worst_slack_cmd max
+set hold_ends {}
 foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
                       -endpoint_path_count 1 -slack_max $close_hold_floor] {
-    set pin [$path_end pin]
-    # slack in seconds, the pin's setup slack in ns
-    set hold  [expr {1e9 * [$path_end slack]}]
+    # slack in seconds
+    lappend hold_ends [list [$path_end pin] [expr {1e9 * [$path_end slack]}]]
+}
+foreach hold_end $hold_ends {
+    lassign $hold_end pin hold
+    # the pin's setup slack in ns
     set setup [get_property $pin slack_max]
     set name  [get_full_name $pin]
     if {![string is double -strict $setup] || $setup < $close_setup_room} {
