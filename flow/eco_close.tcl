@@ -15,7 +15,7 @@
 #     endpoints; the flow's own timing of eco_fix read -0.028 ns there.
 #
 # It also reduces the compact rebuffer chains that the setup repairs leave
-# (see below).  Only the cells and nets that change are placed and routed
+# and sizes up weak buffers on the worst setup paths (see below).  Only the cells and nets that change are placed and routed
 # again; every other cell keeps its place and every other wire its route.
 
 source [file join [file dirname [info script]] lib.tcl]
@@ -108,6 +108,67 @@ foreach join $chain_joins {
     $iterm connect $net
 }
 puts "CLOSE [llength $chain_drivers] compact chains reduced, $chain_removed rebuffer cells removed"
+
+# ----------------------------------------------------------------------------
+# Weak buffers on the worst paths
+# ----------------------------------------------------------------------------
+# No stage after eco repairs setup, and repair_timing here made run R25's
+# timing worse.  Run R30's first eco_close left link 2's merge_data[2] at
+# -0.031 ns at slow after its first route, on the link FIFO's read path
+# through the placement's fanout buffers: sg13g2_buf_1 and sg13g2_buf_2
+# cells at 0.27 to 1.12 ns of slew, one sg13g2_buf_1 on 0.177 pF taking
+# 0.91 ns.  On each path that ends within the floor below at slow, every such
+# buffer whose output slew is over the bound takes the next size that the
+# flow allows, sg13g2_buf_4.  This is done here, ahead of the hold repair,
+# and again on the routed extraction below.
+set close_setup_floor 0.10
+set close_weak_slew   0.25
+set close_weak_cells  {sg13g2_buf_1 sg13g2_buf_2}
+set close_strong_cell sg13g2_buf_4
+proc size_weak_buffers {} {
+    set floor $::close_setup_floor
+    # Path ends are read out in full before anything else is asked (see the
+    # hold section below).
+    sta::worst_slack_cmd max
+    set setup_ends {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
+                          -endpoint_path_count 1 -slack_max $floor] {
+        lappend setup_ends [list [get_full_name [$path_end pin]] [expr {1e9 * [$path_end slack]}] \
+                                [lmap step [[$path_end path] pins] { get_full_name $step }]]
+    }
+    set strong [[ord::get_db] findMaster $::close_strong_cell]
+    set sized_all {}
+    foreach setup_end $setup_ends {
+        lassign $setup_end end slack steps
+        set sized 0
+        foreach step $steps {
+            set pin [get_pins -quiet $step]
+            if {$pin eq "" || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[[$inst getMaster] getName] ni $::close_weak_cells || [$inst getName] in $sized_all} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew]} {
+                error "no slew at $step: '$slew'"
+            }
+            if {$slew <= $::close_weak_slew} {
+                continue
+            }
+            puts [format "CLOSE setup weak %-40s %-14s %.3f ns of slew" [$inst getName] \
+                      [[$inst getMaster] getName] $slew]
+            $inst swapMaster $strong
+            lappend sized_all [$inst getName]
+            incr sized
+        }
+        puts [format "CLOSE setup end %-60s %.3f ns, %d buffers sized" $end $slack $sized]
+    }
+    puts "CLOSE [llength $setup_ends] setup ends under $floor ns, [llength $sized_all] weak buffers sized"
+    return [llength $sized_all]
+}
+size_weak_buffers
 
 # ----------------------------------------------------------------------------
 # Clock-pin slew at the far end of a net
@@ -242,10 +303,16 @@ foreach hold_end $hold_ends {
     puts [format "CLOSE hold %-60s %.3f ns, setup %.3f ns" $name $hold $setup]
     lappend short $pin
 }
-if {[llength $short]} {
+# The setup paths are read on the same extraction; their weak buffers are
+# sized once the incremental route has started.
+sta::worst_slack_cmd max
+set setup_short [llength [find_timing_paths -path_delay max -scenes slow -group_path_count 1 \
+                              -endpoint_path_count 1 -slack_max $close_setup_floor]]
+if {[llength $short] || $setup_short} {
     remove_fillers
     set before [instance_states $block]
     global_route -start_incremental
+    set weak_sized [size_weak_buffers]
     set index 0
     foreach pin $short {
         set net [get_full_name [get_nets -of_objects $pin]]
@@ -254,7 +321,7 @@ if {[llength $short]} {
         incr index
     }
     legalize_changes $block $before
-    puts "ECO_CLOSE $index hold endpoints mended, [clear_changed_wires $block $before {}] nets rerouted"
+    puts "ECO_CLOSE $index hold endpoints mended, $weak_sized weak buffers sized, [clear_changed_wires $block $before {}] nets rerouted"
     end_incremental_route
     set_thread_count $route_threads
     route_cleared [file join $build eco_close_hold_drc.rpt]
@@ -263,7 +330,7 @@ if {[llength $short]} {
     extract_saved eco_close
     set_thread_count $threads
 } else {
-    puts "ECO_CLOSE no hold endpoint under $close_hold_floor ns at fast"
+    puts "ECO_CLOSE no hold endpoint under $close_hold_floor ns at fast and no setup end under $close_setup_floor ns at slow"
 }
 
 # ----------------------------------------------------------------------------
