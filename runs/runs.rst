@@ -51,7 +51,10 @@ clones and were not finished; their figures are the flow's own at the stage give
 (02ffcf0, its eco stage of 4a11ec2) started from synthesis in a fresh clone and stopped in the eco_close stage,
 runs R28 (f2f2348) and R29 (7fecada) started from run R27's placed and scan databases and were stopped after
 the route stage; their figures are the flow's own at the stage given, and trials T25 to T35 have no row
-(runs/route-27.rst). Area is the
+(runs/route-27.rst). Run R30 is trial T35 carried on from its detailed route (synthesis to scan from run
+R27) with the eco_close stage of 4b71c49; its figures are signoff's, its hold figure signoff's worst over
+every mode and corner. Run R30a is the same build with the eco_close stage of f96d1f9, whose figures are
+that stage's own. Trials T36 and T37 have no row (runs/route-30.rst). Area is the
 standard-cell area after synthesis. Run P2 ran the RTL of 5207127 with the flow of 5024c69 less its SPI port
 placement, which was not committed on its own.
 
@@ -93,4 +96,6 @@ R26    9809041    route           -2.526    -31.425    +0.009     0           n/
 R27    4a11ec2    eco_fix         -0.926    -9.289     -1.514     0           n/a    1,332,686    route-27.rst
 R28    f2f2348    route           -0.810    -3.122     -0.026     0           n/a    1,332,686    route-27.rst
 R29    7fecada    route           -1.580    -4.769     +0.014     0           n/a    1,332,686    route-27.rst
+R30a   f96d1f9    eco_close       -0.031    -0.031     +0.013     0           n/a    1,332,686    route-30.rst
+R30    4b71c49    sign-off        +0.288    0.000      +0.034     0           0      1,332,686    route-30.rst
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================

@@ -8,7 +8,7 @@ The chip runs at 115.2 MHz and holds twelve SRAM macros inside a 66-pad ring.
 
 ![Finished layout](doc/layout.png)
 
-The picture is drawn from the GDS of run R24 (flow/gds_picture.py): the seal ring, the pad ring with its 66
+The picture is drawn from the GDS of run R30 (flow/gds_picture.py): the seal ring, the pad ring with its 66
 bond pads (the 24 link pads on the south edge), the north row of single-port macros and the two rows of
 two-port accumulator macros, and the TopMetal1 and TopMetal2 core ring and mesh over the standard-cell area.
 
@@ -51,44 +51,59 @@ which nothing failed any more, which commit 645889a removed.
 
 ## Targets and results
 
-The targets of the specification against the measured results of run R24 (run R23's database and the eco_close stage) are given in the following table.
+The targets of the specification against the measured results of run R30 (runs/route-30.rst), the finished
+layout of the RTL on main, are given in the following table; run R30 is not signed off (section Status).
 Figures name the check or script that made them; runs/ holds the records, and doc/results.rst gives the
 power, IR drop and timing in full.
 
-| Target | Limit | Result (run R24) | Check |
+| Target | Limit | Result (run R30) | Check |
 |---|---|---|---|
 | Demodulation throughput | at least 57.6 MS/s | 57.6 MS/s | signoff bench |
 | Hop latency, listen slot to drv_freq | at most 384 clk cycles | 341 | signoff bench |
 | Image engine, one frame | at most 1,600 clk cycles | 1,130 | signoff bench |
-| Setup, func and doze, every corner, extracted | met | met; slow +0.465 ns, typical +1.050 ns, fast +1.384 ns (recovery at spi_cs_n); TNS 0 | signoff slack |
-| Hold, every mode and corner | met | met; fast +0.039 ns in func and doze, +0.054 ns in shift; typical +0.083 ns; slow +0.162 ns | signoff slack |
-| Setup, shift | met | met, +1.274 ns at slow | signoff slack |
+| Setup, func and doze, every corner, extracted | met | met; slow +0.288 ns (lane 2's quadrature macro output to its BIST capture), typical +1.103 ns and fast +1.426 ns (recovery at spi_cs_n); TNS 0 | signoff slack |
+| Hold, every mode and corner | met | met; fast +0.034 ns in func, doze and shift (a link 2 FIFO scan input), typical +0.104 ns, slow +0.185 ns | signoff slack |
+| Setup, shift | met | met, +2.279 ns at slow | signoff slack |
 | Slew, capacitance, fanout | within limits | met at every corner and mode (28 of 28 items) | signoff electrical |
-| Clock-pin slew at typical | at most 150 ps | met; at most 117.36 ps, 0 of 13,082 pins over | signoff clocks |
+| Clock-pin slew at typical | at most 150 ps | **missed**: 236.81 ps at link 2's FIFO register memory[444], 19 of 13,034 pins over, in each mode | signoff clocks |
 | Routing, antennas | clean | no open, short or rule marker; 0 antenna nets | signoff routing and antenna |
-| Antennas on the GDS, SRAM inputs' own metal counted, each diode from the layer that joins it | clean (the kit's ratio, at most 200) | clean: no item (about 51 min on four threads) | tests/antenna_layers.py |
+| Antennas on the GDS, SRAM inputs' own metal counted, each diode from the layer that joins it | clean (the kit's ratio, at most 200) | clean: no item | tests/antenna_layers.py |
 | DRC on the GDS with seal ring and fill | clean | clean: 3 of 3 items, rules and density; the 775 Pad.fR markers where a bond pad meets its I/O cell, inside the pad cells, not counted; extra rules not run | signoff drc |
 | LVS | clean | clean: 26 of 26 items; the SRAMs and the kit's pad cells compared as black boxes | signoff lvs |
-| Static IR drop at full load | at most 1.6% | 0.304% (3.64 mV), at 67.83 mW, fed at the core pads | signoff ir |
-| Full-load power, typical, pads included | (no limit) | 67.83 mW over the bench's full-load window | signoff power |
-| Idle power, slow corner | at most 12% of full load | 10.92% of 54.72 mW (typical 10.86%); 1.08 points to spare | tests/power_ratio.py |
-| Doze power, slow corner | at most 30% of full load | 29.98% of 54.72 mW (typical 29.98%); 0.02 points to spare | tests/power_ratio.py |
+| Static IR drop at full load | at most 1.6% | 0.288% (3.45 mV) on VDD, 0.254% (3.05 mV) on VSS, at 72.41 mW, fed at the core pads | signoff ir |
+| Full-load power, typical, pads included | (no limit) | 72.41 mW over the bench's full-load window | signoff power |
+| Idle power, slow corner | at most 12% of full load | 11.53% of 55.39 mW (typical 11.48%); 0.47 points to spare | tests/power_ratio.py |
+| Doze power, slow corner | at most 30% of full load | **missed**: 30.51% of 55.39 mW (typical 30.52%), 0.51 points over | tests/power_ratio.py |
 | Die area | at most 10,098,544 um2 | 10,098,544 um2 (4,607 x 2,192 um) | signoff goals |
-| Size | about 32,000 cells (estimate) | 77,997 cells after synthesis (77,943 without buffers and ties), 1,313,512 um2 | signoff size |
-| Starting core utilization | 53% | outline fixed from 53% at RTL freeze; release 1.8's RTL fills 55.6% of it, 61.1% placed | flow/check_floorplan.py |
-| Line and branch coverage | at least 90% | 99.37% of lines, 98.01% of branches | signoff coverage |
+| Size | about 32,000 cells (estimate) | 80,177 cells after synthesis, buffers and ties aside | signoff size |
+| Starting core utilization | 53% | outline fixed from 53% at RTL freeze; the RTL on main fills 55.9% of it, 61.7% placed | flow/check_floorplan.py |
+| Line and branch coverage | at least 90% | 99.45% of lines, 98.10% of branches | signoff coverage |
 | Gate simulation, synthesized and final netlists | every run passes | 22 of 22 items, the BIST run over all twelve macros among them | signoff gatesim |
-| Scan shift through four chains at 20 MHz | every chain | 4 of 4 chains on the final netlist (3,246 to 3,248 shift stages) | tests/scan_shift.py |
+| Scan shift through four chains at 20 MHz | every chain | 4 of 4 chains on the final netlist (3,234 to 3,236 shift stages) | tests/scan_shift.py |
 | No unknown control output after reset (four-state) | none | none | tests/reset_x.py |
-| Mutants caught | 26 of 30, 14 of 20 | not drawn: the check's Verilog of the RTL fails the hop run with no mutant on ('tool:' row; release 1.7: 27 of 30, 16 of 20); tests/mutants.py in its place: 14 of 14 listed mutants of release 1.8's repairs caught | signoff mutants, tests/mutants.py |
-| Clock trees (specification, section 4.2) | insertion at most 7.5 ns; skew at most 0.35 ns in a group, 0.8 ns over clk, 0.5 ns a link clock; macro lead 0.5 to 1.0 ns | 94 of 94 within target; insertion 5.582 ns, skew 0.678 ns over clk, worst of 76 groups 0.252 ns, link clocks 0.323 to 0.486 ns (afe_clk1), leads 0.790 to 0.876 ns | tests/clock_tree.py |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30 and 15 of 20 | signoff mutants |
+| Clock trees (specification, section 4.2) | insertion at most 7.5 ns; skew at most 0.35 ns in a group, 0.8 ns over clk, 0.5 ns a link clock; macro lead 0.5 to 1.0 ns | **missed**: 91 of 94 within target; insertion 5.736 ns; skew over clk 0.825 ns (missed), worst of the other groups 0.322 ns; link clocks 0.411 to 0.434 ns but afe_clk2 0.820 ns (missed); leads 0.679 to 0.865 ns but lane 2's quadrature macro 0.407 ns (missed) | tests/clock_tree.py |
 
 ## Status
 
-The design is not signed off. Release 1.8's layout (run R24) is the last finished one, and the RTL on main has
-moved on from it: two faults of release 1.8 are repaired in the RTL and the testbench, but the layout has not
-been rebuilt for them, so the targets table above is still release 1.8's. signoff on run R24 reads SIGNOFF
-OPEN, open only on routing's top_layer item and the mutants check, each on a 'tool:' row (section Release 1.8).
+The design is not signed off. Run R30 (runs/route-30.rst) is the first finished layout of the RTL on main
+(9809041, the repairs below), and the targets table above gives its figures. Release 1.8's layout (run R24)
+is the last one that passed every check but the two 'tool:' rows then open. On run R30 the own checks miss
+four targets:
+
+- doze power 30.51% of full load at slow (limit 30%; release 1.8: 29.98%), tests/power_ratio.py;
+- afe_clk2's skew 0.820 ns at slow (at most 0.5 ns), clk's skew over all leaves 0.825 ns (at most 0.8 ns) and
+  the macro clock lead of lane 2's quadrature macro 0.407 ns (0.5 to 1.0 ns), tests/clock_tree.py.
+
+`make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record RUN=R30` at 4b71c49 on run R30's database reads
+SIGNOFF FAIL: 26 checks passed; clocks failed on clock-pin slew at typical (236.81 ps at link 2's FIFO
+register memory[444], 19 of 13,034 pins over 150 ps, in each mode); routing stays open on its top_layer
+'tool:' row. Setup and hold are met at every corner and mode (slack, 57 of 57 items), and DRC, LVS, antenna,
+IR, electrical, gate simulation, coverage and mutants pass. The eco_close stage's far-end clock buffers are
+chosen before its link clock balance puts in its delay cells, and the 19 pins were not looked at one by one;
+that the balance's new leaf nets carry them is a reading of the order of the steps, not a measured cause.
+
+The RTL repairs since release 1.8:
 
 - The carry pass after a hop scales each channel's baselines by m x 2^e / 256, with a ten-bit mantissa and an
   exponent from -8 to 18, so that a finger resting through a hop to a frequency with four or more times the
@@ -101,40 +116,41 @@ OPEN, open only on routing's top_layer item and the mutants check, each on a 'to
   release 1.8's RTL the resets run's launch sweep stops with no slot issued after the reset.
 - Interface 2.4 says when a slot is issued.
 
-On the RTL of 9809041, signoff's bench passes 19 of 19 items (its eleven runs 26.2 s together under load),
-coverage reads 99.45% of lines and 98.10% of branches, and the mutants check draws again and passes, 26 of 30
-and 15 of 20 (verification notes, section 4). Its 'tool:' row is gone, and tests/mutants.py, which stood in
-for it, has left the project.
+On the RTL of 9809041, signoff's bench passes 19 of 19 items, coverage reads 99.45% of lines and 98.10% of
+branches, and the mutants check passes, 26 of 30 and 15 of 20 (verification notes, section 4; run R30's
+sign-off gave the same figures).
 
-No layout of the RTL of 9809041 has been finished; runs R25 to R29 tried (runs/route-25.rst and
-runs/route-27.rst). The flow on main is that of run R27 (4a11ec2), which differs from release 1.8's in two
-ways:
+The flow changes that made run R30, after runs R25 to R29 (runs/route-25.rst, runs/route-27.rst) had failed
+to finish:
 
-- the placement's setup repair leaves out sg13g2_buf_1, which had strung chains of rebuffer cells on the
-  accept pass (run R26), and the route and eco stages take out only the rebuffer chains that their own repair
-  made, so the placement's chains stay as repeaters (02ffcf0);
-- the eco stage puts each drive buffer in the free sites nearest its driver, within 40 um, instead of leaving
-  it to the legalization with every other cell locked (run R25 had two 379 to 427 um away), and puts every
-  new or resized cell in the nearest free sites before legalizing, a resized cell with no room there taking
-  its old master back (c623cee, 4a11ec2).
+- placement leaves a quarter of the lowest 130 um of rows, where the link FIFOs sit, empty during global
+  placement (soft blockages, removed after it), so that the clock trees and later repairs find sites there
+  (3316458; run R27's rows were 0.91 to 1.03 full after the tree stage, and its eco_close stopped on
+  DPL-0036);
+- eco_close takes each rebuffer chain of four or more cells that lies within 100 um of its driver down to its
+  last cell (f96d1f9; run R30's eco_fix database had one of 45 cells, 16 um from driver to load, at
+  -0.648 ns), and sizes each sg13g2_buf_1 or sg13g2_buf_2 over 0.25 ns of slew on a path within 0.10 ns at
+  slow up to sg13g2_buf_4, before its hold repair and on its routed extraction (4b71c49);
+- eco_close's hold-on-extraction section reads out its path ends before asking for setup slack; asked
+  between them, it had crashed the stage (f96d1f9).
 
-Run R27 (from synthesis) read +0.009 ns at slow after placement, -0.577 ns after the route stage, -1.549 ns
-after detailed routing and -0.761 ns after the eco stage; eco_fix left -0.926 ns of setup and -1.514 ns of
-hold at slow, and the eco_close stage stopped when 50 of its cells found no legal site (DPL-0036). The
-records find the cause in the link FIFO rows: in 100 um squares they use 0.57 to 0.73 of their sites after
-placement and 0.91 to 1.03 once the clock trees are in, so that each legalization after the tree stage pushes
-cells up to 475 um away and breaks the FIFOs' read paths and clock leaves. Runs R28 and R29 and trials T29a
-to T34 tried smaller tree buffers, other placement repairs and a second route-stage repair; none closed, and
-their flow changes are not on main. Trial T35 left a quarter of the lowest 130 um of rows empty during global
-placement (soft blockages, removed after it): the FIFO rows then read at most 0.85 of their sites after the
-hold stage, the route stage read -0.737 ns, now bound by the placement's rebuffer chains in the carry pass's
-divider, and the detailed route -0.791 ns (run R27: -1.549 ns). That change and those chains are the open items for
-the next layout run; the change is not on main.
+What is open, from the records:
 
-Against release 1.7 the repairs add 9,608 cells after synthesis (the carry pass's dividers, multipliers and
-registers, the seed flags and the link busy synchronizers), which fill the frozen core to 55.6%. The idle and
-doze ratios rose from 8.96% and 27.64% to 10.92% and 29.98% at slow; the scheduler's always-on registers draw
-0.70 mW in idle, and the cause of the rise was not looked into further.
+- Doze power: against release 1.8 at typical, doze rose from 20.23 to 20.84 mW and full load from 67.5 to
+  68.3 mW. The clock root and always-on tree drew 3.63 mW in doze (release 1.8: 3.41 mW), the largest
+  part after lane 0. The tree has about 700 sg13g2_buf_16 on the link FIFO entry clocks; smaller tree
+  buffers (trial T33 in runs/route-27.rst) were not run to the end.
+- Link clock balance: afe_clk2 spread 0.547 ns before eco_fix's leaf balance and 0.779 ns after it; eco_close's
+  balance (145 branches delayed) left 0.820 ns, with four link 2 FIFO registers of one entry at 4.23 ns
+  against 4.00 ns for the next latest. Where the two stages' delay cells landed was not measured.
+- Trials T36 and T37 (runs/route-30.rst, section 5) kept sg13g2_buf_1 out of the whole placement and took
+  the tree stage's own rebuffer chains out again: the tree stage read -0.002 ns and the route stage -0.372 ns
+  (run R30: -0.515 and -0.737 ns). T37 was stopped in its eco_close; those changes are not on main.
+
+Release 1.8's repairs added 9,608 cells after synthesis against release 1.7 (the carry pass's dividers,
+multipliers and registers, the seed flags and the link busy synchronizers), which fill the frozen core to
+55.6%, and its idle and doze ratios rose from 8.96% and 27.64% to 10.92% and 29.98% at slow; the RTL on main
+has 80,177 cells after synthesis (run R27's synthesis, which run R30 took over).
 
 The kit's extra DRC rules are not run: on this die they took over 1 h 38 min in run R3 without finishing,
 and the configuration leaves them out as signoff's setting for a release of this size does
@@ -142,7 +158,7 @@ and the configuration leaves them out as signoff's setting for a release of this
 
 signoff's routing check counts the 52 signal ports on the bond pads' TopMetal2 as nets above Metal5. That
 item stays open as a fault of the check's reading of a pad ring ('tool:' row in signoff/pending; tried again
-with signoff 1.6d in runs R11, R13 to R21, R23 and R24), and tests/signal_layers.py stands in for it: no signal or clock wire of the
+with signoff 1.6d in runs R11, R13 to R21, R23, R24 and R30), and tests/signal_layers.py stands in for it: no signal or clock wire of the
 routed DEF lies above Metal5.
 
 ## Rebuild
@@ -154,7 +170,8 @@ results documents from that build. Run R23 took 2 h 24 min from synthesis to the
 four threads a stage and fourteen for detailed routing and the ECO routes (the eco_fix stage 43 min), and the
 sign-off (-j 14; its lvs check 2,613 s) ran for about 45 min after it, with the own checks beside it
 (runs/route-22.rst, section 3). The eco_close stage took 919 s on run R23's database and the finish stage
-685 s after it (run R24, runs/route-24.rst).
+685 s after it (run R24, runs/route-24.rst). In run R30 the eco_close stage took 2,280 s, the finish stage
+546 s, and signoff's run (-j 14, beside the own checks) 1,949 s to its lvs check (runs/route-30.rst).
 Each stage is redone only when the content of its inputs changes.
 
 ## Use
