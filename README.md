@@ -99,9 +99,11 @@ four targets:
 SIGNOFF FAIL: 26 checks passed; clocks failed on clock-pin slew at typical (236.81 ps at link 2's FIFO
 register memory[444], 19 of 13,034 pins over 150 ps, in each mode); routing stays open on its top_layer
 'tool:' row. Setup and hold are met at every corner and mode (slack, 57 of 57 items), and DRC, LVS, antenna,
-IR, electrical, gate simulation, coverage and mutants pass. The eco_close stage's far-end clock buffers are
-chosen before its link clock balance puts in its delay cells, and the 19 pins were not looked at one by one;
-that the balance's new leaf nets carry them is a reading of the order of the steps, not a measured cause.
+IR, electrical, gate simulation, coverage and mutants pass. On the finished database, read with the flow's
+own extraction after sign-off, the 28 register clock pins over 0.19 ns of slew at slow (memory[444] at
+0.354 ns) hang on eco_close's own cells: six of its far-end clock buffers (close_slew_4 to close_slew_9) and
+two of its link leaf delay cells, each an sg13g2_buf_4 that stands 185 to 309 um from its farthest register,
+at y = 677 to 915 um above the link FIFO rows, where the legalization found their sites.
 
 The RTL repairs since release 1.8:
 
