@@ -176,9 +176,10 @@ Both ran on run R27's scan database (synthesis to scan copied), in clones of 6a9
 - Clock-pin slew: read after sign-off on the finished database with the flow's own extraction, 28 register
   clock pins stand over 0.19 ns at slow (memory[444] at 0.354 ns). All hang on eco_close's own cells: six of
   its far-end clock buffers (close_slew_4 to close_slew_9) and two link leaf delay cells (close_leaf_*), each
-  an sg13g2_buf_4 placed 185 to 309 um from its farthest register, at y = 677 to 915 um, above the link FIFO
-  rows: the legalization found no site nearer. Nothing checks clock-pin slew again on the routed extraction.
-  Not repaired.
+  an sg13g2_buf_4 whose registers lie up to 234 um apart and which stands 185 to 309 um from the farthest
+  of them. close_slew_9 drives link 2's memory[444], [452] and [457] (x = 2,567 to 2,767 um, y = 748 to
+  752 um) from (2,660, 888) um, 137 um from their centre, at which the stage inserted it. Nothing checks
+  clock-pin slew again on the routed extraction. Not repaired.
 - Link clock balance: afe_clk2's spread grew from 0.547 ns before eco_fix's leaf balance to 0.779 ns after
   it, and eco_close's balance (145 branches) left 0.820 ns. Both stages' delay cells go into the link FIFO
   rows; where they landed was not measured.

@@ -102,8 +102,9 @@ register memory[444], 19 of 13,034 pins over 150 ps, in each mode); routing stay
 IR, electrical, gate simulation, coverage and mutants pass. On the finished database, read with the flow's
 own extraction after sign-off, the 28 register clock pins over 0.19 ns of slew at slow (memory[444] at
 0.354 ns) hang on eco_close's own cells: six of its far-end clock buffers (close_slew_4 to close_slew_9) and
-two of its link leaf delay cells, each an sg13g2_buf_4 that stands 185 to 309 um from its farthest register,
-at y = 677 to 915 um above the link FIFO rows, where the legalization found their sites.
+two of its link leaf delay cells, each an sg13g2_buf_4 whose registers lie up to 234 um apart and which
+stands 185 to 309 um from the farthest of them; close_slew_9 stands 137 um from the centre of its three
+registers, at which the stage inserted it.
 
 The RTL repairs since release 1.8:
 
