@@ -43,7 +43,7 @@
     "data": [],
     "seconds": 38,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=idle", "+test=doze", "+test=bist", "+test=spi", "+test=resets", "+test=linkerr", "+test=hop", "+test=rescan", "+test=touch10", "+test=links"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=doze", "+test=bist", "+test=spi", "+test=resets", "+test=linkerr", "+test=hop", "+test=rescan", "+test=touch10", "+test=links", "+test=carry"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tsc_model.py",

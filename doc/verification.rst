@@ -18,17 +18,18 @@ to cross-check the bench's arithmetic.
 
 The bench's drive table gives every node the same raw value at frequencies 0 to 3 at N = 2, because their
 double-frequency terms cancel, while at frequencies 4 to 7 a node's raw value depends on its channel's phase,
-equally in every group. The carry pass therefore sees a different change of response on each channel. In the
-hop run's forced hop from frequency 6 to 2, 11 of 144 channels are scaled by 4 or more, and channels 36 and
-108 have nodes whose baselines at frequency 6 are no more than TOUCH_THRESHOLD. Those nodes restart from
-their raw values (interface specification, section 4.5), and the hop run checks that this hop reports
-nothing but the up of the finger that lifts in its frame. Checks that the signoff command makes (bench,
+equally in every group. The carry pass therefore sees a different change of response on each channel. The carry
+run also gives each channel its own gain at one frequency and each row its own sensitivity, which the other
+runs leave at 1. In the hop run's forced hop from frequency 6 to 2, 11 of 144 channels are scaled by 4 or more,
+and channels 36 and 108 have nodes whose baselines at frequency 6 are no more than TOUCH_THRESHOLD. Those nodes
+restart from their raw values (interface specification, section 4.5), and the hop run checks that this hop
+reports nothing but the up of the finger that lifts in its frame. Checks that the signoff command makes (bench,
 coverage, mutants, gate simulation, equivalence, timing, layout and decks) are run by that command alone.
 
 2. Runs
 =======
 
-The bench has eleven runs, chosen by +test=NAME. They are given in the following table.
+The bench has twelve runs, chosen by +test=NAME. They are given in the following table.
 
 =========  ===================================================================================================
 Run        What it checks
@@ -95,6 +96,17 @@ links      Link 2 disabled from rst_n and enabled after the other links' channel
            throughout.
 touch10    Ten fingers, an eleventh ignored, releases, report FIFO overflow when the host stops reading for two
            frames, a read overlapping a push, links whose sets start 44 nibbles apart.
+carry      Carry passes after hops forced by DRV_FREQ, each after rst_n with TOUCH_THRESHOLD 500,
+           NOISE_THRESHOLD 0xFF and HOP_MARGIN 0xFFFF on clean links, and one finger resting through every
+           hop. At N = 2 a stop (CTRL = 0x00, then 0x01) lands about 1,000 clk cycles into one hop frame's
+           carry pass, and a link 0 reset (LINK_CTRL = 0x1F, then 0x0F) about 1,600 cycles into another's,
+           while the next frame's listen slot runs. Each hop frame and the two complete frames after it must
+           report the finger alone. A hop from frequency 0 to 5, which raises each channel's response 4.5 to 6
+           times, clips the raw values of 68 channels to 65535 in every group and of 9 in some (RAW_SHIFT 6,
+           row sensitivities from 0.96 to 1.04, no sample noise): the finger alone in the hop frame and the
+           next. A finger on node (8, 17), whose baseline of about 3,250 is below TOUCH_THRESHOLD 3,985, rests
+           through a hop to 4.7 times the response and must be reported in the hop frame and the next, with no
+           other touch.
 =========  ===================================================================================================
 
 3. Results
@@ -144,6 +156,26 @@ listen slot's launch cycle. On the RTL of 1ddbb1d, whose carry pass keeps a touc
 baseline, the hop run fails with
 ``hop from frequency 6 to 2 with no finger on the panel: 10 down and 1 up reports in all, expected 1 and 1``.
 The hop run passes on 7689b2b, which seeds the channels that reach its scale limit.
+
+The carry run simulates 2.78 ms, so the twelve runs simulate 14.47 ms together. On the RTL of a2c4009
+`signoff run signoff/firefinch.toml --only design,bench -j 4` ran them in 31.9 s at a load average of 24 to
+28, of which the carry run took 5.0 s. That RTL fails every case of the carry run, first in the following
+messages:
+
+::
+
+  ERROR 532076.5 ns: hop frame with a stop 1,000 cycles into its carry pass: 10 reports, the last event 1 track 9 cx 688 cy 32 z 208, expected one at the finger (646/261)
+  ERROR 1292155.8 ns: hop frame with a link 0 reset 1,600 cycles into its carry pass: 10 reports, the last event 1 track 9 cx 160 cy 32 z 213, expected one at the finger (646/261)
+  ERROR 2046602.7 ns: hop frame into saturation at frequency 5: 10 reports, the last event 1 track 9 cx 439 cy 0 z 21, expected one at the finger (632/214)
+  ERROR 2647700.4 ns: hop frame with the finger on a baseline below TOUCH_THRESHOLD: 1 reports, the last event 3 track 0 cx 128 cy 272 z 41, expected one at the finger (128/272)
+
+In the first two, the hop frame reports the finger's up and nine tracks down near row 2, and the next complete
+frame reports the finger down again and their ups. In the third, the hop frame reports the finger's up and nine
+tracks down along row 0, which the next frame keeps. In the fourth, the finger's node restarts from its raw
+value, so the hop frame reports its up and the next frame reports nothing. The rescan run fails on the same RTL
+with z 164 in place of 182 for the finger that lands in its hop frame from frequency 0 to 6, because that
+finger's raw values at frequency 6 are 65535 and the bench's carry pass leaves such nodes out of the scale
+sums.
 
 4. Mutants left alive
 =====================

@@ -241,6 +241,8 @@ module firefinch_tb;
   real phase [CHANNELS];
   real touch [NODES];
   real response [MAX_FREQ];
+  real channel_gain [MAX_FREQ][CHANNELS];
+  real sensitivity [NODES];
   real finger_x [12];
   real finger_y [12];
   real finger_strength [12];
@@ -261,12 +263,17 @@ module firefinch_tb;
       amplitude[c] = 1400.0 + real'((c * 73) % 200);
       phase[c] = 2.0 * PI * real'((c * 47) % 144) / 144.0;
     end
-    for (int n = 0; n < NODES; n++)
+    for (int n = 0; n < NODES; n++) begin
       touch[n] = 0.0;
+      sensitivity[n] = 1.0;
+    end
     for (int k = 0; k < 12; k++)
       finger_on[k] = 0;
-    for (int f = 0; f < MAX_FREQ; f++)
+    for (int f = 0; f < MAX_FREQ; f++) begin
       response[f] = 1.0;
+      for (int c = 0; c < CHANNELS; c++)
+        channel_gain[f][c] = 1.0;
+    end
   endfunction
 
   // Fingers are cones of radius 1.6 nodes; touch[] is rebuilt on every change.
@@ -466,8 +473,10 @@ module firefinch_tb;
       int f = slot_freq[r];
       int k = 36 * link_set_index[link] + j;
       real angle = 2.0 * PI * real'(cfg_inc[f]) * real'(k) / 65536.0 + phase[c];
-      if (group < GROUPS)
-        x = response[f] * (amplitude[c] + touch[CHANNELS * group + c]) * $cos(angle);
+      if (group < GROUPS) begin
+        int n = CHANNELS * group + c;
+        x = response[f] * channel_gain[f][c] * (amplitude[c] * sensitivity[n] + touch[n]) * $cos(angle);
+      end
       case (slot_interference[r])
         HUM:   x += amplitude[c] * $cos(angle);
         DC:    x += (c % 2 == 1) ? dc_amplitude : -dc_amplitude;
@@ -706,6 +715,10 @@ module firefinch_tb;
   bit      scales_kept;
   int      scales_fourfold;
   int      carry_restarted;
+  bit      carry_empty [CHANNELS];
+  int      carry_kept_low;
+  int      clipped_channels;
+  int      clipped_partly;
   bit      frame_carried;
   int      model_links;
   bit      last_judged_noisy;
@@ -742,6 +755,7 @@ module firefinch_tb;
   report_t expected_q [$];
   report_t popped_q [$];
   report_t last_of_track [TRACKS];
+  report_t last_report;
   int      model_fifo;
   int      model_credit = 0;
   int      reports_popped = 0;
@@ -781,6 +795,7 @@ module firefinch_tb;
     scales_kept = 0;
     scales_fourfold = 0;
     carry_restarted = 0;
+    carry_kept_low = 0;
     noise_seed = 1;
     prev_valid = 0;
     frame_open = 0;
@@ -1184,9 +1199,11 @@ module firefinch_tb;
   endfunction
 
   // Each channel's scale is the ratio of raw value to baseline over the
-  // recorded groups' nodes untouched in the previous frame, held as
-  // m x 2^e / 256 with e = L(R) - L(B) - 1 from the sums' leading ones,
-  // limited to -8 to 18. The first pass after a hop keeps its scales for the
+  // recorded groups' nodes untouched in the previous frame whose raw value
+  // and baseline are both below 65535, held as m x 2^e / 256 with
+  // e = L(R) - L(B) - 1 from the sums' leading ones, limited to -8 to 18. A
+  // channel with no such node restarts every node from raw. The first pass
+  // after a hop keeps its scales, and which channels were empty, for the
   // later passes of that hop.
   function automatic void carry_pass();
     int th = threshold();
@@ -1204,17 +1221,22 @@ module firefinch_tb;
     if (!scales_kept) begin
       scales_fourfold = 0;
       carry_restarted = 0;
+      carry_kept_low = 0;
       for (int c = 0; c < CHANNELS; c++) begin
         longint raw_sum = 0;
         longint base_sum = 0;
+        int summed = 0;
         int e;
         for (int g = 0; g < GROUPS; g++) begin
           int n = CHANNELS * g + c;
-          if (((carry_links[g] >> (c / 36)) & 1) == 0 || (prev_valid && delta_prev[n] > th))
+          if (((carry_links[g] >> (c / 36)) & 1) == 0 || (prev_valid && delta_prev[n] > th) ||
+              attempt_raw[g][c] == 65535 || base_line[n] == 65535)
             continue;
           raw_sum += attempt_raw[g][c];
           base_sum += base_line[n];
+          summed++;
         end
+        carry_empty[c] = (summed == 0);
         if (base_sum == 0) begin
           carry_mantissa[c] = 256;
           carry_exponent[c] = 0;
@@ -1230,12 +1252,32 @@ module firefinch_tb;
       scales_kept = 1;
     end
 
-    // carried nodes
+    // clipped raw values over each channel's carried nodes
+    clipped_channels = 0;
+    clipped_partly = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      int carried = 0;
+      int clipped = 0;
+      for (int g = 0; g < GROUPS; g++)
+        if (((carry_links[g] >> (c / 36)) & 1) != 0) begin
+          carried++;
+          clipped += (attempt_raw[g][c] == 65535);
+        end
+      if (clipped > 0 && clipped == carried)
+        clipped_channels++;
+      else if (clipped > 0)
+        clipped_partly++;
+    end
+
+    // Carried nodes. A node touched in the previous frame keeps its scaled
+    // baseline whatever its old one, so a resting finger stays reported.
     for (int g = 0; g < GROUPS; g++) begin
       for (int c = 0; c < CHANNELS; c++) begin
         int n = CHANNELS * g + c;
         int e = carry_exponent[c];
         longint product = longint'(base_line[n]) * carry_mantissa[c];
+        bit touched = prev_valid && delta_prev[n] > th;
+        bit restart;
         int carried;
         int excess;
         if (((carry_links[g] >> (c / 36)) & 1) == 0)
@@ -1243,22 +1285,26 @@ module firefinch_tb;
         product = (e < 0) ? product >> (8 - e) : (product << e) >> 8;
         carried = (product > 65535) ? 65535 : int'(product);
         excess = attempt_raw[g][c] - carried;
-        if (excess > th && base_line[n] <= th)
+        restart = carry_empty[c] || base_line[n] == 65535 || excess <= th || (base_line[n] <= th && !touched);
+        if (excess > th && base_line[n] <= th && !touched)
           carry_restarted++;
-        if (excess > th && base_line[n] > th) begin
-          delta_now[n] = saturate(excess, 0, 32767);
-          base_line[n] = carried;
-        end else begin
+        if (!restart && base_line[n] <= th)
+          carry_kept_low++;
+        if (restart) begin
           delta_now[n] = 0;
           base_line[n] = attempt_raw[g][c];
+        end else begin
+          delta_now[n] = saturate(excess, 0, 32767);
+          base_line[n] = carried;
         end
       end
       carry_links[g] = 0;
     end
     if (trace)
-      $display("TRACE %0.1f ns: model carry pass, scales of channels 0 and 143: %0d x 2^%0d and %0d x 2^%0d, %0d of 4 or more, %0d low baselines restarted",
+      $display("TRACE %0.1f ns: model carry pass, scales of channels 0 and 143: %0d x 2^%0d and %0d x 2^%0d, %0d of 4 or more, %0d low baselines restarted, %0d kept, %0d channels clipped, %0d partly",
                $realtime, carry_mantissa[0], carry_exponent[0], carry_mantissa[CHANNELS - 1],
-               carry_exponent[CHANNELS - 1], scales_fourfold, carry_restarted);
+               carry_exponent[CHANNELS - 1], scales_fourfold, carry_restarted, carry_kept_low, clipped_channels,
+               clipped_partly);
   endfunction
 
   function automatic void frame_finish();
@@ -1435,6 +1481,9 @@ module firefinch_tb;
       frame_reports.push_back(report);
     end
 
+    if (trace)
+      foreach (frame_reports[k])
+        $display("TRACE %0.1f ns: model frame %0d, %s", $realtime, frames_done + 1, report_text(frame_reports[k]));
     if (frame_reports.size() > FIFO_DEPTH - model_fifo + model_credit) begin
       model_overflows++;
       note($sformatf("model: frame %0d drops %0d reports (fifo holds %0d)", frames_done + 1,
@@ -1667,6 +1716,7 @@ module firefinch_tb;
     popped_q.push_back(report);
     if (report.track < TRACKS)
       last_of_track[report.track] = report;
+    last_report = report;
     events_read[report.event_code]++;
     model_fifo--;
     reports_match();
@@ -1707,9 +1757,13 @@ module firefinch_tb;
 
   // frame_done is taken from host_irq, then the image engine is let finish
   task automatic wait_frame(input bit drain, input bit clear = 1);
+    wait_irq(80000, "frame_done");
+    frame_settle(drain, clear);
+  endtask
+
+  task automatic frame_settle(input bit drain, input bit clear = 1);
     int status;
     int count = 0;
-    wait_irq(80000, "frame_done");
     read8(REG_IRQ_STATUS, status);
     if ((status & IRQ_FRAME) == 0)
       fail($sformatf("host_irq high but IRQ_STATUS is %02h", status));
@@ -3195,6 +3249,209 @@ module firefinch_tb;
   endfunction
 
   // ==========================================================================
+  // Run: carry
+  // ==========================================================================
+
+  int case_number = 0;
+
+  // Each case has its own watchdog, which the next case disarms.
+  task automatic case_watchdog(input string what, input real limit_us);
+    int number;
+    case_number++;
+    number = case_number;
+    fork
+      begin
+        #(limit_us * 1000.0);
+        if (case_number == number) begin
+          fail($sformatf("watchdog: %s still going after %0.0f us", what, limit_us));
+          finish_run();
+        end
+      end
+    join_none
+  endtask
+
+  function automatic int reports_read();
+    return events_read[EVENT_DOWN] + events_read[EVENT_MOVE] + events_read[EVENT_UP];
+  endfunction
+
+  // the reports read since count are one down or move at finger 0
+  function automatic void finger_alone(int count, string what);
+    int x = int'(finger_x[0] * 16.0);
+    int y = int'(finger_y[0] * 16.0);
+    count = reports_read() - count;
+    check(count == 1 && last_report.event_code != EVENT_UP && distance_of(last_report.cx, x) <= 16 &&
+          distance_of(last_report.cy, y) <= 16,
+          $sformatf("%s: %0d reports, the last %s, expected one at the finger (%0d/%0d)", what, count,
+                    report_text(last_report), x, y));
+  endfunction
+
+  task automatic test_carry();
+    hop_measure = 0;
+    carry_interrupted();
+    carry_saturated();
+    carry_low_baseline();
+  endtask
+
+  task automatic carry_interrupted();
+    carry_cut(0, 1000, "hop frame with a stop 1,000 cycles into its carry pass");
+    carry_cut(1, 1600, "hop frame with a link 0 reset 1,600 cycles into its carry pass");
+  endtask
+
+  // At N = 2 finger 0 lands in frame 2, clear of link 0's channels, and a
+  // DRV_FREQ write makes frame 3 hop. Frequencies 0 and 1 give every node the
+  // same raw value, so every scale is 1. The hop frame completes, and a stop
+  // or a link 0 reset lands in its carry pass while the next frame's listen
+  // slot runs, so only that next frame is abandoned.
+  task automatic carry_cut(input bit link_reset, input int offset, input string what);
+    string cause = link_reset ? "the link 0 reset" : "the stop";
+    int    first;
+    int    count;
+    int    listens;
+    case_watchdog(what, 800.0);
+    stimulus_init();
+    chip_reset();
+    configure();
+    write_bytes(REG_TOUCH_THRESHOLD, '{8'hF4, 8'h01});
+    write16(REG_HOP_MARGIN, 'hFFFF);
+    first = listen_count;
+    start_scan();
+    wait_frame(1);
+    wait_listen(first + 2);
+    finger_set(0, 40.4, 16.3, 1400.0);
+    write8(REG_DRV_FREQ, 1);
+    count = reports_read();
+    wait_frame(1);
+    finger_alone(count, "finger landing at N = 2");
+
+    // frame_done of the hop frame is set as its carry pass starts
+    wait_irq(80000, what);
+    check(frame_carried, $sformatf("%s: the model carried no group", what));
+    wait_cycles(offset - WRITE_CYCLES);
+    abandon_allowed = 1;
+    if (link_reset) begin
+      drive_exempt = 1;
+      write8(REG_LINK_CTRL, 'h1F);
+      void_slots_in_flight();
+      write8(REG_LINK_CTRL, 'h0F);
+      drive_exempt = 0;
+    end else begin
+      write8(REG_CTRL, 'h00);
+      write8(REG_CTRL, 'h01);
+    end
+    listens = listen_count;
+    count = reports_read();
+    frame_settle(1);
+    finger_alone(count, what);
+
+    // the model closes the abandoned frame at the next listen slot
+    wait (listen_count > listens);
+    wait (slot_processed >= listen_slots[listens]);
+    abandon_allowed = 0;
+    for (int frame = 1; frame <= 2; frame++) begin
+      count = reports_read();
+      wait_frame(1);
+      finger_alone(count, $sformatf("frame %0d after the one abandoned by %s", frame, cause));
+    end
+    stop_and_idle();
+    drain_reports();
+  endtask
+
+  // Frequency 5 raises each channel's response 4.5 to 6 times over frequency
+  // 0, and the bench's table leaves its double-frequency term in, so at
+  // N = 2 and RAW_SHIFT 6 many raw values reach 65535. Row sensitivities
+  // lie within 4% of 1, so a channel saturates in all its groups or in some.
+  // Finger 0 rests from frame 2 on, centred on channels that stay below 65535
+  // when untouched, and DRV_FREQ = 5 makes frame 3 hop.
+  task automatic carry_saturated();
+    int first;
+    int count;
+    int noise = noise_amplitude;
+    case_watchdog("carry pass of a hop into saturation", 1000.0);
+    stimulus_init();
+    response[0] = 0.17;
+    response[5] = 0.17;
+    for (int c = 0; c < CHANNELS; c++)
+      channel_gain[5][c] = 4.5 + 1.5 * real'((37 * c) % CHANNELS) / 143.0;
+    for (int n = 0; n < NODES; n++)
+      sensitivity[n] = 1.0 + 0.04 * (real'((7 * (n / WIDTH)) % 10) - 4.5) / 4.5;
+
+    // Scaled by up to eight, the sample noise alone would take untouched
+    // nodes past TOUCH_THRESHOLD, so the panel is noiseless here.
+    noise_amplitude = 0;
+
+    chip_reset();
+    configure();
+    write_bytes(REG_TOUCH_THRESHOLD, '{8'hF4, 8'h01, 8'h46});
+    write16(REG_HOP_MARGIN, 'hFFFF);
+    first = listen_count;
+    start_scan();
+    wait_frame(1);
+    wait_listen(first + 2);
+    finger_set(0, 39.5, 13.4, 1200.0);
+    write8(REG_DRV_FREQ, 5);
+    count = reports_read();
+    wait_frame(1);
+    finger_alone(count, "finger landing before the hop into saturation");
+
+    // the hop and the frame after it
+    count = reports_read();
+    wait_frame(1);
+    finger_alone(count, "hop frame into saturation at frequency 5");
+    check(model_hops == 1 && drive_freq == 5 && clipped_channels > 0 && clipped_partly > 0,
+          $sformatf("hop to frequency 5: %0d hops, frequency %0d, %0d channels clipped in every group and %0d in some, expected 1, 5, some and some",
+                    model_hops, drive_freq, clipped_channels, clipped_partly));
+    count = reports_read();
+    wait_frame(1);
+    finger_alone(count, "frame after the hop into saturation");
+    stop_and_idle();
+    drain_reports();
+    noise_amplitude = noise;
+  endtask
+
+  // At N = 2 and RAW_SHIFT 8 every untouched raw value at frequency 0 is
+  // below TOUCH_THRESHOLD 3,985, and frequency 3 responds 4.7 times as
+  // strongly. Finger 0 adds 1.6 times the untouched signal of node (8, 17)
+  // from frame 2 on, which touches that node alone, and frame 3 hops.
+  task automatic carry_low_baseline();
+    int first;
+    int count;
+    int node = WIDTH * 17 + 8;
+    case_watchdog("carry pass under a finger on a low baseline", 1000.0);
+    stimulus_init();
+    response[0] = 0.23;
+    response[3] = 0.23 * 4.7;
+    chip_reset();
+    configure();
+    write_bytes(REG_TOUCH_THRESHOLD, '{8'h91, 8'h0F, 8'h48});
+    write16(REG_HOP_MARGIN, 'hFFFF);
+    first = listen_count;
+    start_scan();
+    wait_frame(1);
+    wait_listen(first + 2);
+    finger_set(0, 8.0, 17.0, 1.6 * amplitude[node % CHANNELS]);
+    write8(REG_DRV_FREQ, 3);
+    count = reports_read();
+    wait_frame(1);
+    finger_alone(count, "finger landing on node (8, 17)");
+    check(base_line[node] <= threshold() && delta_now[node] > threshold(),
+          $sformatf("node (8, 17) has baseline %0d and delta %0d under the finger, expected a baseline of at most %0d and a touch",
+                    base_line[node], delta_now[node], threshold()));
+
+    // the hop and the frame after it
+    count = reports_read();
+    wait_frame(1);
+    finger_alone(count, "hop frame with the finger on a baseline below TOUCH_THRESHOLD");
+    check(model_hops == 1 && drive_freq == 3 && carry_kept_low > 0,
+          $sformatf("hop to frequency 3: %0d hops, frequency %0d, %0d touched nodes on low baselines kept, expected 1, 3 and some",
+                    model_hops, drive_freq, carry_kept_low));
+    count = reports_read();
+    wait_frame(1);
+    finger_alone(count, "frame after the hop with the finger on a low baseline");
+    stop_and_idle();
+    drain_reports();
+  endtask
+
+  // ==========================================================================
   // Run: touch10
   // ==========================================================================
 
@@ -3400,6 +3657,7 @@ module firefinch_tb;
       "rescan":   limit_us = 2500.0;
       "touch10":  limit_us = 2200.0;
       "links":    limit_us = 1500.0;
+      "carry":    limit_us = 3600.0;
       default:    limit_us = 10.0;
     endcase
     fork
@@ -3410,7 +3668,7 @@ module firefinch_tb;
       end
     join_none
     if (!(test_name inside {"workload", "idle", "doze", "bist", "spi", "resets", "linkerr", "hop", "rescan", "touch10",
-                            "links"})) begin
+                            "links", "carry"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_run();
     end
@@ -3501,6 +3759,14 @@ module firefinch_tb;
     #2;
     if (test_name == "links") begin
       test_links();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "carry") begin
+      test_carry();
       finish_run();
     end
   end
