@@ -389,10 +389,11 @@ readout launch, and its layout has not been rebuilt.
        ns). The link clocks' skew is 0.323 to 0.486 ns (at most 0.5 ns).
    * - carry after a hop
      - The baselines are carried by a scale per channel with a ten-bit mantissa (interface specification,
-       section 4.5), which follows a change of response to within 0.4% (more coarsely only for a response
-       that falls more than 128-fold). A finger that lands in the hop frame raises the scale of its
-       channels by its share of their sums, so its own delta in the carry is slightly low. The pass delays
-       the hop frame's reports by 2,880 clk cycles.
+       section 4.5), which holds at least nine significant bits for every ratio of the sums down to 1/256,
+       so it follows a change of response to within 0.4% down to a 256-fold fall. Saturated raw values and
+       baselines stay out of the sums, and a channel left with none restarts from its raw values. A finger
+       that lands in the hop frame raises the scale of its channels by its share of their sums, so its own
+       delta in the carry is slightly low. The pass delays the hop frame's reports by 2,880 clk cycles.
    * - output load
      - The 10 pF board load is above the output pad cells' Liberty limit, inside their delay tables.
    * - parasitics

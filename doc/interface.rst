@@ -290,23 +290,28 @@ scan slot of such a group writes the raw value of each channel that is not seede
 place of its delta, and leaves the baselines unchanged. If the slot is rejected, all 144 deltas of the group
 are set to 0 and the group is carried in a later frame. When the frame is complete, a carry pass runs before
 the image engine over the groups accepted in the frame. For each channel c, it sums the raw values R_c and the
-baselines B_c of the channel's nodes in those groups, leaving out nodes touched in the previous frame, and
-takes the scale k_c = m_c x 2^e_c / 256. With L(x) the position of the leading one of x (L(0) = 0), the
+baselines B_c of the channel's nodes in those groups. Nodes touched in the previous frame are left out, and so
+are nodes whose raw value or baseline is 65535, because a saturated value does not follow the change of
+response. The previous frame is the last complete scan frame, and there is none after rst_n, a core reset or
+BIST. The scale is k_c = m_c x 2^e_c / 256. With L(x) the position of the leading one of x (L(0) = 0), the
 exponent e_c is L(R_c) - L(B_c) - 1 limited to -8 to 18, and m_c = floor(256 R_c / (B_c x 2^e_c)), which is
-256 to 1023 unless e_c is -8, so that k_c holds at least nine significant bits over every ratio of the sums.
-When B_c is 0 the scale is 1 (m_c = 256, e_c = 0). The previous frame is the last complete scan frame, and there is none after rst_n, a core reset or BIST.
-Each carried node n then takes p = min(65535, floor(baseline x m_c x 2^e_c / 256)). If raw - p is greater than
-TOUCH_THRESHOLD and the node's old baseline is greater than TOUCH_THRESHOLD, the node keeps baseline p and
-takes delta min(32767, raw - p), else it takes baseline = raw and delta 0. A node whose old baseline is no
-more than TOUCH_THRESHOLD therefore restarts from its raw value: scaled by a large change of response, the
-noise of so small a baseline alone would exceed the threshold. Every channel is carried this way, however
-much its response changed, so a finger that rests, lands, moves or lifts in the hop frame on a node whose
-baseline exceeds TOUCH_THRESHOLD is reported correctly from the hop frame on, and its lift leaves no touch
-behind. The pass takes 2,880 clk
-cycles, with STATUS bit 0 set and bit 3 clear, and delays that frame's image engine run and reports by as
-much. The first carry pass after a hop keeps its scales, and a later pass for the same hop, over groups that
-were rejected in the hop frame, uses them instead of its own sums. An abandoned frame leaves its groups to be
-carried in a later frame, and a doze slot of a group still to be carried seeds it instead.
+256 to 1023 unless e_c is -8, so that k_c holds at least nine significant bits for every ratio of the sums
+down to 1/256. A channel whose B_c is 0 has no scale.
+
+Each carried node n then takes p = min(65535, floor(baseline x m_c x 2^e_c / 256)). It keeps baseline p and
+takes delta min(32767, raw - p) when its channel has a scale, raw - p is greater than TOUCH_THRESHOLD, its old
+baseline is less than 65535, and it was touched in the previous frame or its old baseline is greater than
+TOUCH_THRESHOLD. Every other node takes baseline = raw and delta 0. An untouched node whose old baseline is no
+more than TOUCH_THRESHOLD therefore restarts from its raw value, because scaled by a large change of response
+the noise of so small a baseline alone would exceed the threshold. Every channel is carried this way, however
+much its response changed, so a finger that rests through the hop frame stays reported, a finger that lands,
+moves or lifts in the hop frame on a node whose baseline exceeds TOUCH_THRESHOLD is reported correctly from
+the hop frame on, and its lift leaves no touch behind. The pass takes 2,880 clk cycles, with STATUS bit 0
+set and bit 3 clear, and delays that frame's image engine run and reports by as much. The first carry pass after a hop keeps its scales, and a later pass for the same hop, over groups that
+were rejected in the hop frame, uses them instead of its own sums. A pass that has started runs to its end over
+the complete frame's groups, also when a stop or a link 0 reset abandons the frame that began during it. An
+abandoned frame leaves its groups to be carried in a later frame, and a doze slot of a group still to be
+carried seeds it instead.
 
 4.6 Image engine
 ----------------

@@ -142,7 +142,7 @@ a hop holds raw values in the delta frame and has no accept pass. Once its frame
 visits the 36 word columns in turn. For each column it reads every carried group's raw word, previous delta
 and baseline, sums raw and baseline per channel, takes each sum's leading one to find the exponent of the
 channel's scale and divides for its ten-bit mantissa, and then reads
-and writes each carried group's word again (80 cycles a column, 2,880 in all). The first pass after a hop
+each carried group's word and previous delta again and writes the word (80 cycles a column, 2,880 in all). The first pass after a hop
 keeps the 144 scales in the spare baseline words 360 to 395, and a later pass for the same hop reads them
 there instead of dividing.
 

@@ -321,10 +321,11 @@ def carry_scale(raw_sum, base_sum):
 
     e = L(raw_sum) - L(base_sum) - 1 limited to -8 to 18, and
     m = floor(256 x raw_sum / (base_sum x 2^e)). Both sides are taken times
-    2^8, so that every e is a left shift.
+    2^8, so that every e is a left shift. A channel with no baseline in its
+    sums has no scale (None).
     """
     if base_sum == 0:
-        return 256, 0
+        return None
     exponent = leading_one(raw_sum) - leading_one(base_sum) - 1
     exponent = min(EXPONENT_HIGH, max(EXPONENT_LOW, exponent))
     return (raw_sum << 16) // (base_sum << (exponent + 8)), exponent
@@ -340,8 +341,9 @@ def carry_scales(deltas, baselines, previous_deltas, records, touch_threshold):
     """(m, e) of every channel over the recorded groups that carry its link.
 
     deltas holds the raw words of the carried nodes. A node touched in the
-    previous frame stays out of the sums; previous_deltas is None when there
-    is no previous frame.
+    previous frame stays out of the sums, and so does a node whose raw value
+    or baseline is saturated; previous_deltas is None when there is no
+    previous frame.
     """
     scales = []
     for channel in range(CHANNELS):
@@ -352,6 +354,8 @@ def carry_scales(deltas, baselines, previous_deltas, records, touch_threshold):
             if channel // LINK_CHANNELS not in links:
                 continue
             if previous_deltas is not None and previous_deltas[node] > touch_threshold:
+                continue
+            if deltas[node] & 0xFFFF == 65535 or baselines[node] == 65535:
                 continue
             raw_sum += deltas[node] & 0xFFFF
             base_sum += baselines[node]
@@ -375,9 +379,12 @@ def carry_pass(deltas, baselines, previous_deltas, records, touch_threshold, sca
                 continue
             node = group * CHANNELS + channel
             raw = deltas[node] & 0xFFFF
-            predicted = carry_baseline(baselines[node], scales[channel])
+            scale = scales[channel]
+            touched = previous_deltas is not None and previous_deltas[node] > touch_threshold
+            predicted = carry_baseline(baselines[node], scale) if scale is not None else raw
             excess = raw - predicted
-            if excess > touch_threshold and baselines[node] > touch_threshold:
+            if (scale is not None and excess > touch_threshold and baselines[node] < 65535
+                    and (touched or baselines[node] > touch_threshold)):
                 baselines[node] = predicted
                 deltas[node] = min(32767, excess)
             else:

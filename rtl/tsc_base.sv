@@ -400,24 +400,26 @@ module tsc_base #(
     // After a hop the frame's carry slots hold raw values at the new
     // frequency and the baselines of the old one. A channel's gain change is
     // the same in every group, so for each channel the pass sums raw and old
-    // baseline over the carried groups, leaving out nodes touched in the
-    // previous frame, takes the scale raw / baseline as m x 2^e / 256, with
-    // a ten-bit m (256 to 1023 unless e is -8) and e from -8 to 18, which
-    // covers every ratio of the sums, and scales each old baseline by it. A
-    // node more than the threshold above its scaled baseline keeps it as a
-    // touch, every other node restarts from its raw value. So does a node
-    // whose old baseline is no more than the threshold: scaled by a large
-    // change of response, such a baseline's noise alone would pass it. The first pass after a
-    // hop keeps its scales in the spare words 360 to 395 of the baseline
-    // macro, and a later pass for the same hop (groups rejected in the hop
-    // frame) takes them from there instead of from its own few groups. Each
-    // word column of the matrix takes 80 steps:
+    // baseline over the carried groups and takes the scale raw / baseline
+    // as m x 2^e / 256, with a ten-bit m and e from -8 to 18. Nodes touched
+    // in the previous frame stay out of the sums, and so do saturated raw
+    // values and baselines, because they do not follow the change of
+    // response. A channel left with no baseline in its sums has no scale,
+    // and all its nodes restart from their raw values. Otherwise a node
+    // more than the threshold above its scaled baseline keeps it as a
+    // touch, if it was touched in the previous frame or its old baseline is
+    // above the threshold and below 65535. An untouched node with so small a
+    // baseline restarts, because a large scale lifts its noise past the
+    // threshold. The first pass after a hop keeps its scales in the spare
+    // words 360 to 395 of the baseline macro, and a later pass for the same
+    // hop (groups rejected in the hop frame) takes them from there instead
+    // of from its own few groups. Each word column takes 80 steps:
     //   0 to 23   read each group's raw, previous delta and baseline, and sum
     //   24        find e from the sums' leading ones, or read the kept scales
     //   25 to 35  divide the sums aligned by e, one bit of m per step
     //   36        keep the scales
-    //   36 to 79  read each group's word again, four steps apart, then
-    //             multiply, shift, compare and write, a step each
+    //   36 to 79  read each group's word and previous delta again, four
+    //             steps apart, then multiply, shift, compare and write
     logic [3:0]  sum_group;
     logic [3:0]  apply_group;
     logic        sum_fetch;
@@ -426,6 +428,7 @@ module tsc_base #(
     logic        sum_add;
     logic        apply_fetch;
     logic        apply_frame_fetch;
+    logic        apply_previous_fetch;
     logic        apply_compute;
     logic        apply_hold;
     logic        apply_scale;
@@ -450,6 +453,7 @@ module tsc_base #(
     logic [28:0] divisor [4];
     logic [9:0]  scale [4];
     logic [4:0]  exponent [4];
+    logic [3:0]  scale_none;
     logic [63:0] carry_base;
     logic [63:0] carry_delta;
 
@@ -462,7 +466,7 @@ module tsc_base #(
     endfunction
 
     assign sum_frame_fetch   = (state == CARRY) && (step < 9'd20);
-    assign previous_fetch    = sum_frame_fetch && step[0];
+    assign previous_fetch    = (sum_frame_fetch && step[0]) || apply_previous_fetch;
     assign sum_fetch         = (state == CARRY) && (step >= 9'd3) && (step < 9'd22) && step[0];
     assign sum_hold          = (state == CARRY) && (step >= 9'd4) && (step < 9'd23) && !step[0];
     assign sum_add           = (state == CARRY) && (step >= 9'd5) && (step < 9'd24) && step[0];
@@ -474,6 +478,7 @@ module tsc_base #(
     assign divide_step       = (state == CARRY) && (step >= 9'd26) && (step < 9'd36);
     assign apply_frame_fetch = (state == CARRY) && (step >= 9'd36) && (step < 9'd76) && (step[1:0] == 2'd0);
     assign apply_fetch       = (state == CARRY) && (step >= 9'd37) && (step < 9'd77) && (step[1:0] == 2'd1);
+    assign apply_previous_fetch = apply_fetch;
     assign apply_hold        = (state == CARRY) && (step >= 9'd39) && (step < 9'd79) && (step[1:0] == 2'd3);
     assign apply_scale       = (state == CARRY) && (step >= 9'd40) && (step < 9'd80) && (step[1:0] == 2'd0);
     assign apply_judge       = (state == CARRY) && (step >= 9'd41) && (step < 9'd81) && (step[1:0] == 2'd1);
@@ -506,7 +511,7 @@ module tsc_base #(
     always_comb begin
         scale_word = '0;
         for (int q = 0; q < 4; q++) begin
-            scale_word[16*q +: 15] = {exponent[q], scale[q]};
+            scale_word[16*q +: 16] = {scale_none[q], exponent[q], scale[q]};
         end
     end
 
@@ -568,7 +573,8 @@ module tsc_base #(
                 sum_raw[q]  <= '0;
                 sum_base[q] <= '0;
             end else if (sum_add && carried(sum_group, carry_word)
-                         && !(carry_previous && ($signed(frame_read_data[16*q +: 16]) > threshold))) begin
+                         && !(carry_previous && ($signed(frame_read_data[16*q +: 16]) > threshold))
+                         && (held_raw[16*q +: 16] != 16'hFFFF) && (baseline[16*q +: 16] != 16'hFFFF)) begin
                 sum_raw[q]  <= sum_raw[q] + 20'(held_raw[16*q +: 16]);
                 sum_base[q] <= sum_base[q] + 20'(baseline[16*q +: 16]);
             end
@@ -580,8 +586,10 @@ module tsc_base #(
                 divisor[q]   <= '0;
                 scale[q]     <= 10'd256;
                 exponent[q]  <= 5'd8;
+                scale_none[q] <= 1'b0;
             end else if (exponent_load) begin
-                exponent[q] <= exponent_next;
+                exponent[q]   <= exponent_next;
+                scale_none[q] <= scale_zero;
             end else if (divide_load) begin
                 remainder[q] <= {raw_shifted, 8'd0};
                 divisor[q]   <= {base_shifted, 9'd0};
@@ -593,8 +601,9 @@ module tsc_base #(
 
                 // m is shifted into the scale a bit per step
                 if (scale_load) begin
-                    scale[q]    <= baseline[16*q +: 10];
-                    exponent[q] <= baseline[16*q + 10 +: 5];
+                    scale[q]      <= baseline[16*q +: 10];
+                    exponent[q]   <= baseline[16*q + 10 +: 5];
+                    scale_none[q] <= baseline[16*q + 15];
                 end else if (!reuse) begin
                     scale[q] <= (step == 9'd35 && scale_zero) ? 10'd256 : {scale[q][8:0], quotient_bit};
                 end
@@ -603,14 +612,17 @@ module tsc_base #(
 
         // baseline x m, registered before the shift
         logic base_weak;
+        logic base_full;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 product[q] <= '0;
                 base_weak  <= 1'b0;
+                base_full  <= 1'b0;
             end else if (apply_hold) begin
                 product[q] <= baseline[16*q +: 16] * scale[q];
                 base_weak  <= $signed({1'b0, baseline[16*q +: 16]}) <= 17'(threshold);
+                base_full  <= baseline[16*q +: 16] == 16'hFFFF;
             end
         end
 
@@ -639,8 +651,10 @@ module tsc_base #(
         end
 
         logic signed [17:0] excess;
+        logic               previous_touched;
 
-        assign excess = $signed({2'b00, apply_raw[16*q +: 16]}) - $signed({2'b00, apply_scaled[q]});
+        assign excess           = $signed({2'b00, apply_raw[16*q +: 16]}) - $signed({2'b00, apply_scaled[q]});
+        assign previous_touched = carry_previous && ($signed(frame_read_data[16*q +: 16]) > threshold);
 
         // The compare is registered, because result_base is clocked early
         // for the baseline macro's input hold.
@@ -650,7 +664,8 @@ module tsc_base #(
                 apply_touched[q] <= 1'b0;
             end else if (apply_judge) begin
                 apply_excess[q]  <= (excess > 18'sd32767) ? 16'h7FFF : excess[15:0];
-                apply_touched[q] <= (excess > 18'(threshold)) && !base_weak;
+                apply_touched[q] <= (excess > 18'(threshold)) && !scale_none[q] && !base_full
+                                    && (previous_touched || !base_weak);
             end
         end
 
@@ -724,7 +739,8 @@ module tsc_base #(
 
     assign accept_frame      = accept_begin || accept_frame_fetch;
     assign frame_word        = accept_frame ? accept_frame_word : fetch_word;
-    assign carry_frame_fetch = (sum_frame_fetch || apply_frame_fetch) && carried(frame_group, carry_word)
+    assign carry_frame_fetch = (sum_frame_fetch || apply_frame_fetch || apply_previous_fetch)
+                            && carried(frame_group, carry_word)
                             && !(previous_fetch && !carry_previous);
     assign frame_fetch       = (accept_frame && kept_links[link_of(frame_word)]) || carry_frame_fetch;
     assign frame_store       = ((readout_store || carry_store) && result_frame_write) || reject_store;

@@ -851,10 +851,13 @@ module tsc_sched #(
     end
 
     // links of each group that the frame's carry pass converts
+    // A frame dropped while the pass runs is the next one, and the pass
+    // still converts the completed frame's groups, so their links stay.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             carry_links <= '0;
-        end else if (bist_finished || frame_drop || (carry_running && (carry_guard == 2'd3) && !base_busy)) begin
+        end else if (bist_finished || (frame_drop && !carry_running)
+                     || (carry_running && (carry_guard == 2'd3) && !base_busy)) begin
             carry_links <= '0;
         end else if (decide && !judge_listen && !frame_abandon && slot_accept && judge_carry) begin
             for (int g = 0; g < GROUPS; g++) begin
