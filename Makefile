@@ -24,8 +24,10 @@ all: place
 # ----------------------------------------------------------------------------
 # A stage reruns when the content of its inputs changes.  Each stamp holds
 # the inputs' sha256 and is rewritten only when that differs, so that make
-# sees a new date on the stamp only then.
-inputs_synth     := flow/synth.tcl flow/config.tcl design.json $(RTL)
+# sees a new date on the stamp only then.  Synthesis reads only the file
+# list of design.json, which the names in the sums already cover, so the
+# testbench's entries there leave it alone.
+inputs_synth     := flow/synth.tcl flow/config.tcl $(RTL)
 inputs_floorplan := flow/floorplan.tcl $(LIBRARY) $(FLOW)/synth.v
 inputs_pads      := flow/pads.tcl $(LIBRARY) $(FLOW)/floorplan.odb
 inputs_macros    := flow/macros.tcl $(LIBRARY) $(FLOW)/pads.odb

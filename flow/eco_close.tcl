@@ -175,41 +175,80 @@ size_weak_buffers
 # ----------------------------------------------------------------------------
 # The typical corner reads about 0.63 of the slow one at a clock pin (see
 # eco_fix.tcl), so 0.19 ns at slow keeps a fifth of the 150 ps limit.  The
-# register clock pins over it on one net take a buffer of their own at
-# their centre, which drives them alone; the long wire then ends at that
-# buffer's input, where no clock-pin limit applies.
+# register clock pins over it on one net are grouped by place, and each
+# group takes a buffer of its own at its centre, which drives it alone; the
+# long wire then ends at that buffer's input, where no clock-pin limit
+# applies.  In run R30 one sg13g2_buf_4 took every far pin of a net, up to
+# 234 um apart, and its pins read up to 0.354 ns once routed.
 set close_slew_bound 0.19
-set close_slew_cell  sg13g2_buf_4
-sta::worst_slack_cmd max
-set far_pins [dict create]
-foreach pin [sta::all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew]} {
-        error "no slew at [get_full_name $pin]: '$slew'"
+set close_slew_cell  sg13g2_buf_8
+set close_slew_span  80.0
+
+# Groups of {x y pin} points, each within the span of its first point.
+proc place_groups {points span} {
+    set groups {}
+    while {[llength $points]} {
+        lassign [lindex $points 0] x0 y0
+        set group {}
+        set rest {}
+        foreach point $points {
+            lassign $point x y
+            if {abs($x - $x0) + abs($y - $y0) <= $span} {
+                lappend group $point
+            } else {
+                lappend rest $point
+            }
+        }
+        lappend groups $group
+        set points $rest
     }
-    if {$slew <= $close_slew_bound} {
-        continue
-    }
-    set net [get_full_name [get_nets -of_objects $pin]]
-    puts [format "CLOSE clock slew %-60s %.3f ns on %s" [get_full_name $pin] $slew $net]
-    dict lappend far_pins $net $pin
+    return $groups
 }
+
+proc pin_point {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box  [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $pin]
+}
+
+# A buffer of the given cell at the centre of each group of pins; returns
+# how many went in, named prefix_N.
+proc buffer_pin_groups {net pins cell prefix first} {
+    set made $first
+    set points [lsort -integer -index 0 [lmap pin $pins { pin_point $pin }]]
+    foreach group [place_groups $points [micron $::close_slew_span]] {
+        set x [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}]
+        set name ${prefix}_$made
+        insert_buffer -buffer_cell $cell -net $net -load_pins [lmap point $group { lindex $point 2 }] \
+            -location [list [to_micron $x] [to_micron $y]] -buffer_name $name -net_name ${name}_net
+        incr made
+    }
+    return [expr {$made - $first}]
+}
+
+# Register clock pins over the bound at slow, by net.
+proc slow_clock_pins {} {
+    sta::worst_slack_cmd max
+    set found [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            error "no slew at [get_full_name $pin]: '$slew'"
+        }
+        if {$slew <= $::close_slew_bound} {
+            continue
+        }
+        set net [get_full_name [get_nets -of_objects $pin]]
+        puts [format "CLOSE clock slew %-60s %.3f ns on %s" [get_full_name $pin] $slew $net]
+        dict lappend found $net $pin
+    }
+    return $found
+}
+set far_pins [slow_clock_pins]
 set slew_buffers 0
 dict for {net pins} $far_pins {
-    set xs {}
-    set ys {}
-    foreach pin $pins {
-        set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set box   [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
-    set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
-    set name close_slew_$slew_buffers
-    insert_buffer -buffer_cell $close_slew_cell -net $net -load_pins $pins \
-        -location [list [to_micron $x] [to_micron $y]] -buffer_name $name -net_name ${name}_net
-    incr slew_buffers
+    incr slew_buffers [buffer_pin_groups $net $pins $close_slew_cell close_slew $slew_buffers]
 }
 puts "CLOSE $slew_buffers clock buffers put in at [dict size $far_pins] far ends"
 
@@ -308,11 +347,34 @@ foreach hold_end $hold_ends {
 sta::worst_slack_cmd max
 set setup_short [llength [find_timing_paths -path_delay max -scenes slow -group_path_count 1 \
                               -endpoint_path_count 1 -slack_max $close_setup_floor]]
-if {[llength $short] || $setup_short} {
+
+# Clock pins still over the slew bound on the routed extraction: in run R30
+# nothing read them again, and the leaf balance above had taken some of a
+# far buffer's loads away, so that it stood 137 um from the rest.  A
+# buffer driver takes the next size up to sg13g2_buf_16; the pins of any
+# other driver, or of one already at that size, take buffers by place.
+set close_slew_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set routed_slow_pins [slow_clock_pins]
+if {[llength $short] || $setup_short || [dict size $routed_slow_pins]} {
     remove_fillers
     set before [instance_states $block]
     global_route -start_incremental
     set weak_sized [size_weak_buffers]
+    set slew_sized 0
+    set slew_added 0
+    dict for {net pins} $routed_slow_pins {
+        set driver [net_driver [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]]
+        set size [lsearch -exact $close_slew_sizes [[$driver getMaster] getName]]
+        if {$size >= 0 && $size < [llength $close_slew_sizes] - 1} {
+            set master [lindex $close_slew_sizes [expr {$size + 1}]]
+            puts "CLOSE clock driver [$driver getName] sized to $master"
+            $driver swapMaster [[ord::get_db] findMaster $master]
+            incr slew_sized
+        } else {
+            incr slew_added [buffer_pin_groups $net $pins $close_slew_cell close_routed_slew $slew_added]
+        }
+    }
+    puts "CLOSE [dict size $routed_slow_pins] clock nets over the slew bound: $slew_sized drivers sized, $slew_added buffers put in"
     set index 0
     foreach pin $short {
         set net [get_full_name [get_nets -of_objects $pin]]
