@@ -20,10 +20,14 @@ The bench's drive table gives every node the same raw value at frequencies 0 to 
 double-frequency terms cancel, while at frequencies 4 to 7 a node's raw value depends on its channel's phase,
 equally in every group. The carry pass therefore sees a different change of response on each channel. In the
 hop run's forced hop from frequency 6 to 2, 11 of 144 channels are scaled by 4 or more, and channels 36 and
-108 have nodes whose baselines at frequency 6 are no more than TOUCH_THRESHOLD. Those nodes restart from
-their raw values (interface specification, section 4.5), and the hop run checks that this hop reports
-nothing but the up of the finger that lifts in its frame. Checks that the signoff command makes (bench,
-coverage, mutants, gate simulation, equivalence, timing, layout and decks) are run by that command alone.
+108 have ten nodes whose baselines at frequency 6 are no more than TOUCH_THRESHOLD. None of them was touched
+in the previous frame, so they restart from their raw values (interface specification, section 4.5), and the
+hop run checks that this hop reports nothing but the up of the finger that lifts in its frame. In the rescan
+run's first hop, three nodes under the finger that lands in the hop frame read a raw value of 65535 and are
+left out of their channels' sums. No run yet carries a channel with no scale, an old baseline of 65535, or
+a node touched in the previous frame whose baseline is no more than TOUCH_THRESHOLD. Checks that the signoff
+command makes (bench, coverage, mutants, gate simulation, equivalence, timing, layout and decks) are run by
+that command alone.
 
 2. Runs
 =======

@@ -703,6 +703,7 @@ module firefinch_tb;
   int      carry_links [GROUPS];
   int      carry_mantissa [CHANNELS];
   int      carry_exponent [CHANNELS];
+  bit      carry_scaled [CHANNELS];
   bit      scales_kept;
   int      scales_fourfold;
   int      carry_restarted;
@@ -1183,11 +1184,19 @@ module firefinch_tb;
     end
   endfunction
 
+  // channel scale for the trace
+  function automatic string scale_text(int c);
+    if (!carry_scaled[c])
+      return "none";
+    return $sformatf("%0d x 2^%0d", carry_mantissa[c], carry_exponent[c]);
+  endfunction
+
   // Each channel's scale is the ratio of raw value to baseline over the
-  // recorded groups' nodes untouched in the previous frame, held as
-  // m x 2^e / 256 with e = L(R) - L(B) - 1 from the sums' leading ones,
-  // limited to -8 to 18. The first pass after a hop keeps its scales for the
-  // later passes of that hop.
+  // recorded groups' nodes, held as m x 2^e / 256 with e = L(R) - L(B) - 1
+  // from the sums' leading ones, limited to -8 to 18. Nodes touched in the
+  // previous frame and saturated raw values or baselines stay out of the
+  // sums, and a channel with no baseline left has no scale. The first pass
+  // after a hop keeps its scales for the later passes of that hop.
   function automatic void carry_pass();
     int th = threshold();
     bit recorded = 0;
@@ -1212,11 +1221,14 @@ module firefinch_tb;
           int n = CHANNELS * g + c;
           if (((carry_links[g] >> (c / 36)) & 1) == 0 || (prev_valid && delta_prev[n] > th))
             continue;
+          if (attempt_raw[g][c] == 65535 || base_line[n] == 65535)
+            continue;
           raw_sum += attempt_raw[g][c];
           base_sum += base_line[n];
         end
+        carry_scaled[c] = (base_sum != 0);
         if (base_sum == 0) begin
-          carry_mantissa[c] = 256;
+          carry_mantissa[c] = 0;
           carry_exponent[c] = 0;
         end else begin
           e = leading_one(raw_sum) - leading_one(base_sum) - 1;
@@ -1224,7 +1236,7 @@ module firefinch_tb;
           carry_exponent[c] = e;
           carry_mantissa[c] = int'((e < 0) ? (256 * raw_sum << -e) / base_sum : 256 * raw_sum / (base_sum << e));
         end
-        if (carry_exponent[c] >= 0 && (carry_mantissa[c] << carry_exponent[c]) >= 1024)
+        if (carry_scaled[c] && carry_exponent[c] >= 0 && (carry_mantissa[c] << carry_exponent[c]) >= 1024)
           scales_fourfold++;
       end
       scales_kept = 1;
@@ -1236,6 +1248,8 @@ module firefinch_tb;
         int n = CHANNELS * g + c;
         int e = carry_exponent[c];
         longint product = longint'(base_line[n]) * carry_mantissa[c];
+        // delta_now already holds this pass's results for earlier groups
+        bit touched = prev_valid && delta_prev[n] > th;
         int carried;
         int excess;
         if (((carry_links[g] >> (c / 36)) & 1) == 0)
@@ -1243,9 +1257,9 @@ module firefinch_tb;
         product = (e < 0) ? product >> (8 - e) : (product << e) >> 8;
         carried = (product > 65535) ? 65535 : int'(product);
         excess = attempt_raw[g][c] - carried;
-        if (excess > th && base_line[n] <= th)
+        if (carry_scaled[c] && excess > th && !touched && base_line[n] <= th)
           carry_restarted++;
-        if (excess > th && base_line[n] > th) begin
+        if (carry_scaled[c] && excess > th && base_line[n] < 65535 && (touched || base_line[n] > th)) begin
           delta_now[n] = saturate(excess, 0, 32767);
           base_line[n] = carried;
         end else begin
@@ -1256,9 +1270,8 @@ module firefinch_tb;
       carry_links[g] = 0;
     end
     if (trace)
-      $display("TRACE %0.1f ns: model carry pass, scales of channels 0 and 143: %0d x 2^%0d and %0d x 2^%0d, %0d of 4 or more, %0d low baselines restarted",
-               $realtime, carry_mantissa[0], carry_exponent[0], carry_mantissa[CHANNELS - 1],
-               carry_exponent[CHANNELS - 1], scales_fourfold, carry_restarted);
+      $display("TRACE %0.1f ns: model carry pass, scales of channels 0 and 143: %s and %s, %0d of 4 or more, %0d low baselines restarted",
+               $realtime, scale_text(0), scale_text(CHANNELS - 1), scales_fourfold, carry_restarted);
   endfunction
 
   function automatic void frame_finish();
