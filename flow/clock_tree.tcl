@@ -13,13 +13,23 @@ set output   $env(CLOCK_OUTPUT)
 # every corner are the slow one's.
 set_thread_count $env(CLOCK_THREADS)
 read_physical
-foreach file $corner_files($corner) {
-    read_liberty $file
-}
-read_db $database
+
 # "placement" stands for the placer's wire estimates, with which a tree
 # stage's database is judged before it is routed; the figures are then
-# estimates.
+# estimates.  The estimates' layer values are set per corner, so the one
+# corner is named.
+if {$spef eq "placement"} {
+    set corner_names [list $corner]
+    define_corners $corner
+    foreach file $corner_files($corner) {
+        read_liberty -corner $corner $file
+    }
+} else {
+    foreach file $corner_files($corner) {
+        read_liberty $file
+    }
+}
+read_db $database
 if {$spef eq "placement"} {
     read_wire_rc
 } else {
