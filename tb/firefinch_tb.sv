@@ -712,10 +712,10 @@ module firefinch_tb;
   int      carry_links [GROUPS];
   int      carry_mantissa [CHANNELS];
   int      carry_exponent [CHANNELS];
+  bit      carry_scaled [CHANNELS];
   bit      scales_kept;
   int      scales_fourfold;
   int      carry_restarted;
-  bit      carry_empty [CHANNELS];
   int      carry_kept_low;
   int      clipped_channels;
   int      clipped_partly;
@@ -1198,13 +1198,19 @@ module firefinch_tb;
     end
   endfunction
 
+  // channel scale for the trace
+  function automatic string scale_text(int c);
+    if (!carry_scaled[c])
+      return "none";
+    return $sformatf("%0d x 2^%0d", carry_mantissa[c], carry_exponent[c]);
+  endfunction
+
   // Each channel's scale is the ratio of raw value to baseline over the
-  // recorded groups' nodes untouched in the previous frame whose raw value
-  // and baseline are both below 65535, held as m x 2^e / 256 with
-  // e = L(R) - L(B) - 1 from the sums' leading ones, limited to -8 to 18. A
-  // channel with no such node restarts every node from raw. The first pass
-  // after a hop keeps its scales, and which channels were empty, for the
-  // later passes of that hop.
+  // recorded groups' nodes, held as m x 2^e / 256 with e = L(R) - L(B) - 1
+  // from the sums' leading ones, limited to -8 to 18. Nodes touched in the
+  // previous frame and saturated raw values or baselines stay out of the
+  // sums, and a channel with no baseline left has no scale. The first pass
+  // after a hop keeps its scales for the later passes of that hop.
   function automatic void carry_pass();
     int th = threshold();
     bit recorded = 0;
@@ -1225,20 +1231,19 @@ module firefinch_tb;
       for (int c = 0; c < CHANNELS; c++) begin
         longint raw_sum = 0;
         longint base_sum = 0;
-        int summed = 0;
         int e;
         for (int g = 0; g < GROUPS; g++) begin
           int n = CHANNELS * g + c;
-          if (((carry_links[g] >> (c / 36)) & 1) == 0 || (prev_valid && delta_prev[n] > th) ||
-              attempt_raw[g][c] == 65535 || base_line[n] == 65535)
+          if (((carry_links[g] >> (c / 36)) & 1) == 0 || (prev_valid && delta_prev[n] > th))
+            continue;
+          if (attempt_raw[g][c] == 65535 || base_line[n] == 65535)
             continue;
           raw_sum += attempt_raw[g][c];
           base_sum += base_line[n];
-          summed++;
         end
-        carry_empty[c] = (summed == 0);
+        carry_scaled[c] = (base_sum != 0);
         if (base_sum == 0) begin
-          carry_mantissa[c] = 256;
+          carry_mantissa[c] = 0;
           carry_exponent[c] = 0;
         end else begin
           e = leading_one(raw_sum) - leading_one(base_sum) - 1;
@@ -1246,7 +1251,7 @@ module firefinch_tb;
           carry_exponent[c] = e;
           carry_mantissa[c] = int'((e < 0) ? (256 * raw_sum << -e) / base_sum : 256 * raw_sum / (base_sum << e));
         end
-        if (carry_exponent[c] >= 0 && (carry_mantissa[c] << carry_exponent[c]) >= 1024)
+        if (carry_scaled[c] && carry_exponent[c] >= 0 && (carry_mantissa[c] << carry_exponent[c]) >= 1024)
           scales_fourfold++;
       end
       scales_kept = 1;
@@ -1269,15 +1274,14 @@ module firefinch_tb;
         clipped_partly++;
     end
 
-    // Carried nodes. A node touched in the previous frame keeps its scaled
-    // baseline whatever its old one, so a resting finger stays reported.
+    // carried nodes
     for (int g = 0; g < GROUPS; g++) begin
       for (int c = 0; c < CHANNELS; c++) begin
         int n = CHANNELS * g + c;
         int e = carry_exponent[c];
         longint product = longint'(base_line[n]) * carry_mantissa[c];
+        // delta_now already holds this pass's results for earlier groups
         bit touched = prev_valid && delta_prev[n] > th;
-        bit restart;
         int carried;
         int excess;
         if (((carry_links[g] >> (c / 36)) & 1) == 0)
@@ -1285,26 +1289,24 @@ module firefinch_tb;
         product = (e < 0) ? product >> (8 - e) : (product << e) >> 8;
         carried = (product > 65535) ? 65535 : int'(product);
         excess = attempt_raw[g][c] - carried;
-        restart = carry_empty[c] || base_line[n] == 65535 || excess <= th || (base_line[n] <= th && !touched);
-        if (excess > th && base_line[n] <= th && !touched)
+        if (carry_scaled[c] && excess > th && !touched && base_line[n] <= th)
           carry_restarted++;
-        if (!restart && base_line[n] <= th)
-          carry_kept_low++;
-        if (restart) begin
-          delta_now[n] = 0;
-          base_line[n] = attempt_raw[g][c];
-        end else begin
+        if (carry_scaled[c] && excess > th && base_line[n] < 65535 && (touched || base_line[n] > th)) begin
+          if (base_line[n] <= th)
+            carry_kept_low++;
           delta_now[n] = saturate(excess, 0, 32767);
           base_line[n] = carried;
+        end else begin
+          delta_now[n] = 0;
+          base_line[n] = attempt_raw[g][c];
         end
       end
       carry_links[g] = 0;
     end
     if (trace)
-      $display("TRACE %0.1f ns: model carry pass, scales of channels 0 and 143: %0d x 2^%0d and %0d x 2^%0d, %0d of 4 or more, %0d low baselines restarted, %0d kept, %0d channels clipped, %0d partly",
-               $realtime, carry_mantissa[0], carry_exponent[0], carry_mantissa[CHANNELS - 1],
-               carry_exponent[CHANNELS - 1], scales_fourfold, carry_restarted, carry_kept_low, clipped_channels,
-               clipped_partly);
+      $display("TRACE %0.1f ns: model carry pass, scales of channels 0 and 143: %s and %s, %0d of 4 or more, %0d low baselines restarted, %0d kept, %0d channels clipped, %0d partly",
+               $realtime, scale_text(0), scale_text(CHANNELS - 1), scales_fourfold, carry_restarted, carry_kept_low,
+               clipped_channels, clipped_partly);
   endfunction
 
   function automatic void frame_finish();
