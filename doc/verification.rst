@@ -25,10 +25,10 @@ and channels 36 and 108 have ten nodes whose baselines at frequency 6 are no mor
 them was touched in the previous frame, so they restart from their raw values (interface specification, section
 4.5), and the hop run checks that this hop reports nothing but the up of the finger that lifts in its frame. In
 the rescan run's first hop, three nodes under the finger that lands in the hop frame read a raw value of 65535
-and are left out of their channels' sums. The carry run carries channels with no scale and a touched node whose
-baseline is no more than TOUCH_THRESHOLD, and no run yet carries an old baseline of 65535. Checks that the
-signoff command makes (bench, coverage, mutants, gate simulation, equivalence, timing, layout and decks) are
-run by that command alone.
+and are left out of their channels' sums. The carry run carries channels with no scale, old baselines of 65535
+and a touched node whose baseline is no more than TOUCH_THRESHOLD. Checks that the signoff command makes
+(bench, coverage, mutants, gate simulation, equivalence, timing, layout and decks) are run by that command
+alone.
 
 2. Runs
 =======
@@ -108,9 +108,9 @@ carry      Carry passes after hops forced by DRV_FREQ, each after rst_n with TOU
            report the finger alone. A hop from frequency 0 to 5, which raises each channel's response 4.5 to 6
            times, clips the raw values of 68 channels to 65535 in every group and of 9 in some (RAW_SHIFT 6,
            row sensitivities from 0.96 to 1.04, no sample noise): the finger alone in the hop frame and the
-           next. A finger on node (8, 17), whose baseline of about 3,250 is below TOUCH_THRESHOLD 3,985, rests
-           through a hop to 4.7 times the response and must be reported in the hop frame and the next, with no
-           other touch.
+           next, and in the hop frame back to frequency 0, which carries 707 old baselines of 65535. A finger
+           on node (8, 17), whose baseline of about 3,250 is below TOUCH_THRESHOLD 3,985, rests through a hop
+           to 4.7 times the response and must be reported in the hop frame and the next, with no other touch.
 =========  ===================================================================================================
 
 3. Results
@@ -161,10 +161,10 @@ baseline, the hop run fails with
 ``hop from frequency 6 to 2 with no finger on the panel: 10 down and 1 up reports in all, expected 1 and 1``.
 The hop run passes on 7689b2b, which seeds the channels that reach its scale limit.
 
-The carry run simulates 2.78 ms, so the twelve runs simulate 14.47 ms together. On the RTL of a2c4009
-`signoff run signoff/firefinch.toml --only design,bench -j 4` ran them in 31.9 s at a load average of 24 to
-28, of which the carry run took 5.0 s. That RTL fails every case of the carry run, first in the following
-messages:
+On the RTL of a2c4009, before the hop back from frequency 5 was added, the carry run simulated 2.78 ms and the
+twelve runs 14.47 ms together. `signoff run signoff/firefinch.toml --only design,bench -j 4` ran them in 31.9 s
+at a load average of 24 to 28, of which the carry run took 5.0 s. That RTL fails every case of the carry run,
+first in the following messages:
 
 ::
 
@@ -180,6 +180,12 @@ value, so the hop frame reports its up and the next frame reports nothing. The r
 with z 164 in place of 182 for the finger that lands in its hop frame from frequency 0 to 6, because that
 finger's raw values at frequency 6 are 65535 and the bench's carry pass leaves such nodes out of the scale
 sums.
+
+Merged with the RTL of ddd7208, whose carry pass runs to its end through a stop or a link 0 reset and follows
+the rule of interface section 4.5 as it now stands, every run passes, the carry run with its hop back from
+frequency 5 included (20 of 20 bench items). The carry run then simulates 2.89 ms and the twelve runs 14.57 ms
+together, which took 36.9 s at a load average of 15 to 20, of which the carry run took 6.9 s. At such load the
+bench is close to the 40 s that keeps gate simulation and mutants practical.
 
 4. Mutants left alive
 =====================

@@ -719,6 +719,7 @@ module firefinch_tb;
   int      carry_kept_low;
   int      clipped_channels;
   int      clipped_partly;
+  int      clipped_baselines;
   bit      frame_carried;
   int      model_links;
   bit      last_judged_noisy;
@@ -1257,9 +1258,10 @@ module firefinch_tb;
       scales_kept = 1;
     end
 
-    // clipped raw values over each channel's carried nodes
+    // clipped raw values and old baselines over each channel's carried nodes
     clipped_channels = 0;
     clipped_partly = 0;
+    clipped_baselines = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       int carried = 0;
       int clipped = 0;
@@ -1267,6 +1269,7 @@ module firefinch_tb;
         if (((carry_links[g] >> (c / 36)) & 1) != 0) begin
           carried++;
           clipped += (attempt_raw[g][c] == 65535);
+          clipped_baselines += (base_line[CHANNELS * g + c] == 65535);
         end
       if (clipped > 0 && clipped == carried)
         clipped_channels++;
@@ -1304,9 +1307,9 @@ module firefinch_tb;
       carry_links[g] = 0;
     end
     if (trace)
-      $display("TRACE %0.1f ns: model carry pass, scales of channels 0 and 143: %s and %s, %0d of 4 or more, %0d low baselines restarted, %0d kept, %0d channels clipped, %0d partly",
+      $display("TRACE %0.1f ns: model carry pass, scales of channels 0 and 143: %s and %s, %0d of 4 or more, %0d low baselines restarted, %0d kept, %0d channels clipped, %0d partly, %0d old baselines at 65535",
                $realtime, scale_text(0), scale_text(CHANNELS - 1), scales_fourfold, carry_restarted, carry_kept_low,
-               clipped_channels, clipped_partly);
+               clipped_channels, clipped_partly, clipped_baselines);
   endfunction
 
   function automatic void frame_finish();
@@ -3363,7 +3366,8 @@ module firefinch_tb;
   // N = 2 and RAW_SHIFT 6 many raw values reach 65535. Row sensitivities
   // lie within 4% of 1, so a channel saturates in all its groups or in some.
   // Finger 0 rests from frame 2 on, centred on channels that stay below 65535
-  // when untouched, and DRV_FREQ = 5 makes frame 3 hop.
+  // when untouched. DRV_FREQ = 5 makes frame 3 hop, and DRV_FREQ = 0 makes
+  // frame 5 hop back from the baselines of 65535 that frame 3 left.
   task automatic carry_saturated();
     int first;
     int count;
@@ -3395,16 +3399,23 @@ module firefinch_tb;
     wait_frame(1);
     finger_alone(count, "finger landing before the hop into saturation");
 
-    // the hop and the frame after it
+    // the hop, the frame after it and the hop back
     count = reports_read();
     wait_frame(1);
     finger_alone(count, "hop frame into saturation at frequency 5");
     check(model_hops == 1 && drive_freq == 5 && clipped_channels > 0 && clipped_partly > 0,
           $sformatf("hop to frequency 5: %0d hops, frequency %0d, %0d channels clipped in every group and %0d in some, expected 1, 5, some and some",
                     model_hops, drive_freq, clipped_channels, clipped_partly));
+    write8(REG_DRV_FREQ, 0);
     count = reports_read();
     wait_frame(1);
     finger_alone(count, "frame after the hop into saturation");
+    count = reports_read();
+    wait_frame(1);
+    finger_alone(count, "hop frame from saturation back to frequency 0");
+    check(model_hops == 2 && drive_freq == 0 && clipped_baselines > 0,
+          $sformatf("hop back to frequency 0: %0d hops, frequency %0d, %0d old baselines at 65535, expected 2, 0 and some",
+                    model_hops, drive_freq, clipped_baselines));
     stop_and_idle();
     drain_reports();
     noise_amplitude = noise;
