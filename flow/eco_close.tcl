@@ -102,7 +102,191 @@ foreach chain [buffer_chains rebuffer* 4] {
     lappend chain_drivers [$driver getName]
     incr chain_removed [expr {[llength $chain] - 1}]
 }
+# ----------------------------------------------------------------------------
+# Late leaves of the link clocks
+# ----------------------------------------------------------------------------
+# The tree stage holds each link clock against its latest leaf.  In run R31
+# one far branch of afe_clk1 set that target 1.7 ns after its earliest
+# leaves, so that nearly all of its 756 leaves took delay chains, and after
+# routing and eco_fix's own balance they spread from 4.56 to 5.79 ns, where
+# the other links spread 0.34 ns with no chain.  Holding the rest against
+# that latest leaf would add a chain to most leaves once more.  First the
+# leaves later than the link's ninetieth percentile shed leaf delay cells
+# that serve late leaves alone, a cell's nominal delay at a time from the
+# top, as long as no leaf below it ends more than the window before that
+# percentile.  The cells go by the database alone and their loads join the
+# cell's input net once the route has started, as the chains' last cells do.
+# Leaf delay cells of the tree and ECO stages, with their nominal delay
+proc trim_delay {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(clk_leaf|fix_leaf|close_leaf)_} [$inst getName]] || ![dict exists $::leaf_delays $master]} {
+        return 0.0
+    }
+    return [dict get $::leaf_delays $master]
+}
+
+# {pure earliest latest} of a cell: pure if every load below it is a leaf
+# of the group
+proc node_span {inst leaves} {
+    set name [$inst getName]
+    if {[dict exists $::span_memo $name]} {
+        return [dict get $::span_memo $name]
+    }
+    set pure 1
+    set earliest 1e9
+    set latest -1.0
+    set net [node_output $inst]
+    if {$net eq "NULL"} {
+        set pure 0
+    } else {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set key "[$load getName]/[[$iterm getMTerm] getName]"
+            if {[dict exists $leaves $key]} {
+                set time [dict get $leaves $key]
+                set earliest [expr {min($earliest, $time)}]
+                set latest [expr {max($latest, $time)}]
+            } elseif {[delay_node $load]} {
+                lassign [node_span $load $leaves] below low high
+                set pure [expr {$pure && $below}]
+                set earliest [expr {min($earliest, $low)}]
+                set latest [expr {max($latest, $high)}]
+            } else {
+                set pure 0
+            }
+        }
+    }
+    if {$latest < 0} {
+        set pure 0
+    }
+    dict set ::span_memo $name [list $pure $earliest $latest]
+    return [list $pure $earliest $latest]
+}
+
+# Delay cells above a cell up to the first that is not one, nearest first
+proc delay_ancestors {inst} {
+    set found {}
+    while {1} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [catch {net_driver [$input getNet]} parent]
+            || ![delay_node $parent]} {
+            return $found
+        }
+        lappend found $parent
+        set inst $parent
+    }
+}
+
+# The leaf delay cells to take out of one link clock, so that its leaves
+# later than the target come back towards it while no leaf below a removed
+# cell ends earlier than the window below the target.
+proc late_trims {leaves target window} {
+    set ::span_memo [dict create]
+    set block [ord::get_db_block]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set delay [trim_delay $inst]
+        if {$delay <= 0.0} {
+            continue
+        }
+        lassign [node_span $inst $leaves] pure earliest latest
+        if {!$pure || $latest <= $target} {
+            continue
+        }
+        lappend candidates [list [llength [delay_ancestors $inst]] $inst $delay $earliest $latest]
+    }
+    set removed [dict create]
+    foreach entry [lsort -integer -index 0 $candidates] {
+        lassign $entry level inst delay earliest latest
+        set shift 0.0
+        foreach parent [delay_ancestors $inst] {
+            if {[dict exists $removed [$parent getName]]} {
+                set shift [expr {$shift + [dict get $removed [$parent getName]]}]
+            }
+        }
+        set latest [expr {$latest - $shift}]
+        set earliest [expr {$earliest - $shift}]
+        if {$latest - $delay < $target - 0.5 * $window + 0.0 && $latest - $target < 0.5 * $delay} {
+            continue
+        }
+        if {$earliest - $delay < $target - $window} {
+            continue
+        }
+        dict set removed [$inst getName] $delay
+    }
+    return $removed
+}
+
+set link_clocks {afe_clk0 afe_clk1 afe_clk2 afe_clk3}
+set close_trim_quantile    0.90
+set close_leaf_window_link 0.44
+set trim_removed [dict create]
+dict for {key leaves} [leaf_groups] {
+    if {$key ni $link_clocks || ![dict size $leaves]} {
+        continue
+    }
+    set times [lsort -real [dict values $leaves]]
+    set target [lindex $times [expr {int($close_trim_quantile * [llength $times])}]]
+    set removed [late_trims $leaves $target $close_leaf_window_link]
+    puts [format "CLOSE trim %-10s %5d leaves, %.3f to %.3f ns, target %.3f, %d delay cells out" $key \
+              [llength $times] [lindex $times 0] [lindex $times end] $target [dict size $removed]]
+    set trim_removed [dict merge $trim_removed $removed]
+}
+set trim_joins {}
+set trim_inputs [dict create]
+dict for {name delay} $trim_removed {
+    set inst [$block findInst $name]
+    dict set trim_inputs [[node_output $inst] getName] [[$inst findITerm A] getNet]
+}
+dict for {name delay} $trim_removed {
+    set output [node_output [$block findInst $name]]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {![dict exists $trim_removed [[$iterm getInst] getName]]} {
+            lappend trim_joins [list $iterm [$output getName]]
+        }
+        $iterm disconnect
+    }
+}
+# A load of a removed cell joins the input of the first cell above it that stays.
+set trim_final [dict create]
+dict for {name net} $trim_inputs {
+    while {[dict exists $trim_inputs [$net getName]]} {
+        set net [dict get $trim_inputs [$net getName]]
+    }
+    dict set trim_final $name $net
+}
+dict for {name delay} $trim_removed {
+    set inst [$block findInst $name]
+    set output [node_output $inst]
+    odb::dbInst_destroy $inst
+    if {[llength [$output getITerms]] || [llength [$output getBTerms]]} {
+        error "trim at $name: net [$output getName] keeps pins without the cell"
+    }
+    odb::dbNet_destroy $output
+}
+set trim_nets [dict create]
+foreach join $trim_joins {
+    lassign $join iterm name
+    set net [dict get $trim_final $name]
+    dict set trim_nets [$net getName] $net
+}
+set trim_drivers {}
+dict for {name net} $trim_nets {
+    lappend trim_drivers [[net_driver $net] getName]
+}
+puts "CLOSE [dict size $trim_removed] late leaf delay cells removed, [llength $trim_joins] loads joined to [dict size $trim_nets] nets"
+
 global_route -start_incremental
+foreach join $trim_joins {
+    lassign $join iterm name
+    $iterm connect [dict get $trim_final $name]
+}
 foreach join $chain_joins {
     lassign $join iterm net
     $iterm connect $net
@@ -260,9 +444,7 @@ puts "CLOSE $slew_buffers clock buffers put in at [dict size $far_pins] far ends
 # 0.5 ns there.  A link clock over it takes the leaf balance once more:
 # leaves that end more than the window before the latest get a delay to the
 # window's middle.  clk's groups are left alone.
-set link_clocks {afe_clk0 afe_clk1 afe_clk2 afe_clk3}
 set close_leaf_bound_link  0.44
-set close_leaf_window_link 0.44
 set leaf_picks [dict create]
 set leaf_groups_over 0
 dict for {key leaves} [leaf_groups] {
@@ -298,7 +480,7 @@ repair_timing -hold -hold_margin $close_hold_margin
 # Routing
 # ----------------------------------------------------------------------------
 legalize_changes $block $before
-set cleared [clear_changed_wires $block $before $chain_drivers]
+set cleared [clear_changed_wires $block $before [concat $chain_drivers $trim_drivers]]
 puts "ECO_CLOSE $cleared nets rerouted"
 end_incremental_route
 log_time repair $start
