@@ -90,9 +90,20 @@ puts "GATES $moved clock gates moved to the centre of their loads"
 # ----------------------------------------------------------------------------
 # Every clock of the mode gets its tree: clk through its root, unit and lane
 # gates, the four link clocks and spi_sck.
+#
+# Left to choose, the builder took sg13g2_buf_16 for every tree and sink
+# buffer (run R27).  In run R30 the clock network drew 8.97 of the 16.90 mW
+# of doze power at slow, 0.43 mW more than release 1.8 and as much more at
+# full load, which took the doze ratio to 30.51%.  The tree levels take
+# sg13g2_buf_8 and the sink clusters, at most eight registers within 60 um,
+# sg13g2_buf_4; the root keeps sg13g2_buf_16.
+set cts_tree_buffer sg13g2_buf_8
+set cts_sink_buffer sg13g2_buf_4
 clock_tree_synthesis \
     -buf_list $cts_buffers \
     -root_buf $cts_root_buffer \
+    -tree_buf $cts_tree_buffer \
+    -sink_clustering_buffer $cts_sink_buffer \
     -sink_clustering_enable \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
