@@ -14,7 +14,7 @@ LIBRARY   := flow/config.tcl flow/lib.tcl
 # Name of the run that the generated documents quote, as in runs/
 RUN       ?= the last build
 
-.PHONY: all synth lanes floorplan scan place cts hold route detail eco_shift eco eco_hold eco_fix eco_close finish views signoff picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case shift-capture shift-capture-case signal-layers signal-layers-case antenna-layers antenna-layers-case power-ratio power-ratio-case pinout pinout-case clock-tree clock-tree-case ci clean FORCE
+.PHONY: all synth lanes floorplan scan place cts hold route detail eco_shift eco eco_hold eco_fix eco_close eco_final finish views signoff picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case shift-capture shift-capture-case signal-layers signal-layers-case antenna-layers antenna-layers-case power-ratio power-ratio-case pinout pinout-case clock-tree clock-tree-case ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -43,7 +43,8 @@ inputs_eco       := flow/eco.tcl flow/eco_lib.tcl flow/chains.tcl flow/drivers.t
 inputs_eco_hold  := flow/eco_hold.tcl flow/eco_lib.tcl flow/extract.tcl $(LIBRARY) $(FLOW)/eco.odb $(SDC_SHIFT)
 inputs_eco_fix   := flow/eco_fix.tcl flow/eco_lib.tcl flow/leaf_lib.tcl flow/extract.tcl $(LIBRARY) $(FLOW)/eco_hold.odb $(SDC)
 inputs_eco_close := flow/eco_close.tcl flow/chains.tcl flow/eco_lib.tcl flow/leaf_lib.tcl flow/extract.tcl $(LIBRARY) $(FLOW)/eco_fix.odb $(SDC)
-inputs_finish    := flow/finish.tcl flow/stream.py flow/fill.py flow/metal_fill.py $(LIBRARY) $(FLOW)/eco_close.odb
+inputs_eco_final := flow/eco_final.tcl flow/eco_lib.tcl flow/extract.tcl $(LIBRARY) $(FLOW)/eco_close.odb $(SDC_SHIFT)
+inputs_finish    := flow/finish.tcl flow/stream.py flow/fill.py flow/metal_fill.py $(LIBRARY) $(FLOW)/eco_final.odb
 
 $(FLOW)/%.stamp: FORCE
 	@mkdir -p $(FLOW)
@@ -82,7 +83,8 @@ $(FLOW)/eco.stamp:       $(FLOW)/eco_shift.odb
 $(FLOW)/eco_hold.stamp:  $(FLOW)/eco.odb
 $(FLOW)/eco_fix.stamp:   $(FLOW)/eco_hold.odb
 $(FLOW)/eco_close.stamp: $(FLOW)/eco_fix.odb
-$(FLOW)/finish.stamp:    $(FLOW)/eco_close.odb
+$(FLOW)/eco_final.stamp: $(FLOW)/eco_close.odb
+$(FLOW)/finish.stamp:    $(FLOW)/eco_final.odb
 
 synth:     $(FLOW)/synth.v
 floorplan: $(FLOW)/pdn.odb
@@ -97,6 +99,7 @@ eco:       $(FLOW)/eco.odb
 eco_hold:  $(FLOW)/eco_hold.odb
 eco_fix:   $(FLOW)/eco_fix.odb
 eco_close: $(FLOW)/eco_close.odb
+eco_final: $(FLOW)/eco_final.odb
 finish:    $(FLOW)/finish.odb
 
 # ----------------------------------------------------------------------------

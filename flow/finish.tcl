@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] lib.tcl]
 
 set start [clock seconds]
-open_stage eco_close
+open_stage eco_final
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
