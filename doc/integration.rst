@@ -363,8 +363,7 @@ file. Resistance is the same at every corner.
 ===============
 
 The chip is not signed off. The limits that an integrator sees are given in the following table. Rows named
-after a run give the layout of release 1.8 (run R24); the RTL has changed since in the carry pass and the
-readout launch, and its layout has not been rebuilt.
+after a run give the layout of run R31b, the finished layout of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -376,17 +375,16 @@ readout launch, and its layout has not been rebuilt.
      - Back-to-back slots need the set starts of all four links within one window of 48 nibbles, because the
        backlog behind the readout must fit into each link's 32-entry FIFO. The set tags alone would allow 60
        nibbles (interface specification, section 3.2).
-   * - routing check and timing, R24
-     - Every rule item is clean, as is DRC on the GDS with seal ring and fill. The top_layer item counts the
-       signal ports on the bond pads' TopMetal2 (a fault of the check); no signal wire lies above Metal5. The
-       kit's extra DRC rules are not run. Setup is met in every mode and corner (worst +0.465 ns at slow),
-       hold too (worst +0.039 ns at fast), and no clock pin sees more than 117.36 ps of slew at typical.
-   * - antennas, R24
+   * - routing check and timing, R31b
+     - Routing is clean but the top_layer item, which counts the signal ports on the bond pads' TopMetal2 (a fault of the check); no signal wire lies above Metal5. The kit's extra DRC rules are not run. Setup is met in every mode and corner (worst +0.312 ns at slow), hold too (worst +0.083 ns at fast), and clock-pin slew passes. Lane 1's quadrature macro output A_DOUT[2] drives 84.7 fF at slow against its 64 fF limit.
+   * - antennas, R31b
      - signoff's antenna check reads 0 nets, and the kit's antenna deck with each diode counted only from the
-       layer that joins it (tests/antenna_layers.py), which counts the SRAM inputs' own metal, finds no item.
-   * - clock trees, R24
-     - The clk tree's insertion delay is 5.582 ns and its skew over all leaves 0.678 ns at slow (at most 0.8
-       ns). The link clocks' skew is 0.323 to 0.486 ns (at most 0.5 ns).
+       layer that joins it (tests/antenna_layers.py), which counts the SRAM inputs' own metal, had not finished on run R31b's GDS when this was written.
+   * - clock trees, R31b
+     - The clk tree's insertion delay is 6.202 ns and its skew over all leaves 0.788 ns at slow (at most 0.8
+       ns). afe_clk0, afe_clk2 and afe_clk3 skew 0.338 to 0.347 ns, and afe_clk1 0.761 ns, over its target of
+       0.5 ns. The link clocks cross to clk through the link FIFOs, so the skew inside afe_clk1 costs only
+       timing margin, which sign-off's slack check covers.
    * - carry after a hop
      - The baselines are carried by a scale per channel with a ten-bit mantissa (interface specification,
        section 4.5), which holds at least nine significant bits for every ratio of the sums down to 1/256,
@@ -400,4 +398,4 @@ readout launch, and its layout has not been rebuilt.
      - One set of extraction rules; the corners differ only in a capacitance factor, and resistance is
        nominal at every corner (section 8).
 
-signoff/pending holds each open item with its figure, and runs/route-22.rst and runs/route-24.rst the runs' records.
+signoff/pending holds each open item with its figure, and runs/route-31.rst the run's record.

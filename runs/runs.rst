@@ -54,7 +54,11 @@ the route stage; their figures are the flow's own at the stage given, and trials
 (runs/route-27.rst). Run R30 is trial T35 carried on from its detailed route (synthesis to scan from run
 R27) with the eco_close stage of 4b71c49; its figures are signoff's, its hold figure signoff's worst over
 every mode and corner. Run R30a is the same build with the eco_close stage of f96d1f9, whose figures are
-that stage's own. Trials T36 and T37 have no row (runs/route-30.rst). Area is the
+that stage's own. Trials T36 and T37 have no row (runs/route-30.rst). Runs R31 and R31b laid out the RTL of ddd7208 from synthesis in fresh
+clones, run R31b from run R31's placement with its own tree stage (e964b2d); both ran the eco_close stage of
+af84c2f, and run R31b, carried on in a copy of its build, the eco_final stage of 4706583 (runs/route-31.rst).
+Run R31's figures are those of its first sign-off, which was stopped after its judge; run R31b's are
+signoff's on its finished database. Area is the
 standard-cell area after synthesis. Run P2 ran the RTL of 5207127 with the flow of 5024c69 less its SPI port
 placement, which was not committed on its own.
 
@@ -98,4 +102,6 @@ R28    f2f2348    route           -0.810    -3.122     -0.026     0           n/
 R29    7fecada    route           -1.580    -4.769     +0.014     0           n/a    1,332,686    route-27.rst
 R30a   f96d1f9    eco_close       -0.031    -0.031     +0.013     0           n/a    1,332,686    route-30.rst
 R30    4b71c49    sign-off        +0.288    0.000      +0.034     0           0      1,332,686    route-30.rst
+R31    af84c2f    sign-off        +0.320    0.000      -0.110     0           n/a    1,332,563    route-31.rst
+R31b   4706583    sign-off        +0.312    0.000      +0.083     0           0      1,332,563    route-31.rst
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================
