@@ -14,7 +14,7 @@ LIBRARY   := flow/config.tcl flow/lib.tcl
 # Name of the run that the generated documents quote, as in runs/
 RUN       ?= the last build
 
-.PHONY: all synth lanes floorplan scan place cts hold route detail eco_shift eco eco_hold eco_fix eco_close eco_final finish views signoff picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case shift-capture shift-capture-case signal-layers signal-layers-case antenna-layers antenna-layers-case power-ratio power-ratio-case pinout pinout-case clock-tree clock-tree-case ci clean FORCE
+.PHONY: all synth lanes floorplan scan place cts hold route detail eco_shift eco eco_hold eco_fix eco_close eco_final finish views signoff picture check check-cases early layout model bench scan-shift scan-shift-case reset-x reset-x-case shift-capture shift-capture-case signal-layers signal-layers-case antenna-layers antenna-layers-case drc-cuts drc-cuts-case fill-rules power-ratio power-ratio-case pinout pinout-case clock-tree clock-tree-case ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -269,6 +269,43 @@ antenna-layers-case:
 	grep -q "^FAIL 7 antenna items at 1 gate shapes" build/antenna_layers_case.txt
 	@echo "antenna_layers.py fails on a gate with 100 um of Metal1 and no diode as expected"
 
+# The kit's main and extra rules on cuts of the finished GDS, since signoff
+# leaves the extra rules out on a die this size (decks.extra_rules).  The
+# windows are spread over the core, three more lie in its south-west and
+# middle, and four over a pad of each side.  The filler layers of the whole
+# die and the seal ring make two more cuts.
+KLAYOUT_PYTHON ?= python3
+DRC_JOBS       ?= 7
+DRC_WINDOWS    := --grid 8x4 \
+                  --window 154.25,354.25,254.25,454.25 \
+                  --window 951.76,759.50,1051.76,859.50 \
+                  --window 1386.79,778.66,1486.79,878.66 \
+                  --window 80,1420,180,1520 \
+                  --window 1028,90,1128,190 \
+                  --window 1084,2000,1184,2100 \
+                  --window 4420,1032,4520,1132
+
+drc-cuts: $(FLOW)/finish.odb
+	$(KLAYOUT_PYTHON) tests/drc_cuts.py $(FLOW)/firefinch.gds --out build/drc_cuts --fill --seal $(DRC_WINDOWS) --jobs $(DRC_JOBS)
+
+drc-cuts-case:
+	@mkdir -p build/drc_cuts_case
+	klayout -zz -r tests/cases/ragged_metal.py -rd output=build/drc_cuts_case/narrow_fill.gds -rd narrow_fill=1
+	! $(KLAYOUT_PYTHON) tests/drc_cuts.py build/drc_cuts_case/narrow_fill.gds --top ragged_metal \
+	    --out build/drc_cuts_case --window 15,15,285,285 --margin 5 --jobs 1 > build/drc_cuts_case.txt
+	grep -q "^MARKER M2Fil.a1 1 in cut_00" build/drc_cuts_case.txt
+	@echo "drc_cuts.py fails on a Metal2 filler 0.5 um wide as expected"
+
+# Metal fill of routed-like wiring held to the same rules, in CI
+fill-rules:
+	@mkdir -p build/fill_rules
+	klayout -zz -r tests/cases/ragged_metal.py -rd output=build/fill_rules/ragged_metal.gds
+	klayout -zz -r flow/metal_fill.py -rd input=build/fill_rules/ragged_metal.gds \
+	    -rd output=build/fill_rules/ragged_filled.gds -rd tile=100 -rd seal_margin=5 \
+	    -rd layers=10,30,50,67 -rd threads=2
+	$(KLAYOUT_PYTHON) tests/drc_cuts.py build/fill_rules/ragged_filled.gds --top ragged_metal \
+	    --out build/fill_rules/cuts --window 15,15,285,285 --margin 5 --jobs 1
+
 reset-x:
 	python3 tests/reset_x.py --work build/reset_x
 
@@ -350,7 +387,7 @@ pinout-case: $(FLOW)/finish.odb
 	test ! -e build/pinout_case.rst
 	@echo "pinout.py fails on a database with two link pads swapped as expected"
 
-ci: check check-cases early layout shift-capture shift-capture-case reset-x reset-x-case
+ci: check check-cases early layout shift-capture shift-capture-case reset-x reset-x-case fill-rules drc-cuts-case
 	signoff run signoff/firefinch.toml --only lock,design,bench,coverage,mutants
 
 # ----------------------------------------------------------------------------
@@ -374,6 +411,7 @@ signoff: $(FLOW)/finish.odb
 	$(MAKE) pinout pinout-case || status=1; \
 	$(MAKE) clock-tree clock-tree-case || status=1; \
 	$(MAKE) antenna-layers antenna-layers-case || status=1; \
+	$(MAKE) drc-cuts drc-cuts-case || status=1; \
 	wait $$judge || status=1; \
 	cat $(FLOW)/signoff_run.log; \
 	$(MAKE) results || status=1; \

@@ -10,11 +10,12 @@
 # This step fills the free room itself, cut into pieces, on the filler
 # datatype, up to a target density per tile.
 #
-# Rules kept (the kit's deck, 5.18): MFil.c, 0.42 um from any Metal(n)
-# shape, and MFil.a2, no filler wider than 5 um.  Pieces also keep 0.45 um
-# from the kit's own fill and from each other, so that no two merge into a
-# wider shape.  SRAM macros keep their Metal1 to Metal4 to themselves, and
-# pad cells are left out whole.
+# Rules kept (the kit's deck, 5.18, and its extra rules): MFil.c, 0.42 um
+# from any Metal(n) shape; MFil.a2, no filler wider than 5 um; MFil.a1, none
+# narrower than 1 um; MFil.b, 0.42 um between fillers; MFil.d, 1 um from
+# TRANS.  Pieces keep 0.45 um from the kit's own fill and from each other,
+# so that no two merge into a wider shape.  SRAM macros keep their Metal1 to
+# Metal4 to themselves, and pad cells are left out whole.
 #
 # Variables from klayout -rd: input, output, tile, seal_margin, threads,
 # layers (comma-separated drawing layer numbers)
@@ -39,6 +40,8 @@ FILLER = 22
 NOFILL = 23
 CLEARANCE = 0.45
 EDGE_SEAL = (39, 0)
+TRANS = (26, 0)
+TRANS_CLEARANCE = 1.05
 # Metal5 lies above the SRAMs' own wiring, which ends at Metal4.
 MACRO_LAYERS = {8, 10, 30, 50}
 
@@ -90,8 +93,9 @@ if macros.is_empty():
 # MFil.a2 allows and keeps them apart; an opening then drops every part
 # narrower than MIN_WIDTH, and pieces under MIN_AREA go.
 PITCH = 5.0
-MIN_WIDTH = 0.3
-MIN_AREA = 0.25
+MIN_WIDTH = 1.0
+MIN_SPACE = 0.42
+MIN_AREA = 1.0
 
 
 def gaps(area_box):
@@ -109,16 +113,58 @@ def gaps(area_box):
     return grid
 
 
+def opened(pieces):
+    half = micron(MIN_WIDTH / 2)
+    pieces = pieces.sized(-half).sized(half)
+    return pieces.with_area(micron(1) * micron(MIN_AREA), None, False)
+
+
+# An opening leaves steps where two widths meet, and the extra rules measure
+# width and space between the corners of such steps too.  Each piece that
+# fails either check gives way to rectangles cut from it, each kept the
+# clearance from the last.
+def rectangles(piece):
+    best = pya.Region()
+    for mode in (pya.Polygon.TD_htrapezoids, pya.Polygon.TD_vtrapezoids):
+        slabs = sorted((part.bbox() for part in piece.decompose_trapezoids(mode)),
+                       key=lambda slab: slab.area(), reverse=True)
+        kept = pya.Region()
+        for slab in slabs:
+            room = opened(pya.Region(slab) - kept.sized(micron(CLEARANCE)))
+            for part in room.each():
+                if part.is_box():
+                    kept.insert(part)
+        if kept.area() > best.area():
+            best = kept
+    return best
+
+
+def faults(pieces):
+    found = pieces.width_check(micron(MIN_WIDTH)).edges()
+    found += pieces.space_check(micron(MIN_SPACE)).edges()
+    return found
+
+
+def legal(pieces):
+    found = faults(pieces)
+    if found.is_empty():
+        return pieces
+    fixed = pieces.not_interacting(found)
+    for piece in pieces.interacting(found).each():
+        fixed += rectangles(piece)
+    fixed = fixed.not_interacting(faults(fixed))
+    if not faults(fixed).is_empty():
+        raise RuntimeError("fill pieces still break the width or space rule")
+    return fixed
+
+
 class FillTile(pya.TileOutputReceiver):
     def put(self, ix, iy, tile_box, region, dbu_value, clip):
         # An error here would otherwise be lost inside the tiling processor.
         try:
             if region.is_empty():
                 return
-            half = micron(MIN_WIDTH / 2)
-            pieces = (region - gaps(region.bbox())).sized(-half).sized(half)
-            pieces = pieces.with_area(micron(1) * micron(MIN_AREA), None, False)
-            free[(ix, iy)] = pieces
+            free[(ix, iy)] = legal(opened(region - gaps(region.bbox())))
         except Exception as error:
             errors.append(f"tile {ix},{iy}: {error}")
 
@@ -153,6 +199,16 @@ def share_of(pieces, fraction):
     return chosen
 
 
+# Tiles start on the gap grid, so that a tile's edge runs along a gap and no
+# piece is cut in two by it.
+if tile_um % PITCH:
+    print(f"ERROR {input}: tile {tile_um} um is no multiple of the {PITCH} um pitch")
+    sys.exit(1)
+
+trans = pya.Region(top.begin_shapes_rec(layout.layer(*TRANS)))
+trans.merge()
+trans = trans.sized(micron(TRANS_CLEARANCE))
+
 errors = []
 total_added = 0
 for number in layer_numbers:
@@ -170,16 +226,18 @@ for number in layer_numbers:
     processor.dbu = dbu
     processor.threads = thread_count
     processor.tile_size(tile_um, tile_um)
+    processor.tile_origin(0.0, 0.0)
     processor.tile_border(2 * CLEARANCE, 2 * CLEARANCE)
     processor.input("inside", inside)
     processor.input("blocked", blocked)
     processor.input("metal", top.begin_shapes_rec(drawing))
     processor.input("filled", top.begin_shapes_rec(filler))
     processor.input("nofill", top.begin_shapes_rec(nofill))
+    processor.input("trans", trans)
     processor.var("clearance", micron(CLEARANCE))
     processor.output("fill", FillTile())
     processor.output("used", UsedTile())
-    processor.queue("_output(fill, (inside & _tile) - blocked - nofill"
+    processor.queue("_output(fill, (inside & _tile) - blocked - nofill - trans"
                     " - (metal + filled).sized(clearance))")
     processor.queue("_output(used, (metal + filled) & _tile)")
     processor.execute(f"Metal {number} fill")
