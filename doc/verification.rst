@@ -99,7 +99,9 @@ links      Link 2 disabled from rst_n and enabled after the other links' channel
            finger, and seeded once released. STATUS bit 2 is compared with the bench's seeding flags
            throughout.
 touch10    Ten fingers, an eleventh ignored, releases, report FIFO overflow when the host stops reading for two
-           frames, a read overlapping a push, links whose sets start 44 nibbles apart.
+           frames, a read overlapping a push, links whose sets start 44 nibbles apart. Two of the fingers lie
+           three nodes apart on row 3 (x = 24 and 27), so one frame word holds two peaks, and the run fails
+           unless the model found such a pair. Each report's cx and cy are compared with no tolerance.
 carry      Carry passes after hops forced by DRV_FREQ, each after rst_n with TOUCH_THRESHOLD 500,
            NOISE_THRESHOLD 0xFF and HOP_MARGIN 0xFFFF on clean links, and one finger resting through every
            hop. At N = 2 a stop (CTRL = 0x00, then 0x01) lands about 1,000 clk cycles into one hop frame's

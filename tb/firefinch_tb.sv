@@ -769,6 +769,7 @@ module firefinch_tb;
   int      model_rescans;
   int      model_hops;
   int      model_overflows;
+  int      model_peak_pairs;
   int      model_reject;
   int      doze_node_expected;
   int      doze_slots;
@@ -835,6 +836,7 @@ module firefinch_tb;
     model_rescans = 0;
     model_hops = 0;
     model_overflows = 0;
+    model_peak_pairs = 0;
     model_reject = 0;
     doze_node_expected = -1;
     doze_slots = 0;
@@ -1396,6 +1398,8 @@ module firefinch_tb;
             peak = 0;
         end
       if (peak) begin
+        if (peaks > 0 && peak_node[peaks - 1] / 4 == n / 4)
+          model_peak_pairs++;
         peak_node[peaks] = n;
         peaks++;
       end
@@ -3468,8 +3472,10 @@ module firefinch_tb;
   // Run: touch10
   // ==========================================================================
 
-  real touch_x [11] = '{4.3, 14.6, 24.2, 34.7, 43.5, 6.4, 17.2, 27.6, 37.3, 9.5, 44.2};
-  real touch_y [11] = '{3.4, 4.6, 3.2, 5.5, 4.3, 13.6, 15.4, 14.2, 16.7, 23.5, 27.4};
+  // Fingers 2 and 1 lie three nodes apart on row 3, at x = 24 and 27, so
+  // that one frame word of four nodes holds two peaks.
+  real touch_x [11] = '{4.3, 27.3, 24.2, 34.7, 43.5, 6.4, 17.2, 27.6, 37.3, 9.5, 44.2};
+  real touch_y [11] = '{3.4, 3.3, 3.2, 5.5, 4.3, 13.6, 15.4, 14.2, 16.7, 23.5, 27.4};
 
   task automatic test_touch10();
     int value;
@@ -3500,6 +3506,7 @@ module firefinch_tb;
       finger_set(k, touch_x[k], touch_y[k], (k < 10) ? 1200.0 + 20.0 * real'(k) : 1400.0);
     wait_frame(0);
     expect8(REG_REPORT_COUNT, 10, "REPORT_COUNT after ten fingers went down");
+    check(model_peak_pairs > 0, "no group of four nodes holds two peaks in the frame of ten fingers");
 
     // the fingers move, and two of them lift while the report FIFO is full
     finger_lift(10);
