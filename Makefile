@@ -276,6 +276,7 @@ antenna-layers-case:
 # die and the seal ring make two more cuts.
 KLAYOUT_PYTHON ?= python3
 DRC_JOBS       ?= 7
+DRC_THREADS    ?= 2
 DRC_WINDOWS    := --grid 8x4 \
                   --window 154.25,354.25,254.25,454.25 \
                   --window 951.76,759.50,1051.76,859.50 \
@@ -286,7 +287,8 @@ DRC_WINDOWS    := --grid 8x4 \
                   --window 4420,1032,4520,1132
 
 drc-cuts: $(FLOW)/finish.odb
-	$(KLAYOUT_PYTHON) tests/drc_cuts.py $(FLOW)/firefinch.gds --out build/drc_cuts --fill --seal $(DRC_WINDOWS) --jobs $(DRC_JOBS)
+	$(KLAYOUT_PYTHON) tests/drc_cuts.py $(FLOW)/firefinch.gds --out build/drc_cuts --fill --seal $(DRC_WINDOWS) \
+	    --jobs $(DRC_JOBS) --threads $(DRC_THREADS)
 
 drc-cuts-case:
 	@mkdir -p build/drc_cuts_case

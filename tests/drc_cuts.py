@@ -126,13 +126,13 @@ def write_seal_cut(layout, top, out):
 # ----------------------------------------------------------------------------
 # Decks and their reports
 # ----------------------------------------------------------------------------
-def run_decks(cut, runner, timeout):
+def run_decks(cut, runner, threads, timeout):
     run_dir = cut["gds"].parent / cut["name"]
     run_dir.mkdir(parents=True, exist_ok=True)
     for old in run_dir.glob("*.lyrdb"):
         old.unlink()
     command = [sys.executable, str(runner), f"--path={cut['gds']}", f"--topcell={cut['name']}",
-               f"--run_dir={run_dir}", "--mp=1", "--no_density"]
+               f"--run_dir={run_dir}", "--mp=1", "--no_density", f"--density_thr={threads}"]
     start = time.time()
     try:
         with open(run_dir / "run_drc.log", "w") as log:
@@ -207,6 +207,7 @@ def main():
     parser.add_argument("--fill", action="store_true", help="also the filler layers of the whole die")
     parser.add_argument("--seal", action="store_true", help="also the seal ring's cell, whole")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=2, help="KLayout threads of each deck run")
     parser.add_argument("--timeout", type=int, default=5400)
     options = parser.parse_args()
 
@@ -250,7 +251,7 @@ def main():
     faults = []
     errors = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        for cut, error, result in pool.map(lambda cut: run_decks(cut, runner, options.timeout), cuts):
+        for cut, error, result in pool.map(lambda cut: run_decks(cut, runner, options.threads, options.timeout), cuts):
             if error:
                 errors.append(f"{cut['name']}: {error}")
                 print(f"ERROR {cut['name']}: {error}")
