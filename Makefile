@@ -271,9 +271,9 @@ antenna-layers-case:
 
 # The kit's main and extra rules on cuts of the finished GDS, since signoff
 # leaves the extra rules out on a die this size (decks.extra_rules).  The
-# windows are spread over the core, three more lie in its south-west and
-# middle, and four over a pad of each side.  The filler layers of the whole
-# die and the seal ring make two more cuts.
+# windows are spread over the core, three more lie near its south-west
+# corner and in its middle, and four over a pad of each side.  The filler
+# layers of the whole die and the seal ring make two more cuts.
 KLAYOUT_PYTHON ?= python3
 DRC_JOBS       ?= 7
 DRC_THREADS    ?= 2

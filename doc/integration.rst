@@ -363,7 +363,7 @@ file. Resistance is the same at every corner.
 ===============
 
 The chip is not signed off. The limits that an integrator sees are given in the following table. Rows named
-after a run give the layout of run R31b, the finished layout of the RTL.
+after a run give the layout of run R32, the finished layout of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -375,12 +375,12 @@ after a run give the layout of run R31b, the finished layout of the RTL.
      - Back-to-back slots need the set starts of all four links within one window of 48 nibbles, because the
        backlog behind the readout must fit into each link's 32-entry FIFO. The set tags alone would allow 60
        nibbles (interface specification, section 3.2).
-   * - routing check and timing, R31b
-     - Routing is clean but the top_layer item, which counts the signal ports on the bond pads' TopMetal2 (a fault of the check); no signal wire lies above Metal5. The kit's extra DRC rules are not run. Setup is met in every mode and corner (worst +0.312 ns at slow), hold too (worst +0.083 ns at fast), and clock-pin slew passes. Lane 1's quadrature macro output A_DOUT[2] drives 84.7 fF at slow against its 64 fF limit.
-   * - antennas, R31b
+   * - routing check and timing, R32
+     - Routing is clean but the top_layer item, which counts the signal ports on the bond pads' TopMetal2 (a fault of the check); no signal wire lies above Metal5. signoff's DRC leaves out the kit's extra rules, which tests/drc_cuts.py runs on 39 windows (3.86% of the die), the filler layers of the whole die and the seal ring, with no marker. Setup is met in every mode and corner (worst +0.312 ns at slow), hold too (worst +0.083 ns at fast), and clock-pin slew passes. Lane 1's quadrature macro output A_DOUT[2] drives 84.7 fF at slow against its 64 fF limit.
+   * - antennas, R32
      - signoff's antenna check reads 0 nets, and the kit's antenna deck with each diode counted only from the
-       layer that joins it (tests/antenna_layers.py), which counts the SRAM inputs' own metal, had not finished on run R31b's GDS when this was written.
-   * - clock trees, R31b
+       layer that joins it (tests/antenna_layers.py), which counts the SRAM inputs' own metal, finds one register input inside lane 1's quadrature macro at a cumulative ratio of 208.4 against 200.
+   * - clock trees, R32
      - The clk tree's insertion delay is 6.202 ns and its skew over all leaves 0.788 ns at slow (at most 0.8
        ns). afe_clk0, afe_clk2 and afe_clk3 skew 0.338 to 0.347 ns, and afe_clk1 0.761 ns, over its target of
        0.5 ns. The link clocks cross to clk through the link FIFOs, so the skew inside afe_clk1 costs only

@@ -101,7 +101,8 @@ links      Link 2 disabled from rst_n and enabled after the other links' channel
 touch10    Ten fingers, an eleventh ignored, releases, report FIFO overflow when the host stops reading for two
            frames, a read overlapping a push, links whose sets start 44 nibbles apart. Two of the fingers lie
            three nodes apart on row 3 (x = 24 and 27), so one frame word holds two peaks, and the run fails
-           unless the model found such a pair. Each report's cx and cy are compared with no tolerance.
+           unless the model found such a pair. Each report's cx and cy are compared with no tolerance. The
+           pair holds the word's nodes 0 and 3; no run puts two peaks two nodes apart in one word.
 carry      Carry passes after hops forced by DRV_FREQ, each after rst_n with TOUCH_THRESHOLD 500,
            NOISE_THRESHOLD 0xFF and HOP_MARGIN 0xFFFF on clean links, and one finger resting through every
            hop. At N = 2 a stop (CTRL = 0x00, then 0x01) lands about 1,000 clk cycles into one hop frame's
@@ -316,6 +317,12 @@ tests/antenna_layers.py      the kit's antenna deck on the finished GDS, each   
                              diode counted only from the layer that joins it;      gate on 100 um of Metal1, no
                              run R21 passes (run R19: 3 gates over 200, worst      diode) fails with 7 items
                              215.7 at an SRAM address input)
+tests/drc_cuts.py            the kit's main and extra DRC rules (run_drc.py) on    a Metal2 filler 0.5 um wide
+                             cuts of the GDS: windows judged inside a 20 um        (make drc-cuts-case) fails
+                             margin, the filler layers of the whole die and the    with M2Fil.a1
+                             seal ring; run R32 passes 41 cuts, and make
+                             fill-rules passes the metal fill of routed-like
+                             wiring in CI
 ===========================  ====================================================  ===============================
 
 The scan simulation runs in Verilator with cells modelled from the kit's Liberty, so it has no unknown values

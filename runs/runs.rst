@@ -58,7 +58,8 @@ that stage's own. Trials T36 and T37 have no row (runs/route-30.rst). Runs R31 a
 clones, run R31b from run R31's placement with its own tree stage (e964b2d); both ran the eco_close stage of
 af84c2f, and run R31b, carried on in a copy of its build, the eco_final stage of 4706583 (runs/route-31.rst).
 Run R31's figures are those of its first sign-off, which was stopped after its judge; run R31b's are
-signoff's on its finished database. Area is the
+signoff's on its finished database. Run R32 rebuilt 279c1f8 from synthesis in a fresh clone with the metal
+fill of 4d303bf; its stages read run R31b's figures, and its figures are signoff's (runs/route-32.rst). Area is the
 standard-cell area after synthesis. Run P2 ran the RTL of 5207127 with the flow of 5024c69 less its SPI port
 placement, which was not committed on its own.
 
@@ -104,4 +105,5 @@ R30a   f96d1f9    eco_close       -0.031    -0.031     +0.013     0           n/
 R30    4b71c49    sign-off        +0.288    0.000      +0.034     0           0      1,332,686    route-30.rst
 R31    af84c2f    sign-off        +0.320    0.000      -0.110     0           n/a    1,332,563    route-31.rst
 R31b   4706583    sign-off        +0.312    0.000      +0.083     0           0      1,332,563    route-31.rst
+R32    279c1f8    sign-off        +0.312    0.000      +0.083     0           0      1,332,563    route-32.rst
 =====  =========  ==============  ========  =========  =========  ==========  =====  ===========  =================

@@ -8,35 +8,37 @@ The chip runs at 115.2 MHz and holds twelve SRAM macros inside a 66-pad ring.
 
 ![Finished layout](doc/layout.png)
 
-The picture is drawn from the GDS of run R31b (flow/gds_picture.py): the seal ring, the pad ring with its 66
+The picture is drawn from the GDS of run R32 (flow/gds_picture.py): the seal ring, the pad ring with its 66
 bond pads (the 24 link pads on the south edge), the north row of single-port macros and the two rows of
 two-port accumulator macros, and the TopMetal1 and TopMetal2 core ring and mesh over the standard-cell area.
 
 ## Status
 
-The design is not signed off. Run R31b (runs/route-31.rst) is the finished layout of the RTL on main, and
-`make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record RUN=R31b` at cfd6a1c on it reads SIGNOFF FAIL on one
-check. Lane 1's quadrature macro output A_DOUT[2] drives 84.7 fF at slow against its 64 fF limit (electrical):
-the eco_final stage buffered it, but its buffer was legalized 246.5 um from the pin. Setup and hold are met
-in every mode and corner, clock-pin slew passes, DRC passes, and routing stays open on its top_layer 'tool:'
-row. LVS passes, and 26 of the 27 checks that judged pass. The electrical miss now stands in
-signoff/pending with its cause.
+The design is not signed off. Run R32 (runs/route-32.rst) is the finished layout of the RTL on main, and
+`make signoff SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record RUN=R32` at 279c1f8 on it reads SIGNOFF OPEN: 27
+checks pass, and electrical and routing stay open on their rows in signoff/pending. Lane 1's quadrature macro
+output A_DOUT[2] drives 84.7 fF at slow against its 64 fF limit (electrical). The eco_final stage buffered
+it, but its buffer was legalized 246.5 um from the pin. Routing is open on its top_layer 'tool:' row. Setup
+and hold are met in every mode and corner, clock-pin slew passes, and DRC and LVS pass. The kit's extra DRC
+rules, which signoff leaves out on a die of this size, find no marker on 39 windows, the filler layers and the
+seal ring of the GDS (tests/drc_cuts.py).
 
 Of the project's own checks, afe_clk1's skew misses its target: 0.761 ns at slow against 0.5 ns
 (tests/clock_tree.py). It stands in signoff/pending with its cause. The tree stage holds afe_clk1 against one
 far branch 1.7 ns after its earliest leaves, so nearly every leaf takes a delay chain, and routed those
 chains spread. Runs R30, R31 and R31b missed this target through three different balances (afe_clk2
 0.820 ns, afe_clk1 0.923 and 0.761 ns), and mending it needs the tree stage's balance changed and a new run
-from the tree stage. tests/antenna_layers.py had not finished on run R31b's GDS when these results were
-written. Every other own check passes, the doze ratio among them (28.71% at slow).
+from the tree stage. tests/antenna_layers.py, which counts the SRAM inputs' own metal, finds one register
+input inside lane 1's quadrature macro at a cumulative ratio of 208.4 against 200, also listed in
+signoff/pending. Every other own check passes, the doze ratio among them (28.71% at slow).
 
 ## Targets and results
 
-The targets of the specification against the measured results of run R31b (runs/route-31.rst), the finished
+The targets of the specification against the measured results of run R32 (runs/route-32.rst), the finished
 layout of the RTL on main, are given in the following table. Figures name the check or script that made
 them, and doc/results.rst gives the power, IR drop and timing in full.
 
-| Target | Limit | Result (run R31b) | Check |
+| Target | Limit | Result (run R32) | Check |
 |---|---|---|---|
 | Demodulation throughput | at least 57.6 MS/s | 57.6 MS/s | signoff bench |
 | Hop latency, listen slot to drv_freq | at most 384 clk cycles | 341 | signoff bench |
@@ -47,8 +49,9 @@ them, and doc/results.rst gives the power, IR drop and timing in full.
 | Slew, capacitance, fanout | within limits | **missed**: 19 of 28 items; lane 1's quadrature macro A_DOUT[2] drives 84.7 fF at slow, 76.25 fF typical and 67.82 fF fast (at most 64 fF), in every mode | signoff electrical |
 | Clock-pin slew at typical | at most 150 ps | met in every mode (39 of 39 items) | signoff clocks |
 | Routing, antennas | clean | no open, short or rule marker; 0 antenna nets | signoff routing and antenna |
-| Antennas on the GDS, SRAM inputs' own metal counted, each diode from the layer that joins it | clean (the kit's ratio, at most 200) | not finished on run R31b's GDS when these results were written; run R30's GDS was clean | tests/antenna_layers.py |
-| DRC on the GDS with seal ring and fill | clean | clean: 3 of 3 items, rules and density; extra rules not run | signoff drc |
+| Antennas on the GDS, SRAM inputs' own metal counted, each diode from the layer that joins it | clean (the kit's ratio, at most 200) | **missed**: 8 items at 2 gate shapes of one register input inside lane 1's quadrature macro at (1817.1, 636.0) um, worst cumulative ratio 208.4 | tests/antenna_layers.py |
+| DRC on the GDS with seal ring and fill | clean | clean: 3 of 3 items, the kit's main rules and density | signoff drc |
+| DRC, the kit's extra rules | clean | clean on 41 cuts: 39 windows of 100 um (3.86% of the die) under the main and extra rules, the filler layers of the whole die and the seal ring whole; 89 Pad.fR markers at the kit's pad cells noted, as in signoff | tests/drc_cuts.py |
 | LVS | clean | clean: 26 of 26 items; the SRAMs and the kit's pad cells compared as black boxes | signoff lvs |
 | Static IR drop at full load | at most 1.6% | 0.275% (3.30 mV) on VDD, 0.264% (3.17 mV) on VSS, at 62.30 mW, fed at the core pads | signoff ir |
 | Idle power, slow corner | at most 12% of full load | 9.64% of 51.01 mW (typical 9.54%) | tests/power_ratio.py |
@@ -63,8 +66,13 @@ them, and doc/results.rst gives the power, IR drop and timing in full.
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30 and 15 of 20 | signoff mutants |
 | Clock trees (specification, section 4.2) | insertion at most 7.5 ns; skew at most 0.35 ns in a group, 0.8 ns over clk, 0.5 ns a link clock; macro lead 0.5 to 1.0 ns | **missed**: 93 of 94 within target; insertion 6.202 ns; skew over clk 0.788 ns, worst group 0.275 ns; link clocks 0.338 to 0.347 ns but afe_clk1 0.761 ns (missed); leads 0.667 to 0.895 ns | tests/clock_tree.py |
 
-The kit's extra DRC rules are not run: on this die they took over 1 h 38 min without finishing, and the
-configuration leaves them out as signoff's setting for a release of this size does (decks.extra_rules).
+signoff's DRC runs the kit's main rules and its density rules on the whole GDS. The kit's extra rules took
+over 1 h 38 min on this die without finishing, and the configuration leaves them out as signoff's setting
+for a release of this size does (decks.extra_rules). tests/drc_cuts.py runs both decks with the kit's
+run_drc.py on cuts of the GDS instead: windows with a 20 um margin, whose markers count only inside the
+window, a cut of the filler layers of the whole die, which the extra rules' filler checks read, and the seal
+ring's cell whole, whose rules need the complete ring. The die outside the windows is judged under the
+extra rules only for fill and the seal ring.
 
 signoff's routing check counts the 52 signal ports on the bond pads' TopMetal2 as nets above Metal5. That
 item stays open as a fault of the check's reading of a pad ring ('tool:' row in signoff/pending), and
@@ -76,9 +84,8 @@ tests/signal_layers.py stands in for it: no signal or clock wire of the routed D
 every stage from synthesis to the GDS with seal ring and fill, writes the hand-off views, runs `signoff run
 signoff/firefinch.toml -D stage=finish` and the project's own checks, and writes doc/pinout.rst and the
 results documents from that build. Each stage is redone only when the content of its inputs changes. In run
-R31b, which shared the machine with run R31, the stages from the tree stage to eco_close took 2 h 45 min on
-four threads a stage and fourteen for detailed routing and the ECO routes, eco_final 954 s and the finish stage
-525 s (runs/route-31.rst, section 2).
+R32 the stages from synthesis to eco_final took 3 h 17 min on four threads a stage and fourteen for detailed
+routing and the ECO routes, the finish stage 747 s, and `make signoff` about 2 h (runs/route-32.rst).
 
 ## Use
 
@@ -101,6 +108,8 @@ KLayout, Python 3, GNU make, the IHP SG13G2 kit in `$PDK_ROOT` and the flow scri
 | `make gds-picture` | the layout picture from the finished GDS |
 | `make shift-capture` | the proof behind the shift mode's hold false paths to the scan flops' D pins and the clock gates' GATE pins |
 | `make signal-layers` | no signal or clock wire of the routed DEF above Metal5, in place of signoff's top_layer item |
+| `make drc-cuts` | the kit's main and extra DRC rules on cuts of the finished GDS: 39 windows, the filler layers of the whole die and the seal ring (about 15 min) |
+| `make fill-rules` | the metal fill of routed-like wiring (tests/cases/ragged_metal.py) judged by the same decks |
 | `make antenna-layers` | the kit's antenna deck on the finished GDS with each diode counted only from the layer that joins it, which sees the SRAM inputs' own metal that signoff's antenna check leaves out (about 35 min) |
 | `make check` | the floorplan and scan target check on the placed database |
 | `make early` | signoff's early check of constraints on the placed database |
@@ -112,7 +121,7 @@ Each of the project's own checks has a `-case` target that shows it failing on a
 `make ci` runs, in order, the flow through placement, the floorplan check and its failing case
 (tests/cases/bad_floorplan.tcl), signoff's early check, the placement, macro and grid checks, the shift-mode
 proof and its failing cases (tests/cases/bad_scan_cell.lib, tests/cases/bad_clock_gate.lib), the four-state reset check and its failing case,
-and `signoff run signoff/firefinch.toml --only lock,design,bench,coverage,mutants`. Build output goes to
+the fill rules check and the failing case of tests/drc_cuts.py (a Metal2 filler 0.5 um wide), and `signoff run signoff/firefinch.toml --only lock,design,bench,coverage,mutants`. Build output goes to
 build/, which
 may be a link to a cache folder. CI judges the placed database; `make signoff` passes `-D stage=finish` so that
 signoff reads the finished one.
