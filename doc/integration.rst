@@ -398,4 +398,4 @@ after a run give the layout of run R32, the finished layout of the RTL.
      - One set of extraction rules; the corners differ only in a capacitance factor, and resistance is
        nominal at every corner (section 8).
 
-signoff/pending holds each open item with its figure, and runs/route-31.rst the run's record.
+signoff/pending holds each open item with its figure, and runs/route-32.rst the run's record.
